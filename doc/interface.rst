@@ -1,0 +1,353 @@
+Hexham-HAE interface
+====================
+
+Hexham-HAE aggregates vertex features over a hypergraph in two stages. A tile
+holds up to 128 hyperedges and 128 vertices, each with a row of 16 features.
+Stage 1 adds every vertex row into the row of each hyperedge that contains the
+vertex. Stage 2 adds every hyperedge row into the row of each vertex that the
+hyperedge contains. The vertex rows are then rounded to BF16 and sent out. This
+document gives everything that is seen at the ports and in the registers, and
+is the reference for the testbench and the reference model.
+
+Ports
+-----
+
+All ports are synchronous to ``clk``. The AXI4-Lite port is sampled and driven
+only on the edges of the internal register clock (see Clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     - core clock, 1.05 GHz (0.952 ns)
+   * - ``rst_n``
+     - 1
+     - in
+     - core reset, active low, synchronous to ``clk``
+   * - ``lite_phase``
+     - 1
+     - in
+     - marks the core edges that are also register clock edges
+   * - ``s_vrow_tdata``
+     - 256
+     - in
+     - vertex row, 16 BF16 elements, element ``i`` in bits ``16i+15:16i``
+   * - ``s_vrow_tvalid``, ``s_vrow_tready``, ``s_vrow_tlast``
+     - 1 each
+     - in, out, in
+     - vertex row handshake; ``tlast`` on the tile's last row
+   * - ``s_vinc_tdata``, ``s_vinc_tkeep``
+     - 64, 8
+     - in
+     - hyperedge ids of one vertex, one 8-bit id per byte, byte ``i`` valid when ``tkeep[i]``
+   * - ``s_vinc_tvalid``, ``s_vinc_tready``, ``s_vinc_tlast``
+     - 1 each
+     - in, out, in
+     - ``tlast`` on the last beat of a vertex's id list
+   * - ``s_hlist_tdata``, ``s_hlist_tkeep``
+     - 64, 8
+     - in
+     - hyperedge lists for stage 2 (header beat, then vertex ids)
+   * - ``s_hlist_tvalid``, ``s_hlist_tready``, ``s_hlist_tlast``
+     - 1 each
+     - in, out, in
+     - ``tlast`` on the last beat of a hyperedge's list
+   * - ``m_vout_tdata``
+     - 256
+     - out
+     - result row, 16 BF16 elements, same layout as ``s_vrow_tdata``
+   * - ``m_vout_tvalid``, ``m_vout_tready``, ``m_vout_tlast``
+     - 1 each
+     - out, in, out
+     - ``tlast`` on the tile's last result row
+   * - ``s_axil_aresetn``
+     - 1
+     - in
+     - register port reset, active low, synchronous to the register clock
+   * - ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``, ``s_axil_r*``
+     - AXI4-Lite
+     - 
+     - ``awaddr[7:0]``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bresp[1:0]``,
+       ``araddr[7:0]``, ``rdata[31:0]``, ``rresp[1:0]`` and the valid and ready
+       of each channel; no ``prot`` signals
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift enable; held at 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - 16, 16
+     - in, out
+     - scan chain inputs and outputs; ``scan_out`` is 0 while ``scan_en`` is 0
+
+Every output is driven by a register. Every input is registered at the port
+except ``m_vout_tready``, ``s_axil_bready`` and ``s_axil_rready``, which only
+decide whether the output registers of their channel hold their value.
+
+Clocks
+------
+
+``clk`` is the core clock. The register clock runs at half its rate and is made
+inside the block by a clock gate on ``clk``, so both clocks share one root and
+every path between them is timed as an ordinary synchronous path.
+
+``lite_phase`` is registered at the port, and the register's output enables the
+gate. A register clock edge therefore falls on core edge ``k+1`` whenever
+``lite_phase`` is sampled high at core edge ``k``. The chip drives ``lite_phase``
+high in every second core cycle, which gives a 525 MHz register clock whose
+rising edges are every second core edge. A testbench drives the AXI4-Lite
+inputs after a register clock edge and samples the outputs at the next one.
+
+In scan shift (``scan_en`` high) every clock gate is forced on, the register
+clock included, and ``clk`` runs at 100 MHz.
+
+Data formats
+------------
+
+A tile has a size ``N`` from 1 to 128. Vertices and hyperedges of the tile are
+numbered 0 to ``N-1``. An id is an 8-bit field.
+
+``s_vrow_`` carries exactly ``N`` beats per tile, the row of vertex 0 first.
+``tlast`` must be high on row ``N-1`` only. A ``tlast`` on any other row, or a
+row ``N-1`` without it, sets ``VROW_LAST``; the rows are still counted by the
+tile size.
+
+``s_vinc_`` carries exactly ``N`` packets per tile. Packet ``v`` lists the
+hyperedges of vertex ``v``. A packet is one or more beats, the last with
+``tlast``. The kept bytes of a beat are ids, taken from byte 0 upwards. A vertex
+with no hyperedge is a single beat with ``tkeep`` all zero and ``tlast`` high. An
+id may repeat, and each repetition is one more stage-1 update.
+
+``s_hlist_`` carries exactly ``N`` hyperedge lists per tile, for hyperedges 0 to
+``N-1`` in ascending order. A list is a header beat, then zero or more beats of
+vertex ids in the format of ``s_vinc_``. In the header, byte 0 is the hyperedge
+id and byte 1 its degree, the number of stage-1 updates that the hyperedge
+receives. The header's ``tkeep`` is ignored. The header carries ``tlast`` when
+the list has no vertex ids. A header whose id is not the expected hyperedge sets
+``HLIST_ID``, and the list is taken for the expected hyperedge.
+
+``m_vout_`` carries exactly ``N`` rows per tile, vertex 0 first, with ``tlast``
+on row ``N-1``.
+
+Function
+--------
+
+Each stage-1 incidence (vertex ``v`` listed in packet ``v`` with hyperedge
+``e``) updates hyperedge row ``H[e]`` with the vertex row ``X[v]`` widened to
+FP32. Each stage-2 incidence (vertex ``v`` listed for hyperedge ``e``) updates
+vertex row ``Y[v]`` with ``H[e]``. The first update of a row stores the operand
+as it is. Each later update stores the element-wise FP32 sum of the row and the
+operand. Updates of one row are applied in stream order: stage-1 updates in the
+order of ``s_vinc_`` (packet order, then byte order), stage-2 updates in the
+order of ``s_hlist_``. Updates of different rows commute.
+
+A hyperedge row that received no update is +0.0 in every element when stage 2
+uses it. A vertex row that received no update is sent as +0.0. Every other
+result row is ``Y[v]`` rounded to BF16.
+
+Widening a BF16 element appends 16 zero bits. Rounding to BF16 is round to
+nearest, ties to even, with these exceptions: a NaN becomes 0x7FC0, and an FP32
+value with a zero exponent field becomes a zero of its own sign.
+
+The FP32 sum of ``a`` and ``b``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - either operand NaN, or +Inf plus -Inf
+     - 0x7FC00000
+   * - one or two infinities of one sign
+     - that infinity
+   * - an operand with a zero exponent field
+     - taken as a zero of its own sign
+   * - both operands zero
+     - -0.0 when both are -0.0, else +0.0
+   * - exact sum zero, operands not both zero
+     - +0.0
+   * - otherwise
+     - exact sum rounded to 24 bits, ties to even; a magnitude of
+       2\ :sup:`128` or more after rounding gives an infinity of the sum's
+       sign, and a magnitude below 2\ :sup:`-126` after rounding gives a zero of
+       the sum's sign
+
+Tile sequence
+-------------
+
+After reset no tile is armed and the three input streams hold ``tready`` low.
+
+1. A write of a size from 1 to 128 to ``TILE_SIZE`` arms a tile.
+2. When a tile is armed and no tile is running, the tile starts. ``STATUS.BUSY``
+   rises, ``STATUS.ARMED`` falls, and the input streams open. The hyperedge and
+   vertex rows of the previous tile are forgotten.
+3. Stage 1 and stage 2 run together. A hyperedge's stage-2 list is taken as soon
+   as its row is complete (see Hyperedge release), so ``s_hlist_`` stalls while
+   the current hyperedge is incomplete.
+4. When the last list has been taken and every stage-2 update applied, the
+   result rows are sent. The tile ends at the transfer of row ``N-1``, and
+   ``STATUS.BUSY`` falls in the following cycle.
+
+A size write while a tile runs arms the next tile, which starts when the running
+one has ended. A second write before that replaces the armed size. A write of 0
+or of more than 128 is refused: it sets ``SIZE_ERR``, arms nothing and leaves
+``TILE_SIZE`` as it was.
+
+Beats offered after a tile's last beat on a stream are not taken until the next
+tile starts.
+
+Hyperedge release
+-----------------
+
+The degree in a hyperedge's header is the number of stage-1 updates that the
+issue waits for. A hyperedge is released to stage 2 when its count of applied
+stage-1 updates reaches its degree. It is also released, whatever its count,
+once stage 1 is finished: all ``N`` packets of ``s_vinc_`` have been taken, all
+their ids dispatched, and every queue and pipeline of stage 1 is empty.
+
+A hyperedge released with a count other than its degree sets ``DEGREE_ERR``. So
+does a stage-1 update that reaches a hyperedge after its release. In both cases
+the stage-2 results of the vertices in that hyperedge's list are not defined.
+Every other result row stays exact, no stream hangs, and the next tile is
+unaffected.
+
+Ids out of range
+----------------
+
+An id at or above ``N`` on ``s_vinc_`` or on ``s_hlist_`` (a vertex id) is
+dropped and sets ``ID_RANGE``. It makes no update and is not counted.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit words. ``awaddr[1:0]`` and
+``araddr[1:0]`` are ignored. A write acts only on bytes whose ``wstrb`` bit is
+set. An address that is not listed answers ``SLVERR`` (2'b10), reads 0, and
+its write has no effect. Listed addresses answer ``OKAY``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``TILE_SIZE``
+     - read, write
+     - 0
+     - ``[7:0]`` size of the last accepted write. A write with ``wstrb[0]`` set
+       arms a tile (see Tile sequence).
+   * - 0x04
+     - ``STATUS``
+     - read
+     - 0
+     - ``[0]`` ARMED, ``[1]`` BUSY, ``[2]`` CORE_RESET
+   * - 0x08
+     - ``FLAGS``
+     - read, write 1 to clear
+     - 0
+     - ``[0]`` SIZE_ERR, ``[1]`` ID_RANGE, ``[2]`` DEGREE_ERR, ``[3]`` VROW_LAST,
+       ``[4]`` HLIST_ID
+
+Unlisted bits read 0. A flag that is set in the same cycle as it is cleared
+stays set.
+
+The port takes a write when ``awvalid`` and ``wvalid`` are both high, raising
+``awready`` and ``wready`` together, and answers on ``b`` before it takes another.
+It takes a read on ``ar`` and answers on ``r`` before it takes another. Reads and
+writes are independent. A read that follows a write's response returns the
+written value. ``STATUS`` and ``FLAGS`` show the core's state with at most three
+core cycles of delay.
+
+Resets
+------
+
+``rst_n`` resets the core: both stages, the banks' row state, the drain, the
+armed tile and the flags DEGREE_ERR, ID_RANGE, VROW_LAST and HLIST_ID.
+``s_axil_aresetn`` resets the register port: ``TILE_SIZE``, SIZE_ERR and the
+channel state. Each reset acts alone, and the other domain keeps running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Seen at the ports
+   * - ``rst_n`` first sampled low at edge ``t``
+     - From edge ``t+1`` the three input ``tready`` and ``m_vout_tvalid`` are low.
+       A transfer that completes at edge ``t+1`` or earlier and was not yet
+       applied is discarded. From edge ``t+2`` all core state is at reset.
+   * - ``rst_n`` first sampled high at edge ``u``
+     - The core runs from edge ``u+2``. Its input streams stay closed until a
+       tile is armed.
+   * - core in reset, register port running
+     - ``STATUS`` reads CORE_RESET = 1. ``awready`` and ``wready`` stay low, so no
+       write is taken while the core cannot act on it. Reads are answered.
+       Writes are taken again from the third register clock edge after
+       CORE_RESET reads 0.
+   * - ``s_axil_aresetn`` first sampled low at register edge ``t``
+     - From register edge ``t+1`` the five AXI4-Lite ready and valid outputs are
+       low, and any answer not yet given is dropped. The core keeps its armed
+       tile, its running tile and its flags.
+   * - ``s_axil_aresetn`` first sampled high at register edge ``u``
+     - Transfers are taken from register edge ``u+2``.
+
+Scan
+----
+
+In shift mode ``scan_en`` is high, every register of the block is a stage of
+one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and the stages invert:
+a chain of odd length delivers its input inverted. The chain lengths are given
+in the scan report of each build. In functional mode ``scan_en`` is low and
+``scan_out`` is 0.
+
+Throughput and hand-off
+-----------------------
+
+Each stage takes one incidence per cycle when ids spread evenly over the four
+banks. The testbench measures stage 1 as kept ids taken on ``s_vinc_`` per core
+cycle, and stage 2 as vertex ids taken on ``s_hlist_`` per core cycle, each from
+the first to the last beat of that stream in a tile. A header beat costs no
+cycle of its own.
+
+The hand-off of a hyperedge is counted from the edge at which the dispatch
+register takes its last stage-1 incidence to the edge at which the issue
+register holds its first stage-2 incidence, and is at most 13 cycles without
+contention. At the ports, with the intake and the issue otherwise idle and
+``s_hlist_`` offering the hyperedge's list in advance, the dispatch register
+takes the id in byte ``i`` of an ``s_vinc_`` beat taken at edge ``A`` at edge
+``A+2+i``, and ``s_hlist_`` takes the beat after the hyperedge's first id beat
+3 cycles after the issue register holds the first incidence. The hand-off is
+therefore the port interval less ``5+i``.
+
+Resource conflicts
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - several updates of one row in flight in a lane
+     - applied in stream order, each on the sum that includes all earlier ones;
+       no stall
+   * - tracking read of a bank and a stage-1 update of the same row
+     - the row register ends with the final row; order inside the block is free
+   * - stage-1 update arriving after its hyperedge's release
+     - ``DEGREE_ERR``; stage-2 results of that hyperedge's vertices not defined
+   * - size write during a running tile
+     - arms the next tile; the running tile keeps its size
+   * - two size writes before the next tile starts
+     - the later one wins
+   * - size write while the core is in reset
+     - held off by ``awready`` and ``wready`` until the core is out of reset
+   * - clear of a flag in the cycle that sets it
+     - the flag stays set
+   * - simultaneous read and write of the register port
+     - both taken; a read of the address being written returns either value
