@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below was shown
+with a concrete failing case, and the plan was changed before design work
+started. Findings R1 to R13 come from the first reading, S1 to S5 from a second
+reading of the plan. The last column names the test or run that covers the
+finding. Bench runs are named by their plusarg (``+test=NAME``), and the Murphi
+models are described in the model-checking notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A hub hyperedge recurs back to back in one lane. An update reads beat 0
+       while the previous update's write of that beat has left the adder and is
+       held in no register, so the earlier update is lost. With one idle cycle
+       the read and the write meet at one edge, where the macro returns X.
+     - high
+     - Each lane keeps its last two writes in a write history. The forwarding
+       compare covers A1 to A3 and the history, newest first.
+     - Lane model (rows recurring after 4, 5 and 6 cycles); ``hub`` with 0, 1
+       and 2 cycle bubbles.
+   * - R2
+     - One-entry lane inputs behind in-order dispatch. Banks 0,0,1,1,2,2,3,3
+       take 20 cycles for 8 incidences.
+     - high
+     - Lane input queues of at least four entries, pointing into a shared row
+       pool. The evenly spread trace is defined per four consecutive
+       incidences.
+     - ``workload``: both stage figures at 0.95 or more.
+   * - R3
+     - Stage-2 row fetch and stage-1 read-modify-write share each bank's read
+       port. Either stage 1 loses throughput or hand-off grows to hundreds of
+       cycles.
+     - high
+     - The stage-2 row pool tracks each bank's next hyperedge and captures the
+       stage-1 write stream. The bank is read only for a row written before
+       tracking began.
+     - ``banded``: stage-1 rate and hand-off.
+   * - R4
+     - Ready inputs registered at the port let a row or a response be sent
+       twice.
+     - medium
+     - ``m_vout_tready``, ``s_axil_bready`` and ``s_axil_rready`` only hold their
+       output registers.
+     - ``stalls`` with ready held high and with random stalls, under protocol
+       assertions.
+   * - R5
+     - A read and a write of one beat at the same edge. The read data lands one
+       edge later and overwrites the captured write with stale data.
+     - medium
+     - A per-beat captured bit discards read data for a beat that a write at or
+       after the read's sampling edge has supplied.
+     - Capture model; ``capture`` (hyperedge switch swept against a hub).
+   * - R6
+     - The prefetch register read the next hyperedge before its stage-1 writes
+       and did not capture them, so e1 of e0 = {v0, v3}, e1 = {v1, v2} was
+       sent stale. The count copy had the same race.
+     - high
+     - Capture starts at the edge at which the first read is sampled, for the
+       row and for the count copy.
+     - ``capture``: the directed tile, and a hub promoted at each write phase.
+   * - R7
+     - The tile size was sampled at reset exit, before software could write it.
+       Size 0 never produced a last row.
+     - high
+     - A write of ``TILE_SIZE`` arms the next tile. Size 0 or above 128 is
+       refused with SIZE_ERR.
+     - ``arming``; ``lite_reset``.
+   * - R8
+     - "Count equals degree" hangs on inconsistent input, and id 130 aliases
+       onto hyperedge 2.
+     - high
+     - Release when the count reaches the degree, or when stage 1 is finished.
+       Mismatch and ids at or above the tile size set flags.
+     - ``errors``: degree too high and too low, ids 130 and 255.
+   * - R9
+     - A sizing rule that picks 3 lanes caps each stage at 0.75.
+     - high
+     - ``LANES`` is 4, or 2 above 110,000 cells. Three is not built.
+     - Cell count of the first synthesis; ``workload`` figures.
+   * - R10
+     - A reset registered at the port reaches the logic two edges later while
+       ready is still high, so a beat enters a buffer that is being cleared.
+     - medium
+     - Ready and valid output registers are reset from the port register one
+       stage ahead and released after the last replica.
+     - ``core_reset`` and ``lite_reset``, each with an access in the first cycle
+       after the reset ends.
+   * - R11
+     - The south macro row needed 202.9 um in a 185 um die.
+     - high
+     - The lane channel width is derived from the core width, the same in both
+       rows.
+     - Floorplan stage and the floorplan check.
+   * - R12
+     - Scan ports timed against the core clock in functional mode fail by about
+       180 ps, because ``scan_out`` comes from a functional flop.
+     - medium
+     - Scan ports are timed in shift mode only. ``scan_out`` is gated by
+       ``scan_en`` and is constant in functional mode.
+     - Functional-mode timing with no unconstrained endpoint (sign-off
+       ``constrained``).
+   * - R13
+     - The kit gives no resistance for M8 and M9, so the flow's drop analysis
+       stops or sees a lossless grid.
+     - medium
+     - The flow's own analysis uses 0.401 ohm per square on M8 and M9, as an
+       estimate. Strap width, pitch and cuts are derived from the 3% budget.
+     - Drop analysis on the placed database, then sign-off ``ir``.
+   * - S1
+     - A stage-2 row register is reloaded while vertex-lane queue entries still
+       point to it, so a vertex takes the next hyperedge's row. Holding the
+       register with ``s2_stall`` would deadlock.
+     - high
+     - A row register is reused only after every queued incidence that points
+       to it has read its last beat. ``s2_stall`` blocks new issue only.
+     - Capture model; ``capture`` (low-degree hyperedges back to back).
+   * - S2
+     - The end-of-tile release fires while ids of the last vertex are still on
+       their way, so a legal tile sets DEGREE_ERR.
+     - high
+     - The fallback release waits until all ``N`` id packets are taken and
+       dispatched and every stage-1 queue and pipeline is empty.
+     - ``errors``: ids 30 cycles after their row, no flag allowed.
+   * - S3
+     - A hyperedge completed before tracking began is issued before its bank
+       read has returned.
+     - high
+     - Release needs the count condition and every beat of the row register
+       valid.
+     - Capture model; ``capture`` (hyperedge completed long before its turn).
+   * - S4
+     - Tracking reads take read slots that stage 1 needs, so an overlapping
+       degree-8 trace runs stage 1 at 0.89.
+     - medium
+     - Tracking reads use read slots that the lane does not need.
+     - ``workload`` (overlapping degree-8 trace).
+   * - S5
+     - A ``TILE_SIZE`` write during a core-only reset is answered OKAY but its
+       arming is lost.
+     - medium
+     - Writes are held off while the core is in reset.
+     - ``core_reset`` (write during and in the first cycle after the reset).

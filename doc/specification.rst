@@ -1,0 +1,298 @@
+Hexham-HAE specification
+========================
+
+Hexham-HAE is the hypergraph two-stage aggregation engine of the GNN inference
+accelerator. It is one flat level, ``hexham_hae``, on ASAP7 at 1.05 GHz, with
+about 85,000 standard cells and sixteen ``fakeregfile_128x64`` two-port SRAMs.
+The chip holds 16 instances, each fed by its gather DMA and drained by its
+vector unit. What is seen at the ports and registers is given in the interface
+document, and this document describes how the block is built.
+
+Function
+--------
+
+A tile holds up to 128 hyperedges and 128 vertices with 16 features each.
+Stage 1 adds each vertex row into the rows of its hyperedges. Stage 2 adds each
+finished hyperedge row into the rows of its vertices. The vertex rows are then
+rounded to BF16 and sent on the result stream. Both stages run at the same
+time: a hyperedge is handed to stage 2 as soon as its last stage-1 update has
+been written.
+
+Sizing parameter
+----------------
+
+``LANES`` sets the number of lanes per stage. It is 4, the planned value. The
+accepted range is 2 to 4, but 3 is not built because the lane and the bank row
+are bit fields of an id (lane ``e[1:0]``, row ``e[6:2]``). ``LANES`` would be 2
+only if the first synthesis at 4 gave more than 110,000 cells, the most that
+sign-off fits on this machine in one level. The first synthesis and its cell
+count are recorded in the run table.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Function
+   * - ``hae_intake``
+     - 1
+     - Skid buffers on ``s_vrow_`` and ``s_vinc_``, the stage-1 row pool, and
+       dispatch of one incidence per cycle into the queue of the lane that owns
+       its hyperedge.
+   * - ``hae_edge_lane``
+     - 4
+     - Input queue, BF16 to FP32 widening, read-modify-write of its hyperedge
+       bank with four FP32 adders, per-row update counts and written bits.
+   * - ``hae_issue``
+     - 1
+     - Skid buffer on ``s_hlist_``, the stage-2 row pool, count copies, the
+       release rule, and issue of one incidence per cycle into the queue of the
+       vertex lane that owns the vertex.
+   * - ``hae_vertex_lane``
+     - 4
+     - Input queue and read-modify-write of its vertex bank with four FP32
+       adders. Read port for the drain.
+   * - ``hae_drain``
+     - 1
+     - Reads vertex rows in order, rounds them to BF16 and drives the result
+       stream.
+   * - ``hae_regs``
+     - 1
+     - AXI4-Lite registers on the register clock, tile arming and sticky flags.
+   * - ``hae_fp32_add``
+     - 32
+     - Three-stage FP32 adder with round to nearest even and flush to zero.
+   * - ``hae_sram_2p``
+     - 16
+     - Wrapper of one ``fakeregfile_128x64``.
+   * - ``hae_clock_gate``
+     - 9
+     - Wrapper of the kit's ICG cell: one per lane and the register clock
+       divider.
+   * - ``hae_reset``
+     - 2
+     - Port register and replicas of one domain's reset.
+
+Banks
+-----
+
+Each lane owns a bank of two macros side by side, so a bank word is 128 bits,
+four FP32 elements. A 512-bit FP32 row takes four consecutive words, and row
+``r`` of a bank occupies words ``4r`` to ``4r+3``. A bank holds 32 rows, and
+four banks hold the 128 hyperedges (or vertices) of a tile. One update of a row
+takes a lane four cycles, one beat per cycle, so four lanes give one incidence
+per cycle when ids spread evenly over the banks.
+
+Lane pipeline
+-------------
+
+Both lane kinds use the same read-modify-write pipeline, one 128-bit beat per
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - IN
+     - Head of the input queue: row index, pool pointer, beat number, and the
+       beat's operand from the row pool.
+   * - RA
+     - Read address and read enable registers of the beat.
+   * - RD
+     - The macro returns the word one edge after sampling the read, into the
+       read data register. The forwarding compare selects the newest value of
+       that word among the read data and every write still in flight.
+   * - A1 to A3
+     - Four FP32 adders. The first update of a row stores the operand instead
+       of the sum.
+   * - WR
+     - The A3 result drives the macros' write address, data and enable.
+
+A beat of one row returns every four cycles when a hub hyperedge recurs back to
+back, and after five or six cycles when the lane has idled in between. The
+writes made at the edge that samples a read and at the next edge are in no
+pipeline register by the time that read is in RD. Each lane therefore keeps its
+last two writes in a write history, and the forwarding compare covers A1 to A3
+and the history, newest first. Nothing stalls on a repeated row. The model
+checking notes show that removing either history entry loses an update.
+
+Stage-2 row pool and release
+----------------------------
+
+Stage 2 takes hyperedges in ascending order, so the next hyperedge of each bank
+is known in advance. Each bank has row registers that track its lowest
+hyperedges not yet issued. A register starts tracking at the edge at which its
+first bank read is sampled, and from that edge it captures every stage-1 write
+to its row. A per-beat captured bit discards read data for a beat that a write
+at or after the read's sampling edge has already supplied. The bank is read
+only for a row that already had writes before tracking began, and that read
+uses a read slot that the lane does not need. The count copy follows the same
+capture rule.
+
+A hyperedge is released when its count reaches its degree and every beat of its
+row register is valid, or when stage 1 is finished as the interface document
+defines. A row register is reused for a later hyperedge only after every vertex
+queue entry that points to it has read its last beat. ``s2_stall`` stops new
+issue only, never the queues or the capture.
+
+Hand-off
+--------
+
+Hand-off is counted from the edge at which the dispatch register takes a
+hyperedge's last stage-1 incidence to the edge at which the issue register
+holds its first stage-2 incidence. The limit is 13 cycles without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - Dispatch register takes the last incidence of hyperedge ``e``
+   * - 1
+     - Lane queue entry, beat 0 read address
+   * - 2 to 5
+     - Macro reads beats 0 to 3
+   * - 3 to 6
+     - Read data and forwarding, beats 0 to 3
+   * - 4 to 9
+     - A1 to A3 for the four beats
+   * - 10
+     - Beat 3 written and captured by the row register; the count reaches the
+       degree
+   * - 11
+     - Issue register holds the first stage-2 incidence of ``e``
+
+An empty lane queue passes an entry on in the cycle in which it is written, and
+no broadcast register can be added without a new count here.
+
+Long nets
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Source
+     - Sinks
+   * - ``s1_stall``
+     - stage-1 backpressure enable in ``hae_intake``
+     - dispatch, pool and skid registers, several hundred loads
+   * - ``s2_stall``
+     - stage-2 issue enable in ``hae_issue``, one copy per vertex lane
+     - issue state and the lanes' enables, about 1,000 loads
+   * - ``s1_bcast_row``
+     - 256-bit stage-1 row pool
+     - four hyperedge lanes
+   * - ``s2_bcast_row``
+     - 512-bit stage-2 row pool
+     - four vertex lanes
+
+Both stall enables are computed one cycle ahead from registered state and
+replicated, one copy per lane. Both broadcasts are register to register in one
+cycle. The registers keep these names, so the hand-off report finds them by
+query in the routed database.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``core_clk``
+     - port ``clk``
+     - 0.952 ns
+     - func
+   * - ``lite_clk``
+     - output of the divider clock gate, every second ``clk`` edge
+     - 1.904 ns
+     - func
+   * - ``scan_clk``
+     - port ``clk``
+     - 10.0 ns
+     - shift
+
+The divider gate is enabled by the port register of ``lite_phase``. Both clocks
+share one root, so there is one clock tree and no asynchronous crossing. In
+``shift`` mode ``scan_en`` is 1, every clock gate is forced on by its test
+enable, and ``clk`` runs at 100 MHz. In ``func`` mode ``scan_en`` is 0.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) a core path has 952 ps. Less 30 ps of
+setup uncertainty, 5% derate on cells and nets (about 45 ps), a flop's
+clock-to-output and setup (about 60 ps) and local skew (about 25 ps), about
+790 ps remain for logic. The macro's clock-to-output is 218 ps, or 240 ps with
+its 10% derate for a typical-only view, so its read data goes straight into a
+register. Placed timing at the slow corner, with scan flops, clock gates,
+derates and uncertainty in, must be within 5% of the period (WNS no worse than
+-48 ps) before the flow goes past placement. Hold is met at the fast corner.
+
+Port budgets count from the mean clock arrival at the port registers:
+380 ps on the DMA streams (west), 475 ps on the result stream (east) and
+1.05 ns on the AXI4-Lite port against the register clock (south). Scan ports
+have 1.05 ns in shift mode only.
+
+Floorplan
+---------
+
+The die is a 1.25:1 rectangle sized for 63% starting utilization. Data enters
+on the west, crosses the core and leaves on the east.
+
+The sixteen macros stand upright in two rows, flush with the north and south
+core edges. The west half holds the hyperedge banks (lanes 0 and 1 north,
+lanes 2 and 3 south), and the east half the vertex banks in the same order.
+The two macros of a bank face each other, the left one mirrored (MY), so both
+pin edges face the channel between them, where the lane's logic sits. Banks of
+neighbouring lanes stand back to back. Both rows use the same channel width, so
+the banks line up. The middle band holds the intake at the west, the issue unit
+and row registers at the centre and the drain at the east. A channel at the
+south centre holds the register port, the clock divider, the reset registers
+and the south pins.
+
+The 25 by 25 um keep-out for the process and thermal monitor is centred at 40%
+of the width and 35% of the height. It is a hard placement blockage with
+routing blocked on M1 to M3, so the routes that cross it use M4 and above.
+
+West and east pins are on M4 and M6, south pins on M5 and M7. Signal routing
+uses M1 to M7, and the power grid M8 and M9.
+
+Power grid
+----------
+
+Straps on M8 and M9 cover the core, reached from the cell rails through via
+stacks, and a macro grid on M5 joins the macros' M4 supply pins. Each rail is
+fed on M9 at points 50 um apart, as the chip's bump array feeds it. Static IR
+drop must stay within 3% on each rail with 2.0 mW added for every macro. The
+kit's technology LEF gives no resistance for M8 and M9, so the flow's own
+analysis takes 0.401 ohm per square for them, as for M7. That figure is an
+estimate.
+
+Scan and test
+-------------
+
+Every flip-flop is a scan flop, stitched into sixteen chains by location after
+the first global placement. The ASAP7 scan flop has no reset pin and only an
+inverted output, so resets are synchronous and chains invert. Each
+``scan_out`` bit is gated by ``scan_en``, so it is constant in functional mode.
+The clock gates' test enables take ``scan_en``.
+
+Memories
+--------
+
+Each ``fakeregfile_128x64`` has one read port and one write port, 128 words of
+64 bits, a bit write mask and separate read and write clocks, both on the core
+clock. The kit ships only a typical Liberty view and no usable model, so the
+project's model is written from the Liberty pin list. A read of a word written
+at the same edge returns X in that model, because the RTL must never rely on
+it. Figures that rest on the typical-only view are estimates, and the macro
+carries a 10% timing derate.
