@@ -323,8 +323,8 @@ contention. At the ports, with the intake and the issue otherwise idle and
 ``s_hlist_`` offering the hyperedge's list in advance, the dispatch register
 takes the id in byte ``i`` of an ``s_vinc_`` beat taken at edge ``A`` at edge
 ``A+2+i``, and ``s_hlist_`` takes the beat after the hyperedge's first id beat
-3 cycles after the issue register holds the first incidence. The hand-off is
-therefore the port interval less ``5+i``.
+1 cycle after the issue register holds the first incidence. The hand-off is
+therefore the port interval less ``3+i``.
 
 Resource conflicts
 ------------------

@@ -1,0 +1,382 @@
+Hexham-HAE microarchitecture notes
+==================================
+
+These notes describe the datapath as built: the lanes, the two row pools, the
+issue unit and the hyperedge hand-off. What is seen at the ports is specified in
+the interface specification, and these notes only add what the RTL does inside.
+
+Units and hierarchy
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_core_reset``
+     - ``hae_reset``
+     - core reset port register and one replica for each unit and lane
+   * - ``u_lite_clock_gate``
+     - ``hae_clock_gate``
+     - register clock, enabled by the registered ``lite_phase``
+   * - ``u_regs``
+     - ``hae_regs``
+     - AXI4-Lite registers and the core side of tile arming and flags
+   * - ``u_tile_control``
+     - ``hae_tile_control``
+     - tile start, tile size, start of the drain, ``STATUS.BUSY``
+   * - ``u_intake``
+     - ``hae_intake``
+     - ``s_vrow_`` port register, stage-1 row pool (``s1_bcast_row``),
+       ``s_vinc_`` buffer (``hae_stream_buffer``), unpack and dispatch
+       registers, ``s1_stall``
+   * - ``g_edge[l].u_lane``
+     - ``hae_edge_lane``
+     - clock gate, input queue (``hae_lane_queue``), read-modify-write pipe
+       (``hae_rmw_pipe`` with two ``hae_sram_2p`` and four ``hae_fp32_add``),
+       written bits, update counts, tracking reads
+   * - ``u_issue``
+     - ``hae_issue``
+     - ``s_hlist_`` buffer and list parser, stage-2 row pool
+       (``s2_bcast_row``), release test, issue register, ``s2_stall``
+   * - ``g_vertex[l].u_lane``
+     - ``hae_vertex_lane``
+     - clock gate, input queue, read-modify-write pipe, written bits, drain
+       read port
+   * - ``u_drain``
+     - ``hae_drain``
+     - result rows on ``m_vout_``
+
+Every lane runs on its own gated clock. The gate is enabled while an entry is
+pushed or queued, while any pipe stage, write history entry or tracking read is
+valid, during a drain read, and in the cycle of the tile-start clear. The macros
+take the ungated core clock.
+
+Lane pipeline
+-------------
+
+Both lane kinds use ``hae_rmw_pipe``. A lane takes its queue in order and issues
+the four beats of the head entry on consecutive cycles, one beat per cycle. An
+empty queue passes a pushed entry to the read address register in the cycle in
+which it is written. The table counts edges from the edge ``R`` that loads the
+beat's read address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Loaded at
+     - Work
+   * - IN
+     - before ``R``
+     - head of the queue, or the entry being pushed into an empty queue
+   * - RA
+     - ``R``
+     - read address and enable, beat address, store flag, pool pointer
+   * - RM
+     - ``R+1``
+     - the macro samples the read; the word is compared with the word in A3
+       and with history entry 0
+   * - RD
+     - ``R+2``
+     - read data register, the two forwarding flags, operand register loaded
+       from the row pool broadcast
+   * - A1 to A3
+     - ``R+3`` to ``R+5``
+     - four FP32 adders; a store beat passes the operand
+   * - WR
+     - ``R+6``
+     - A3 drives the macro write port; the write enters the history and is
+       seen by the stage-2 row pool
+
+The forwarding select in RD takes, newest first, history entry 0 (the write at
+``R+2``), history entry 1 (the write at ``R+1``) and the read data. These are
+exactly the writes at or after the read's sampling edge that the read cannot
+see. A word recurs at most once in four beats, so A1 to A3 never hold the word
+that is in RD, and no compare is built for them. An assertion in the pipe checks
+this. A row that recurs after five or six cycles is covered by history entry 1
+or by the macro itself.
+
+The first update of a row in a tile stores. The lane sets the row's written bit
+when the entry enters the queue and keeps the store flag in the entry, so that
+later entries of the same row add. The written bits are cleared at tile start.
+An entry that passes an empty queue is treated as a reading update for the read
+port and the backpressure logic, to keep the written-bit lookup off those
+paths. Its read is not used.
+
+The edge lane keeps an 8-bit update count for each of its 32 rows, saturating
+at 255. The count of a row is read and incremented from the A2 stage and written
+at the edge of the beat-3 write, which is safe because beat 3 of one row recurs
+at most every four cycles.
+
+Stage-1 row pool and dispatch
+-----------------------------
+
+The pool holds eight 256-bit BF16 rows (``s1_bcast_row``), written in vertex
+order through a one-hot write select. Packet ``v`` on ``s_vinc_`` uses the row
+of vertex ``v``. An entry is freed in order once its packet has been dispatched
+and no dispatch register, queue entry or operand stage of any edge lane points
+to it. ``s_vrow_tready`` is raised only when a free entry is certain two edges
+later. Each edge lane selects its 64-bit beat from the pool with a 32-to-1
+multiplexer into its operand register and widens it to FP32.
+
+The unpack register takes an ``s_vinc_`` beat from the buffer and hands the
+lowest kept id to the dispatch register in each cycle. An id at or above the
+tile size is dropped with ``ID_RANGE`` and costs one cycle. A packet with no ids
+also costs one cycle. ``s1_stall`` is a register, one copy per edge lane, set
+when any edge-lane queue will be full at the next edge. It holds the dispatch
+and unpack registers and the queue pushes.
+
+Stage 1 is finished when all ``N`` packets have been dispatched, the id buffer,
+unpack and dispatch registers are empty, and every edge lane has an empty queue
+and no update in RA to A3.
+
+Stage-2 row pool
+----------------
+
+Each bank has two 512-bit row registers. Hyperedge ``e`` always uses the
+register selected by ``e[2:0]`` (bank ``e[1:0]``, register ``e[2]``), so the two
+registers of a bank take the bank's hyperedges alternately in ascending order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - idle
+     - no hyperedge below the tile size is left for this register
+   * - init
+     - one cycle; the register looks up its row's written bit and count in the
+       edge lane
+   * - track
+     - captures writes and read data until its list is issued and no vertex
+       queue entry points to it; then it takes the hyperedge two rows on
+
+A register captures every stage-1 write of its row from the edge at which init
+ends, and its count copy takes the lane's count after that edge. A row whose
+written bit is clear starts with every beat present and a zero flag on every
+beat, so it is broadcast as +0.0 until a write replaces a beat. A row that was
+written starts with no beat present and asks its edge lane for reads of all four
+beats.
+
+One present bit per beat serves as the captured bit. A write sets it and always
+wins over read data at the same edge, and read data is taken only for a beat
+that is not present, so data read before or at the edge of a later write never
+overwrites that write. Each beat is read at most once per hyperedge, and read
+data carries its row, so a late read for a register that has moved on is
+discarded.
+
+The capture and read-data matches are made one cycle ahead, from the edge lane's
+A2 stage and from the tag of the read while it is in the macro, so that the
+128-bit load enables of the row registers and the release logic start from
+registers.
+
+The edge lane places tracking reads in read slots that its updates do not need:
+idle cycles and the beats of first updates, which store. When stage 2 waits on
+a list whose count condition holds but whose register still lacks beats, the
+lane gives the missing reads priority over its next reading update for those
+cycles.
+
+Release and issue
+-----------------
+
+``s_hlist_`` beats go through a buffer to a parser with a current list, a next
+list, an unpack register and a waiting register for the following id beat. The
+waiting register lets the next header reach the parser while the current list
+still has id beats to issue, so a header costs no issue cycle.
+
+A list is released when its row register tracks the list's hyperedge, every
+beat will be present after the edge, and either the count copy after the edge
+reaches or passes the degree or stage 1 is finished. Lists are released in
+order. The decision is registered one cycle ahead, so that the release register
+and the issue register change on consecutive edges. A released list whose count
+differs from its degree sets ``DEGREE_ERR``, and so does any beat-3 write to a
+hyperedge below the oldest unreleased list.
+
+The issue register takes the lowest kept vertex id of the unpack register in
+each cycle in which its list is released. ``s2_stall`` is a register, one copy
+per vertex lane, set when any vertex queue will be full at the next edge. It
+holds only the issue and unpack registers. The vertex queues, the lanes and the
+row register captures never stop for it.
+
+After the header of the oldest unreleased list, ``s_hlist_`` takes one more beat
+and then holds ``tready`` low until that list is released. A header whose list
+can be released when it arrives does not hold the port. Beats of the tile's last
+packet and of its last list are taken one at a time, because ``tready`` for the
+next beat is decided before the ``tlast`` of the current one is seen.
+
+Stage 2 is finished when all ``N`` lists have been parsed, the parser and issue
+registers are empty and every vertex lane has an empty queue and no update in
+flight. The drain starts when both stages are finished.
+
+Hand-off schedule
+-----------------
+
+Edges are counted from the edge at which the dispatch register takes the
+hyperedge's last stage-1 incidence, with the lane, the row register and the
+issue unit otherwise idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - dispatch register takes the last incidence of ``e``
+   * - 1
+     - lane queue entry written, read address of beat 0
+   * - 2 to 5
+     - macro reads beats 0 to 3
+   * - 3 to 6
+     - read data and forwarding, beats 0 to 3
+   * - 4 to 9
+     - A1 to A3 for the four beats
+   * - 7 to 10
+     - beats 0 to 3 written and captured by the row register; at 10 the count
+       copy reaches the degree
+   * - 10
+     - release register set (decided in the cycle before from the registered
+       capture of beat 3)
+   * - 11
+     - issue register holds the first stage-2 incidence of ``e``
+   * - 12
+     - ``s_hlist_`` takes the beat after ``e``'s first id beat
+
+At the ports the dispatch register takes byte ``i`` of an ``s_vinc_`` beat taken
+at edge ``A`` at edge ``A+2+i``: the port register at ``A``, the unpack
+register at ``A+1``. With these two offsets the hand-off is the port interval
+less ``3+i``.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Size
+     - Reason
+   * - lane input queue
+     - 4 entries, the head in progress included
+     - a lane takes 4 cycles an incidence, and evenly spread traffic brings one
+       incidence per 4 cycles in bursts of up to two; the degree-8 trace
+       filled all four entries once
+   * - stage-1 row pool
+     - 8 rows of 256 bits
+     - a row lives about 8 cycles from its write to its release when its
+       vertex has one id, plus 2 cycles until the port refills the entry; 8
+       rows sustain one incidence per cycle from two ids per vertex on
+   * - stage-2 row pool
+     - 2 rows of 512 bits per bank
+     - one register is read by queued incidences while the other tracks the
+       bank's next hyperedge
+   * - ``s_vinc_`` and ``s_hlist_`` buffers
+     - port register and 2 entries
+     - ``tready`` is decided one cycle ahead, so a full-rate stream needs one
+       entry beyond the port register and the second covers a stalled consumer
+   * - list parser
+     - current list, next header, unpack and waiting registers
+     - a list of up to two id beats is issued without a bubble at its end
+
+Decisions beyond the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decision
+     - Reason
+   * - no forwarding compare against A1 to A3
+     - a word recurs at most once in four beats, so the compare could never
+       match; an assertion checks it
+   * - written bit set as an entry enters the lane queue, store flag kept in
+       the entry
+     - keeps the 32-to-1 written-bit lookup off the issue path; the row
+       register's read decision only becomes more cautious
+   * - an entry passing an empty queue reads the bank even if it stores
+     - keeps the written-bit lookup off the read port and backpressure paths
+   * - counts saturate at 255
+     - a hyperedge can receive more updates than a degree can express, and
+       must still be flagged
+   * - counts and row register captures taken from A2, one cycle ahead
+     - the 128-bit load enables and the release test start from registers
+   * - row register chosen by ``e[2:0]``
+     - two registers per bank alternate in hyperedge order, so no search is
+       needed
+   * - one present bit per beat, no separate captured bit
+     - each beat is read at most once and a capture wins over read data
+   * - read data tagged with its row
+     - a read issued for a register's previous hyperedge can land after the
+       register has moved on
+   * - tracking reads take priority over the lane's updates only while stage 2
+       waits on them
+     - reads otherwise use only idle and store slots and cost stage 1 nothing
+   * - ``s2_stall`` covers full vertex queues only; the release is a separate
+       register
+     - the issue register still passes the last incidence of a list while the
+       next list waits
+   * - one beat after the header of the oldest unreleased list, except when
+       the list is releasable on arrival
+     - gives a fixed port offset for the hand-off and lets released lists
+       stream
+   * - last packet and last list taken one beat at a time
+     - ``tready`` must fall right after the tile's last beat
+   * - stage-1 pool freed in order, write select one-hot
+     - the pool is a ring in vertex order; the one-hot select keeps the
+       256-bit write enables to one gate
+   * - sparse ``tkeep`` taken lowest byte first
+     - byte ``i`` is dispatched at ``A+2+j``, with ``j`` its rank among the
+       kept bytes
+   * - an empty list waits for its release
+     - a later update of its hyperedge must still set ``DEGREE_ERR``
+   * - drain starts when both stages are finished
+     - a stage-1 packet still outstanding must not be taken into the next tile
+
+Trial figures
+-------------
+
+A throwaway harness drove small and full tiles through the RTL with the
+project's macro and clock-gate models, and checked every result row against
+integer-exact sums. Figures are measured at the ports as the interface
+specification defines them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trace
+     - Stage 1
+     - Stage 2
+   * - vertex ``v`` in hyperedges ``v`` to ``v+7``, degree 8, ids shuffled in
+       groups of four, stages overlapping
+     - 1.007
+     - 0.976
+   * - evenly spread, one id per vertex
+     - 0.815
+     -
+   * - evenly spread, two to four ids per vertex
+     - 1.02
+     -
+   * - evenly spread lists of one, two, three to nine ids, after stage 1
+     -
+     - 0.43, 0.82, 1.01
+   * - uniformly random banks, degree 8
+     - 0.76
+     -
+
+The hand-off measured 11 cycles on every hyperedge without contention, and at
+most 35 cycles in the overlapping degree-8 trace, where hyperedges complete two
+to three cycles apart.
+
+A trial synthesis at the slow corner gave about 103,000 cells and 21,900
+registers with registers free to merge, and about 106,000 cells with every
+register kept. Of these about 37,000 cells are the 32 adders and about 12,000
+the drain, against the plan's 85,000 in all.
+
+Open points
+-----------
+
+Lists of one or two ids reach only 0.43 and 0.82 incidences per cycle, because
+a row register is reused every eight lists and its reload takes longer than
+eight such lists. Vertices with a single id reach 0.82 on stage 1, limited by
+the eight pool rows. Both are outside the evenly spread degree-8 trace.

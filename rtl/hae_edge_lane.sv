@@ -1,0 +1,339 @@
+module hae_edge_lane
+  import hae_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic                 clk,
+  input  logic                 scan_en,
+  input  logic                 reset,
+  input  logic                 clear,
+
+  input  logic                 dispatch_valid,
+  input  logic [ID_BITS-1:0]   dispatch_id,
+  input  logic [POOL_BITS-1:0] dispatch_pointer,
+  input  logic                 s1_stall,
+  output logic                 full_next,
+  output logic                 stage1_idle,
+  output logic [POOL_ROWS-1:0] pool_references,
+  input  logic [255:0]         s1_bcast_row [POOL_ROWS],
+
+  output logic                 write_valid,
+  output logic [6:0]           write_address,
+  output logic [127:0]         write_data,
+  output logic                 write_next_valid,
+  output logic [6:0]           write_next_address,
+
+  input  logic [ROW_BITS-1:0]  query_row [2],
+  output logic                 query_written [2],
+  output logic [7:0]           query_count [2],
+
+  input  logic                 track_start [2],
+  input  logic [ROW_BITS-1:0]  track_row [2],
+  input  logic [3:0]           track_present [2],
+  input  logic                 track_urgent [2],
+  output logic                 track_valid,
+  output logic                 track_parity,
+  output logic [ROW_BITS-1:0]  track_data_row,
+  output logic [1:0]           track_beat,
+  output logic [127:0]         track_data
+);
+
+  localparam int ENTRY_BITS = 1 + ROW_BITS + POOL_BITS;
+
+  logic lane_clk;
+  logic lane_enable;
+
+  hae_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (lane_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  // input queue
+  logic                   push;
+  logic                   pop;
+  logic                   head_valid;
+  logic [ENTRY_BITS-1:0]  head_entry;
+  logic [ENTRY_BITS-1:0]  stored_head;
+  logic                   queue_empty;
+  logic [QUEUE_DEPTH-1:0] entry_valid;
+  logic [ENTRY_BITS-1:0]  entries [QUEUE_DEPTH];
+  logic [ROW_BITS-1:0]    head_row;
+  logic [POOL_BITS-1:0]   head_pointer;
+  logic                   head_store;
+  logic                   port_free;
+  logic [ROW_BITS-1:0]    push_row;
+  logic                   push_store;
+
+  // row state
+  logic [ROWS_PER_BANK-1:0] written;
+  logic [7:0]               count [ROWS_PER_BANK];
+
+  // the first update of a row in the tile stores; the written bit is set as it enters the queue
+  assign push = dispatch_valid && !s1_stall && (dispatch_id[LANE_BITS-1:0] == LANE_BITS'(LANE));
+  assign push_row = dispatch_id[ID_BITS-1:LANE_BITS];
+  assign push_store = !written[push_row];
+
+  hae_lane_queue #(
+    .ENTRY_BITS (ENTRY_BITS)
+  ) u_queue (
+    .clk         (lane_clk),
+    .reset       (reset),
+    .push        (push),
+    .push_entry  ({push_store, push_row, dispatch_pointer}),
+    .pop         (pop),
+    .head_valid  (head_valid),
+    .head_entry  (head_entry),
+    .stored_head (stored_head),
+    .empty       (queue_empty),
+    .full_next   (full_next),
+    .entry_valid (entry_valid),
+    .entries     (entries)
+  );
+
+  assign head_store = head_entry[ENTRY_BITS-1];
+
+  // An entry that passes an empty queue is treated as an update that reads, so that the
+  // written-bit lookup stays off the read port and backpressure paths. Its read is unused.
+  assign port_free = !queue_empty && stored_head[ENTRY_BITS-1];
+  assign head_row = head_entry[ENTRY_BITS-2:POOL_BITS];
+  assign head_pointer = head_entry[POOL_BITS-1:0];
+
+  // tracking read candidates
+  logic [3:0]          pending [2];
+  logic [ROW_BITS-1:0] pending_row [2];
+  logic [3:0]          candidates [2];
+  logic                any_candidate;
+  logic                urgent;
+
+  assign candidates[0] = pending[0] & ~track_present[0];
+  assign candidates[1] = pending[1] & ~track_present[1];
+  assign any_candidate = (candidates[0] != 4'h0) || (candidates[1] != 4'h0);
+  assign urgent = (track_urgent[0] && (candidates[0] != 4'h0)) || (track_urgent[1] && (candidates[1] != 4'h0));
+
+  // beat issue
+  logic [1:0] beat;
+  logic       hold;
+  logic       issue;
+
+  assign hold = urgent && !port_free;
+  assign issue = head_valid && !hold;
+  assign pop = (beat == 2'd3) && !hold;
+
+  always_ff @(posedge lane_clk) begin
+    if (reset) begin
+      beat <= 2'd0;
+    end else if (issue) begin
+      beat <= beat + 2'd1;
+    end
+  end
+
+  // tracking read in a slot that the update does not need
+  logic                aux;
+  logic                aux_parity;
+  logic [3:0]          aux_candidates;
+  logic [1:0]          aux_beat;
+  logic [3:0]          aux_taken;
+
+  assign aux = any_candidate && (!issue || port_free);
+  assign aux_parity = (candidates[0] == 4'h0) || (track_urgent[1] && (candidates[1] != 4'h0));
+  assign aux_candidates = candidates[aux_parity];
+
+  always_comb begin
+    aux_beat = 2'd3;
+    for (int k = 2; k >= 0; k--) begin
+      if (aux_candidates[k]) begin
+        aux_beat = 2'(k);
+      end
+    end
+  end
+
+  assign aux_taken = aux ? (4'b0001 << aux_beat) : 4'h0;
+
+  always_ff @(posedge lane_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (reset) begin
+        pending[p] <= 4'h0;
+      end else if (track_start[p]) begin
+        pending[p] <= 4'hf;
+      end else if (aux_parity == 1'(p)) begin
+        pending[p] <= candidates[p] & ~aux_taken;
+      end else begin
+        pending[p] <= candidates[p];
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (track_start[p]) begin
+        pending_row[p] <= track_row[p];
+      end
+    end
+  end
+
+  // read-modify-write pipeline and bank
+  logic         updates_pending;
+  logic         pipe_busy;
+  logic [127:0] operand;
+  logic [127:0] read_data;
+
+  hae_rmw_pipe u_pipe (
+    .clk             (clk),
+    .lane_clk        (lane_clk),
+    .reset           (reset),
+    .beat_valid      (issue),
+    .beat_store      (head_store),
+    .beat_read       (!port_free),
+    .beat_address    ({head_row, beat}),
+    .aux_read        (aux),
+    .aux_address     ({pending_row[aux_parity], aux_beat}),
+    .direct_read     (1'b0),
+    .direct_address  (7'h00),
+    .operand         (operand),
+    .read_data       (read_data),
+    .write_valid     (write_valid),
+    .write_address   (write_address),
+    .write_data      (write_data),
+    .write_next_valid   (write_next_valid),
+    .write_next_address (write_next_address),
+    .updates_pending (updates_pending),
+    .busy            (pipe_busy)
+  );
+
+  // operand from the stage-1 row pool, two edges after the read address
+  logic                 operand_ra_valid;
+  logic [POOL_BITS-1:0] operand_ra_pointer;
+  logic [1:0]           operand_ra_beat;
+  logic                 operand_rm_valid;
+  logic [POOL_BITS-1:0] operand_rm_pointer;
+  logic [1:0]           operand_rm_beat;
+  logic [255:0]         operand_row;
+  logic [63:0]          operand_bf16;
+
+  always_ff @(posedge lane_clk) begin
+    if (reset) begin
+      operand_ra_valid <= 1'b0;
+      operand_rm_valid <= 1'b0;
+    end else begin
+      operand_ra_valid <= issue;
+      operand_rm_valid <= operand_ra_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    operand_ra_pointer <= head_pointer;
+    operand_ra_beat <= beat;
+    operand_rm_pointer <= operand_ra_pointer;
+    operand_rm_beat <= operand_ra_beat;
+  end
+
+  assign operand_row = s1_bcast_row[operand_rm_pointer];
+
+  always_ff @(posedge lane_clk) begin
+    operand_bf16 <= operand_row[64*operand_rm_beat +: 64];
+  end
+
+  // widen bf16 to fp32
+  for (genvar j = 0; j < 4; j++) begin : g_widen
+    assign operand[32*j +: 32] = {operand_bf16[16*j +: 16], 16'h0000};
+  end
+
+  // pool rows still needed by this lane
+  always_comb begin
+    pool_references = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (entry_valid[i]) begin
+        pool_references[entries[i][POOL_BITS-1:0]] = 1'b1;
+      end
+    end
+    if (operand_ra_valid) begin
+      pool_references[operand_ra_pointer] = 1'b1;
+    end
+    if (operand_rm_valid) begin
+      pool_references[operand_rm_pointer] = 1'b1;
+    end
+  end
+
+  // written bits and update counts. The count of a row is read and incremented from the a2
+  // stage, one cycle ahead of the beat-3 write, because a row's beat 3 recurs at most every
+  // four cycles.
+  logic                count_step;
+  logic [ROW_BITS-1:0] count_row;
+  logic [7:0]          count_value;
+  logic [7:0]          count_current;
+
+  assign count_current = count[write_next_address[6:2]];
+
+  always_ff @(posedge lane_clk) begin
+    if (reset) begin
+      count_step <= 1'b0;
+    end else begin
+      count_step <= write_next_valid && (write_next_address[1:0] == 2'd3);
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    count_row <= write_next_address[6:2];
+    count_value <= (count_current == 8'hff) ? 8'hff : count_current + 8'd1;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (clear) begin
+      written <= '0;
+    end else if (push) begin
+      written[push_row] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    for (int r = 0; r < ROWS_PER_BANK; r++) begin
+      if (clear) begin
+        count[r] <= 8'h00;
+      end else if (count_step && (count_row == ROW_BITS'(r))) begin
+        count[r] <= count_value;
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_query
+    assign query_written[p] = written[query_row[p]];
+    assign query_count[p] = count[query_row[p]];
+  end
+
+  // tracking reads: the tag is given while the macro reads, the data follows in rd
+  logic                aux_ra_valid;
+  logic                aux_ra_parity;
+  logic [ROW_BITS-1:0] aux_ra_row;
+  logic [1:0]          aux_ra_beat;
+
+  always_ff @(posedge lane_clk) begin
+    if (reset) begin
+      aux_ra_valid <= 1'b0;
+      track_valid <= 1'b0;
+    end else begin
+      aux_ra_valid <= aux;
+      track_valid <= aux_ra_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    aux_ra_parity <= aux_parity;
+    aux_ra_row <= pending_row[aux_parity];
+    aux_ra_beat <= aux_beat;
+    track_parity <= aux_ra_parity;
+    track_data_row <= aux_ra_row;
+    track_beat <= aux_ra_beat;
+  end
+
+  assign track_data = read_data;
+
+  assign stage1_idle = queue_empty && !updates_pending;
+
+  // lane clock runs while any register of the lane can change
+  assign lane_enable = push || !queue_empty || pipe_busy || clear
+                    || (pending[0] != 4'h0) || (pending[1] != 4'h0)
+                    || track_start[0] || track_start[1];
+
+endmodule

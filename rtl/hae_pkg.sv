@@ -1,0 +1,24 @@
+package hae_pkg;
+
+  // sizing
+  localparam int LANES = 4;
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int ROWS_PER_BANK = 32;
+  localparam int ROW_BITS = 5;
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int TILE_MAX = LANES * ROWS_PER_BANK;
+  /* verilator lint_on UNUSEDPARAM */
+  localparam int ID_BITS = LANE_BITS + ROW_BITS;
+
+  // lane input queue, head entry included
+  localparam int QUEUE_DEPTH = 4;
+
+  // stage-1 row pool
+  localparam int POOL_ROWS = 8;
+  localparam int POOL_BITS = $clog2(POOL_ROWS);
+
+  // stage-2 row pool: two row registers per bank, picked by bit LANE_BITS of the hyperedge id
+  localparam int SLOTS = 2 * LANES;
+  localparam int SLOT_BITS = LANE_BITS + 1;
+
+endpackage

@@ -1,0 +1,204 @@
+module hae_vertex_lane
+  import hae_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic                 clk,
+  input  logic                 scan_en,
+  input  logic                 reset,
+  input  logic                 clear,
+
+  input  logic                 issue_valid,
+  input  logic [ID_BITS-1:0]   issue_id,
+  input  logic [SLOT_BITS-1:0] issue_slot,
+  input  logic                 s2_stall,
+  output logic                 full_next,
+  output logic                 stage2_idle,
+  output logic [SLOTS-1:0]     slot_references,
+  input  logic [511:0]         s2_bcast_row [SLOTS],
+  input  logic [3:0]           s2_bcast_zero [SLOTS],
+
+  input  logic                 drain_request,
+  input  logic [ROW_BITS-1:0]  drain_row,
+  input  logic [1:0]           drain_beat,
+  output logic [127:0]         drain_data,
+  output logic                 drain_data_valid,
+  output logic [ROWS_PER_BANK-1:0] row_written
+);
+
+  localparam int ENTRY_BITS = 1 + ROW_BITS + SLOT_BITS;
+
+  logic lane_clk;
+  logic lane_enable;
+
+  hae_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (lane_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  // input queue
+  logic                   push;
+  logic                   pop;
+  logic                   head_valid;
+  logic [ENTRY_BITS-1:0]  head_entry;
+  logic [ENTRY_BITS-1:0]  stored_head;
+  logic                   queue_empty;
+  logic [QUEUE_DEPTH-1:0] entry_valid;
+  logic [ENTRY_BITS-1:0]  entries [QUEUE_DEPTH];
+  logic [ROW_BITS-1:0]    head_row;
+  logic [SLOT_BITS-1:0]   head_slot;
+  logic                   head_store;
+  logic [ROW_BITS-1:0]    push_row;
+  logic                   push_store;
+
+  // the first update of a row in the tile stores; the written bit is set as it enters the queue
+  assign push = issue_valid && !s2_stall && (issue_id[LANE_BITS-1:0] == LANE_BITS'(LANE));
+  assign push_row = issue_id[ID_BITS-1:LANE_BITS];
+  assign push_store = !row_written[push_row];
+
+  hae_lane_queue #(
+    .ENTRY_BITS (ENTRY_BITS)
+  ) u_queue (
+    .clk         (lane_clk),
+    .reset       (reset),
+    .push        (push),
+    .push_entry  ({push_store, push_row, issue_slot}),
+    .pop         (pop),
+    .head_valid  (head_valid),
+    .head_entry  (head_entry),
+    .stored_head (stored_head),
+    .empty       (queue_empty),
+    .full_next   (full_next),
+    .entry_valid (entry_valid),
+    .entries     (entries)
+  );
+
+  assign head_store = head_entry[ENTRY_BITS-1];
+  assign head_row = head_entry[ENTRY_BITS-2:SLOT_BITS];
+  assign head_slot = head_entry[SLOT_BITS-1:0];
+
+  // beat issue
+  logic [1:0] beat;
+
+  assign pop = beat == 2'd3;
+
+  always_ff @(posedge lane_clk) begin
+    if (reset) begin
+      beat <= 2'd0;
+    end else if (head_valid) begin
+      beat <= beat + 2'd1;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (clear) begin
+      row_written <= '0;
+    end else if (push) begin
+      row_written[push_row] <= 1'b1;
+    end
+  end
+
+  // read-modify-write pipeline and bank
+  logic         pipe_busy;
+  logic         updates_pending;
+  logic [127:0] operand;
+  logic [127:0] read_data;
+
+  hae_rmw_pipe u_pipe (
+    .clk             (clk),
+    .lane_clk        (lane_clk),
+    .reset           (reset),
+    .beat_valid      (head_valid),
+    .beat_store      (head_store),
+    .beat_read       (queue_empty || !stored_head[ENTRY_BITS-1]),
+    .beat_address    ({head_row, beat}),
+    .aux_read        (1'b0),
+    .aux_address     (7'h00),
+    .direct_read     (drain_request),
+    .direct_address  ({drain_row, drain_beat}),
+    .operand         (operand),
+    .read_data       (read_data),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .write_valid     (),
+    .write_address   (),
+    .write_data      (),
+    .write_next_valid   (),
+    .write_next_address (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .updates_pending (updates_pending),
+    .busy            (pipe_busy)
+  );
+
+  // operand from the stage-2 row pool, two edges after the read address
+  logic                 operand_ra_valid;
+  logic [SLOT_BITS-1:0] operand_ra_slot;
+  logic [1:0]           operand_ra_beat;
+  logic                 operand_rm_valid;
+  logic [SLOT_BITS-1:0] operand_rm_slot;
+  logic [1:0]           operand_rm_beat;
+  logic [511:0]         operand_row;
+  logic [3:0]           operand_zero;
+
+  always_ff @(posedge lane_clk) begin
+    if (reset) begin
+      operand_ra_valid <= 1'b0;
+      operand_rm_valid <= 1'b0;
+    end else begin
+      operand_ra_valid <= head_valid;
+      operand_rm_valid <= operand_ra_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    operand_ra_slot <= head_slot;
+    operand_ra_beat <= beat;
+    operand_rm_slot <= operand_ra_slot;
+    operand_rm_beat <= operand_ra_beat;
+  end
+
+  assign operand_row = s2_bcast_row[operand_rm_slot];
+  assign operand_zero = s2_bcast_zero[operand_rm_slot];
+
+  always_ff @(posedge lane_clk) begin
+    operand <= operand_zero[operand_rm_beat] ? 128'h0 : operand_row[128*operand_rm_beat +: 128];
+  end
+
+  // row registers still needed by this lane
+  always_comb begin
+    slot_references = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (entry_valid[i]) begin
+        slot_references[entries[i][SLOT_BITS-1:0]] = 1'b1;
+      end
+    end
+    if (operand_ra_valid) begin
+      slot_references[operand_ra_slot] = 1'b1;
+    end
+    if (operand_rm_valid) begin
+      slot_references[operand_rm_slot] = 1'b1;
+    end
+  end
+
+  // drain reads go straight to the macro and return through rd
+  logic drain_read_sampled;
+
+  always_ff @(posedge lane_clk) begin
+    if (reset) begin
+      drain_read_sampled <= 1'b0;
+      drain_data_valid <= 1'b0;
+    end else begin
+      drain_read_sampled <= drain_request;
+      drain_data_valid <= drain_read_sampled;
+    end
+  end
+
+  assign drain_data = read_data;
+
+  assign stage2_idle = queue_empty && !updates_pending;
+
+  assign lane_enable = push || !queue_empty || pipe_busy || clear
+                    || drain_request || drain_read_sampled || drain_data_valid;
+
+endmodule
