@@ -1,0 +1,38 @@
+source flow/settings.tcl
+source flow/open.tcl
+open_stage 2_floorplan
+
+# first global placement, then the chains are stitched by location
+global_placement -timing_driven -density $place_density
+write_db $build_dir/3_1_global.odb
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place_density
+
+# repair and legalisation
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# placed timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > $build_dir/3_place_paths.rpt
+puts "place: setup worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+report_wns
+report_tns
+report_worst_slack -max
+report_design_area
+report_cell_usage
+
+# static drop with 2.0 mW in each macro, fed at the bump points
+foreach inst [get_cells -filter "ref_name == $macro_cell"] {
+  set_pdnsim_inst_power -inst [get_full_name $inst] -power 0.002 -corner ss
+}
+report_power -corner ss
+foreach net_name {VDD VSS} {
+  analyze_power_grid -net $net_name -corner ss -vsrc $build_dir/power_sources_$net_name.csv \
+    -voltage_file $build_dir/3_place_ir_$net_name.csv
+}
+
+save_stage 3_place

@@ -1,0 +1,27 @@
+#!/bin/sh
+set -e
+build=${1:-build/hexham_hae}
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+# one left bank macro turned from MY to R0 and one flop moved into the keep-out
+python3 - "$build/3_place.def" "$work/damaged.def" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+text = re.sub(r"(fakeregfile_128x64 \+ FIXED \( \d+ \d+ \)) FN ;", r"\1 N ;", text, count=1)
+keepout = re.search(r"- PLACEMENT RECT \( (\d+) (\d+) \)", text)
+text = re.sub(r"(SDFHx1_ASAP7_75t_R \+ PLACED \()( \d+ \d+ )(\))",
+              lambda m: f"{m.group(1)} {int(keepout.group(1)) + 5000} {int(keepout.group(2)) + 5130} {m.group(3)}",
+              text, count=1)
+open(sys.argv[2], "w").write(text)
+PYTHON
+if python3 scripts/check_floorplan.py --build "$build" --placed "$work/damaged.def" > "$work/check.txt"; then
+  echo "the check passed a damaged layout"
+  exit 1
+fi
+cat "$work/check.txt"
+grep -q "^FAIL  no cell or macro in the keep-out (1 found" "$work/check.txt"
+grep -q "^FAIL  edge bank [0-3]: R0 at" "$work/check.txt"
+echo "the check failed on the damaged layout, as it must"
