@@ -1,0 +1,147 @@
+TOP = hexham_hae
+BUILD = build/$(TOP)
+LOGS = $(BUILD)/logs
+CONFIG = signoff/$(TOP).toml
+FUNC_SDC = constraints/$(TOP)_func.sdc
+SHIFT_SDC = constraints/$(TOP)_shift.sdc
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export FLOW_BUILD_DIR = $(BUILD)
+export FLOW_NETLIST = $(BUILD)/synth.v
+export FLOW_SDC = $(FUNC_SDC)
+
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES := $(call design,d["files"])
+BENCH_TOP := $(call design,[d["bench"]["top"]])
+BENCH_FILES := $(call design,d["bench"]["files"])
+BENCH_RUNS := $(call design,[arg.replace("+test=", "") for arg in d["bench"]["plusargs"]])
+
+include tools/tools.mk
+
+.PHONY: all model rtl-lint sim synth floorplan place cts route gds views equivalence early check signoff ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: gds views
+
+$(BUILD) $(LOGS):
+	mkdir -p $@
+
+# A stage is redone when the content of its inputs changes, not their dates: each stage's .inputs file holds
+# the hashes of its input files and its command, and is rewritten only when these change.
+# $(call stage_inputs,STAGE,FILES,COMMAND,EARLIER)
+define stage_inputs
+$(BUILD)/$(1).inputs: FORCE $(4) | $(LOGS)
+	@{ sha256sum $(2); printf '%s\n' '$(subst ','\'',$(3))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# models of the protocols, outside CI
+include model/Makefile-fragment
+
+# RTL
+rtl-lint: | $(LOGS)
+	$(LINT_RUN) > $(LOGS)/lint.log 2>&1 || { cat $(LOGS)/lint.log; exit 1; }
+	verilator --lint-only --top-module $(TOP) $(LINT_MODELS) $(RTL_FILES) \
+		> $(LOGS)/verilator_lint.log 2>&1 || { cat $(LOGS)/verilator_lint.log; exit 1; }
+
+sim: $(addprefix $(BUILD)/sim/,$(addsuffix .log,$(BENCH_RUNS)))
+
+$(eval $(call stage_inputs,sim,design.json $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) tools/tools.mk,$(call SIM_RUN,,)))
+
+$(BUILD)/sim/%.log: $(BUILD)/sim.inputs
+	mkdir -p $(BUILD)/sim
+	$(call SIM_RUN,+test=$*,$@.new) || { cat $@.new; exit 1; }
+	tail -n 1 $@.new | grep -qx 'BENCH PASS' || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# synthesis
+synth: $(BUILD)/synth.done
+
+$(eval $(call stage_inputs,synth,design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_INPUTS) tools/tools.mk,$(SYNTH_RUN)))
+
+$(BUILD)/synth.done: $(BUILD)/synth.inputs
+	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -n 40 $(LOGS)/synth.log; exit 1; }
+	touch $@
+
+# layout: each stage script reads the database of the stage before it under $(BUILD) and writes its own
+FLOW_COMMON = flow/settings.tcl flow/open.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
+pnr = $(PNR) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null || { tail -n 40 $(LOGS)/$(1).log; exit 1; }
+
+floorplan: $(BUILD)/floorplan.done
+$(eval $(call stage_inputs,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FLOW_COMMON),$(PNR),$(BUILD)/synth.done))
+$(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs
+	$(call pnr,floorplan)
+	$(call pnr,scan_swap)
+	$(call pnr,pdn)
+	touch $@
+
+place: $(BUILD)/place.done
+$(eval $(call stage_inputs,place,$(BUILD)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(PNR),$(BUILD)/floorplan.done))
+$(BUILD)/place.done: $(BUILD)/place.inputs
+	$(call pnr,place)
+	touch $@
+
+cts: $(BUILD)/cts.done
+$(eval $(call stage_inputs,cts,$(BUILD)/3_place.odb flow/cts.tcl $(FLOW_COMMON),$(PNR),$(BUILD)/place.done))
+$(BUILD)/cts.done: $(BUILD)/cts.inputs
+	$(call pnr,cts)
+	touch $@
+
+route: $(BUILD)/route.done
+$(eval $(call stage_inputs,route,$(BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON),$(PNR),$(BUILD)/cts.done))
+$(BUILD)/route.done: $(BUILD)/route.inputs
+	$(call pnr,route)
+	touch $@
+
+# the GDS merge
+gds: $(BUILD)/gds.done
+$(eval $(call stage_inputs,gds,$(BUILD)/final.def flow/gds.py,python3 flow/gds.py,$(BUILD)/route.done))
+$(BUILD)/gds.done: $(BUILD)/gds.inputs
+	python3 flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds > $(LOGS)/gds.log 2>&1 || { tail -n 40 $(LOGS)/gds.log; exit 1; }
+	touch $@
+
+# hand-off views; each corner's timing view is written in a session of its own
+VIEW_CORNERS = ss tt ff
+views: $(BUILD)/views.done
+$(eval $(call stage_inputs,views,$(BUILD)/final.def flow/views.tcl $(FLOW_COMMON),$(PNR),$(BUILD)/route.done))
+$(BUILD)/views.done: $(BUILD)/views.inputs
+	for corner in $(VIEW_CORNERS); do \
+		FLOW_CORNER=$$corner $(PNR) -log $(LOGS)/views_$$corner.log flow/views.tcl > /dev/null \
+			|| { tail -n 40 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# equivalence of a netlist with the RTL; the checker refuses paths through links, so it runs in the real folder
+EQUIV_NETLIST ?= $(BUILD)/synth.v
+EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equivalence
+equivalence: $(BUILD)/synth.done
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
+	python3 tools/strip_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(TOP) scan_out
+	$(EQUIV_REF) > $(LOGS)/equivalence_ref.log 2>&1 || { cat $(LOGS)/equivalence_ref.log; exit 1; }
+	$(EQUIV_JOB)
+	$(EQUIV_RUN) > $(abspath $(LOGS))/equivalence.log 2>&1 || { tail -n 20 $(abspath $(LOGS))/equivalence.log; exit 1; }
+	tail -n 1 $(LOGS)/equivalence.log
+
+# sign-off: constraints on the last layout (or the netlist), the sources, and the whole run
+EARLY_STAGE ?= place
+early_input = $(BUILD)/$(or $(word 2,$(subst :, ,$(filter $(1):%,synth:synth.v floorplan:2_floorplan.def \
+	place:3_place.def cts:4_cts.def route:5_route.def))),unknown_stage_$(1))
+early: $(BUILD)/$(EARLY_STAGE).done
+	signoff run $(CONFIG) --early $(call early_input,$(EARLY_STAGE))
+
+check:
+	signoff run $(CONFIG) --only lock,design,bench
+
+signoff: gds views
+	signoff run $(CONFIG)
+
+# what CI runs: the sources' checks, the flow as far as its scripts have landed, and equivalence of its last netlist
+CI_LAST_STAGE ?= synth
+ci: check rtl-lint $(CI_LAST_STAGE)
+	$(MAKE) early EARLY_STAGE=$(CI_LAST_STAGE)
+	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/$(if $(filter route,$(CI_LAST_STAGE)),final.v,synth.v)
+
+clean:
+	rm -rf $(BUILD)
