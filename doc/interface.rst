@@ -243,7 +243,8 @@ its write has no effect. Listed addresses answer ``OKAY``.
      - read, write
      - 0
      - ``[7:0]`` size of the last accepted write. A write with ``wstrb[0]`` set
-       arms a tile (see Tile sequence).
+       arms a tile of size ``wdata[7:0]`` (see Tile sequence), and the other
+       bits of ``wdata`` are ignored.
    * - 0x04
      - ``STATUS``
      - read
@@ -256,8 +257,9 @@ its write has no effect. Listed addresses answer ``OKAY``.
      - ``[0]`` SIZE_ERR, ``[1]`` ID_RANGE, ``[2]`` DEGREE_ERR, ``[3]`` VROW_LAST,
        ``[4]`` HLIST_ID
 
-Unlisted bits read 0. A flag that is set in the same cycle as it is cleared
-stays set.
+Unlisted bits read 0. A write to ``STATUS`` answers ``OKAY`` and changes
+nothing. A flag clear acts at the core edge after the write is taken, and a
+flag that is set in the same cycle as it is cleared stays set.
 
 The port takes a write when ``awvalid`` and ``wvalid`` are both high, raising
 ``awready`` and ``wready`` together, and answers on ``b`` before it takes another.
@@ -287,16 +289,21 @@ channel state. Each reset acts alone, and the other domain keeps running.
      - The core runs from edge ``u+2``. Its input streams stay closed until a
        tile is armed.
    * - core in reset, register port running
-     - ``STATUS`` reads CORE_RESET = 1. ``awready`` and ``wready`` stay low, so no
-       write is taken while the core cannot act on it. Reads are answered.
-       Writes are taken again from the third register clock edge after
-       CORE_RESET reads 0.
+     - ``STATUS`` reads CORE_RESET = 1. ``awready`` and ``wready`` are low from
+       core edge ``t+3`` until the core is out of reset, so no write is taken
+       while the core cannot act on it, and the held write is taken once the
+       core runs. A size write taken before core edge ``t+2`` arms a tile that
+       the reset then clears, like any armed tile. One taken at ``t+2``, as the
+       core's logic enters reset, arms its tile once the core runs again. Reads
+       are answered throughout.
    * - ``s_axil_aresetn`` first sampled low at register edge ``t``
      - From register edge ``t+1`` the five AXI4-Lite ready and valid outputs are
-       low, and any answer not yet given is dropped. The core keeps its armed
-       tile, its running tile and its flags.
+       low, and any answer not yet given is dropped. A size write taken at
+       edge ``t+1`` still arms its tile, but its answer is dropped. The core
+       keeps its armed tile, its running tile and its flags.
    * - ``s_axil_aresetn`` first sampled high at register edge ``u``
-     - Transfers are taken from register edge ``u+2``.
+     - The ready outputs rise at register edge ``u+2``, so the first transfer
+       completes at edge ``u+3``.
 
 Scan
 ----

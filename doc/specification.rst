@@ -25,8 +25,27 @@ Sizing parameter
 accepted range is 2 to 4, but 3 is not built because the lane and the bank row
 are bit fields of an id (lane ``e[1:0]``, row ``e[6:2]``). ``LANES`` would be 2
 only if the first synthesis at 4 gave more than 110,000 cells, the most that
-sign-off fits on this machine in one level. The first synthesis and its cell
-count are recorded in the run table.
+sign-off fits on this machine in one level. The first synthesis at 4 gave
+103,078 cells, so ``LANES`` stays 4.
+
+The planned size of about 85,000 cells is corrected to the synthesized one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells, first synthesis
+   * - 32 FP32 adders
+     - about 37,000
+   * - Drain, three row buffers for one row per cycle
+     - about 12,000
+   * - Lanes without their adders, intake, issue, registers
+     - about 54,000
+   * - Total, with 21,966 flip-flops, 16 macros and 9 clock gates
+     - 103,078
+
+The standard-cell area is 15,113 um2 before the scan swap and 16,715 um2
+after it, and the macros add 4,494 um2. SLVT cells are not used.
 
 Units
 -----
@@ -116,9 +135,12 @@ A beat of one row returns every four cycles when a hub hyperedge recurs back to
 back, and after five or six cycles when the lane has idled in between. The
 writes made at the edge that samples a read and at the next edge are in no
 pipeline register by the time that read is in RD. Each lane therefore keeps its
-last two writes in a write history, and the forwarding compare covers A1 to A3
-and the history, newest first. Nothing stalls on a repeated row. The model
-checking notes show that removing either history entry loses an update.
+last two writes in a write history, and the forwarding select takes, newest
+first, history entry 0, history entry 1 and the read data. A word recurs at most
+once in four beats, so A1 to A3 never hold the word that is in RD, and no
+compare is built for them; an assertion in the pipe checks it. Nothing stalls on
+a repeated row. The model checking notes show that removing either history
+entry loses an update.
 
 Stage-2 row pool and release
 ----------------------------
@@ -184,7 +206,7 @@ Long nets
      - dispatch, pool and skid registers, several hundred loads
    * - ``s2_stall``
      - stage-2 issue enable in ``hae_issue``, one copy per vertex lane
-     - issue state and the lanes' enables, about 1,000 loads
+     - issue and unpack registers and the vertex queue pushes, about 100 loads
    * - ``s1_bcast_row``
      - 256-bit stage-1 row pool
      - four hyperedge lanes
@@ -193,7 +215,9 @@ Long nets
      - four vertex lanes
 
 Both stall enables are computed one cycle ahead from registered state and
-replicated, one copy per lane. Both broadcasts are register to register in one
+replicated, one copy per lane. ``s2_stall`` stops new issue only, so the vertex
+queues, the lanes and the row captures never wait for it, and the release
+decision is a register of its own, also computed one cycle ahead. Both broadcasts are register to register in one
 cycle. The registers keep these names, so the hand-off report finds them by
 query in the routed database.
 
@@ -248,6 +272,38 @@ Floorplan
 The die is a 1.25:1 rectangle sized for 63% starting utilization. Data enters
 on the west, crosses the core and leaves on the east.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells after the scan swap
+     - 16,715 um2
+   * - Sixteen macros of 8.36 by 33.6 um
+     - 4,494 um2
+   * - Core for 63%
+     - 33,665 um2
+   * - Core height, square root of 33,665 / 1.25, in 0.27 um rows
+     - 608 rows, 164.16 um
+   * - Core width, 1.25 times the height, in 0.054 um sites
+     - 205.20 um
+   * - Core margins (x, y)
+     - 2.70 um, 2.16 um
+   * - Die
+     - 210.60 by 168.48 um, 35,482 um2
+   * - Starting utilization
+     - 62.96%
+   * - Bank channel, (205.20 - 8 x 8.36 - 2 x 0.036 - 20.0) / 4
+     - 29.54 um
+   * - Centre channel (the remainder)
+     - 20.10 um
+   * - Middle band, 164.16 - 2 x 33.6
+     - 97.0 um
+
+The two gaps of 0.036 um keep the M1 to M3 obstructions of back-to-back macros
+apart. The die is larger than the plan's estimate of 185 by 148 um because the
+netlist is.
+
 The sixteen macros stand upright in two rows, flush with the north and south
 core edges. The west half holds the hyperedge banks (lanes 0 and 1 north,
 lanes 2 and 3 south), and the east half the vertex banks in the same order.
@@ -260,7 +316,8 @@ south centre holds the register port, the clock divider, the reset registers
 and the south pins.
 
 The 25 by 25 um keep-out for the process and thermal monitor is centred at 40%
-of the width and 35% of the height. It is a hard placement blockage with
+of the width and 35% of the height, at (84.24, 58.97) um, 10.7 um above the
+south macro row. It is a hard placement blockage with
 routing blocked on M1 to M3, so the routes that cross it use M4 and above.
 
 West and east pins are on M4 and M6, south pins on M5 and M7. Signal routing
@@ -276,6 +333,37 @@ drop must stay within 3% on each rail with 2.0 mW added for every macro. The
 kit's technology LEF gives no resistance for M8 and M9, so the flow's own
 analysis takes 0.401 ohm per square for them, as for M7. That figure is an
 estimate.
+
+The budget is 3% of 0.7 V, 21 mV on each rail. The flow's estimate on the placed
+design, at default switching activity, is 54 mW in the cells and 2.0 mW in each
+macro, 86 mW in all, or 123 mA on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Choice
+     - Reason
+   * - M9 straps
+     - 1.6 um wide, 5.44 um apart for each net
+     - under the 1.805 um width of the two-cut rule, and 5.44 + 1.6 um is less
+       than the 8.36 um macro width, so both rails cross every macro and channel
+   * - M8 straps
+     - 0.08 um wide, one for each net between every pair of rails
+     - the rails' via stacks keep their spacing to them
+   * - Via stacks
+     - two cuts a level, at every crossing of a rail and an M9 strap of its net
+     - about 44 ohm a stack, 4 uA a stack
+   * - Macro grid
+     - M5 straps 0.216 um wide, 1.944 um apart, over the macros' M4 supply pins
+     - joined to M8
+   * - Feed points
+     - a bump every 50 um for each net, the nets offset by half a pitch
+     - a bump is a 16 um pad that joins the M9 straps of its net beneath it
+
+The pad of 16 um is an assumption about the chip's bump array. With one feed
+point at the centre of each bump instead, the placed design drops 1.46% on VDD
+and 1.75% on VSS, against 0.89% and 1.02% with the pads.
 
 Scan and test
 -------------
@@ -296,3 +384,57 @@ project's model is written from the Liberty pin list. A read of a word written
 at the same edge returns X in that model, because the RTL must never rely on
 it. Figures that rest on the typical-only view are estimates, and the macro
 carries a 10% timing derate.
+
+Port environment
+----------------
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R``, the port buffer of the
+neighbouring block or of the chip's controllers, and ``clk`` by the same cell
+at the leaf of the chip's clock tree. Each output drives the receiving port
+buffer (about 0.5 fF) and the wire to it, at about 0.19 fF per um on M4 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Delay (max, min)
+     - Output load
+   * - ``s_vrow_*``, ``s_vinc_*``, ``s_hlist_*``
+     - west, neighbour adjacent (about 20 um of wire)
+     - ``core_clk``
+     - 380 ps, 0
+     - 5 fF
+   * - ``m_vout_*``
+     - east, vector unit across a channel (about 50 um)
+     - ``core_clk``
+     - 475 ps, 0
+     - 10 fF
+   * - ``s_axil_*``
+     - south
+     - ``lite_clk``
+     - 1.05 ns, 0
+     - 10 fF
+   * - ``rst_n``, ``lite_phase``
+     - south
+     - ``core_clk``
+     - 475 ps, 0
+     -
+   * - ``scan_in``, ``scan_out``
+     - south
+     - ``scan_clk``, shift mode only
+     - 1.05 ns, 0
+     - 10 fF
+
+``rst_n`` and ``lite_phase`` come from the chip's reset and clock controllers
+and go straight into a port register, so half of the core period is given to
+the outside. In shift mode every functional port is timed against
+``scan_clk`` with the scan ports' 1.05 ns, because the tester drives and
+samples all pins at the shift rate.
+
+In functional mode ``scan_en`` is held at 0. Stitching puts an AND with
+``scan_en`` before each ``scan_out``, so ``scan_out`` is constant 0 and has no
+timed path. ``scan_in`` reaches only the scan inputs of the first flop of each
+chain, which ``scan_en`` deselects, and is held at 0 in functional timing so
+that the shift budget, which does not fit in the core period, times no path.

@@ -202,9 +202,16 @@ module hae_regs (
   logic clear_seen;
   logic clear_request;
 
-  // the seen copies always follow their toggles, so that neither reset looks like a request
+  // the seen copies follow their toggles, so that a register port reset never looks like a request. while
+  // the core alone is in reset the arm copy holds, and a size write taken as the reset began arms afterwards
+  logic lite_resetting;
+
+  assign lite_resetting = lite_reset[0] || lite_reset_late;
+
   always_ff @(posedge clk) begin
-    arm_seen <= arm_toggle;
+    if (!core_reset || lite_resetting) begin
+      arm_seen <= arm_toggle;
+    end
     clear_seen <= clear_toggle;
   end
 
