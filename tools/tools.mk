@@ -53,3 +53,6 @@ EQUIV_INPUTS = tools/eqcheck.yaml tools/strip_ports.py
 
 # the tree builder's own options, read by flow/cts.tcl
 export FLOW_CTS_HOOK = tools/hooks/cts.tcl
+
+# an own check's bench, four-state from X: $(SIMULATE) TOP FILES... PLUSARGS
+SIMULATE = $(SIM) sim --seed 1 --threads $(THREADS) --build-threads $(THREADS) --top
