@@ -104,7 +104,7 @@ $(BUILD)/gds.done: $(BUILD)/gds.inputs
 # hand-off views; each corner's timing view is written in a session of its own
 VIEW_CORNERS = ss tt ff
 views: $(BUILD)/views.done
-$(eval $(call stage_inputs,views,$(BUILD)/final.def flow/views.tcl $(FLOW_COMMON),$(PNR),$(BUILD)/route.done))
+$(eval $(call stage_inputs,views,$(BUILD)/5_route.odb flow/views.tcl $(FLOW_COMMON),$(PNR),$(BUILD)/route.done))
 $(BUILD)/views.done: $(BUILD)/views.inputs
 	for corner in $(VIEW_CORNERS); do \
 		FLOW_CORNER=$$corner $(PNR) -log $(LOGS)/views_$$corner.log flow/views.tcl > /dev/null \
@@ -131,17 +131,25 @@ early_input = $(BUILD)/$(or $(word 2,$(subst :, ,$(filter $(1):%,synth:synth.v f
 early: $(BUILD)/$(EARLY_STAGE).done
 	signoff run $(CONFIG) --early $(call early_input,$(EARLY_STAGE))
 
+CHECK_GROUPS ?= lock,design,bench,mutants
 check:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only $(CHECK_GROUPS) --out $(BUILD)/signoff_check
 
-signoff: gds views
+signoff: gds views own-checks
 	signoff run $(CONFIG)
 
-# what CI runs: the sources' checks, the flow as far as its scripts have landed, and equivalence of its last netlist
-CI_LAST_STAGE ?= synth
-ci: check rtl-lint $(CI_LAST_STAGE)
-	$(MAKE) early EARLY_STAGE=$(CI_LAST_STAGE)
-	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/$(if $(filter route,$(CI_LAST_STAGE)),final.v,synth.v)
+# what CI runs: the sources' checks, the flow at full size through detailed routing, the gate on its slack and
+# router violations, the floorplan and scan check, the constraints on the placed layout, and equivalence of the
+# routed netlist; each own check also shows that it fails on a damaged input
+ci: check rtl-lint route
+	python3 scripts/flow_gate.py $(LOGS)/route.log route signoff/pending
+	bash scripts/test_flow_gate.sh $(LOGS)/route.log
+	python3 scripts/check_floorplan.py --build $(BUILD) --placed $(BUILD)/3_place.def
+	sh scripts/test_check_floorplan.sh $(BUILD)
+	$(MAKE) early EARLY_STAGE=place
+	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/final.v
 
 clean:
 	rm -rf $(BUILD)
+
+include scripts/handoff.mk

@@ -1,0 +1,40 @@
+# own checks of the routed design, for what the sign-off run does not measure. each corner's timing runs in a
+# session of its own, the slow corner first
+OWN_TIMEOUT = timeout 900
+export PNR SIMULATE
+OWN_RESULTS = $(addprefix $(BUILD)/,handoff_report.txt clock_report.txt scan_shift.txt xprop.txt)
+own_pnr = FLOW_CORNER=$(2) $(OWN_TIMEOUT) $(PNR) -log $(LOGS)/$(1)_$(2).log scripts/$(1).tcl > /dev/null \
+	|| { tail -n 20 $(LOGS)/$(1)_$(2).log; exit 1; }
+
+.PHONY: handoff-report clock-report scan-shift xprop own-checks test-own-checks
+
+handoff-report: $(BUILD)/handoff_report.txt
+$(BUILD)/handoff_report.txt: $(BUILD)/views.done scripts/handoff_report.tcl $(FLOW_COMMON)
+	$(call own_pnr,handoff_report,ss)
+	$(call own_pnr,handoff_report,ff)
+
+clock-report: $(BUILD)/clock_report.txt
+$(BUILD)/clock_report.txt: $(BUILD)/views.done scripts/clock_report.tcl $(FLOW_COMMON)
+	$(call own_pnr,clock_report,ss)
+	$(call own_pnr,clock_report,tt)
+	$(call own_pnr,clock_report,ff)
+
+scan-shift: $(BUILD)/scan_shift.txt
+$(BUILD)/scan_shift.txt: $(BUILD)/route.done scripts/scan_shift.sh scripts/cell_models.sh tests/scan_shift_tb.sv
+	BUILD=$(BUILD) scripts/scan_shift.sh
+
+xprop: $(BUILD)/xprop.txt
+$(BUILD)/xprop.txt: $(BUILD)/route.done scripts/xprop.sh scripts/cell_models.sh tests/xprop_tb.sv design.json $(RTL_FILES)
+	BUILD=$(BUILD) scripts/xprop.sh
+
+own-checks: $(BUILD)/own_checks.txt
+$(BUILD)/own_checks.txt: $(OWN_RESULTS) $(BUILD)/floorplan.done scripts/design_figures.py
+	python3 scripts/design_figures.py --build $(BUILD) $(addprefix --with ,$(OWN_RESULTS))
+
+# each own check once on a damaged copy of its input, where it must fail
+test-own-checks: $(BUILD)/views.done
+	scripts/test_handoff_report.sh $(BUILD)
+	scripts/test_clock_report.sh $(BUILD)
+	scripts/test_scan_shift.sh $(BUILD)
+	scripts/test_xprop.sh
+	scripts/test_design_figures.sh $(BUILD)
