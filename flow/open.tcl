@@ -33,5 +33,13 @@ proc read_constraints {} {
   # are timed on the core clock and get their hold repair here
   unset_case_analysis [get_ports scan_en]
 
+  # scan_in is held at 0 there too. freed here and timed against the core clock with no outside delay, the
+  # chain heads get the hold repair that shift mode needs; their setup is judged in shift mode at 10 ns
+  set scan_inputs [get_ports scan_in*]
+  unset_case_analysis $scan_inputs
+  set_input_delay -clock core_clk -min 0 $scan_inputs
+  set_input_delay -clock core_clk -max 0 $scan_inputs
+  set_false_path -setup -from $scan_inputs
+
   if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 }

@@ -8,7 +8,8 @@ write_db $build_dir/3_1_global.odb
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 
-# repair and legalisation
+# a buffer at every port that switches, then repair and legalisation
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
