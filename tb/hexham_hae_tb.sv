@@ -1,0 +1,2354 @@
+module hexham_hae_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hae_ref_model::*;
+
+  localparam logic [7:0] ADDR_TILE_SIZE = 8'h00;
+  localparam logic [7:0] ADDR_STATUS = 8'h04;
+  localparam logic [7:0] ADDR_FLAGS = 8'h08;
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [4:0] CORE_FLAGS = 5'b11110;
+
+  localparam int VROW = 0;
+  localparam int VINC = 1;
+  localparam int HLIST = 2;
+
+  localparam int WATCHDOG_CYCLES = 6000;
+  localparam int MAX_CYCLES = 400000;
+  localparam int MAX_ERRORS = 10;
+
+  // ports
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic lite_phase = 1'b0;
+
+  logic [255:0] s_vrow_tdata = '0;
+  logic s_vrow_tvalid = 1'b0;
+  logic s_vrow_tready;
+  logic s_vrow_tlast = 1'b0;
+
+  logic [63:0] s_vinc_tdata = '0;
+  logic [7:0] s_vinc_tkeep = '0;
+  logic s_vinc_tvalid = 1'b0;
+  logic s_vinc_tready;
+  logic s_vinc_tlast = 1'b0;
+
+  logic [63:0] s_hlist_tdata = '0;
+  logic [7:0] s_hlist_tkeep = '0;
+  logic s_hlist_tvalid = 1'b0;
+  logic s_hlist_tready;
+  logic s_hlist_tlast = 1'b0;
+
+  logic [255:0] m_vout_tdata;
+  logic m_vout_tvalid;
+  logic m_vout_tready = 1'b0;
+  logic m_vout_tlast;
+
+  logic s_axil_aresetn = 1'b0;
+  logic [7:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [7:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  hexham_hae dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lite_phase(lite_phase),
+    .s_vrow_tdata(s_vrow_tdata),
+    .s_vrow_tvalid(s_vrow_tvalid),
+    .s_vrow_tready(s_vrow_tready),
+    .s_vrow_tlast(s_vrow_tlast),
+    .s_vinc_tdata(s_vinc_tdata),
+    .s_vinc_tkeep(s_vinc_tkeep),
+    .s_vinc_tvalid(s_vinc_tvalid),
+    .s_vinc_tready(s_vinc_tready),
+    .s_vinc_tlast(s_vinc_tlast),
+    .s_hlist_tdata(s_hlist_tdata),
+    .s_hlist_tkeep(s_hlist_tkeep),
+    .s_hlist_tvalid(s_hlist_tvalid),
+    .s_hlist_tready(s_hlist_tready),
+    .s_hlist_tlast(s_hlist_tlast),
+    .m_vout_tdata(m_vout_tdata),
+    .m_vout_tvalid(m_vout_tvalid),
+    .m_vout_tready(m_vout_tready),
+    .m_vout_tlast(m_vout_tlast),
+    .s_axil_aresetn(s_axil_aresetn),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int cycle = 0;
+  real period_ns = 0.952;
+  int errors = 0;
+  int rows_checked = 0;
+  int tiles_checked = 0;
+
+  // pseudo-random streams, independent of the simulator's own generator
+  localparam int RANDOM_GEN = 0;
+  localparam int RANDOM_DRIVE = 1;
+  localparam int RANDOM_WRITE = 2;
+  localparam int RANDOM_READ = 3;
+  logic [63:0] random_state [4] = '{64'h0, 64'h0, 64'h0, 64'h0};
+
+  function automatic logic [31:0] next_random(int stream);
+    logic [63:0] z;
+    random_state[stream] = random_state[stream] + 64'h9E37_79B9_7F4A_7C15;
+    z = random_state[stream];
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    z = z ^ (z >> 31);
+    return z[63:32];
+  endfunction
+
+  function automatic int urand(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(next_random(RANDOM_GEN) % limit);
+  endfunction
+
+  function automatic bit chance(int stream, int percent);
+    return (next_random(stream) % 100) < percent;
+  endfunction
+
+  function automatic logic [63:0] junk64();
+    return {next_random(RANDOM_GEN), next_random(RANDOM_GEN)};
+  endfunction
+
+  typedef int int_queue[$];
+
+  function automatic int_queue shuffled(int_queue items);
+    int j;
+    int swap;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      j = urand(i + 1);
+      swap = items[i];
+      items[i] = items[j];
+      items[j] = swap;
+    end
+    return items;
+  endfunction
+
+  // failures
+
+  function automatic void finish_bench();
+    if (errors == 0) begin
+      $display("tiles %0d, result rows %0d, cycles %0d", tiles_checked, rows_checked, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d (%0t): %s", cycle, $time, message);
+    if (errors >= MAX_ERRORS)
+      finish_bench();
+  endfunction
+
+  // tiles as driven and as checked
+
+  typedef struct packed {
+    int gap;
+    int dep_stream;
+    int dep_beat;
+    int dep_delay;
+  } pace_t;
+
+  class tile_spec;
+    int size;
+    logic [255:0] rows [CAPACITY];
+    bit row_last [CAPACITY];
+    int packets [CAPACITY][$];
+    int lists [CAPACITY][$];
+    int header [CAPACITY];
+    int degree_adjust [CAPACITY];
+    int packet_style;
+    int list_style;
+
+    function new(int size);
+      this.size = size;
+      for (int i = 0; i < CAPACITY; i++) begin
+        rows[i] = '0;
+        row_last[i] = (i == size - 1);
+        header[i] = i;
+        degree_adjust[i] = 0;
+      end
+      packet_style = 0;
+      list_style = 0;
+    endfunction
+  endclass
+
+  class tile_run;
+    int number;
+    int size;
+    string name;
+    hae_tile_model model;
+    tile_run previous;
+    pace_t vrow_pace [$];
+    pace_t vinc_pace [$];
+    pace_t hlist_pace [$];
+    int vrow_edge [];
+    int vinc_edge [];
+    int hlist_edge [];
+    int vout_edge [];
+    bit hlist_header [];
+    int last_inc_beat [CAPACITY];
+    int last_inc_byte [CAPACITY];
+    int list_first_beat [CAPACITY];
+    int list_last_beat [CAPACITY];
+    int first_id_beat [CAPACITY];
+    int arm_edge;
+    int first_edge;
+    int done_edge;
+    bit done;
+
+    function new(int size, string name);
+      this.size = size;
+      this.name = name;
+      model = new(size);
+      previous = null;
+      arm_edge = -1;
+      first_edge = -1;
+      done_edge = -1;
+      done = 0;
+      number = -1;
+    endfunction
+
+    function int beats(int stream);
+      case (stream)
+        VROW: return model.vrow.size();
+        VINC: return model.vinc.size();
+        default: return model.hlist.size();
+      endcase
+    endfunction
+
+    function int edge_of(int stream, int beat);
+      case (stream)
+        VROW: return vrow_edge[beat];
+        VINC: return vinc_edge[beat];
+        default: return hlist_edge[beat];
+      endcase
+    endfunction
+
+    function void set_edge(int stream, int beat, int value);
+      case (stream)
+        VROW: vrow_edge[beat] = value;
+        VINC: vinc_edge[beat] = value;
+        default: hlist_edge[beat] = value;
+      endcase
+    endfunction
+
+    function pace_t pace_of(int stream, int beat);
+      case (stream)
+        VROW: return vrow_pace[beat];
+        VINC: return vinc_pace[beat];
+        default: return hlist_pace[beat];
+      endcase
+    endfunction
+
+    function void set_pace(int stream, int beat, pace_t value);
+      case (stream)
+        VROW: vrow_pace[beat] = value;
+        VINC: vinc_pace[beat] = value;
+        default: hlist_pace[beat] = value;
+      endcase
+    endfunction
+
+    function void set_gap(int stream, int beat, int gap);
+      pace_t value;
+      value = pace_of(stream, beat);
+      value.gap = gap;
+      set_pace(stream, beat, value);
+    endfunction
+
+    function void set_dep(int stream, int beat, int dep_stream, int dep_beat, int delay);
+      pace_t value;
+      value = pace_of(stream, beat);
+      value.dep_stream = dep_stream;
+      value.dep_beat = dep_beat;
+      value.dep_delay = delay;
+      set_pace(stream, beat, value);
+    endfunction
+
+    function void finish();
+      pace_t idle;
+      int beat;
+      model.compute();
+      idle.gap = 0;
+      idle.dep_stream = -1;
+      idle.dep_beat = 0;
+      idle.dep_delay = 0;
+      vrow_edge = new[model.vrow.size()];
+      vinc_edge = new[model.vinc.size()];
+      hlist_edge = new[model.hlist.size()];
+      hlist_header = new[model.hlist.size()];
+      vout_edge = new[size];
+      foreach (vrow_edge[i]) begin
+        vrow_edge[i] = -1;
+        vrow_pace.push_back(idle);
+      end
+      foreach (vinc_edge[i]) begin
+        vinc_edge[i] = -1;
+        vinc_pace.push_back(idle);
+      end
+      foreach (hlist_edge[i]) begin
+        hlist_edge[i] = -1;
+        hlist_header[i] = 0;
+        hlist_pace.push_back(idle);
+      end
+      foreach (vout_edge[i])
+        vout_edge[i] = -1;
+
+      for (int e = 0; e < CAPACITY; e++) begin
+        last_inc_beat[e] = -1;
+        last_inc_byte[e] = -1;
+        first_id_beat[e] = -1;
+        list_first_beat[e] = -1;
+        list_last_beat[e] = -1;
+      end
+      foreach (model.vinc[b])
+        for (int i = 0; i < 8; i++)
+          if (model.vinc[b].keep[i] && int'(model.vinc[b].data[8*i +: 8]) < size) begin
+            last_inc_beat[int'(model.vinc[b].data[8*i +: 8])] = b;
+            last_inc_byte[int'(model.vinc[b].data[8*i +: 8])] = i;
+          end
+      beat = 0;
+      for (int e = 0; e < size; e++) begin
+        hlist_header[beat] = 1;
+        list_first_beat[e] = beat;
+        while (!model.hlist[beat].last) begin
+          beat++;
+          if (first_id_beat[e] < 0 && model.hlist[beat].keep != 0)
+            first_id_beat[e] = beat;
+        end
+        list_last_beat[e] = beat;
+        beat++;
+      end
+
+      // The tile's last list waits for the last packet, and the last packet
+      // for the last row, so that no tile can drain while its own input beats
+      // are still outside. The specification does not say what becomes of
+      // them if it did.
+      set_dep(VINC, model.vinc.size() - 1, VROW, model.vrow.size() - 1, 0);
+      set_dep(HLIST, model.hlist.size() - 1, VINC, model.vinc.size() - 1, 0);
+    endfunction
+
+    function int kept_ids(id_beat_t beat);
+      int count;
+      count = 0;
+      for (int i = 0; i < 8; i++)
+        count += beat.keep[i];
+      return count;
+    endfunction
+
+    function real stage1_rate();
+      int first;
+      int last;
+      int ids;
+      first = vinc_edge[0];
+      last = vinc_edge[vinc_edge.size() - 1];
+      ids = 0;
+      for (int b = 0; b < model.vinc.size() - 1; b++)
+        ids += kept_ids(model.vinc[b]);
+      if (last <= first)
+        return 0.0;
+      return real'(ids) / real'(last - first);
+    endfunction
+
+    function real stage2_rate();
+      int first;
+      int last;
+      int ids;
+      first = hlist_edge[0];
+      last = hlist_edge[hlist_edge.size() - 1];
+      ids = 0;
+      for (int b = 0; b < model.hlist.size() - 1; b++)
+        if (!hlist_header[b])
+          ids += kept_ids(model.hlist[b]);
+      if (last <= first)
+        return 0.0;
+      return real'(ids) / real'(last - first);
+    endfunction
+
+    // port interval less the offsets of the interface's hand-off definition
+    function int handoff(int e);
+      int after;
+      if (last_inc_beat[e] < 0 || first_id_beat[e] < 0)
+        return -1000;
+      after = first_id_beat[e] + 1;
+      if (after >= hlist_edge.size())
+        return -1000;
+      return hlist_edge[after] - vinc_edge[last_inc_beat[e]] - 3 - last_inc_byte[e];
+    endfunction
+  endclass
+
+  // The tile builders and the timed steps are class methods, because Verilator
+  // copies a module function or task into every caller, and the bench would
+  // then take many minutes to compile.
+
+  class tile_builder;
+
+    // row values
+
+    function logic [15:0] random_bf16();
+      logic [15:0] value;
+      value[15] = next_random(RANDOM_GEN) & 1;
+      value[14:7] = 8'(118 + urand(19));
+      value[6:0] = 7'(next_random(RANDOM_GEN));
+      if (urand(40) == 0)
+        value[14:0] = '0;
+      return value;
+    endfunction
+
+    function logic [255:0] random_row();
+      logic [255:0] row;
+      for (int i = 0; i < ELEMENTS; i++)
+        row[16*i +: 16] = random_bf16();
+      return row;
+    endfunction
+
+    function tile_spec new_spec(int size);
+      tile_spec spec;
+      spec = new(size);
+      for (int v = 0; v < size; v++)
+        spec.rows[v] = random_row();
+      return spec;
+    endfunction
+
+    // stream encoding
+
+    function void push_ids(tile_run t, bit to_list, id_beat_t beat);
+      if (to_list)
+        t.model.hlist.push_back(beat);
+      else
+        t.model.vinc.push_back(beat);
+    endfunction
+
+    function void encode_ids(tile_run t, bit to_list, int ids[$], int style);
+      id_beat_t beat;
+      int position;
+      int count;
+      int take;
+      int slots[$];
+      bit used [8];
+
+      count = ids.size();
+      if (count == 0) begin
+        if (!to_list) begin
+          beat.data = (style != 0) ? junk64() : '0;
+          beat.keep = '0;
+          beat.last = 1'b1;
+          push_ids(t, to_list, beat);
+        end
+        return;
+      end
+
+      position = 0;
+      while (position < count) begin
+        if (style != 0 && urand(20) == 0) begin
+          beat.data = junk64();
+          beat.keep = '0;
+          beat.last = 1'b0;
+          push_ids(t, to_list, beat);
+        end
+        take = (style == 0) ? 8 : 1 + urand(8);
+        if (take > count - position)
+          take = count - position;
+        for (int i = 0; i < 8; i++)
+          used[i] = (style == 0) ? (i < take) : 0;
+        if (style != 0) begin
+          slots.delete();
+          for (int i = 0; i < 8; i++)
+            slots.push_back(i);
+          slots = shuffled(slots);
+          for (int k = 0; k < take; k++)
+            used[slots[k]] = 1;
+        end
+        beat.data = (style != 0) ? junk64() : '0;
+        beat.keep = '0;
+        for (int i = 0; i < 8; i++)
+          if (used[i]) begin
+            beat.data[8*i +: 8] = 8'(ids[position]);
+            beat.keep[i] = 1'b1;
+            position++;
+          end
+        beat.last = (position == count);
+        push_ids(t, to_list, beat);
+      end
+    endfunction
+
+    function tile_run build_tile(tile_spec spec, string name);
+      tile_run t;
+      row_beat_t row;
+      id_beat_t head;
+      int count [CAPACITY];
+      int degree;
+
+      t = new(spec.size, name);
+      for (int v = 0; v < spec.size; v++) begin
+        row.data = spec.rows[v];
+        row.last = spec.row_last[v];
+        t.model.vrow.push_back(row);
+      end
+      for (int e = 0; e < CAPACITY; e++)
+        count[e] = 0;
+      for (int v = 0; v < spec.size; v++) begin
+        encode_ids(t, 0, spec.packets[v], spec.packet_style);
+        for (int k = 0; k < spec.packets[v].size(); k++)
+          if (spec.packets[v][k] < spec.size)
+            count[spec.packets[v][k]]++;
+      end
+      for (int e = 0; e < spec.size; e++) begin
+        degree = count[e] + spec.degree_adjust[e];
+        if (degree < 0)
+          degree = 0;
+        if (degree > 255)
+          degree = 255;
+        head.data = {junk64()} << 16;
+        head.data[7:0] = 8'(spec.header[e]);
+        head.data[15:8] = 8'(degree);
+        head.keep = 8'(next_random(RANDOM_GEN));
+        head.last = (spec.lists[e].size() == 0);
+        t.model.hlist.push_back(head);
+        encode_ids(t, 1, spec.lists[e], spec.list_style);
+      end
+      t.finish();
+      return t;
+    endfunction
+
+    // trace shapes
+
+    // Groups of four consecutive ids take one id of each bank (id mod 4), in
+    // random order, as long as the banks last.
+    function int_queue bank_groups(int_queue ids);
+      int by_bank [4][$];
+      int order[$];
+      int result[$];
+      bit any;
+      foreach (ids[k])
+        by_bank[ids[k] % 4].push_back(ids[k]);
+      for (int b = 0; b < 4; b++)
+        by_bank[b] = shuffled(by_bank[b]);
+      any = 1;
+      while (any) begin
+        order.delete();
+        for (int b = 0; b < 4; b++)
+          if (by_bank[b].size() > 0)
+            order.push_back(b);
+        any = (order.size() > 0);
+        order = shuffled(order);
+        foreach (order[k])
+          result.push_back(by_bank[order[k]].pop_front());
+      end
+      return result;
+    endfunction
+
+    function void transpose(tile_spec spec, bit grouped);
+      for (int e = 0; e < spec.size; e++)
+        spec.lists[e].delete();
+      for (int v = 0; v < spec.size; v++)
+        for (int k = 0; k < spec.packets[v].size(); k++)
+          if (spec.packets[v][k] < spec.size)
+            spec.lists[spec.packets[v][k]].push_back(v);
+      if (grouped)
+        for (int e = 0; e < spec.size; e++)
+          spec.lists[e] = bank_groups(spec.lists[e]);
+    endfunction
+
+    function int_queue random_permutation(int count);
+      int perm[$];
+      for (int i = 0; i < count; i++)
+        perm.push_back(i);
+      return shuffled(perm);
+    endfunction
+
+    // Every vertex has two hyperedges in each bank and every hyperedge two
+    // vertices in each bank, so both stages see each bank once in every group
+    // of four ids.
+    function tile_spec gen_even(int size);
+      tile_spec spec;
+      int per;
+      int first[$];
+      int second[$];
+      bit clash;
+      spec = new_spec(size);
+      per = size / 4;
+      for (int a = 0; a < 4; a++)
+        for (int b = 0; b < 4; b++) begin
+          first = random_permutation(per);
+          do begin
+            second = random_permutation(per);
+            clash = 0;
+            for (int i = 0; i < per; i++)
+              if (first[i] == second[i])
+                clash = 1;
+          end while (clash);
+          for (int i = 0; i < per; i++) begin
+            spec.packets[4*i + a].push_back(4*first[i] + b);
+            spec.packets[4*i + a].push_back(4*second[i] + b);
+          end
+        end
+      for (int v = 0; v < size; v++)
+        spec.packets[v] = bank_groups(spec.packets[v]);
+      transpose(spec, 1);
+      return spec;
+    endfunction
+
+    // vertex v belongs to hyperedges v+shift to v+shift+7, modulo the size
+    function tile_spec gen_overlap(int size, int shift);
+      tile_spec spec;
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++)
+        for (int k = 0; k < 8; k++)
+          spec.packets[v].push_back((v + shift + k + 2*size) % size);
+      transpose(spec, 0);
+      return spec;
+    endfunction
+
+    function tile_spec gen_uniform(int size, int per_vertex);
+      tile_spec spec;
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++)
+        for (int k = 0; k < per_vertex; k++)
+          spec.packets[v].push_back(urand(size));
+      transpose(spec, 0);
+      return spec;
+    endfunction
+
+    // Banks pair up in blocks of two vertices and two hyperedges, and a block of
+    // vertices meets a block of hyperedges of about the same number, so the
+    // hyperedges complete nearly in order and the stages overlap.
+    function tile_spec gen_banded(int size);
+      tile_spec spec;
+      int blocks;
+      int key[$];
+      int order[$];
+      int swap;
+      spec = new_spec(size);
+      blocks = size / 8;
+      for (int a = 0; a < 4; a++)
+        for (int b = 0; b < 4; b++) begin
+          key.delete();
+          order.delete();
+          for (int m = 0; m < blocks; m++) begin
+            key.push_back(4*m + urand(10));
+            order.push_back(m);
+          end
+          for (int i = 1; i < blocks; i++)
+            for (int j = i; j > 0 && key[order[j-1]] > key[order[j]]; j--) begin
+              swap = order[j];
+              order[j] = order[j-1];
+              order[j-1] = swap;
+            end
+          for (int m = 0; m < blocks; m++)
+            for (int x = 0; x < 2; x++)
+              for (int y = 0; y < 2; y++)
+                spec.packets[4*(2*m + x) + a].push_back(4*(2*order[m] + y) + b);
+        end
+      for (int v = 0; v < size; v++)
+        spec.packets[v] = bank_groups(spec.packets[v]);
+      transpose(spec, 1);
+      return spec;
+    endfunction
+
+    function tile_spec gen_random(int size);
+      tile_spec spec;
+      int per_vertex;
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++) begin
+        per_vertex = urand(8) == 0 ? 0 : urand(13);
+        for (int k = 0; k < per_vertex; k++)
+          spec.packets[v].push_back(urand(size));
+      end
+      transpose(spec, 0);
+      for (int e = 0; e < size; e++)
+        if (urand(4) == 0)
+          spec.lists[e] = shuffled(spec.lists[e]);
+      spec.packet_style = 1;
+      spec.list_style = 1;
+      return spec;
+    endfunction
+
+    // hyperedge id in bank b other than avoid, at or above low
+    function int pick_in_bank(int size, int b, int avoid, int low);
+      int choices[$];
+      for (int e = low; e < size; e++)
+        if (e % 4 == b && e != avoid)
+          choices.push_back(e);
+      if (choices.size() == 0)
+        return -1;
+      return choices[urand(choices.size())];
+    endfunction
+
+  endclass
+
+  // bench state, sampled at every core edge
+
+  int lite_cycle = 0;
+  bit lite_phase_sampled = 1'b0;
+  bit last_edge_lite = 1'b0;
+  bit checks_on = 1'b0;
+  logic [7:0] core_reset_history = '1;
+  logic [7:0] lite_reset_history = '1;
+  int lite_epoch = 0;
+  int last_progress = 0;
+  int flush_cycle = -10;
+
+  bit vrow_fire = 0;
+  bit vinc_fire = 0;
+  bit hlist_fire = 0;
+  bit vout_fire = 0;
+  bit aw_fire = 0;
+  bit w_fire = 0;
+  bit b_fire = 0;
+  bit ar_fire = 0;
+  bit r_fire = 0;
+  logic [1:0] b_resp_seen = '0;
+  logic [1:0] r_resp_seen = '0;
+  logic [31:0] r_data_seen = '0;
+  bit write_open = 0;
+  bit read_open = 0;
+
+  // previous values for the stability checks
+  logic prev_vout_valid = 0;
+  logic prev_vout_ready = 0;
+  logic [256:0] prev_vout = '0;
+  logic [2:0] prev_in_valid = '0;
+  logic [2:0] prev_in_ready = '0;
+  logic [256:0] prev_vrow = '0;
+  logic [72:0] prev_vinc = '0;
+  logic [72:0] prev_hlist = '0;
+  logic prev_bvalid = 0;
+  logic prev_bready = 0;
+  logic [1:0] prev_bresp = '0;
+  logic prev_rvalid = 0;
+  logic prev_rready = 0;
+  logic [33:0] prev_r = '0;
+  logic [1:0] prev_aw_w_valid = '0;
+  logic [1:0] prev_aw_w_ready = '0;
+  logic [43:0] prev_aw_w = '0;
+  logic prev_arvalid = 0;
+  logic prev_arready = 0;
+  logic [7:0] prev_araddr = '0;
+
+  // stream drivers
+  tile_run vrow_q [$];
+  tile_run vinc_q [$];
+  tile_run hlist_q [$];
+  tile_run out_q [$];
+  int stream_pos [3] = '{0, 0, 0};
+  int stream_since [3] = '{-1, -1, -1};
+  int idle_percent [3] = '{0, 0, 0};
+  int out_row = 0;
+  int vout_ready_percent = 100;
+  bit vout_hold = 0;
+  int bready_percent = 100;
+  int rready_percent = 100;
+  bit rready_hold = 0;
+  bit bready_hold = 0;
+  int lite_skew = 0;
+
+  // register model
+  int tile_size_value = 0;
+  logic [4:0] flags_must = '0;
+  tile_run last_tile = null;
+  tile_run arm_target = null;
+  int tile_count = 0;
+  tile_run finished [$];
+
+  // clock, lite phase and drivers
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  function automatic tile_run stream_head(int stream);
+    case (stream)
+      VROW: return vrow_q[0];
+      VINC: return vinc_q[0];
+      default: return hlist_q[0];
+    endcase
+  endfunction
+
+  function automatic int stream_count(int stream);
+    case (stream)
+      VROW: return vrow_q.size();
+      VINC: return vinc_q.size();
+      default: return hlist_q.size();
+    endcase
+  endfunction
+
+  function automatic void stream_pop(int stream);
+    case (stream)
+      VROW: void'(vrow_q.pop_front());
+      VINC: void'(vinc_q.pop_front());
+      default: void'(hlist_q.pop_front());
+    endcase
+  endfunction
+
+  function automatic bit may_start(tile_run t, int stream, int beat);
+    pace_t pace;
+    int dep_edge;
+    pace = t.pace_of(stream, beat);
+    if (cycle < stream_since[stream] + pace.gap)
+      return 0;
+    if (pace.dep_stream >= 0) begin
+      dep_edge = t.edge_of(pace.dep_stream, pace.dep_beat);
+      if (dep_edge < 0 || cycle < dep_edge + pace.dep_delay)
+        return 0;
+    end
+    if (idle_percent[stream] > 0 && chance(RANDOM_DRIVE, idle_percent[stream]))
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic void present(int stream, tile_run t, int beat);
+    case (stream)
+      VROW: begin
+        s_vrow_tdata = t.model.vrow[beat].data;
+        s_vrow_tlast = t.model.vrow[beat].last;
+        s_vrow_tvalid = 1'b1;
+      end
+      VINC: begin
+        s_vinc_tdata = t.model.vinc[beat].data;
+        s_vinc_tkeep = t.model.vinc[beat].keep;
+        s_vinc_tlast = t.model.vinc[beat].last;
+        s_vinc_tvalid = 1'b1;
+      end
+      default: begin
+        s_hlist_tdata = t.model.hlist[beat].data;
+        s_hlist_tkeep = t.model.hlist[beat].keep;
+        s_hlist_tlast = t.model.hlist[beat].last;
+        s_hlist_tvalid = 1'b1;
+      end
+    endcase
+  endfunction
+
+  function automatic bit presenting(int stream);
+    case (stream)
+      VROW: return s_vrow_tvalid;
+      VINC: return s_vinc_tvalid;
+      default: return s_hlist_tvalid;
+    endcase
+  endfunction
+
+  function automatic void withdraw(int stream);
+    case (stream)
+      VROW: s_vrow_tvalid = 1'b0;
+      VINC: s_vinc_tvalid = 1'b0;
+      default: s_hlist_tvalid = 1'b0;
+    endcase
+  endfunction
+
+  function automatic bit fired(int stream);
+    case (stream)
+      VROW: return vrow_fire;
+      VINC: return vinc_fire;
+      default: return hlist_fire;
+    endcase
+  endfunction
+
+  function automatic void drive_stream(int stream);
+    tile_run t;
+    if (fired(stream) && stream_count(stream) > 0) begin
+      withdraw(stream);
+      stream_pos[stream]++;
+      if (stream_pos[stream] == stream_head(stream).beats(stream)) begin
+        stream_pop(stream);
+        stream_pos[stream] = 0;
+      end
+      stream_since[stream] = -1;
+    end
+    if (!presenting(stream) && stream_count(stream) > 0) begin
+      t = stream_head(stream);
+      if (stream_since[stream] < 0)
+        stream_since[stream] = cycle;
+      if (may_start(t, stream, stream_pos[stream]))
+        present(stream, t, stream_pos[stream]);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    lite_phase = ~lite_phase;
+    scan_in = 16'(next_random(RANDOM_DRIVE));
+    for (int s = 0; s < 3; s++)
+      drive_stream(s);
+    m_vout_tready = !vout_hold && (vout_ready_percent >= 100 || chance(RANDOM_DRIVE, vout_ready_percent));
+  end
+
+  // sampling, checks and the result monitor
+
+  function automatic void accept_beat(int stream, string port);
+    tile_run t;
+    int beat;
+    if (stream_count(stream) == 0) begin
+      fail({port, " beat taken with none offered"});
+      return;
+    end
+    t = stream_head(stream);
+    beat = stream_pos[stream];
+    t.set_edge(stream, beat, cycle);
+    if (t.first_edge < 0)
+      t.first_edge = cycle;
+    if (t.arm_edge < 0 || cycle <= t.arm_edge)
+      fail($sformatf("%s beat %0d of tile %0d (%s) taken before its size write was taken",
+                     port, beat, t.number, t.name));
+    if (t.previous != null && (!t.previous.done || cycle <= t.previous.done_edge))
+      fail($sformatf("%s beat %0d of tile %0d (%s) taken before tile %0d sent its last row",
+                     port, beat, t.number, t.name, t.previous.number));
+  endfunction
+
+  function automatic void check_row();
+    tile_run t;
+    int r;
+    logic [15:0] got;
+    logic [15:0] want;
+    if (out_q.size() == 0) begin
+      fail("result row sent with no tile expected");
+      return;
+    end
+    t = out_q[0];
+    r = out_row;
+    t.vout_edge[r] = cycle;
+    if (m_vout_tlast !== (r == t.size - 1))
+      fail($sformatf("tile %0d (%s) row %0d: m_vout_tlast %b, expected %b", t.number, t.name, r,
+                     m_vout_tlast, r == t.size - 1));
+    if (t.model.defined[r] && m_vout_tdata !== t.model.result[r]) begin
+      for (int i = 0; i < ELEMENTS; i++) begin
+        got = m_vout_tdata[16*i +: 16];
+        want = t.model.result[r][16*i +: 16];
+        if (got !== want) begin
+          fail($sformatf("tile %0d (%s) row %0d element %0d: got %h, model %h", t.number, t.name, r, i,
+                         got, want));
+          break;
+        end
+      end
+    end
+    rows_checked++;
+    out_row++;
+    if (out_row == t.size) begin
+      t.done = 1;
+      t.done_edge = cycle;
+      flags_must |= t.model.flags & CORE_FLAGS;
+      finished.push_back(t);
+      tiles_checked++;
+      void'(out_q.pop_front());
+      out_row = 0;
+    end
+  endfunction
+
+  function automatic void sample_core();
+    bit quiet;
+    quiet = core_reset_history[2] || core_reset_history[3];
+
+    vrow_fire = (s_vrow_tvalid === 1'b1) && (s_vrow_tready === 1'b1);
+    vinc_fire = (s_vinc_tvalid === 1'b1) && (s_vinc_tready === 1'b1);
+    hlist_fire = (s_hlist_tvalid === 1'b1) && (s_hlist_tready === 1'b1);
+    vout_fire = (m_vout_tvalid === 1'b1) && (m_vout_tready === 1'b1);
+
+    if (checks_on) begin
+      if ($isunknown({s_vrow_tready, s_vinc_tready, s_hlist_tready, m_vout_tvalid}))
+        fail($sformatf("unknown stream control output: tready %b %b %b, m_vout_tvalid %b",
+                       s_vrow_tready, s_vinc_tready, s_hlist_tready, m_vout_tvalid));
+      if (m_vout_tvalid === 1'b1 && $isunknown({m_vout_tlast, m_vout_tdata}))
+        fail("unknown m_vout_tdata or m_vout_tlast while valid");
+      if (scan_out !== 16'h0000)
+        fail($sformatf("scan_out %h with scan_en low", scan_out));
+      if (quiet && (s_vrow_tready !== 1'b0 || s_vinc_tready !== 1'b0 || s_hlist_tready !== 1'b0 ||
+                    m_vout_tvalid !== 1'b0))
+        fail("stream ready or m_vout_tvalid high while the core is in reset");
+
+      if (core_reset_history[3:0] == 0 && prev_vout_valid && !prev_vout_ready &&
+          (m_vout_tvalid !== 1'b1 || {m_vout_tlast, m_vout_tdata} !== prev_vout))
+        fail("m_vout_ changed or dropped valid before it was taken");
+      if (cycle - flush_cycle > 1) begin
+        if (prev_in_valid[VROW] && !prev_in_ready[VROW] &&
+            (!s_vrow_tvalid || {s_vrow_tlast, s_vrow_tdata} !== prev_vrow))
+          fail("bench: s_vrow_ beat changed before it was taken");
+        if (prev_in_valid[VINC] && !prev_in_ready[VINC] &&
+            (!s_vinc_tvalid || {s_vinc_tlast, s_vinc_tkeep, s_vinc_tdata} !== prev_vinc))
+          fail("bench: s_vinc_ beat changed before it was taken");
+        if (prev_in_valid[HLIST] && !prev_in_ready[HLIST] &&
+            (!s_hlist_tvalid || {s_hlist_tlast, s_hlist_tkeep, s_hlist_tdata} !== prev_hlist))
+          fail("bench: s_hlist_ beat changed before it was taken");
+      end
+    end
+
+    if (vrow_fire)
+      accept_beat(VROW, "s_vrow_");
+    if (vinc_fire)
+      accept_beat(VINC, "s_vinc_");
+    if (hlist_fire)
+      accept_beat(HLIST, "s_hlist_");
+    if (vout_fire)
+      check_row();
+    if (vrow_fire || vinc_fire || hlist_fire || vout_fire)
+      last_progress = cycle;
+
+    prev_vout_valid = (m_vout_tvalid === 1'b1);
+    prev_vout_ready = (m_vout_tready === 1'b1);
+    prev_vout = {m_vout_tlast, m_vout_tdata};
+    prev_in_valid = {s_hlist_tvalid, s_vinc_tvalid, s_vrow_tvalid};
+    prev_in_ready = {s_hlist_tready === 1'b1, s_vinc_tready === 1'b1, s_vrow_tready === 1'b1};
+    prev_vrow = {s_vrow_tlast, s_vrow_tdata};
+    prev_vinc = {s_vinc_tlast, s_vinc_tkeep, s_vinc_tdata};
+    prev_hlist = {s_hlist_tlast, s_hlist_tkeep, s_hlist_tdata};
+  endfunction
+
+  function automatic void sample_lite();
+    bit quiet;
+    bit settling;
+    lite_cycle++;
+    lite_reset_history = {lite_reset_history[6:0], s_axil_aresetn !== 1'b1};
+    quiet = lite_reset_history[2];
+    settling = (lite_reset_history[2:0] != 0);
+
+    aw_fire = (s_axil_awvalid === 1'b1) && (s_axil_awready === 1'b1);
+    w_fire = (s_axil_wvalid === 1'b1) && (s_axil_wready === 1'b1);
+    b_fire = (s_axil_bvalid === 1'b1) && (s_axil_bready === 1'b1);
+    ar_fire = (s_axil_arvalid === 1'b1) && (s_axil_arready === 1'b1);
+    r_fire = (s_axil_rvalid === 1'b1) && (s_axil_rready === 1'b1);
+    b_resp_seen = s_axil_bresp;
+    r_resp_seen = s_axil_rresp;
+    r_data_seen = s_axil_rdata;
+
+    if (checks_on) begin
+      if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
+        fail($sformatf("unknown AXI4-Lite control output: awready %b wready %b arready %b bvalid %b rvalid %b",
+                       s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+      if (s_axil_bvalid === 1'b1 && $isunknown(s_axil_bresp))
+        fail("unknown bresp while bvalid");
+      if (s_axil_rvalid === 1'b1 && $isunknown({s_axil_rresp, s_axil_rdata}))
+        fail("unknown rresp or rdata while rvalid");
+      if (quiet && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
+                    s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+        fail("AXI4-Lite ready or valid high while the register port is in reset");
+      if (aw_fire != w_fire)
+        fail($sformatf("write address and data taken apart: aw %b w %b", aw_fire, w_fire));
+      if (!settling) begin
+        if (prev_bvalid && !prev_bready && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== prev_bresp))
+          fail("bvalid dropped or bresp changed before bready");
+        if (prev_rvalid && !prev_rready && (s_axil_rvalid !== 1'b1 || {s_axil_rresp, s_axil_rdata} !== prev_r))
+          fail("rvalid dropped or rdata changed before rready");
+        if (prev_aw_w_valid[0] && !prev_aw_w_ready[0] &&
+            (!s_axil_awvalid || s_axil_awaddr !== prev_aw_w[43:36]))
+          fail("bench: awaddr changed before it was taken");
+        if (prev_aw_w_valid[1] && !prev_aw_w_ready[1] &&
+            (!s_axil_wvalid || {s_axil_wdata, s_axil_wstrb} !== prev_aw_w[35:0]))
+          fail("bench: wdata changed before it was taken");
+        if (prev_arvalid && !prev_arready && (!s_axil_arvalid || s_axil_araddr !== prev_araddr))
+          fail("bench: araddr changed before it was taken");
+      end
+      if (s_axil_bvalid === 1'b1 && !write_open)
+        fail("write response with no write taken");
+      if (s_axil_rvalid === 1'b1 && !read_open)
+        fail("read response with no read taken");
+      if (aw_fire && write_open)
+        fail("write taken before the previous write was answered");
+      if (ar_fire && read_open)
+        fail("read taken before the previous read was answered");
+    end
+
+    if (b_fire)
+      write_open = 0;
+    if (r_fire)
+      read_open = 0;
+    if (aw_fire) begin
+      write_open = 1;
+      if (s_axil_awaddr[7:2] == ADDR_TILE_SIZE[7:2] && arm_target != null) begin
+        arm_target.arm_edge = cycle;
+        arm_target = null;
+      end
+    end
+    if (ar_fire)
+      read_open = 1;
+    if (quiet) begin
+      write_open = 0;
+      read_open = 0;
+      if (!lite_reset_history[3])
+        lite_epoch++;
+    end
+    if (aw_fire || w_fire || b_fire || ar_fire || r_fire)
+      last_progress = cycle;
+
+    prev_bvalid = (s_axil_bvalid === 1'b1);
+    prev_bready = s_axil_bready;
+    prev_bresp = s_axil_bresp;
+    prev_rvalid = (s_axil_rvalid === 1'b1);
+    prev_rready = s_axil_rready;
+    prev_r = {s_axil_rresp, s_axil_rdata};
+    prev_aw_w_valid = {s_axil_wvalid, s_axil_awvalid};
+    prev_aw_w_ready = {s_axil_wready === 1'b1, s_axil_awready === 1'b1};
+    prev_aw_w = {s_axil_awaddr, s_axil_wdata, s_axil_wstrb};
+    prev_arvalid = s_axil_arvalid;
+    prev_arready = (s_axil_arready === 1'b1);
+    prev_araddr = s_axil_araddr;
+  endfunction
+
+  always @(posedge clk) begin
+    bit lite_edge;
+    cycle++;
+    lite_edge = lite_phase_sampled;
+    lite_phase_sampled = lite_phase;
+    last_edge_lite = lite_edge;
+    core_reset_history = {core_reset_history[6:0], rst_n !== 1'b1};
+    sample_core();
+    if (lite_edge) begin
+      sample_lite();
+    end else begin
+      aw_fire = 0;
+      w_fire = 0;
+      b_fire = 0;
+      ar_fire = 0;
+      r_fire = 0;
+    end
+    if (cycle - last_progress > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no transfer on any port for %0d cycles", WATCHDOG_CYCLES));
+      finish_bench();
+    end
+    if (cycle > MAX_CYCLES) begin
+      fail("watchdog: run longer than its cycle limit");
+      finish_bench();
+    end
+  end
+
+  class bench_runs extends tile_builder;
+
+    // register port
+
+    bit write_busy = 0;
+    bit read_busy = 0;
+
+    task wait_cycles(int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    // returns at the falling edge that follows a register clock edge
+    task wait_lite();
+      do
+        @(negedge clk);
+      while (!last_edge_lite);
+    endtask
+
+    task lite_write(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                              output logic [1:0] resp, output int taken, output bit done);
+      int epoch;
+      int aw_wait;
+      int w_wait;
+      bit aw_done;
+      bit w_done;
+      while (write_busy)
+        @(negedge clk);
+      write_busy = 1;
+      done = 0;
+      taken = -1;
+      resp = 2'bxx;
+      aw_wait = 0;
+      w_wait = 0;
+      if (lite_skew > 0) begin
+        aw_wait = int'(next_random(RANDOM_WRITE) % (lite_skew + 1));
+        w_wait = int'(next_random(RANDOM_WRITE) % (lite_skew + 1));
+      end
+      if (!last_edge_lite)
+        wait_lite();
+      epoch = lite_epoch;
+      aw_done = 0;
+      w_done = 0;
+      while (!(aw_done && w_done)) begin
+        if (!aw_done && !s_axil_awvalid && aw_wait == 0) begin
+          s_axil_awaddr = addr;
+          s_axil_awvalid = 1'b1;
+        end
+        if (!w_done && !s_axil_wvalid && w_wait == 0) begin
+          s_axil_wdata = data;
+          s_axil_wstrb = strb;
+          s_axil_wvalid = 1'b1;
+        end
+        if (aw_wait > 0)
+          aw_wait--;
+        if (w_wait > 0)
+          w_wait--;
+        wait_lite();
+        if (aw_fire) begin
+          s_axil_awvalid = 1'b0;
+          aw_done = 1;
+          taken = cycle;
+        end
+        if (w_fire) begin
+          s_axil_wvalid = 1'b0;
+          w_done = 1;
+        end
+        if (lite_epoch != epoch)
+          break;
+      end
+      while (aw_done && w_done && lite_epoch == epoch) begin
+        s_axil_bready = !bready_hold && (bready_percent >= 100 || chance(RANDOM_WRITE, bready_percent));
+        wait_lite();
+        if (b_fire) begin
+          resp = b_resp_seen;
+          done = 1;
+          break;
+        end
+      end
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_bready = 1'b0;
+      write_busy = 0;
+    endtask
+
+    task lite_read(input logic [7:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                             output bit done);
+      int epoch;
+      int ar_wait;
+      bit ar_done;
+      while (read_busy)
+        @(negedge clk);
+      read_busy = 1;
+      done = 0;
+      data = 'x;
+      resp = 2'bxx;
+      ar_wait = (lite_skew > 0) ? int'(next_random(RANDOM_READ) % (lite_skew + 1)) : 0;
+      if (!last_edge_lite)
+        wait_lite();
+      epoch = lite_epoch;
+      ar_done = 0;
+      while (!ar_done) begin
+        if (!s_axil_arvalid && ar_wait == 0) begin
+          s_axil_araddr = addr;
+          s_axil_arvalid = 1'b1;
+        end
+        if (ar_wait > 0)
+          ar_wait--;
+        wait_lite();
+        if (ar_fire) begin
+          s_axil_arvalid = 1'b0;
+          ar_done = 1;
+        end
+        if (lite_epoch != epoch)
+          break;
+      end
+      while (ar_done && lite_epoch == epoch) begin
+        s_axil_rready = !rready_hold && (rready_percent >= 100 || chance(RANDOM_READ, rready_percent));
+        wait_lite();
+        if (r_fire) begin
+          data = r_data_seen;
+          resp = r_resp_seen;
+          done = 1;
+          break;
+        end
+      end
+      s_axil_arvalid = 1'b0;
+      s_axil_rready = 1'b0;
+      read_busy = 0;
+    endtask
+
+    function bit listed(logic [7:0] addr);
+      return addr[7:2] <= 6'd2;
+    endfunction
+
+    // A write whose effect the register model follows; returns the edge at which
+    // it was taken.
+    task reg_write(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                             output int taken);
+      logic [1:0] resp;
+      bit done;
+      lite_write(addr, data, strb, resp, taken, done);
+      if (!done) begin
+        fail($sformatf("write of %h to %h not answered", data, addr));
+        return;
+      end
+      if (resp !== (listed(addr) ? RESP_OKAY : RESP_SLVERR))
+        fail($sformatf("write to %h answered %b", addr, resp));
+      if (addr[7:2] == ADDR_TILE_SIZE[7:2] && strb[0]) begin
+        if (data[7:0] >= 1 && data[7:0] <= 128)
+          tile_size_value = int'(data[7:0]);
+        else
+          flags_must[FLAG_SIZE_ERR] = 1;
+      end
+      if (addr[7:2] == ADDR_FLAGS[7:2] && strb[0])
+        flags_must &= ~data[4:0];
+    endtask
+
+    task reg_read(input logic [7:0] addr, output logic [31:0] data);
+      logic [1:0] resp;
+      bit done;
+      lite_read(addr, data, resp, done);
+      if (!done) begin
+        fail($sformatf("read of %h not answered", addr));
+        return;
+      end
+      if (resp !== (listed(addr) ? RESP_OKAY : RESP_SLVERR))
+        fail($sformatf("read of %h answered %b", addr, resp));
+      if (!listed(addr) && data !== 32'h0)
+        fail($sformatf("read of unlisted address %h gave %h", addr, data));
+      if (addr[7:2] == ADDR_TILE_SIZE[7:2] && data !== 32'(tile_size_value))
+        fail($sformatf("TILE_SIZE reads %h, expected %0d", data, tile_size_value));
+    endtask
+
+    function logic [4:0] flags_may();
+      logic [4:0] may;
+      may = '0;
+      foreach (out_q[i])
+        may |= out_q[i].model.flags & CORE_FLAGS;
+      foreach (vrow_q[i])
+        may |= vrow_q[i].model.flags & CORE_FLAGS;
+      foreach (vinc_q[i])
+        may |= vinc_q[i].model.flags & CORE_FLAGS;
+      foreach (hlist_q[i])
+        may |= hlist_q[i].model.flags & CORE_FLAGS;
+      return may;
+    endfunction
+
+    // reads FLAGS against the sticky model, clears what it may, and reads again
+    task check_flags(string where);
+      logic [31:0] value;
+      logic [4:0] may;
+      logic [4:0] clear;
+      int taken;
+      wait_cycles(8);
+      reg_read(ADDR_FLAGS, value);
+      may = flags_may();
+      if (value[31:5] != 0 || (value[4:0] & ~(flags_must | may)) != 0 ||
+          (value[4:0] & flags_must) != flags_must)
+        fail($sformatf("%s: FLAGS reads %b, expected %b (may also hold %b)", where, value[4:0], flags_must,
+                       may));
+      clear = flags_must & ~may;
+      if (clear != 0) begin
+        reg_write(ADDR_FLAGS, 32'(clear), 4'hF, taken);
+        reg_read(ADDR_FLAGS, value);
+        may = flags_may();
+        if ((value[4:0] & clear & ~may) != 0)
+          fail($sformatf("%s: FLAGS reads %b after clearing %b", where, value[4:0], clear));
+      end
+    endtask
+
+    task check_status(string where, logic [31:0] expected);
+      logic [31:0] value;
+      reg_read(ADDR_STATUS, value);
+      if (value !== expected)
+        fail($sformatf("%s: STATUS reads %h, expected %h", where, value, expected));
+    endtask
+
+    // tile sequencing
+
+    function void queue_tile(tile_run t);
+      t.number = tile_count++;
+      t.previous = last_tile;
+      last_tile = t;
+      vrow_q.push_back(t);
+      vinc_q.push_back(t);
+      hlist_q.push_back(t);
+      out_q.push_back(t);
+    endfunction
+
+    // The next size may only be written once the previous tile has started,
+    // or it would replace the armed size instead of arming a tile of its own.
+    task arm_tile(tile_run t);
+      int taken;
+      int limit;
+      if (t.previous != null) begin
+        limit = cycle + WATCHDOG_CYCLES;
+        while (t.previous.first_edge < 0 && !t.previous.done && cycle < limit)
+          @(negedge clk);
+      end
+      arm_target = t;
+      reg_write(ADDR_TILE_SIZE, 32'(t.size), 4'hF, taken);
+      arm_target = null;
+    endtask
+
+    task wait_idle(string where);
+      int limit;
+      limit = cycle + 40 * WATCHDOG_CYCLES;
+      while ((out_q.size() > 0 || vrow_q.size() > 0 || vinc_q.size() > 0 || hlist_q.size() > 0) &&
+             cycle < limit)
+        @(negedge clk);
+      if (cycle >= limit)
+        fail({where, ": tiles did not finish"});
+    endtask
+
+    task run_tiles(tile_run tiles [$], string where);
+      foreach (tiles[i]) begin
+        queue_tile(tiles[i]);
+        arm_tile(tiles[i]);
+      end
+      wait_idle(where);
+    endtask
+
+    task run_one(tile_run t, string where);
+      tile_run tiles [$];
+      tiles.push_back(t);
+      run_tiles(tiles, where);
+      check_flags(where);
+    endtask
+
+    // Called no earlier than the falling edge after reset edge t+2, when no
+    // transfer can have been taken at the last edge.
+    function void flush_core_side();
+      vrow_q.delete();
+      vinc_q.delete();
+      hlist_q.delete();
+      for (int s = 0; s < 3; s++) begin
+        stream_pos[s] = 0;
+        stream_since[s] = -1;
+        withdraw(s);
+      end
+      flush_cycle = cycle;
+      out_q.delete();
+      out_row = 0;
+      last_tile = null;
+      flags_must &= ~CORE_FLAGS;
+    endfunction
+
+    // resets
+
+    task reset_both(int cycles);
+      rst_n = 1'b0;
+      wait_lite();
+      s_axil_aresetn = 1'b0;
+      wait_cycles(cycles);
+      wait_lite();
+      rst_n = 1'b1;
+      s_axil_aresetn = 1'b1;
+      checks_on = 1;
+      tile_size_value = 0;
+      flags_must = '0;
+    endtask
+
+    task figure(string name, real value);
+      $display("FIGURE %s %0.3f", name, value);
+    endtask
+
+    // runs
+
+    task test_workload();
+      tile_run even;
+      tile_run overlap;
+      tile_run inorder;
+      tile_run uniform;
+      tile_run tiles [$];
+      real rate [8];
+
+      even = build_tile(gen_even(128), "even");
+      even.set_dep(HLIST, 0, VINC, even.beats(VINC) - 1, 32);
+      overlap = build_tile(gen_overlap(128, 0), "overlap");
+      overlap.set_dep(HLIST, 0, VINC, overlap.last_inc_beat[0], 24);
+      inorder = build_tile(gen_overlap(128, -7), "inorder");
+      inorder.set_dep(HLIST, 0, VINC, inorder.last_inc_beat[0], 24);
+      uniform = build_tile(gen_uniform(128, 8), "uniform");
+      uniform.set_dep(HLIST, 0, VINC, uniform.beats(VINC) - 1, 32);
+      tiles = '{even, overlap, inorder, uniform};
+      run_tiles(tiles, "workload");
+      check_flags("workload");
+
+      rate[0] = even.stage1_rate();
+      rate[1] = even.stage2_rate();
+      rate[2] = overlap.stage1_rate();
+      rate[3] = overlap.stage2_rate();
+      rate[4] = inorder.stage1_rate();
+      rate[5] = inorder.stage2_rate();
+      rate[6] = uniform.stage1_rate();
+      rate[7] = uniform.stage2_rate();
+      figure("stage1_incidences_per_cycle", rate[0]);
+      figure("stage2_incidences_per_cycle", rate[1]);
+      figure("overlap_stage1_incidences_per_cycle", rate[2]);
+      figure("overlap_stage2_incidences_per_cycle", rate[3]);
+      figure("inorder_stage1_incidences_per_cycle", rate[4]);
+      figure("inorder_stage2_incidences_per_cycle", rate[5]);
+      figure("uniform_stage1_incidences_per_cycle", rate[6]);
+      figure("uniform_stage2_incidences_per_cycle", rate[7]);
+      for (int i = 0; i < 6; i++)
+        if (rate[i] < 0.95)
+          fail($sformatf("evenly spread trace %s, stage %0d: %0.3f incidences per cycle, below 0.95",
+                         tiles[i / 2].name, i % 2 + 1, rate[i]));
+    endtask
+
+    // Each packet completes the hyperedge of its own number with the id in byte
+    // v mod 8, after ids of later hyperedges in other banks. The packets are 40
+    // cycles apart, so the intake and the issue are otherwise idle.
+    function tile_run gen_handoff(int size, string name);
+      tile_spec spec;
+      tile_run t;
+      int filler;
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++) begin
+        for (int k = 0; k < v % 8; k++) begin
+          filler = pick_in_bank(size, (v + 1 + urand(3)) % 4, -1, v + 1);
+          if (filler >= 0)
+            spec.packets[v].push_back(filler);
+        end
+        spec.packets[v].push_back(v);
+      end
+      transpose(spec, 0);
+      for (int k = 0; k < 9; k++)
+        spec.lists[size - 1].push_back(urand(size));
+      t = build_tile(spec, name);
+      for (int b = 0; b < t.beats(VINC); b++)
+        t.set_gap(VINC, b, 40);
+      return t;
+    endfunction
+
+    task test_handoff();
+      tile_run tiles [$];
+      int worst;
+      int value;
+      int measured;
+      string line;
+      tiles.push_back(gen_handoff(32, "handoff-a"));
+      tiles.push_back(gen_handoff(24, "handoff-b"));
+      foreach (tiles[i])
+        run_one(tiles[i], "handoff");
+      worst = -1000;
+      measured = 0;
+      foreach (tiles[i]) begin
+        line = "";
+        for (int e = 0; e < tiles[i].size; e++) begin
+          value = tiles[i].handoff(e);
+          line = {line, $sformatf(" %0d", value)};
+          if (value == -1000) begin
+            fail($sformatf("%s: no hand-off measurement for hyperedge %0d", tiles[i].name, e));
+            continue;
+          end
+          measured++;
+          if (value > worst)
+            worst = value;
+        end
+        $display("%s hand-off by hyperedge:%s", tiles[i].name, line);
+      end
+      figure("handoff_cycles", real'(worst));
+      if (measured == 0 || worst > 13)
+        fail($sformatf("worst hand-off %0d cycles over %0d hyperedges, limit 13", worst, measured));
+    endtask
+
+    // Every vertex updates the hub hyperedge and one hyperedge of each other
+    // bank; every list holds vertex 0 and one vertex of each other bank. Gaps on
+    // the streams set the hub's recurrence to 4 + bubble cycles in both stages.
+    function tile_run gen_hub(int size, int hub, int bubble, bit random_gaps, string name);
+      tile_spec spec;
+      tile_run t;
+      int pick;
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++) begin
+        spec.packets[v].push_back(hub);
+        for (int b = 1; b < 4; b++) begin
+          pick = pick_in_bank(size, (hub + b) % 4, hub, 0);
+          spec.packets[v].push_back(pick);
+        end
+        spec.packets[v] = shuffled(spec.packets[v]);
+      end
+      for (int e = 0; e < size; e++) begin
+        spec.lists[e].push_back(0);
+        for (int b = 1; b < 4; b++)
+          spec.lists[e].push_back(pick_in_bank(size, b, 0, 1));
+        spec.lists[e] = shuffled(spec.lists[e]);
+      end
+      t = build_tile(spec, name);
+      for (int b = 0; b < t.beats(VINC); b++) begin
+        pick = random_gaps ? urand(3) : bubble;
+        t.set_gap(VINC, b, pick == 0 ? 0 : 3 + pick);
+        t.set_gap(VROW, b, pick == 0 ? 0 : 3 + pick);
+      end
+      for (int b = 0; b < t.beats(HLIST); b++) begin
+        pick = random_gaps ? urand(3) : bubble;
+        if (t.hlist_header[b])
+          t.set_gap(HLIST, b, pick == 0 ? 0 : 2 + pick);
+      end
+      t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 32);
+      return t;
+    endfunction
+
+    task test_hub();
+      tile_run tiles [$];
+      tiles.push_back(gen_hub(64, 5, 0, 0, "hub-bubble0"));
+      tiles.push_back(gen_hub(64, 6, 1, 0, "hub-bubble1"));
+      tiles.push_back(gen_hub(64, 7, 2, 0, "hub-bubble2"));
+      tiles.push_back(gen_hub(64, 4, 0, 1, "hub-mixed"));
+      run_tiles(tiles, "hub");
+      check_flags("hub");
+    endtask
+
+    task test_banded();
+      tile_run tiles [$];
+      real worst_rate;
+      int worst_handoff;
+      int value;
+      int measured;
+      int previous_end;
+      for (int i = 0; i < 2; i++) begin
+        tiles.push_back(build_tile(gen_banded(128), $sformatf("banded-%0d", i)));
+        tiles[i].set_dep(HLIST, 0, VINC, tiles[i].last_inc_beat[0], 24);
+      end
+      run_tiles(tiles, "banded");
+      check_flags("banded");
+
+      worst_rate = 2.0;
+      worst_handoff = -1000;
+      measured = 0;
+      foreach (tiles[i]) begin
+        if (tiles[i].stage1_rate() < worst_rate)
+          worst_rate = tiles[i].stage1_rate();
+        figure($sformatf("banded%0d_stage2_incidences_per_cycle", i), tiles[i].stage2_rate());
+        // only hyperedges for which the issue had nothing else to do
+        for (int e = 1; e < tiles[i].size; e++) begin
+          previous_end = tiles[i].hlist_edge[tiles[i].list_last_beat[e - 1]];
+          if (tiles[i].last_inc_beat[e] < 0 || previous_end > tiles[i].vinc_edge[tiles[i].last_inc_beat[e]])
+            continue;
+          value = tiles[i].handoff(e);
+          if (value == -1000)
+            continue;
+          measured++;
+          if (value > worst_handoff)
+            worst_handoff = value;
+        end
+      end
+      figure("banded_stage1_incidences_per_cycle", worst_rate);
+      figure("banded_handoff_cycles", real'(worst_handoff));
+      $display("banded hand-off measured on %0d hyperedges", measured);
+      if (worst_rate < 0.95)
+        fail($sformatf("banded trace: stage 1 at %0.3f incidences per cycle, below 0.95", worst_rate));
+      if (measured == 0)
+        fail("banded trace: no hyperedge found waiting for its last update");
+      if (worst_handoff > 64)
+        fail($sformatf("banded trace: hand-off of %0d cycles under contention", worst_handoff));
+    endtask
+
+    function tile_run gen_two_pairs(int second, bit late_ids, string name);
+      tile_spec spec;
+      tile_run t;
+      int size;
+      size = (second < 4) ? 4 : 8;
+      spec = new_spec(size);
+      spec.packets[0].push_back(0);
+      spec.packets[1].push_back(second);
+      spec.packets[2].push_back(second);
+      spec.packets[3].push_back(0);
+      for (int v = 4; v < size; v++)
+        spec.packets[v].push_back(size - 1);
+      transpose(spec, 0);
+      t = build_tile(spec, name);
+      if (late_ids)
+        t.set_dep(VINC, 0, HLIST, 0, 6);
+      return t;
+    endfunction
+
+    // The hub receives an update every four cycles in lane 0 while hyperedge 0,
+    // complete from the start, is issued when its list arrives. The list is
+    // offered one cycle later in each tile, so the row register moves to the
+    // hub at every phase of the hub's four beat writes.
+    function tile_run gen_promotion(int delay, string name);
+      tile_spec spec;
+      tile_run t;
+      int size;
+      size = 32;
+      spec = new_spec(size);
+      spec.packets[0].push_back(0);
+      spec.packets[0].push_back(4);
+      for (int v = 1; v < size; v++) begin
+        spec.packets[v].push_back(4);
+        for (int b = 1; b < 4; b++)
+          spec.packets[v].push_back(pick_in_bank(size, b, -1, 8));
+        spec.packets[v] = shuffled(spec.packets[v]);
+      end
+      transpose(spec, 0);
+      spec.lists[0].push_back(1 + urand(size - 1));
+      for (int e = 1; e < 4; e++)
+        spec.lists[e].delete();
+      t = build_tile(spec, name);
+      t.set_dep(HLIST, 0, VINC, 6, delay);
+      return t;
+    endfunction
+
+    // Hyperedge 4 is complete after vertex 2, while lane 0 is kept busy by
+    // later hyperedges of bank 0, so its tracking read waits for the read port
+    // while the issue already waits for hyperedge 4.
+    function tile_run gen_early_complete(int turn, string name);
+      tile_spec spec;
+      tile_run t;
+      int size;
+      size = 64;
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++) begin
+        if (v < 3)
+          spec.packets[v].push_back(4);
+        else if (v < turn)
+          spec.packets[v].push_back(0);
+        else
+          spec.packets[v].push_back(pick_in_bank(size, 0, -1, 8));
+        spec.packets[v].push_back(v < 3 ? 1 + v : pick_in_bank(size, 1, -1, 8));
+        spec.packets[v].push_back(pick_in_bank(size, 2, -1, 8));
+        spec.packets[v].push_back(pick_in_bank(size, 3, -1, 8));
+        spec.packets[v] = shuffled(spec.packets[v]);
+      end
+      transpose(spec, 1);
+      t = build_tile(spec, name);
+      return t;
+    endfunction
+
+    // Stage 2 runs on complete hyperedges of degree 1 or 2 whose lists pile up
+    // in one vertex lane, so each row register is reused while that lane's
+    // queue still holds incidences that point at it.
+    function tile_run gen_low_degree(int size, bit pile_up, string name);
+      tile_spec spec;
+      tile_run t;
+      int count;
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++) begin
+        spec.packets[v].push_back(v);
+        if (v % 2 == 0)
+          spec.packets[v].push_back((v + 5) % size);
+      end
+      for (int e = 0; e < size; e++) begin
+        if (pile_up) begin
+          count = (e % 4 == 0) ? 3 : 1 + urand(2);
+          for (int k = 0; k < count; k++)
+            spec.lists[e].push_back((e % 4 == 0) ? 4 * urand(size / 4) : urand(size));
+        end else begin
+          spec.lists[e].push_back(((e % 2) * 2 + 4 * urand(size / 4)) % size);
+          spec.lists[e].push_back(((e % 2) * 2 + 1 + 4 * urand(size / 4)) % size);
+        end
+      end
+      t = build_tile(spec, name);
+      t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 32);
+      return t;
+    endfunction
+
+    task test_capture();
+      tile_run tiles [$];
+      tile_run low;
+      tiles.push_back(gen_two_pairs(1, 0, "pairs-e1"));
+      tiles.push_back(gen_two_pairs(4, 0, "pairs-e4"));
+      tiles.push_back(gen_two_pairs(1, 1, "pairs-e1-late"));
+      tiles.push_back(gen_two_pairs(5, 1, "pairs-e5-late"));
+      for (int d = 0; d < 8; d++)
+        tiles.push_back(gen_promotion(d, $sformatf("promotion-%0d", d)));
+      for (int turn = 9; turn < 13; turn++)
+        tiles.push_back(gen_early_complete(turn, $sformatf("early-complete-%0d", turn)));
+      tiles.push_back(gen_low_degree(64, 1, "low-degree-pile-up"));
+      low = gen_low_degree(128, 0, "low-degree-even");
+      tiles.push_back(low);
+      run_tiles(tiles, "capture");
+      check_flags("capture");
+      figure("lowdegree_stage2_incidences_per_cycle", low.stage2_rate());
+    endtask
+
+    // errors
+
+    function tile_spec gen_error_base(int size);
+      tile_spec spec;
+      spec = gen_uniform(size, 4);
+      for (int v = 0; v < size; v++)
+        if (spec.packets[v].size() == 0)
+          spec.packets[v].push_back(urand(size));
+      spec.packets[size - 1].push_back(size - 1);
+      transpose(spec, 0);
+      return spec;
+    endfunction
+
+    task test_errors();
+      tile_spec spec;
+      tile_run t;
+      int target;
+
+      spec = gen_error_base(32);
+      spec.degree_adjust[3] = 2;
+      run_one(build_tile(spec, "degree-high"), "degree too high");
+
+      spec = gen_error_base(32);
+      spec.packets[1].push_back(5);
+      spec.packets[2].push_back(5);
+      transpose(spec, 0);
+      spec.degree_adjust[5] = -1;
+      run_one(build_tile(spec, "degree-low"), "degree too low");
+
+      spec = gen_error_base(128);
+      spec.packets[3].push_back(130);
+      spec.packets[7].insert(0, 255);
+      spec.packets[9].push_back(2);
+      spec.lists[2].push_back(130);
+      spec.lists[6].insert(0, 255);
+      run_one(build_tile(spec, "ids-130-255"), "ids 130 and 255");
+
+      spec = gen_error_base(32);
+      spec.packets[4].push_back(40);
+      spec.lists[9].push_back(32);
+      run_one(build_tile(spec, "ids-beyond-size"), "ids beyond the tile size");
+
+      spec = gen_error_base(32);
+      spec.header[6] = 9;
+      run_one(build_tile(spec, "header-id"), "header id mismatch");
+
+      spec = gen_error_base(32);
+      spec.row_last[10] = 1;
+      run_one(build_tile(spec, "vrow-last-early"), "tlast on a middle row");
+
+      spec = gen_error_base(32);
+      spec.row_last[31] = 0;
+      run_one(build_tile(spec, "vrow-last-missing"), "tlast missing on the last row");
+
+      // ids 30 cycles behind their rows: a legal tile
+      spec = gen_even(128);
+      spec.packets[127].push_back(127);
+      spec.packets[127].push_back(120);
+      transpose(spec, 1);
+      t = build_tile(spec, "late-ids");
+      target = t.beats(VINC) - 2;
+      t.set_dep(VINC, target, VROW, 127, 30);
+      t.set_gap(VINC, target + 1, 30);
+      t.set_dep(VINC, 60, VROW, 60, 30);
+      run_one(t, "ids 30 cycles after their rows");
+
+      run_one(build_tile(gen_random(48), "after-errors"), "tile after the errors");
+    endtask
+
+    // tile arming and the register map
+
+    task test_arming();
+      tile_run first;
+      tile_run refused;
+      tile_run running;
+      tile_run next;
+      tile_run replaced;
+      tile_run raced;
+      tile_run tiles [$];
+      logic [31:0] value;
+      logic [31:0] read_value;
+      int taken;
+
+      // size written in the first register cycle after both resets
+      first = build_tile(gen_random(100), "first-after-reset");
+      queue_tile(first);
+      rst_n = 1'b0;
+      s_axil_aresetn = 1'b0;
+      wait_cycles(12);
+      wait_lite();
+      rst_n = 1'b1;
+      s_axil_aresetn = 1'b1;
+      checks_on = 1;
+      tile_size_value = 0;
+      flags_must = '0;
+      arm_tile(first);
+      wait_idle("first tile after reset");
+      check_flags("first tile after reset");
+      check_status("idle", 32'h0);
+
+      // refused sizes
+      refused = build_tile(gen_random(20), "after-refused");
+      queue_tile(refused);
+      reg_write(ADDR_TILE_SIZE, 32'd0, 4'hF, taken);
+      reg_read(ADDR_TILE_SIZE, value);
+      check_status("after size 0", 32'h0);
+      wait_cycles(60);
+      check_flags("size 0");
+      reg_write(ADDR_TILE_SIZE, 32'd129, 4'hF, taken);
+      reg_read(ADDR_TILE_SIZE, value);
+      wait_cycles(60);
+      check_flags("size 129");
+      reg_write(ADDR_TILE_SIZE, 32'd20, 4'hE, taken);
+      wait_cycles(40);
+      check_status("after a write without wstrb[0]", 32'h0);
+      if (refused.first_edge >= 0)
+        fail("a tile started without a size write");
+      arm_tile(refused);
+      wait_idle("tile after refused sizes");
+
+      // unlisted addresses, ignored address bits, read-only STATUS
+      reg_read(8'h0C, value);
+      reg_read(8'hFC, value);
+      reg_write(8'h10, 32'hFFFF_FFFF, 4'hF, taken);
+      reg_read(8'h07, value);
+      if (value !== 32'h0)
+        fail($sformatf("STATUS through address 07 reads %h", value));
+      reg_write(ADDR_STATUS, 32'h7, 4'hF, taken);
+      check_status("after a write to STATUS", 32'h0);
+      reg_read(8'h03, value);
+
+      // a size write during a running tile arms the next one
+      running = build_tile(gen_random(40), "running");
+      next = build_tile(gen_random(24), "armed-while-running");
+      vout_hold = 1;
+      queue_tile(running);
+      arm_tile(running);
+      queue_tile(next);
+      arm_tile(next);
+      wait_cycles(400);
+      check_status("running with the next tile armed", 32'h3);
+      vout_hold = 0;
+      wait_idle("size write during a running tile");
+
+      // two writes before the next tile starts: the later one wins
+      running = build_tile(gen_random(16), "running-2");
+      replaced = build_tile(gen_random(20), "replacing-size");
+      vout_hold = 1;
+      queue_tile(running);
+      arm_tile(running);
+      while (running.first_edge < 0)
+        @(negedge clk);
+      reg_write(ADDR_TILE_SIZE, 32'd10, 4'hF, taken);
+      queue_tile(replaced);
+      arm_target = replaced;
+      reg_write(ADDR_TILE_SIZE, 32'd20, 4'hF, taken);
+      arm_target = null;
+      reg_read(ADDR_TILE_SIZE, value);
+      wait_cycles(300);
+      check_status("running with a replaced size armed", 32'h3);
+      vout_hold = 0;
+      wait_idle("two size writes");
+      check_status("idle", 32'h0);
+
+      // a read and a write of TILE_SIZE taken together
+      raced = build_tile(gen_random(33), "read-beside-write");
+      queue_tile(raced);
+      fork
+        begin
+          logic [1:0] resp;
+          bit done;
+          arm_target = raced;
+          lite_write(ADDR_TILE_SIZE, 32'd33, 4'hF, resp, taken, done);
+          arm_target = null;
+          if (!done || resp !== RESP_OKAY)
+            fail("size write beside a read not answered OKAY");
+        end
+        begin
+          logic [1:0] resp;
+          bit done;
+          lite_read(ADDR_TILE_SIZE, read_value, resp, done);
+          if (!done || resp !== RESP_OKAY || (read_value !== 32'd20 && read_value !== 32'd33))
+            fail($sformatf("TILE_SIZE read beside a write gave %h", read_value));
+        end
+      join
+      tile_size_value = 33;
+      wait_idle("read beside write");
+      check_flags("arming");
+    endtask
+
+    // core reset alone
+
+    task test_core_reset();
+      tile_run busy;
+      tile_run after;
+      tile_run draining;
+      tile_run dropped;
+      tile_run first_cycle;
+      tile_run pulsed;
+      tile_run last;
+      tile_spec spec;
+      logic [31:0] value;
+      int taken;
+      int release_edge;
+
+      // SIZE_ERR belongs to the register port and stays through a core reset
+      reg_write(ADDR_TILE_SIZE, 32'd0, 4'hF, taken);
+
+      // reset in mid stage 1 and 2, a size write held off while it lasts
+      spec = gen_even(128);
+      spec.packets[2].push_back(200);
+      busy = build_tile(spec, "reset-mid-tile");
+      busy.set_dep(HLIST, 0, VINC, busy.last_inc_beat[0], 24);
+      queue_tile(busy);
+      arm_tile(busy);
+      while (busy.vinc_edge[40] < 0)
+        @(negedge clk);
+      reg_read(ADDR_FLAGS, value);
+      if (value[1:0] !== 2'b11)
+        fail($sformatf("FLAGS reads %h before the core reset, SIZE_ERR and ID_RANGE expected", value));
+      rst_n = 1'b0;
+      release_edge = 1 << 30;
+      wait_cycles(3);
+      flush_core_side();
+      after = build_tile(gen_random(64), "after-reset");
+      queue_tile(after);
+      wait_cycles(6);
+      check_status("core in reset", 32'h4);
+      fork
+        begin
+          arm_tile(after);
+          if (after.arm_edge >= 0 && after.arm_edge < release_edge)
+            fail($sformatf("size write taken at cycle %0d, before the core reset ended at %0d", after.arm_edge,
+                           release_edge));
+        end
+        begin
+          wait_cycles(40);
+          rst_n = 1'b1;
+          release_edge = cycle + 1;
+        end
+      join
+      wait_idle("tile armed during the core reset");
+      check_flags("after the first core reset");
+
+      // reset while the result rows drain, with the next tile armed
+      draining = build_tile(gen_random(64), "reset-in-drain");
+      dropped = build_tile(gen_random(16), "armed-then-reset");
+      vout_ready_percent = 30;
+      queue_tile(draining);
+      arm_tile(draining);
+      queue_tile(dropped);
+      arm_tile(dropped);
+      while (!(out_q.size() > 0 && out_q[0] == draining && out_row >= 20))
+        @(negedge clk);
+      rst_n = 1'b0;
+      wait_cycles(3);
+      flush_core_side();
+      wait_cycles(10);
+      first_cycle = build_tile(gen_random(24), "first-cycle-after-reset");
+      wait_lite();
+      rst_n = 1'b1;
+      vout_ready_percent = 100;
+      wait_cycles(1);
+      queue_tile(first_cycle);
+      reg_read(ADDR_STATUS, value);
+      if (value !== 32'h0 && value !== 32'h4)
+        fail($sformatf("STATUS reads %h in the first register cycle after the core reset", value));
+      arm_tile(first_cycle);
+      wait_idle("tile after a reset in the drain");
+      check_status("armed tile dropped by the reset", 32'h0);
+      check_flags("after the second core reset");
+
+      // one-cycle pulse in stage 2
+      pulsed = build_tile(gen_even(64), "one-cycle-reset");
+      queue_tile(pulsed);
+      arm_tile(pulsed);
+      while (pulsed.hlist_edge[10] < 0)
+        @(negedge clk);
+      rst_n = 1'b0;
+      wait_cycles(1);
+      rst_n = 1'b1;
+      wait_cycles(2);
+      flush_core_side();
+      wait_cycles(4);
+      last = build_tile(gen_random(40), "after-pulse");
+      run_one(last, "after a one-cycle core reset");
+    endtask
+
+    // register port reset alone
+
+    task test_lite_reset();
+      tile_run busy;
+      tile_run armed;
+      tile_spec spec;
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [1:0] resp;
+      bit done;
+      bit read_done;
+      int taken;
+
+      reg_write(ADDR_TILE_SIZE, 32'd200, 4'hF, taken);
+
+      spec = gen_even(128);
+      spec.packets[3].push_back(131);
+      busy = build_tile(spec, "lite-reset-mid-tile");
+      busy.set_dep(HLIST, 0, VINC, busy.last_inc_beat[0], 24);
+      armed = build_tile(gen_random(32), "armed-before-lite-reset");
+      queue_tile(busy);
+      arm_tile(busy);
+      queue_tile(armed);
+      arm_tile(armed);
+      while (busy.vinc_edge[30] < 0)
+        @(negedge clk);
+      flags_must[FLAG_ID_RANGE] = 1;
+
+      // a read answered but held by rready low, and a write answer held too
+      rready_hold = 1;
+      bready_hold = 1;
+      fork
+        lite_read(ADDR_STATUS, data, resp, read_done);
+        lite_write(8'h20, 32'h1, 4'hF, resp, taken, done);
+        begin
+          wait_cycles(20);
+          wait_lite();
+          if (s_axil_rvalid !== 1'b1 || s_axil_bvalid !== 1'b1)
+            fail("answers not pending before the register port reset");
+          s_axil_aresetn = 1'b0;
+          wait_lite();
+          wait_lite();
+          wait_lite();
+          s_axil_aresetn = 1'b1;
+        end
+      join
+      rready_hold = 0;
+      bready_hold = 0;
+      if (read_done || done)
+        fail("an answer held over the register port reset was given");
+      tile_size_value = 0;
+      flags_must[FLAG_SIZE_ERR] = 0;
+
+      // an access in the first register cycle after the reset
+      reg_read(ADDR_TILE_SIZE, value);
+      wait_idle("tiles across the register port reset");
+      check_flags("after the register port reset");
+      check_status("idle", 32'h0);
+    endtask
+
+    // random stalls, then every ready held high
+
+    task test_stalls();
+      tile_run tiles [$];
+      tile_run t;
+      logic [31:0] value;
+      bit polling;
+      idle_percent = '{30, 30, 30};
+      vout_ready_percent = 50;
+      bready_percent = 50;
+      rready_percent = 50;
+      lite_skew = 3;
+      for (int i = 0; i < 6; i++) begin
+        case (i % 3)
+          0: t = build_tile(gen_random(1 + urand(128)), $sformatf("stalls-random-%0d", i));
+          1: t = build_tile(gen_even(4 * (2 + urand(31))), $sformatf("stalls-even-%0d", i));
+          default: t = build_tile(gen_uniform(1 + urand(128), 1 + urand(10)),
+                                  $sformatf("stalls-uniform-%0d", i));
+        endcase
+        tiles.push_back(t);
+      end
+      polling = 1;
+      fork
+        begin
+          run_tiles(tiles, "random stalls");
+          polling = 0;
+        end
+        while (polling) begin
+          reg_read(ADDR_FLAGS, value);
+          if ((value[4:0] & ~(flags_must | flags_may())) != 0 || value[31:5] != 0)
+            fail($sformatf("FLAGS reads %h while tiles run, expected within %b", value,
+                           flags_must | flags_may()));
+          reg_read(ADDR_STATUS, value);
+          if ((value & ~32'h3) != 0)
+            fail($sformatf("STATUS reads %h while tiles run", value));
+        end
+      join
+      check_flags("random stalls");
+
+      idle_percent = '{0, 0, 0};
+      vout_ready_percent = 100;
+      bready_percent = 100;
+      rready_percent = 100;
+      lite_skew = 0;
+      tiles.delete();
+      tiles.push_back(build_tile(gen_random(128), "ready-high-random"));
+      tiles.push_back(build_tile(gen_even(64), "ready-high-even"));
+      run_tiles(tiles, "ready held high");
+      check_flags("ready held high");
+    endtask
+
+    // floating-point special values
+
+    localparam logic [15:0] SPECIALS [24] = '{
+      16'h0000, 16'h8000, 16'h7F80, 16'hFF80, 16'h7FC0, 16'h7F81, 16'hFFC1, 16'h0001,
+      16'h807F, 16'h0040, 16'h0080, 16'h8080, 16'h00C0, 16'h7F7F, 16'hFF7F, 16'h3F80,
+      16'hBF80, 16'h3400, 16'h3380, 16'h3B80, 16'h7B00, 16'h7F00, 16'h3F81, 16'h80C0
+    };
+
+    // three updates of one hyperedge per column, each column a case of the
+    // adder or of the final rounding
+    localparam logic [47:0] FP_CASES [16] = '{
+      {16'h3F80, 16'h3400, 16'h3380},   // tie above an odd last bit: rounds up
+      {16'h3F80, 16'h3380, 16'h3380},   // tie above an even last bit: stays
+      {16'h7F80, 16'hFF80, 16'h3F80},   // +Inf plus -Inf
+      {16'h7F80, 16'h3F80, 16'h7F80},   // infinities of one sign
+      {16'h7F81, 16'h3F80, 16'h0000},   // NaN with payload
+      {16'h0001, 16'h3F80, 16'h807F},   // subnormal stored first, then taken as zero
+      {16'h8000, 16'h8000, 16'h8000},   // -0 throughout
+      {16'h8000, 16'h0000, 16'h8000},   // -0 plus +0
+      {16'h3FC0, 16'hBFC0, 16'h4040},   // exact cancellation
+      {16'h7F7F, 16'h7F7F, 16'hFF7F},   // overflow to +Inf
+      {16'h00C0, 16'h8080, 16'h8000},   // result below the normal range, positive
+      {16'h80C0, 16'h0080, 16'h8000},   // result below the normal range, negative
+      {16'h7F7F, 16'h7B00, 16'h0000},   // 0x7F7F8000: rounds to +Inf in BF16
+      {16'h3F80, 16'h3B80, 16'h8000},   // 0x3F808000: BF16 tie, stays even
+      {16'h3F81, 16'h3B80, 16'h0000},   // 0x3F818000: BF16 tie, rounds up
+      {16'h807F, 16'h807F, 16'h8001}    // subnormals of one sign: -0
+    };
+
+    function tile_run gen_fp_directed();
+      tile_spec spec;
+      int size;
+      logic [47:0] values;
+      size = 32;
+      spec = new_spec(size);
+      // hyperedges 0 to 7 take the directed triples, each on a variant
+      for (int e = 0; e < 8; e++)
+        for (int k = 0; k < 3; k++) begin
+          for (int i = 0; i < ELEMENTS; i++) begin
+            values = FP_CASES[(i + e) % 16];
+            spec.rows[3*e + k][16*i +: 16] = values[47 - 16*k -: 16];
+            if (e >= 4 && values[47 - 16*k -: 16] != 16'h0000 && values[47 - 16*k -: 16] != 16'h8000)
+              spec.rows[3*e + k][16*i + 15] = ~spec.rows[3*e + k][16*i + 15];
+          end
+          spec.packets[3*e + k].push_back(e);
+        end
+      // single updates store specials as they are
+      for (int v = 24; v < size; v++) begin
+        for (int i = 0; i < ELEMENTS; i++)
+          spec.rows[v][16*i +: 16] = SPECIALS[(v * 5 + i) % 24];
+        spec.packets[v].push_back(v - 16);
+      end
+      // vertex v copies one row, or sums two or three in stage 2
+      for (int e = 0; e < 16; e++) begin
+        spec.lists[e].push_back(e);
+        spec.lists[e].push_back(16 + (e % 8));
+        if (e < 8)
+          spec.lists[e].push_back(24 + e);
+        if (e % 3 == 0)
+          spec.lists[e].push_back(31);
+      end
+      return build_tile(spec, "fp-directed");
+    endfunction
+
+    function tile_run gen_fp_random(int size, string name);
+      tile_spec spec;
+      logic [15:0] value;
+      spec = gen_uniform(size, 3);
+      for (int v = 0; v < size; v++)
+        for (int i = 0; i < ELEMENTS; i++) begin
+          case (urand(4))
+            0: value = SPECIALS[urand(24)];
+            1: value = {1'(urand(2)), 8'(1 + urand(4)), 7'(urand(128))};
+            2: value = {1'(urand(2)), 8'(125 + urand(4)), 7'(urand(4) * 32)};
+            default: value = {1'(urand(2)), 8'(250 + urand(5)), 7'(urand(128))};
+          endcase
+          spec.rows[v][16*i +: 16] = value;
+        end
+      return build_tile(spec, name);
+    endfunction
+
+    task test_fpspecial();
+      tile_run tiles [$];
+      tiles.push_back(gen_fp_directed());
+      tiles.push_back(gen_fp_random(64, "fp-random-a"));
+      tiles.push_back(gen_fp_random(96, "fp-random-b"));
+      run_tiles(tiles, "special values");
+      check_flags("special values");
+    endtask
+
+    // smallest and largest tiles
+
+    task test_sizes();
+      tile_spec spec;
+      tile_run tiles [$];
+
+      spec = new_spec(1);
+      spec.packets[0] = '{0, 0, 0};
+      spec.lists[0] = '{0, 0};
+      tiles.push_back(build_tile(spec, "size1-repeats"));
+
+      spec = new_spec(1);
+      tiles.push_back(build_tile(spec, "size1-empty"));
+
+      spec = new_spec(1);
+      spec.packets[0] = '{0};
+      spec.lists[0] = '{0};
+      spec.packet_style = 1;
+      spec.list_style = 1;
+      tiles.push_back(build_tile(spec, "size1-single"));
+
+      spec = new_spec(2);
+      spec.packets[0] = '{1};
+      spec.packets[1] = '{0, 1};
+      spec.lists[0] = '{1};
+      spec.lists[1] = '{0, 0, 1};
+      tiles.push_back(build_tile(spec, "size2"));
+
+      tiles.push_back(build_tile(gen_random(128), "size128-random"));
+      tiles.push_back(build_tile(gen_even(128), "size128-even"));
+      spec = gen_uniform(128, 12);
+      tiles.push_back(build_tile(spec, "size128-twelve-ids"));
+      tiles.push_back(build_tile(gen_random(1), "size1-random"));
+      run_tiles(tiles, "sizes");
+      check_flags("sizes");
+    endtask
+
+  endclass
+
+  bench_runs runs;
+
+  // run selection
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    for (int s = 0; s < 4; s++)
+      random_state[s] = {32'(seed), 32'(s + 1)} * 64'd2654435761;
+    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    runs = new;
+
+    case (test_name)
+      "arming": ;
+      default: runs.reset_both(12);
+    endcase
+    runs.wait_cycles(4);
+
+    case (test_name)
+      "workload": runs.test_workload();
+      "handoff": runs.test_handoff();
+      "hub": runs.test_hub();
+      "banded": runs.test_banded();
+      "capture": runs.test_capture();
+      "errors": runs.test_errors();
+      "arming": runs.test_arming();
+      "core_reset": runs.test_core_reset();
+      "lite_reset": runs.test_lite_reset();
+      "stalls": runs.test_stalls();
+      "fpspecial": runs.test_fpspecial();
+      "sizes": runs.test_sizes();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    runs.wait_cycles(20);
+    if (out_q.size() != 0)
+      fail($sformatf("%0d tiles still expected at the end", out_q.size()));
+    $display("FIGURE cycles %0d", cycle);
+    finish_bench();
+  end
+
+endmodule
