@@ -70,49 +70,85 @@ module hexham_hae_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // outputs as the dut drives them, and as they stood at the last falling edge. checks read the latter, so
+  // that an output register on the gated register clock is never seen after its own edge
+  wire port_s_vrow_tready;
+  wire port_s_vinc_tready;
+  wire port_s_hlist_tready;
+  wire [255:0] port_m_vout_tdata;
+  wire port_m_vout_tvalid;
+  wire port_m_vout_tlast;
+  wire port_s_axil_awready;
+  wire port_s_axil_wready;
+  wire [1:0] port_s_axil_bresp;
+  wire port_s_axil_bvalid;
+  wire port_s_axil_arready;
+  wire [31:0] port_s_axil_rdata;
+  wire [1:0] port_s_axil_rresp;
+  wire port_s_axil_rvalid;
+  wire [15:0] port_scan_out;
+
+  always @(negedge clk) begin
+    s_vrow_tready = port_s_vrow_tready;
+    s_vinc_tready = port_s_vinc_tready;
+    s_hlist_tready = port_s_hlist_tready;
+    m_vout_tdata = port_m_vout_tdata;
+    m_vout_tvalid = port_m_vout_tvalid;
+    m_vout_tlast = port_m_vout_tlast;
+    s_axil_awready = port_s_axil_awready;
+    s_axil_wready = port_s_axil_wready;
+    s_axil_bresp = port_s_axil_bresp;
+    s_axil_bvalid = port_s_axil_bvalid;
+    s_axil_arready = port_s_axil_arready;
+    s_axil_rdata = port_s_axil_rdata;
+    s_axil_rresp = port_s_axil_rresp;
+    s_axil_rvalid = port_s_axil_rvalid;
+    scan_out = port_scan_out;
+  end
+
   hexham_hae dut (
     .clk(clk),
     .rst_n(rst_n),
     .lite_phase(lite_phase),
     .s_vrow_tdata(s_vrow_tdata),
     .s_vrow_tvalid(s_vrow_tvalid),
-    .s_vrow_tready(s_vrow_tready),
+    .s_vrow_tready(port_s_vrow_tready),
     .s_vrow_tlast(s_vrow_tlast),
     .s_vinc_tdata(s_vinc_tdata),
     .s_vinc_tkeep(s_vinc_tkeep),
     .s_vinc_tvalid(s_vinc_tvalid),
-    .s_vinc_tready(s_vinc_tready),
+    .s_vinc_tready(port_s_vinc_tready),
     .s_vinc_tlast(s_vinc_tlast),
     .s_hlist_tdata(s_hlist_tdata),
     .s_hlist_tkeep(s_hlist_tkeep),
     .s_hlist_tvalid(s_hlist_tvalid),
-    .s_hlist_tready(s_hlist_tready),
+    .s_hlist_tready(port_s_hlist_tready),
     .s_hlist_tlast(s_hlist_tlast),
-    .m_vout_tdata(m_vout_tdata),
-    .m_vout_tvalid(m_vout_tvalid),
+    .m_vout_tdata(port_m_vout_tdata),
+    .m_vout_tvalid(port_m_vout_tvalid),
     .m_vout_tready(m_vout_tready),
-    .m_vout_tlast(m_vout_tlast),
+    .m_vout_tlast(port_m_vout_tlast),
     .s_axil_aresetn(s_axil_aresetn),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
-    .s_axil_awready(s_axil_awready),
+    .s_axil_awready(port_s_axil_awready),
     .s_axil_wdata(s_axil_wdata),
     .s_axil_wstrb(s_axil_wstrb),
     .s_axil_wvalid(s_axil_wvalid),
-    .s_axil_wready(s_axil_wready),
-    .s_axil_bresp(s_axil_bresp),
-    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_wready(port_s_axil_wready),
+    .s_axil_bresp(port_s_axil_bresp),
+    .s_axil_bvalid(port_s_axil_bvalid),
     .s_axil_bready(s_axil_bready),
     .s_axil_araddr(s_axil_araddr),
     .s_axil_arvalid(s_axil_arvalid),
-    .s_axil_arready(s_axil_arready),
-    .s_axil_rdata(s_axil_rdata),
-    .s_axil_rresp(s_axil_rresp),
-    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_arready(port_s_axil_arready),
+    .s_axil_rdata(port_s_axil_rdata),
+    .s_axil_rresp(port_s_axil_rresp),
+    .s_axil_rvalid(port_s_axil_rvalid),
     .s_axil_rready(s_axil_rready),
     .scan_en(scan_en),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(port_scan_out)
   );
 
   // run settings
@@ -2105,7 +2141,7 @@ module hexham_hae_tb;
         begin
           wait_cycles(20);
           wait_lite();
-          if (s_axil_rvalid !== 1'b1 || s_axil_bvalid !== 1'b1)
+          if (port_s_axil_rvalid !== 1'b1 || port_s_axil_bvalid !== 1'b1)
             fail("answers not pending before the register port reset");
           s_axil_aresetn = 1'b0;
           wait_lite();
