@@ -106,46 +106,85 @@ module hexham_hae_tb;
     scan_out = port_scan_out;
   end
 
+  // inputs that the run tasks set from class code reach the dut through these copies. Verilator does not take
+  // a class method for a writer of a module variable, and without them the logic between such an input and a
+  // register (a hold multiplexer in a netlist) kept its old value and the register took it at the next edge.
+  // the wait stays at the end of the process, because Verilator merges an always @(...) copy into that logic
+  logic port_rst_n;
+  logic port_s_vrow_tvalid;
+  logic port_s_vinc_tvalid;
+  logic port_s_hlist_tvalid;
+  logic port_s_axil_aresetn;
+  logic [7:0] port_s_axil_awaddr;
+  logic port_s_axil_awvalid;
+  logic [31:0] port_s_axil_wdata;
+  logic [3:0] port_s_axil_wstrb;
+  logic port_s_axil_wvalid;
+  logic port_s_axil_bready;
+  logic [7:0] port_s_axil_araddr;
+  logic port_s_axil_arvalid;
+  logic port_s_axil_rready;
+
+  always begin
+    port_rst_n = rst_n;
+    port_s_vrow_tvalid = s_vrow_tvalid;
+    port_s_vinc_tvalid = s_vinc_tvalid;
+    port_s_hlist_tvalid = s_hlist_tvalid;
+    port_s_axil_aresetn = s_axil_aresetn;
+    port_s_axil_awaddr = s_axil_awaddr;
+    port_s_axil_awvalid = s_axil_awvalid;
+    port_s_axil_wdata = s_axil_wdata;
+    port_s_axil_wstrb = s_axil_wstrb;
+    port_s_axil_wvalid = s_axil_wvalid;
+    port_s_axil_bready = s_axil_bready;
+    port_s_axil_araddr = s_axil_araddr;
+    port_s_axil_arvalid = s_axil_arvalid;
+    port_s_axil_rready = s_axil_rready;
+    @(rst_n, s_vrow_tvalid, s_vinc_tvalid, s_hlist_tvalid, s_axil_aresetn,
+      s_axil_awaddr, s_axil_awvalid, s_axil_wdata, s_axil_wstrb, s_axil_wvalid, s_axil_bready,
+      s_axil_araddr, s_axil_arvalid, s_axil_rready);
+  end
+
   hexham_hae dut (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(port_rst_n),
     .lite_phase(lite_phase),
     .s_vrow_tdata(s_vrow_tdata),
-    .s_vrow_tvalid(s_vrow_tvalid),
+    .s_vrow_tvalid(port_s_vrow_tvalid),
     .s_vrow_tready(port_s_vrow_tready),
     .s_vrow_tlast(s_vrow_tlast),
     .s_vinc_tdata(s_vinc_tdata),
     .s_vinc_tkeep(s_vinc_tkeep),
-    .s_vinc_tvalid(s_vinc_tvalid),
+    .s_vinc_tvalid(port_s_vinc_tvalid),
     .s_vinc_tready(port_s_vinc_tready),
     .s_vinc_tlast(s_vinc_tlast),
     .s_hlist_tdata(s_hlist_tdata),
     .s_hlist_tkeep(s_hlist_tkeep),
-    .s_hlist_tvalid(s_hlist_tvalid),
+    .s_hlist_tvalid(port_s_hlist_tvalid),
     .s_hlist_tready(port_s_hlist_tready),
     .s_hlist_tlast(s_hlist_tlast),
     .m_vout_tdata(port_m_vout_tdata),
     .m_vout_tvalid(port_m_vout_tvalid),
     .m_vout_tready(m_vout_tready),
     .m_vout_tlast(port_m_vout_tlast),
-    .s_axil_aresetn(s_axil_aresetn),
-    .s_axil_awaddr(s_axil_awaddr),
-    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_aresetn(port_s_axil_aresetn),
+    .s_axil_awaddr(port_s_axil_awaddr),
+    .s_axil_awvalid(port_s_axil_awvalid),
     .s_axil_awready(port_s_axil_awready),
-    .s_axil_wdata(s_axil_wdata),
-    .s_axil_wstrb(s_axil_wstrb),
-    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wdata(port_s_axil_wdata),
+    .s_axil_wstrb(port_s_axil_wstrb),
+    .s_axil_wvalid(port_s_axil_wvalid),
     .s_axil_wready(port_s_axil_wready),
     .s_axil_bresp(port_s_axil_bresp),
     .s_axil_bvalid(port_s_axil_bvalid),
-    .s_axil_bready(s_axil_bready),
-    .s_axil_araddr(s_axil_araddr),
-    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_bready(port_s_axil_bready),
+    .s_axil_araddr(port_s_axil_araddr),
+    .s_axil_arvalid(port_s_axil_arvalid),
     .s_axil_arready(port_s_axil_arready),
     .s_axil_rdata(port_s_axil_rdata),
     .s_axil_rresp(port_s_axil_rresp),
     .s_axil_rvalid(port_s_axil_rvalid),
-    .s_axil_rready(s_axil_rready),
+    .s_axil_rready(port_s_axil_rready),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(port_scan_out)
@@ -772,6 +811,8 @@ module hexham_hae_tb;
   logic [7:0] core_reset_history = '1;
   logic [7:0] lite_reset_history = '1;
   int lite_epoch = 0;
+  int lite_release_cycle = -1;
+  int last_read_lite_cycle = -1;
   int last_progress = 0;
   int flush_cycle = -10;
 
@@ -1086,8 +1127,10 @@ module hexham_hae_tb;
     bit settling;
     lite_cycle++;
     lite_reset_history = {lite_reset_history[6:0], s_axil_aresetn !== 1'b1};
-    quiet = lite_reset_history[2];
-    settling = (lite_reset_history[2:0] != 0);
+    quiet = lite_reset_history[2] || lite_reset_history[3];
+    settling = (lite_reset_history[3:0] != 0);
+    if (!lite_reset_history[0] && lite_reset_history[1])
+      lite_release_cycle = lite_cycle;
 
     aw_fire = (s_axil_awvalid === 1'b1) && (s_axil_awready === 1'b1);
     w_fire = (s_axil_wvalid === 1'b1) && (s_axil_wready === 1'b1);
@@ -1111,6 +1154,8 @@ module hexham_hae_tb;
         fail("AXI4-Lite ready or valid high while the register port is in reset");
       if (aw_fire != w_fire)
         fail($sformatf("write address and data taken apart: aw %b w %b", aw_fire, w_fire));
+      if (aw_fire && core_reset_history[5:2] == 4'b1111)
+        fail("write taken although awready should be low for a core reset");
       if (!settling) begin
         if (prev_bvalid && !prev_bready && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== prev_bresp))
           fail("bvalid dropped or bresp changed before bready");
@@ -1154,6 +1199,8 @@ module hexham_hae_tb;
       if (!lite_reset_history[3])
         lite_epoch++;
     end
+    if (ar_fire)
+      last_read_lite_cycle = lite_cycle;
     if (aw_fire || w_fire || b_fire || ar_fire || r_fire)
       last_progress = cycle;
 
@@ -1870,7 +1917,10 @@ module hexham_hae_tb;
       spec.row_last[31] = 0;
       run_one(build_tile(spec, "vrow-last-missing"), "tlast missing on the last row");
 
-      // ids 30 cycles behind their rows: a legal tile
+      // Ids 30 cycles behind their rows, a legal tile. The last packet also
+      // waits 60 cycles after the packet before it, so that stage 1 has
+      // drained and every row is in before its first beat, and its second
+      // beat follows 30 cycles later.
       spec = gen_even(128);
       spec.packets[127].push_back(127);
       spec.packets[127].push_back(120);
@@ -1878,8 +1928,10 @@ module hexham_hae_tb;
       t = build_tile(spec, "late-ids");
       target = t.beats(VINC) - 2;
       t.set_dep(VINC, target, VROW, 127, 30);
+      t.set_gap(VINC, target, 60);
       t.set_gap(VINC, target + 1, 30);
       t.set_dep(VINC, 60, VROW, 60, 30);
+      t.set_gap(VINC, 60, 60);
       run_one(t, "ids 30 cycles after their rows");
 
       run_one(build_tile(gen_random(48), "after-errors"), "tile after the errors");
@@ -1946,6 +1998,15 @@ module hexham_hae_tb;
       reg_write(ADDR_STATUS, 32'h7, 4'hF, taken);
       check_status("after a write to STATUS", 32'h0);
       reg_read(8'h03, value);
+
+      // bits above wdata[7:0] are ignored
+      next = build_tile(gen_random(16), "size-with-upper-bits");
+      queue_tile(next);
+      arm_target = next;
+      reg_write(ADDR_TILE_SIZE, 32'hFFFF_FF10, 4'hF, taken);
+      arm_target = null;
+      reg_read(ADDR_TILE_SIZE, value);
+      wait_idle("size write with upper bits set");
 
       // a size write during a running tile arms the next one
       running = build_tile(gen_random(40), "running");
@@ -2016,10 +2077,14 @@ module hexham_hae_tb;
       tile_run first_cycle;
       tile_run pulsed;
       tile_run last;
+      tile_run probe;
       tile_spec spec;
       logic [31:0] value;
+      logic [1:0] resp;
+      bit done;
+      bit cleared;
       int taken;
-      int release_edge;
+      int reset_edge;
 
       // SIZE_ERR belongs to the register port and stays through a core reset
       reg_write(ADDR_TILE_SIZE, 32'd0, 4'hF, taken);
@@ -2037,7 +2102,6 @@ module hexham_hae_tb;
       if (value[1:0] !== 2'b11)
         fail($sformatf("FLAGS reads %h before the core reset, SIZE_ERR and ID_RANGE expected", value));
       rst_n = 1'b0;
-      release_edge = 1 << 30;
       wait_cycles(3);
       flush_core_side();
       after = build_tile(gen_random(64), "after-reset");
@@ -2045,20 +2109,53 @@ module hexham_hae_tb;
       wait_cycles(6);
       check_status("core in reset", 32'h4);
       fork
-        begin
-          arm_tile(after);
-          if (after.arm_edge >= 0 && after.arm_edge < release_edge)
-            fail($sformatf("size write taken at cycle %0d, before the core reset ended at %0d", after.arm_edge,
-                           release_edge));
-        end
+        arm_tile(after);
         begin
           wait_cycles(40);
           rst_n = 1'b1;
-          release_edge = cycle + 1;
         end
       join
       wait_idle("tile armed during the core reset");
       check_flags("after the first core reset");
+
+      // A size write taken before reset edge t+2 is cleared with the armed
+      // tile, one taken later arms its tile once the core runs.
+      for (int offset = 0; offset < 8; offset++) begin
+        probe = build_tile(gen_random(16), $sformatf("write-near-reset-%0d", offset));
+        reset_edge = 1 << 30;
+        fork
+          begin
+            arm_target = probe;
+            lite_write(ADDR_TILE_SIZE, 32'd16, 4'hF, resp, taken, done);
+            arm_target = null;
+            if (!done || resp !== RESP_OKAY)
+              fail("size write near a core reset not answered OKAY");
+          end
+          begin
+            wait_cycles(offset);
+            rst_n = 1'b0;
+            reset_edge = cycle + 1;
+            wait_cycles(3);
+            flush_core_side();
+            wait_cycles(9);
+            rst_n = 1'b1;
+          end
+        join
+        tile_size_value = 16;
+        cleared = (probe.arm_edge < reset_edge + 2);
+        $display("size write taken at reset edge t%0s%0d: %0s", probe.arm_edge >= reset_edge ? "+" : "",
+                 probe.arm_edge - reset_edge, cleared ? "cleared by the reset" : "arms after the reset");
+        if (cleared)
+          probe.arm_edge = -1;
+        queue_tile(probe);
+        if (cleared) begin
+          wait_cycles(60);
+          check_status("size write cleared by the core reset", 32'h0);
+          arm_tile(probe);
+        end
+        wait_idle("size write near a core reset");
+      end
+      check_flags("after the size writes near a core reset");
 
       // reset while the result rows drain, with the next tile armed
       draining = build_tile(gen_random(64), "reset-in-drain");
@@ -2076,16 +2173,20 @@ module hexham_hae_tb;
       wait_cycles(10);
       first_cycle = build_tile(gen_random(24), "first-cycle-after-reset");
       wait_lite();
+
+      // stream beats and a register read in the first cycle after the reset
       rst_n = 1'b1;
       vout_ready_percent = 100;
-      wait_cycles(1);
       queue_tile(first_cycle);
       reg_read(ADDR_STATUS, value);
       if (value !== 32'h0 && value !== 32'h4)
         fail($sformatf("STATUS reads %h in the first register cycle after the core reset", value));
+      wait_cycles(60);
+      if (first_cycle.first_edge >= 0)
+        fail("the tile armed before the core reset survived it");
+      check_status("armed tile dropped by the reset", 32'h0);
       arm_tile(first_cycle);
       wait_idle("tile after a reset in the drain");
-      check_status("armed tile dropped by the reset", 32'h0);
       check_flags("after the second core reset");
 
       // one-cycle pulse in stage 2
@@ -2109,6 +2210,7 @@ module hexham_hae_tb;
     task test_lite_reset();
       tile_run busy;
       tile_run armed;
+      tile_run probe;
       tile_spec spec;
       logic [31:0] value;
       logic [31:0] data;
@@ -2157,10 +2259,48 @@ module hexham_hae_tb;
       tile_size_value = 0;
       flags_must[FLAG_SIZE_ERR] = 0;
 
-      // an access in the first register cycle after the reset
+      // a read in the first register cycle after the reset: the ready outputs
+      // rise at register edge u+2, so it is taken at u+3
       reg_read(ADDR_TILE_SIZE, value);
+      if (last_read_lite_cycle != lite_release_cycle + 3)
+        fail($sformatf("first read after the register port reset taken at register edge u+%0d, expected u+3",
+                       last_read_lite_cycle - lite_release_cycle));
       wait_idle("tiles across the register port reset");
       check_flags("after the register port reset");
+      check_status("idle", 32'h0);
+
+      // A size write whose address and data were taken arms its tile, even
+      // when the register port reset drops its answer.
+      for (int offset = 0; offset < 8; offset++) begin
+        probe = build_tile(gen_random(12), $sformatf("write-near-lite-reset-%0d", offset));
+        fork
+          begin
+            arm_target = probe;
+            lite_write(ADDR_TILE_SIZE, 32'd12, 4'hF, resp, taken, done);
+            arm_target = null;
+            if (done && resp !== RESP_OKAY)
+              fail("size write near a register port reset not answered OKAY");
+          end
+          begin
+            wait_cycles(offset);
+            wait_lite();
+            s_axil_aresetn = 1'b0;
+            wait_lite();
+            wait_lite();
+            s_axil_aresetn = 1'b1;
+          end
+        join
+        tile_size_value = 0;
+        $display("size write near the register port reset: %0s, %0s", probe.arm_edge >= 0 ? "taken" : "not taken",
+                 done ? "answered" : "answer dropped");
+        queue_tile(probe);
+        if (probe.arm_edge < 0) begin
+          wait_cycles(40);
+          arm_tile(probe);
+        end
+        wait_idle("size write near a register port reset");
+      end
+      check_flags("after the size writes near a register port reset");
       check_status("idle", 32'h0);
     endtask
 
