@@ -135,8 +135,10 @@ CHECK_GROUPS ?= lock,design,bench,mutants
 check:
 	signoff run $(CONFIG) --only $(CHECK_GROUPS) --out $(BUILD)/signoff_check
 
+# four cores keep a whole run of this size within the machine's memory
+SIGNOFF_JOBS ?= 4
 signoff: gds views own-checks
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # what CI runs: the sources' checks, the flow at full size through detailed routing, the gate on its slack and
 # router violations, the floorplan and scan check, the constraints on the placed layout, and equivalence of the
