@@ -150,3 +150,38 @@ models are described in the model-checking notes.
      - medium
      - Writes are held off while the core is in reset.
      - ``core_reset`` (write during and in the first cycle after the reset).
+
+Outcome of the second reading
+-----------------------------
+
+The cases of the second reading were in hand before the RTL was written, so
+the RTL was built with their fixes, and each was then run on the design as it
+stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Outcome
+   * - S1
+     - Built in: two row registers per bank, each reused only after its last
+       queued incidence has read beat 3. The capture model finds the fault
+       without the guard, and ``capture`` passes.
+   * - S2
+     - Built in: the fallback release waits for all ``N`` packets, their
+       dispatch and empty stage-1 queues and pipelines. ``errors`` with ids 30
+       cycles after their row passes with no flag.
+   * - S3
+     - Built in: release needs every beat of the row register present. The
+       capture model finds the fault without it, and ``capture`` passes.
+   * - S4
+     - Built in: tracking reads take idle and first-update read slots. The
+       overlapping degree-8 trace in ``workload`` runs stage 1 at 1.022 and
+       stage 2 at 1.003 incidences per cycle.
+   * - S5
+     - Fixed. Writes were held off while the core was in reset, but a size
+       write taken at the edge at which the core's logic entered reset was
+       answered and its arming dropped. The core's copy of the arm toggle now
+       holds while the core alone is in reset, so that write arms its tile
+       when the core runs again. ``core_reset`` sweeps a size write across the
+       edges of the reset.
