@@ -292,10 +292,10 @@ channel state. Each reset acts alone, and the other domain keeps running.
      - ``STATUS`` reads CORE_RESET = 1. ``awready`` and ``wready`` are low from
        core edge ``t+3`` until the core is out of reset, so no write is taken
        while the core cannot act on it, and the held write is taken once the
-       core runs. A size write taken before core edge ``t+2`` arms a tile that
-       the reset then clears, like any armed tile. One taken at ``t+2``, as the
-       core's logic enters reset, arms its tile once the core runs again. Reads
-       are answered throughout.
+       core runs. A size write taken at or before core edge ``t`` arms a tile
+       that the reset then clears, like any armed tile. One taken at ``t+1`` or
+       ``t+2``, as the core's logic enters reset, arms its tile once the core
+       runs again. Reads are answered throughout.
    * - ``s_axil_aresetn`` first sampled low at register edge ``t``
      - From register edge ``t+1`` the five AXI4-Lite ready and valid outputs are
        low, and any answer not yet given is dropped. A size write taken at

@@ -318,6 +318,8 @@ module hexham_hae_tb;
     int list_last_beat [CAPACITY];
     int first_id_beat [CAPACITY];
     int arm_edge;
+    string arm_note;
+    bit order_reported;
     int first_edge;
     int done_edge;
     bit done;
@@ -326,6 +328,8 @@ module hexham_hae_tb;
       this.size = size;
       this.name = name;
       model = new(size);
+      arm_note = "";
+      order_reported = 0;
       previous = null;
       arm_edge = -1;
       first_edge = -1;
@@ -512,7 +516,7 @@ module hexham_hae_tb;
 
     function logic [15:0] random_bf16();
       logic [15:0] value;
-      value[15] = next_random(RANDOM_GEN) & 1;
+      value[15] = next_random(RANDOM_GEN) % 2 != 0;
       value[14:7] = 8'(118 + urand(19));
       value[6:0] = 7'(next_random(RANDOM_GEN));
       if (urand(40) == 0)
@@ -1017,12 +1021,18 @@ module hexham_hae_tb;
     t.set_edge(stream, beat, cycle);
     if (t.first_edge < 0)
       t.first_edge = cycle;
-    if (t.arm_edge < 0 || cycle <= t.arm_edge)
-      fail($sformatf("%s beat %0d of tile %0d (%s) taken before its size write was taken",
-                     port, beat, t.number, t.name));
-    if (t.previous != null && (!t.previous.done || cycle <= t.previous.done_edge))
+    if (t.order_reported)
+      return;
+    if (t.arm_edge < 0 || cycle <= t.arm_edge) begin
+      t.order_reported = 1;
+      fail($sformatf("%s beat %0d of tile %0d (%s) taken %0s", port, beat, t.number, t.name,
+                     t.arm_note != "" ? t.arm_note : "before its size write was taken"));
+    end
+    if (t.previous != null && (!t.previous.done || cycle <= t.previous.done_edge)) begin
+      t.order_reported = 1;
       fail($sformatf("%s beat %0d of tile %0d (%s) taken before tile %0d sent its last row",
                      port, beat, t.number, t.name, t.previous.number));
+    end
   endfunction
 
   function automatic void check_row();
@@ -1596,8 +1606,9 @@ module hexham_hae_tb;
     endtask
 
     // Each packet completes the hyperedge of its own number with the id in byte
-    // v mod 8, after ids of later hyperedges in other banks. The packets are 40
-    // cycles apart, so the intake and the issue are otherwise idle.
+    // v mod 8, after ids of later hyperedges that take the other three banks in
+    // turn, so that no lane queue fills and dispatch never stalls. The packets
+    // are 40 cycles apart, so the intake and the issue are otherwise idle.
     function tile_run gen_handoff(int size, string name);
       tile_spec spec;
       tile_run t;
@@ -1605,7 +1616,7 @@ module hexham_hae_tb;
       spec = new_spec(size);
       for (int v = 0; v < size; v++) begin
         for (int k = 0; k < v % 8; k++) begin
-          filler = pick_in_bank(size, (v + 1 + urand(3)) % 4, -1, v + 1);
+          filler = pick_in_bank(size, (v + 1 + k % 3) % 4, -1, v + 1);
           if (filler >= 0)
             spec.packets[v].push_back(filler);
         end
@@ -1697,6 +1708,41 @@ module hexham_hae_tb;
       tiles.push_back(gen_hub(64, 4, 0, 1, "hub-mixed"));
       run_tiles(tiles, "hub");
       check_flags("hub");
+
+      // The hub must recur every 4 + bubble cycles at the ports, or the run
+      // has not made the case it is meant to make.
+      for (int i = 0; i < 3; i++) begin
+        int on_time [2];
+        int intervals [2];
+        int last_header;
+        real mean [2];
+        on_time = '{0, 0};
+        intervals = '{0, 0};
+        for (int b = 1; b < tiles[i].beats(VINC); b++) begin
+          intervals[0]++;
+          if (tiles[i].vinc_edge[b] - tiles[i].vinc_edge[b - 1] == 4 + i)
+            on_time[0]++;
+        end
+        last_header = -1;
+        for (int b = 0; b < tiles[i].beats(HLIST); b++)
+          if (tiles[i].hlist_header[b]) begin
+            if (last_header >= 0) begin
+              intervals[1]++;
+              if (tiles[i].hlist_edge[b] - tiles[i].hlist_edge[last_header] == 4 + i)
+                on_time[1]++;
+            end
+            last_header = b;
+          end
+        mean[0] = real'(tiles[i].vinc_edge[tiles[i].beats(VINC) - 1] - tiles[i].vinc_edge[0]) / real'(intervals[0]);
+        mean[1] = real'(tiles[i].hlist_edge[last_header] - tiles[i].hlist_edge[0]) / real'(intervals[1]);
+        $display("%s: hub update every %0.2f cycles in stage 1 and %0.2f in stage 2, %0d and %0d of %0d at %0d",
+                 tiles[i].name, mean[0], mean[1], on_time[0], on_time[1], intervals[0], 4 + i);
+        if (i == 0 && (mean[0] > 4.2 || mean[1] > 4.2))
+          fail($sformatf("%s: hub updates every %0.2f and %0.2f cycles, not back to back", tiles[i].name,
+                         mean[0], mean[1]));
+        if (i > 0 && (on_time[0] * 10 < intervals[0] * 9 || on_time[1] * 10 < intervals[1] * 9))
+          fail($sformatf("%s: hub updates not %0d cycles apart", tiles[i].name, 4 + i));
+      end
     endtask
 
     task test_banded();
@@ -1861,6 +1907,13 @@ module hexham_hae_tb;
       run_tiles(tiles, "capture");
       check_flags("capture");
       figure("lowdegree_stage2_incidences_per_cycle", low.stage2_rate());
+
+      // each promotion tile must take hyperedge 0's list one cycle later
+      // than the one before, relative to the hub's update stream
+      for (int d = 1; d < 8; d++)
+        if (tiles[4 + d].hlist_edge[1] - tiles[4 + d].vinc_edge[6] !=
+            tiles[3 + d].hlist_edge[1] - tiles[3 + d].vinc_edge[6] + 1)
+          fail($sformatf("%s: hyperedge 0 not issued one cycle after %s", tiles[4 + d].name, tiles[3 + d].name));
     endtask
 
     // errors
@@ -1917,14 +1970,15 @@ module hexham_hae_tb;
       spec.row_last[31] = 0;
       run_one(build_tile(spec, "vrow-last-missing"), "tlast missing on the last row");
 
-      // Ids 30 cycles behind their rows, a legal tile. The last packet also
-      // waits 60 cycles after the packet before it, so that stage 1 has
-      // drained and every row is in before its first beat, and its second
-      // beat follows 30 cycles later.
-      spec = gen_even(128);
+      // Ids 30 cycles behind their rows, a legal tile. Hyperedges complete in
+      // order, so stage 2 waits for hyperedge 120 while the last packet is
+      // held. That packet also waits 60 cycles after the one before it, so
+      // that stage 1 has drained and every row is in before its first beat,
+      // and its second beat follows 30 cycles later.
+      spec = gen_overlap(128, -7);
       spec.packets[127].push_back(127);
       spec.packets[127].push_back(120);
-      transpose(spec, 1);
+      transpose(spec, 0);
       t = build_tile(spec, "late-ids");
       target = t.beats(VINC) - 2;
       t.set_dep(VINC, target, VROW, 127, 30);
@@ -2123,6 +2177,7 @@ module hexham_hae_tb;
       for (int offset = 0; offset < 8; offset++) begin
         probe = build_tile(gen_random(16), $sformatf("write-near-reset-%0d", offset));
         reset_edge = 1 << 30;
+        wait_lite();
         fork
           begin
             arm_target = probe;
@@ -2142,11 +2197,16 @@ module hexham_hae_tb;
           end
         join
         tile_size_value = 16;
-        cleared = (probe.arm_edge < reset_edge + 2);
-        $display("size write taken at reset edge t%0s%0d: %0s", probe.arm_edge >= reset_edge ? "+" : "",
-                 probe.arm_edge - reset_edge, cleared ? "cleared by the reset" : "arms after the reset");
-        if (cleared)
+        cleared = (probe.arm_edge < reset_edge + 1);
+        $display("size write taken at reset edge t%0s%0d: %0s", probe.arm_edge >= reset_edge ? "+" : "-",
+                 probe.arm_edge >= reset_edge ? probe.arm_edge - reset_edge : reset_edge - probe.arm_edge,
+                 cleared ? "cleared by the reset" : "arms after the reset");
+        if (cleared) begin
+          probe.arm_note = $sformatf("although its size write was taken at core reset edge t%0s%0d and the reset clears it",
+                                     probe.arm_edge >= reset_edge ? "+" : "-",
+                                     probe.arm_edge >= reset_edge ? probe.arm_edge - reset_edge : reset_edge - probe.arm_edge);
           probe.arm_edge = -1;
+        end
         queue_tile(probe);
         if (cleared) begin
           wait_cycles(60);

@@ -1,0 +1,351 @@
+Verification
+============
+
+``hexham_hae`` is verified at its ports by one self-checking testbench,
+``hexham_hae_tb`` in ``tb/hexham_hae_tb.sv``, against the reference model in
+``tb/hae_ref_model.sv``. Both were written from the interface specification
+alone, without reference to the RTL's internals. Every result row is compared
+with the model bit for bit, and the protocol of all five interfaces is checked
+in every cycle. The bench has twelve runs, selected by ``+test=NAME``, and
+takes ``+seed=N`` (default 1) and ``+period_ns=T`` (default 0.952). It
+instantiates the design as ``dut`` with its default parameters and uses no DPI,
+no files and no signal inside the design.
+
+Reference model
+---------------
+
+The package ``hae_ref_model`` holds the number formats and the class
+``hae_tile_model``. The model takes one tile as the beats of the three input
+streams and computes its result rows and flags. It has no notion of time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Function
+   * - ``bf16_widen``
+     - appends 16 zero bits
+   * - ``fp32_add``
+     - the sum table of the interface specification. Two normal operands are
+       added exactly on a 280-bit grid of the smaller exponent and rounded once
+       to 24 bits, ties to even, so the result needs no guard or sticky
+       shortcut. Results of 2\ :sup:`128` or more become infinities and results
+       below 2\ :sup:`-126` become zeros of the sum's sign.
+   * - ``bf16_round``
+     - round to nearest, ties to even. NaN gives 0x7FC0, and a zero exponent
+       field gives a zero of its own sign.
+   * - ``hae_tile_model``
+     - parses the packets of ``s_vinc_`` (kept bytes from byte 0 upwards) and
+       the lists of ``s_hlist_``, applies stage 1 in packet and byte order and
+       stage 2 in list order, stores the first update of a row and adds the
+       later ones, uses +0.0 for a hyperedge that received no update, and sends
+       +0.0 for a vertex that received none
+
+The model sets ID_RANGE for an id at or above the tile size on either stream,
+HLIST_ID for a header id other than the expected hyperedge, VROW_LAST for a
+``tlast`` on any row but the last or a last row without it, and DEGREE_ERR for
+a hyperedge whose header degree differs from its count of in-range stage-1
+ids. The release rule enters the model only through that comparison: a tile
+whose counts equal their degrees must come out exact whatever the order in
+which the two stages run. The rows of vertices listed for a hyperedge with
+DEGREE_ERR are marked undefined, and the bench then checks their ``tlast`` but
+not their data.
+
+The adder and the rounding were compared with IEEE single-precision addition
+in numpy, with subnormal operands and results set to zero of their own sign and
+NaN replaced by 0x7FC00000, on 200,000 sums and 100,000 roundings that favour
+special values, equal and distant exponents, cancellation, and the edges of the
+normal range. They agreed on every case. The comparison is not part of the
+repository.
+
+Testbench
+---------
+
+The clock period is taken from ``+period_ns``. The bench drives ``lite_phase``
+high in every second cycle and derives the register clock edges from it as the
+interface specification defines them: a core edge is a register edge when
+``lite_phase`` was sampled high at the edge before. Inputs change at falling
+edges, and register port inputs only after a register edge. The checks take
+every output as it stood at the falling edge before each rising edge, which is
+the value that the design's own registers see.
+
+Stimulus comes from a generator seeded by ``+seed``, which gives the same
+traces in every simulator. A tile is built as a list of beats for each input
+stream, each beat with its own pacing: idle cycles before it, a wait for a beat
+of another stream to be taken, or random idle cycles. The beats of a tile are
+offered as soon as the tile is queued, so the design must itself hold them off
+until the tile's size write is taken and the previous tile has sent its last
+row. The last list of a tile is offered only after the tile's last packet has
+been taken, and the last packet only after the last row, because the
+specification does not say what becomes of a tile's own beats if it drains
+before they are taken.
+
+The flags are followed by a sticky copy in the bench. Flags of tiles that have
+sent their last row must be set, flags of tiles still in flight may be set, and
+no other flag may be. After a check the bench clears what it may with a write
+of ones and reads ``FLAGS`` again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - result rows
+     - every row equal to the model, ``tlast`` on row ``N-1`` only
+   * - tile order
+     - no beat of a tile taken at or before the edge at which its size write is
+       taken, nor before the previous tile's last row
+   * - stream protocol
+     - ``m_vout_tvalid``, ``tdata`` and ``tlast`` unchanged until taken, and the
+       same on the bench's own streams
+   * - AXI4-Lite
+     - The address and data of a write are taken at the same register edge. No
+       second write or read is taken before the first is answered, and no answer
+       comes without a request. ``bvalid``, ``bresp``, ``rvalid``, ``rdata`` and
+       ``rresp`` stay unchanged until taken. Listed addresses answer OKAY, others
+       SLVERR with a read of 0, and ``TILE_SIZE`` reads the last accepted size.
+   * - unknown values
+     - after the first reset, no X on the ready and valid outputs, on the data
+       and responses while valid, or on ``scan_out``, which must read 0
+   * - core reset
+     - with ``rst_n`` first sampled low at edge ``t`` and high at ``u``, the
+       three input ``tready`` and ``m_vout_tvalid`` are low at edges ``t+2`` to
+       ``u+2``. No write is taken at a register edge after ``awready`` was set
+       at or after ``t+3`` while the reset lasted.
+   * - register port reset
+     - with ``s_axil_aresetn`` first sampled low at register edge ``t`` and
+       high at ``u``, the five ready and valid outputs are low at register
+       edges ``t+2`` to ``u+2``, and answers still open at ``t+2`` never come
+   * - watchdog
+     - a run fails after 6,000 cycles without a transfer on any port, or after
+       400,000 cycles in all
+
+A run prints ``BENCH PASS`` or ``BENCH FAIL`` as its last line, and stops at
+the tenth error. Each error names the cycle, the tile, the row and the first
+element that differs, or the rule that was broken.
+
+Runs
+----
+
+Results are those of the RTL committed with this bench, in Verilator and in the
+four-state simulator, with seed 1. The runs also pass with seeds 2 to 9 except
+where noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 14 26
+
+   * - Run
+     - Covers
+     - Finding or case
+     - Result
+   * - ``workload``
+     - Four tiles of 128 at full rate on every stream: a random evenly spread
+       trace of degree 8 on both stages, the overlapping trace (vertex ``v``
+       in hyperedges ``v`` to ``v+7`` modulo ``N``), the same shifted so that
+       hyperedges complete in order and the stages overlap (``v-7`` to ``v``),
+       and a uniformly random trace. Fails if any stage of the three evenly
+       spread traces is below 0.95.
+     - R2, R9, S4
+     - pass, at 1.022 and 1.013 incidences per cycle, and 1.022 and 1.003 on
+       both overlapping traces
+   * - ``handoff``
+     - Two tiles (32 and 24) in which each packet completes one hyperedge with
+       its id in byte ``v mod 8`` and packets come 40 cycles apart, so the
+       intake and the issue are otherwise idle. Every hyperedge of all four
+       lanes is measured. Fails above 13.
+     - hand-off target
+     - pass, 11 cycles on every hyperedge
+   * - ``hub``
+     - A hub hyperedge in every packet and vertex 0 in every list, one id of
+       each other bank beside it, with 0, 1 and 2 idle cycles between hub
+       updates on the input streams and a tile of mixed gaps. Checks at the
+       ports that the hub recurs every 4, 5 and 6 cycles in both stages.
+     - R1
+     - pass, with hub updates every 3.84, 5.03 and 6.05 cycles
+   * - ``banded``
+     - Two tiles of 128, evenly spread and of degree 8, whose hyperedges
+       complete nearly in order, so tracking reads meet stage-1 traffic. Fails
+       if stage 1 falls below 0.95, or if a hand-off under this contention
+       exceeds 64 cycles.
+     - R3
+     - pass, with stage 1 at 1.007 and a hand-off under contention of 46
+   * - ``capture``
+     - The tile with e0 = {v0, v3} and e1 = {v1, v2}, the same with e4 and e5
+       in place of e1, and with the ids held until the lists arrive. A hub
+       updated every four cycles in lane 0 while hyperedge 0's list is offered
+       one cycle later in each of eight tiles, so the row register moves to the
+       hub at every write phase (checked at the ports). Hyperedge 4 complete
+       long before its turn while lane 0 is busy. Complete hyperedges of degree
+       1 and 2 issued back to back with their lists piled on one vertex lane.
+     - R5, R6, S1, S3
+     - pass
+   * - ``errors``
+     - Degree too high, degree too low, ids 130 and 255 on both streams (size
+       128), ids just beyond the size (size 32), a header id mismatch, a
+       ``tlast`` on a middle row and a last row without it, each followed by a
+       flag check. A legal tile whose last packet comes 60 cycles after the one
+       before and 30 cycles after its row while stage 2 waits for hyperedge
+       120, with no flag allowed. An ordinary tile after them.
+     - R8, S2
+     - pass
+   * - ``arming``
+     - A size of 100 written in the first register cycle after both resets
+       gives 100 rows. Sizes 0 and 129 are refused with SIZE_ERR and nothing
+       starts, a write without ``wstrb[0]`` arms nothing, and upper data bits
+       are ignored. Unlisted addresses, ignored address bits and a write to
+       ``STATUS``. A size written during a running tile, two sizes written
+       before the next tile starts, and a read of ``TILE_SIZE`` beside a
+       write.
+     - R7
+     - pass
+   * - ``core_reset``
+     - ``rst_n`` alone in stage 1 and 2 with all input streams busy, and again
+       while rows drain with the next tile armed. A size write held off while
+       the core is in reset, and a size write swept over eight edges around the
+       start of a reset (taken before ``t+2`` it is cleared, later it arms its
+       tile after the reset). Stream beats and a register read in the first
+       cycle after the reset, and a one-cycle reset pulse in stage 2.
+     - R7, R10, S5
+     - fails: a size write taken at core edge ``t+1`` arms its tile after the
+       reset, where the specification says the reset clears it (every seed)
+   * - ``lite_reset``
+     - ``s_axil_aresetn`` alone in mid tile with a read answer held by
+       ``rready`` low and a write answer held by ``bready`` low. The running and
+       the armed tile go on and the core's flags stay. A read in the first
+       register cycle after the reset must be taken at register edge ``u+3``. A
+       size write swept over eight edges around a register port reset must arm
+       its tile whenever its address and data were taken.
+     - R7, R10
+     - pass
+   * - ``stalls``
+     - Six tiles of random size and shape with random idle cycles on the three
+       input streams, ``m_vout_tready`` low half the time, random ``bready``,
+       ``rready`` and address-to-data skew, and ``STATUS`` and ``FLAGS`` polled
+       throughout, then two tiles with every ready held high.
+     - R4
+     - pass
+   * - ``fpspecial``
+     - A directed tile with ties above odd and even last bits, subnormals
+       stored by a first update and then taken as zero, infinities of one and
+       both signs, NaN with a payload, -0 throughout and against +0, exact
+       cancellation, overflow, results below the normal range of both signs,
+       and BF16 ties including one that rounds to infinity. Two tiles of
+       special and extreme values.
+     - FP rules
+     - pass
+   * - ``sizes``
+     - Tiles of size 1 (repeated ids, an empty packet, a sparse ``tkeep``), 2
+       and 128.
+     - sizes
+     - pass
+
+Figures
+-------
+
+The stage rates follow the interface specification's definition at the ports.
+For one tile, the kept ids of all beats of a stream except the last are divided
+by the cycles from the first beat of that stream to the last. Header beats
+count as beats without ids. Because the design may take a few beats ahead of
+its dispatch, a rate can exceed 1.
+
+On the random evenly spread and the uniform traces the hyperedges complete in
+random order, so the lists are offered 32 cycles after the tile's last packet
+is taken and stage 2 is measured on its own. On the two overlapping traces the
+lists are offered 24 cycles after hyperedge 0's last packet is taken, so a
+stage-2 figure never includes the wait for a hyperedge's first update.
+
+The hand-off is derived from port times with the offsets of the interface
+specification: for a hyperedge whose last stage-1 id stands in byte ``i`` of an
+``s_vinc_`` beat taken at edge ``A``, and whose list's beat after its first id
+beat is taken at edge ``B``, the hand-off is ``B - A - 3 - i``. In ``banded`` it
+is measured only for hyperedges whose previous list was taken before their last
+packet, and there it includes the queueing of the intake and the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Trace
+     - Bound
+   * - ``stage1_incidences_per_cycle``, ``stage2_incidences_per_cycle``
+     - ``workload``
+     - random evenly spread
+     - 0.95 or more
+   * - ``overlap_stage1_incidences_per_cycle``, ``overlap_stage2_...``
+     - ``workload``
+     - ``v`` to ``v+7``
+     - 0.95 or more
+   * - ``inorder_stage1_incidences_per_cycle``, ``inorder_stage2_...``
+     - ``workload``
+     - ``v-7`` to ``v``
+     - 0.95 or more
+   * - ``uniform_stage1_incidences_per_cycle``, ``uniform_stage2_...``
+     - ``workload``
+     - uniformly random banks
+     - none
+   * - ``handoff_cycles``
+     - ``handoff``
+     - no contention
+     - 13 or less
+   * - ``banded_stage1_incidences_per_cycle``
+     - ``banded``
+     - banded
+     - 0.95 or more
+   * - ``banded0_stage2_...``, ``banded1_stage2_...``, ``banded_handoff_cycles``
+     - ``banded``
+     - banded
+     - hand-off 64 or less
+   * - ``lowdegree_stage2_incidences_per_cycle``
+     - ``capture``
+     - degree 2, evenly spread lists
+     - none
+   * - ``cycles``
+     - every run
+     - the run's length
+     - none
+
+Run time
+--------
+
+On this machine the twelve runs take about 1.7 s together in Verilator, after a
+build of about 45 s, and about 8 s in the four-state simulator. No run takes
+more than 0.2 s or 10,000 cycles in Verilator.
+
+Seen to fail
+------------
+
+Before the RTL existed, the bench was run against a behavioural stand-in
+written from the interface specification, which is not part of the repository.
+Each of fourteen faults put into it made its run fail: BF16 rounding replaced
+by truncation, a first update added to zero instead of stored, the fallback
+release on the last row instead of the last packet, ids at or above the size
+aliased onto rows, HLIST_ID never set, flag clears ignored, ``s_vrow_tready``
+high with no tile, ``m_vout_tvalid`` dropped without ``tready``, writes taken
+while the core is in reset, an armed tile kept through a core reset, a size
+write taken before ``t+2`` kept, one taken later lost, ``rvalid`` kept through
+a register port reset, and the register port's ready outputs raised one edge
+early. The sign-off's mutant check covers the RTL.
+
+Not checked
+-----------
+
+* The design's internal timing: when a hyperedge is released, which beat a row
+  register captures, or how full a queue is. These show only through exact
+  results and through port timing (the hub's recurrence, the promotion sweep,
+  the hand-off and the rates).
+* ``STATUS`` in mid tile, its delay of at most three cycles, and ``BUSY``
+  falling in the cycle after the last row. ``STATUS`` is read only where it is
+  settled.
+* A flag set in the same cycle as it is cleared, and the core edge at which a
+  clear acts.
+* The rows of vertices listed for a hyperedge with DEGREE_ERR.
+* A tile that could drain while some of its own input beats are still
+  outside, and more packets or lists than the tile size.
+* The exact register edge at which a write held over a core reset is taken,
+  beyond that it comes once the core runs.
+* Scan shift: ``scan_en`` stays low and ``scan_in`` carries random values.
+* ``lite_phase`` in any pattern other than every second cycle.
+* Unknown values in Verilator, which simulates two states. The X checks act in
+  the four-state simulator and in the sign-off's gate-level runs.
