@@ -5,7 +5,7 @@ THREADS ?= 8
 
 # cell libraries at the slow corner, by threshold flavour, and the macro's typical view
 SYNTH_VT ?= RVT LVT
-cell_libs = $(foreach vt,$(SYNTH_VT),\
+cell_libs = $(foreach vt,$(or $(2),$(SYNTH_VT)),\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -44,10 +44,12 @@ PNR = laypnr -exit -no_init -threads $(THREADS)
 # equivalence of a netlist with the RTL, in the folder $(EQUIV_DIR), whose inputs lie in its folder in/
 EQUIV = eqcheck
 EQUIV_WALL_S ?= 3600
-EQUIV_REF = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+# the layout's repair also places SLVT cells, so the equivalence job reads every flavour
+EQUIV_LIBS = $(call cell_libs,SS,RVT LVT SLVT) $(MACRO_LIBS)
+EQUIV_REF = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
   --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 EQUIV_JOB = sed -e 's|@TOP@|$(TOP)|g' -e 's|@BUDGET@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
-  -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),'$(lib)',)|" -e "s|',]|']|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+  -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e "s|',]|']|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 EQUIV_RUN = cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
 EQUIV_INPUTS = tools/eqcheck.yaml tools/strip_ports.py
 
