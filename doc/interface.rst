@@ -321,7 +321,9 @@ Each stage takes one incidence per cycle when ids spread evenly over the four
 banks. The testbench measures stage 1 as kept ids taken on ``s_vinc_`` per core
 cycle, and stage 2 as vertex ids taken on ``s_hlist_`` per core cycle, each from
 the first to the last beat of that stream in a tile. A header beat costs no
-cycle of its own.
+cycle of its own after a list of three or more ids. Lists of one or two ids
+and empty lists cost issue cycles, so such traces run stage 2 below one
+incidence per cycle.
 
 The hand-off of a hyperedge is counted from the edge at which the dispatch
 register takes its last stage-1 incidence to the edge at which the issue

@@ -144,16 +144,19 @@ where noted.
        trace of degree 8 on both stages, the overlapping trace (vertex ``v``
        in hyperedges ``v`` to ``v+7`` modulo ``N``), the same shifted so that
        hyperedges complete in order and the stages overlap (``v-7`` to ``v``),
-       and a uniformly random trace. Fails if any stage of the three evenly
-       spread traces is below 0.95.
+       and a uniformly random trace. A fifth tile has lists of two, two and
+       four ids in turn, evenly spread, whose hyperedges are all complete before
+       the lists arrive. Fails if any stage of the three evenly spread traces,
+       or stage 2 of the short lists, is below 0.95.
      - R2, R9, S4
-     - pass, at 1.022 and 1.013 incidences per cycle, and 1.022 and 1.003 on
-       both overlapping traces
+     - pass, at 1.022 and 1.013 incidences per cycle, 1.022 and 1.003 on
+       both overlapping traces, and 0.991 on the short lists
    * - ``handoff``
      - Two tiles (32 and 24) in which each packet completes one hyperedge with
        its id in byte ``v mod 8`` and packets come 40 cycles apart, so the
        intake and the issue are otherwise idle. Every hyperedge of all four
-       lanes is measured. Fails above 13.
+       lanes is measured. Fails above 13, and below 1, where ``s_hlist_`` went
+       past a list's first id beat before its hyperedge was complete.
      - hand-off target
      - pass, 11 cycles on every hyperedge
    * - ``hub``
@@ -167,7 +170,7 @@ where noted.
      - Two tiles of 128, evenly spread and of degree 8, whose hyperedges
        complete nearly in order, so tracking reads meet stage-1 traffic. Fails
        if stage 1 falls below 0.95, or if a hand-off under this contention
-       exceeds 64 cycles.
+       exceeds 64 cycles or is below 1.
      - R3
      - pass, with stage 1 at 1.007 and a hand-off under contention of 46
    * - ``capture``
@@ -178,8 +181,11 @@ where noted.
        hub at every write phase (checked at the ports). Hyperedge 4 complete
        long before its turn while lane 0 is busy. Complete hyperedges of degree
        1 and 2 issued back to back with their lists piled on one vertex lane.
-     - R5, R6, S1, S3
-     - pass
+       Eight tiles, one for each row register, in which hyperedge ``s+8`` is
+       complete before register ``s`` is free to take it and four hubs keep
+       its bank busy. Its list must go on within 64 cycles of its header.
+     - R3, R5, R6, S1, S3
+     - pass, the busy-bank lists 23 cycles after their headers
    * - ``errors``
      - Degree too high, degree too low, ids 130 and 255 on both streams (size
        128), ids just beyond the size (size 32), a header id mismatch, a
@@ -196,7 +202,8 @@ where noted.
        are ignored. Unlisted addresses, ignored address bits and a write to
        ``STATUS``. A size written during a running tile, two sizes written
        before the next tile starts, and a read of ``TILE_SIZE`` beside a
-       write.
+       write. With every flag set, writes of 1Fh to ``STATUS``, to an unlisted
+       address and to ``TILE_SIZE`` must leave every flag set.
      - R7
      - pass
    * - ``core_reset``
@@ -230,8 +237,10 @@ where noted.
        stored by a first update and then taken as zero, infinities of one and
        both signs, NaN with a payload, -0 throughout and against +0, exact
        cancellation, overflow, results below the normal range of both signs,
-       and BF16 ties including one that rounds to infinity. Two tiles of
-       special and extreme values.
+       and BF16 ties including one that rounds to infinity. A tile with NaNs
+       of each single payload bit in all sixteen elements, stored and then
+       added to, and added to a stored number, in every lane of both stages.
+       Two tiles of special and extreme values.
      - FP rules
      - pass
    * - ``sizes``
@@ -285,6 +294,10 @@ packet, and there it includes the queueing of the intake and the lanes.
      - ``workload``
      - uniformly random banks
      - none
+   * - ``short_lists_stage2_incidences_per_cycle``
+     - ``workload``
+     - lists of 2, 2 and 4 ids, evenly spread
+     - 0.95 or more
    * - ``handoff_cycles``
      - ``handoff``
      - no contention
@@ -326,7 +339,10 @@ high with no tile, ``m_vout_tvalid`` dropped without ``tready``, writes taken
 while the core is in reset, an armed tile kept through a core reset, a size
 write taken before ``t+2`` kept, one taken later lost, ``rvalid`` kept through
 a register port reset, and the register port's ready outputs raised one edge
-early. The sign-off's mutant check covers the RTL.
+early. The sign-off's mutant check covers the RTL. The short-list trace, the
+lower hand-off bound, the busy-bank tiles, the flag writes and the NaN payload
+tile were each seen to fail on a copy of the RTL with one fault of that check's
+kind put in by hand.
 
 Not checked
 -----------

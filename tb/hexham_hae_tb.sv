@@ -16,6 +16,7 @@ module hexham_hae_tb;
   localparam int HLIST = 2;
 
   localparam int WATCHDOG_CYCLES = 6000;
+  localparam int CONTENDED_WAIT_CYCLES = 64;
   localparam int MAX_CYCLES = 400000;
   localparam int MAX_ERRORS = 10;
 
@@ -1563,13 +1564,42 @@ module hexham_hae_tb;
 
     // runs
 
+    // Lists of two, two and four ids in turn, cut from one vertex sequence in
+    // which every four consecutive ids take the four banks. Every hyperedge is
+    // complete before its header arrives, so only the ids may set the pace.
+    function tile_run gen_short_lists(int size, string name);
+      tile_spec spec;
+      int order[$];
+      int group[$];
+      int position;
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++)
+        spec.packets[v].push_back(v);
+      while (order.size() < 3 * size) begin
+        group.delete();
+        for (int b = 0; b < 4; b++)
+          group.push_back(4 * urand(size / 4) + b);
+        group = shuffled(group);
+        foreach (group[i])
+          order.push_back(group[i]);
+      end
+      position = 0;
+      for (int e = 0; e < size; e++)
+        for (int k = 0; k < ((e % 3 == 2) ? 4 : 2); k++) begin
+          spec.lists[e].push_back(order[position]);
+          position++;
+        end
+      return build_tile(spec, name);
+    endfunction
+
     task test_workload();
       tile_run even;
       tile_run overlap;
       tile_run inorder;
       tile_run uniform;
+      tile_run short_lists;
       tile_run tiles [$];
-      real rate [8];
+      real rate [9];
 
       even = build_tile(gen_even(128), "even");
       even.set_dep(HLIST, 0, VINC, even.beats(VINC) - 1, 32);
@@ -1579,7 +1609,9 @@ module hexham_hae_tb;
       inorder.set_dep(HLIST, 0, VINC, inorder.last_inc_beat[0], 24);
       uniform = build_tile(gen_uniform(128, 8), "uniform");
       uniform.set_dep(HLIST, 0, VINC, uniform.beats(VINC) - 1, 32);
-      tiles = '{even, overlap, inorder, uniform};
+      short_lists = gen_short_lists(128, "short-lists");
+      short_lists.set_dep(HLIST, 0, VINC, short_lists.beats(VINC) - 1, 32);
+      tiles = '{even, overlap, inorder, uniform, short_lists};
       run_tiles(tiles, "workload");
       check_flags("workload");
 
@@ -1591,6 +1623,7 @@ module hexham_hae_tb;
       rate[5] = inorder.stage2_rate();
       rate[6] = uniform.stage1_rate();
       rate[7] = uniform.stage2_rate();
+      rate[8] = short_lists.stage2_rate();
       figure("stage1_incidences_per_cycle", rate[0]);
       figure("stage2_incidences_per_cycle", rate[1]);
       figure("overlap_stage1_incidences_per_cycle", rate[2]);
@@ -1599,10 +1632,13 @@ module hexham_hae_tb;
       figure("inorder_stage2_incidences_per_cycle", rate[5]);
       figure("uniform_stage1_incidences_per_cycle", rate[6]);
       figure("uniform_stage2_incidences_per_cycle", rate[7]);
+      figure("short_lists_stage2_incidences_per_cycle", rate[8]);
       for (int i = 0; i < 6; i++)
         if (rate[i] < 0.95)
           fail($sformatf("evenly spread trace %s, stage %0d: %0.3f incidences per cycle, below 0.95",
                          tiles[i / 2].name, i % 2 + 1, rate[i]));
+      if (rate[8] < 0.95)
+        fail($sformatf("evenly spread trace short-lists, stage 2: %0.3f incidences per cycle, below 0.95", rate[8]));
     endtask
 
     // Each packet completes the hyperedge of its own number with the id in byte
@@ -1637,6 +1673,7 @@ module hexham_hae_tb;
       int value;
       int measured;
       string line;
+      int early;
       tiles.push_back(gen_handoff(32, "handoff-a"));
       tiles.push_back(gen_handoff(24, "handoff-b"));
       foreach (tiles[i])
@@ -1645,6 +1682,7 @@ module hexham_hae_tb;
       measured = 0;
       foreach (tiles[i]) begin
         line = "";
+        early = -1;
         for (int e = 0; e < tiles[i].size; e++) begin
           value = tiles[i].handoff(e);
           line = {line, $sformatf(" %0d", value)};
@@ -1655,8 +1693,13 @@ module hexham_hae_tb;
           measured++;
           if (value > worst)
             worst = value;
+          if (value < 1 && early < 0)
+            early = e;
         end
         $display("%s hand-off by hyperedge:%s", tiles[i].name, line);
+        if (early >= 0)
+          fail($sformatf("%s: hand-off of %0d cycles for hyperedge %0d: s_hlist_ went past its first id beat before the hyperedge was complete",
+                         tiles[i].name, tiles[i].handoff(early), early));
       end
       figure("handoff_cycles", real'(worst));
       if (measured == 0 || worst > 13)
@@ -1777,6 +1820,9 @@ module hexham_hae_tb;
           measured++;
           if (value > worst_handoff)
             worst_handoff = value;
+          if (value < 1)
+            fail($sformatf("%s: hand-off of %0d cycles for hyperedge %0d: s_hlist_ went past its first id beat before the hyperedge was complete",
+                           tiles[i].name, value, e));
         end
       end
       figure("banded_stage1_incidences_per_cycle", worst_rate);
@@ -1786,7 +1832,7 @@ module hexham_hae_tb;
         fail($sformatf("banded trace: stage 1 at %0.3f incidences per cycle, below 0.95", worst_rate));
       if (measured == 0)
         fail("banded trace: no hyperedge found waiting for its last update");
-      if (worst_handoff > 64)
+      if (worst_handoff > CONTENDED_WAIT_CYCLES)
         fail($sformatf("banded trace: hand-off of %0d cycles under contention", worst_handoff));
     endtask
 
@@ -1890,9 +1936,43 @@ module hexham_hae_tb;
       return t;
     endfunction
 
+    // Hyperedge slot + 8 is complete before its row register can take it,
+    // because the list of hyperedge slot still has incidences queued in vertex
+    // lane 0. The register then has to read the row from a bank that the four
+    // hubs of the tile keep busy, while the issue waits for it.
+    function tile_run gen_busy_bank(int slot, string name);
+      tile_spec spec;
+      tile_run t;
+      int size;
+      int target;
+      size = 48;
+      target = slot + 8;
+      spec = new_spec(size);
+      spec.packets[0].push_back(target);
+      for (int v = 1; v < size; v++) begin
+        for (int b = 0; b < 4; b++)
+          spec.packets[v].push_back(size - 4 + b);
+        spec.packets[v] = shuffled(spec.packets[v]);
+      end
+      for (int k = 0; k < 6; k++)
+        spec.lists[slot].push_back(4 * (1 + urand(size / 4 - 1)));
+      for (int b = 0; b < 4; b++)
+        spec.lists[target].push_back(4 * urand(size / 4) + b);
+      for (int e = size - 4; e < size; e++)
+        for (int k = 0; k < 3; k++)
+          spec.lists[e].push_back(urand(size));
+      t = build_tile(spec, name);
+      t.set_dep(HLIST, 0, VINC, 3, 16);
+      return t;
+    endfunction
+
     task test_capture();
       tile_run tiles [$];
+      tile_run busy [$];
       tile_run low;
+      int target;
+      int waited;
+      string line;
       tiles.push_back(gen_two_pairs(1, 0, "pairs-e1"));
       tiles.push_back(gen_two_pairs(4, 0, "pairs-e4"));
       tiles.push_back(gen_two_pairs(1, 1, "pairs-e1-late"));
@@ -1902,6 +1982,10 @@ module hexham_hae_tb;
       for (int turn = 9; turn < 13; turn++)
         tiles.push_back(gen_early_complete(turn, $sformatf("early-complete-%0d", turn)));
       tiles.push_back(gen_low_degree(64, 1, "low-degree-pile-up"));
+      for (int s = 0; s < 8; s++) begin
+        busy.push_back(gen_busy_bank(s, $sformatf("busy-bank-slot-%0d", s)));
+        tiles.push_back(busy[s]);
+      end
       low = gen_low_degree(128, 0, "low-degree-even");
       tiles.push_back(low);
       run_tiles(tiles, "capture");
@@ -1914,6 +1998,19 @@ module hexham_hae_tb;
         if (tiles[4 + d].hlist_edge[1] - tiles[4 + d].vinc_edge[6] !=
             tiles[3 + d].hlist_edge[1] - tiles[3 + d].vinc_edge[6] + 1)
           fail($sformatf("%s: hyperedge 0 not issued one cycle after %s", tiles[4 + d].name, tiles[3 + d].name));
+
+      // the complete hyperedge's list goes on within the contention bound
+      line = "";
+      foreach (busy[s]) begin
+        target = s + 8;
+        waited = busy[s].hlist_edge[busy[s].first_id_beat[target] + 1] -
+                 busy[s].hlist_edge[busy[s].list_first_beat[target]];
+        line = {line, $sformatf(" %0d", waited)};
+        if (waited > CONTENDED_WAIT_CYCLES)
+          fail($sformatf("%s: list of complete hyperedge %0d held %0d cycles after its header, limit %0d",
+                         busy[s].name, target, waited, CONTENDED_WAIT_CYCLES));
+      end
+      $display("busy bank, cycles from header to release by slot:%s", line);
     endtask
 
     // errors
@@ -1994,6 +2091,7 @@ module hexham_hae_tb;
     // tile arming and the register map
 
     task test_arming();
+      tile_spec spec;
       tile_run first;
       tile_run refused;
       tile_run running;
@@ -2119,6 +2217,25 @@ module hexham_hae_tb;
       tile_size_value = 33;
       wait_idle("read beside write");
       check_flags("arming");
+
+      // Every flag set, then writes of 1Fh to STATUS, to an unlisted address
+      // and to TILE_SIZE, none of which may clear a flag.
+      spec = gen_error_base(32);
+      spec.packets[3].push_back(40);
+      spec.degree_adjust[3] = 2;
+      spec.header[6] = 9;
+      spec.row_last[10] = 1;
+      tiles.delete();
+      tiles.push_back(build_tile(spec, "every-core-flag"));
+      run_tiles(tiles, "tile that sets every core flag");
+      reg_write(ADDR_TILE_SIZE, 32'd0, 4'hF, taken);
+      reg_write(ADDR_STATUS, 32'h1F, 4'hF, taken);
+      reg_write(8'h10, 32'h1F, 4'hF, taken);
+      next = build_tile(gen_random(31), "size-1F-beside-flags");
+      queue_tile(next);
+      arm_tile(next);
+      check_flags("writes of 1Fh beside FLAGS");
+      wait_idle("size write beside set flags");
     endtask
 
     // core reset alone
@@ -2496,9 +2613,44 @@ module hexham_hae_tb;
       return build_tile(spec, name);
     endfunction
 
+    // NaNs with one payload bit in every element, stored first and added to,
+    // and added to a stored number, in every lane of both stages. Vertex 7+k
+    // carries payload bit k. In stage 1, hyperedges 4k+b store it and vertex
+    // 14+k is added, and hyperedges 28+4k+b store vertex k and add it; each
+    // goes alone to the vertex of its own number. In stage 2, hyperedge 64+k
+    // holds the NaN alone, and vertices 72+4k+b take it before hyperedge 100,
+    // vertices 100+4k+b after hyperedge 60.
+    function tile_run gen_fp_payloads();
+      tile_spec spec;
+      spec = new_spec(128);
+      for (int k = 0; k < 7; k++) begin
+        for (int i = 0; i < ELEMENTS; i++)
+          spec.rows[7 + k][16*i +: 16] = {1'(i % 2), 8'hFF, 7'(1 << k)};
+        for (int b = 0; b < 4; b++) begin
+          spec.packets[7 + k].push_back(4*k + b);
+          spec.packets[14 + k].push_back(4*k + b);
+          spec.packets[k].push_back(28 + 4*k + b);
+          spec.packets[7 + k].push_back(28 + 4*k + b);
+          spec.lists[4*k + b].push_back(4*k + b);
+          spec.lists[28 + 4*k + b].push_back(28 + 4*k + b);
+          spec.lists[64 + k].push_back(72 + 4*k + b);
+          spec.lists[100].push_back(72 + 4*k + b);
+          spec.lists[60].push_back(100 + 4*k + b);
+          spec.lists[64 + k].push_back(100 + 4*k + b);
+        end
+        spec.packets[7 + k].push_back(64 + k);
+      end
+      for (int v = 21; v < 25; v++) begin
+        spec.packets[v].push_back(60);
+        spec.packets[v].push_back(100);
+      end
+      return build_tile(spec, "fp-nan-payloads");
+    endfunction
+
     task test_fpspecial();
       tile_run tiles [$];
       tiles.push_back(gen_fp_directed());
+      tiles.push_back(gen_fp_payloads());
       tiles.push_back(gen_fp_random(64, "fp-random-a"));
       tiles.push_back(gen_fp_random(96, "fp-random-b"));
       run_tiles(tiles, "special values");
