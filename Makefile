@@ -131,7 +131,7 @@ early_input = $(BUILD)/$(or $(word 2,$(subst :, ,$(filter $(1):%,synth:synth.v f
 early: $(BUILD)/$(EARLY_STAGE).done
 	signoff run $(CONFIG) --early $(call early_input,$(EARLY_STAGE))
 
-CHECK_GROUPS ?= lock,design,bench,mutants
+CHECK_GROUPS ?= lock,design,bench,mutants,coverage
 check:
 	signoff run $(CONFIG) --only $(CHECK_GROUPS) --out $(BUILD)/signoff_check
 
