@@ -155,3 +155,7 @@ clean:
 	rm -rf $(BUILD)
 
 include scripts/handoff.mk
+
+# after a change of the die or the grid, the committed feed points are taken from the grid stage again
+update-power-sources: $(BUILD)/floorplan.done
+	cp $(BUILD)/power_sources.toml signoff/$(TOP).power.toml
