@@ -278,31 +278,32 @@ on the west, crosses the core and leaves on the east.
    * - Quantity
      - Value
    * - Standard cells after the scan swap
-     - 16,715 um2
+     - 16,682 um2
    * - Sixteen macros of 8.36 by 33.6 um
      - 4,494 um2
    * - Core for 63%
-     - 33,665 um2
-   * - Core height, square root of 33,665 / 1.25, in 0.27 um rows
-     - 608 rows, 164.16 um
+     - 33,613 um2
+   * - Core height, square root of 33,613 / 1.25, in 0.27 um rows
+     - 607 rows, 163.89 um
    * - Core width, 1.25 times the height, in 0.054 um sites
-     - 205.20 um
+     - 204.876 um
    * - Core margins (x, y)
      - 2.70 um, 2.16 um
    * - Die
-     - 210.60 by 168.48 um, 35,482 um2
+     - 210.276 by 168.210 um, 35,371 um2
    * - Starting utilization
-     - 62.96%
-   * - Bank channel, (205.20 - 8 x 8.36 - 2 x 0.036 - 20.0) / 4
-     - 29.54 um
+     - 63.07%
+   * - Bank channel, (204.876 - 8 x 8.36 - 2 x 0.036 - 20.0) / 4
+     - 29.43 um
    * - Centre channel (the remainder)
-     - 20.10 um
-   * - Middle band, 164.16 - 2 x 33.6
-     - 97.0 um
+     - 20.20 um
+   * - Middle band, 163.89 - 2 x 33.6
+     - 96.7 um
 
 The two gaps of 0.036 um keep the M1 to M3 obstructions of back-to-back macros
 apart. The die is larger than the plan's estimate of 185 by 148 um because the
-netlist is.
+netlist is. The outline was fixed at RTL freeze, from the netlist of the frozen
+RTL (102,995 cells).
 
 The sixteen macros stand upright in two rows, flush with the north and south
 core edges. The west half holds the hyperedge banks (lanes 0 and 1 north,
@@ -316,7 +317,7 @@ south centre holds the register port, the clock divider, the reset registers
 and the south pins.
 
 The 25 by 25 um keep-out for the process and thermal monitor is centred at 40%
-of the width and 35% of the height, at (84.24, 58.97) um, 10.7 um above the
+of the width and 35% of the height, at (84.11, 58.87) um, 10.6 um above the
 south macro row. It is a hard placement blockage with
 routing blocked on M1 to M3, so the routes that cross it use M4 and above.
 
