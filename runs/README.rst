@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off on the full design. Slack
+is the worst at the slow corner (setup) and at the fast corner (hold), in ps.
+Overflow counts global-route overflow, DRC the router's violations, and area
+is that of the standard cells and macros as the flow reports it (the sign-off
+rows leave out tap cells). The records beside this file describe
+the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis
+     - RTL of ``47336be``
+     - synthesis
+     - +9 (estimate)
+     - 0
+     -
+     -
+     -
+     - 19,516
+     - ``01_first_synthesis.rst``
+   * - first layout
+     - ``445ad6e``
+     - detailed routing, GDS
+     - placed -7.0, routed +21.8
+     - placed -7.0, routed 0
+     - +9.0
+     - 0
+     - 0
+     - 22,768
+     - ``02_first_layout.rst``
+   * - sign-off of the first layout
+     - ``445ad6e``
+     - timing, layout, logic and decks groups
+     - +30.1
+     - 0
+     - -68.8 (shift)
+     - 0
+     - 0
+     - 22,613
+     - ``02_first_layout.rst``
+   * - port buffers and chain-head hold
+     - ``7658797``
+     - detailed routing, GDS
+     - placed +51.7, routed +17.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 22,840
+     - ``02_first_layout.rst``
