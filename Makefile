@@ -159,3 +159,8 @@ include scripts/handoff.mk
 # after a change of the die or the grid, the committed feed points are taken from the grid stage again
 update-power-sources: $(BUILD)/floorplan.done
 	cp $(BUILD)/power_sources.toml signoff/$(TOP).power.toml
+
+# the layout picture of the README, from the routed layout
+picture: $(BUILD)/route.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def openroad -exit -no_init scripts/picture.tcl > $(LOGS)/picture.log 2>&1 \
+		|| { tail -n 20 $(LOGS)/picture.log; exit 1; }

@@ -1,5 +1,5 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set def_file build/hexham_hae/6_final.def
+set def_file build/hexham_hae/final.def
 if {[info exists ::env(PICTURE_DEF)]} { set def_file $::env(PICTURE_DEF) }
 set png_file doc/layout.png
 if {[info exists ::env(PICTURE_PNG)]} { set png_file $::env(PICTURE_PNG) }
