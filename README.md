@@ -110,5 +110,5 @@ names those four tools lives in `tools/`.
 | `scripts/` | the project's own checks and their failure tests |
 | `tools/` | tool commands and options, synthesis script, equivalence job, hooks |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
-| `doc/` | specification, interface, microarchitecture notes, design review, verification, model checking |
+| `doc/` | specification, interface, integration notes, microarchitecture notes, design review, verification, model checking |
 | `runs/` | run table and records of the runs that decided something |
