@@ -61,3 +61,23 @@ the runs that decided something.
      - 0
      - 22,840
      - ``02_first_layout.rst``
+   * - release-1, whole sign-off
+     - ``097354e``
+     - sign-off, stopped after ir failed
+     - +17.3 (router)
+     - 0
+     - +11.2 (router)
+     - 0
+     - 0
+     - 22,840
+     - ``04_whole_signoff.rst``
+   * - release-2, whole sign-off
+     - ``61280c3``
+     - SIGNOFF PASS
+     - +36.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 22,685
+     - ``04_whole_signoff.rst``

@@ -10,62 +10,66 @@ vertices; the results leave as BF16 rows. Tiles of up to 128 hyperedges and
 
 ![Routed layout: hyperedge banks west, vertex banks east, keep-out at 40% of the width and 35% of the height](doc/layout.png)
 
-**Status: not signed off.** The layout below comes from `make signoff` at commit `61280c3` (run
-`release-2`). The whole sign-off run on it was still going when this was
-written; the previous whole run (`release-1`, on an identical layout) passed
-every check that it finished, failed `ir` on a stale feed point, which
-`61280c3` fixes, and was stopped before gatesim, mutants, routing, drc and
-goals had finished. See [runs/](runs/README.rst).
+**Status: signed off.** `make signoff` at commit `61280c3` rebuilt the design
+from a clean build folder and the whole sign-off run on it gave
+`SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels,
+faults, record` (run `release-2`, [runs/04_whole_signoff.rst](runs/04_whole_signoff.rst),
+figures in [runs/signoff.csv](runs/signoff.csv)). The project's own checks
+passed in the same build. RTL freeze: the RTL is frozen at commit `b83a9d5`;
+since then an RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
 
 ## Targets and results
 
-Figures are from run `release-2` (flow and own checks) and `release-1`
-(sign-off checks), as noted; bench figures are from the testbench runs of
-`release-1`. Limits are the specification's.
+Every figure is from run `release-2` at commit `61280c3`. Limits are the
+specification's.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, setup WNS | 0 ps or better | +17.3 ps (router's timer); sign-off's slack check passed 36 of 36 | release-2, release-1 |
-| Hold at FF, WNS | 0 ps or better | +11.2 ps (router's timer) | release-2 |
-| Shift mode, 100 MHz, hold WNS | 0 ps or better | met (slack check 36 of 36) | release-1 |
-| Register clock 525 MHz, divided, synchronous | generated clock | `lite_clk` on the divider gate, edges 1 2 5 | constraints |
-| Uncertainty setup / hold | 30 / 8 ps | 30 / 8 ps | constraints |
-| Port budgets (DMA 380 ps, result 475 ps, AXI4-Lite and scan 1.05 ns) | locked limits | sdc check 20 of 20 | release-1 |
-| Outline 1.25:1 at 63% starting utilization | 63% | 210.276 by 168.210 um, 63.07% | release-2 floorplan |
-| Keep-out 25 by 25 um at 40% / 35%, M1 to M3 blocked | no cell inside | clean | floorplan check |
-| Signal layers M1 to M7, power M8 and M9 | | M2 to M7 signal, M8 and M9 grid | floorplan check, routing |
-| Static IR drop per rail, 2.0 mW per macro | 3% | 1.69% (first layout's run) | sign-off ir, before the feed point fix |
-| SLVT share of cells | 28% at most | 3.09% | own check, release-2 |
-| Cells (planned 85,000, ceiling 170,000) | 1.5 x 170,000 | 102,995 synthesized, 121,380 placed | release-2 |
-| Stage-1 incidences per cycle, evenly spread | 0.95 at least | 1.022 | bench `workload` |
-| Stage-2 incidences per cycle, evenly spread | 0.95 at least | 1.013 | bench `workload` |
-| Hyperedge hand-off without contention | 13 cycles at most | 11 | bench `handoff` |
-| Router violations | 0 | 0 | release-2 |
-| Global-route overflow | 0 | 0 | release-2 |
-| Coverage, lines / branches | 90% / 90% | 99.7% / 99.2% | sign-off coverage, func1 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off mutants, mutkill |
-| Scan chains, shift through all 16 | pass | 16 chains of 1,372 and 1,373 flops | own check, release-2 |
-| Hand-off report: stall enables and broadcasts | report | worst setup +92.5 ps (SS), worst hold +40.4 ps (FF) | own check, release-2 |
+| Core clock 1.05 GHz, setup WNS, func at SS / TT / FF | 0 ps or better | +36.5 / +194.6 / +242.6 ps | sign-off slack |
+| Hold WNS, func at SS / TT / FF | 0 ps or better | +35.6 / +21.6 / +9.7 ps | sign-off slack |
+| Scan shift 100 MHz, setup / hold WNS at SS | 0 ps or better | +8,150 / +35.6 ps | sign-off slack |
+| Register clock 525 MHz, divided and synchronous | | `lite_clk` on the divider gate | sign-off sdc, clocks |
+| Uncertainty setup / hold, 5% derate, 10% on the SRAM | as specified | as specified | sign-off sdc |
+| Port budgets: DMA 380 ps, result 475 ps, AXI4-Lite and scan 1.05 ns | locked limits | met, port skew 7.7 ps | sign-off sdc, clocks |
+| Outline 1.25:1 at 63% starting utilization | 63% | 210.276 by 168.210 um (35,371 um2), 63.07% | own check |
+| Keep-out 25 by 25 um at 40% / 35%, M1 to M3 blocked | nothing inside | clean | floorplan check |
+| Signal on M1 to M7, power on M8 and M9 | | signal M2 to M7, grid M8 and M9 | sign-off routing, floorplan check |
+| Static IR drop per rail, 2.0 mW per SRAM (estimate) | 3% | 1.67% at 170.9 mW | sign-off ir |
+| SLVT share of cells | 28% at most | 3.09% | own check |
+| Cells (planned about 85,000) | 255,000 | 102,719 synthesized, 121,380 placed | sign-off size, placement |
+| Stage-1 incidences per cycle, evenly spread trace | 0.95 at least | 1.022 | sign-off goals (bench `workload`) |
+| Stage-2 incidences per cycle, evenly spread trace | 0.95 at least | 1.013 | sign-off goals (bench `workload`) |
+| Hyperedge hand-off without contention | 13 cycles at most | 11 | sign-off goals (bench `handoff`) |
+| Router violations, DRC, LVS | 0 | 0, 0, clean | sign-off routing, drc, lvs |
+| Coverage, lines / branches | 90% / 90% | 99.7% / 99.2% | sign-off coverage |
+| Mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 | sign-off mutants |
+| Scan chains, shift through all 16 | all pass | 16 chains of 1,372 and 1,373 flops | own check |
+| Clock skew / slew at typical | 60 ps slew | skew 20.9 ps, slew 30.8 ps | sign-off clocks |
+| Hand-off report on both stall enables and broadcasts | report | worst setup +92.5 ps (SS), worst hold +40.4 ps (FF) | own check |
 
-RTL freeze: the RTL is frozen at commit `b83a9d5`. Since then an RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit.
+The hand-off report, the clock report at the port registers, the scan shift
+and the four-state run are the project's own scripts (`make own-checks`);
+each is also run on a damaged input, where it fails (`make test-own-checks`).
 
 ## Open items
 
-- The whole sign-off run on the final layout (`release-2`) had not finished
-  when this was written, so the design is not yet signed off.
+Nothing is pending in `signoff/pending`. What remains open or weak:
+
 - Stage 2 runs below one incidence per cycle on lists of one or two ids and
   on empty lists (0.77 on plain two-id lists), because a header costs an
-  issue cycle there. The targets' evenly spread trace is not affected.
+  issue cycle there. The evenly spread trace of the targets is not affected.
 - One mutant (an accumulator NaN whose only mantissa bit is bit 1) survives;
   the verification manual shows that no input reaches it.
 - The 16 um bump pad of the feed-point model is an assumption about the
   chip's bump array; with one point per bump the placed design dropped 1.46%
   and 1.75%.
 - M8 and M9 carry the sign-off's estimated 0.401 ohm per square, and the
-  SRAM has a typical-only view, so IR drop and every SRAM path are
+  SRAM has a typical-only view, so IR drop, power and every SRAM path are
   estimates.
+- The sign-off's register-by-register RTL comparison cannot follow
+  synthesis in the drain, which is listed under `[[retimed]]`; the
+  equivalence run proves the netlist equal to the RTL.
 - Flat timing across a hierarchy does not apply: `hexham_hae` is one flat
   level.
 
