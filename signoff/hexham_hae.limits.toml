@@ -87,3 +87,10 @@ min = 0.95
 [[goal]]
 figure = "bench_max_handoff_cycles"
 max = 13
+
+# outline frozen with the RTL: 210.276 by 168.210 um, 1.25:1, sized for 63% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 35370.0
+max = 35371.0
