@@ -125,10 +125,14 @@ id may repeat, and each repetition is one more stage-1 update.
 
 ``s_hlist_`` carries exactly ``N`` hyperedge lists per tile, for hyperedges 0 to
 ``N-1`` in ascending order. A list is a header beat, then zero or more beats of
-vertex ids in the format of ``s_vinc_``. In the header, byte 0 is the hyperedge
-id and byte 1 its degree, the number of stage-1 updates that the hyperedge
-receives. The header's ``tkeep`` is ignored. The header carries ``tlast`` when
-the list has no vertex ids. A header whose id is not the expected hyperedge sets
+vertex ids in the format of ``s_vinc_``, the last beat with ``tlast``. In the
+header, byte 0 is the hyperedge id and byte 1 its degree, the number of stage-1
+updates that the hyperedge receives. Bytes 2 to 7 of the header carry the list's
+first vertex ids where ``tkeep[7:2]`` marks them, taken from byte 2 upwards.
+``tkeep[1:0]`` of a header is ignored. A list of up to six ids can therefore be a
+single beat, and an empty list is a header with ``tkeep[7:2]`` zero and
+``tlast`` high. Vertex ids in the header and in the beats that follow are taken
+in stream order. A header whose id is not the expected hyperedge sets
 ``HLIST_ID``, and the list is taken for the expected hyperedge.
 
 ``m_vout_`` carries exactly ``N`` rows per tile, vertex 0 first, with ``tlast``
