@@ -269,8 +269,11 @@ have 1.05 ns in shift mode only.
 Floorplan
 ---------
 
-The die is a 1.25:1 rectangle sized for 63% starting utilization. Data enters
-on the west, crosses the core and leaves on the east.
+The die is a 1.25:1 rectangle, sized for 63% starting utilization on the netlist
+of the RTL freeze and fixed from then on. The floorplan takes the frozen width
+and height, and the starting utilization follows from the netlist. Data enters
+on the west, crosses the core and leaves on the east. The table gives the sizing
+at the RTL freeze.
 
 .. list-table::
    :header-rows: 1

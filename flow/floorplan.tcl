@@ -38,23 +38,22 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# die from the starting utilization
+# core inside the frozen outline
 foreach library [$db getLibs] {
   set site [$library findSite asap7sc7p5t]
   if {$site ne "NULL"} { break }
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [expr {round(sqrt($core_target / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-3
+    || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-3} {
+  error "floorplan: core $core_width x $core_height um is not a whole number of sites and rows"
+}
 puts [format "floorplan: %d flops counted as scan flops, standard cells %.1f um2, macros %.1f um2" $flop_count $cell_area $macro_area]
-puts [format "floorplan: core for %.0f%% = %.1f um2, %.0f rows of %.3f um = %.3f um high, 1.25 times = %.3f um wide" \
-  [expr {100 * $start_utilization}] $core_target [expr {$core_height / $row_height}] $row_height $core_height $core_width]
-puts [format "floorplan: die %.3f x %.3f um, starting utilization %.2f%%" $die_width $die_height \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, starting utilization %.2f%%" \
+  $die_width $die_height $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

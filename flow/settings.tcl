@@ -34,7 +34,9 @@ proc corner_libraries {corner} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 
 # floorplan
-set start_utilization 0.63
+# outline frozen at RTL freeze, where it was sized for 63% starting utilization at 1.25:1
+set die_width 210.276
+set die_height 168.210
 set aspect_ratio 1.25
 set core_margin_y 2.16
 set core_margin_x [expr {$core_margin_y * $aspect_ratio}]

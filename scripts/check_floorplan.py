@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-TOLERANCE_UTILIZATION = 0.25  # points; the core is rounded to one row (0.27 um) and one site (0.054 um)
+TOLERANCE_DIE = 0.001  # um
 TOLERANCE_ASPECT = 0.002
 TOLERANCE_POSITION = 0.06  # um; one site
 TOLERANCE_BACK_TO_BACK = 0.1  # um; the obstruction gap of 0.036 um, rounded up to the site
@@ -153,13 +153,14 @@ def check_floorplan(design, settings, sizes):
             cell_area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100 * (cell_area + macro_area) / core_area
-    target = 100 * float(settings["start_utilization"])
-    rule(abs(utilization - target) <= TOLERANCE_UTILIZATION,
-         f"starting utilization {utilization:.2f}% (cells {cell_area:.1f} + macros {macro_area:.1f} um2 over "
-         f"core {core_area:.1f} um2), target {target:.0f}% +- {TOLERANCE_UTILIZATION}")
+    print(f"info  starting utilization {utilization:.2f}% (cells {cell_area:.1f} + macros {macro_area:.1f} um2 over "
+          f"core {core_area:.1f} um2)")
+    frozen = (float(settings["die_width"]), float(settings["die_height"]))
+    rule(abs(die_width - frozen[0]) <= TOLERANCE_DIE and abs(die_height - frozen[1]) <= TOLERANCE_DIE,
+         f"die {die_width:.3f} x {die_height:.3f} um, frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
     aspect = die_width / die_height
     rule(abs(aspect - float(settings["aspect_ratio"])) <= TOLERANCE_ASPECT,
-         f"die {die_width:.3f} x {die_height:.3f} um, {aspect:.4f}:1")
+         f"die aspect {aspect:.4f}:1")
     return core
 
 

@@ -6,7 +6,6 @@ import re
 import sys
 
 SLVT_LIMIT_PCT = 28.0
-UTILIZATION_TOLERANCE = 0.25  # points, as the core is rounded to whole rows and sites
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP")  # fill, decap and tap cells
 LEF_FILES = {"R": "asap7sc7p5t_28_R_1x_220121a.lef", "L": "asap7sc7p5t_28_L_1x_220121a.lef",
              "SL": "asap7sc7p5t_28_SL_1x_220121a.lef", "macro": "fakeregfile_128x64.lef"}
@@ -111,19 +110,10 @@ def main():
         rows.append((key, figure, limit, "figure" if ok is None else "pass" if ok else "FAIL"))
 
     try:
-        target = None
-        with open(args.settings) as settings:
-            for line in settings:
-                match = re.match(r"^set start_utilization (\S+)$", line.strip())
-                if match:
-                    target = 100 * float(match.group(1))
-        if target is None:
-            raise CheckError(f"{args.settings}: no start_utilization")
         masters, row_height = read_lefs(lef_folder)
 
         start, cell_area, core_area, _ = utilization(floorplan, masters, row_height)
-        row("starting_utilization", f"{start:.2f}%",
-            f"{target:.0f} +- {UTILIZATION_TOLERANCE}%", abs(start - target) <= UTILIZATION_TOLERANCE)
+        row("starting_utilization", f"{start:.2f}%", "inside the frozen outline", None)
 
         end, cell_area, core_area, components = utilization(final, masters, row_height)
         row("final_utilization", f"{end:.2f}%", "", None)

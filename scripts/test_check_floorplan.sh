@@ -25,3 +25,12 @@ cat "$work/check.txt"
 grep -q "^FAIL  no cell or macro in the keep-out (1 found" "$work/check.txt"
 grep -q "^FAIL  edge bank [0-3]: R0 at" "$work/check.txt"
 echo "the check failed on the damaged layout, as it must"
+
+# a floorplan that no longer matches the frozen outline
+sed 's/^set die_width .*/set die_width 205.0/' flow/settings.tcl > "$work/settings.tcl"
+if python3 scripts/check_floorplan.py --build "$build" --settings "$work/settings.tcl" > "$work/die.txt"; then
+  echo "the check passed a die other than the frozen outline"
+  exit 1
+fi
+grep -q "^FAIL  die 210.276 x 168.210 um, frozen outline 205.000" "$work/die.txt"
+echo "the check failed on a die other than the frozen outline, as it must"
