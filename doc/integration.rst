@@ -10,39 +10,69 @@ Views
 
 ``make views`` writes the hand-off views from the routed database into
 ``build/hexham_hae/views/``, and ``make gds`` the merged GDS.
+``make check-views``, which ``make signoff`` runs with the other own checks,
+reads each view back with the tool that reads it at the top and fails on any
+error or warning of the read, and on any difference listed below. Its results
+are in ``build/hexham_hae/check_views.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Note
+     - Read back and compared
+     - Not checked
    * - Layout
      - ``final.gds``
-     - the SRAMs stay black boxes, to be merged from the kit at the top
+     - By KLayout. One top cell ``hexham_hae`` whose box is the die, every
+       cell master of the netlist placed as often as in the netlist, and a
+       label on its pin at the place of each row of the pin order.
+     - The SRAMs are empty cells, to be merged from the kit at the top. DRC
+       and LVS are left to the sign-off run.
    * - Abstract
      - ``views/hexham_hae.lef``
-     - M1 to M9 blocked over the whole block; pins on M4 to M7
+     - By the router. Its size is the die, its signal pins are the ports of
+       the netlist and the rows of the pin order, with the same direction,
+       edge, layer and place, and it has ``VDD`` and ``VSS``.
+     - M1 to M9 are blocked over the whole block and pins are on M4 to M7.
+       The abstract is not compared with the layout (no LVS of the LEF).
    * - Timing
      - ``views/hexham_hae_{ss,tt,ff}.lib``
-     - one corner a session, functional mode only, the block's 5% derates
-       included
+     - By the router's timer. One library with the one cell ``hexham_hae``,
+       whose pins are the ports, linked as an instance on the abstract, with
+       a setup and a hold check at ``clk`` on every input that has a load and
+       an arc from ``clk`` to every output.
+     - Delays are not compared with flat timing. Scan ports have no arcs,
+       and neither have the unused inputs ``s_axil_araddr[1:0]``,
+       ``s_axil_awaddr[1:0]``, ``s_axil_wdata[31:8]`` and
+       ``s_axil_wstrb[3:1]``, which have no load.
    * - Netlist
      - ``views/hexham_hae.v``
-     - routed, without fill, decap and tap cells
+     - By the router, linked on the kit's LEF and Liberty with no missing
+       cell and no cell input on no net.
+     - It holds no fill, decap or tap cell. ``make equivalence`` proves the
+       router's ``final.v`` equal to the RTL, not this file.
    * - Parasitics
      - ``views/hexham_hae_{ss,tt,ff}.spef``
-     - one set of RC rules, so the three differ only in rounding
+     - By the router's timer, onto the netlist, with no unknown name. Every
+       driven net is annotated except those whose driver has no load (unused
+       carry outputs of adder cells).
+     - The three are written with one set of RC rules, so they differ only
+       in rounding. No other extractor is compared.
    * - Constraints
      - ``views/hexham_hae_func.sdc``, ``views/hexham_hae_shift.sdc``
-     - the block's own, by mode
+     - By the router's timer, on the netlist as after the clock tree, with
+       no error and no object that matches nothing.
+     - Nothing is timed here. The sign-off run times both modes.
    * - Pin order
      - ``hexham_hae.pins.csv``
-     - port, edge, layer and position of every pin
+     - Port, edge, layer and position of every pin, compared with the
+       abstract, the netlist and the layout's labels.
+     -
 
-The timing views carry the block's derates, so a top that derates the block
-again counts them twice, which errs on the safe side. Scan ports have no arcs
-in them.
+The timing views are written one corner a session, in the functional mode,
+and carry the block's 5% derates. A top that derates the block again counts
+them twice, which errs on the safe side.
 
 Placement and floorplan
 -----------------------

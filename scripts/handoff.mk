@@ -2,11 +2,17 @@
 # session of its own, the slow corner first
 OWN_TIMEOUT = timeout 900
 export PNR SIMULATE
-OWN_RESULTS = $(addprefix $(BUILD)/,handoff_report.txt clock_report.txt scan_shift.txt xprop.txt)
+OWN_RESULTS = $(addprefix $(BUILD)/,check_views.txt handoff_report.txt clock_report.txt scan_shift.txt xprop.txt)
 own_pnr = FLOW_CORNER=$(2) $(OWN_TIMEOUT) $(PNR) -log $(LOGS)/$(1)_$(2).log scripts/$(1).tcl > /dev/null \
 	|| { tail -n 20 $(LOGS)/$(1)_$(2).log; exit 1; }
 
-.PHONY: handoff-report clock-report scan-shift xprop own-checks test-own-checks
+.PHONY: check-views handoff-report clock-report scan-shift xprop own-checks test-own-checks
+
+# every view read back by the tools that will read it at the top
+check-views: $(BUILD)/check_views.txt
+$(BUILD)/check_views.txt: $(BUILD)/views.done $(BUILD)/gds.done scripts/check_views.py $(wildcard scripts/check_views_*.tcl) \
+		$(FLOW_COMMON)
+	python3 scripts/check_views.py --build $(BUILD)
 
 handoff-report: $(BUILD)/handoff_report.txt
 $(BUILD)/handoff_report.txt: $(BUILD)/views.done scripts/handoff_report.tcl $(FLOW_COMMON)
@@ -33,6 +39,7 @@ $(BUILD)/own_checks.txt: $(OWN_RESULTS) $(BUILD)/floorplan.done scripts/design_f
 
 # each own check once on a damaged copy of its input, where it must fail
 test-own-checks: $(BUILD)/views.done
+	scripts/test_check_views.sh $(BUILD)
 	scripts/test_handoff_report.sh $(BUILD)
 	scripts/test_clock_report.sh $(BUILD)
 	scripts/test_scan_shift.sh $(BUILD)
