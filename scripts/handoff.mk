@@ -6,7 +6,7 @@ OWN_RESULTS = $(addprefix $(BUILD)/,check_views.txt handoff_report.txt clock_rep
 own_pnr = FLOW_CORNER=$(2) $(OWN_TIMEOUT) $(PNR) -log $(LOGS)/$(1)_$(2).log scripts/$(1).tcl > /dev/null \
 	|| { tail -n 20 $(LOGS)/$(1)_$(2).log; exit 1; }
 
-.PHONY: check-views handoff-report clock-report scan-shift xprop own-checks test-own-checks
+.PHONY: check-views handoff-report handoff-record clock-report scan-shift xprop own-checks test-own-checks
 
 # every view read back by the tools that will read it at the top
 check-views: $(BUILD)/check_views.txt
@@ -18,6 +18,12 @@ handoff-report: $(BUILD)/handoff_report.txt
 $(BUILD)/handoff_report.txt: $(BUILD)/views.done scripts/handoff_report.tcl $(FLOW_COMMON)
 	$(call own_pnr,handoff_report,ss)
 	$(call own_pnr,handoff_report,ff)
+
+# the run record of the report, for the run named on the command line: make handoff-record RUN=NAME
+COMMIT ?= $(shell git rev-parse --short HEAD)
+handoff-record: $(BUILD)/handoff_report.txt
+	$(if $(RUN),,$(error handoff-record needs RUN, the name of the run))
+	python3 scripts/handoff_record.py --run $(RUN) --commit $(COMMIT) --report $<
 
 clock-report: $(BUILD)/clock_report.txt
 $(BUILD)/clock_report.txt: $(BUILD)/views.done scripts/clock_report.tcl $(FLOW_COMMON)

@@ -137,6 +137,41 @@ proc path_figures {pins min_max} {
   list {*}$worst $reach $reach_endpoint
 }
 
+# a group's register names, with the bit indices of each bus joined into ranges
+proc compact_names {names} {
+  set buses [dict create]
+  foreach name $names {
+    if {[regexp {^(.*)\[(\d+)\]([^][]*)$} $name -> head bit tail]} {
+      dict lappend buses [list $head $tail] $bit
+    } else {
+      dict set buses [list $name ""] {}
+    }
+  }
+  set parts {}
+  dict for {key bits} $buses {
+    lassign $key head tail
+    if {![llength $bits]} {
+      lappend parts $head
+      continue
+    }
+    set ranges {}
+    set bits [lsort -integer -unique $bits]
+    set first [lindex $bits 0]
+    set last $first
+    foreach bit [concat [lrange $bits 1 end] none] {
+      if {$bit ne "none" && $bit == $last + 1} {
+        set last $bit
+        continue
+      }
+      lappend ranges [expr {$first == $last ? $first : "$first:$last"}]
+      set first $bit
+      set last $bit
+    }
+    lappend parts "$head\[[join $ranges ,]\]$tail"
+  }
+  join [lsort $parts] " "
+}
+
 set lines {}
 dict for {group cells} $registers {
   set driver_pins [get_pins -of_objects $cells -filter "direction == output"]
@@ -160,6 +195,7 @@ dict for {group cells} $registers {
     }
     if {![llength $loads]} { error "handoff report: the $group registers drive no functional load" }
     lassign [lindex [lsort -real -decreasing -index 0 $loads] 0] farthest farthest_load
+    lappend name_lines [format "%-13s %9d   %s" $group [llength $cells] [compact_names [lmap cell $cells { get_full_name $cell }]]]
     lappend net_lines [format "%-13s %9d %9d %9d %9.1f %9.1f   %s / %s" $group [llength $cells] $repeaters [llength $loads] \
       $farthest $reach $farthest_load $reach_endpoint]
   }
@@ -182,6 +218,11 @@ if {$corner eq "ss"} {
   puts $report [format "%-13s %9s %9s %9s %9s %9s   %s" "registers" "count" "repeaters" "loads" "load (um)" "end (um)" \
     "farthest load / farthest endpoint"]
   foreach line $net_lines { puts $report $line }
+  puts $report ""
+  puts $report "Registers"
+  puts $report ""
+  puts $report [format "%-13s %9s   %s" "registers" "count" "names, bits joined into ranges"]
+  foreach line $name_lines { puts $report $line }
 } else {
   set previous [open $report_file]
   set text [read $previous]
