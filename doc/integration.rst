@@ -33,9 +33,9 @@ are in ``build/hexham_hae/check_views.txt``.
      - ``views/hexham_hae.lef``
      - By the router. Its size is the die, its signal pins are the ports of
        the netlist and the rows of the pin order, with the same direction,
-       edge, layer and place, and it has ``VDD`` and ``VSS``.
-     - M1 to M9 are blocked over the whole block and pins are on M4 to M7.
-       The abstract is not compared with the layout (no LVS of the LEF).
+       edge, layer and place. It has ``VDD`` and ``VSS`` and blocks M1 to M9
+       over the whole block, the monitor's keep-out included.
+     - The abstract is not compared with the layout (no LVS of the LEF).
    * - Timing
      - ``views/hexham_hae_{ss,tt,ff}.lib``
      - By the router's timer. One library with the one cell ``hexham_hae``,

@@ -155,10 +155,21 @@ foreach name $port_names {
 }
 if {[llength $mismatched]} { fail "[llength $mismatched] pins differ: [name_sample $mismatched]" }
 
+# routing layers that the abstract blocks over the whole block
+set blocked {}
+foreach box [$master getObstructions] {
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} { continue }
+  if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= [$master getWidth] && [$box yMax] >= [$master getHeight]} {
+    lappend blocked [$layer getName]
+  }
+}
+
 set sides [dict create]
 dict for {name entry} $lef_pins { dict incr sides [lindex $entry 1] }
 puts "check_views: netlist [llength [$block getInsts]] cells of [dict size $masters] masters linked, no input on no net,\
   [llength $unloaded] inputs without load"
 puts "check_views: abstract $width by $height um as the die, [dict size $lef_pins] pins ([join [lmap {side count} $sides { list $side $count }] {, }])\
-  as the ports and the pin order"
+  as the ports and the pin order, [llength [lsort -unique $blocked]] routing layers blocked over the whole block\
+  ([join [lsort -dictionary -unique $blocked] { }])"
 puts "check_views: abstract read"
