@@ -196,7 +196,7 @@ def main():
             else:
                 figure = run_session(key, script, environment, build, logs, ports_file)
             rows.append((key, "pass", files, figure))
-        except (OSError, CheckError, ValueError, KeyError, RuntimeError) as error:
+        except (OSError, ImportError, CheckError, ValueError, KeyError, RuntimeError) as error:
             rows.append((key, "FAIL", files, f"could not read back: {error}"))
         print(f"check views: {rows[-1][0]} {rows[-1][1]}: {rows[-1][3]}", flush=True)
 
