@@ -105,7 +105,10 @@ module hae_drain
   end
 
   // a row that was never written is sent as +0.0
-  logic row_zero [SETS][LANES];
+  // the zero flags and the row buffers are packed vectors, so that every flop keeps one name from the RTL to the
+  // netlist. as arrays, synthesis joined their rows under names that the register-by-register comparison paired
+  // with other bits
+  logic [SETS-1:0][LANES-1:0] row_zero;
 
   always_ff @(posedge clk) begin
     if (request_start) begin
@@ -140,7 +143,7 @@ module hae_drain
   logic [1:0]            receive_beat;
   logic [1:0]            receive_set;
   logic [GROUP_BITS-1:0] groups_complete;
-  logic [63:0]           row_buffer [SETS][LANES][4];
+  logic [SETS-1:0][LANES-1:0][3:0][63:0] row_buffer;
 
   always_comb begin
     receive_any = 1'b0;

@@ -76,10 +76,6 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "every register field lies in byte 0, so the byte offset, the upper write data and their strobes are ignored, as the interface specification's register map says"
 
-[[retimed]]
-registers = ["u_drain.*"]
-reason = "the register-by-register comparison finds the next states of the drain's row buffers and zero flags changed by synthesis; the project's equivalence run (make equivalence), which pairs the registers of the whole netlist with the RTL, proves the netlist equal to the RTL"
-
 # the feed points that the grid stage writes, held to the committed copy
 [[rebuilt]]
 committed = "signoff/hexham_hae.power.toml"
