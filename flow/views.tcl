@@ -57,6 +57,37 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 
+  # the monitor keep-out is left open on the device layers and M1 to M3, on which the chip places the monitor,
+  # because the block has no cell there and no wire below M4
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set keepout ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {abs([$box getDX] / double($dbu) - $keepout_size) < 0.01 && abs([$box getDY] / double($dbu) - $keepout_size) < 0.01} {
+      set keepout [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+    }
+  }
+  if {$keepout eq ""} { error "views: no keep-out blockage of $keepout_size um found" }
+  lassign $keepout left bottom right top
+  set rects [list [list 0 0 $die_width $bottom] [list 0 $top $die_width $die_height] \
+    [list 0 $bottom $left $top] [list $right $bottom $die_width $top]]
+  set around ""
+  foreach rect $rects {
+    append around [format "     RECT  %.4f %.4f %.4f %.4f ;\n" {*}$rect]
+  }
+  set source [open $view_dir/$design.lef]
+  set lef [read $source]
+  close $source
+  set opened 0
+  foreach layer [concat {LVTN LVTP RVTN RVTP SLVTN SLVTP} $keepout_layers] {
+    incr opened [regsub "(\n    LAYER $layer ;\n)\\s*RECT\[^;\]*;\n" $lef "\\1$around" lef]
+  }
+  if {$opened != 6 + [llength $keepout_layers]} { error "views: the keep-out was opened on $opened layers of the abstract" }
+  set target [open $view_dir/$design.lef w]
+  puts -nonewline $target $lef
+  close $target
+
   # fill, decap and tap cells have no signal pin and are left out of the netlist, because a simulator or
   # timer would need a model for each. the layout check compares the GDS with the database itself
   set physical {}

@@ -155,14 +155,31 @@ foreach name $port_names {
 }
 if {[llength $mismatched]} { fail "[llength $mismatched] pins differ: [name_sample $mismatched]" }
 
-# routing layers that the abstract blocks over the whole block
+# routing layers that the abstract blocks over the whole block, and the monitor keep-out left open below M4
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set keepout_x [expr {[lindex $keepout_center 0] * $die_width - $keepout_size / 2}]
+set keepout_y [expr {[lindex $keepout_center 1] * $die_height - $keepout_size / 2}]
+set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
 set blocked {}
+set over_keepout {}
 foreach box [$master getObstructions] {
   set layer [$box getTechLayer]
-  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} { continue }
+  if {$layer eq "NULL"} { continue }
+  set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / $dbu} }]
+  if {[lindex $corners 0] < [lindex $keepout 2] - 0.01 && [lindex $corners 2] > [lindex $keepout 0] + 0.01
+      && [lindex $corners 1] < [lindex $keepout 3] - 0.01 && [lindex $corners 3] > [lindex $keepout 1] + 0.01} {
+    lappend over_keepout [$layer getName]
+  }
+  if {[$layer getType] ne "ROUTING"} { continue }
   if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= [$master getWidth] && [$box yMax] >= [$master getHeight]} {
     lappend blocked [$layer getName]
   }
+}
+set open_layers [lsearch -all -inline -regexp [lsort -unique $over_keepout] {^(M[1-3]|[A-Z]*VT[NP])$}]
+if {[llength $open_layers]} { fail "the abstract blocks the monitor keep-out on [join $open_layers { }]" }
+set expected_blocked {M4 M5 M6 M7 M8 M9}
+if {[lsort -dictionary -unique $blocked] ne $expected_blocked} {
+  fail "the abstract blocks [join [lsort -dictionary -unique $blocked] { }] over the whole block, not $expected_blocked"
 }
 
 set sides [dict create]
@@ -171,5 +188,5 @@ puts "check_views: netlist [llength [$block getInsts]] cells of [dict size $mast
   [llength $unloaded] inputs without load"
 puts "check_views: abstract $width by $height um as the die, [dict size $lef_pins] pins ([join [lmap {side count} $sides { list $side $count }] {, }])\
   as the ports and the pin order, [llength [lsort -unique $blocked]] routing layers blocked over the whole block\
-  ([join [lsort -dictionary -unique $blocked] { }])"
+  ([join [lsort -dictionary -unique $blocked] { }]), keep-out open below M4"
 puts "check_views: abstract read"

@@ -28,6 +28,12 @@ rm "$work/views/$design.lef"
 sed '/^  PIN s_vinc_tvalid$/,/^  END s_vinc_tvalid$/d' "$build/views/$design.lef" > "$work/views/$design.lef"
 expect_fail abstract views/$design.lef "an abstract without s_vinc_tvalid"
 
+# abstract that blocks the monitor keep-out on M2 again
+rm "$work/views/$design.lef"
+awk '/^    LAYER M2 ;$/ { print; print "     RECT  0 0 1 1 ;"; print "     RECT  70 45 100 75 ;"; next } { print }' \
+  "$build/views/$design.lef" > "$work/views/$design.lef"
+expect_fail abstract views/$design.lef "an abstract that blocks the keep-out on M2"
+
 # fast timing view with a pin renamed
 rm "$work/views/${design}_ff.lib"
 sed 's/pin("rst_n")/pin("rst_x")/' "$build/views/${design}_ff.lib" > "$work/views/${design}_ff.lib"
