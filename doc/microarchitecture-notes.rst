@@ -113,13 +113,16 @@ at most every four cycles.
 Stage-1 row pool and dispatch
 -----------------------------
 
-The pool holds eight 256-bit BF16 rows (``s1_bcast_row``), written in vertex
-order through a one-hot write select. Packet ``v`` on ``s_vinc_`` uses the row
+The pool holds thirteen 256-bit BF16 rows (``s1_bcast_row``), written in
+vertex order through a one-hot write select and used as a ring. Packet ``v`` on ``s_vinc_`` uses the row
 of vertex ``v``. An entry is freed in order once its packet has been dispatched
 and no dispatch register, queue entry or operand stage of any edge lane points
 to it. ``s_vrow_tready`` is raised only when a free entry is certain two edges
-later. Each edge lane selects its 64-bit beat from the pool with a 32-to-1
-multiplexer into its operand register and widens it to FP32.
+later. Each edge lane selects its 64-bit beat from the pool's 52 beats into its
+operand register and widens it to FP32. The select is decoded into 52 one-hot
+bits at the RM edge, so that the beats reach the operand register through an
+and-or tree, which synthesizes to about 4,700 fewer cells than an indexed
+multiplexer of the same width.
 
 The unpack register takes an ``s_vinc_`` beat from the buffer and hands the
 lowest kept id to the dispatch register in each cycle. An id at or above the
@@ -263,10 +266,16 @@ Sizes
        incidence per 4 cycles in bursts of up to two; the degree-8 trace
        filled all four entries once
    * - stage-1 row pool
-     - 8 rows of 256 bits
-     - a row lives about 8 cycles from its write to its release when its
-       vertex has one id, plus 2 cycles until the port refills the entry; 8
-       rows sustain one incidence per cycle from two ids per vertex on
+     - 13 rows of 256 bits
+     - at one id per vertex each incidence holds its own row, so at one
+       incidence per cycle the pool must hold as many rows as cycles a row
+       lives. A row is written from the port register, its packet is unpacked
+       and dispatched, the lane reads its four beats, the entry is freed in
+       order and ``s_vrow_tready``, decided two edges ahead, refills it: about
+       10 cycles without waiting. On the evenly spread trace a lane receives
+       its incidences 1 to 7 cycles apart and serves each in 4, and in-order
+       freeing adds the wait of earlier rows, so the mean life measured 12.4
+       cycles (12 rows gave 0.96 to 0.98 incidences per cycle, 13 rows 1.00)
    * - stage-2 row pool
      - 2 rows of 512 bits per bank
      - one register is read by queued incidences while the other tracks the
@@ -352,7 +361,7 @@ specification defines them.
      - 1.007
      - 0.976
    * - evenly spread, one id per vertex
-     - 0.815
+     - 1.000
      -
    * - evenly spread, two to four ids per vertex
      - 1.02
@@ -378,5 +387,4 @@ Open points
 
 Lists of one or two ids reach only 0.43 and 0.82 incidences per cycle, because
 a row register is reused every eight lists and its reload takes longer than
-eight such lists. Vertices with a single id reach 0.82 on stage 1, limited by
-the eight pool rows. Both are outside the evenly spread degree-8 trace.
+eight such lists. Both are outside the evenly spread degree-8 trace.

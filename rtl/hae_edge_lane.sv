@@ -203,14 +203,14 @@ module hae_edge_lane
   );
 
   // operand from the stage-1 row pool, two edges after the read address
-  logic                 operand_ra_valid;
-  logic [POOL_BITS-1:0] operand_ra_pointer;
-  logic [1:0]           operand_ra_beat;
-  logic                 operand_rm_valid;
-  logic [POOL_BITS-1:0] operand_rm_pointer;
-  logic [1:0]           operand_rm_beat;
-  logic [255:0]         operand_row;
-  logic [63:0]          operand_bf16;
+  logic                          operand_ra_valid;
+  logic [POOL_BITS-1:0]          operand_ra_pointer;
+  logic [1:0]                    operand_ra_beat;
+  logic                          operand_rm_valid;
+  logic [POOL_BITS-1:0]          operand_rm_pointer;
+  logic [POOL_ROWS-1:0][3:0]     operand_rm_select;
+  logic [63:0]                   operand_beat;
+  logic [63:0]                   operand_bf16;
 
   always_ff @(posedge lane_clk) begin
     if (reset) begin
@@ -226,13 +226,29 @@ module hae_edge_lane
     operand_ra_pointer <= head_pointer;
     operand_ra_beat <= beat;
     operand_rm_pointer <= operand_ra_pointer;
-    operand_rm_beat <= operand_ra_beat;
   end
 
-  assign operand_row = s1_bcast_row[operand_rm_pointer];
+  // The row and beat select is kept one-hot, so that the pool's beats reach the operand
+  // register through an and-or tree.
+  always_ff @(posedge lane_clk) begin
+    for (int i = 0; i < POOL_ROWS; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        operand_rm_select[i][k] <= (operand_ra_pointer == POOL_BITS'(i)) && (operand_ra_beat == 2'(k));
+      end
+    end
+  end
+
+  always_comb begin
+    operand_beat = '0;
+    for (int i = 0; i < POOL_ROWS; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        operand_beat = operand_beat | (s1_bcast_row[i][64*k +: 64] & {64{operand_rm_select[i][k]}});
+      end
+    end
+  end
 
   always_ff @(posedge lane_clk) begin
-    operand_bf16 <= operand_row[64*operand_rm_beat +: 64];
+    operand_bf16 <= operand_beat;
   end
 
   // widen bf16 to fp32

@@ -68,13 +68,16 @@ module hae_intake
     end
   end
 
-  // stage-1 row pool, written and freed in vertex order
+  // stage-1 row pool, a ring in vertex order
+  localparam logic [POOL_BITS-1:0] POOL_LAST = POOL_BITS'(POOL_ROWS - 1);
+
   logic [POOL_ROWS-1:0] write_select;
   logic [POOL_BITS-1:0] packet_index;
   logic [POOL_BITS-1:0] free_index;
   logic [POOL_BITS:0]   occupied;
   logic [POOL_BITS:0]   dispatched;
   logic [POOL_ROWS-1:0] referenced;
+  logic                 free_referenced;
   logic                 free_now;
   logic                 packet_end;
 
@@ -88,7 +91,16 @@ module hae_intake
     end
   end
 
-  assign free_now = (dispatched != '0) && !referenced[free_index];
+  always_comb begin
+    free_referenced = 1'b0;
+    for (int i = 0; i < POOL_ROWS; i++) begin
+      if (free_index == POOL_BITS'(i)) begin
+        free_referenced = referenced[i];
+      end
+    end
+  end
+
+  assign free_now = (dispatched != '0) && !free_referenced;
 
   // one-hot write select, so that each 256-bit row enable is a single gate
   always_ff @(posedge clk) begin
@@ -111,10 +123,10 @@ module hae_intake
         write_select <= {write_select[POOL_ROWS-2:0], write_select[POOL_ROWS-1]};
       end
       if (packet_end) begin
-        packet_index <= packet_index + 1'b1;
+        packet_index <= (packet_index == POOL_LAST) ? '0 : packet_index + 1'b1;
       end
       if (free_now) begin
-        free_index <= free_index + 1'b1;
+        free_index <= (free_index == POOL_LAST) ? '0 : free_index + 1'b1;
       end
       occupied <= occupied + (POOL_BITS + 1)'(row_port_valid) - (POOL_BITS + 1)'(free_now);
       dispatched <= dispatched + (POOL_BITS + 1)'(packet_end) - (POOL_BITS + 1)'(free_now);

@@ -14,7 +14,7 @@ package hae_pkg;
   localparam int QUEUE_DEPTH = 4;
 
   // stage-1 row pool
-  localparam int POOL_ROWS = 8;
+  localparam int POOL_ROWS = 13;
   localparam int POOL_BITS = $clog2(POOL_ROWS);
 
   // stage-2 row pool: two row registers per bank, picked by bit LANE_BITS of the hyperedge id
