@@ -323,21 +323,28 @@ Throughput and hand-off
 
 Each stage takes one incidence per cycle when ids spread evenly over the four
 banks. The testbench measures stage 1 as kept ids taken on ``s_vinc_`` per core
-cycle, and stage 2 as vertex ids taken on ``s_hlist_`` per core cycle, each from
-the first to the last beat of that stream in a tile. A header beat costs no
-cycle of its own after a list of three or more ids. Lists of one or two ids
-and empty lists cost issue cycles, so such traces run stage 2 below one
-incidence per cycle.
+cycle, and stage 2 as vertex ids taken on ``s_hlist_`` per core cycle, the ids
+in headers included, each from the first to the last beat of that stream in a
+tile. The issue takes one vertex id per cycle, and an empty list costs one
+issue cycle. A list of up to six ids can be a single beat, so ``s_hlist_`` can
+take one list per cycle.
+
+``s_hlist_`` takes the header of the oldest list that is not yet released and
+one more beat, and then holds ``tready`` low until that list is released. A
+header does not hold the port when its own list and every earlier list can be
+released in the cycle after the header is taken. From the cycle after the beat that ends list ``N-2``,
+``tready`` is never high in two consecutive cycles, and the same holds on
+``s_vinc_`` from the cycle after the beat that ends packet ``N-2``.
 
 The hand-off of a hyperedge is counted from the edge at which the dispatch
 register takes its last stage-1 incidence to the edge at which the issue
 register holds its first stage-2 incidence, and is at most 13 cycles without
 contention. At the ports, with the intake and the issue otherwise idle and
-``s_hlist_`` offering the hyperedge's list in advance, the dispatch register
-takes the id in byte ``i`` of an ``s_vinc_`` beat taken at edge ``A`` at edge
-``A+2+i``, and ``s_hlist_`` takes the beat after the hyperedge's first id beat
-1 cycle after the issue register holds the first incidence. The hand-off is
-therefore the port interval less ``3+i``.
+``s_hlist_`` offering the hyperedge's list and the beats after it in advance,
+the dispatch register takes the id in byte ``i`` of an ``s_vinc_`` beat taken at
+edge ``A`` at edge ``A+2+i``, and ``s_hlist_`` takes the second beat after the
+hyperedge's header 1 cycle after the issue register holds the first incidence.
+The hand-off is therefore the port interval less ``3+i``.
 
 Resource conflicts
 ------------------

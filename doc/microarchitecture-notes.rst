@@ -185,9 +185,14 @@ Release and issue
 -----------------
 
 ``s_hlist_`` beats go through a buffer to a parser with a current list, a next
-list, an unpack register and a waiting register for the following id beat. The
-waiting register lets the next header reach the parser while the current list
-still has id beats to issue, so a header costs no issue cycle.
+list, an unpack register and a waiting register for the following id beat. A
+header's ids (``tkeep[7:2]``, with ``tkeep[1:0]`` forced to zero) go with the
+header as an id beat of its list: into the unpack register when the header
+becomes the current list, and into the waiting register when it becomes the
+next list, so a header with ids waits for a free waiting register. The waiting
+register lets the next header reach the parser while the current list still
+has ids to issue, so a header costs no issue cycle and single-beat lists can
+follow one another in consecutive cycles.
 
 A list is released when its row register tracks the list's hyperedge, every
 beat will be present after the edge, and either the count copy after the edge
@@ -244,7 +249,7 @@ issue unit otherwise idle.
    * - 11
      - issue register holds the first stage-2 incidence of ``e``
    * - 12
-     - ``s_hlist_`` takes the beat after ``e``'s first id beat
+     - ``s_hlist_`` takes the second beat after ``e``'s header
 
 At the ports the dispatch register takes byte ``i`` of an ``s_vinc_`` beat taken
 at edge ``A`` at edge ``A+2+i``: the port register at ``A``, the unpack
@@ -286,7 +291,8 @@ Sizes
        entry beyond the port register and the second covers a stalled consumer
    * - list parser
      - current list, next header, unpack and waiting registers
-     - a list of up to two id beats is issued without a bubble at its end
+     - the next list's header and first id beat are held while the current
+       list issues, so lists of one beat follow one per cycle
 
 Decisions beyond the plan
 -------------------------

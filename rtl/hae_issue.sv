@@ -343,30 +343,44 @@ module hae_issue
   logic       head_last;
   logic [7:0] head_id;
   logic [7:0] head_degree;
+  logic [7:0] head_header_keep;
+  logic       head_header_ids;
+  logic       head_empty;
+  logic       waiting_free;
 
   assign head_last = list_head_data[72];
   assign head_id = list_head_data[7:0];
   assign head_degree = list_head_data[15:8];
+  assign head_header_keep = {list_head_data[71:66], 2'b00};
+  assign head_header_ids = head_header_keep != 8'h00;
+  assign head_empty = head_last && !head_header_ids;
   assign head_is_header = list_head_valid && expect_header && (headers_taken < tile_size);
   assign head_is_ids = list_head_valid && !expect_header;
   assign current_after = (current_valid && !current_done) || (current_done && next_valid);
   assign next_after = next_valid && !current_done;
   assign header_to_current = head_is_header && !current_after;
-  assign header_to_next = head_is_header && current_after && !next_after;
+  assign header_to_next = head_is_header && current_after && !next_after && (!head_header_ids || waiting_free);
 
   // id beats move in stream order: buffer head, waiting register, unpack register. The
-  // unpack register only takes beats of the list that is current after this edge.
+  // unpack register only takes beats of the list that is current after this edge. The ids
+  // of a header go with it, to the unpack register of a new current list or to the waiting
+  // register of a new next list.
   logic unpack_free;
   logic waiting_to_unpack;
   logic head_to_unpack;
   logic head_to_waiting;
+  logic header_to_unpack;
+  logic header_to_waiting;
   logic ids_to_unpack;
 
   assign unpack_free = !unpack_valid || unpack_done;
   assign waiting_to_unpack = unpack_free && waiting_valid && (!waiting_for_next || current_done);
+  assign waiting_free = !waiting_valid || waiting_to_unpack;
   assign head_to_unpack = unpack_free && !waiting_valid && head_is_ids && (!ids_to_next || current_done);
-  assign head_to_waiting = head_is_ids && !head_to_unpack && (!waiting_valid || waiting_to_unpack);
-  assign ids_to_unpack = waiting_to_unpack || head_to_unpack;
+  assign head_to_waiting = head_is_ids && !head_to_unpack && waiting_free;
+  assign header_to_unpack = header_to_current && head_header_ids;
+  assign header_to_waiting = header_to_next && head_header_ids;
+  assign ids_to_unpack = waiting_to_unpack || head_to_unpack || header_to_unpack;
   assign list_head_pop = header_to_current || header_to_next || head_to_unpack || head_to_waiting;
 
   always_ff @(posedge clk) begin
@@ -444,7 +458,7 @@ module hae_issue
     if (header_to_current) begin
       current_id <= headers_taken[ID_BITS-1:0];
       current_degree <= head_degree;
-      current_empty <= head_last;
+      current_empty <= head_empty;
     end else if (current_done) begin
       current_id <= next_id;
       current_degree <= next_degree;
@@ -453,7 +467,7 @@ module hae_issue
     if (header_to_next) begin
       next_id <= headers_taken[ID_BITS-1:0];
       next_degree <= head_degree;
-      next_empty <= head_last;
+      next_empty <= head_empty;
     end
   end
 
@@ -468,7 +482,7 @@ module hae_issue
       end else if (unpack_done) begin
         unpack_valid <= 1'b0;
       end
-      if (head_to_waiting) begin
+      if (head_to_waiting || header_to_waiting) begin
         waiting_valid <= 1'b1;
       end else if (waiting_to_unpack) begin
         waiting_valid <= 1'b0;
@@ -485,6 +499,10 @@ module hae_issue
       unpack_data <= list_head_data[63:0];
       unpack_keep <= list_head_data[71:64];
       unpack_last <= head_last;
+    end else if (header_to_unpack) begin
+      unpack_data <= list_head_data[63:0];
+      unpack_keep <= head_header_keep;
+      unpack_last <= head_last;
     end else if (issue_go && unpack_valid) begin
       unpack_keep <= keep_after;
     end
@@ -496,6 +514,11 @@ module hae_issue
       waiting_keep <= list_head_data[71:64];
       waiting_last <= head_last;
       waiting_for_next <= ids_to_next && !current_done;
+    end else if (header_to_waiting) begin
+      waiting_data <= list_head_data[63:0];
+      waiting_keep <= head_header_keep;
+      waiting_last <= head_last;
+      waiting_for_next <= 1'b1;
     end else if (current_done) begin
       waiting_for_next <= 1'b0;
     end
