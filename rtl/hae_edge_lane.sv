@@ -30,6 +30,8 @@ module hae_edge_lane
   input  logic                 track_start [2],
   input  logic [ROW_BITS-1:0]  track_row [2],
   input  logic [3:0]           track_present [2],
+  input  logic [3:0]           track_locked [2],
+  input  logic [3:0]           track_add [2],
   input  logic                 track_urgent [2],
   output logic                 track_valid,
   output logic                 track_parity,
@@ -89,6 +91,9 @@ module hae_edge_lane
     .empty       (queue_empty),
     .full_next   (full_next),
     .entry_valid (entry_valid),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .entry_head  (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .entries     (entries)
   );
 
@@ -100,15 +105,18 @@ module hae_edge_lane
   assign head_row = head_entry[ENTRY_BITS-2:POOL_BITS];
   assign head_pointer = head_entry[POOL_BITS-1:0];
 
-  // tracking read candidates
+  // tracking read candidates: beats still missing, and no longer read by a vertex lane
   logic [3:0]          pending [2];
   logic [ROW_BITS-1:0] pending_row [2];
+  logic [3:0]          missing [2];
   logic [3:0]          candidates [2];
   logic                any_candidate;
   logic                urgent;
 
-  assign candidates[0] = pending[0] & ~track_present[0];
-  assign candidates[1] = pending[1] & ~track_present[1];
+  assign missing[0] = pending[0] & ~track_present[0];
+  assign missing[1] = pending[1] & ~track_present[1];
+  assign candidates[0] = missing[0] & ~track_locked[0];
+  assign candidates[1] = missing[1] & ~track_locked[1];
   assign any_candidate = (candidates[0] != 4'h0) || (candidates[1] != 4'h0);
   assign urgent = (track_urgent[0] && (candidates[0] != 4'h0)) || (track_urgent[1] && (candidates[1] != 4'h0));
 
@@ -158,16 +166,16 @@ module hae_edge_lane
       end else if (track_start[p]) begin
         pending[p] <= 4'hf;
       end else if (aux_parity == 1'(p)) begin
-        pending[p] <= candidates[p] & ~aux_taken;
+        pending[p] <= (missing[p] & ~aux_taken) | track_add[p];
       end else begin
-        pending[p] <= candidates[p];
+        pending[p] <= missing[p] | track_add[p];
       end
     end
   end
 
   always_ff @(posedge lane_clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (track_start[p]) begin
+      if (track_start[p] || (track_add[p] != 4'h0)) begin
         pending_row[p] <= track_row[p];
       end
     end
@@ -350,6 +358,6 @@ module hae_edge_lane
   // lane clock runs while any register of the lane can change
   assign lane_enable = push || !queue_empty || pipe_busy || clear
                     || (pending[0] != 4'h0) || (pending[1] != 4'h0)
-                    || track_start[0] || track_start[1];
+                    || track_start[0] || track_start[1] || (track_add[0] != 4'h0) || (track_add[1] != 4'h0);
 
 endmodule

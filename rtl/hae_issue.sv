@@ -25,6 +25,8 @@ module hae_issue
   output logic                 track_start [LANES][2],
   output logic [ROW_BITS-1:0]  track_row [LANES][2],
   output logic [3:0]           track_present [LANES][2],
+  output logic [3:0]           track_locked [LANES][2],
+  output logic [3:0]           track_add [LANES][2],
   output logic                 track_urgent [LANES][2],
   input  logic                 track_valid [LANES],
   input  logic                 track_parity [LANES],
@@ -39,7 +41,7 @@ module hae_issue
   output logic [LANES-1:0]     s2_stall,
   input  logic [LANES-1:0]     vertex_full_next,
   input  logic [LANES-1:0]     vertex_idle,
-  input  logic [SLOTS-1:0]     vertex_slot_references [LANES],
+  input  logic [3:0]           vertex_slot_locks [LANES][SLOTS],
   output logic [511:0]         s2_bcast_row [SLOTS],
   output logic [3:0]           s2_bcast_zero [SLOTS],
 
@@ -87,7 +89,9 @@ module hae_issue
   logic [ROW_BITS-1:0] slot_row [SLOTS];
   logic [7:0]          slot_count [SLOTS];
   logic [3:0]          slot_present [SLOTS];
-  logic                slot_done [SLOTS];
+  logic [3:0]          slot_fresh [SLOTS];
+  logic [3:0]          slot_lock [SLOTS];
+  logic [3:0]          lock_next [SLOTS];
   logic [1:0]          slot_state_next [SLOTS];
   logic [ROW_BITS-1:0] slot_row_next [SLOTS];
   logic [3:0]          capture [SLOTS];
@@ -98,18 +102,40 @@ module hae_issue
   logic [3:0]          fill_load [SLOTS];
   logic                count_step [SLOTS];
   logic [3:0]          present_next [SLOTS];
+  logic [3:0]          fresh_next [SLOTS];
+  logic [3:0]          capture_taken [SLOTS];
+  logic [3:0]          capture_blocked [SLOTS];
+  logic [3:0]          zero_set [SLOTS];
+  logic [3:0]          zero_clear [SLOTS];
   logic [7:0]          count_next [SLOTS];
   logic                slot_full [SLOTS];
-  logic [SLOTS-1:0]    referenced;
   logic [SLOTS-1:0]    release_slot;
+  logic                issue_load;
+  logic [SLOT_BITS-1:0] current_slot;
+  logic                current_done;
 
+  // Beats of each row register that an incidence will still load into a vertex lane's operand
+  // register after the next edge: the lanes' own locks, and every beat of the row of an
+  // incidence in the issue register now or after this edge.
   always_comb begin
-    referenced = '0;
-    for (int l = 0; l < LANES; l++) begin
-      referenced = referenced | vertex_slot_references[l];
+    for (int s = 0; s < SLOTS; s++) begin
+      lock_next[s] = 4'h0;
+      for (int l = 0; l < LANES; l++) begin
+        lock_next[s] = lock_next[s] | vertex_slot_locks[l][s];
+      end
+      if ((issue_valid && (issue_slot == SLOT_BITS'(s))) || (issue_load && (current_slot == SLOT_BITS'(s)))) begin
+        lock_next[s] = 4'hf;
+      end
     end
-    if (issue_valid) begin
-      referenced[issue_slot] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset) begin
+        slot_lock[s] <= 4'h0;
+      end else begin
+        slot_lock[s] <= lock_next[s];
+      end
     end
   end
 
@@ -121,7 +147,7 @@ module hae_issue
     logic [ROW_BITS-1:0] row_after;
     logic [7:0]          id_after;
     logic [7:0]          count_start;
-    logic [3:0]          fill_start;
+    logic                written;
 
     assign tracking = slot_state[s] == SLOT_TRACK;
     assign row_after = slot_row[s] + ROW_BITS'(2);
@@ -182,15 +208,30 @@ module hae_issue
     assign count_step[s] = capture[s][3];
     assign count_next[s] = (count_step[s] && (slot_count[s] != 8'hff)) ? slot_count[s] + 8'd1 : slot_count[s];
     assign count_start = (query_count[BANK][PARITY] == 8'hff) ? 8'hff : query_count[BANK][PARITY] + 8'(count_step[s]);
-    assign fill_start = query_written[BANK][PARITY] ? capture[s] : 4'hf;
+    assign written = query_written[BANK][PARITY];
+
+    // The register is handed to its next row beat by beat. A beat that a vertex lane will
+    // still load keeps the old row: a write to it is not captured but read from the bank
+    // later, and a beat of a row never written becomes +0.0 only once it is free.
+    assign capture_taken[s] = capture[s] & ~slot_lock[s];
+    assign capture_blocked[s] = capture[s] & slot_lock[s];
 
     always_comb begin
       if (slot_state[s] == SLOT_INIT) begin
-        present_next[s] = fill_start;
+        zero_set[s] = written ? 4'h0 : ~slot_lock[s] & ~capture[s];
+        fresh_next[s] = written ? 4'h0 : slot_lock[s] & ~capture[s];
+        present_next[s] = capture_taken[s] | zero_set[s];
+        zero_clear[s] = capture_taken[s];
       end else if (tracking) begin
-        present_next[s] = slot_present[s] | capture[s] | fill[s];
+        zero_set[s] = slot_fresh[s] & ~slot_lock[s] & ~capture[s];
+        fresh_next[s] = slot_fresh[s] & slot_lock[s] & ~capture[s];
+        present_next[s] = slot_present[s] | capture_taken[s] | fill[s] | zero_set[s];
+        zero_clear[s] = capture_taken[s] | fill[s];
       end else begin
+        zero_set[s] = 4'h0;
+        fresh_next[s] = 4'h0;
         present_next[s] = slot_present[s];
+        zero_clear[s] = 4'h0;
       end
     end
 
@@ -199,6 +240,7 @@ module hae_issue
     assign query_row[BANK][PARITY] = slot_row[s];
     assign track_row[BANK][PARITY] = slot_row[s];
     assign track_present[BANK][PARITY] = slot_present[s];
+    assign track_locked[BANK][PARITY] = slot_lock[s];
 
     always_ff @(posedge clk) begin
       slot_state[s] <= slot_state_next[s];
@@ -208,26 +250,28 @@ module hae_issue
     always_ff @(posedge clk) begin
       if (reset || tile_start) begin
         track_start[BANK][PARITY] <= 1'b0;
+        track_add[BANK][PARITY] <= 4'h0;
       end else begin
-        track_start[BANK][PARITY] <= (slot_state[s] == SLOT_INIT) && query_written[BANK][PARITY];
+        track_start[BANK][PARITY] <= (slot_state[s] == SLOT_INIT) && written;
+        track_add[BANK][PARITY] <= (slot_state[s] != SLOT_IDLE) ? capture_blocked[s] : 4'h0;
       end
     end
 
     // count copy, beat flags and data
     always_ff @(posedge clk) begin
       slot_present[s] <= present_next[s];
+      slot_fresh[s] <= fresh_next[s];
+      s2_bcast_zero[s] <= (s2_bcast_zero[s] & ~zero_clear[s]) | zero_set[s];
       if (slot_state[s] == SLOT_INIT) begin
         slot_count[s] <= count_start;
-        s2_bcast_zero[s] <= query_written[BANK][PARITY] ? 4'h0 : 4'hf;
       end else if (tracking) begin
         slot_count[s] <= count_next[s];
-        s2_bcast_zero[s] <= s2_bcast_zero[s] & ~(capture[s] | fill[s]);
       end
     end
 
     for (genvar k = 0; k < 4; k++) begin : g_data
       always_ff @(posedge clk) begin
-        if (capture_load[s][k]) begin
+        if (capture_load[s][k] && !slot_lock[s][k]) begin
           s2_bcast_row[s][128*k +: 128] <= edge_write_data[BANK];
         end else if (fill_load[s][k]) begin
           s2_bcast_row[s][128*k +: 128] <= track_data[BANK];
@@ -235,7 +279,7 @@ module hae_issue
       end
     end
 
-    assign release_slot[s] = tracking && slot_done[s] && !referenced[s];
+    assign release_slot[s] = tracking && current_done && (current_slot == SLOT_BITS'(s));
   end
 
   // list parser: current list with its id beat, a waiting id beat, and the next list's header
@@ -285,7 +329,6 @@ module hae_issue
     end
   end
 
-  logic [SLOT_BITS-1:0] current_slot;
   logic                 current_release;
   logic                 next_release;
   logic                 head_release;
@@ -312,7 +355,6 @@ module hae_issue
   logic       has_id;
   logic [7:0] keep_after;
   logic       unpack_done;
-  logic       current_done;
   logic       in_range;
 
   always_comb begin
@@ -524,18 +566,9 @@ module hae_issue
     end
   end
 
-  // row registers free once their list is issued and no queued incidence points to them
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (reset || tile_start || (slot_state[s] == SLOT_INIT)) begin
-        slot_done[s] <= 1'b0;
-      end else if (current_done && (current_slot == SLOT_BITS'(s))) begin
-        slot_done[s] <= 1'b1;
-      end
-    end
-  end
-
   // issue register
+  assign issue_load = issue_go && has_id && in_range;
+
   always_ff @(posedge clk) begin
     if (reset || tile_start) begin
       issue_valid <= 1'b0;

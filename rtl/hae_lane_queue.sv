@@ -14,6 +14,7 @@ module hae_lane_queue
   output logic                   empty,
   output logic                   full_next,
   output logic [QUEUE_DEPTH-1:0] entry_valid,
+  output logic [QUEUE_DEPTH-1:0] entry_head,
   output logic [ENTRY_BITS-1:0]  entries [QUEUE_DEPTH]
 );
 
@@ -38,6 +39,7 @@ module hae_lane_queue
       logic [INDEX_BITS-1:0] offset;
       offset = INDEX_BITS'(i) - read_index;
       entry_valid[i] = (INDEX_BITS + 1)'(offset) < count;
+      entry_head[i] = offset == '0;
     end
   end
 

@@ -14,7 +14,7 @@ module hae_vertex_lane
   input  logic                 s2_stall,
   output logic                 full_next,
   output logic                 stage2_idle,
-  output logic [SLOTS-1:0]     slot_references,
+  output logic [3:0]           slot_locks [SLOTS],
   input  logic [511:0]         s2_bcast_row [SLOTS],
   input  logic [3:0]           s2_bcast_zero [SLOTS],
 
@@ -46,6 +46,7 @@ module hae_vertex_lane
   logic [ENTRY_BITS-1:0]  stored_head;
   logic                   queue_empty;
   logic [QUEUE_DEPTH-1:0] entry_valid;
+  logic [QUEUE_DEPTH-1:0] entry_head;
   logic [ENTRY_BITS-1:0]  entries [QUEUE_DEPTH];
   logic [ROW_BITS-1:0]    head_row;
   logic [SLOT_BITS-1:0]   head_slot;
@@ -72,6 +73,7 @@ module hae_vertex_lane
     .empty       (queue_empty),
     .full_next   (full_next),
     .entry_valid (entry_valid),
+    .entry_head  (entry_head),
     .entries     (entries)
   );
 
@@ -132,24 +134,12 @@ module hae_vertex_lane
   );
 
   // operand from the stage-2 row pool, two edges after the read address
-  logic                 operand_ra_valid;
   logic [SLOT_BITS-1:0] operand_ra_slot;
   logic [1:0]           operand_ra_beat;
-  logic                 operand_rm_valid;
   logic [SLOT_BITS-1:0] operand_rm_slot;
   logic [1:0]           operand_rm_beat;
   logic [511:0]         operand_row;
   logic [3:0]           operand_zero;
-
-  always_ff @(posedge lane_clk) begin
-    if (reset) begin
-      operand_ra_valid <= 1'b0;
-      operand_rm_valid <= 1'b0;
-    end else begin
-      operand_ra_valid <= head_valid;
-      operand_rm_valid <= operand_ra_valid;
-    end
-  end
 
   always_ff @(posedge lane_clk) begin
     operand_ra_slot <= head_slot;
@@ -165,19 +155,41 @@ module hae_vertex_lane
     operand <= operand_zero[operand_rm_beat] ? 128'h0 : operand_row[128*operand_rm_beat +: 128];
   end
 
-  // row registers still needed by this lane
+  // Beats of the row registers that this lane will still load into its operand register.
+  // The lock is registered here and again in the issue unit, so a bit that is clear in the
+  // issue unit after edge t means that no incidence of this lane loads that beat after
+  // edge t+1. The head loads beat k two edges after its read address, later entries all
+  // four beats.
+  logic [3:0] locks_next [SLOTS];
+
   always_comb begin
-    slot_references = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      locks_next[s] = 4'h0;
+    end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (entry_valid[i]) begin
-        slot_references[entries[i][SLOT_BITS-1:0]] = 1'b1;
+      if (entry_valid[i] && !entry_head[i]) begin
+        locks_next[entries[i][SLOT_BITS-1:0]] = 4'hf;
       end
     end
-    if (operand_ra_valid) begin
-      slot_references[operand_ra_slot] = 1'b1;
+    if (push && !queue_empty) begin
+      locks_next[issue_slot] = 4'hf;
     end
-    if (operand_rm_valid) begin
-      slot_references[operand_rm_slot] = 1'b1;
+    if (head_valid) begin
+      for (int k = 0; k < 4; k++) begin
+        if (2'(k) > beat) begin
+          locks_next[head_slot][k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset) begin
+        slot_locks[s] <= 4'h0;
+      end else begin
+        slot_locks[s] <= locks_next[s];
+      end
     end
   end
 

@@ -210,6 +210,8 @@ module hexham_hae
   logic                track_start [LANES][2];
   logic [ROW_BITS-1:0] track_row [LANES][2];
   logic [3:0]          track_present [LANES][2];
+  logic [3:0]          track_locked [LANES][2];
+  logic [3:0]          track_add [LANES][2];
   logic                track_urgent [LANES][2];
   logic                track_valid [LANES];
   logic                track_parity [LANES];
@@ -244,6 +246,8 @@ module hexham_hae
       .track_start      (track_start[l]),
       .track_row        (track_row[l]),
       .track_present    (track_present[l]),
+      .track_locked     (track_locked[l]),
+      .track_add        (track_add[l]),
       .track_urgent     (track_urgent[l]),
       .track_valid      (track_valid[l]),
       .track_parity     (track_parity[l]),
@@ -260,7 +264,7 @@ module hexham_hae
   logic [LANES-1:0]     s2_stall;
   logic [LANES-1:0]     vertex_full_next;
   logic [LANES-1:0]     vertex_idle;
-  logic [SLOTS-1:0]     vertex_slot_references [LANES];
+  logic [3:0]           vertex_slot_locks [LANES][SLOTS];
   logic [511:0]         s2_bcast_row [SLOTS];
   logic [3:0]           s2_bcast_zero [SLOTS];
   logic                 issue_id_range;
@@ -288,6 +292,8 @@ module hexham_hae
     .track_start            (track_start),
     .track_row              (track_row),
     .track_present          (track_present),
+    .track_locked           (track_locked),
+    .track_add              (track_add),
     .track_urgent           (track_urgent),
     .track_valid            (track_valid),
     .track_parity           (track_parity),
@@ -301,7 +307,7 @@ module hexham_hae
     .s2_stall               (s2_stall),
     .vertex_full_next       (vertex_full_next),
     .vertex_idle            (vertex_idle),
-    .vertex_slot_references (vertex_slot_references),
+    .vertex_slot_locks      (vertex_slot_locks),
     .s2_bcast_row           (s2_bcast_row),
     .s2_bcast_zero          (s2_bcast_zero),
     .stage2_done            (stage2_done),
@@ -333,7 +339,7 @@ module hexham_hae
       .s2_stall         (s2_stall[l]),
       .full_next        (vertex_full_next[l]),
       .stage2_idle      (vertex_idle[l]),
-      .slot_references  (vertex_slot_references[l]),
+      .slot_locks       (vertex_slot_locks[l]),
       .s2_bcast_row     (s2_bcast_row),
       .s2_bcast_zero    (s2_bcast_zero),
       .drain_request    (drain_request[l]),
