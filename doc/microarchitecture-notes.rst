@@ -153,15 +153,44 @@ registers of a bank take the bank's hyperedges alternately in ascending order.
      - one cycle; the register looks up its row's written bit and count in the
        edge lane
    * - track
-     - captures writes and read data until its list is issued and no vertex
-       queue entry points to it; then it takes the hyperedge two rows on
+     - captures writes and read data until the last incidence of its list
+       enters the issue register; at that edge it takes the hyperedge two rows
+       on
 
 A register captures every stage-1 write of its row from the edge at which init
 ends, and its count copy takes the lane's count after that edge. A row whose
-written bit is clear starts with every beat present and a zero flag on every
-beat, so it is broadcast as +0.0 until a write replaces a beat. A row that was
-written starts with no beat present and asks its edge lane for reads of all four
-beats.
+written bit is clear gets every beat present with a zero flag, so it is
+broadcast as +0.0 until a write replaces a beat. A row that was written starts
+with no beat present and asks its edge lane for reads of all four beats.
+
+The register moves on while the vertex lanes still read the old row, so the
+data, present bit and zero flag of each beat are handed over one by one. A beat
+is locked while any incidence will still load it into a vertex lane's operand
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Incidence
+     - Beats locked
+   * - in the issue register, now or after the next edge
+     - all four
+   * - queued in a vertex lane behind the head, or pushed behind it
+     - all four
+   * - head of a vertex lane, issuing beat ``b``
+     - the beats above ``b``
+
+Each vertex lane registers its locks, and the issue unit registers their OR
+with its own, so a lock bit that is clear in a cycle means that no operand
+register loads that beat after the next edge. A locked beat takes no write and
+no zero flag. A write of a locked beat is still counted, and the beat is then
+read from the bank once it is free. A beat of a row that was never written
+becomes present with its zero flag in the cycle in which it is free. The edge
+lane reads a missing beat only when it is free. Locks only fall during a
+hand-over, because the next incidence of a register follows the release of its
+new list, and release needs all four beats present. A read is therefore always
+sampled after a write that the lock kept out, and the present bit rule below
+holds unchanged.
 
 One present bit per beat serves as the captured bit. A write sets it and always
 wins over read data at the same edge, and read data is taken only for a beat
@@ -283,8 +312,17 @@ Sizes
        cycles (12 rows gave 0.96 to 0.98 incidences per cycle, 13 rows 1.00)
    * - stage-2 row pool
      - 2 rows of 512 bits per bank
-     - one register is read by queued incidences while the other tracks the
-       bank's next hyperedge
+     - at lists of two ids a bank receives a list every 8 cycles, so a register
+       is reused every 16. Handed over beat by beat it turns round in about
+       10 cycles plus the reading lane's queue wait: move at the edge of the
+       last issue, one cycle of lookup, the read request one edge later, beat
+       0 read behind the lane's own read of it, beats 1 to 3 on the following
+       cycles and release with beat 3. Lists of one id would need 8 cycles
+   * - beat locks
+     - 4 bits per row register in each vertex lane (128 registers) and 4 in
+       the issue unit (32), plus 4 bits of read requests per register (32)
+     - one bit per beat that an operand register may still load, registered
+       twice so that the 128-bit load enables start from registers
    * - ``s_vinc_`` and ``s_hlist_`` buffers
      - port register and 2 entries
      - ``tready`` is decided one cycle ahead, so a full-rate stream needs one
@@ -345,6 +383,13 @@ Decisions beyond the plan
        kept bytes
    * - an empty list waits for its release
      - a later update of its hyperedge must still set ``DEGREE_ERR``
+   * - a row register moves on when its list's last incidence enters the
+       issue register, and the issue register locks every beat of its row
+     - one edge earlier than waiting for the incidence to leave, with the
+       same guarantee, since the incidence reaches a lane no sooner
+   * - tracking reads wait for the same lock as writes
+     - a read issued only on a free beat is sampled after any write that the
+       lock kept out, so a blocked write never meets a read in flight
    * - drain starts when both stages are finished
      - a stage-1 packet still outstanding must not be taken into the next tile
 
@@ -372,25 +417,62 @@ specification defines them.
    * - evenly spread, two to four ids per vertex
      - 1.02
      -
-   * - evenly spread lists of one, two, three to nine ids, after stage 1
+   * - evenly spread lists of one, two, three and four ids, after stage 1
      -
-     - 0.43, 0.82, 1.01
+     - 0.69, 1.02, 1.01, 1.03
+   * - evenly spread lists of one, two, three and four ids, overlapping,
+       hyperedges complete in blocks of four
+     -
+     - 0.64, 0.94, 0.96, 0.97
    * - uniformly random banks, degree 8
      - 0.76
      -
 
-The hand-off measured 11 cycles on every hyperedge without contention, and at
-most 35 cycles in the overlapping degree-8 trace, where hyperedges complete two
-to three cycles apart.
+The hand-off measured 11 cycles on every hyperedge without contention, also
+with the header carrying the list's first ids, and at most 46 cycles in the
+banded trace, where hyperedges complete two to three cycles apart.
 
-A trial synthesis at the slow corner gave about 103,000 cells and 21,900
-registers with registers free to merge, and about 106,000 cells with every
-register kept. Of these about 37,000 cells are the 32 adders and about 12,000
-the drain, against the plan's 85,000 in all.
+A trial synthesis at the slow corner gave about 113,000 cells and 23,700
+registers with registers free to merge. Of these about 37,000 cells are the 32
+adders and about 12,000 the drain, against the plan's 85,000 in all. The count
+moves by about 1,500 cells between runs of nearly the same logic, because the
+adders sit at the clock period and take what the timing repair gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Cells
+     - Registers
+   * - eight pool rows, one header beat per list, registers handed over whole
+     - 102,995
+     - 21,966
+   * - 13 pool rows with a one-hot beat select
+     - 107,667
+     - 23,480
+   * - header carries the first six ids
+     - 109,834
+     - 23,480
+   * - registers handed over beat by beat
+     - 112,963
+     - 23,688
+   * - the same with 12 pool rows
+     - 110,146
+     - 23,415
+
+Twelve pool rows gave 0.948 incidences per cycle on the testbench's evenly
+spread trace of one id per vertex with the stages overlapping, so the pool
+keeps 13.
 
 Open points
 -----------
 
-Lists of one or two ids reach only 0.43 and 0.82 incidences per cycle, because
-a row register is reused every eight lists and its reload takes longer than
-eight such lists. Both are outside the evenly spread degree-8 trace.
+Lists of one id reach about 0.69 incidences per cycle after stage 1, because a
+row register is needed every 8 cycles and turns round in about 10 plus the
+queue wait of the lane that reads it. The turnaround is set by the lookup
+cycle, the registered read request and the three edges from a read address to
+the row register, and not by the locks. A third register per bank, or a read
+started before the locks fall with a lock that looks three edges ahead, would
+remove this limit. With the stages overlapping, stage 2 also waits for the
+hyperedges to complete, so its figure depends on the order in which stage 1
+completes them.

@@ -157,9 +157,11 @@ capture rule.
 
 A hyperedge is released when its count reaches its degree and every beat of its
 row register is valid, or when stage 1 is finished as the interface document
-defines. A row register is reused for a later hyperedge only after every vertex
-queue entry that points to it has read its last beat. ``s2_stall`` stops new
-issue only, never the queues or the capture.
+defines. A row register takes its next hyperedge as soon as the last incidence
+of its list has entered the issue register. Its beats change over one at a
+time, each once no queued or issuing incidence will still read it, so that a
+register turns round within the 16 cycles that lists of two ids allow.
+``s2_stall`` stops new issue only, never the queues or the capture.
 
 Hand-off
 --------
