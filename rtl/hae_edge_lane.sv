@@ -25,6 +25,7 @@ module hae_edge_lane
 
   input  logic [ROW_BITS-1:0]  query_row [2],
   output logic                 query_written [2],
+  output logic                 query_written_after [2],
   output logic [7:0]           query_count [2],
 
   input  logic                 track_start [2],
@@ -90,9 +91,14 @@ module hae_edge_lane
     .stored_head (stored_head),
     .empty       (queue_empty),
     .full_next   (full_next),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .empty_next  (),
+    .single_next (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .entry_valid (entry_valid),
     /* verilator lint_off PINCONNECTEMPTY */
     .entry_head  (),
+    .entry_second (),
     /* verilator lint_on PINCONNECTEMPTY */
     .entries     (entries)
   );
@@ -105,16 +111,21 @@ module hae_edge_lane
   assign head_row = head_entry[ENTRY_BITS-2:POOL_BITS];
   assign head_pointer = head_entry[POOL_BITS-1:0];
 
-  // tracking read candidates: beats still missing, and no longer read by a vertex lane
+  // Tracking read candidates: beats still missing whose read data will land after every vertex
+  // lane has loaded the old beat. A register that starts tracking a written row asks for all
+  // four beats in its init cycle, before its present bits are cleared.
   logic [3:0]          pending [2];
   logic [ROW_BITS-1:0] pending_row [2];
+  logic [ROW_BITS-1:0] candidate_row [2];
   logic [3:0]          missing [2];
   logic [3:0]          candidates [2];
   logic                any_candidate;
   logic                urgent;
 
-  assign missing[0] = pending[0] & ~track_present[0];
-  assign missing[1] = pending[1] & ~track_present[1];
+  assign missing[0] = track_start[0] ? 4'hf : pending[0] & ~track_present[0];
+  assign missing[1] = track_start[1] ? 4'hf : pending[1] & ~track_present[1];
+  assign candidate_row[0] = track_start[0] ? track_row[0] : pending_row[0];
+  assign candidate_row[1] = track_start[1] ? track_row[1] : pending_row[1];
   assign candidates[0] = missing[0] & ~track_locked[0];
   assign candidates[1] = missing[1] & ~track_locked[1];
   assign any_candidate = (candidates[0] != 4'h0) || (candidates[1] != 4'h0);
@@ -163,8 +174,6 @@ module hae_edge_lane
     for (int p = 0; p < 2; p++) begin
       if (reset) begin
         pending[p] <= 4'h0;
-      end else if (track_start[p]) begin
-        pending[p] <= 4'hf;
       end else if (aux_parity == 1'(p)) begin
         pending[p] <= (missing[p] & ~aux_taken) | track_add[p];
       end else begin
@@ -196,7 +205,7 @@ module hae_edge_lane
     .beat_read       (!port_free),
     .beat_address    ({head_row, beat}),
     .aux_read        (aux),
-    .aux_address     ({pending_row[aux_parity], aux_beat}),
+    .aux_address     ({candidate_row[aux_parity], aux_beat}),
     .direct_read     (1'b0),
     .direct_address  (7'h00),
     .operand         (operand),
@@ -321,8 +330,14 @@ module hae_edge_lane
     end
   end
 
+  // written bits of the rows two on, for the row registers' next rows
+  logic [ROWS_PER_BANK-1:0] written_after;
+
+  assign written_after = {written[1:0], written[ROWS_PER_BANK-1:2]};
+
   for (genvar p = 0; p < 2; p++) begin : g_query
     assign query_written[p] = written[query_row[p]];
+    assign query_written_after[p] = written_after[query_row[p]];
     assign query_count[p] = count[query_row[p]];
   end
 
@@ -344,7 +359,7 @@ module hae_edge_lane
 
   always_ff @(posedge lane_clk) begin
     aux_ra_parity <= aux_parity;
-    aux_ra_row <= pending_row[aux_parity];
+    aux_ra_row <= candidate_row[aux_parity];
     aux_ra_beat <= aux_beat;
     track_parity <= aux_ra_parity;
     track_data_row <= aux_ra_row;

@@ -21,6 +21,7 @@ module hae_issue
   input  logic [6:0]           edge_write_next_address [LANES],
   output logic [ROW_BITS-1:0]  query_row [LANES][2],
   input  logic                 query_written [LANES][2],
+  input  logic                 query_written_after [LANES][2],
   input  logic [7:0]           query_count [LANES][2],
   output logic                 track_start [LANES][2],
   output logic [ROW_BITS-1:0]  track_row [LANES][2],
@@ -40,8 +41,11 @@ module hae_issue
   output logic [SLOT_BITS-1:0] issue_slot,
   output logic [LANES-1:0]     s2_stall,
   input  logic [LANES-1:0]     vertex_full_next,
+  input  logic [3:0]           vertex_push_held [LANES],
+  input  logic [3:0]           vertex_push_held_next [LANES],
   input  logic [LANES-1:0]     vertex_idle,
   input  logic [3:0]           vertex_slot_locks [LANES][SLOTS],
+  input  logic [3:0]           vertex_slot_reads_held [LANES][SLOTS],
   output logic [511:0]         s2_bcast_row [SLOTS],
   output logic [3:0]           s2_bcast_zero [SLOTS],
 
@@ -92,6 +96,8 @@ module hae_issue
   logic [3:0]          slot_fresh [SLOTS];
   logic [3:0]          slot_lock [SLOTS];
   logic [3:0]          lock_next [SLOTS];
+  logic [3:0]          reads_held [SLOTS];
+  logic [3:0]          reads_held_next [SLOTS];
   logic [1:0]          slot_state_next [SLOTS];
   logic [ROW_BITS-1:0] slot_row_next [SLOTS];
   logic [3:0]          capture [SLOTS];
@@ -111,6 +117,8 @@ module hae_issue
   logic                slot_full [SLOTS];
   logic [SLOTS-1:0]    release_slot;
   logic                issue_load;
+  logic [LANE_BITS-1:0] issue_load_lane;
+  logic                step;
   logic [SLOT_BITS-1:0] current_slot;
   logic                current_done;
 
@@ -139,6 +147,42 @@ module hae_issue
     end
   end
 
+  // Beats of each row register that a tracking read must not be requested for yet, because
+  // its data, four edges after the request, would land before a vertex lane loads the old
+  // beat. The lanes give these beats for their queues, and for an incidence that the issue
+  // register pushes in this cycle or in the next one. An incidence that a stall holds in the
+  // issue register holds all four beats.
+  logic [3:0] issue_held;
+  logic [3:0] load_held;
+
+  assign issue_held = step ? vertex_push_held[issue_id[LANE_BITS-1:0]] : 4'hf;
+  assign load_held = (vertex_full_next == '0) ? vertex_push_held_next[issue_load_lane] : 4'hf;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      reads_held_next[s] = 4'h0;
+      for (int l = 0; l < LANES; l++) begin
+        reads_held_next[s] = reads_held_next[s] | vertex_slot_reads_held[l][s];
+      end
+      if (issue_valid && (issue_slot == SLOT_BITS'(s))) begin
+        reads_held_next[s] = reads_held_next[s] | issue_held;
+      end
+      if (issue_load && (current_slot == SLOT_BITS'(s))) begin
+        reads_held_next[s] = reads_held_next[s] | load_held;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset) begin
+        reads_held[s] <= 4'h0;
+      end else begin
+        reads_held[s] <= reads_held_next[s];
+      end
+    end
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     localparam int BANK = s % LANES;
     localparam int PARITY = s / LANES;
@@ -148,6 +192,8 @@ module hae_issue
     logic [7:0]          id_after;
     logic [7:0]          count_start;
     logic                written;
+    logic                written_ahead;
+    logic                written_next;
 
     assign tracking = slot_state[s] == SLOT_TRACK;
     assign row_after = slot_row[s] + ROW_BITS'(2);
@@ -182,12 +228,15 @@ module hae_issue
     // Stage-1 writes of this row and returned tracking reads are matched a cycle ahead,
     // from the lane's a2 stage and the tag of the read in the macro, so that the
     // 128-bit load enables come from registers.
+    // A read can be sampled while its beat is still locked. Its data is refused when a write
+    // that the lock kept out was made at or after the sampling edge, and the beat is read again.
     for (genvar k = 0; k < 4; k++) begin : g_beat
       assign capture_next[s][k] = (slot_state_next[s] != SLOT_IDLE) && edge_write_next_valid[BANK]
                                && (edge_write_next_address[BANK] == {slot_row_next[s], 2'(k)});
       assign fill_next[s][k] = (slot_state_next[s] == SLOT_TRACK) && track_valid[BANK]
                             && (track_parity[BANK] == 1'(PARITY)) && (track_data_row[BANK] == slot_row_next[s])
-                            && (track_beat[BANK] == 2'(k)) && !present_next[s][k] && !capture_next[s][k];
+                            && (track_beat[BANK] == 2'(k)) && !present_next[s][k] && !capture_next[s][k]
+                            && !capture_blocked[s][k] && !track_add[BANK][PARITY][k];
     end
 
     // separate copies for the 128-bit load enables and for the release logic
@@ -208,7 +257,18 @@ module hae_issue
     assign count_step[s] = capture[s][3];
     assign count_next[s] = (count_step[s] && (slot_count[s] != 8'hff)) ? slot_count[s] + 8'd1 : slot_count[s];
     assign count_start = (query_count[BANK][PARITY] == 8'hff) ? 8'hff : query_count[BANK][PARITY] + 8'(count_step[s]);
-    assign written = query_written[BANK][PARITY];
+
+    // The written bit of the next row is looked up in the cycle before init, so that its bank
+    // reads can be requested in the init cycle. A row whose first entry reaches the edge lane
+    // after the lookup has all its writes captured, because capture starts at the init edge
+    // and a lane writes at least six edges after it takes an entry.
+    assign written_next = tracking ? query_written_after[BANK][PARITY] : query_written[BANK][PARITY];
+
+    always_ff @(posedge clk) begin
+      written_ahead <= written_next;
+    end
+
+    assign written = written_ahead;
 
     // The register is handed to its next row beat by beat. A beat that a vertex lane will
     // still load keeps the old row: a write to it is not captured but read from the bank
@@ -240,7 +300,7 @@ module hae_issue
     assign query_row[BANK][PARITY] = slot_row[s];
     assign track_row[BANK][PARITY] = slot_row[s];
     assign track_present[BANK][PARITY] = slot_present[s];
-    assign track_locked[BANK][PARITY] = slot_lock[s];
+    assign track_locked[BANK][PARITY] = reads_held[s];
 
     always_ff @(posedge clk) begin
       slot_state[s] <= slot_state_next[s];
@@ -252,7 +312,7 @@ module hae_issue
         track_start[BANK][PARITY] <= 1'b0;
         track_add[BANK][PARITY] <= 4'h0;
       end else begin
-        track_start[BANK][PARITY] <= (slot_state[s] == SLOT_INIT) && written;
+        track_start[BANK][PARITY] <= (slot_state_next[s] == SLOT_INIT) && written_next;
         track_add[BANK][PARITY] <= (slot_state[s] != SLOT_IDLE) ? capture_blocked[s] : 4'h0;
       end
     end
@@ -276,6 +336,13 @@ module hae_issue
         end else if (fill_load[s][k]) begin
           s2_bcast_row[s][128*k +: 128] <= track_data[BANK];
         end
+      end
+    end
+
+    // read data never lands on a beat that a vertex lane can still load
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert ((fill_load[s] & slot_lock[s]) == 4'h0);
       end
     end
 
@@ -348,7 +415,6 @@ module hae_issue
 
   // issue step from the id beat: the issue register moves when no vertex queue is full, and
   // takes a new incidence only from a released list
-  logic       step;
   logic       issue_go;
   logic [2:0] select;
   logic [7:0] selected_id;
@@ -568,6 +634,7 @@ module hae_issue
 
   // issue register
   assign issue_load = issue_go && has_id && in_range;
+  assign issue_load_lane = selected_id[LANE_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (reset || tile_start) begin

@@ -13,8 +13,11 @@ module hae_lane_queue
   output logic [ENTRY_BITS-1:0]  stored_head,
   output logic                   empty,
   output logic                   full_next,
+  output logic                   empty_next,
+  output logic                   single_next,
   output logic [QUEUE_DEPTH-1:0] entry_valid,
   output logic [QUEUE_DEPTH-1:0] entry_head,
+  output logic [QUEUE_DEPTH-1:0] entry_second,
   output logic [ENTRY_BITS-1:0]  entries [QUEUE_DEPTH]
 );
 
@@ -33,6 +36,8 @@ module hae_lane_queue
 
   assign count_next = count + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(pop);
   assign full_next = count_next == (INDEX_BITS + 1)'(QUEUE_DEPTH);
+  assign empty_next = count_next == '0;
+  assign single_next = count_next == (INDEX_BITS + 1)'(1);
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
@@ -40,6 +45,7 @@ module hae_lane_queue
       offset = INDEX_BITS'(i) - read_index;
       entry_valid[i] = (INDEX_BITS + 1)'(offset) < count;
       entry_head[i] = offset == '0;
+      entry_second[i] = offset == INDEX_BITS'(1);
     end
   end
 

@@ -13,8 +13,11 @@ module hae_vertex_lane
   input  logic [SLOT_BITS-1:0] issue_slot,
   input  logic                 s2_stall,
   output logic                 full_next,
+  output logic [3:0]           push_held,
+  output logic [3:0]           push_held_next,
   output logic                 stage2_idle,
   output logic [3:0]           slot_locks [SLOTS],
+  output logic [3:0]           slot_reads_held [SLOTS],
   input  logic [511:0]         s2_bcast_row [SLOTS],
   input  logic [3:0]           s2_bcast_zero [SLOTS],
 
@@ -47,12 +50,15 @@ module hae_vertex_lane
   logic                   queue_empty;
   logic [QUEUE_DEPTH-1:0] entry_valid;
   logic [QUEUE_DEPTH-1:0] entry_head;
+  logic [QUEUE_DEPTH-1:0] entry_second;
   logic [ENTRY_BITS-1:0]  entries [QUEUE_DEPTH];
   logic [ROW_BITS-1:0]    head_row;
   logic [SLOT_BITS-1:0]   head_slot;
   logic                   head_store;
   logic [ROW_BITS-1:0]    push_row;
   logic                   push_store;
+  logic                   empty_next;
+  logic                   single_next;
 
   // the first update of a row in the tile stores; the written bit is set as it enters the queue
   assign push = issue_valid && !s2_stall && (issue_id[LANE_BITS-1:0] == LANE_BITS'(LANE));
@@ -72,8 +78,11 @@ module hae_vertex_lane
     .stored_head (stored_head),
     .empty       (queue_empty),
     .full_next   (full_next),
+    .empty_next  (empty_next),
+    .single_next (single_next),
     .entry_valid (entry_valid),
     .entry_head  (entry_head),
+    .entry_second (entry_second),
     .entries     (entries)
   );
 
@@ -189,6 +198,67 @@ module hae_vertex_lane
         slot_locks[s] <= 4'h0;
       end else begin
         slot_locks[s] <= locks_next[s];
+      end
+    end
+  end
+
+  // Beats whose tracking read for a new row must wait: a read sampled two edges after it is
+  // requested lands in the row register four edges after the request, and the request sees
+  // this lock two edges after it is computed here, so a beat is held while this lane would
+  // load it into its operand register more than six edges from now. The head never is. The
+  // entry behind it loads beat k at 7 + k - (head beat), every later entry after 7 edges.
+  logic [3:0] held_next [SLOTS];
+  logic [3:0] from_beat;
+  logic       second_valid;
+
+  assign from_beat = 4'hf << beat;
+  assign second_valid = (entry_valid & entry_second) != '0;
+
+  // The same for an incidence that the issue register pushes in this cycle or in the next,
+  // as seen by the issue unit one edge later: an entry that starts d cycles after its push
+  // loads beat k at 3 + d + k edges after the push.
+  always_comb begin
+    if (queue_empty) begin
+      push_held = 4'b1000;
+    end else if (!second_valid && (beat == 2'd3)) begin
+      push_held = 4'b1100;
+    end else if (!second_valid && (beat == 2'd2)) begin
+      push_held = 4'b1110;
+    end else begin
+      push_held = 4'hf;
+    end
+    if (empty_next) begin
+      push_held_next = 4'b1100;
+    end else if (single_next && head_valid && (beat == 2'd2)) begin
+      push_held_next = 4'b1110;
+    end else begin
+      push_held_next = 4'hf;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      held_next[s] = 4'h0;
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (entry_valid[i] && entry_second[i]) begin
+        held_next[entries[i][SLOT_BITS-1:0]] = held_next[entries[i][SLOT_BITS-1:0]] | from_beat;
+      end
+      if (entry_valid[i] && !entry_head[i] && !entry_second[i]) begin
+        held_next[entries[i][SLOT_BITS-1:0]] = 4'hf;
+      end
+    end
+    if (push && !queue_empty) begin
+      held_next[issue_slot] = held_next[issue_slot] | (second_valid ? 4'hf : from_beat);
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset) begin
+        slot_reads_held[s] <= 4'h0;
+      end else begin
+        slot_reads_held[s] <= held_next[s];
       end
     end
   end

@@ -206,6 +206,7 @@ module hexham_hae
   logic [6:0]          edge_write_next_address [LANES];
   logic [ROW_BITS-1:0] query_row [LANES][2];
   logic                query_written [LANES][2];
+  logic                query_written_after [LANES][2];
   logic [7:0]          query_count [LANES][2];
   logic                track_start [LANES][2];
   logic [ROW_BITS-1:0] track_row [LANES][2];
@@ -242,6 +243,7 @@ module hexham_hae
       .write_next_address (edge_write_next_address[l]),
       .query_row        (query_row[l]),
       .query_written    (query_written[l]),
+      .query_written_after (query_written_after[l]),
       .query_count      (query_count[l]),
       .track_start      (track_start[l]),
       .track_row        (track_row[l]),
@@ -263,8 +265,11 @@ module hexham_hae
   logic [SLOT_BITS-1:0] issue_slot;
   logic [LANES-1:0]     s2_stall;
   logic [LANES-1:0]     vertex_full_next;
+  logic [3:0]           vertex_push_held [LANES];
+  logic [3:0]           vertex_push_held_next [LANES];
   logic [LANES-1:0]     vertex_idle;
   logic [3:0]           vertex_slot_locks [LANES][SLOTS];
+  logic [3:0]           vertex_slot_reads_held [LANES][SLOTS];
   logic [511:0]         s2_bcast_row [SLOTS];
   logic [3:0]           s2_bcast_zero [SLOTS];
   logic                 issue_id_range;
@@ -288,6 +293,7 @@ module hexham_hae
     .edge_write_next_address (edge_write_next_address),
     .query_row              (query_row),
     .query_written          (query_written),
+    .query_written_after    (query_written_after),
     .query_count            (query_count),
     .track_start            (track_start),
     .track_row              (track_row),
@@ -306,8 +312,11 @@ module hexham_hae
     .issue_slot             (issue_slot),
     .s2_stall               (s2_stall),
     .vertex_full_next       (vertex_full_next),
+    .vertex_push_held       (vertex_push_held),
+    .vertex_push_held_next  (vertex_push_held_next),
     .vertex_idle            (vertex_idle),
     .vertex_slot_locks      (vertex_slot_locks),
+    .vertex_slot_reads_held (vertex_slot_reads_held),
     .s2_bcast_row           (s2_bcast_row),
     .s2_bcast_zero          (s2_bcast_zero),
     .stage2_done            (stage2_done),
@@ -338,8 +347,11 @@ module hexham_hae
       .issue_slot       (issue_slot),
       .s2_stall         (s2_stall[l]),
       .full_next        (vertex_full_next[l]),
+      .push_held        (vertex_push_held[l]),
+      .push_held_next   (vertex_push_held_next[l]),
       .stage2_idle      (vertex_idle[l]),
       .slot_locks       (vertex_slot_locks[l]),
+      .slot_reads_held  (vertex_slot_reads_held[l]),
       .s2_bcast_row     (s2_bcast_row),
       .s2_bcast_zero    (s2_bcast_zero),
       .drain_request    (drain_request[l]),
