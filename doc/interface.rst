@@ -327,12 +327,7 @@ cycle, and stage 2 as vertex ids taken on ``s_hlist_`` per core cycle, the ids
 in headers included, each from the first to the last beat of that stream in a
 tile. The issue takes one vertex id per cycle, and an empty list costs one
 issue cycle. A list of up to six ids can be a single beat, so ``s_hlist_`` can
-take one list per cycle. Each hyperedge row is held in one of two registers of
-its bank, which take the bank's hyperedges in turn, and a register needs about
-10 cycles after the last incidence of one list before it can release the next.
-Evenly spread lists of two or more ids therefore run at one incidence per
-cycle, and lists of one id, which reuse a register every 8 cycles, at about
-0.7.
+take one list per cycle.
 
 ``s_hlist_`` takes the header of the oldest list that is not yet released and
 one more beat, and then holds ``tready`` low until that list is released. A

@@ -150,18 +150,22 @@ registers of a bank take the bank's hyperedges alternately in ascending order.
    * - idle
      - no hyperedge below the tile size is left for this register
    * - init
-     - one cycle; the register looks up its row's written bit and count in the
-       edge lane
+     - one cycle; the register takes its row's count from the edge lane and
+       starts the bank reads of a written row
    * - track
      - captures writes and read data until the last incidence of its list
        enters the issue register; at that edge it takes the hyperedge two rows
        on
 
 A register captures every stage-1 write of its row from the edge at which init
-ends, and its count copy takes the lane's count after that edge. A row whose
-written bit is clear gets every beat present with a zero flag, so it is
+ends, and its count copy takes the lane's count after that edge. The row's
+written bit is looked up in the cycle before init, from the edge lane's written
+bits rotated by two rows. An entry that reaches the edge lane after the lookup
+writes its row at least six edges later, so all its writes are captured. A row
+whose written bit was clear gets every beat present with a zero flag, so it is
 broadcast as +0.0 until a write replaces a beat. A row that was written starts
-with no beat present and asks its edge lane for reads of all four beats.
+with no beat present and asks its edge lane for reads of all four beats in the
+init cycle.
 
 The register moves on while the vertex lanes still read the old row, so the
 data, present bit and zero flag of each beat are handed over one by one. A beat
@@ -184,13 +188,51 @@ Each vertex lane registers its locks, and the issue unit registers their OR
 with its own, so a lock bit that is clear in a cycle means that no operand
 register loads that beat after the next edge. A locked beat takes no write and
 no zero flag. A write of a locked beat is still counted, and the beat is then
-read from the bank once it is free. A beat of a row that was never written
-becomes present with its zero flag in the cycle in which it is free. The edge
-lane reads a missing beat only when it is free. Locks only fall during a
-hand-over, because the next incidence of a register follows the release of its
-new list, and release needs all four beats present. A read is therefore always
-sampled after a write that the lock kept out, and the present bit rule below
-holds unchanged.
+read from the bank. A beat of a row that was never written becomes present with
+its zero flag in the cycle in which it is free, unless a write arrives at the
+same edge, which then wins. Locks only fall during a hand-over, because the next
+incidence of a register follows the release of its new list, and release needs
+all four beats present.
+
+Bank reads do not wait for the lock. A read requested in cycle ``c`` is sampled
+by the macro at edge ``c+2`` and its data enters the row register at ``c+4``, so
+it may be requested once no operand register loads the old beat after ``c+4``.
+A vertex lane never stalls, so the edge at which an entry loads each beat
+follows from its place in the queue. A head issuing beat ``j`` in cycle ``x``
+loads beat ``k`` at ``x+3+k-j``, the entry behind it at ``x+7+k-j``, and each
+later entry four edges after the one before it. A second set of bits per beat, the read hold, is formed
+like the lock and seen by the edge lane two edges after the lane computes it
+(one edge for the issue unit's own part). A beat is held while:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Incidence
+     - Beats held
+   * - in the issue register in a cycle of ``s2_stall``, or entering it before
+       one
+     - all four
+   * - entering the issue register, or pushed from it in this cycle, into a
+       queue where it starts ``d`` cycles later
+     - beats ``k`` with ``k >= 2-d`` when entering, ``k >= 3-d`` when pushed
+   * - in a vertex lane behind the entry that follows the head
+     - all four
+   * - the entry behind a head issuing beat ``j``, or pushed to that place
+     - beats ``j`` and above
+   * - head of a vertex lane
+     - none
+
+A hold bit that is clear in cycle ``c`` therefore means that no operand register
+loads that beat after ``c+4``, which is also the lock's meaning in cycle ``c+3``.
+Read data always lands on a free beat, and an assertion in the issue unit
+checks this. A read can now be sampled while its beat is still locked, so a
+write that the lock keeps out can be made at or after the sampling edge. Read
+data is refused when a write of its beat was kept out at its sampling edge or
+at the edge after, and a write at the landing edge wins as before. The kept-out
+write has already asked for the beat again, and that read is sampled after it.
+With these two rules the present bit rule below holds unchanged. No beat is
+overwritten while a lane can still load it, because writes and zero flags wait
+for the lock and read data for the hold.
 
 One present bit per beat serves as the captured bit. A write sets it and always
 wins over read data at the same edge, and read data is taken only for a beat
@@ -313,16 +355,17 @@ Sizes
    * - stage-2 row pool
      - 2 rows of 512 bits per bank
      - at lists of two ids a bank receives a list every 8 cycles, so a register
-       is reused every 16. Handed over beat by beat it turns round in about
-       10 cycles plus the reading lane's queue wait: move at the edge of the
-       last issue, one cycle of lookup, the read request one edge later, beat
-       0 read behind the lane's own read of it, beats 1 to 3 on the following
-       cycles and release with beat 3. Lists of one id would need 8 cycles
-   * - beat locks
-     - 4 bits per row register in each vertex lane (128 registers) and 4 in
-       the issue unit (32), plus 4 bits of read requests per register (32)
+       is reused every 16. Handed over beat by beat it turns round in
+       ``max(8, 7+w)`` cycles, where ``w`` is the cycles that the last
+       incidence of the old list waits in its vertex queue (see Open points).
+       Lists of one id reuse a register every 8 cycles
+   * - beat locks and read holds
+     - for each kind, 4 bits per row register in each vertex lane (128
+       registers) and 4 in the issue unit (32), plus 4 bits of read requests
+       per register (32)
      - one bit per beat that an operand register may still load, registered
-       twice so that the 128-bit load enables start from registers
+       twice so that the 128-bit load enables and the read requests start from
+       registers
    * - ``s_vinc_`` and ``s_hlist_`` buffers
      - port register and 2 entries
      - ``tready`` is decided one cycle ahead, so a full-rate stream needs one
@@ -387,9 +430,11 @@ Decisions beyond the plan
        issue register, and the issue register locks every beat of its row
      - one edge earlier than waiting for the incidence to leave, with the
        same guarantee, since the incidence reaches a lane no sooner
-   * - tracking reads wait for the same lock as writes
-     - a read issued only on a free beat is sampled after any write that the
-       lock kept out, so a blocked write never meets a read in flight
+   * - tracking reads wait for a read hold that looks four edges ahead, writes
+       for the lock
+     - a read's data lands four edges after its request, so the read can start
+       while the old beat is still loaded; read data sampled at or before a
+       write that the lock kept out is refused and the beat read again
    * - drain starts when both stages are finished
      - a stage-1 packet still outstanding must not be taken into the next tile
 
@@ -419,11 +464,11 @@ specification defines them.
      -
    * - evenly spread lists of one, two, three and four ids, after stage 1
      -
-     - 0.69, 1.02, 1.01, 1.03
+     - 0.77, 1.02, 1.03, 1.03
    * - evenly spread lists of one, two, three and four ids, overlapping,
        hyperedges complete in blocks of four
      -
-     - 0.64, 0.94, 0.96, 0.97
+     - 0.66, 0.94, 0.96, 0.97
    * - uniformly random banks, degree 8
      - 0.76
      -
@@ -459,20 +504,66 @@ adders sit at the clock period and take what the timing repair gives them.
    * - the same with 12 pool rows
      - 110,146
      - 23,415
+   * - reads requested before the unlock, written bit looked up a cycle ahead
+     - 112,615
+     - 23,856
 
 Twelve pool rows gave 0.948 incidences per cycle on the testbench's evenly
 spread trace of one id per vertex with the stages overlapping, so the pool
-keeps 13.
+keeps 13. Looking up the next row's written bit through a select on the
+lookup row cost about 2,500 cells more than a second lookup in the rotated
+written bits, and a one-hot select of the vertex lanes' stage-2 operand gave
+no fewer cells than the indexed select, so neither was kept.
 
 Open points
 -----------
 
-Lists of one id reach about 0.69 incidences per cycle after stage 1, because a
-row register is needed every 8 cycles and turns round in about 10 plus the
-queue wait of the lane that reads it. The turnaround is set by the lookup
-cycle, the registered read request and the three edges from a read address to
-the row register, and not by the locks. A third register per bank, or a read
-started before the locks fall with a lock that looks three edges ahead, would
-remove this limit. With the stages overlapping, stage 2 also waits for the
-hyperedges to complete, so its figure depends on the order in which stage 1
-completes them.
+Evenly spread lists of one id miss the 0.95 target. The testbench's spread run
+gives 0.864 incidences per cycle after stage 1 and 0.734 with the stages
+overlapping, and the trial trace above 0.77 to 0.84 over eight seeds. A row
+register is needed every 8 cycles. Counted from the edge ``I`` at which the
+old list's last incidence enters the issue register, with ``w`` the cycles that
+this incidence then waits in its vertex queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or cycle
+     - Event
+   * - ``I``
+     - register moves to its next row; the written bit was looked up in the
+       cycle before
+   * - ``I+3+w+k``
+     - the old incidence loads beat ``k`` into its operand register
+   * - cycle ``I+max(k, w-1+k)``
+     - read of beat ``k`` requested, one read per cycle in beat order
+   * - ``I+max(7, 6+w)``
+     - beat 3 lands and the release register is set
+   * - ``I+max(8, 7+w)``
+     - issue register holds the next list's incidence
+
+The register therefore keeps pace only while ``w`` is at most 1. On the evenly
+spread trace a lane receives its incidences in random order within each group
+of four, so ``w`` is often 2 or 3. Each cycle in which a list waits also stops
+``s_hlist_``, which has taken one beat beyond the waiting list's header, and
+the restart costs one or two more idle issue cycles.
+
+A third attempt has three choices. A third register per bank is reused every
+12 cycles, which covers ``w`` up to 5, at about 10,000 cells (2,048 registers
+and each vertex lane's operand select from 32 to 48 beats of 128 bits), so
+about 122,600 cells in all at ``LANES`` = 4. Releasing one edge earlier, from
+the read's tag, gives ``I+max(7, 6+w)`` and covers ``w`` up to 2, but the
+release rule must then count a beat whose read is in flight, and read data
+can still be refused after a write that the lock kept out. Letting ``s_hlist_``
+take two beats beyond the waiting list's header removes the idle cycles after
+a wait, and changes the port rule and the hand-off offset of the interface
+specification.
+
+With the stages overlapping, stage 2 also waits for the hyperedges to complete,
+so its figure depends on the order in which stage 1 completes them. The
+testbench's spread run with lists of two to four ids gives 0.80 to 0.83 in this
+case, before and after the change above.
+
+The design synthesizes to 112,615 cells, about 2,600 above the 110,000 that
+sign-off fits, with about 1,500 cells of difference between runs of nearly the
+same logic.

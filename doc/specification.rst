@@ -155,11 +155,13 @@ only for a row that already had writes before tracking began, and that read
 uses a read slot that the lane does not need. The count copy follows the same
 capture rule.
 
-A hyperedge is released when its count reaches its degree and every beat of its
-row register is valid, or when stage 1 is finished as the interface document
-defines. A row register takes its next hyperedge as soon as the last incidence
-of its list has entered the issue register. Its beats change over one at a
-time, each once no queued or issuing incidence will still read it, so that a
+A hyperedge is released when every beat of its row register is valid and
+either its count reaches or passes its degree or stage 1 is finished as the
+interface document defines. A row register takes its next hyperedge as soon as
+the last incidence of its list has entered the issue register. Its beats change
+over one at a time. A write or a zero fill reaches a beat only once no queued or
+issuing incidence will still read it, and a bank read of the beat is started
+early enough that its data lands just after the last such read, so that a
 register turns round within the 16 cycles that lists of two ids allow.
 ``s2_stall`` stops new issue only, never the queues or the capture.
 
