@@ -113,13 +113,16 @@ at most every four cycles.
 Stage-1 row pool and dispatch
 -----------------------------
 
-The pool holds eight 256-bit BF16 rows (``s1_bcast_row``), written in vertex
-order through a one-hot write select. Packet ``v`` on ``s_vinc_`` uses the row
+The pool holds thirteen 256-bit BF16 rows (``s1_bcast_row``), written in
+vertex order through a one-hot write select and used as a ring. Packet ``v`` on ``s_vinc_`` uses the row
 of vertex ``v``. An entry is freed in order once its packet has been dispatched
 and no dispatch register, queue entry or operand stage of any edge lane points
 to it. ``s_vrow_tready`` is raised only when a free entry is certain two edges
-later. Each edge lane selects its 64-bit beat from the pool with a 32-to-1
-multiplexer into its operand register and widens it to FP32.
+later. Each edge lane selects its 64-bit beat from the pool's 52 beats into its
+operand register and widens it to FP32. The select is decoded into 52 one-hot
+bits at the RM edge, so that the beats reach the operand register through an
+and-or tree, which synthesizes to about 4,700 fewer cells than an indexed
+multiplexer of the same width.
 
 The unpack register takes an ``s_vinc_`` beat from the buffer and hands the
 lowest kept id to the dispatch register in each cycle. An id at or above the
@@ -147,18 +150,89 @@ registers of a bank take the bank's hyperedges alternately in ascending order.
    * - idle
      - no hyperedge below the tile size is left for this register
    * - init
-     - one cycle; the register looks up its row's written bit and count in the
-       edge lane
+     - one cycle; the register takes its row's count from the edge lane and
+       starts the bank reads of a written row
    * - track
-     - captures writes and read data until its list is issued and no vertex
-       queue entry points to it; then it takes the hyperedge two rows on
+     - captures writes and read data until the last incidence of its list
+       enters the issue register; at that edge it takes the hyperedge two rows
+       on
 
 A register captures every stage-1 write of its row from the edge at which init
-ends, and its count copy takes the lane's count after that edge. A row whose
-written bit is clear starts with every beat present and a zero flag on every
-beat, so it is broadcast as +0.0 until a write replaces a beat. A row that was
-written starts with no beat present and asks its edge lane for reads of all four
-beats.
+ends, and its count copy takes the lane's count after that edge. The row's
+written bit is looked up in the cycle before init, from the edge lane's written
+bits rotated by two rows. An entry that reaches the edge lane after the lookup
+writes its row at least six edges later, so all its writes are captured. A row
+whose written bit was clear gets every beat present with a zero flag, so it is
+broadcast as +0.0 until a write replaces a beat. A row that was written starts
+with no beat present and asks its edge lane for reads of all four beats in the
+init cycle.
+
+The register moves on while the vertex lanes still read the old row, so the
+data, present bit and zero flag of each beat are handed over one by one. A beat
+is locked while any incidence will still load it into a vertex lane's operand
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Incidence
+     - Beats locked
+   * - in the issue register, now or after the next edge
+     - all four
+   * - queued in a vertex lane behind the head, or pushed behind it
+     - all four
+   * - head of a vertex lane, issuing beat ``b``
+     - the beats above ``b``
+
+Each vertex lane registers its locks, and the issue unit registers their OR
+with its own, so a lock bit that is clear in a cycle means that no operand
+register loads that beat after the next edge. A locked beat takes no write and
+no zero flag. A write of a locked beat is still counted, and the beat is then
+read from the bank. A beat of a row that was never written becomes present with
+its zero flag in the cycle in which it is free, unless a write arrives at the
+same edge, which then wins. Locks only fall during a hand-over, because the next
+incidence of a register follows the release of its new list, and release needs
+all four beats present.
+
+Bank reads do not wait for the lock. A read requested in cycle ``c`` is sampled
+by the macro at edge ``c+2`` and its data enters the row register at ``c+4``, so
+it may be requested once no operand register loads the old beat after ``c+4``.
+A vertex lane never stalls, so the edge at which an entry loads each beat
+follows from its place in the queue. A head issuing beat ``j`` in cycle ``x``
+loads beat ``k`` at ``x+3+k-j``, the entry behind it at ``x+7+k-j``, and each
+later entry four edges after the one before it. A second set of bits per beat, the read hold, is formed
+like the lock and seen by the edge lane two edges after the lane computes it
+(one edge for the issue unit's own part). A beat is held while:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Incidence
+     - Beats held
+   * - in the issue register in a cycle of ``s2_stall``, or entering it before
+       one
+     - all four
+   * - entering the issue register, or pushed from it in this cycle, into a
+       queue where it starts ``d`` cycles later
+     - beats ``k`` with ``k >= 2-d`` when entering, ``k >= 3-d`` when pushed
+   * - in a vertex lane behind the entry that follows the head
+     - all four
+   * - the entry behind a head issuing beat ``j``, or pushed to that place
+     - beats ``j`` and above
+   * - head of a vertex lane
+     - none
+
+A hold bit that is clear in cycle ``c`` therefore means that no operand register
+loads that beat after ``c+4``, which is also the lock's meaning in cycle ``c+3``.
+Read data always lands on a free beat, and an assertion in the issue unit
+checks this. A read can now be sampled while its beat is still locked, so a
+write that the lock keeps out can be made at or after the sampling edge. Read
+data is refused when a write of its beat was kept out at its sampling edge or
+at the edge after, and a write at the landing edge wins as before. The kept-out
+write has already asked for the beat again, and that read is sampled after it.
+With these two rules the present bit rule below holds unchanged. No beat is
+overwritten while a lane can still load it, because writes and zero flags wait
+for the lock and read data for the hold.
 
 One present bit per beat serves as the captured bit. A write sets it and always
 wins over read data at the same edge, and read data is taken only for a beat
@@ -182,9 +256,14 @@ Release and issue
 -----------------
 
 ``s_hlist_`` beats go through a buffer to a parser with a current list, a next
-list, an unpack register and a waiting register for the following id beat. The
-waiting register lets the next header reach the parser while the current list
-still has id beats to issue, so a header costs no issue cycle.
+list, an unpack register and a waiting register for the following id beat. A
+header's ids (``tkeep[7:2]``, with ``tkeep[1:0]`` forced to zero) go with the
+header as an id beat of its list: into the unpack register when the header
+becomes the current list, and into the waiting register when it becomes the
+next list, so a header with ids waits for a free waiting register. The waiting
+register lets the next header reach the parser while the current list still
+has ids to issue, so a header costs no issue cycle and single-beat lists can
+follow one another in consecutive cycles.
 
 A list is released when its row register tracks the list's hyperedge, every
 beat will be present after the edge, and either the count copy after the edge
@@ -241,7 +320,7 @@ issue unit otherwise idle.
    * - 11
      - issue register holds the first stage-2 incidence of ``e``
    * - 12
-     - ``s_hlist_`` takes the beat after ``e``'s first id beat
+     - ``s_hlist_`` takes the second beat after ``e``'s header
 
 At the ports the dispatch register takes byte ``i`` of an ``s_vinc_`` beat taken
 at edge ``A`` at edge ``A+2+i``: the port register at ``A``, the unpack
@@ -263,21 +342,38 @@ Sizes
        incidence per 4 cycles in bursts of up to two; the degree-8 trace
        filled all four entries once
    * - stage-1 row pool
-     - 8 rows of 256 bits
-     - a row lives about 8 cycles from its write to its release when its
-       vertex has one id, plus 2 cycles until the port refills the entry; 8
-       rows sustain one incidence per cycle from two ids per vertex on
+     - 13 rows of 256 bits
+     - at one id per vertex each incidence holds its own row, so at one
+       incidence per cycle the pool must hold as many rows as cycles a row
+       lives. A row is written from the port register, its packet is unpacked
+       and dispatched, the lane reads its four beats, the entry is freed in
+       order and ``s_vrow_tready``, decided two edges ahead, refills it: about
+       10 cycles without waiting. On the evenly spread trace a lane receives
+       its incidences 1 to 7 cycles apart and serves each in 4, and in-order
+       freeing adds the wait of earlier rows, so the mean life measured 12.4
+       cycles (12 rows gave 0.96 to 0.98 incidences per cycle, 13 rows 1.00)
    * - stage-2 row pool
      - 2 rows of 512 bits per bank
-     - one register is read by queued incidences while the other tracks the
-       bank's next hyperedge
+     - at lists of two ids a bank receives a list every 8 cycles, so a register
+       is reused every 16. Handed over beat by beat it turns round in
+       ``max(8, 7+w)`` cycles, where ``w`` is the cycles that the last
+       incidence of the old list waits in its vertex queue (see Open points).
+       Lists of one id reuse a register every 8 cycles
+   * - beat locks and read holds
+     - for each kind, 4 bits per row register in each vertex lane (128
+       registers) and 4 in the issue unit (32), plus 4 bits of read requests
+       per register (32)
+     - one bit per beat that an operand register may still load, registered
+       twice so that the 128-bit load enables and the read requests start from
+       registers
    * - ``s_vinc_`` and ``s_hlist_`` buffers
      - port register and 2 entries
      - ``tready`` is decided one cycle ahead, so a full-rate stream needs one
        entry beyond the port register and the second covers a stalled consumer
    * - list parser
      - current list, next header, unpack and waiting registers
-     - a list of up to two id beats is issued without a bubble at its end
+     - the next list's header and first id beat are held while the current
+       list issues, so lists of one beat follow one per cycle
 
 Decisions beyond the plan
 -------------------------
@@ -330,6 +426,15 @@ Decisions beyond the plan
        kept bytes
    * - an empty list waits for its release
      - a later update of its hyperedge must still set ``DEGREE_ERR``
+   * - a row register moves on when its list's last incidence enters the
+       issue register, and the issue register locks every beat of its row
+     - one edge earlier than waiting for the incidence to leave, with the
+       same guarantee, since the incidence reaches a lane no sooner
+   * - tracking reads wait for a read hold that looks four edges ahead, writes
+       for the lock
+     - a read's data lands four edges after its request, so the read can start
+       while the old beat is still loaded; read data sampled at or before a
+       write that the lock kept out is refused and the beat read again
    * - drain starts when both stages are finished
      - a stage-1 packet still outstanding must not be taken into the next tile
 
@@ -352,31 +457,113 @@ specification defines them.
      - 1.007
      - 0.976
    * - evenly spread, one id per vertex
-     - 0.815
+     - 1.000
      -
    * - evenly spread, two to four ids per vertex
      - 1.02
      -
-   * - evenly spread lists of one, two, three to nine ids, after stage 1
+   * - evenly spread lists of one, two, three and four ids, after stage 1
      -
-     - 0.43, 0.82, 1.01
+     - 0.77, 1.02, 1.03, 1.03
+   * - evenly spread lists of one, two, three and four ids, overlapping,
+       hyperedges complete in blocks of four
+     -
+     - 0.66, 0.94, 0.96, 0.97
    * - uniformly random banks, degree 8
      - 0.76
      -
 
-The hand-off measured 11 cycles on every hyperedge without contention, and at
-most 35 cycles in the overlapping degree-8 trace, where hyperedges complete two
-to three cycles apart.
+The hand-off measured 11 cycles on every hyperedge without contention, also
+with the header carrying the list's first ids, and at most 46 cycles in the
+banded trace, where hyperedges complete two to three cycles apart.
 
-A trial synthesis at the slow corner gave about 103,000 cells and 21,900
-registers with registers free to merge, and about 106,000 cells with every
-register kept. Of these about 37,000 cells are the 32 adders and about 12,000
-the drain, against the plan's 85,000 in all.
+A trial synthesis at the slow corner gave about 113,000 cells and 23,700
+registers with registers free to merge. Of these about 37,000 cells are the 32
+adders and about 12,000 the drain, against the plan's 85,000 in all. The count
+moves by about 1,500 cells between runs of nearly the same logic, because the
+adders sit at the clock period and take what the timing repair gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Cells
+     - Registers
+   * - eight pool rows, one header beat per list, registers handed over whole
+     - 102,995
+     - 21,966
+   * - 13 pool rows with a one-hot beat select
+     - 107,667
+     - 23,480
+   * - header carries the first six ids
+     - 109,834
+     - 23,480
+   * - registers handed over beat by beat
+     - 112,963
+     - 23,688
+   * - the same with 12 pool rows
+     - 110,146
+     - 23,415
+   * - reads requested before the unlock, written bit looked up a cycle ahead
+     - 112,615
+     - 23,856
+
+Twelve pool rows gave 0.948 incidences per cycle on the testbench's evenly
+spread trace of one id per vertex with the stages overlapping, so the pool
+keeps 13. Looking up the next row's written bit through a select on the
+lookup row cost about 2,500 cells more than a second lookup in the rotated
+written bits, and a one-hot select of the vertex lanes' stage-2 operand gave
+no fewer cells than the indexed select, so neither was kept.
 
 Open points
 -----------
 
-Lists of one or two ids reach only 0.43 and 0.82 incidences per cycle, because
-a row register is reused every eight lists and its reload takes longer than
-eight such lists. Vertices with a single id reach 0.82 on stage 1, limited by
-the eight pool rows. Both are outside the evenly spread degree-8 trace.
+Evenly spread lists of one id miss the 0.95 target. The testbench's spread run
+gives 0.864 incidences per cycle after stage 1 and 0.734 with the stages
+overlapping, and the trial trace above 0.77 to 0.84 over eight seeds. A row
+register is needed every 8 cycles. Counted from the edge ``I`` at which the
+old list's last incidence enters the issue register, with ``w`` the cycles that
+this incidence then waits in its vertex queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or cycle
+     - Event
+   * - ``I``
+     - register moves to its next row; the written bit was looked up in the
+       cycle before
+   * - ``I+3+w+k``
+     - the old incidence loads beat ``k`` into its operand register
+   * - cycle ``I+max(k, w-1+k)``
+     - read of beat ``k`` requested, one read per cycle in beat order
+   * - ``I+max(7, 6+w)``
+     - beat 3 lands and the release register is set
+   * - ``I+max(8, 7+w)``
+     - issue register holds the next list's incidence
+
+The register therefore keeps pace only while ``w`` is at most 1. On the evenly
+spread trace a lane receives its incidences in random order within each group
+of four, so ``w`` is often 2 or 3. Each cycle in which a list waits also stops
+``s_hlist_``, which has taken one beat beyond the waiting list's header, and
+the restart costs one or two more idle issue cycles.
+
+A third attempt has three choices. A third register per bank is reused every
+12 cycles, which covers ``w`` up to 5, at about 10,000 cells (2,048 registers
+and each vertex lane's operand select from 32 to 48 beats of 128 bits), so
+about 122,600 cells in all at ``LANES`` = 4. Releasing one edge earlier, from
+the read's tag, gives ``I+max(7, 6+w)`` and covers ``w`` up to 2, but the
+release rule must then count a beat whose read is in flight, and read data
+can still be refused after a write that the lock kept out. Letting ``s_hlist_``
+take two beats beyond the waiting list's header removes the idle cycles after
+a wait, and changes the port rule and the hand-off offset of the interface
+specification.
+
+With the stages overlapping, stage 2 also waits for the hyperedges to complete,
+so its figure depends on the order in which stage 1 completes them. The
+testbench's spread run with lists of two to four ids gives 0.80 to 0.83 in this
+case, before and after the change above.
+
+The design synthesizes to 112,615 cells, about 2,600 above the 110,000 that
+sign-off fits, with about 1,500 cells of difference between runs of nearly the
+same logic.

@@ -25,11 +25,14 @@ module hae_edge_lane
 
   input  logic [ROW_BITS-1:0]  query_row [2],
   output logic                 query_written [2],
+  output logic                 query_written_after [2],
   output logic [7:0]           query_count [2],
 
   input  logic                 track_start [2],
   input  logic [ROW_BITS-1:0]  track_row [2],
   input  logic [3:0]           track_present [2],
+  input  logic [3:0]           track_locked [2],
+  input  logic [3:0]           track_add [2],
   input  logic                 track_urgent [2],
   output logic                 track_valid,
   output logic                 track_parity,
@@ -88,7 +91,15 @@ module hae_edge_lane
     .stored_head (stored_head),
     .empty       (queue_empty),
     .full_next   (full_next),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .empty_next  (),
+    .single_next (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .entry_valid (entry_valid),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .entry_head  (),
+    .entry_second (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .entries     (entries)
   );
 
@@ -100,15 +111,23 @@ module hae_edge_lane
   assign head_row = head_entry[ENTRY_BITS-2:POOL_BITS];
   assign head_pointer = head_entry[POOL_BITS-1:0];
 
-  // tracking read candidates
+  // Tracking read candidates: beats still missing whose read data will land after every vertex
+  // lane has loaded the old beat. A register that starts tracking a written row asks for all
+  // four beats in its init cycle, before its present bits are cleared.
   logic [3:0]          pending [2];
   logic [ROW_BITS-1:0] pending_row [2];
+  logic [ROW_BITS-1:0] candidate_row [2];
+  logic [3:0]          missing [2];
   logic [3:0]          candidates [2];
   logic                any_candidate;
   logic                urgent;
 
-  assign candidates[0] = pending[0] & ~track_present[0];
-  assign candidates[1] = pending[1] & ~track_present[1];
+  assign missing[0] = track_start[0] ? 4'hf : pending[0] & ~track_present[0];
+  assign missing[1] = track_start[1] ? 4'hf : pending[1] & ~track_present[1];
+  assign candidate_row[0] = track_start[0] ? track_row[0] : pending_row[0];
+  assign candidate_row[1] = track_start[1] ? track_row[1] : pending_row[1];
+  assign candidates[0] = missing[0] & ~track_locked[0];
+  assign candidates[1] = missing[1] & ~track_locked[1];
   assign any_candidate = (candidates[0] != 4'h0) || (candidates[1] != 4'h0);
   assign urgent = (track_urgent[0] && (candidates[0] != 4'h0)) || (track_urgent[1] && (candidates[1] != 4'h0));
 
@@ -155,19 +174,17 @@ module hae_edge_lane
     for (int p = 0; p < 2; p++) begin
       if (reset) begin
         pending[p] <= 4'h0;
-      end else if (track_start[p]) begin
-        pending[p] <= 4'hf;
       end else if (aux_parity == 1'(p)) begin
-        pending[p] <= candidates[p] & ~aux_taken;
+        pending[p] <= (missing[p] & ~aux_taken) | track_add[p];
       end else begin
-        pending[p] <= candidates[p];
+        pending[p] <= missing[p] | track_add[p];
       end
     end
   end
 
   always_ff @(posedge lane_clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (track_start[p]) begin
+      if (track_start[p] || (track_add[p] != 4'h0)) begin
         pending_row[p] <= track_row[p];
       end
     end
@@ -188,7 +205,7 @@ module hae_edge_lane
     .beat_read       (!port_free),
     .beat_address    ({head_row, beat}),
     .aux_read        (aux),
-    .aux_address     ({pending_row[aux_parity], aux_beat}),
+    .aux_address     ({candidate_row[aux_parity], aux_beat}),
     .direct_read     (1'b0),
     .direct_address  (7'h00),
     .operand         (operand),
@@ -203,14 +220,14 @@ module hae_edge_lane
   );
 
   // operand from the stage-1 row pool, two edges after the read address
-  logic                 operand_ra_valid;
-  logic [POOL_BITS-1:0] operand_ra_pointer;
-  logic [1:0]           operand_ra_beat;
-  logic                 operand_rm_valid;
-  logic [POOL_BITS-1:0] operand_rm_pointer;
-  logic [1:0]           operand_rm_beat;
-  logic [255:0]         operand_row;
-  logic [63:0]          operand_bf16;
+  logic                          operand_ra_valid;
+  logic [POOL_BITS-1:0]          operand_ra_pointer;
+  logic [1:0]                    operand_ra_beat;
+  logic                          operand_rm_valid;
+  logic [POOL_BITS-1:0]          operand_rm_pointer;
+  logic [POOL_ROWS-1:0][3:0]     operand_rm_select;
+  logic [63:0]                   operand_beat;
+  logic [63:0]                   operand_bf16;
 
   always_ff @(posedge lane_clk) begin
     if (reset) begin
@@ -226,13 +243,29 @@ module hae_edge_lane
     operand_ra_pointer <= head_pointer;
     operand_ra_beat <= beat;
     operand_rm_pointer <= operand_ra_pointer;
-    operand_rm_beat <= operand_ra_beat;
   end
 
-  assign operand_row = s1_bcast_row[operand_rm_pointer];
+  // The row and beat select is kept one-hot, so that the pool's beats reach the operand
+  // register through an and-or tree.
+  always_ff @(posedge lane_clk) begin
+    for (int i = 0; i < POOL_ROWS; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        operand_rm_select[i][k] <= (operand_ra_pointer == POOL_BITS'(i)) && (operand_ra_beat == 2'(k));
+      end
+    end
+  end
+
+  always_comb begin
+    operand_beat = '0;
+    for (int i = 0; i < POOL_ROWS; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        operand_beat = operand_beat | (s1_bcast_row[i][64*k +: 64] & {64{operand_rm_select[i][k]}});
+      end
+    end
+  end
 
   always_ff @(posedge lane_clk) begin
-    operand_bf16 <= operand_row[64*operand_rm_beat +: 64];
+    operand_bf16 <= operand_beat;
   end
 
   // widen bf16 to fp32
@@ -297,8 +330,14 @@ module hae_edge_lane
     end
   end
 
+  // written bits of the rows two on, for the row registers' next rows
+  logic [ROWS_PER_BANK-1:0] written_after;
+
+  assign written_after = {written[1:0], written[ROWS_PER_BANK-1:2]};
+
   for (genvar p = 0; p < 2; p++) begin : g_query
     assign query_written[p] = written[query_row[p]];
+    assign query_written_after[p] = written_after[query_row[p]];
     assign query_count[p] = count[query_row[p]];
   end
 
@@ -320,7 +359,7 @@ module hae_edge_lane
 
   always_ff @(posedge lane_clk) begin
     aux_ra_parity <= aux_parity;
-    aux_ra_row <= pending_row[aux_parity];
+    aux_ra_row <= candidate_row[aux_parity];
     aux_ra_beat <= aux_beat;
     track_parity <= aux_ra_parity;
     track_data_row <= aux_ra_row;
@@ -334,6 +373,6 @@ module hae_edge_lane
   // lane clock runs while any register of the lane can change
   assign lane_enable = push || !queue_empty || pipe_busy || clear
                     || (pending[0] != 4'h0) || (pending[1] != 4'h0)
-                    || track_start[0] || track_start[1];
+                    || track_start[0] || track_start[1] || (track_add[0] != 4'h0) || (track_add[1] != 4'h0);
 
 endmodule

@@ -21,10 +21,13 @@ module hae_issue
   input  logic [6:0]           edge_write_next_address [LANES],
   output logic [ROW_BITS-1:0]  query_row [LANES][2],
   input  logic                 query_written [LANES][2],
+  input  logic                 query_written_after [LANES][2],
   input  logic [7:0]           query_count [LANES][2],
   output logic                 track_start [LANES][2],
   output logic [ROW_BITS-1:0]  track_row [LANES][2],
   output logic [3:0]           track_present [LANES][2],
+  output logic [3:0]           track_locked [LANES][2],
+  output logic [3:0]           track_add [LANES][2],
   output logic                 track_urgent [LANES][2],
   input  logic                 track_valid [LANES],
   input  logic                 track_parity [LANES],
@@ -38,8 +41,11 @@ module hae_issue
   output logic [SLOT_BITS-1:0] issue_slot,
   output logic [LANES-1:0]     s2_stall,
   input  logic [LANES-1:0]     vertex_full_next,
+  input  logic [3:0]           vertex_push_held [LANES],
+  input  logic [3:0]           vertex_push_held_next [LANES],
   input  logic [LANES-1:0]     vertex_idle,
-  input  logic [SLOTS-1:0]     vertex_slot_references [LANES],
+  input  logic [3:0]           vertex_slot_locks [LANES][SLOTS],
+  input  logic [3:0]           vertex_slot_reads_held [LANES][SLOTS],
   output logic [511:0]         s2_bcast_row [SLOTS],
   output logic [3:0]           s2_bcast_zero [SLOTS],
 
@@ -87,7 +93,11 @@ module hae_issue
   logic [ROW_BITS-1:0] slot_row [SLOTS];
   logic [7:0]          slot_count [SLOTS];
   logic [3:0]          slot_present [SLOTS];
-  logic                slot_done [SLOTS];
+  logic [3:0]          slot_fresh [SLOTS];
+  logic [3:0]          slot_lock [SLOTS];
+  logic [3:0]          lock_next [SLOTS];
+  logic [3:0]          reads_held [SLOTS];
+  logic [3:0]          reads_held_next [SLOTS];
   logic [1:0]          slot_state_next [SLOTS];
   logic [ROW_BITS-1:0] slot_row_next [SLOTS];
   logic [3:0]          capture [SLOTS];
@@ -98,18 +108,78 @@ module hae_issue
   logic [3:0]          fill_load [SLOTS];
   logic                count_step [SLOTS];
   logic [3:0]          present_next [SLOTS];
+  logic [3:0]          fresh_next [SLOTS];
+  logic [3:0]          capture_taken [SLOTS];
+  logic [3:0]          capture_blocked [SLOTS];
+  logic [3:0]          zero_set [SLOTS];
+  logic [3:0]          zero_clear [SLOTS];
   logic [7:0]          count_next [SLOTS];
   logic                slot_full [SLOTS];
-  logic [SLOTS-1:0]    referenced;
   logic [SLOTS-1:0]    release_slot;
+  logic                issue_load;
+  logic [LANE_BITS-1:0] issue_load_lane;
+  logic                step;
+  logic [SLOT_BITS-1:0] current_slot;
+  logic                current_done;
+
+  // Beats of each row register that an incidence will still load into a vertex lane's operand
+  // register after the next edge: the lanes' own locks, and every beat of the row of an
+  // incidence in the issue register now or after this edge.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      lock_next[s] = 4'h0;
+      for (int l = 0; l < LANES; l++) begin
+        lock_next[s] = lock_next[s] | vertex_slot_locks[l][s];
+      end
+      if ((issue_valid && (issue_slot == SLOT_BITS'(s))) || (issue_load && (current_slot == SLOT_BITS'(s)))) begin
+        lock_next[s] = 4'hf;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset) begin
+        slot_lock[s] <= 4'h0;
+      end else begin
+        slot_lock[s] <= lock_next[s];
+      end
+    end
+  end
+
+  // Beats of each row register that a tracking read must not be requested for yet, because
+  // its data, four edges after the request, would land before a vertex lane loads the old
+  // beat. The lanes give these beats for their queues, and for an incidence that the issue
+  // register pushes in this cycle or in the next one. An incidence that a stall holds in the
+  // issue register holds all four beats.
+  logic [3:0] issue_held;
+  logic [3:0] load_held;
+
+  assign issue_held = step ? vertex_push_held[issue_id[LANE_BITS-1:0]] : 4'hf;
+  assign load_held = (vertex_full_next == '0) ? vertex_push_held_next[issue_load_lane] : 4'hf;
 
   always_comb begin
-    referenced = '0;
-    for (int l = 0; l < LANES; l++) begin
-      referenced = referenced | vertex_slot_references[l];
+    for (int s = 0; s < SLOTS; s++) begin
+      reads_held_next[s] = 4'h0;
+      for (int l = 0; l < LANES; l++) begin
+        reads_held_next[s] = reads_held_next[s] | vertex_slot_reads_held[l][s];
+      end
+      if (issue_valid && (issue_slot == SLOT_BITS'(s))) begin
+        reads_held_next[s] = reads_held_next[s] | issue_held;
+      end
+      if (issue_load && (current_slot == SLOT_BITS'(s))) begin
+        reads_held_next[s] = reads_held_next[s] | load_held;
+      end
     end
-    if (issue_valid) begin
-      referenced[issue_slot] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset) begin
+        reads_held[s] <= 4'h0;
+      end else begin
+        reads_held[s] <= reads_held_next[s];
+      end
     end
   end
 
@@ -121,7 +191,9 @@ module hae_issue
     logic [ROW_BITS-1:0] row_after;
     logic [7:0]          id_after;
     logic [7:0]          count_start;
-    logic [3:0]          fill_start;
+    logic                written;
+    logic                written_ahead;
+    logic                written_next;
 
     assign tracking = slot_state[s] == SLOT_TRACK;
     assign row_after = slot_row[s] + ROW_BITS'(2);
@@ -156,12 +228,15 @@ module hae_issue
     // Stage-1 writes of this row and returned tracking reads are matched a cycle ahead,
     // from the lane's a2 stage and the tag of the read in the macro, so that the
     // 128-bit load enables come from registers.
+    // A read can be sampled while its beat is still locked. Its data is refused when a write
+    // that the lock kept out was made at or after the sampling edge, and the beat is read again.
     for (genvar k = 0; k < 4; k++) begin : g_beat
       assign capture_next[s][k] = (slot_state_next[s] != SLOT_IDLE) && edge_write_next_valid[BANK]
                                && (edge_write_next_address[BANK] == {slot_row_next[s], 2'(k)});
       assign fill_next[s][k] = (slot_state_next[s] == SLOT_TRACK) && track_valid[BANK]
                             && (track_parity[BANK] == 1'(PARITY)) && (track_data_row[BANK] == slot_row_next[s])
-                            && (track_beat[BANK] == 2'(k)) && !present_next[s][k] && !capture_next[s][k];
+                            && (track_beat[BANK] == 2'(k)) && !present_next[s][k] && !capture_next[s][k]
+                            && !capture_blocked[s][k] && !track_add[BANK][PARITY][k];
     end
 
     // separate copies for the 128-bit load enables and for the release logic
@@ -182,15 +257,41 @@ module hae_issue
     assign count_step[s] = capture[s][3];
     assign count_next[s] = (count_step[s] && (slot_count[s] != 8'hff)) ? slot_count[s] + 8'd1 : slot_count[s];
     assign count_start = (query_count[BANK][PARITY] == 8'hff) ? 8'hff : query_count[BANK][PARITY] + 8'(count_step[s]);
-    assign fill_start = query_written[BANK][PARITY] ? capture[s] : 4'hf;
+
+    // The written bit of the next row is looked up in the cycle before init, so that its bank
+    // reads can be requested in the init cycle. A row whose first entry reaches the edge lane
+    // after the lookup has all its writes captured, because capture starts at the init edge
+    // and a lane writes at least six edges after it takes an entry.
+    assign written_next = tracking ? query_written_after[BANK][PARITY] : query_written[BANK][PARITY];
+
+    always_ff @(posedge clk) begin
+      written_ahead <= written_next;
+    end
+
+    assign written = written_ahead;
+
+    // The register is handed to its next row beat by beat. A beat that a vertex lane will
+    // still load keeps the old row: a write to it is not captured but read from the bank
+    // later, and a beat of a row never written becomes +0.0 only once it is free.
+    assign capture_taken[s] = capture[s] & ~slot_lock[s];
+    assign capture_blocked[s] = capture[s] & slot_lock[s];
 
     always_comb begin
       if (slot_state[s] == SLOT_INIT) begin
-        present_next[s] = fill_start;
+        zero_set[s] = written ? 4'h0 : ~slot_lock[s] & ~capture[s];
+        fresh_next[s] = written ? 4'h0 : slot_lock[s] & ~capture[s];
+        present_next[s] = capture_taken[s] | zero_set[s];
+        zero_clear[s] = capture_taken[s];
       end else if (tracking) begin
-        present_next[s] = slot_present[s] | capture[s] | fill[s];
+        zero_set[s] = slot_fresh[s] & ~slot_lock[s] & ~capture[s];
+        fresh_next[s] = slot_fresh[s] & slot_lock[s] & ~capture[s];
+        present_next[s] = slot_present[s] | capture_taken[s] | fill[s] | zero_set[s];
+        zero_clear[s] = capture_taken[s] | fill[s];
       end else begin
+        zero_set[s] = 4'h0;
+        fresh_next[s] = 4'h0;
         present_next[s] = slot_present[s];
+        zero_clear[s] = 4'h0;
       end
     end
 
@@ -199,6 +300,7 @@ module hae_issue
     assign query_row[BANK][PARITY] = slot_row[s];
     assign track_row[BANK][PARITY] = slot_row[s];
     assign track_present[BANK][PARITY] = slot_present[s];
+    assign track_locked[BANK][PARITY] = reads_held[s];
 
     always_ff @(posedge clk) begin
       slot_state[s] <= slot_state_next[s];
@@ -208,26 +310,28 @@ module hae_issue
     always_ff @(posedge clk) begin
       if (reset || tile_start) begin
         track_start[BANK][PARITY] <= 1'b0;
+        track_add[BANK][PARITY] <= 4'h0;
       end else begin
-        track_start[BANK][PARITY] <= (slot_state[s] == SLOT_INIT) && query_written[BANK][PARITY];
+        track_start[BANK][PARITY] <= (slot_state_next[s] == SLOT_INIT) && written_next;
+        track_add[BANK][PARITY] <= (slot_state[s] != SLOT_IDLE) ? capture_blocked[s] : 4'h0;
       end
     end
 
     // count copy, beat flags and data
     always_ff @(posedge clk) begin
       slot_present[s] <= present_next[s];
+      slot_fresh[s] <= fresh_next[s];
+      s2_bcast_zero[s] <= (s2_bcast_zero[s] & ~zero_clear[s]) | zero_set[s];
       if (slot_state[s] == SLOT_INIT) begin
         slot_count[s] <= count_start;
-        s2_bcast_zero[s] <= query_written[BANK][PARITY] ? 4'h0 : 4'hf;
       end else if (tracking) begin
         slot_count[s] <= count_next[s];
-        s2_bcast_zero[s] <= s2_bcast_zero[s] & ~(capture[s] | fill[s]);
       end
     end
 
     for (genvar k = 0; k < 4; k++) begin : g_data
       always_ff @(posedge clk) begin
-        if (capture_load[s][k]) begin
+        if (capture_load[s][k] && !slot_lock[s][k]) begin
           s2_bcast_row[s][128*k +: 128] <= edge_write_data[BANK];
         end else if (fill_load[s][k]) begin
           s2_bcast_row[s][128*k +: 128] <= track_data[BANK];
@@ -235,7 +339,14 @@ module hae_issue
       end
     end
 
-    assign release_slot[s] = tracking && slot_done[s] && !referenced[s];
+    // read data never lands on a beat that a vertex lane can still load
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert ((fill_load[s] & slot_lock[s]) == 4'h0);
+      end
+    end
+
+    assign release_slot[s] = tracking && current_done && (current_slot == SLOT_BITS'(s));
   end
 
   // list parser: current list with its id beat, a waiting id beat, and the next list's header
@@ -285,7 +396,6 @@ module hae_issue
     end
   end
 
-  logic [SLOT_BITS-1:0] current_slot;
   logic                 current_release;
   logic                 next_release;
   logic                 head_release;
@@ -305,14 +415,12 @@ module hae_issue
 
   // issue step from the id beat: the issue register moves when no vertex queue is full, and
   // takes a new incidence only from a released list
-  logic       step;
   logic       issue_go;
   logic [2:0] select;
   logic [7:0] selected_id;
   logic       has_id;
   logic [7:0] keep_after;
   logic       unpack_done;
-  logic       current_done;
   logic       in_range;
 
   always_comb begin
@@ -343,30 +451,44 @@ module hae_issue
   logic       head_last;
   logic [7:0] head_id;
   logic [7:0] head_degree;
+  logic [7:0] head_header_keep;
+  logic       head_header_ids;
+  logic       head_empty;
+  logic       waiting_free;
 
   assign head_last = list_head_data[72];
   assign head_id = list_head_data[7:0];
   assign head_degree = list_head_data[15:8];
+  assign head_header_keep = {list_head_data[71:66], 2'b00};
+  assign head_header_ids = head_header_keep != 8'h00;
+  assign head_empty = head_last && !head_header_ids;
   assign head_is_header = list_head_valid && expect_header && (headers_taken < tile_size);
   assign head_is_ids = list_head_valid && !expect_header;
   assign current_after = (current_valid && !current_done) || (current_done && next_valid);
   assign next_after = next_valid && !current_done;
   assign header_to_current = head_is_header && !current_after;
-  assign header_to_next = head_is_header && current_after && !next_after;
+  assign header_to_next = head_is_header && current_after && !next_after && (!head_header_ids || waiting_free);
 
   // id beats move in stream order: buffer head, waiting register, unpack register. The
-  // unpack register only takes beats of the list that is current after this edge.
+  // unpack register only takes beats of the list that is current after this edge. The ids
+  // of a header go with it, to the unpack register of a new current list or to the waiting
+  // register of a new next list.
   logic unpack_free;
   logic waiting_to_unpack;
   logic head_to_unpack;
   logic head_to_waiting;
+  logic header_to_unpack;
+  logic header_to_waiting;
   logic ids_to_unpack;
 
   assign unpack_free = !unpack_valid || unpack_done;
   assign waiting_to_unpack = unpack_free && waiting_valid && (!waiting_for_next || current_done);
+  assign waiting_free = !waiting_valid || waiting_to_unpack;
   assign head_to_unpack = unpack_free && !waiting_valid && head_is_ids && (!ids_to_next || current_done);
-  assign head_to_waiting = head_is_ids && !head_to_unpack && (!waiting_valid || waiting_to_unpack);
-  assign ids_to_unpack = waiting_to_unpack || head_to_unpack;
+  assign head_to_waiting = head_is_ids && !head_to_unpack && waiting_free;
+  assign header_to_unpack = header_to_current && head_header_ids;
+  assign header_to_waiting = header_to_next && head_header_ids;
+  assign ids_to_unpack = waiting_to_unpack || head_to_unpack || header_to_unpack;
   assign list_head_pop = header_to_current || header_to_next || head_to_unpack || head_to_waiting;
 
   always_ff @(posedge clk) begin
@@ -444,7 +566,7 @@ module hae_issue
     if (header_to_current) begin
       current_id <= headers_taken[ID_BITS-1:0];
       current_degree <= head_degree;
-      current_empty <= head_last;
+      current_empty <= head_empty;
     end else if (current_done) begin
       current_id <= next_id;
       current_degree <= next_degree;
@@ -453,7 +575,7 @@ module hae_issue
     if (header_to_next) begin
       next_id <= headers_taken[ID_BITS-1:0];
       next_degree <= head_degree;
-      next_empty <= head_last;
+      next_empty <= head_empty;
     end
   end
 
@@ -468,7 +590,7 @@ module hae_issue
       end else if (unpack_done) begin
         unpack_valid <= 1'b0;
       end
-      if (head_to_waiting) begin
+      if (head_to_waiting || header_to_waiting) begin
         waiting_valid <= 1'b1;
       end else if (waiting_to_unpack) begin
         waiting_valid <= 1'b0;
@@ -485,6 +607,10 @@ module hae_issue
       unpack_data <= list_head_data[63:0];
       unpack_keep <= list_head_data[71:64];
       unpack_last <= head_last;
+    end else if (header_to_unpack) begin
+      unpack_data <= list_head_data[63:0];
+      unpack_keep <= head_header_keep;
+      unpack_last <= head_last;
     end else if (issue_go && unpack_valid) begin
       unpack_keep <= keep_after;
     end
@@ -496,23 +622,20 @@ module hae_issue
       waiting_keep <= list_head_data[71:64];
       waiting_last <= head_last;
       waiting_for_next <= ids_to_next && !current_done;
+    end else if (header_to_waiting) begin
+      waiting_data <= list_head_data[63:0];
+      waiting_keep <= head_header_keep;
+      waiting_last <= head_last;
+      waiting_for_next <= 1'b1;
     end else if (current_done) begin
       waiting_for_next <= 1'b0;
     end
   end
 
-  // row registers free once their list is issued and no queued incidence points to them
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (reset || tile_start || (slot_state[s] == SLOT_INIT)) begin
-        slot_done[s] <= 1'b0;
-      end else if (current_done && (current_slot == SLOT_BITS'(s))) begin
-        slot_done[s] <= 1'b1;
-      end
-    end
-  end
-
   // issue register
+  assign issue_load = issue_go && has_id && in_range;
+  assign issue_load_lane = selected_id[LANE_BITS-1:0];
+
   always_ff @(posedge clk) begin
     if (reset || tile_start) begin
       issue_valid <= 1'b0;
