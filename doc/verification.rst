@@ -36,7 +36,8 @@ streams and computes its result rows and flags. It has no notion of time.
        field gives a zero of its own sign.
    * - ``hae_tile_model``
      - parses the packets of ``s_vinc_`` (kept bytes from byte 0 upwards) and
-       the lists of ``s_hlist_``, applies stage 1 in packet and byte order and
+       the lists of ``s_hlist_`` (kept bytes of the header from byte 2 upwards,
+       then those of the beats that follow), applies stage 1 in packet and byte order and
        stage 2 in list order, stores the first update of a row and adds the
        later ones, uses +0.0 for a hyperedge that received no update, and sends
        +0.0 for a vertex that received none
@@ -79,6 +80,14 @@ row. The last list of a tile is offered only after the tile's last packet has
 been taken, and the last packet only after the last row, because the
 specification does not say what becomes of a tile's own beats if it drains
 before they are taken.
+
+In every run a list header carries none of the list's ids, as many as it can
+hold (up to six), or a random number in between, chosen anew for each list
+unless a run fixes it. Lists of up to six ids are therefore often a single
+beat, and longer lists often start with a header that holds no ids. The header's
+``tkeep[1:0]`` and its unkept bytes are random. In the random tiles the header's
+ids stand in random bytes, and now and then a full header is followed by an
+empty beat with ``tlast`` instead of carrying ``tlast`` itself.
 
 The flags are followed by a sticky copy in the bench. Flags of tiles that have
 sent their last row must be set, flags of tiles still in flight may be set, and
@@ -162,8 +171,9 @@ where noted.
    * - ``hub``
      - A hub hyperedge in every packet and vertex 0 in every list, one id of
        each other bank beside it, with 0, 1 and 2 idle cycles between hub
-       updates on the input streams and a tile of mixed gaps. Checks at the
-       ports that the hub recurs every 4, 5 and 6 cycles in both stages.
+       updates on the input streams and a tile of mixed gaps. In stage 2 the
+       gap is set between headers, wherever the list's ids stand. Checks at
+       the ports that the hub recurs every 4, 5 and 6 cycles in both stages.
      - R1
      - pass, with hub updates every 3.84, 5.03 and 6.05 cycles
    * - ``banded``
@@ -178,12 +188,14 @@ where noted.
        in place of e1, and with the ids held until the lists arrive. A hub
        updated every four cycles in lane 0 while hyperedge 0's list is offered
        one cycle later in each of eight tiles, so the row register moves to the
-       hub at every write phase (checked at the ports). Hyperedge 4 complete
+       hub at every write phase (checked at the ports). Hyperedge 0's id
+       stands in the header in all eight tiles or in none. Hyperedge 4 complete
        long before its turn while lane 0 is busy. Complete hyperedges of degree
        1 and 2 issued back to back with their lists piled on one vertex lane.
        Eight tiles, one for each row register, in which hyperedge ``s+8`` is
        complete before register ``s`` is free to take it and four hubs keep
-       its bank busy. Its list must go on within 64 cycles of its header.
+       its bank busy. Its list must go on within 64 cycles of the previous
+       list's last beat, after which its header is offered at once.
      - R3, R5, R6, S1, S3
      - pass, the busy-bank lists 23 cycles after their headers
    * - ``errors``
@@ -254,9 +266,9 @@ Figures
 
 The stage rates follow the interface specification's definition at the ports.
 For one tile, the kept ids of all beats of a stream except the last are divided
-by the cycles from the first beat of that stream to the last. Header beats
-count as beats without ids. Because the design may take a few beats ahead of
-its dispatch, a rate can exceed 1.
+by the cycles from the first beat of that stream to the last. A header counts
+the ids under its ``tkeep[7:2]``. Because the design may take a few beats ahead
+of its dispatch, a rate can exceed 1.
 
 On the random evenly spread and the uniform traces the hyperedges complete in
 random order, so the lists are offered 32 cycles after the tile's last packet

@@ -248,7 +248,7 @@ package hae_ref_model;
         degree[e] = int'(hlist[beat].data[15:8]);
         if (header_id[e] != e)
           flags[FLAG_HLIST_ID] = 1;
-        list_start[e] = beat + 1;
+        list_start[e] = beat;
         if (hlist[beat].last) begin
           list_end[e] = beat + 1;
           beat++;
@@ -269,12 +269,12 @@ package hae_ref_model;
       if (beat != hlist.size())
         $fatal(1, "model: %0d hyperedge list beats left over", hlist.size() - beat);
 
-      // stage 2, in list order
+      // stage 2, in list order, from byte 2 of the header on
       for (int e = 0; e < size; e++) begin
         logic [511:0] operand;
         operand = edge_written[e] ? edge_row[e] : '0;
         for (int b = list_start[e]; b < list_end[e]; b++) begin
-          for (int i = 0; i < 8; i++) begin
+          for (int i = (b == list_start[e]) ? 2 : 0; i < 8; i++) begin
             if (!hlist[b].keep[i])
               continue;
             hlist_ids++;

@@ -282,6 +282,7 @@ module hexham_hae_tb;
     int packets [CAPACITY][$];
     int lists [CAPACITY][$];
     int header [CAPACITY];
+    int header_ids [CAPACITY];
     int degree_adjust [CAPACITY];
     int packet_style;
     int list_style;
@@ -292,6 +293,7 @@ module hexham_hae_tb;
         rows[i] = '0;
         row_last[i] = (i == size - 1);
         header[i] = i;
+        header_ids[i] = -1;
         degree_adjust[i] = 0;
       end
       packet_style = 0;
@@ -441,6 +443,8 @@ module hexham_hae_tb;
       for (int e = 0; e < size; e++) begin
         hlist_header[beat] = 1;
         list_first_beat[e] = beat;
+        if (model.hlist[beat].keep[7:2] != 0)
+          first_id_beat[e] = beat;
         while (!model.hlist[beat].last) begin
           beat++;
           if (first_id_beat[e] < 0 && model.hlist[beat].keep != 0)
@@ -466,6 +470,14 @@ module hexham_hae_tb;
       return count;
     endfunction
 
+    function int list_ids(int b);
+      id_beat_t beat;
+      beat = model.hlist[b];
+      if (hlist_header[b])
+        beat.keep[1:0] = 2'b00;
+      return kept_ids(beat);
+    endfunction
+
     function real stage1_rate();
       int first;
       int last;
@@ -488,8 +500,7 @@ module hexham_hae_tb;
       last = hlist_edge[hlist_edge.size() - 1];
       ids = 0;
       for (int b = 0; b < model.hlist.size() - 1; b++)
-        if (!hlist_header[b])
-          ids += kept_ids(model.hlist[b]);
+        ids += list_ids(b);
       if (last <= first)
         return 0.0;
       return real'(ids) / real'(last - first);
@@ -602,10 +613,66 @@ module hexham_hae_tb;
       end
     endfunction
 
+    // The header takes the list's first ids under tkeep[7:2]: none, all it can
+    // hold, or a random number in between, unless the spec fixes the count.
+    // Its tkeep[1:0] and unkept bytes are random, because the design must
+    // ignore them.
+    function void encode_list(tile_run t, int hyperedge_id, int degree, int ids[$], int header_ids, int style);
+      id_beat_t head;
+      id_beat_t tail;
+      int most;
+      int slots[$];
+      int chosen[$];
+      int rest[$];
+
+      most = (ids.size() < 6) ? ids.size() : 6;
+      if (header_ids < 0) begin
+        case (urand(4))
+          0: header_ids = 0;
+          1: header_ids = most;
+          default: header_ids = urand(most + 1);
+        endcase
+      end
+      if (header_ids > most)
+        header_ids = most;
+
+      for (int i = 2; i < 8; i++)
+        slots.push_back(i);
+      if (style != 0)
+        slots = shuffled(slots);
+      for (int k = 0; k < header_ids; k++)
+        chosen.push_back(slots[k]);
+      chosen.sort();
+
+      head.data = junk64();
+      head.data[7:0] = 8'(hyperedge_id);
+      head.data[15:8] = 8'(degree);
+      head.keep = {6'b000000, 2'(next_random(RANDOM_GEN))};
+      foreach (chosen[k]) begin
+        head.data[8*chosen[k] +: 8] = 8'(ids[k]);
+        head.keep[chosen[k]] = 1'b1;
+      end
+      for (int k = header_ids; k < ids.size(); k++)
+        rest.push_back(ids[k]);
+      head.last = (rest.size() == 0);
+
+      // now and then a full header is closed by an empty beat instead
+      if (head.last && style != 0 && urand(8) == 0) begin
+        head.last = 1'b0;
+        t.model.hlist.push_back(head);
+        tail.data = junk64();
+        tail.keep = '0;
+        tail.last = 1'b1;
+        t.model.hlist.push_back(tail);
+        return;
+      end
+      t.model.hlist.push_back(head);
+      encode_ids(t, 1, rest, style);
+    endfunction
+
     function tile_run build_tile(tile_spec spec, string name);
       tile_run t;
       row_beat_t row;
-      id_beat_t head;
       int count [CAPACITY];
       int degree;
 
@@ -629,13 +696,7 @@ module hexham_hae_tb;
           degree = 0;
         if (degree > 255)
           degree = 255;
-        head.data = {junk64()} << 16;
-        head.data[7:0] = 8'(spec.header[e]);
-        head.data[15:8] = 8'(degree);
-        head.keep = 8'(next_random(RANDOM_GEN));
-        head.last = (spec.lists[e].size() == 0);
-        t.model.hlist.push_back(head);
-        encode_ids(t, 1, spec.lists[e], spec.list_style);
+        encode_list(t, spec.header[e], degree, spec.lists[e], spec.header_ids[e], spec.list_style);
       end
       t.finish();
       return t;
@@ -1734,10 +1795,12 @@ module hexham_hae_tb;
         t.set_gap(VINC, b, pick == 0 ? 0 : 3 + pick);
         t.set_gap(VROW, b, pick == 0 ? 0 : 3 + pick);
       end
-      for (int b = 0; b < t.beats(HLIST); b++) begin
+      // a header is offered 3 + bubble cycles after the one before it was
+      // taken, whether its ids stand in the header or in a beat of their own
+      for (int e = 1; e < size; e++) begin
         pick = random_gaps ? urand(3) : bubble;
-        if (t.hlist_header[b])
-          t.set_gap(HLIST, b, pick == 0 ? 0 : 2 + pick);
+        if (pick != 0)
+          t.set_dep(HLIST, t.list_first_beat[e], HLIST, t.list_first_beat[e - 1], 3 + pick);
       end
       t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 32);
       return t;
@@ -1858,8 +1921,10 @@ module hexham_hae_tb;
     // The hub receives an update every four cycles in lane 0 while hyperedge 0,
     // complete from the start, is issued when its list arrives. The list is
     // offered one cycle later in each tile, so the row register moves to the
-    // hub at every phase of the hub's four beat writes.
-    function tile_run gen_promotion(int delay, string name);
+    // hub at every phase of the hub's four beat writes. Hyperedge 0's id
+    // stands in the header in all eight tiles or in none, so that the phases
+    // differ by the delay alone.
+    function tile_run gen_promotion(int delay, int header_ids, string name);
       tile_spec spec;
       tile_run t;
       int size;
@@ -1875,6 +1940,7 @@ module hexham_hae_tb;
       end
       transpose(spec, 0);
       spec.lists[0].push_back(1 + urand(size - 1));
+      spec.header_ids[0] = header_ids;
       for (int e = 1; e < 4; e++)
         spec.lists[e].delete();
       t = build_tile(spec, name);
@@ -1972,13 +2038,16 @@ module hexham_hae_tb;
       tile_run low;
       int target;
       int waited;
+      int header_ids;
+      int first [2];
       string line;
       tiles.push_back(gen_two_pairs(1, 0, "pairs-e1"));
       tiles.push_back(gen_two_pairs(4, 0, "pairs-e4"));
       tiles.push_back(gen_two_pairs(1, 1, "pairs-e1-late"));
       tiles.push_back(gen_two_pairs(5, 1, "pairs-e5-late"));
+      header_ids = urand(2);
       for (int d = 0; d < 8; d++)
-        tiles.push_back(gen_promotion(d, $sformatf("promotion-%0d", d)));
+        tiles.push_back(gen_promotion(d, header_ids, $sformatf("promotion-%0d", d)));
       for (int turn = 9; turn < 13; turn++)
         tiles.push_back(gen_early_complete(turn, $sformatf("early-complete-%0d", turn)));
       tiles.push_back(gen_low_degree(64, 1, "low-degree-pile-up"));
@@ -1992,25 +2061,29 @@ module hexham_hae_tb;
       check_flags("capture");
       figure("lowdegree_stage2_incidences_per_cycle", low.stage2_rate());
 
-      // each promotion tile must take hyperedge 0's list one cycle later
-      // than the one before, relative to the hub's update stream
-      for (int d = 1; d < 8; d++)
-        if (tiles[4 + d].hlist_edge[1] - tiles[4 + d].vinc_edge[6] !=
-            tiles[3 + d].hlist_edge[1] - tiles[3 + d].vinc_edge[6] + 1)
+      // each promotion tile must take hyperedge 0's id one cycle later than
+      // the one before, relative to the hub's update stream
+      for (int d = 1; d < 8; d++) begin
+        first[0] = tiles[3 + d].hlist_edge[tiles[3 + d].first_id_beat[0]] - tiles[3 + d].vinc_edge[6];
+        first[1] = tiles[4 + d].hlist_edge[tiles[4 + d].first_id_beat[0]] - tiles[4 + d].vinc_edge[6];
+        if (first[1] != first[0] + 1)
           fail($sformatf("%s: hyperedge 0 not issued one cycle after %s", tiles[4 + d].name, tiles[3 + d].name));
+      end
 
-      // the complete hyperedge's list goes on within the contention bound
+      // The complete hyperedge's list goes on within the contention bound,
+      // counted from the previous list's last beat, after which its header is
+      // offered at once. A header that carries ids may itself be held.
       line = "";
       foreach (busy[s]) begin
         target = s + 8;
         waited = busy[s].hlist_edge[busy[s].first_id_beat[target] + 1] -
-                 busy[s].hlist_edge[busy[s].list_first_beat[target]];
+                 busy[s].hlist_edge[busy[s].list_first_beat[target] - 1];
         line = {line, $sformatf(" %0d", waited)};
         if (waited > CONTENDED_WAIT_CYCLES)
-          fail($sformatf("%s: list of complete hyperedge %0d held %0d cycles after its header, limit %0d",
+          fail($sformatf("%s: list of complete hyperedge %0d held %0d cycles after the list before it, limit %0d",
                          busy[s].name, target, waited, CONTENDED_WAIT_CYCLES));
       end
-      $display("busy bank, cycles from header to release by slot:%s", line);
+      $display("busy bank, cycles from the previous list to release by slot:%s", line);
     endtask
 
     // errors
