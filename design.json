@@ -29,7 +29,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=handoff", "+test=hub", "+test=banded", "+test=capture", "+test=errors",
-                 "+test=arming", "+test=core_reset", "+test=lite_reset", "+test=stalls", "+test=fpspecial", "+test=sizes"]
+                 "+test=arming", "+test=core_reset", "+test=lite_reset", "+test=stalls", "+test=fpspecial", "+test=spread"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/hae_ref_model.sv",

@@ -478,6 +478,36 @@ module hexham_hae_tb;
       return kept_ids(beat);
     endfunction
 
+    // the ids of a stream in the order in which they are applied
+    function int_queue stream_ids(int stream);
+      int ids[$];
+      id_beat_t beat;
+      for (int b = 0; b < beats(stream); b++) begin
+        beat = (stream == VINC) ? model.vinc[b] : model.hlist[b];
+        for (int i = (stream == HLIST && hlist_header[b]) ? 2 : 0; i < 8; i++)
+          if (beat.keep[i])
+            ids.push_back(int'(beat.data[8*i +: 8]));
+      end
+      return ids;
+    endfunction
+
+    // every four consecutive ids take the four banks
+    function bit evenly_spread(int stream);
+      int ids[$];
+      logic [3:0] seen;
+      ids = stream_ids(stream);
+      if (ids.size() % 4 != 0)
+        return 0;
+      for (int g = 0; g < ids.size(); g += 4) begin
+        seen = '0;
+        for (int k = 0; k < 4; k++)
+          seen[ids[g + k] % 4] = 1'b1;
+        if (seen != 4'b1111)
+          return 0;
+      end
+      return 1;
+    endfunction
+
     function real stage1_rate();
       int first;
       int last;
@@ -517,6 +547,8 @@ module hexham_hae_tb;
       return hlist_edge[after] - vinc_edge[last_inc_beat[e]] - 3 - last_inc_byte[e];
     endfunction
   endclass
+
+  typedef tile_run tile_queue[$];
 
   // The tile builders and the timed steps are class methods, because Verilator
   // copies a module function or task into every caller, and the bench would
@@ -852,6 +884,113 @@ module hexham_hae_tb;
           spec.lists[e] = shuffled(spec.lists[e]);
       spec.packet_style = 1;
       spec.list_style = 1;
+      return spec;
+    endfunction
+
+    // Slot banks of one block of four rows of n ids: every four consecutive
+    // slots take the four banks, and no row takes a bank twice.
+    function bit spread_block(int n, output int banks [16]);
+      bit in_group [4];
+      bit in_row [4];
+      int choices[$];
+      for (int p = 0; p < 4 * n; p++) begin
+        if (p % 4 == 0)
+          in_group = '{0, 0, 0, 0};
+        if (p % n == 0)
+          in_row = '{0, 0, 0, 0};
+        choices.delete();
+        for (int b = 0; b < 4; b++)
+          if (!in_group[b] && !in_row[b])
+            choices.push_back(b);
+        if (choices.size() == 0)
+          return 0;
+        banks[p] = choices[urand(choices.size())];
+        in_group[banks[p]] = 1;
+        in_row[banks[p]] = 1;
+      end
+      return 1;
+    endfunction
+
+    // Slot banks of one stream of 128 rows of n ids, in windows of four
+    // blocks. A window repeats one random block under four bank renamings that
+    // send each bank to every bank once, in random block order, so each pair
+    // of row bank and slot bank occurs n times in every window.
+    function int_queue spread_slots(int n);
+      int result[$];
+      int banks [16];
+      int rename [4];
+      int outer[$];
+      int inner[$];
+      int blocks[$];
+      for (int w = 0; w < 8; w++) begin
+        while (!spread_block(n, banks))
+          ;
+        outer = random_permutation(4);
+        inner = random_permutation(4);
+        blocks = random_permutation(4);
+        foreach (blocks[j]) begin
+          for (int b = 0; b < 4; b++)
+            rename[b] = outer[(inner[b] + blocks[j]) % 4];
+          for (int p = 0; p < 4 * n; p++)
+            result.push_back(rename[banks[p]]);
+        end
+      end
+      return result;
+    endfunction
+
+    // Every vertex in n hyperedges and every hyperedge with n vertices, with
+    // one id of each bank in every four consecutive incidences of both
+    // streams. An incidence joins a vertex slot and a hyperedge slot of the
+    // same pair of banks, chosen at random over the tile, or within the same
+    // window of 16 rows so that hyperedges complete nearly in order.
+    function tile_spec gen_spread(int n, bit windowed);
+      tile_spec spec;
+      int first[$];
+      int second[$];
+      int vertex_slots [4][4][$];
+      int edge_slots [4][4][$];
+      int chunk[$];
+      int edge_of [512];
+      int vertex_of [512];
+      int p;
+      int q;
+
+      spec = new_spec(128);
+      first = spread_slots(n);
+      second = spread_slots(n);
+      foreach (first[k])
+        vertex_slots[(k / n) % 4][first[k]].push_back(k);
+      foreach (second[k])
+        edge_slots[second[k]][(k / n) % 4].push_back(k);
+
+      for (int a = 0; a < 4; a++)
+        for (int b = 0; b < 4; b++) begin
+          if (windowed) begin
+            for (int w = 0; w < 8; w++) begin
+              chunk.delete();
+              for (int k = 0; k < n; k++)
+                chunk.push_back(edge_slots[a][b][n*w + k]);
+              chunk = shuffled(chunk);
+              for (int k = 0; k < n; k++)
+                edge_slots[a][b][n*w + k] = chunk[k];
+            end
+          end else begin
+            edge_slots[a][b] = shuffled(edge_slots[a][b]);
+          end
+          for (int k = 0; k < vertex_slots[a][b].size(); k++) begin
+            p = vertex_slots[a][b][k];
+            q = edge_slots[a][b][k];
+            edge_of[p] = q / n;
+            vertex_of[q] = p / n;
+          end
+        end
+
+      for (int k = 0; k < 128 * n; k++) begin
+        spec.packets[k / n].push_back(edge_of[k]);
+        spec.lists[k / n].push_back(vertex_of[k]);
+      end
+      for (int e = 0; e < 128; e++)
+        spec.header_ids[e] = 6;
       return spec;
     endfunction
 
@@ -1899,6 +2038,55 @@ module hexham_hae_tb;
         fail($sformatf("banded trace: hand-off of %0d cycles under contention", worst_handoff));
     endtask
 
+    // Evenly spread tiles of one to four ids per vertex and per list, each
+    // list a single header beat. In the overlapping tiles the lists start 24
+    // cycles after the packet that completes the first window of hyperedges,
+    // and in the others 64 cycles after the last packet, once stage 1 has
+    // ended. Every figure must reach 0.95.
+    task test_spread();
+      tile_run tiles [$];
+      tile_run t;
+      int window_done;
+      real rate;
+      string name;
+      string low[$];
+
+      for (int after = 0; after < 2; after++)
+        for (int n = 1; n <= 4; n++) begin
+          name = $sformatf("ids%0d_%0s", n, after ? "after" : "overlap");
+          t = build_tile(gen_spread(n, !after), {"spread_", name});
+          if (t.beats(VINC) != 128 || t.beats(HLIST) != 128 || t.model.vinc_ids != 128 * n ||
+              t.model.hlist_ids != 128 * n || !t.evenly_spread(VINC) || !t.evenly_spread(HLIST))
+            fail($sformatf("bench: %s is not an evenly spread tile of single-beat packets and lists", t.name));
+          for (int e = 0; e < 128; e++)
+            if (t.model.degree[e] != n)
+              fail($sformatf("bench: hyperedge %0d of %s has degree %0d", e, t.name, t.model.degree[e]));
+          if (after) begin
+            t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 64);
+          end else begin
+            window_done = 0;
+            for (int e = 0; e < 16; e++)
+              if (t.last_inc_beat[e] > window_done)
+                window_done = t.last_inc_beat[e];
+            t.set_dep(HLIST, 0, VINC, window_done, 24);
+          end
+          tiles.push_back(t);
+        end
+      run_tiles(tiles, "spread");
+      check_flags("spread");
+
+      foreach (tiles[i])
+        for (int stage = 1; stage <= 2; stage++) begin
+          name = $sformatf("stage%0d_spread_ids%0d_%0s", stage, i % 4 + 1, i < 4 ? "overlap" : "after");
+          rate = (stage == 1) ? tiles[i].stage1_rate() : tiles[i].stage2_rate();
+          figure(name, rate);
+          if (rate < 0.95)
+            low.push_back($sformatf("%s: %0.3f incidences per cycle, below 0.95", name, rate));
+        end
+      foreach (low[i])
+        fail(low[i]);
+    endtask
+
     function tile_run gen_two_pairs(int second, bit late_ids, string name);
       tile_spec spec;
       tile_run t;
@@ -2598,11 +2786,8 @@ module hexham_hae_tb;
       bready_percent = 100;
       rready_percent = 100;
       lite_skew = 0;
-      tiles.delete();
-      tiles.push_back(build_tile(gen_random(128), "ready-high-random"));
-      tiles.push_back(build_tile(gen_even(64), "ready-high-even"));
-      run_tiles(tiles, "ready held high");
-      check_flags("ready held high");
+      run_tiles(size_tiles(), "smallest and largest tiles, ready held high");
+      check_flags("smallest and largest tiles");
     endtask
 
     // floating-point special values
@@ -2732,7 +2917,7 @@ module hexham_hae_tb;
 
     // smallest and largest tiles
 
-    task test_sizes();
+    function tile_queue size_tiles();
       tile_spec spec;
       tile_run tiles [$];
 
@@ -2763,9 +2948,8 @@ module hexham_hae_tb;
       spec = gen_uniform(128, 12);
       tiles.push_back(build_tile(spec, "size128-twelve-ids"));
       tiles.push_back(build_tile(gen_random(1), "size1-random"));
-      run_tiles(tiles, "sizes");
-      check_flags("sizes");
-    endtask
+      return tiles;
+    endfunction
 
   endclass
 
@@ -2801,7 +2985,7 @@ module hexham_hae_tb;
       "lite_reset": runs.test_lite_reset();
       "stalls": runs.test_stalls();
       "fpspecial": runs.test_fpspecial();
-      "sizes": runs.test_sizes();
+      "spread": runs.test_spread();
       default: fail({"unknown test ", test_name});
     endcase
 
