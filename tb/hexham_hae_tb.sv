@@ -320,6 +320,9 @@ module hexham_hae_tb;
     int list_first_beat [CAPACITY];
     int list_last_beat [CAPACITY];
     int first_id_beat [CAPACITY];
+    int vinc_tail_beat;
+    int hlist_tail_beat;
+    bit tail_reported;
     int arm_edge;
     string arm_note;
     bit order_reported;
@@ -339,6 +342,7 @@ module hexham_hae_tb;
       done_edge = -1;
       done = 0;
       number = -1;
+      tail_reported = 0;
     endfunction
 
     function int beats(int stream);
@@ -439,6 +443,17 @@ module hexham_hae_tb;
             last_inc_beat[int'(model.vinc[b].data[8*i +: 8])] = b;
             last_inc_byte[int'(model.vinc[b].data[8*i +: 8])] = i;
           end
+      // the beats that end packet N-2 and list N-2
+      vinc_tail_beat = -1;
+      beat = 0;
+      foreach (model.vinc[b])
+        if (model.vinc[b].last) begin
+          beat++;
+          if (beat == size - 1)
+            vinc_tail_beat = b;
+        end
+      hlist_tail_beat = -1;
+
       beat = 0;
       for (int e = 0; e < size; e++) begin
         hlist_header[beat] = 1;
@@ -451,6 +466,8 @@ module hexham_hae_tb;
             first_id_beat[e] = beat;
         end
         list_last_beat[e] = beat;
+        if (e == size - 2)
+          hlist_tail_beat = beat;
         beat++;
       end
 
@@ -536,13 +553,21 @@ module hexham_hae_tb;
       return real'(ids) / real'(last - first);
     endfunction
 
+    // The port holds the second beat after a header until that header's list
+    // is released, and takes it one cycle after the first incidence issues.
+    function int release_beat(int e);
+      if (list_first_beat[e] < 0 || list_first_beat[e] + 2 >= hlist_edge.size())
+        return -1;
+      return list_first_beat[e] + 2;
+    endfunction
+
     // port interval less the offsets of the interface's hand-off definition
     function int handoff(int e);
       int after;
       if (last_inc_beat[e] < 0 || first_id_beat[e] < 0)
         return -1000;
-      after = first_id_beat[e] + 1;
-      if (after >= hlist_edge.size())
+      after = release_beat(e);
+      if (after < 0)
         return -1000;
       return hlist_edge[after] - vinc_edge[last_inc_beat[e]] - 3 - last_inc_byte[e];
     endfunction
@@ -1275,6 +1300,28 @@ module hexham_hae_tb;
     end
   endfunction
 
+  // From the cycle after the beat that ends packet or list N-2, the port's
+  // tready is never high in two consecutive cycles, up to the tile's last beat.
+  function automatic void check_tail(int stream, string port, bit ready);
+    tile_run t;
+    int tail;
+    int tail_edge;
+    if (stream_count(stream) == 0)
+      return;
+    t = stream_head(stream);
+    tail = (stream == VINC) ? t.vinc_tail_beat : t.hlist_tail_beat;
+    if (tail < 0 || t.tail_reported)
+      return;
+    tail_edge = t.edge_of(stream, tail);
+    if (tail_edge < 0 || cycle < tail_edge + 2)
+      return;
+    if (ready && prev_in_ready[stream]) begin
+      t.tail_reported = 1;
+      fail($sformatf("%s of tile %0d (%s): tready high in two consecutive cycles after the beat that ends its %0s N-2, taken at edge %0d",
+                     port, t.number, t.name, stream == VINC ? "packet" : "list", tail_edge));
+    end
+  endfunction
+
   function automatic void sample_core();
     bit quiet;
     quiet = core_reset_history[2] || core_reset_history[3];
@@ -1310,6 +1357,11 @@ module hexham_hae_tb;
             (!s_hlist_tvalid || {s_hlist_tlast, s_hlist_tkeep, s_hlist_tdata} !== prev_hlist))
           fail("bench: s_hlist_ beat changed before it was taken");
       end
+    end
+
+    if (checks_on) begin
+      check_tail(VINC, "s_vinc_", s_vinc_tready === 1'b1);
+      check_tail(HLIST, "s_hlist_", s_hlist_tready === 1'b1);
     end
 
     if (vrow_fire)
@@ -1859,8 +1911,11 @@ module hexham_hae_tb;
         spec.packets[v].push_back(v);
       end
       transpose(spec, 0);
+
+      // the last list needs a second beat after its header to be measured
       for (int k = 0; k < 9; k++)
         spec.lists[size - 1].push_back(urand(size));
+      spec.header_ids[size - 1] = 0;
       t = build_tile(spec, name);
       for (int b = 0; b < t.beats(VINC); b++)
         t.set_gap(VINC, b, 40);
@@ -1898,7 +1953,7 @@ module hexham_hae_tb;
         end
         $display("%s hand-off by hyperedge:%s", tiles[i].name, line);
         if (early >= 0)
-          fail($sformatf("%s: hand-off of %0d cycles for hyperedge %0d: s_hlist_ went past its first id beat before the hyperedge was complete",
+          fail($sformatf("%s: hand-off of %0d cycles for hyperedge %0d: s_hlist_ took the second beat after its header before the hyperedge was complete",
                          tiles[i].name, tiles[i].handoff(early), early));
       end
       figure("handoff_cycles", real'(worst));
@@ -2023,7 +2078,7 @@ module hexham_hae_tb;
           if (value > worst_handoff)
             worst_handoff = value;
           if (value < 1)
-            fail($sformatf("%s: hand-off of %0d cycles for hyperedge %0d: s_hlist_ went past its first id beat before the hyperedge was complete",
+            fail($sformatf("%s: hand-off of %0d cycles for hyperedge %0d: s_hlist_ took the second beat after its header before the hyperedge was complete",
                            tiles[i].name, value, e));
         end
       end
@@ -2249,22 +2304,22 @@ module hexham_hae_tb;
       check_flags("capture");
       figure("lowdegree_stage2_incidences_per_cycle", low.stage2_rate());
 
-      // each promotion tile must take hyperedge 0's id one cycle later than
-      // the one before, relative to the hub's update stream
+      // each promotion tile must release hyperedge 0 one cycle later than the
+      // one before, relative to the hub's update stream
       for (int d = 1; d < 8; d++) begin
-        first[0] = tiles[3 + d].hlist_edge[tiles[3 + d].first_id_beat[0]] - tiles[3 + d].vinc_edge[6];
-        first[1] = tiles[4 + d].hlist_edge[tiles[4 + d].first_id_beat[0]] - tiles[4 + d].vinc_edge[6];
+        first[0] = tiles[3 + d].hlist_edge[tiles[3 + d].release_beat(0)] - tiles[3 + d].vinc_edge[6];
+        first[1] = tiles[4 + d].hlist_edge[tiles[4 + d].release_beat(0)] - tiles[4 + d].vinc_edge[6];
         if (first[1] != first[0] + 1)
           fail($sformatf("%s: hyperedge 0 not issued one cycle after %s", tiles[4 + d].name, tiles[3 + d].name));
       end
 
-      // The complete hyperedge's list goes on within the contention bound,
+      // The complete hyperedge's list is released within the contention bound,
       // counted from the previous list's last beat, after which its header is
-      // offered at once. A header that carries ids may itself be held.
+      // offered at once.
       line = "";
       foreach (busy[s]) begin
         target = s + 8;
-        waited = busy[s].hlist_edge[busy[s].first_id_beat[target] + 1] -
+        waited = busy[s].hlist_edge[busy[s].release_beat(target)] -
                  busy[s].hlist_edge[busy[s].list_first_beat[target] - 1];
         line = {line, $sformatf(" %0d", waited)};
         if (waited > CONTENDED_WAIT_CYCLES)
