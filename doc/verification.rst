@@ -271,9 +271,10 @@ where noted.
        are offered once stage 1 has ended. Fails if any of the sixteen stage
        figures is below 0.95, after every result row has been checked.
      - R2, S4
-     - fails: stage 2 at 0.47, 0.70, 0.75 and 0.79 with the stages
-       overlapping and 0.48 and 0.86 after stage 1 for one and two ids (every
-       seed). The other ten figures are 0.98 or more.
+     - fails (every seed): stage 2 at 0.47, 0.70, 0.75 and 0.79 for one to
+       four ids with the stages overlapping, and at 0.48 and 0.86 for one and
+       two ids after stage 1. Stage 1 is at 0.98 or more in every tile, and
+       stage 2 after stage 1 at 1.01 for three and four ids.
 
 Figures
 -------
@@ -298,21 +299,22 @@ in each window, on both streams. Vertex ids and hyperedge ids of the same pair
 of banks are then joined at random, within the same window in the overlapping
 tiles and over the whole tile in the others. The bench checks that each tile
 has one beat to a packet and to a list, degree ``n`` everywhere, and the four
-banks in every four consecutive ids of both streams. In the overlapping
-tiles the hyperedges of a window are complete once its last packet is
-applied, and the lists are offered 24 cycles after the packet that completes
-the first window. As long as stage 2 runs no faster than stage 1, each
-window's lists then reach the issue at least 24 cycles after the window's last
-packet was taken. In the other tiles the lists
-are offered 64 cycles after the last packet is taken, when stage 1 has ended.
+banks in every four consecutive ids of both streams.
+
+In the overlapping spread tiles the hyperedges of a window are complete once
+its last packet is applied, and the lists are offered 24 cycles after the
+packet that completes the first window. As long as stage 2 runs no faster than
+stage 1, each window's lists then reach the issue at least 24 cycles after the
+window's last packet was taken. In the other spread tiles the lists are offered
+64 cycles after the last packet is taken, when stage 1 has ended.
 
 The hand-off is derived from port times with the offsets of the interface
 specification: for a hyperedge whose last stage-1 id stands in byte ``i`` of an
 ``s_vinc_`` beat taken at edge ``A``, and for which the second beat after its
 list's header is taken at edge ``B``, the hand-off is ``B - A - 3 - i``. The port
 takes a list's header and one more beat and holds the next beat until the list
-is released, wherever the list's ids stand. In ``banded`` it
-is measured only for hyperedges whose previous list was taken before their last
+is released, wherever the list's ids stand. In ``banded`` the hand-off is
+measured only for hyperedges whose previous list was taken before their last
 packet, and there it includes the queueing of the intake and the lanes.
 
 .. list-table::
