@@ -163,7 +163,7 @@ where noted.
        or stage 2 of the short lists, is below 0.95.
      - R2, R9, S4
      - pass, at 1.022 and 1.013 incidences per cycle, 1.022 and 1.003 or
-       better on both overlapping traces, and 0.994 on the short lists
+       better on both overlapping traces, and 1.009 on the short lists
    * - ``handoff``
      - Two tiles (32 and 24) in which each packet completes one hyperedge with
        its id in byte ``v mod 8`` and packets come 40 cycles apart, so the
@@ -189,7 +189,7 @@ where noted.
        if stage 1 falls below 0.95, or if a hand-off under this contention
        exceeds 64 cycles or is below 1.
      - R3
-     - pass, with stage 1 at 1.000 and a hand-off under contention of 46
+     - pass, with stage 1 at 1.008 and a hand-off under contention of 46
    * - ``capture``
      - The tile with e0 = {v0, v3} and e1 = {v1, v2}, the same with e4 and e5
        in place of e1, and with the ids held until the lists arrive. A hub
@@ -204,7 +204,7 @@ where noted.
        its bank busy. Its list must be released within 64 cycles of the
        previous list's last beat, after which its header is offered at once.
      - R3, R5, R6, S1, S3
-     - pass, the busy-bank lists released 24 cycles after the list before
+     - pass, the busy-bank lists released 17 cycles after the list before
    * - ``errors``
      - Degree too high, degree too low, ids 130 and 255 on both streams (size
        128), ids just beyond the size (size 32), a header id mismatch, a
@@ -271,10 +271,10 @@ where noted.
        are offered once stage 1 has ended. Fails if any of the sixteen stage
        figures is below 0.95, after every result row has been checked.
      - R2, S4
-     - fails (every seed): stage 2 at 0.47, 0.70, 0.75 and 0.79 for one to
-       four ids with the stages overlapping, and at 0.48 and 0.86 for one and
-       two ids after stage 1. Stage 1 is at 0.98 or more in every tile, and
-       stage 2 after stage 1 at 1.01 for three and four ids.
+     - fails (every seed): stage 2 at 0.68, 0.78, 0.79 and 0.83 for one to
+       four ids with the stages overlapping, and at 0.72 for one id after
+       stage 1. Stage 1 is at 0.98 or more in every tile, and stage 2 after
+       stage 1 at 1.01 or more for two to four ids.
 
 Figures
 -------
