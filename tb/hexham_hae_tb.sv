@@ -282,6 +282,7 @@ module hexham_hae_tb;
     int packets [CAPACITY][$];
     int lists [CAPACITY][$];
     int header [CAPACITY];
+    int header_ids [CAPACITY];
     int degree_adjust [CAPACITY];
     int packet_style;
     int list_style;
@@ -292,6 +293,7 @@ module hexham_hae_tb;
         rows[i] = '0;
         row_last[i] = (i == size - 1);
         header[i] = i;
+        header_ids[i] = -1;
         degree_adjust[i] = 0;
       end
       packet_style = 0;
@@ -318,6 +320,9 @@ module hexham_hae_tb;
     int list_first_beat [CAPACITY];
     int list_last_beat [CAPACITY];
     int first_id_beat [CAPACITY];
+    int vinc_tail_beat;
+    int hlist_tail_beat;
+    bit tail_reported;
     int arm_edge;
     string arm_note;
     bit order_reported;
@@ -337,6 +342,7 @@ module hexham_hae_tb;
       done_edge = -1;
       done = 0;
       number = -1;
+      tail_reported = 0;
     endfunction
 
     function int beats(int stream);
@@ -437,16 +443,31 @@ module hexham_hae_tb;
             last_inc_beat[int'(model.vinc[b].data[8*i +: 8])] = b;
             last_inc_byte[int'(model.vinc[b].data[8*i +: 8])] = i;
           end
+      // the beats that end packet N-2 and list N-2
+      vinc_tail_beat = -1;
+      beat = 0;
+      foreach (model.vinc[b])
+        if (model.vinc[b].last) begin
+          beat++;
+          if (beat == size - 1)
+            vinc_tail_beat = b;
+        end
+      hlist_tail_beat = -1;
+
       beat = 0;
       for (int e = 0; e < size; e++) begin
         hlist_header[beat] = 1;
         list_first_beat[e] = beat;
+        if (model.hlist[beat].keep[7:2] != 0)
+          first_id_beat[e] = beat;
         while (!model.hlist[beat].last) begin
           beat++;
           if (first_id_beat[e] < 0 && model.hlist[beat].keep != 0)
             first_id_beat[e] = beat;
         end
         list_last_beat[e] = beat;
+        if (e == size - 2)
+          hlist_tail_beat = beat;
         beat++;
       end
 
@@ -464,6 +485,44 @@ module hexham_hae_tb;
       for (int i = 0; i < 8; i++)
         count += beat.keep[i];
       return count;
+    endfunction
+
+    function int list_ids(int b);
+      id_beat_t beat;
+      beat = model.hlist[b];
+      if (hlist_header[b])
+        beat.keep[1:0] = 2'b00;
+      return kept_ids(beat);
+    endfunction
+
+    // the ids of a stream in the order in which they are applied
+    function int_queue stream_ids(int stream);
+      int ids[$];
+      id_beat_t beat;
+      for (int b = 0; b < beats(stream); b++) begin
+        beat = (stream == VINC) ? model.vinc[b] : model.hlist[b];
+        for (int i = (stream == HLIST && hlist_header[b]) ? 2 : 0; i < 8; i++)
+          if (beat.keep[i])
+            ids.push_back(int'(beat.data[8*i +: 8]));
+      end
+      return ids;
+    endfunction
+
+    // every four consecutive ids take the four banks
+    function bit evenly_spread(int stream);
+      int ids[$];
+      logic [3:0] seen;
+      ids = stream_ids(stream);
+      if (ids.size() % 4 != 0)
+        return 0;
+      for (int g = 0; g < ids.size(); g += 4) begin
+        seen = '0;
+        for (int k = 0; k < 4; k++)
+          seen[ids[g + k] % 4] = 1'b1;
+        if (seen != 4'b1111)
+          return 0;
+      end
+      return 1;
     endfunction
 
     function real stage1_rate();
@@ -488,11 +547,18 @@ module hexham_hae_tb;
       last = hlist_edge[hlist_edge.size() - 1];
       ids = 0;
       for (int b = 0; b < model.hlist.size() - 1; b++)
-        if (!hlist_header[b])
-          ids += kept_ids(model.hlist[b]);
+        ids += list_ids(b);
       if (last <= first)
         return 0.0;
       return real'(ids) / real'(last - first);
+    endfunction
+
+    // The port holds the second beat after a header until that header's list
+    // is released, and takes it one cycle after the first incidence issues.
+    function int release_beat(int e);
+      if (list_first_beat[e] < 0 || list_first_beat[e] + 2 >= hlist_edge.size())
+        return -1;
+      return list_first_beat[e] + 2;
     endfunction
 
     // port interval less the offsets of the interface's hand-off definition
@@ -500,12 +566,14 @@ module hexham_hae_tb;
       int after;
       if (last_inc_beat[e] < 0 || first_id_beat[e] < 0)
         return -1000;
-      after = first_id_beat[e] + 1;
-      if (after >= hlist_edge.size())
+      after = release_beat(e);
+      if (after < 0)
         return -1000;
       return hlist_edge[after] - vinc_edge[last_inc_beat[e]] - 3 - last_inc_byte[e];
     endfunction
   endclass
+
+  typedef tile_run tile_queue[$];
 
   // The tile builders and the timed steps are class methods, because Verilator
   // copies a module function or task into every caller, and the bench would
@@ -602,10 +670,66 @@ module hexham_hae_tb;
       end
     endfunction
 
+    // The header takes the list's first ids under tkeep[7:2]: none, all it can
+    // hold, or a random number in between, unless the spec fixes the count.
+    // Its tkeep[1:0] and unkept bytes are random, because the design must
+    // ignore them.
+    function void encode_list(tile_run t, int hyperedge_id, int degree, int ids[$], int header_ids, int style);
+      id_beat_t head;
+      id_beat_t tail;
+      int most;
+      int slots[$];
+      int chosen[$];
+      int rest[$];
+
+      most = (ids.size() < 6) ? ids.size() : 6;
+      if (header_ids < 0) begin
+        case (urand(4))
+          0: header_ids = 0;
+          1: header_ids = most;
+          default: header_ids = urand(most + 1);
+        endcase
+      end
+      if (header_ids > most)
+        header_ids = most;
+
+      for (int i = 2; i < 8; i++)
+        slots.push_back(i);
+      if (style != 0)
+        slots = shuffled(slots);
+      for (int k = 0; k < header_ids; k++)
+        chosen.push_back(slots[k]);
+      chosen.sort();
+
+      head.data = junk64();
+      head.data[7:0] = 8'(hyperedge_id);
+      head.data[15:8] = 8'(degree);
+      head.keep = {6'b000000, 2'(next_random(RANDOM_GEN))};
+      foreach (chosen[k]) begin
+        head.data[8*chosen[k] +: 8] = 8'(ids[k]);
+        head.keep[chosen[k]] = 1'b1;
+      end
+      for (int k = header_ids; k < ids.size(); k++)
+        rest.push_back(ids[k]);
+      head.last = (rest.size() == 0);
+
+      // now and then a full header is closed by an empty beat instead
+      if (head.last && style != 0 && urand(8) == 0) begin
+        head.last = 1'b0;
+        t.model.hlist.push_back(head);
+        tail.data = junk64();
+        tail.keep = '0;
+        tail.last = 1'b1;
+        t.model.hlist.push_back(tail);
+        return;
+      end
+      t.model.hlist.push_back(head);
+      encode_ids(t, 1, rest, style);
+    endfunction
+
     function tile_run build_tile(tile_spec spec, string name);
       tile_run t;
       row_beat_t row;
-      id_beat_t head;
       int count [CAPACITY];
       int degree;
 
@@ -629,13 +753,7 @@ module hexham_hae_tb;
           degree = 0;
         if (degree > 255)
           degree = 255;
-        head.data = {junk64()} << 16;
-        head.data[7:0] = 8'(spec.header[e]);
-        head.data[15:8] = 8'(degree);
-        head.keep = 8'(next_random(RANDOM_GEN));
-        head.last = (spec.lists[e].size() == 0);
-        t.model.hlist.push_back(head);
-        encode_ids(t, 1, spec.lists[e], spec.list_style);
+        encode_list(t, spec.header[e], degree, spec.lists[e], spec.header_ids[e], spec.list_style);
       end
       t.finish();
       return t;
@@ -791,6 +909,113 @@ module hexham_hae_tb;
           spec.lists[e] = shuffled(spec.lists[e]);
       spec.packet_style = 1;
       spec.list_style = 1;
+      return spec;
+    endfunction
+
+    // Slot banks of one block of four rows of n ids: every four consecutive
+    // slots take the four banks, and no row takes a bank twice.
+    function bit spread_block(int n, output int banks [16]);
+      bit in_group [4];
+      bit in_row [4];
+      int choices[$];
+      for (int p = 0; p < 4 * n; p++) begin
+        if (p % 4 == 0)
+          in_group = '{0, 0, 0, 0};
+        if (p % n == 0)
+          in_row = '{0, 0, 0, 0};
+        choices.delete();
+        for (int b = 0; b < 4; b++)
+          if (!in_group[b] && !in_row[b])
+            choices.push_back(b);
+        if (choices.size() == 0)
+          return 0;
+        banks[p] = choices[urand(choices.size())];
+        in_group[banks[p]] = 1;
+        in_row[banks[p]] = 1;
+      end
+      return 1;
+    endfunction
+
+    // Slot banks of one stream of 128 rows of n ids, in windows of four
+    // blocks. A window repeats one random block under four bank renamings that
+    // send each bank to every bank once, in random block order, so each pair
+    // of row bank and slot bank occurs n times in every window.
+    function int_queue spread_slots(int n);
+      int result[$];
+      int banks [16];
+      int rename [4];
+      int outer[$];
+      int inner[$];
+      int blocks[$];
+      for (int w = 0; w < 8; w++) begin
+        while (!spread_block(n, banks))
+          ;
+        outer = random_permutation(4);
+        inner = random_permutation(4);
+        blocks = random_permutation(4);
+        foreach (blocks[j]) begin
+          for (int b = 0; b < 4; b++)
+            rename[b] = outer[(inner[b] + blocks[j]) % 4];
+          for (int p = 0; p < 4 * n; p++)
+            result.push_back(rename[banks[p]]);
+        end
+      end
+      return result;
+    endfunction
+
+    // Every vertex in n hyperedges and every hyperedge with n vertices, with
+    // one id of each bank in every four consecutive incidences of both
+    // streams. An incidence joins a vertex slot and a hyperedge slot of the
+    // same pair of banks, chosen at random over the tile, or within the same
+    // window of 16 rows so that hyperedges complete nearly in order.
+    function tile_spec gen_spread(int n, bit windowed);
+      tile_spec spec;
+      int first[$];
+      int second[$];
+      int vertex_slots [4][4][$];
+      int edge_slots [4][4][$];
+      int chunk[$];
+      int edge_of [512];
+      int vertex_of [512];
+      int p;
+      int q;
+
+      spec = new_spec(128);
+      first = spread_slots(n);
+      second = spread_slots(n);
+      foreach (first[k])
+        vertex_slots[(k / n) % 4][first[k]].push_back(k);
+      foreach (second[k])
+        edge_slots[second[k]][(k / n) % 4].push_back(k);
+
+      for (int a = 0; a < 4; a++)
+        for (int b = 0; b < 4; b++) begin
+          if (windowed) begin
+            for (int w = 0; w < 8; w++) begin
+              chunk.delete();
+              for (int k = 0; k < n; k++)
+                chunk.push_back(edge_slots[a][b][n*w + k]);
+              chunk = shuffled(chunk);
+              for (int k = 0; k < n; k++)
+                edge_slots[a][b][n*w + k] = chunk[k];
+            end
+          end else begin
+            edge_slots[a][b] = shuffled(edge_slots[a][b]);
+          end
+          for (int k = 0; k < vertex_slots[a][b].size(); k++) begin
+            p = vertex_slots[a][b][k];
+            q = edge_slots[a][b][k];
+            edge_of[p] = q / n;
+            vertex_of[q] = p / n;
+          end
+        end
+
+      for (int k = 0; k < 128 * n; k++) begin
+        spec.packets[k / n].push_back(edge_of[k]);
+        spec.lists[k / n].push_back(vertex_of[k]);
+      end
+      for (int e = 0; e < 128; e++)
+        spec.header_ids[e] = 6;
       return spec;
     endfunction
 
@@ -1075,6 +1300,28 @@ module hexham_hae_tb;
     end
   endfunction
 
+  // From the cycle after the beat that ends packet or list N-2, the port's
+  // tready is never high in two consecutive cycles, up to the tile's last beat.
+  function automatic void check_tail(int stream, string port, bit ready);
+    tile_run t;
+    int tail;
+    int tail_edge;
+    if (stream_count(stream) == 0)
+      return;
+    t = stream_head(stream);
+    tail = (stream == VINC) ? t.vinc_tail_beat : t.hlist_tail_beat;
+    if (tail < 0 || t.tail_reported)
+      return;
+    tail_edge = t.edge_of(stream, tail);
+    if (tail_edge < 0 || cycle < tail_edge + 2)
+      return;
+    if (ready && prev_in_ready[stream]) begin
+      t.tail_reported = 1;
+      fail($sformatf("%s of tile %0d (%s): tready high in two consecutive cycles after the beat that ends its %0s N-2, taken at edge %0d",
+                     port, t.number, t.name, stream == VINC ? "packet" : "list", tail_edge));
+    end
+  endfunction
+
   function automatic void sample_core();
     bit quiet;
     quiet = core_reset_history[2] || core_reset_history[3];
@@ -1110,6 +1357,11 @@ module hexham_hae_tb;
             (!s_hlist_tvalid || {s_hlist_tlast, s_hlist_tkeep, s_hlist_tdata} !== prev_hlist))
           fail("bench: s_hlist_ beat changed before it was taken");
       end
+    end
+
+    if (checks_on) begin
+      check_tail(VINC, "s_vinc_", s_vinc_tready === 1'b1);
+      check_tail(HLIST, "s_hlist_", s_hlist_tready === 1'b1);
     end
 
     if (vrow_fire)
@@ -1659,8 +1911,11 @@ module hexham_hae_tb;
         spec.packets[v].push_back(v);
       end
       transpose(spec, 0);
+
+      // the last list needs a second beat after its header to be measured
       for (int k = 0; k < 9; k++)
         spec.lists[size - 1].push_back(urand(size));
+      spec.header_ids[size - 1] = 0;
       t = build_tile(spec, name);
       for (int b = 0; b < t.beats(VINC); b++)
         t.set_gap(VINC, b, 40);
@@ -1698,7 +1953,7 @@ module hexham_hae_tb;
         end
         $display("%s hand-off by hyperedge:%s", tiles[i].name, line);
         if (early >= 0)
-          fail($sformatf("%s: hand-off of %0d cycles for hyperedge %0d: s_hlist_ went past its first id beat before the hyperedge was complete",
+          fail($sformatf("%s: hand-off of %0d cycles for hyperedge %0d: s_hlist_ took the second beat after its header before the hyperedge was complete",
                          tiles[i].name, tiles[i].handoff(early), early));
       end
       figure("handoff_cycles", real'(worst));
@@ -1734,10 +1989,12 @@ module hexham_hae_tb;
         t.set_gap(VINC, b, pick == 0 ? 0 : 3 + pick);
         t.set_gap(VROW, b, pick == 0 ? 0 : 3 + pick);
       end
-      for (int b = 0; b < t.beats(HLIST); b++) begin
+      // a header is offered 3 + bubble cycles after the one before it was
+      // taken, whether its ids stand in the header or in a beat of their own
+      for (int e = 1; e < size; e++) begin
         pick = random_gaps ? urand(3) : bubble;
-        if (t.hlist_header[b])
-          t.set_gap(HLIST, b, pick == 0 ? 0 : 2 + pick);
+        if (pick != 0)
+          t.set_dep(HLIST, t.list_first_beat[e], HLIST, t.list_first_beat[e - 1], 3 + pick);
       end
       t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 32);
       return t;
@@ -1821,7 +2078,7 @@ module hexham_hae_tb;
           if (value > worst_handoff)
             worst_handoff = value;
           if (value < 1)
-            fail($sformatf("%s: hand-off of %0d cycles for hyperedge %0d: s_hlist_ went past its first id beat before the hyperedge was complete",
+            fail($sformatf("%s: hand-off of %0d cycles for hyperedge %0d: s_hlist_ took the second beat after its header before the hyperedge was complete",
                            tiles[i].name, value, e));
         end
       end
@@ -1834,6 +2091,55 @@ module hexham_hae_tb;
         fail("banded trace: no hyperedge found waiting for its last update");
       if (worst_handoff > CONTENDED_WAIT_CYCLES)
         fail($sformatf("banded trace: hand-off of %0d cycles under contention", worst_handoff));
+    endtask
+
+    // Evenly spread tiles of one to four ids per vertex and per list, each
+    // list a single header beat. In the overlapping tiles the lists start 24
+    // cycles after the packet that completes the first window of hyperedges,
+    // and in the others 64 cycles after the last packet, once stage 1 has
+    // ended. Every figure must reach 0.95.
+    task test_spread();
+      tile_run tiles [$];
+      tile_run t;
+      int window_done;
+      real rate;
+      string name;
+      string low[$];
+
+      for (int after = 0; after < 2; after++)
+        for (int n = 1; n <= 4; n++) begin
+          name = $sformatf("ids%0d_%0s", n, after ? "after" : "overlap");
+          t = build_tile(gen_spread(n, !after), {"spread_", name});
+          if (t.beats(VINC) != 128 || t.beats(HLIST) != 128 || t.model.vinc_ids != 128 * n ||
+              t.model.hlist_ids != 128 * n || !t.evenly_spread(VINC) || !t.evenly_spread(HLIST))
+            fail($sformatf("bench: %s is not an evenly spread tile of single-beat packets and lists", t.name));
+          for (int e = 0; e < 128; e++)
+            if (t.model.degree[e] != n)
+              fail($sformatf("bench: hyperedge %0d of %s has degree %0d", e, t.name, t.model.degree[e]));
+          if (after) begin
+            t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 64);
+          end else begin
+            window_done = 0;
+            for (int e = 0; e < 16; e++)
+              if (t.last_inc_beat[e] > window_done)
+                window_done = t.last_inc_beat[e];
+            t.set_dep(HLIST, 0, VINC, window_done, 24);
+          end
+          tiles.push_back(t);
+        end
+      run_tiles(tiles, "spread");
+      check_flags("spread");
+
+      foreach (tiles[i])
+        for (int stage = 1; stage <= 2; stage++) begin
+          name = $sformatf("stage%0d_spread_ids%0d_%0s", stage, i % 4 + 1, i < 4 ? "overlap" : "after");
+          rate = (stage == 1) ? tiles[i].stage1_rate() : tiles[i].stage2_rate();
+          figure(name, rate);
+          if (rate < 0.95)
+            low.push_back($sformatf("%s: %0.3f incidences per cycle, below 0.95", name, rate));
+        end
+      foreach (low[i])
+        fail(low[i]);
     endtask
 
     function tile_run gen_two_pairs(int second, bit late_ids, string name);
@@ -1858,8 +2164,10 @@ module hexham_hae_tb;
     // The hub receives an update every four cycles in lane 0 while hyperedge 0,
     // complete from the start, is issued when its list arrives. The list is
     // offered one cycle later in each tile, so the row register moves to the
-    // hub at every phase of the hub's four beat writes.
-    function tile_run gen_promotion(int delay, string name);
+    // hub at every phase of the hub's four beat writes. Hyperedge 0's id
+    // stands in the header in all eight tiles or in none, so that the phases
+    // differ by the delay alone.
+    function tile_run gen_promotion(int delay, int header_ids, string name);
       tile_spec spec;
       tile_run t;
       int size;
@@ -1875,6 +2183,7 @@ module hexham_hae_tb;
       end
       transpose(spec, 0);
       spec.lists[0].push_back(1 + urand(size - 1));
+      spec.header_ids[0] = header_ids;
       for (int e = 1; e < 4; e++)
         spec.lists[e].delete();
       t = build_tile(spec, name);
@@ -1972,13 +2281,16 @@ module hexham_hae_tb;
       tile_run low;
       int target;
       int waited;
+      int header_ids;
+      int first [2];
       string line;
       tiles.push_back(gen_two_pairs(1, 0, "pairs-e1"));
       tiles.push_back(gen_two_pairs(4, 0, "pairs-e4"));
       tiles.push_back(gen_two_pairs(1, 1, "pairs-e1-late"));
       tiles.push_back(gen_two_pairs(5, 1, "pairs-e5-late"));
+      header_ids = urand(2);
       for (int d = 0; d < 8; d++)
-        tiles.push_back(gen_promotion(d, $sformatf("promotion-%0d", d)));
+        tiles.push_back(gen_promotion(d, header_ids, $sformatf("promotion-%0d", d)));
       for (int turn = 9; turn < 13; turn++)
         tiles.push_back(gen_early_complete(turn, $sformatf("early-complete-%0d", turn)));
       tiles.push_back(gen_low_degree(64, 1, "low-degree-pile-up"));
@@ -1992,25 +2304,29 @@ module hexham_hae_tb;
       check_flags("capture");
       figure("lowdegree_stage2_incidences_per_cycle", low.stage2_rate());
 
-      // each promotion tile must take hyperedge 0's list one cycle later
-      // than the one before, relative to the hub's update stream
-      for (int d = 1; d < 8; d++)
-        if (tiles[4 + d].hlist_edge[1] - tiles[4 + d].vinc_edge[6] !=
-            tiles[3 + d].hlist_edge[1] - tiles[3 + d].vinc_edge[6] + 1)
+      // each promotion tile must release hyperedge 0 one cycle later than the
+      // one before, relative to the hub's update stream
+      for (int d = 1; d < 8; d++) begin
+        first[0] = tiles[3 + d].hlist_edge[tiles[3 + d].release_beat(0)] - tiles[3 + d].vinc_edge[6];
+        first[1] = tiles[4 + d].hlist_edge[tiles[4 + d].release_beat(0)] - tiles[4 + d].vinc_edge[6];
+        if (first[1] != first[0] + 1)
           fail($sformatf("%s: hyperedge 0 not issued one cycle after %s", tiles[4 + d].name, tiles[3 + d].name));
+      end
 
-      // the complete hyperedge's list goes on within the contention bound
+      // The complete hyperedge's list is released within the contention bound,
+      // counted from the previous list's last beat, after which its header is
+      // offered at once.
       line = "";
       foreach (busy[s]) begin
         target = s + 8;
-        waited = busy[s].hlist_edge[busy[s].first_id_beat[target] + 1] -
-                 busy[s].hlist_edge[busy[s].list_first_beat[target]];
+        waited = busy[s].hlist_edge[busy[s].release_beat(target)] -
+                 busy[s].hlist_edge[busy[s].list_first_beat[target] - 1];
         line = {line, $sformatf(" %0d", waited)};
         if (waited > CONTENDED_WAIT_CYCLES)
-          fail($sformatf("%s: list of complete hyperedge %0d held %0d cycles after its header, limit %0d",
+          fail($sformatf("%s: list of complete hyperedge %0d held %0d cycles after the list before it, limit %0d",
                          busy[s].name, target, waited, CONTENDED_WAIT_CYCLES));
       end
-      $display("busy bank, cycles from header to release by slot:%s", line);
+      $display("busy bank, cycles from the previous list to release by slot:%s", line);
     endtask
 
     // errors
@@ -2525,11 +2841,8 @@ module hexham_hae_tb;
       bready_percent = 100;
       rready_percent = 100;
       lite_skew = 0;
-      tiles.delete();
-      tiles.push_back(build_tile(gen_random(128), "ready-high-random"));
-      tiles.push_back(build_tile(gen_even(64), "ready-high-even"));
-      run_tiles(tiles, "ready held high");
-      check_flags("ready held high");
+      run_tiles(size_tiles(), "smallest and largest tiles, ready held high");
+      check_flags("smallest and largest tiles");
     endtask
 
     // floating-point special values
@@ -2659,7 +2972,7 @@ module hexham_hae_tb;
 
     // smallest and largest tiles
 
-    task test_sizes();
+    function tile_queue size_tiles();
       tile_spec spec;
       tile_run tiles [$];
 
@@ -2690,9 +3003,8 @@ module hexham_hae_tb;
       spec = gen_uniform(128, 12);
       tiles.push_back(build_tile(spec, "size128-twelve-ids"));
       tiles.push_back(build_tile(gen_random(1), "size1-random"));
-      run_tiles(tiles, "sizes");
-      check_flags("sizes");
-    endtask
+      return tiles;
+    endfunction
 
   endclass
 
@@ -2728,7 +3040,7 @@ module hexham_hae_tb;
       "lite_reset": runs.test_lite_reset();
       "stalls": runs.test_stalls();
       "fpspecial": runs.test_fpspecial();
-      "sizes": runs.test_sizes();
+      "spread": runs.test_spread();
       default: fail({"unknown test ", test_name});
     endcase
 
