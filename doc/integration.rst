@@ -84,7 +84,19 @@ clock, resets, ``lite_phase``, AXI4-Lite and scan pins sit on the south edge
 expected to abut the west edge and the vector unit to sit across a channel of
 about 50 um on the east. The 25 by 25 um keep-out for the process and thermal
 monitor is at 40% of the width and 35% of the height; the block has no cell
-there and no wire on M1 to M3, and the top must place the monitor into it.
+there and no wire on M1 to M3, and the top must place the monitor into it. The
+abstract leaves the keep-out open on the device layers and on M1 to M3, and
+blocks M4 to M9 over the whole block.
+
+Stream format
+-------------
+
+A list header of ``s_hlist_`` carries up to six vertex ids in bytes 2 to 7,
+marked by ``tkeep[7:2]``, as the interface specification gives it. A sender
+that drives ``tkeep`` all ones on headers, as AXI4-Stream does where ``tkeep``
+is not used, sends six ids that it did not mean. The gather DMA must therefore
+clear ``tkeep[7:2]`` on a header that carries no ids, or put the list's first
+ids there.
 
 Clocks and resets
 -----------------
