@@ -332,9 +332,10 @@ take one list per cycle.
 ``s_hlist_`` takes the header of the oldest list that is not yet released and
 one more beat, and then holds ``tready`` low until that list is released. A
 header does not hold the port when its own list and every earlier list can be
-released in the cycle after the header is taken. From the cycle after the beat that ends list ``N-2``,
-``tready`` is never high in two consecutive cycles, and the same holds on
-``s_vinc_`` from the cycle after the beat that ends packet ``N-2``.
+released in the cycle after the header is taken. From the cycle after the
+beat that ends list ``N-2`` until the tile's last beat is taken, ``tready`` is
+never high in two consecutive cycles, and the same holds on ``s_vinc_`` from
+the cycle after the beat that ends packet ``N-2``.
 
 The hand-off of a hyperedge is counted from the edge at which the dispatch
 register takes its last stage-1 incidence to the edge at which the issue
@@ -344,7 +345,9 @@ contention. At the ports, with the intake and the issue otherwise idle and
 the dispatch register takes the id in byte ``i`` of an ``s_vinc_`` beat taken at
 edge ``A`` at edge ``A+2+i``, and ``s_hlist_`` takes the second beat after the
 hyperedge's header 1 cycle after the issue register holds the first incidence.
-The hand-off is therefore the port interval less ``3+i``.
+The hand-off is therefore the port interval less ``3+i``. The tile's last list
+has no second beat after its header unless the list is longer than its header,
+so its hand-off is not seen at the ports.
 
 Resource conflicts
 ------------------

@@ -548,22 +548,36 @@ of four, so ``w`` is often 2 or 3. Each cycle in which a list waits also stops
 ``s_hlist_``, which has taken one beat beyond the waiting list's header, and
 the restart costs one or two more idle issue cycles.
 
-A third attempt has three choices. A third register per bank is reused every
-12 cycles, which covers ``w`` up to 5, at about 10,000 cells (2,048 registers
-and each vertex lane's operand select from 32 to 48 beats of 128 bits), so
-about 122,600 cells in all at ``LANES`` = 4. Releasing one edge earlier, from
-the read's tag, gives ``I+max(7, 6+w)`` and covers ``w`` up to 2, but the
-release rule must then count a beat whose read is in flight, and read data
-can still be refused after a write that the lock kept out. Letting ``s_hlist_``
-take two beats beyond the waiting list's header removes the idle cycles after
-a wait, and changes the port rule and the hand-off offset of the interface
-specification.
+Three attempts were made at lists of one id, each measured with the
+testbench's spread run after stage 1. Handing a register over beat by beat
+raised the figure from 0.476 (header ids alone) to 0.718. Starting its bank
+reads ahead of the unlock, as above, raised it to 0.864. Releasing a list
+while its last bank read is still in the macro took one more edge off the
+turnaround, but the figure fell to 0.847, the overlapping figures rose by 0.03
+to 0.08 and synthesis grew by about 1,800 cells, so that step was not kept.
+What remains would take a third register per bank, reused every 12 cycles,
+which covers ``w`` up to 5, at about 10,000 cells (2,048 registers and each
+vertex lane's operand select from 32 to 48 beats of 128 bits), so about
+125,000 cells in all at ``LANES`` = 4, beyond what sign-off fits on the
+machine. Letting ``s_hlist_`` take two beats beyond the waiting list's header
+would remove the idle cycles after a wait, and would change the port rule and
+the hand-off offset of the interface specification.
 
-With the stages overlapping, stage 2 also waits for the hyperedges to complete,
-so its figure depends on the order in which stage 1 completes them. The
-testbench's spread run with lists of two to four ids gives 0.80 to 0.83 in this
-case, before and after the change above.
+With the stages overlapping, the spread run gives 0.73 to 0.83 for lists of one
+to four ids. Its lists run more than eight hyperedges behind stage 1, so each
+row register starts tracking after its row was written, and every row is read
+from its bank. Those reads take the read slots that stage 1's updates leave.
+An update that adds reads four beats, a first update none. At ``n`` ids per
+vertex and per list, stage 1 at one incidence per cycle leaves each bank's
+read port ``1/n`` of its slots, which is exactly what stage 2 needs at one
+incidence per cycle (``1/(4n)`` rows of four beats per bank and cycle), so the
+port runs full and neither stage keeps its rate. Stage 1 keeps 0.98 to 1.02,
+because tracking reads take priority only while a list waits. The trace of the
+workload run, whose lists follow stage 1 within eight hyperedges, keeps both
+stages at one incidence per cycle, because its rows are captured as they are
+written. A second read port per bank, or row registers that track further
+ahead, would be needed, at the cost of the third register above or more.
 
-The design synthesizes to 112,615 cells, about 2,600 above the 110,000 that
-sign-off fits, with about 1,500 cells of difference between runs of nearly the
-same logic.
+The design synthesizes to 114,764 cells (sign-off's count of the netlist is
+given in the README), about 4% above the 110,000 for which sign-off was
+planned on this machine.
