@@ -72,44 +72,71 @@ Row capture
 -----------
 
 ``model/hae_capture.m`` holds one bank's stage-1 lane as a stream of writes,
-the bank's row registers with their count copies, the issue, and one vertex
-lane with a queue of four entries. Hyperedge ``i`` of the model stands for the
-bank's hyperedge ``b+4i`` and uses row register ``i mod 2``. Degrees are chosen
-before the first edge, and the stage-1 updates of all hyperedges arrive in any
-order.
+the bank's two row registers with their count copies, the stage-2 issue
+register, and one vertex lane with a queue of four entries and its RA and RM
+stages. Hyperedge ``i`` of the model stands for the bank's hyperedge ``b+4i``
+and uses row register ``i mod 2``, so hyperedge 2 takes register 0 over from
+hyperedge 0. Degrees are chosen before the first edge, and the stage-1 updates
+of all hyperedges arrive in any order.
 
 * A stage-1 update reads beats 0 to 3 at consecutive edges and writes each beat
   five edges after its read. The first update of a row stores and needs no
   read. The completion tracker takes the new count at the edge at which beat 3
   is written.
-* A register is retargeted to its next hyperedge once its own has been issued.
-  If the lane's written bit of that row is clear, the register starts at +0.0
-  with every beat valid and a count of 0, and tracks from that edge. Otherwise
-  it reads the beats that are not yet valid, lowest first, one per edge, and
-  tracks from the edge of the first read. The count copy is read at that same
-  edge.
-* A tracking read takes the lane's read port at an edge where the lane sends no
-  beat, sends a storing beat, or holds its head inside a row for the read.
-* While tracking, the register captures every write to its row and sets the
-  beat's captured bit. The write of beat 3 also loads the count copy and sets
-  its captured bit. Read data returns one edge after its read and is dropped
-  for a captured beat. A write at the edge at which read data returns takes
-  precedence.
 * A hyperedge is released when its count copy is valid and at least its degree
-  and every beat is valid. The issue then writes one incidence per edge into the
-  vertex queue.
-* The vertex lane reads beats 0 to 3 of the register for its head entry, at any
-  edge it chooses. A register is freed at the edge at which the last queued
-  entry that points to it reads beat 3.
+  and every beat is valid. The issue then loads one incidence per edge into the
+  issue register, which writes it into the vertex queue at the next edge.
+  ``s2_stall`` holds the issue register while the queue is full, and at any
+  edge at which the model lets another vertex lane's queue be full.
+* The vertex lane sends the four beats of its head entry on consecutive edges
+  through RA and RM, and the operand register samples the row register's beat
+  at the edge at which the beat leaves RM. The lane may wait before beat 0 of an
+  entry. This wait stands for readers of the same register in other lanes,
+  which also read beats 0 to 3 on consecutive edges, so the locks of all lanes
+  together fall in the same pattern as those of one lane that starts later.
+* A register is handed over to its next hyperedge at the edge at which the
+  last incidence of its list leaves the issue register, or at the release of
+  a list without incidences. At that edge it looks up the row's written bit and
+  reads the tracker's count, which returns one edge later, and every beat is
+  still held for the old row.
+* A beat is locked while the vertex queue holds an entry of the register,
+  while the head entry has not yet sent the beat, and while RA or RM holds it.
+  At the first edge at which a held beat is seen unlocked, it passes to the new
+  row. It is read from the bank if the written bit was set at the lookup or the
+  beat is dirty, and otherwise it becomes present as +0.0.
+* A stage-1 write of the register's row is captured by a beat that has passed
+  and marks a held beat dirty. A beat-3 write loads the count copy and sets its
+  captured bit in both cases. Read data returns one edge after its read and is
+  dropped for a captured beat, and a write at the edge at which read data
+  returns takes precedence.
+* A tracking read takes the lane's read port at an edge where the lane sends no
+  beat, sends a storing beat, or holds its head inside a row for the read. Its
+  beat is chosen at the edge before, among beats that have passed.
 
-The model checks that a released row equals the hyperedge's final row and the
-bank's final row, that the vertex lane reads only its own hyperedge's final
-row, and that from every state the end of the tile (every hyperedge issued and
-read) can still be reached. Cover points show that the model reaches each of
-these cases: a tracking read and a write of one beat at the same edge, read data
-dropped for a captured beat and for a captured count, a hyperedge complete
-before tracking began, a register held for queued entries, a tracking read in
-the slot of a storing beat, and a head held inside a row for a tracking read.
+The model checks that:
+
+* a released row equals the hyperedge's final row and the bank's final row,
+* the vertex lane reads only its own hyperedge's final row, so no beat passes
+  to the new row before the last reader of the old row has sampled it,
+* beats pass to the new row in order 0 to 3, and a beat that has passed is not
+  locked again before the new list is released,
+* from every state, the end of the tile (every hyperedge issued and read) can
+  still be reached, which is the deadlock check.
+
+Cover points show that the model reaches each of these cases, and rumur
+counts a cover point that is never reached as an error:
+
+* a beat written while it is locked,
+* a beat that unlocks at the edge of a write of it,
+* a dirty beat of a row without writes at the lookup, read after its unlock,
+* beat 0 passing to the new row while beat 3 of the old row is still locked,
+* a register handed over at the edge at which its last incidence is queued,
+* a tracking read and a write of one beat at the same edge,
+* read data dropped for a captured beat, and a count read dropped for a
+  captured count,
+* a hyperedge complete before its register is handed over,
+* a tracking read in the slot of a storing beat, and a head held inside a row
+  for a tracking read.
 
 Results
 -------
@@ -140,33 +167,61 @@ Results
    * - ``capture``
      - 3 hyperedges of degree 0 to 2, 2 registers, queue of 4
      - no error found
-     - 128,993
-     - 11 s
-   * - ``capture_from_retarget``
-     - capture starts at the retarget edge
+     - 340,983
+     - 63 s
+   * - ``capture_from_bank_read``
+     - a beat that waits for its read captures from the read
      - no error found
-     - 130,977
-     - 14 s
+     - 431,476
+     - 80 s
    * - ``capture_one_register``
-     - 1 register per bank
+     - 1 register per bank, handed over twice
      - no error found
-     - 125,564
-     - 7 s
+     - 303,535
+     - 25 s
+   * - ``capture_lock_through_ra``
+     - the lock ends when the beat leaves RA
+     - no error found
+     - 365,157
+     - 61 s
+   * - ``capture_match_ahead``
+     - writes matched against the locks of the edge before
+     - no error found
+     - 342,015
+     - 59 s
+   * - ``capture_unlock_blind``
+     - the unlock does not see a write at its own edge
+     - no error found
+     - 340,983
+     - 64 s
    * - ``capture_degree_3``
-     - degrees 0 to 3
+     - degrees 0 to 3, without the deadlock check
      - no error found
-     - 888,004
-     - 89 s
+     - 3,870,209
+     - 147 s
 
-Times are for the verifier alone on two threads. Generating and compiling each
-verifier takes about 4 s more, and the whole target about 3.5 minutes.
+Times are for the verifier alone, on two threads. Generating and compiling each
+verifier takes about 4 s more, and the whole target, with the counterexamples
+below, about 16 minutes. The deadlock check takes most of each capture run.
 
 Counterexamples
 ---------------
 
-Each variant changes one constant of a model, and ``make model`` expects its
-counterexample. The traces below are those of the breadth-first runs. Edges
-are counted from the first edge of the tile.
+Each variant changes one or two constants of a model, and ``make model``
+expects its counterexample. The traces below are those of the breadth-first
+runs, and for a liveness failure the path to a state from which the tile
+cannot end. Edges are counted from the first edge of the model.
+
+For the capture runs, hyperedge ``i`` of the model is tile hyperedge ``4i`` in
+bank 0, except where the run names others. Stage-1 updates come from vertices
+0, 4, 8 and on, so that every stage-2 incidence is queued in vertex lane 0, and
+every other vertex has an empty packet. Other hyperedges below the size have
+degree 0 and an empty list, and all lists are offered from the tile start. An
+update whose beat 0 the model reads at edge ``m`` has its id in byte 0 of an
+``s_vinc_`` beat taken at edge ``m-4``, from the hand-off schedule. The RTL
+places its own tracking reads and may differ from the model by a cycle inside,
+so a run sweeps the named packet over the window given, one tile per edge, and
+checks the results at ``m_vout_`` and the flags after each tile.
 
 .. list-table::
    :header-rows: 1
@@ -185,43 +240,102 @@ are counted from the first edge of the tile.
        edge 8 has pushed beat 0 out of the history.
      - ``+test=hub``, one-cycle bubble
    * - ``capture_no_captured_bit``, read data never dropped
-     - Hyperedge 2's update writes beats 0 to 3 at edges 6 to 9. Its register
-       reads beat 2 at edge 8, the edge at which beat 2 is written. The write is
-       captured, and the X from the read overwrites it at edge 9. The row is
+     - Hyperedge 0 has no update, and register 0 is handed over to hyperedge 2
+       at edge 3, after the first read of hyperedge 2's only update at edge 1.
+       Beats 0 and 1 are captured from the writes at edges 6 and 7. The tracking
+       read of beat 2 is sampled at edge 8, where beat 2 is written, and its
+       undefined data overwrites the captured write at edge 9. The row is
        released at edge 10 with beat 2 undefined (design review, R5).
-     - ``+test=capture``, hyperedge switch swept against a hub update stream
+     - Size 9, v0 = {8} at edge -3, lists 0 and 4 empty, 8 = [v0]. Sweep v0
+       over edges -3 to 5.
    * - ``capture_no_count_captured_bit``, count read never dropped
-     - Register 0 is retargeted to hyperedge 2 at edge 22. Its first read and
-       the count read are sampled at edge 23, where beat 3 of hyperedge 2's
-       second update is written. The count copy captures 2, then the read returns
-       1 at edge 24 and overwrites it. Hyperedge 2 is never released (design
+     - Hyperedges 0, 1 and 2 have degrees 1, 1 and 2. Hyperedge 0 is written at
+       edges 6 to 9 and its incidence enters the issue register at edge 10,
+       where another lane's full queue holds it until edge 17. Register 0 is
+       handed over at edge 17, the edge of the beat-3 write of hyperedge 2's
+       second update. The count copy captures 2, and the count read returns 1
+       at edge 18 and overwrites it. Hyperedge 2 is never released (design
        review, R6).
-     - ``+test=capture``, first tracking read at the edge of the last beat 3
-       write
+     - Model hyperedges 0, 1 and 2 are tile hyperedges 8, 12 and 16. Size 18,
+       v0 = {8} at -3, v4 = {16} at 1, v8 = {16} at 5, v12 = {12} at
+       10, and hyperedge 7 = [v1, v5, v9, v13, v17] from packets {7} of those
+       vertices, so that vertex lane 1 is full while list 8 is issued. Lists 8
+       = [v0], 12 = [v12], 16 = [v4, v8]. Sweep v8 over edges 1 to 13.
    * - ``capture_no_beat_valid``, release on the count alone
-     - Hyperedge 2's only update writes beat 3 at edge 9, the edge of the first
-       tracking read, so the count copy reaches the degree at once. The row is
-       released at edge 10 while beats 0 to 2 are still to be read.
-     - ``+test=capture``, hyperedge complete before its tracking read, idle
-       vertex lane
-   * - ``capture_read_by_count``, read decided by a count above 0
-     - Hyperedge 2's update has written beats 0 to 2 (edges 11 to 13) when
-       register 0 is freed at edge 14, but its count is still 0. No read is made,
-       beat 3 is captured, and the row is released with beats 0 to 2 at +0.0.
-     - ``+test=capture``, register freed between the beat 0 and beat 3 writes
-       of its next hyperedge
-   * - ``capture_no_reuse_guard``, register freed at the last issue
-     - Hyperedge 0 is issued at edge 10, and register 0 moves to hyperedge 2 at
-       the same edge. The vertex lane takes beat 0 for hyperedge 0 at edge 11 and
-       reads hyperedge 2's row.
-     - ``+test=capture``, vertex queue holding entries of a hyperedge when the
-       next one of its register is due
+     - Register 0 is handed over to hyperedge 2, of degree 0, at edge 11, while
+       hyperedge 0's incidence is queued. The count read returns 0 at edge 12,
+       and hyperedge 2 is released at edge 13 with every beat still held for
+       hyperedge 0.
+     - Size 9, v0 = {0} at -3, lists 0 = [v0], 4 and 8 empty.
+   * - ``capture_no_beat_lock``, every beat passes at the handover
+     - Hyperedge 0's update is written at edges 6 to 9, its incidence is queued
+       at edge 11 and register 0 goes to hyperedge 2, which has no write. All
+       four beats become +0.0 at edge 12, and the vertex lane reads +0.0 of
+       hyperedge 2 for beat 0 of hyperedge 0 at edge 14.
+     - Same as ``capture_no_beat_valid``, with an idle vertex lane 0.
+   * - ``capture_lock_before_ra``, the lock ends when the head has sent the beat
+     - As above, but beat 0 passes at edge 13, when it has left the head and
+       is in RA, and becomes +0.0. The operand register samples it at edge 14.
+     - Same stimulus.
+   * - ``capture_handover_at_issue``, handover when the last incidence enters
+       the issue register
+     - Register 0 is handed over at edge 10, as hyperedge 0's incidence enters
+       the issue register, which no lane reports as a reader. All four beats
+       pass to hyperedge 2 at edge 11, the edge at which the incidence is
+       queued and locks them again.
+     - Size 9, v0 = {0} at -3, v4 = {8} at 7, lists 0 = [v0], 4 empty, 8 =
+       [v4].
+   * - ``capture_no_dirty_bit``, writes of a locked beat ignored
+     - Register 0 is handed over at edge 11, when hyperedge 2's written bit is
+       still clear, because its only update reads beat 0 at that edge. The
+       update writes beats 0 to 3 at edges 16 to 19, each one edge before the
+       beat unlocks, while the vertex lane reads hyperedge 0. Without the dirty
+       bit every beat becomes +0.0 at edges 17 to 20, and the row is released
+       as +0.0.
+     - Size 9, v0 = {0} at -3, v4 = {8} at 7, lists 0 = [v0], 4 empty, 8 =
+       [v4]. Sweep v4 over edges 3 to 11.
+   * - ``capture_locked_write_not_counted``, a locked beat-3 write does not
+       load the count copy
+     - As in ``capture_no_dirty_bit``, with an update of hyperedge 1 after that
+       of hyperedge 2. Hyperedge 2's only update writes beat 3 at edge 19, while the
+       vertex lane still has beat 3 of hyperedge 0 in RM. The count copy stays at
+       0, and hyperedge 2 is never released.
+     - Size 9, v0 = {0} at -3, v4 = {8} at 7, v8 = {4} at 11, lists 0 = [v0],
+       4 = [v8], 8 = [v4]. Sweep v4 over edges 3 to 11.
+   * - ``capture_early_read``, tracking reads of a written row start at the
+       handover, as before the change, and read data is dropped only while its
+       beat is locked
+     - Hyperedge 2's update reads beat 0 at edge 9, and register 0 is handed
+       over at edge 11 with the written bit set. The read of beat 0 at edge 12
+       returns while the beat is locked and is dropped. The repeated read is
+       sampled at edge 14, where beat 0 is written while locked and marked
+       dirty, and its undefined data returns at edge 15, the edge at which beat
+       0 unlocks, and is taken.
+     - Size 9, v0 = {0} at -3, v4 = {8} at 5, lists 0 = [v0], 4 empty, 8 =
+       [v4]. Sweep v4 over edges 1 to 9.
+   * - ``capture_match_ahead_unlock_blind``, the write match uses the lock of
+       the edge before, and the unlock ignores a write at its own edge
+     - As in ``capture_no_dirty_bit``, but the vertex lane waits one edge, so
+       hyperedge 2 writes beats 0 to 3 at edges 16 to 19, exactly as each beat
+       unlocks. The match still sees the beat locked and marks it dirty, the
+       unlock sees no dirty bit, and each beat becomes +0.0.
+     - Same stimulus and sweep, which also moves the writes by one edge
+       against the unlocks.
    * - ``capture_stall_holds_queue``, ``s2_stall`` also holds the vertex queue
-     - The stall holds the queue while the issue waits, so hyperedge 0's two
-       entries are still queued when hyperedge 1 is issued at edge 18. The issue
-       then waits for hyperedge 2, whose register is held by those entries, and
-       the tile cannot end.
-     - ``+test=capture``, same stimulus, which hangs until the watchdog
+     - Hyperedges 0, 1 and 2 have degrees 1, 2 and 2. While the issue waits for
+       hyperedge 2, the stall holds the vertex lane with hyperedge 0's entry at
+       its head before beat 3. Beat 3 of register 0 stays locked, so hyperedge
+       2 can never be released, and the tile cannot end.
+     - Size 17, v0 = {0} at -3, v4 = {4} at 1, v8 = {8} at 5, v12 = {4} at 9,
+       v16 = {8} at 19, lists 0 = [v0], 4 = [v4, v12], 8 = [v8, v16]. It
+       passes with the stall as planned and would hang until the watchdog.
+   * - ``capture_read_by_count``, read decided by a count above 0
+     - Hyperedge 2's update writes beat 0 at edge 10, before register 0 is
+       handed over at edge 11 with a count of 0. Beats 1 to 3 are written while
+       locked and are read, but beat 0 is neither dirty nor read and becomes
+       +0.0 at edge 15.
+     - Size 9, v0 = {0} at -3, v4 = {8} at 1, lists 0 = [v0], 4 empty, 8 =
+       [v4]. Sweep v4 over edges -3 to 5.
 
 Findings for the specification
 ------------------------------
@@ -244,19 +358,49 @@ Findings for the specification
   data while its read enable is low.
 * The count copy takes the tracker's new count, not an increment, so the
   captured bit rule applies to it exactly as to a beat.
-* The bank read is decided by the lane's written bit, which is set no later
-  than the first read of the row's first update. The completion count cannot be
-  used, because it moves only with beat 3.
-* Capture may start at the retarget edge or at the first bank read. Both pass.
 * Read data that returns at the edge of a captured write of the same beat is
   dropped.
 * A hyperedge is released only when its count reaches the degree and all four
-  beats are valid.
-* A row register is freed only after every queued incidence that points to it
-  has taken beat 3. This holds with one or two registers per bank.
-* ``s2_stall`` holds new issue only. Holding the vertex-lane queues or the row
-  capture with it deadlocks the tile, whatever the number of registers, because
-  a held queue keeps its registers held.
+  beats are valid. With beats handed over one by one, a list that is complete by
+  its count can otherwise be released while the old row still holds beats.
+* A register is handed over only at the edge at which the last incidence of
+  its list is written into a vertex queue. The incidence in the issue register
+  holds no lock, so a handover at the edge at which it enters the issue
+  register lets beats pass for one cycle. Either the handover waits for the
+  queue write, or the issue register reports its own lock as a lane does.
+* A beat must stay locked until the edge at which the operand register samples
+  it, which is the edge at which it leaves RM. A lock held through RM, as
+  planned, holds one edge longer than needed and passes. A lock that ends when
+  the beat leaves the head fails.
+* The written bit is looked up at the handover edge as it stands before that
+  edge. An update whose first read is at that edge writes five edges later and
+  is captured or marks its beats dirty, so nothing is lost. The bank read at
+  unlock is decided by the written bit or the dirty bit, not by the count,
+  because a beat written before the lookup is neither dirty nor counted.
+* A write of a locked beat must mark it dirty, and a beat-3 write of a locked
+  beat must still load the count copy.
+* The count read at the handover needs the captured bit. With two registers
+  its case arises only when ``s2_stall`` holds the last incidence in the issue
+  register, so that the handover falls on a beat-3 write of the next row.
+* Where the write match is made a cycle ahead, as from A2, it sees the lock of
+  the edge before the write. A beat that unlocks at the edge of that write then
+  finds the write neither captured nor yet dirty. The unlock must treat a write
+  of the beat at its own edge as dirty and read the beat from the bank. With
+  this rule both forms of the match pass, and without it only the match against
+  the current lock passes.
+* A tracking read is made only for a beat that has passed to the new row, so
+  the edge lane's reads of a written row start beat by beat at the unlocks and
+  not all at the handover. Read data of a read sampled while its beat was
+  locked must be dropped even if the beat has unlocked when the data returns,
+  because a write at the sampling edge was marked dirty and not captured.
+* Capture of a beat that waits for its bank read may start at its unlock or at
+  the edge of its read. Both pass.
+* Beats pass to the new row in order 0 to 3, and no beat is locked again
+  before the new list is released. Both hold in every reachable state, with
+  one and with two registers.
+* ``s2_stall`` holds the issue register only. Holding the vertex-lane queues
+  with it deadlocks the tile, because a held queue keeps the beats of its
+  register locked and the next list can never be released.
 
 What the models leave out
 -------------------------
@@ -265,12 +409,19 @@ The lane model leaves out the FP32 values and the store-or-add choice beyond a
 per-row written bit, the input queue behind its head, the drain's read port,
 and the tile start, which happens once.
 
-The capture model covers one bank and one vertex lane. The other banks and
-lanes only change which edges are free, and the model lets every edge be free
-or busy. It leaves out the release at the end of stage 1, the ``DEGREE_ERR``
-flag and degrees that differ from the update count, the registered form of
-"count reaches degree", the broadcast register, and FP32 values. It checks that
-the tile can always end, not that it ends under every order of traffic, so the
-model does not show that tracking reads get a read slot under a continuous
-stage-1 stream. Throughput and the hand-off limit are measured by the
-testbench, not here.
+The capture model covers one bank, three hyperedges and one vertex lane. The
+other banks and lanes show only as free edges in the stage-1 lane, as waits
+before beat 0 of a vertex entry and as a full queue that stalls the issue
+register at any edge. Each register is handed over once with two registers
+and twice with one. The model leaves out the list parser and ``s_hlist_``,
+the release at the end of stage 1, the ``DEGREE_ERR`` flag and degrees that
+differ from the update count, the registered form of the release test, the
+broadcast register, the zero flags as separate bits (a +0.0 beat is a word of
+count 0) and FP32 values. The capture match and the unlock act on the same
+edge, and the one-cycle-ahead match of the RTL is modelled only through
+``MATCH_AHEAD``. At degree 3 the model runs past five minutes with the
+deadlock check, so ``capture_degree_3`` checks data and order only. It checks
+that the tile can always end, not that it ends under every order of traffic, so
+the model does not show that tracking reads get a read slot under a continuous
+stage-1 stream. Throughput, the turnaround of a register and the hand-off limit
+are measured by the testbench, not here.

@@ -13,8 +13,12 @@ const
   -- edges from a lane's read of a beat to its write
   READ_TO_WRITE: 5;
 
-  -- capture starts at the edge of the retarget (false: at the edge of the first bank read)
-  CAPTURE_FROM_RETARGET: false;
+  -- a beat that waits for its bank read captures from its unlock (false: from the edge of its read)
+  CAPTURE_FROM_UNLOCK: true;
+
+  -- a tracking read is made only for a beat that has passed (false: also for a locked beat, whose read
+  -- data is then dropped only if it returns while the beat is still locked)
+  READ_AFTER_UNLOCK: true;
 
   -- read data is dropped for a beat already captured from a write
   CAPTURED_BIT: true;
@@ -25,14 +29,35 @@ const
   -- release also waits for every beat to be valid
   BEAT_VALID: true;
 
-  -- a register is retargeted only when no queue entry points to it
-  REUSE_GUARD: true;
+  -- a beat that a vertex lane still has to read is locked (false: every beat passes at the handover)
+  BEAT_LOCK: true;
 
-  -- s2_stall also holds the vertex queue (false: it holds new issue only)
+  -- vertex-lane stages after the head that lock their beat: 2 for RA and RM, 1 for RA only, 0 for none
+  LOCK_STAGES: 2;
+
+  -- the register is handed over when the last incidence leaves the issue register (false: when it enters it)
+  HANDOVER_AFTER_ISSUE_REGISTER: true;
+
+  -- a write of a locked beat marks it dirty
+  DIRTY_BIT: true;
+
+  -- a write of a locked beat of the register's row after the lookup still loads the count copy
+  COUNT_LOCKED_WRITES: true;
+
+  -- writes are matched against the locks of the edge before, as by a capture decided one cycle ahead
+  MATCH_AHEAD: false;
+
+  -- a beat that unlocks at the edge of a write of it is read from the bank
+  UNLOCK_SEES_WRITE: true;
+
+  -- s2_stall also holds the vertex queue (false: it holds the issue register only)
   STALL_HOLDS_QUEUE: false;
 
   -- the bank read is decided by the lane's written bit (false: by the tracker's count)
   READ_IF_WRITTEN: true;
+
+  -- check that the tile can always end (false: data and order only)
+  CHECK_END: true;
 
   IDLE: 0;
   NEXT_BEAT: 1;
@@ -62,6 +87,17 @@ type
     ordinal: count_t;
   end;
 
+  vertex_op_t: record
+    busy: boolean;
+    row: hyperedge_t;
+    beat: beat_t;
+  end;
+
+  issue_register_t: record
+    busy: boolean;
+    row: hyperedge_t;
+  end;
+
   read_return_t: record
     busy: boolean;
     beat: beat_t;
@@ -73,21 +109,28 @@ type
     count: count_t;
   end;
 
-  register_state_t: enum { REGISTER_FREE, REGISTER_LOADING, REGISTER_TRACKING };
+  beat_state_t: record
+    held: boolean;
+    dirty: boolean;
+    requested: boolean;
+    valid: boolean;
+    captured: boolean;
+    data: word_t;
+  end;
 
   row_register_t: record
-    state: register_state_t;
+    active: boolean;
     row: hyperedge_t;
-    requested: array[beat_t] of boolean;
-    data: array[beat_t] of word_t;
-    valid: array[beat_t] of boolean;
-    captured: array[beat_t] of boolean;
+    written_at_lookup: boolean;
+    beats: array[beat_t] of beat_state_t;
     read_return: read_return_t;
     count: count_t;
     count_valid: boolean;
     count_captured: boolean;
     count_return: count_return_t;
   end;
+
+  locks_t: array[register_t] of array[beat_t] of boolean;
 
 var
   degree: array[hyperedge_t] of count_t;
@@ -105,14 +148,25 @@ var
   -- stage-2 issue
   current: issue_t;
   issued: count_t;
+  issue_register: issue_register_t;
 
-  -- vertex lane queue, entry 0 at the head
+  -- vertex lane queue, entry 0 at the head, then its RA and RM stages
   queue: array[queue_index_t] of hyperedge_t;
   queue_count: queue_count_t;
   vertex_beat: beat_t;
+  vertex_ra: vertex_op_t;
+  vertex_rm: vertex_op_t;
 
 function idle_lane_op(): lane_op_t;
 var op: lane_op_t;
+begin
+  undefine op;
+  op.busy := false;
+  return op;
+end;
+
+function idle_vertex_op(): vertex_op_t;
+var op: vertex_op_t;
 begin
   undefine op;
   op.busy := false;
@@ -133,20 +187,26 @@ end;
 
 function all_done(): boolean;
 begin
-  return !isundefined(degree[HYPEREDGES - 1]) & stage1_done() & current = HYPEREDGES & queue_count = 0;
+  return !isundefined(degree[HYPEREDGES - 1]) & stage1_done() & current = HYPEREDGES
+         & !issue_register.busy & queue_count = 0 & !vertex_ra.busy & !vertex_rm.busy;
+end;
+
+function awaits_read(p: register_t; k: beat_t): boolean;
+begin
+  return (!pool[p].beats[k].held | (!READ_AFTER_UNLOCK & pool[p].written_at_lookup))
+         & !pool[p].beats[k].valid & !pool[p].beats[k].requested;
 end;
 
 function needs_read(p: register_t): boolean;
 begin
-  return pool[p].state != REGISTER_FREE
-         & exists k: beat_t do !pool[p].requested[k] & !pool[p].valid[k] endexists;
+  return pool[p].active & exists k: beat_t do awaits_read(p, k) endexists;
 end;
 
 function next_read_beat(p: register_t): beat_t;
 var beat: beat_t;
 begin
   for k := BEATS - 1 to 0 by -1 do
-    if !pool[p].requested[k] & !pool[p].valid[k] then
+    if awaits_read(p, k) then
       beat := k;
     endif;
   endfor;
@@ -165,11 +225,6 @@ begin
   endif;
 end;
 
-function queue_points_to(e: hyperedge_t): boolean;
-begin
-  return exists i: queue_index_t do i < queue_count & queue[i] = e endexists;
-end;
-
 function is_final(w: word_t; e: hyperedge_t): boolean;
 begin
   return !isundefined(w.row) & !isundefined(w.count) & w.row = e & w.count = degree[e];
@@ -182,93 +237,140 @@ begin
     return false;
   endif;
   p := register_of(current);
-  return pool[p].state = REGISTER_TRACKING & pool[p].row = current
+  return pool[p].active & pool[p].row = current
          & pool[p].count_valid & pool[p].count >= degree[current]
-         & (!BEAT_VALID | forall k: beat_t do pool[p].valid[k] endforall);
+         & (!BEAT_VALID | forall k: beat_t do pool[p].beats[k].valid endforall);
+end;
+
+-- the register's list has been released, so new references to it may follow
+function list_released(p: register_t): boolean;
+begin
+  return pool[p].row < current | (pool[p].row = current & released());
 end;
 
 -- issue waits for the current hyperedge
-function s2_stall(): boolean;
+function issue_waits(): boolean;
 begin
   return current < HYPEREDGES & issued = 0 & !released();
 end;
 
-procedure retarget(p: register_t; e: hyperedge_t);
-var needs_bank: boolean;
+-- beats that the vertex lane still has to read, per register
+function vertex_locks(): locks_t;
+var locks: locks_t;
 begin
-  if READ_IF_WRITTEN then
-    needs_bank := written[e];
-  else
-    needs_bank := tracker[e] > 0;
-  endif;
-
-  undefine pool[p];
-  pool[p].row := e;
-  pool[p].read_return.busy := false;
-  pool[p].count_return.busy := false;
-  pool[p].count_captured := false;
-  for k: beat_t do
-    pool[p].captured[k] := false;
+  for p: register_t do
+    for k: beat_t do
+      locks[p][k] := false;
+    endfor;
   endfor;
-
-  if needs_bank then
-    pool[p].count_valid := false;
-    for k: beat_t do
-      pool[p].requested[k] := false;
-      pool[p].valid[k] := false;
-    endfor;
-    if CAPTURE_FROM_RETARGET then
-      pool[p].state := REGISTER_TRACKING;
-      pool[p].count_return.busy := true;
-      pool[p].count_return.count := tracker[e];
-    else
-      pool[p].state := REGISTER_LOADING;
-    endif;
-  else
-    -- a row without writes starts at +0.0 and tracks from this edge
-    pool[p].state := REGISTER_TRACKING;
-    pool[p].count := 0;
-    pool[p].count_valid := true;
-    for k: beat_t do
-      pool[p].requested[k] := true;
-      pool[p].data[k].row := e;
-      pool[p].data[k].count := 0;
-      pool[p].valid[k] := true;
-    endfor;
+  if !BEAT_LOCK then
+    return locks;
   endif;
+
+  for i: queue_index_t do
+    if i < queue_count then
+      for k: beat_t do
+        if i > 0 | k >= vertex_beat then
+          locks[register_of(queue[i])][k] := true;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  if LOCK_STAGES >= 1 & vertex_ra.busy then
+    locks[register_of(vertex_ra.row)][vertex_ra.beat] := true;
+  endif;
+  if LOCK_STAGES >= 2 & vertex_rm.busy then
+    locks[register_of(vertex_rm.row)][vertex_rm.beat] := true;
+  endif;
+  return locks;
 end;
 
-procedure edge(lane_choice: lane_choice_t; track: track_choice_t; vertex_moves: boolean);
+-- every beat stays with the old row until its lock is seen to be clear
+procedure retarget(p: register_t; e: hyperedge_t);
+begin
+  pool[p].active := true;
+  pool[p].row := e;
+  if READ_IF_WRITTEN then
+    pool[p].written_at_lookup := written[e];
+  else
+    pool[p].written_at_lookup := tracker[e] > 0;
+  endif;
+  for k: beat_t do
+    pool[p].beats[k].held := true;
+    pool[p].beats[k].dirty := false;
+    pool[p].beats[k].valid := false;
+    pool[p].beats[k].requested := false;
+    pool[p].beats[k].captured := false;
+  endfor;
+  undefine pool[p].read_return;
+  pool[p].read_return.busy := false;
+  undefine pool[p].count;
+  pool[p].count_valid := false;
+  pool[p].count_captured := false;
+  pool[p].count_return.busy := true;
+  pool[p].count_return.count := tracker[e];
+end;
+
+procedure edge(lane_choice: lane_choice_t; track: track_choice_t; vertex_moves: boolean; other_lane_full: boolean);
 var write: lane_op_t;
 var lane_read: lane_op_t;
 var tracking_read: array[register_t] of read_return_t;
-var count_read: array[register_t] of count_return_t;
 var read_return: array[register_t] of read_return_t;
 var count_return: array[register_t] of count_return_t;
 var retargeted: array[register_t] of boolean;
+var locks: locks_t;
+var held_before: locks_t;
+var write_locked: boolean;
 var e: hyperedge_t;
 var k: beat_t;
 var t: register_t;
 var hold_queue: boolean;
+var pushed: boolean;
+var read_beat: beat_t;
 begin
   write := in_flight[READ_TO_WRITE - 1];
-  hold_queue := STALL_HOLDS_QUEUE & s2_stall();
+
+  -- the tracking read address was chosen at the edge before, from the state before this edge
+  if track > 0 then
+    read_beat := next_read_beat(track - 1);
+  else
+    undefine read_beat;
+  endif;
+  hold_queue := STALL_HOLDS_QUEUE & issue_waits();
+  locks := vertex_locks();
   for p: register_t do
     read_return[p] := pool[p].read_return;
     count_return[p] := pool[p].count_return;
     undefine tracking_read[p];
     tracking_read[p].busy := false;
-    undefine count_read[p];
-    count_read[p].busy := false;
     retargeted[p] := false;
+    for j: beat_t do
+      held_before[p][j] := pool[p].active & pool[p].beats[j].held;
+    endfor;
   endfor;
 
-  -- vertex lane takes one beat of its head entry from the row register
-  if vertex_moves & !hold_queue & queue_count > 0 then
-    e := queue[0];
+  -- locks only fall until the register's list is released
+  for p: register_t do
+    if pool[p].active & !list_released(p) then
+      for j: beat_t do
+        assert !(locks[p][j] & !pool[p].beats[j].held) "a handed-over beat was locked again";
+      endfor;
+    endif;
+  endfor;
+
+  -- vertex lane: the operand register samples the beat in RM, RA moves on, the head sends its next beat
+  if vertex_rm.busy then
+    e := vertex_rm.row;
     t := register_of(e);
-    assert pool[t].state = REGISTER_TRACKING & pool[t].valid[vertex_beat] & is_final(pool[t].data[vertex_beat], e)
+    assert is_final(pool[t].beats[vertex_rm.beat].data, e)
       "vertex lane read a beat that is not its hyperedge's final row";
+  endif;
+  vertex_rm := vertex_ra;
+  vertex_ra := idle_vertex_op();
+  if vertex_moves & !hold_queue & queue_count > 0 then
+    vertex_ra.busy := true;
+    vertex_ra.row := queue[0];
+    vertex_ra.beat := vertex_beat;
     if vertex_beat = BEATS - 1 then
       for i: queue_index_t do
         if i + 1 < queue_count then
@@ -283,18 +385,29 @@ begin
     endif;
   endif;
 
-  -- stage-2 issue, one incidence per edge
-  if current < HYPEREDGES & (issued > 0 | released()) then
+  -- issue register into the vertex queue, held by s2_stall while this or another lane's queue is full
+  pushed := false;
+  if issue_register.busy & queue_count < QUEUE_DEPTH & !other_lane_full then
+    queue[queue_count] := issue_register.row;
+    queue_count := queue_count + 1;
+    pushed := true;
+    undefine issue_register;
+    issue_register.busy := false;
+  endif;
+
+  -- stage-2 issue, one incidence per edge from a released list
+  if !issue_register.busy & current < HYPEREDGES & (issued > 0 | released()) then
     if issued = 0 then
       t := register_of(current);
       for j: beat_t do
-        assert pool[t].valid[j] & is_final(pool[t].data[j], current) "released row differs from the final row";
+        assert pool[t].beats[j].valid & is_final(pool[t].beats[j].data, current)
+          "released row differs from the final row";
         assert degree[current] = 0 | is_final(bank[current][j], current) "released row differs from the bank";
       endfor;
     endif;
-    if issued < degree[current] & queue_count < QUEUE_DEPTH then
-      queue[queue_count] := current;
-      queue_count := queue_count + 1;
+    if issued < degree[current] then
+      issue_register.busy := true;
+      issue_register.row := current;
       issued := issued + 1;
     endif;
     if issued = degree[current] then
@@ -303,19 +416,43 @@ begin
     endif;
   endif;
 
-  -- registers freed and retargeted to their next hyperedge not yet issued
+  -- a register goes to its next hyperedge once its list is issued
   for p: register_t do
-    if pool[p].state = REGISTER_FREE then
+    if !pool[p].active then
       if p < HYPEREDGES then
         retargeted[p] := true;
         retarget(p, p);
       endif;
-    elsif pool[p].row < current & pool[p].row + REGISTERS < HYPEREDGES then
-      if !REUSE_GUARD | !queue_points_to(pool[p].row) then
-        retargeted[p] := true;
-        retarget(p, pool[p].row + REGISTERS);
-      endif;
-      cover "register held for queued entries" !retargeted[p];
+    elsif pool[p].row < current & pool[p].row + REGISTERS < HYPEREDGES
+          & (!HANDOVER_AFTER_ISSUE_REGISTER | !(issue_register.busy & issue_register.row = pool[p].row)) then
+      cover "register handed over with its last incidence just queued" pushed & degree[pool[p].row] > 0;
+      retargeted[p] := true;
+      retarget(p, pool[p].row + REGISTERS);
+    endif;
+  endfor;
+
+  -- beats whose lock is clear pass to the new row, in order 0 to 3
+  for p: register_t do
+    if !retargeted[p] & pool[p].active then
+      for j: beat_t do
+        if pool[p].beats[j].held & !locks[p][j] then
+          assert j = 0 | !pool[p].beats[j - 1].held "beats handed over out of order";
+          cover "beat 0 handed over while beat 3 of the old row is locked" j = 0 & locks[p][BEATS - 1];
+          pool[p].beats[j].held := false;
+          if !(read_return[p].busy & read_return[p].beat = j) then
+            pool[p].beats[j].requested := false;
+          endif;
+          if pool[p].written_at_lookup | pool[p].beats[j].dirty
+             | (UNLOCK_SEES_WRITE & write.busy & write.row = pool[p].row & write.beat = j) then
+            cover "dirty beat read from the bank after its unlock" pool[p].beats[j].dirty & !pool[p].written_at_lookup;
+            cover "beat unlocks at the edge of a write of it" write.busy & write.row = pool[p].row & write.beat = j;
+          else
+            pool[p].beats[j].data.row := pool[p].row;
+            pool[p].beats[j].data.count := 0;
+            pool[p].beats[j].valid := true;
+          endif;
+        endif;
+      endfor;
     endif;
   endfor;
 
@@ -345,8 +482,8 @@ begin
     if !retargeted[t] then
       cover "tracking read in the slot of a storing beat" lane_choice != IDLE;
       cover "lane held inside a row for a tracking read" lane_choice = IDLE & head.busy;
-      k := next_read_beat(t);
-      pool[t].requested[k] := true;
+      k := read_beat;
+      pool[t].beats[k].requested := true;
       tracking_read[t].busy := true;
       tracking_read[t].beat := k;
       if write.busy & write.row = pool[t].row & write.beat = k then
@@ -355,12 +492,6 @@ begin
       else
         tracking_read[t].data := bank[pool[t].row][k];
       endif;
-      if pool[t].state = REGISTER_LOADING then
-        -- tracking starts at the edge of the first read, count copy read at the same edge
-        pool[t].state := REGISTER_TRACKING;
-        count_read[t].busy := true;
-        count_read[t].count := tracker[pool[t].row];
-      endif;
     endif;
   endif;
 
@@ -368,11 +499,13 @@ begin
   for p: register_t do
     if !retargeted[p] & read_return[p].busy then
       k := read_return[p].beat;
-      if !(CAPTURED_BIT & pool[p].captured[k]) then
-        pool[p].data[k] := read_return[p].data;
-        pool[p].valid[k] := true;
+      if pool[p].beats[k].held then
+        pool[p].beats[k].requested := false;
+      elsif !(CAPTURED_BIT & pool[p].beats[k].captured) then
+        pool[p].beats[k].data := read_return[p].data;
+        pool[p].beats[k].valid := true;
       endif;
-      cover "read data dropped for a captured beat" pool[p].captured[k];
+      cover "read data dropped for a captured beat" pool[p].beats[k].captured;
     endif;
     if !retargeted[p] & count_return[p].busy then
       if !(COUNT_CAPTURED_BIT & pool[p].count_captured) then
@@ -380,23 +513,42 @@ begin
         pool[p].count_valid := true;
       endif;
       cover "count read dropped for a captured count" pool[p].count_captured;
-      cover "hyperedge complete before tracking began"
+      cover "hyperedge complete before its handover"
         count_return[p].count = degree[pool[p].row] & count_return[p].count > 0;
     endif;
-    if pool[p].state = REGISTER_TRACKING & write.busy & write.row = pool[p].row then
-      pool[p].data[write.beat].row := write.row;
-      pool[p].data[write.beat].count := write.ordinal;
-      pool[p].valid[write.beat] := true;
-      pool[p].captured[write.beat] := true;
-      if write.beat = BEATS - 1 then
+
+    if pool[p].active & write.busy & write.row = pool[p].row then
+      k := write.beat;
+      if MATCH_AHEAD then
+        write_locked := held_before[p][k] & !retargeted[p];
+      else
+        write_locked := pool[p].beats[k].held;
+      endif;
+      write_locked := write_locked | retargeted[p];
+
+      if write_locked then
+        cover "write of a locked beat" true;
+        if DIRTY_BIT then
+          pool[p].beats[k].dirty := true;
+        endif;
+      elsif CAPTURE_FROM_UNLOCK | pool[p].beats[k].valid | pool[p].beats[k].requested then
+        pool[p].beats[k].data.row := write.row;
+        pool[p].beats[k].data.count := write.ordinal;
+        pool[p].beats[k].valid := true;
+        pool[p].beats[k].captured := true;
+      endif;
+
+      if k = BEATS - 1 & (COUNT_LOCKED_WRITES | !write_locked | retargeted[p]) then
         pool[p].count := write.ordinal;
         pool[p].count_valid := true;
         pool[p].count_captured := true;
       endif;
     endif;
-    if !retargeted[p] & pool[p].state != REGISTER_FREE then
+
+    if !retargeted[p] & pool[p].active then
       pool[p].read_return := tracking_read[p];
-      pool[p].count_return := count_read[p];
+      undefine pool[p].count_return;
+      pool[p].count_return.busy := false;
     endif;
   endfor;
 
@@ -430,13 +582,17 @@ begin
   endfor;
   for p: register_t do
     undefine pool[p];
-    pool[p].state := REGISTER_FREE;
+    pool[p].active := false;
   endfor;
   current := 0;
   issued := 0;
+  undefine issue_register;
+  issue_register.busy := false;
   undefine queue;
   queue_count := 0;
   vertex_beat := 0;
+  vertex_ra := idle_vertex_op();
+  vertex_rm := idle_vertex_op();
 end;
 
 -- degrees of the tile, one hyperedge at a time before the first edge
@@ -450,18 +606,23 @@ ruleset e: hyperedge_t; d: count_t do
 endruleset;
 
 -- a busy head either sends its next beat or is held for a tracking read
-ruleset lane_choice: lane_choice_t; track: track_choice_t; vertex_moves: boolean do
+-- a vertex lane sends the beats of an entry on consecutive edges but may wait before beat 0, which stands
+-- for readers of the same register in other lanes; other lanes also show as a full queue that stalls issue
+ruleset lane_choice: lane_choice_t; track: track_choice_t; vertex_moves: boolean; other_lane_full: boolean do
   rule "edge"
     !isundefined(degree[HYPEREDGES - 1])
     & (head.busy -> (lane_choice = NEXT_BEAT | (lane_choice = IDLE & track > 0)))
     & (!head.busy -> lane_choice != NEXT_BEAT)
     & (lane_choice < NEW_UPDATE | taken[lane_choice - NEW_UPDATE] < degree[lane_choice - NEW_UPDATE])
     & (track > 0 -> (needs_read(track - 1) & (lane_choice = IDLE | store_beat(lane_choice))))
+    & (vertex_moves -> queue_count > 0)
+    & (queue_count > 0 & vertex_beat > 0 & !(STALL_HOLDS_QUEUE & issue_waits()) -> vertex_moves)
+    & (other_lane_full -> issue_register.busy)
   ==>
   begin
-    edge(lane_choice, track, vertex_moves);
+    edge(lane_choice, track, vertex_moves, other_lane_full);
   end;
 endruleset;
 
 liveness "every hyperedge issued and read by the vertex lane"
-  all_done();
+  !CHECK_END | all_done();
