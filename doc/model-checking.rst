@@ -93,7 +93,9 @@ of all hyperedges arrive in any order.
   at the edge at which the beat leaves RM. The lane may wait before beat 0 of an
   entry. This wait stands for readers of the same register in other lanes,
   which also read beats 0 to 3 on consecutive edges, so the locks of all lanes
-  together fall in the same pattern as those of one lane that starts later.
+  together fall in the same pattern as those of one lane that starts later. A
+  pushed entry reaches RA one edge after the push at the earliest, except in
+  the runs with the queue bypass.
 * A register is handed over to its next hyperedge at the edge at which the
   last incidence of its list leaves the issue register, or at the release of
   a list without incidences. At that edge it looks up the row's written bit and
@@ -168,41 +170,54 @@ Results
      - 3 hyperedges of degree 0 to 2, 2 registers, queue of 4
      - no error found
      - 340,983
-     - 63 s
+     - 61 s
    * - ``capture_from_bank_read``
      - a beat that waits for its read captures from the read
      - no error found
      - 431,476
-     - 80 s
+     - 86 s
    * - ``capture_one_register``
      - 1 register per bank, handed over twice
      - no error found
      - 303,535
-     - 25 s
+     - 27 s
    * - ``capture_lock_through_ra``
      - the lock ends when the beat leaves RA
      - no error found
      - 365,157
-     - 61 s
+     - 66 s
    * - ``capture_match_ahead``
      - writes matched against the locks of the edge before
      - no error found
      - 342,015
-     - 59 s
+     - 60 s
    * - ``capture_unlock_blind``
      - the unlock does not see a write at its own edge
      - no error found
      - 340,983
-     - 64 s
+     - 57 s
+   * - ``capture_handover_at_issue_locked``
+     - handover as the last incidence enters the issue register, which locks
+       all four beats, queue bypass, lock through RA
+     - no error found
+     - 265,225
+     - 48 s
+   * - ``capture_early_read_refused``
+     - as above, with tracking reads of locked beats whose data is dropped
+       after a write kept out at the read's sampling edge, and a release that
+       counts a read landing at its own edge
+     - no error found
+     - 788,580
+     - 164 s
    * - ``capture_degree_3``
      - degrees 0 to 3, without the deadlock check
      - no error found
      - 3,870,209
-     - 147 s
+     - 149 s
 
 Times are for the verifier alone, on two threads. Generating and compiling each
 verifier takes about 4 s more, and the whole target, with the counterexamples
-below, about 16 minutes. The deadlock check takes most of each capture run.
+below, about 21 minutes. The deadlock check takes most of each capture run.
 
 Counterexamples
 ---------------
@@ -313,6 +328,18 @@ checks the results at ``m_vout_`` and the flags after each tile.
        0 unlocks, and is taken.
      - Size 9, v0 = {0} at -3, v4 = {8} at 5, lists 0 = [v0], 4 empty, 8 =
        [v4]. Sweep v4 over edges 1 to 9.
+   * - ``capture_handover_at_issue_locked_early_read``, as
+       ``capture_handover_at_issue_locked``, with reads as in
+       ``capture_early_read``
+     - Hyperedge 2's update reads beat 0 at edge 7. Register 0 is handed over
+       at edge 10, as hyperedge 0's incidence enters the issue register, with
+       the written bit set. The incidence is queued at edge 11 and passes to RA.
+       Hyperedge 2 writes beats 0 to 3 at edges 12 to 15 while they are locked,
+       and the tracking read of each beat is sampled at the edge of its write.
+       Each read returns at the edge at which its beat unlocks, 13 to 16, and
+       its undefined data is taken.
+     - Size 9, v0 = {0} at -3, v4 = {8} at 3, lists 0 = [v0], 4 empty, 8 =
+       [v4]. Sweep v4 over edges -1 to 7.
    * - ``capture_match_ahead_unlock_blind``, the write match uses the lock of
        the edge before, and the unlock ignores a write at its own edge
      - As in ``capture_no_dirty_bit``, but the vertex lane waits one edge, so
@@ -367,7 +394,9 @@ Findings for the specification
   its list is written into a vertex queue. The incidence in the issue register
   holds no lock, so a handover at the edge at which it enters the issue
   register lets beats pass for one cycle. Either the handover waits for the
-  queue write, or the issue register reports its own lock as a lane does.
+  queue write, or the issue register locks all four beats of its register as
+  a lane's queue entry does. Both pass, the second with the queue bypass and a
+  lock that ends as the beat leaves RA.
 * A beat must stay locked until the edge at which the operand register samples
   it, which is the edge at which it leaves RM. A lock held through RM, as
   planned, holds one edge longer than needed and passes. A lock that ends when
@@ -392,7 +421,13 @@ Findings for the specification
   the edge lane's reads of a written row start beat by beat at the unlocks and
   not all at the handover. Read data of a read sampled while its beat was
   locked must be dropped even if the beat has unlocked when the data returns,
-  because a write at the sampling edge was marked dirty and not captured.
+  because a write of the beat at or after the sampling edge was marked dirty
+  and not captured. A read may be made while its beat is locked, to land just
+  after the unlock, if a write of the locked beat at or after its sampling
+  edge refuses its data and the beat is read again. A list may then also be
+  released while the read of its last beat is landing at the edge of the
+  release. Both pass together with the handover as the last incidence enters
+  the issue register.
 * Capture of a beat that waits for its bank read may start at its unlock or at
   the edge of its read. Both pass.
 * Beats pass to the new row in order 0 to 3, and no beat is locked again
@@ -419,7 +454,14 @@ differ from the update count, the registered form of the release test, the
 broadcast register, the zero flags as separate bits (a +0.0 beat is a word of
 count 0) and FP32 values. The capture match and the unlock act on the same
 edge, and the one-cycle-ahead match of the RTL is modelled only through
-``MATCH_AHEAD``. At degree 3 the model runs past five minutes with the
+``MATCH_AHEAD``. A lock acts at the edge after the lane state that sets it. A
+lock that is registered on its way and predicted a cycle or two ahead to make
+up for that is correct only if it ends at the same edge, which the model does
+not check. The queue bypass is modelled only in the
+``capture_handover_at_issue_locked`` and ``capture_early_read_refused`` runs.
+Read data lands one edge after the read is sampled, where the RTL takes two, so
+the refusal of read data after a kept-out write is checked for the sampling
+edge only. At degree 3 the model runs past five minutes with the
 deadlock check, so ``capture_degree_3`` checks data and order only. It checks
 that the tile can always end, not that it ends under every order of traffic, so
 the model does not show that tracking reads get a read slot under a continuous

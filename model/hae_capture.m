@@ -20,6 +20,12 @@ const
   -- data is then dropped only if it returns while the beat is still locked)
   READ_AFTER_UNLOCK: true;
 
+  -- read data is also dropped when a write of its beat was kept out by the lock at the read's sampling edge
+  EARLY_READ_REFUSAL: false;
+
+  -- a list may be released while the read of its last missing beat returns at that edge
+  RELEASE_IN_FLIGHT: false;
+
   -- read data is dropped for a beat already captured from a write
   CAPTURED_BIT: true;
 
@@ -37,6 +43,12 @@ const
 
   -- the register is handed over when the last incidence leaves the issue register (false: when it enters it)
   HANDOVER_AFTER_ISSUE_REGISTER: true;
+
+  -- an incidence in the issue register locks all four beats of its register
+  ISSUE_REGISTER_LOCK: false;
+
+  -- an empty vertex queue passes a pushed entry to RA at the edge of the push
+  QUEUE_BYPASS: false;
 
   -- a write of a locked beat marks it dirty
   DIRTY_BIT: true;
@@ -101,6 +113,7 @@ type
   read_return_t: record
     busy: boolean;
     beat: beat_t;
+    refused: boolean;
     data: word_t;
   end;
 
@@ -239,7 +252,11 @@ begin
   p := register_of(current);
   return pool[p].active & pool[p].row = current
          & pool[p].count_valid & pool[p].count >= degree[current]
-         & (!BEAT_VALID | forall k: beat_t do pool[p].beats[k].valid endforall);
+         & (!BEAT_VALID | forall k: beat_t do
+              pool[p].beats[k].valid
+              | (RELEASE_IN_FLIGHT & pool[p].read_return.busy & pool[p].read_return.beat = k
+                 & !pool[p].beats[k].held & !pool[p].read_return.refused)
+            endforall);
 end;
 
 -- the register's list has been released, so new references to it may follow
@@ -276,6 +293,11 @@ begin
       endfor;
     endif;
   endfor;
+  if ISSUE_REGISTER_LOCK & issue_register.busy then
+    for k: beat_t do
+      locks[register_of(issue_register.row)][k] := true;
+    endfor;
+  endif;
   if LOCK_STAGES >= 1 & vertex_ra.busy then
     locks[register_of(vertex_ra.row)][vertex_ra.beat] := true;
   endif;
@@ -327,6 +349,8 @@ var t: register_t;
 var hold_queue: boolean;
 var pushed: boolean;
 var read_beat: beat_t;
+var queue_was_empty: boolean;
+var landed: word_t;
 begin
   write := in_flight[READ_TO_WRITE - 1];
 
@@ -337,6 +361,7 @@ begin
     undefine read_beat;
   endif;
   hold_queue := STALL_HOLDS_QUEUE & issue_waits();
+  queue_was_empty := queue_count = 0;
   locks := vertex_locks();
   for p: register_t do
     read_return[p] := pool[p].read_return;
@@ -393,6 +418,12 @@ begin
     pushed := true;
     undefine issue_register;
     issue_register.busy := false;
+    if QUEUE_BYPASS & queue_was_empty then
+      vertex_ra.busy := true;
+      vertex_ra.row := queue[0];
+      vertex_ra.beat := 0;
+      vertex_beat := 1;
+    endif;
   endif;
 
   -- stage-2 issue, one incidence per edge from a released list
@@ -400,8 +431,14 @@ begin
     if issued = 0 then
       t := register_of(current);
       for j: beat_t do
-        assert pool[t].beats[j].valid & is_final(pool[t].beats[j].data, current)
-          "released row differs from the final row";
+        if pool[t].beats[j].valid then
+          landed := pool[t].beats[j].data;
+        elsif RELEASE_IN_FLIGHT & pool[t].read_return.busy & pool[t].read_return.beat = j then
+          landed := pool[t].read_return.data;
+        else
+          undefine landed;
+        endif;
+        assert is_final(landed, current) "released row differs from the final row";
         assert degree[current] = 0 | is_final(bank[current][j], current) "released row differs from the bank";
       endfor;
     endif;
@@ -486,6 +523,7 @@ begin
       pool[t].beats[k].requested := true;
       tracking_read[t].busy := true;
       tracking_read[t].beat := k;
+      tracking_read[t].refused := false;
       if write.busy & write.row = pool[t].row & write.beat = k then
         cover "tracking read and write of one beat at one edge" true;
         undefine tracking_read[t].data;
@@ -499,7 +537,7 @@ begin
   for p: register_t do
     if !retargeted[p] & read_return[p].busy then
       k := read_return[p].beat;
-      if pool[p].beats[k].held then
+      if pool[p].beats[k].held | (EARLY_READ_REFUSAL & read_return[p].refused) then
         pool[p].beats[k].requested := false;
       elsif !(CAPTURED_BIT & pool[p].beats[k].captured) then
         pool[p].beats[k].data := read_return[p].data;
@@ -528,6 +566,9 @@ begin
 
       if write_locked then
         cover "write of a locked beat" true;
+        if tracking_read[p].busy & tracking_read[p].beat = k then
+          tracking_read[p].refused := true;
+        endif;
         if DIRTY_BIT then
           pool[p].beats[k].dirty := true;
         endif;
