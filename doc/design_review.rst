@@ -121,8 +121,9 @@ models are described in the model-checking notes.
        point to it, so a vertex takes the next hyperedge's row. Holding the
        register with ``s2_stall`` would deadlock.
      - high
-     - A row register is reused only after every queued incidence that points
-       to it has read its last beat. ``s2_stall`` blocks new issue only.
+     - A row register's beat is reused only after every queued incidence
+       that points to it has read that beat (beat by beat since the
+       throughput change). ``s2_stall`` blocks new issue only.
      - Capture model; ``capture`` (low-degree hyperedges back to back).
    * - S2
      - The end-of-tile release fires while ids of the last vertex are still on
@@ -166,7 +167,9 @@ stands.
    * - S1
      - Built in: two row registers per bank, each reused only after its last
        queued incidence has read beat 3. The capture model finds the fault
-       without the guard, and ``capture`` passes.
+       without the guard, and ``capture`` passes. The throughput change hands
+       a register over beat by beat under the same guard for each beat (C1 to
+       C4 below).
    * - S2
      - Built in: the fallback release waits for all ``N`` packets, their
        dispatch and empty stage-1 queues and pipelines. ``errors`` with ids 30
@@ -185,3 +188,88 @@ stands.
        holds while the core alone is in reset, so that write arms its tile
        when the core runs again. ``core_reset`` sweeps a size write across the
        edges of the reset.
+
+Review of the throughput change
+-------------------------------
+
+After the RTL freeze, stage 1 ran at 0.815 incidences per cycle with one id per
+vertex, and stage 2 at 0.43 to 0.82 on evenly spread lists of one and two ids.
+The change that followed grew the stage-1 row pool, let a list header carry
+the list's first ids, and handed each stage-2 row register to its next row beat
+by beat. The changed plan was read against the requirements by one reviewer
+who had no part in it and was given only the requirements and the plan.
+Findings C1 to C9 are that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A list of one id whose vertex lane is idle, followed by a list whose
+       row was never written. The lock, registered a cycle ahead, misses the
+       incidence still in the issue register, so the register's beats are
+       zero-filled before the incidence reads them.
+     - high
+     - The issue register locks every beat of its row, and the lane locks
+       and read holds cover an incidence entering the issue register.
+     - COVER_C1
+   * - C2
+     - Lists of one id reuse a register every 8 cycles, and its turnaround is
+       longer. A third register per bank costs about 10,000 cells.
+     - high
+     - None within the cell budget. Early bank reads raised the figure from
+       0.718 to 0.864 after stage 1. The miss is pending with its figure.
+     - ``spread`` (pending)
+   * - C3
+     - A stage-1 write lands on a never-written row's beat at the edge at
+       which the beat unlocks, and the zero fill overwrites it.
+     - medium
+     - The zero fill skips a beat with a write at the same edge, and that
+       write clears the zero flag.
+     - COVER_C3
+   * - C4
+     - Tracking reads of locked beats return while the beats are still
+       locked, are refused, and are never asked for again, so the list hangs.
+     - medium
+     - A read is requested only for a beat that the read hold has freed, and a
+       refused read is asked for again.
+     - COVER_C4
+   * - C5
+     - A list that issues no incidence (an empty list, or one whose ids are
+       all out of range) never hands its register over, and the stream hangs.
+     - medium
+     - The hand-over follows the parser's end of the list, not an incidence.
+     - COVER_C5
+   * - C6
+     - With one-beat lists, "the beat after the first id beat" is the next
+       list's header, taken before the release, so a hand-off measured at the
+       ports from that text is wrong.
+     - medium
+     - The interface counts to the second beat after the hyperedge's header.
+     - COVER_C6
+   * - C7
+     - The cells of the change were never added up, and the margin to the
+       budget is smaller than the spread between synthesis runs.
+     - medium
+     - Each step was synthesized. The design has 114,764 cells, about 4% over
+       the planned 110,000, which the README states.
+     - Synthesis of each step (microarchitecture notes)
+   * - C8
+     - A header without ids and without ``tlast`` costs an unpack cycle if
+       every header goes to the unpack register, and a sender that drives
+       ``tkeep`` all ones on headers now sends six ids.
+     - low
+     - A header goes to the unpack register only when ``tkeep[7:2]`` is not
+       zero. The integration notes state the ``tkeep`` rule for the sender.
+     - COVER_C8
+   * - C9
+     - The release rule as worded lets a list go with locked beats.
+     - low
+     - The rule reads: every beat present, and the count reaching the degree
+       or stage 1 finished.
+     - ``capture``, ``spread``
