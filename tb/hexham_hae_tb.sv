@@ -283,6 +283,7 @@ module hexham_hae_tb;
     int lists [CAPACITY][$];
     int header [CAPACITY];
     int header_ids [CAPACITY];
+    int header_keep_low [CAPACITY];
     int degree_adjust [CAPACITY];
     int packet_style;
     int list_style;
@@ -294,6 +295,7 @@ module hexham_hae_tb;
         row_last[i] = (i == size - 1);
         header[i] = i;
         header_ids[i] = -1;
+        header_keep_low[i] = -1;
         degree_adjust[i] = 0;
       end
       packet_style = 0;
@@ -672,9 +674,10 @@ module hexham_hae_tb;
 
     // The header takes the list's first ids under tkeep[7:2]: none, all it can
     // hold, or a random number in between, unless the spec fixes the count.
-    // Its tkeep[1:0] and unkept bytes are random, because the design must
-    // ignore them.
-    function void encode_list(tile_run t, int hyperedge_id, int degree, int ids[$], int header_ids, int style);
+    // Its tkeep[1:0], unless the spec fixes it, and its unkept bytes are
+    // random, because the design must ignore them.
+    function void encode_list(tile_run t, int hyperedge_id, int degree, int ids[$], int header_ids, int keep_low,
+                              int style);
       id_beat_t head;
       id_beat_t tail;
       int most;
@@ -705,6 +708,8 @@ module hexham_hae_tb;
       head.data[7:0] = 8'(hyperedge_id);
       head.data[15:8] = 8'(degree);
       head.keep = {6'b000000, 2'(next_random(RANDOM_GEN))};
+      if (keep_low >= 0)
+        head.keep[1:0] = 2'(keep_low);
       foreach (chosen[k]) begin
         head.data[8*chosen[k] +: 8] = 8'(ids[k]);
         head.keep[chosen[k]] = 1'b1;
@@ -753,7 +758,8 @@ module hexham_hae_tb;
           degree = 0;
         if (degree > 255)
           degree = 255;
-        encode_list(t, spec.header[e], degree, spec.lists[e], spec.header_ids[e], spec.list_style);
+        encode_list(t, spec.header[e], degree, spec.lists[e], spec.header_ids[e], spec.header_keep_low[e],
+                    spec.list_style);
       end
       t.finish();
       return t;
@@ -1897,7 +1903,7 @@ module hexham_hae_tb;
     // v mod 8, after ids of later hyperedges that take the other three banks in
     // turn, so that no lane queue fills and dispatch never stalls. The packets
     // are 40 cycles apart, so the intake and the issue are otherwise idle.
-    function tile_run gen_handoff(int size, string name);
+    function tile_run gen_handoff(int size, bit one_beat, string name);
       tile_spec spec;
       tile_run t;
       int filler;
@@ -1911,6 +1917,12 @@ module hexham_hae_tb;
         spec.packets[v].push_back(v);
       end
       transpose(spec, 0);
+      if (one_beat)
+        for (int e = 0; e < size - 1; e++) begin
+          while (spec.lists[e].size() > 6)
+            void'(spec.lists[e].pop_back());
+          spec.header_ids[e] = 6;
+        end
 
       // the last list needs a second beat after its header to be measured
       for (int k = 0; k < 9; k++)
@@ -1929,8 +1941,10 @@ module hexham_hae_tb;
       int measured;
       string line;
       int early;
-      tiles.push_back(gen_handoff(32, "handoff-a"));
-      tiles.push_back(gen_handoff(24, "handoff-b"));
+      int single;
+      tiles.push_back(gen_handoff(32, 0, "handoff-a"));
+      tiles.push_back(gen_handoff(24, 0, "handoff-b"));
+      tiles.push_back(gen_handoff(24, 1, "handoff-one-beat"));
       foreach (tiles[i])
         run_one(tiles[i], "handoff");
       worst = -1000;
@@ -1952,6 +1966,13 @@ module hexham_hae_tb;
             early = e;
         end
         $display("%s hand-off by hyperedge:%s", tiles[i].name, line);
+        single = 0;
+        for (int e = 0; e < tiles[i].size; e++)
+          single += (tiles[i].list_first_beat[e] == tiles[i].list_last_beat[e]);
+        $display("%s: %0d of %0d lists are a single beat", tiles[i].name, single, tiles[i].size);
+        if (tiles[i].name == "handoff-one-beat" && single != tiles[i].size - 1)
+          fail($sformatf("bench: %s has %0d single-beat lists, expected %0d", tiles[i].name, single,
+                         tiles[i].size - 1));
         if (early >= 0)
           fail($sformatf("%s: hand-off of %0d cycles for hyperedge %0d: s_hlist_ took the second beat after its header before the hyperedge was complete",
                          tiles[i].name, tiles[i].handoff(early), early));
@@ -2275,10 +2296,126 @@ module hexham_hae_tb;
       return t;
     endfunction
 
+    // Hyperedge slot lists one vertex, whose lane is idle, and hyperedge
+    // slot + 8 is never written. The register is handed to slot + 8 while
+    // that lane still loads the beats of slot, and the zero fill of the new
+    // row must wait for every one of them.
+    function tile_run gen_idle_handover(int slot, string name);
+      tile_spec spec;
+      tile_run t;
+      int size;
+      size = 24;
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++)
+        if (v != slot + 8)
+          spec.packets[v].push_back(v);
+      for (int k = 0; k < 2; k++)
+        spec.packets[urand(size)].push_back(slot);
+      spec.lists[slot].push_back(urand(size));
+      spec.lists[slot + 8].push_back(urand(size));
+      for (int e = slot + 9; e < size; e++)
+        spec.lists[e].push_back(urand(size));
+      t = build_tile(spec, name);
+      t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 64);
+      return t;
+    endfunction
+
+    // Packets 0 to 15 complete hyperedges 0 to slot + 7, together with the
+    // early updates, packet 16 holds the last update of slot + 8 and the
+    // rest follow. Every packet is one beat, so beat 16 is packet 16. The
+    // list of slot holds one vertex of the given lane, queued behind busy
+    // incidences of the list before, and the lists up to slot + 8 are empty.
+    function tile_spec gen_handover_base(int size, int slot, int early, int lane, int busy);
+      tile_spec spec;
+      spec = new_spec(size);
+      for (int h = 0; h < slot + 8; h++)
+        spec.packets[h % 16].push_back(h);
+      for (int k = 0; k < early; k++)
+        spec.packets[urand(16)].push_back(slot + 8);
+      spec.packets[16].push_back(slot + 8);
+      for (int h = slot + 9; h < size; h++)
+        spec.packets[17 + (h - slot - 9) % (size - 17)].push_back(h);
+
+      for (int e = 0; e < slot - 1; e++)
+        spec.lists[e].push_back(4 * urand(size / 4) + (lane + 1 + urand(3)) % 4);
+      for (int k = 0; k < busy; k++)
+        spec.lists[slot - 1].push_back(4 * urand(size / 4) + lane);
+      spec.lists[slot].push_back(4 * urand(size / 4) + lane);
+      for (int k = 0; k < 2; k++)
+        spec.lists[slot + 8].push_back(urand(size));
+      for (int e = slot + 9; e < size; e++)
+        spec.lists[e].push_back(urand(size));
+      return spec;
+    endfunction
+
+    // Packet 16 is offered so that it is taken offset cycles after the
+    // header of hyperedge slot, or that header -offset cycles after packet 16,
+    // when both ports are ready.
+    function tile_run timed_handover(tile_spec spec, int slot, int offset, string name);
+      tile_run t;
+      t = build_tile(spec, name);
+      if (t.beats(VINC) != spec.size)
+        fail($sformatf("bench: %s has packets of more than one beat", name));
+      t.set_dep(HLIST, 0, VINC, 15, 16);
+      if (offset > 0) begin
+        t.set_dep(VINC, 16, HLIST, t.list_first_beat[slot], offset - 1);
+      end else begin
+        t.set_dep(VINC, 16, HLIST, t.list_first_beat[slot] - 1, 0);
+        if (offset < 0)
+          t.set_dep(HLIST, t.list_first_beat[slot], VINC, 16, -offset - 1);
+      end
+      return t;
+    endfunction
+
+    function string handover_offsets(tile_run tiles [$], int slots [$]);
+      string line;
+      line = "";
+      foreach (tiles[i])
+        line = {line, $sformatf(" %0d", tiles[i].vinc_edge[16] - tiles[i].hlist_edge[tiles[i].list_first_beat[slots[i]]])};
+      return line;
+    endfunction
+
+    // Lists of three ids, each a header with tkeep 8'h03 and no tlast and
+    // then one beat of ids, from one vertex sequence in which every four
+    // consecutive ids take the four banks, all hyperedges complete first.
+    function tile_run gen_three_id_lists(int size, string name);
+      tile_spec spec;
+      tile_run t;
+      int order[$];
+      int group[$];
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++)
+        spec.packets[v].push_back(v);
+      while (order.size() < 3 * size) begin
+        group.delete();
+        for (int b = 0; b < 4; b++)
+          group.push_back(4 * urand(size / 4) + b);
+        group = shuffled(group);
+        foreach (group[i])
+          order.push_back(group[i]);
+      end
+      for (int e = 0; e < size; e++) begin
+        for (int k = 0; k < 3; k++)
+          spec.lists[e].push_back(order[3 * e + k]);
+        spec.header_ids[e] = 0;
+        spec.header_keep_low[e] = 3;
+      end
+      t = build_tile(spec, name);
+      foreach (t.model.hlist[b])
+        if (t.hlist_header[b] && (t.model.hlist[b].keep != 8'h03 || t.model.hlist[b].last))
+          fail($sformatf("bench: %s beat %0d is not a header with tkeep 8'h03 and no tlast", name, b));
+      t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 32);
+      return t;
+    endfunction
+
     task test_capture();
       tile_run tiles [$];
       tile_run busy [$];
       tile_run low;
+      tile_run swept [$];
+      int swept_slot [$];
+      tile_run three;
+      int slot;
       int target;
       int waited;
       int header_ids;
@@ -2300,9 +2437,28 @@ module hexham_hae_tb;
       end
       low = gen_low_degree(128, 0, "low-degree-even");
       tiles.push_back(low);
+      for (int s = 0; s < 8; s++)
+        tiles.push_back(gen_idle_handover(s, $sformatf("idle-handover-slot-%0d", s)));
+      for (int busy = 1; busy <= 3; busy++)
+        for (int offset = -8; offset <= 8; offset++) begin
+          slot = 8 + (offset + 8) % 8;
+          swept.push_back(timed_handover(gen_handover_base(24, slot, 0, urand(4), busy), slot, offset,
+                                         $sformatf("handover-write-%0d-%0d", busy, offset)));
+          swept_slot.push_back(slot);
+          tiles.push_back(swept[swept.size() - 1]);
+        end
+      three = gen_three_id_lists(128, "three-id-lists");
+      tiles.push_back(three);
+
       run_tiles(tiles, "capture");
       check_flags("capture");
       figure("lowdegree_stage2_incidences_per_cycle", low.stage2_rate());
+      if (low.stage2_rate() < 0.95)
+        fail($sformatf("evenly spread trace %s, stage 2: %0.3f incidences per cycle, below 0.95", low.name,
+                       low.stage2_rate()));
+      figure("three_id_lists_stage2_incidences_per_cycle", three.stage2_rate());
+
+      $display("hand-over write, packet 16 taken after the header by offset:%s", handover_offsets(swept, swept_slot));
 
       // each promotion tile must release hyperedge 0 one cycle later than the
       // one before, relative to the hub's update stream
@@ -2342,6 +2498,45 @@ module hexham_hae_tb;
       return spec;
     endfunction
 
+    // Three lists that issue nothing, each followed by the list of the
+    // hyperedge eight rows on, whose register must still be handed over:
+    // an empty list of degree 0 at empty, a header whose only ids are at or
+    // above the size at beyond, and six ids in the header with a last beat
+    // that holds only id 255 at tail.
+    function tile_run gen_quiet_lists(int empty, int beyond, int tail, bit after, string name);
+      tile_spec spec;
+      tile_run t;
+      int size;
+      int extra;
+      size = 32;
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++) begin
+        if (v == empty)
+          continue;
+        spec.packets[v].push_back(v);
+        do
+          extra = urand(size);
+        while (extra == empty);
+        spec.packets[v].push_back(extra);
+      end
+      transpose(spec, 0);
+      spec.lists[empty].delete();
+      spec.lists[beyond] = '{size + urand(256 - size), 255};
+      spec.header_ids[beyond] = 6;
+      spec.lists[tail].delete();
+      for (int k = 0; k < 6; k++)
+        spec.lists[tail].push_back(urand(size));
+      spec.lists[tail].push_back(255);
+      spec.header_ids[tail] = 6;
+      for (int e = 8; e < size; e++)
+        if (spec.lists[e].size() == 0)
+          spec.lists[e].push_back(urand(size));
+      t = build_tile(spec, name);
+      if (after)
+        t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 64);
+      return t;
+    endfunction
+
     task test_errors();
       tile_spec spec;
       tile_run t;
@@ -2357,6 +2552,15 @@ module hexham_hae_tb;
       transpose(spec, 0);
       spec.degree_adjust[5] = -1;
       run_one(build_tile(spec, "degree-low"), "degree too low");
+
+      // the last update of hyperedge 5 comes after its list is released
+      spec = gen_error_base(32);
+      spec.packets[31] = '{31, 5};
+      transpose(spec, 0);
+      spec.degree_adjust[5] = -1;
+      t = build_tile(spec, "degree-low-late");
+      t.set_dep(VINC, t.beats(VINC) - 1, HLIST, t.list_last_beat[5], 20);
+      run_one(t, "update after the release");
 
       spec = gen_error_base(128);
       spec.packets[3].push_back(130);
@@ -2400,6 +2604,10 @@ module hexham_hae_tb;
       t.set_dep(VINC, 60, VROW, 60, 30);
       t.set_gap(VINC, 60, 60);
       run_one(t, "ids 30 cycles after their rows");
+
+      run_one(gen_quiet_lists(0, 1, 2, 0, "quiet-lists-overlap"), "lists that issue nothing, stages overlapping");
+      run_one(gen_quiet_lists(7, 3, 5, 1, "quiet-lists-after"), "lists that issue nothing, after stage 1");
+      run_one(gen_quiet_lists(6, 4, 3, 0, "quiet-lists-banks"), "lists that issue nothing, other registers");
 
       run_one(build_tile(gen_random(48), "after-errors"), "tile after the errors");
     endtask
@@ -2802,6 +3010,9 @@ module hexham_hae_tb;
     task test_stalls();
       tile_run tiles [$];
       tile_run t;
+      tile_run swept [$];
+      int swept_slot [$];
+      int slot;
       logic [31:0] value;
       bit polling;
       idle_percent = '{30, 30, 30};
@@ -2843,6 +3054,19 @@ module hexham_hae_tb;
       lite_skew = 0;
       run_tiles(size_tiles(), "smallest and largest tiles, ready held high");
       check_flags("smallest and largest tiles");
+
+      // Four incidences of the list before fill the lane of hyperedge slot's
+      // only vertex, while the last of two updates of slot + 8 arrives and
+      // its list waits on beats that are still locked.
+      for (int offset = -4; offset <= 12; offset += 2) begin
+        slot = 8 + (offset + 4) / 2;
+        swept.push_back(timed_handover(gen_handover_base(32, slot, 1, urand(4), 4), slot, offset,
+                                       $sformatf("full-lane-%0d", offset)));
+        swept_slot.push_back(slot);
+      end
+      run_tiles(swept, "full vertex lane at the hand-over");
+      check_flags("full vertex lane at the hand-over");
+      $display("full lane, packet 16 taken after the header by offset:%s", handover_offsets(swept, swept_slot));
     endtask
 
     // floating-point special values
