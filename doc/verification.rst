@@ -85,7 +85,8 @@ In every run a list header carries none of the list's ids, as many as it can
 hold (up to six), or a random number in between, chosen anew for each list
 unless a run fixes it. Lists of up to six ids are therefore often a single
 beat, and longer lists often start with a header that holds no ids. The header's
-``tkeep[1:0]`` and its unkept bytes are random. In the random tiles the header's
+``tkeep[1:0]`` and its unkept bytes are random, except in the three-id tile
+of ``capture``, whose headers all carry ``tkeep`` 8'h03. In the random tiles the header's
 ids stand in random bytes, and now and then a full header is followed by an
 empty beat with ``tlast`` instead of carrying ``tlast`` itself.
 
@@ -165,15 +166,19 @@ where noted.
      - pass, at 1.022 and 1.013 incidences per cycle, 1.022 and 1.003 or
        better on both overlapping traces, and 1.009 on the short lists
    * - ``handoff``
-     - Two tiles (32 and 24) in which each packet completes one hyperedge with
-       its id in byte ``v mod 8`` and packets come 40 cycles apart, so the
-       intake and the issue are otherwise idle. The lists are offered in
-       advance, and the last one starts with a header without ids so that a
-       second beat follows its header. Every hyperedge of all four lanes is
-       measured. Fails above 13, and below 1, where ``s_hlist_`` took the
-       second beat after a header before that hyperedge was complete.
-     - hand-off target
-     - pass, 11 cycles on every hyperedge
+     - Three tiles (32, 24 and 24) in which each packet completes one
+       hyperedge with its id in byte ``v mod 8`` and packets come 40 cycles
+       apart, so the intake and the issue are otherwise idle. The lists are
+       offered in advance, and the last one starts with a header without ids
+       so that a second beat follows its header. In the third tile every list
+       but the last is cut to six ids and sent as a single beat, so the
+       measured beat is a later list's header or second beat. Every hyperedge
+       of all four lanes is measured. Fails above 13, and below 1, where
+       ``s_hlist_`` took the second beat after a header before that hyperedge
+       was complete.
+     - hand-off target, C6
+     - pass, 11 cycles on every hyperedge, single-beat lists included (9 of
+       32, 9 of 24 and 23 of 24 lists are a single beat)
    * - ``hub``
      - A hub hyperedge in every packet and vertex 0 in every list, one id of
        each other bank beside it, with 0, 1 and 2 idle cycles between hub
@@ -203,16 +208,34 @@ where noted.
        complete before register ``s`` is free to take it and four hubs keep
        its bank busy. Its list must be released within 64 cycles of the
        previous list's last beat, after which its header is offered at once.
-     - R3, R5, R6, S1, S3
-     - pass, the busy-bank lists released 17 cycles after the list before
+       Lists of two ids, evenly spread, on complete hyperedges, which fail
+       below 0.95. Eight tiles, one for each row register ``s``, in which,
+       after stage 1, the list of ``s`` holds one vertex whose lane is idle
+       and ``s+8`` was never written, so the register moves on while the lane
+       loads the old row. 51 tiles with the stages overlapping, in which the
+       list of ``e`` holds one vertex queued behind one to three incidences of
+       the list before, and the only update of ``e+8`` is offered on
+       ``s_vinc_`` so that it is taken from 8 cycles before to 8 cycles after
+       ``e``'s header, in steps of one cycle. The run prints the offsets seen
+       at the ports. A tile of 128 lists of three ids, each a header with
+       ``tkeep`` 8'h03 and no ``tlast`` and one id beat, after stage 1.
+     - R3, R5, R6, S1, S3, C1, C3, C8
+     - pass, the busy-bank lists released 17 cycles after the list before,
+       lists of two ids at 1.000, lists of three ids at 1.008
    * - ``errors``
-     - Degree too high, degree too low, ids 130 and 255 on both streams (size
-       128), ids just beyond the size (size 32), a header id mismatch, a
-       ``tlast`` on a middle row and a last row without it, each followed by a
-       flag check. A legal tile whose last packet comes 60 cycles after the one
-       before and 30 cycles after its row while stage 2 waits for hyperedge
-       120, with no flag allowed. An ordinary tile after them.
-     - R8, S2
+     - Degree too high, degree too low with and without an update after the
+       release, ids 130 and 255 on both streams (size 128), ids just beyond
+       the size (size 32), a header id mismatch, a ``tlast`` on a middle row
+       and a last row without it, each followed by a flag check. A legal tile
+       whose last packet comes 60 cycles after the one before and 30 cycles
+       after its row while stage 2 waits for hyperedge 120, with no flag
+       allowed. Three tiles of lists that issue nothing, each followed eight
+       lists later by one that does: an empty list of degree 0, a single-beat
+       header whose only ids are at or above the size, and six ids in the
+       header followed by a beat that holds only id 255. One tile has its
+       lists after stage 1, and the three together use all eight row
+       registers. An ordinary tile after them.
+     - R8, S2, C5
      - pass
    * - ``arming``
      - A size of 100 written in the first register cycle after both resets
@@ -250,8 +273,12 @@ where noted.
        throughout. Then, with every ready held high, the smallest and largest
        tiles: size 1 with repeated ids, with an empty packet and with a sparse
        ``tkeep``, size 2, and size 128 random, evenly spread and with twelve
-       ids to a vertex.
-     - R4, sizes
+       ids to a vertex. Last, nine tiles with the stages overlapping in which
+       the list before ``e`` puts four incidences into the lane of ``e``'s
+       only vertex, so that lane's queue is full, while the last of two
+       updates of ``e+8`` is taken from 4 cycles before to 12 cycles after
+       ``e``'s header.
+     - R4, sizes, C4
      - pass
    * - ``fpspecial``
      - A directed tile with ties above odd and even last bits, subnormals
@@ -367,6 +394,10 @@ packet, and there it includes the queueing of the intake and the lanes.
    * - ``lowdegree_stage2_incidences_per_cycle``
      - ``capture``
      - degree 2, evenly spread lists
+     - 0.95 or more
+   * - ``three_id_lists_stage2_incidences_per_cycle``
+     - ``capture``
+     - lists of three ids after a header with ``tkeep`` 8'h03, after stage 1
      - none
    * - ``cycles``
      - every run
@@ -376,9 +407,9 @@ packet, and there it includes the queueing of the intake and the lanes.
 Run time
 --------
 
-On this machine the twelve runs take about 1.3 s together in Verilator, after a
-build of about 30 s, and about 6 s in the four-state simulator. No run takes
-more than 0.3 s or 20,000 cycles in Verilator.
+On this machine the twelve runs take about 1.4 s together in Verilator, after a
+build of about 30 s, and about 10 s in the four-state simulator, its builds
+included. No run takes more than 0.3 s or 20,000 cycles in Verilator.
 
 Seen to fail
 ------------
@@ -403,6 +434,112 @@ header, so the header's ids reach every run. The end-of-tile rule failed on
 copies of the RTL that took the beats of a tile's last packet, or of its last
 list, in consecutive cycles. The spread run's check of its own tiles failed on
 a generator that ignored the groups of four.
+
+The hand-over cases were each run against a copy of the RTL with the fault
+that they target put in by hand. Without the issue register among the lock
+sources, every idle-lane tile of ``capture`` gave wrong rows for the vertex of
+list ``s``, and so did ``handoff``, ``errors`` and ``stalls``. With the zero
+fill winning over a write at the same edge, one tile of the write sweep
+(two incidences ahead in the lane, packet taken 3 cycles after the header) sent
+a row of +0.0 elements, and no other run failed. With the register handed on
+only after an issued incidence, ``errors``, ``capture`` and ``stalls`` stopped
+at the watchdog. With ``s_hlist_`` holding after every header, the lists of two
+ids in ``capture`` fell to 0.882. The case of the full vertex lane was not run
+against a fault.
+
+Findings of the hand-over review
+--------------------------------
+
+The review of the beat-by-beat hand-over of the row registers gave findings C1
+to C9, which the design review lists. The bench covers them at the ports as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - Finding
+     - Case
+     - Run
+   * - C1
+     - one vertex with an idle lane in list ``s``, ``s+8`` never written, for
+       every row register, after stage 1
+     - ``capture`` (idle-handover tiles)
+   * - C2
+     - lists of one id, evenly spread, with the stages overlapping and after
+       stage 1
+     - ``spread``, which fails with the figures above
+   * - C3
+     - the only update of ``e+8`` swept over 17 cycles around ``e``'s header,
+       with one to three incidences ahead in the lane
+     - ``capture`` (hand-over write tiles)
+   * - C4
+     - a full vertex lane holding the incidence of ``e`` while the last
+       update of ``e+8`` arrives and its list waits
+     - ``stalls`` (full-lane tiles)
+   * - C5
+     - an empty list of degree 0, a header with only ids at or above the size,
+       and a last beat with only id 255, each eight lists before one that
+       issues
+     - ``errors`` (quiet-list tiles)
+   * - C6
+     - single-beat lists in the hand-off measurement
+     - ``handoff``
+   * - C7
+     - cell count
+     - not a bench matter
+   * - C8
+     - (a) lists of three ids as a header with ``tkeep`` 8'h03 and one id
+       beat. Part (b) concerns the integration notes, because a header with
+       ids under ``tkeep[7:2]`` is legal, and has no bench case.
+     - ``capture`` (three-id tile)
+   * - C9
+     - release once stage 1 is finished whatever the count (degree too high)
+       and release at the count
+     - ``errors``, every run
+
+Mutants and coverage
+--------------------
+
+The sign-off's mutant and coverage checks were run on a copy of the design
+description whose bench leaves out ``spread``. That run fails on its
+throughput figures with the RTL as it is, and the mutant check needs every
+run to pass without a mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All mutants
+     - Control mutants
+     - Lines
+     - Branches
+   * - before the hand-over cases
+     - 29 of 30
+     - 19 of 20
+     - 99.7 %
+     - 99.3 %
+   * - with them
+     - 29 of 30
+     - 20 of 20
+     - 100 %
+     - 99.5 %
+
+One mutant of the first run survived in the issue unit: the register that
+lets a header whose list can be released at once pass without holding
+``s_hlist_`` was never loaded, so every header held the port. No bound caught
+it, because the lists of two ids in ``capture``, which it slowed from 1.000 to
+0.882, had none. That trace now fails below 0.95. The survivor of both runs
+forces bit 1 of an adder's NaN test on a stored row to zero. A stored row is a widened BF16
+value, whose low 16 bits are zero, or a sum, whose NaN is 0x7FC00000, so no
+input can reach that bit with the exponent all ones, and the mutant cannot be
+seen at the ports.
+
+The first run left three lines of the release logic unreached, those that set
+DEGREE_ERR when a stage-1 update reaches a hyperedge after its release. The
+``errors`` run now has a tile in which the last update of a hyperedge whose
+degree is one too low is taken 20 cycles after its list. Two branches remain
+unreached, where a row's count of updates saturates at 255.
 
 Not checked
 -----------
