@@ -217,7 +217,8 @@ Findings C1 to C9 are that reading.
      - high
      - The issue register locks every beat of its row, and the lane locks
        and read holds cover an incidence entering the issue register.
-     - COVER_C1
+     - ``capture``: eight tiles, one for each row register, each list of one
+       id followed by a never-written row.
    * - C2
      - Lists of one id reuse a register every 8 cycles, and its turnaround is
        longer. A third register per bank costs about 10,000 cells.
@@ -231,27 +232,33 @@ Findings C1 to C9 are that reading.
      - medium
      - The zero fill skips a beat with a write at the same edge, and that
        write clears the zero flag.
-     - COVER_C3
+     - ``capture``: the only update of the next row swept from 8 cycles
+       before to 8 after the list's header (a fault that lets the zero fill
+       win is caught by one tile of the sweep).
    * - C4
      - Tracking reads of locked beats return while the beats are still
        locked, are refused, and are never asked for again, so the list hangs.
      - medium
      - A read is requested only for a beat that the read hold has freed, and a
        refused read is asked for again.
-     - COVER_C4
+     - ``stalls``: a full vertex queue while the next row's last update
+       arrives, under the watchdog.
    * - C5
      - A list that issues no incidence (an empty list, or one whose ids are
        all out of range) never hands its register over, and the stream hangs.
      - medium
      - The hand-over follows the parser's end of the list, not an incidence.
-     - COVER_C5
+     - ``errors``: an empty list, a list of out-of-range ids, and a list
+       ending in a beat of one out-of-range id, each followed by its
+       register's next list.
    * - C6
      - With one-beat lists, "the beat after the first id beat" is the next
        list's header, taken before the release, so a hand-off measured at the
        ports from that text is wrong.
      - medium
      - The interface counts to the second beat after the hyperedge's header.
-     - COVER_C6
+     - ``handoff``: a tile of one-beat lists, 11 cycles on every
+       hyperedge.
    * - C7
      - The cells of the change were never added up, and the margin to the
        budget is smaller than the spread between synthesis runs.
@@ -266,7 +273,8 @@ Findings C1 to C9 are that reading.
      - low
      - A header goes to the unpack register only when ``tkeep[7:2]`` is not
        zero. The integration notes state the ``tkeep`` rule for the sender.
-     - COVER_C8
+     - ``capture``: 128 lists of three ids as an empty header and one id
+       beat, 1.008 incidences per cycle; integration notes.
    * - C9
      - The release rule as worded lets a list go with locked beats.
      - low
