@@ -2408,6 +2408,133 @@ module hexham_hae_tb;
       return t;
     endfunction
 
+    // Tiles of the capture model's counterexamples. Model edge m of a packet
+    // stands for its one beat taken m + 3 cycles after the header of list 0,
+    // which is taken at the tile start, so a packet of edge -3 is taken with
+    // it. Every list is a single beat.
+    function tile_spec model_spec(int size);
+      tile_spec spec;
+      spec = new_spec(size);
+      for (int e = 0; e < size; e++)
+        spec.header_ids[e] = 6;
+      return spec;
+    endfunction
+
+    function tile_run model_tile(tile_spec spec, int packets [$], int edges [$], string name);
+      tile_run t;
+      t = build_tile(spec, name);
+      if (t.beats(VINC) != spec.size)
+        fail($sformatf("bench: %s has packets of more than one beat", name));
+      foreach (packets[i])
+        if (edges[i] > -3)
+          t.set_dep(VINC, packets[i], HLIST, 0, edges[i] + 2);
+      return t;
+    endfunction
+
+    function int model_edge(tile_run t, int packet);
+      return t.vinc_edge[packet] - t.hlist_edge[0] - 3;
+    endfunction
+
+    // Register 0 goes to hyperedge 8 at the release of the empty list 0 while
+    // the only update of 8 is in flight, taken at each edge from -3 to 5.
+    function tile_run gen_model_captured_bit(int swept, string name);
+      tile_spec spec;
+      spec = model_spec(9);
+      spec.packets[0] = '{8};
+      spec.lists[8] = '{0};
+      return model_tile(spec, '{0}, '{swept}, name);
+    endfunction
+
+    // Vertex lane 1 is filled by list 7 while list 8 is issued, and the second
+    // update of hyperedge 16 is taken at each edge from 2 to 13. It stands in
+    // packet 8 from edge 5 on and in packet swept + 3 before, ahead of id 7 in
+    // packet 5. Edge 1 is that of the first update, which the model cannot
+    // read at the same edge either. Packet 12 keeps its edge 10 while the
+    // swept packet is earlier.
+    function tile_run gen_model_count_captured(int swept, string name);
+      tile_spec spec;
+      int vertex;
+      vertex = (swept < 5) ? swept + 3 : 8;
+      spec = model_spec(18);
+      for (int v = 1; v < 18; v += 4)
+        spec.packets[v] = '{7};
+      spec.packets[0] = '{8};
+      spec.packets[4] = '{16};
+      spec.packets[vertex].push_front(16);
+      spec.packets[12] = '{12};
+      spec.lists[7] = '{1, 5, 9, 13, 17};
+      spec.lists[8] = '{0};
+      spec.lists[12] = '{12};
+      spec.lists[16] = '{4, 8};
+      return model_tile(spec, '{0, 4, vertex, 12}, '{-3, 1, swept, 10}, name);
+    endfunction
+
+    // Hyperedge 0 is complete and read by vertex 0 while register 0 goes to
+    // hyperedge 8, which has no update.
+    function tile_run gen_model_beat_valid(string name);
+      tile_spec spec;
+      spec = model_spec(9);
+      spec.packets[0] = '{0};
+      spec.lists[0] = '{0};
+      return model_tile(spec, '{0}, '{-3}, name);
+    endfunction
+
+    // The only update of hyperedge 8 is taken at each edge from -2 to 11,
+    // around the hand-over of register 0 while vertex 4 reads hyperedge 0.
+    // It stands in the packet of vertex 4 from edge 1 on and in that of
+    // vertex swept + 3 before, because packets 1 to 3 come between. Edge -3
+    // is that of hyperedge 0's update, which the model cannot read at the
+    // same edge either.
+    function tile_run gen_model_dirty_bit(int swept, string name);
+      tile_spec spec;
+      int vertex;
+      vertex = (swept < 1) ? swept + 3 : 4;
+      spec = model_spec(9);
+      spec.packets[0] = '{0};
+      spec.packets[vertex] = '{8};
+      spec.lists[0] = '{0};
+      spec.lists[8] = '{4};
+      return model_tile(spec, '{0, vertex}, '{-3, swept}, name);
+    endfunction
+
+    // As above with an update of hyperedge 4 after that of hyperedge 8, whose
+    // beat-3 write must still load the count copy.
+    function tile_run gen_model_count_copy(int swept, string name);
+      tile_spec spec;
+      spec = model_spec(9);
+      spec.packets[0] = '{0};
+      spec.packets[4] = '{8};
+      spec.packets[8] = '{4};
+      spec.lists[0] = '{0};
+      spec.lists[4] = '{8};
+      spec.lists[8] = '{4};
+      return model_tile(spec, '{0, 4, 8}, '{-3, swept, 11}, name);
+    endfunction
+
+    // Hyperedges 0, 4 and 8 of degrees 1, 2 and 2, where the issue waits for
+    // hyperedge 8 while vertex 0 still reads hyperedge 0.
+    function tile_run gen_model_stall(string name);
+      tile_spec spec;
+      spec = model_spec(17);
+      spec.packets[0] = '{0};
+      spec.packets[4] = '{4};
+      spec.packets[8] = '{8};
+      spec.packets[12] = '{4};
+      spec.packets[16] = '{8};
+      spec.lists[0] = '{0};
+      spec.lists[4] = '{4, 12};
+      spec.lists[8] = '{8, 16};
+      return model_tile(spec, '{0, 4, 8, 12, 16}, '{-3, 1, 5, 9, 19}, name);
+    endfunction
+
+    function string model_edges(tile_run tiles [$], int hyperedge_id);
+      string line;
+      line = "";
+      foreach (tiles[i])
+        line = {line, $sformatf(" %0d", model_edge(tiles[i], tiles[i].last_inc_beat[hyperedge_id]))};
+      return line;
+    endfunction
+
     task test_capture();
       tile_run tiles [$];
       tile_run busy [$];
@@ -2421,6 +2548,10 @@ module hexham_hae_tb;
       int header_ids;
       int first [2];
       string line;
+      tile_run captured_bit [$];
+      tile_run count_captured [$];
+      tile_run dirty_bit [$];
+      tile_run count_copy [$];
       tiles.push_back(gen_two_pairs(1, 0, "pairs-e1"));
       tiles.push_back(gen_two_pairs(4, 0, "pairs-e4"));
       tiles.push_back(gen_two_pairs(1, 1, "pairs-e1-late"));
@@ -2449,6 +2580,24 @@ module hexham_hae_tb;
         end
       three = gen_three_id_lists(128, "three-id-lists");
       tiles.push_back(three);
+      for (int m = -3; m <= 5; m++)
+        captured_bit.push_back(gen_model_captured_bit(m, $sformatf("model-captured-bit-%0d", m)));
+      for (int m = 2; m <= 13; m++)
+        count_captured.push_back(gen_model_count_captured(m, $sformatf("model-count-captured-%0d", m)));
+      tiles.push_back(gen_model_beat_valid("model-beat-valid"));
+      for (int m = -2; m <= 11; m++)
+        dirty_bit.push_back(gen_model_dirty_bit(m, $sformatf("model-dirty-bit-%0d", m)));
+      for (int m = 3; m <= 11; m++)
+        count_copy.push_back(gen_model_count_copy(m, $sformatf("model-count-copy-%0d", m)));
+      tiles.push_back(gen_model_stall("model-stall"));
+      foreach (captured_bit[i])
+        tiles.push_back(captured_bit[i]);
+      foreach (count_captured[i])
+        tiles.push_back(count_captured[i]);
+      foreach (dirty_bit[i])
+        tiles.push_back(dirty_bit[i]);
+      foreach (count_copy[i])
+        tiles.push_back(count_copy[i]);
 
       run_tiles(tiles, "capture");
       check_flags("capture");
@@ -2459,6 +2608,9 @@ module hexham_hae_tb;
       figure("three_id_lists_stage2_incidences_per_cycle", three.stage2_rate());
 
       $display("hand-over write, packet 16 taken after the header by offset:%s", handover_offsets(swept, swept_slot));
+      $display("model tiles, swept packet at model edge: captured bit%s, count captured%s, dirty bit%s, count copy%s",
+               model_edges(captured_bit, 8), model_edges(count_captured, 16), model_edges(dirty_bit, 8),
+               model_edges(count_copy, 8));
 
       // each promotion tile must release hyperedge 0 one cycle later than the
       // one before, relative to the hub's update stream
