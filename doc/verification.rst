@@ -218,9 +218,11 @@ where noted.
        ``s_vinc_`` so that it is taken from 8 cycles before to 8 cycles after
        ``e``'s header, in steps of one cycle. The run prints the offsets seen
        at the ports. A tile of 128 lists of three ids, each a header with
-       ``tkeep`` 8'h03 and no ``tlast`` and one id beat, after stage 1.
+       ``tkeep`` 8'h03 and no ``tlast`` and one id beat, after stage 1. Last,
+       46 small tiles that drive the counterexamples of the capture model,
+       listed below.
      - R3, R5, R6, S1, S3, C1, C3, C8
-     - pass, the busy-bank lists released 17 cycles after the list before,
+     - pass, the busy-bank lists released 14 cycles after the list before,
        lists of two ids at 1.000, lists of three ids at 1.008
    * - ``errors``
      - Degree too high, degree too low with and without an update after the
@@ -298,8 +300,8 @@ where noted.
        are offered once stage 1 has ended. Fails if any of the sixteen stage
        figures is below 0.95, after every result row has been checked.
      - R2, S4
-     - fails (every seed): stage 2 at 0.68, 0.78, 0.79 and 0.83 for one to
-       four ids with the stages overlapping, and at 0.72 for one id after
+     - fails (every seed): stage 2 at 0.73, 0.80, 0.83 and 0.83 for one to
+       four ids with the stages overlapping, and at 0.86 for one id after
        stage 1. Stage 1 is at 0.98 or more in every tile, and stage 2 after
        stage 1 at 1.01 or more for two to four ids.
 
@@ -407,9 +409,9 @@ packet, and there it includes the queueing of the intake and the lanes.
 Run time
 --------
 
-On this machine the twelve runs take about 1.4 s together in Verilator, after a
+On this machine the twelve runs take about 1.5 s together in Verilator, after a
 build of about 30 s, and about 10 s in the four-state simulator, its builds
-included. No run takes more than 0.3 s or 20,000 cycles in Verilator.
+included. No run takes more than 0.4 s or 22,000 cycles in Verilator.
 
 Seen to fail
 ------------
@@ -497,6 +499,83 @@ follows.
      - release once stage 1 is finished whatever the count (degree too high)
        and release at the count
      - ``errors``, every run
+
+Counterexamples of the capture model
+------------------------------------
+
+Every counterexample of the row capture model, as the model-checking notes
+give it with its port-level stimulus (section Counterexamples), is driven by a
+tile of ``capture``. No earlier tile had the exact stimulus, so each one was
+added as a tile of its own, or as a sweep where the notes give one. A packet
+of model edge ``m`` is offered so that its single beat is taken ``m+3``
+cycles after the header of list 0, which is taken at the tile start, and
+every list is a single beat. The run prints the model edge of each swept
+packet as seen at the ports, and every row and flag is checked as in any
+other tile.
+
+Because packets come in vertex order, a swept update cannot be taken at the
+edge of the update that the notes place before it. The dirty-bit sweep
+therefore starts at edge -2 and holds the update of hyperedge 8 in packet
+``m+3`` below edge 1, and the count-captured sweep starts at edge 2 and holds
+the second update of hyperedge 16 in packet ``m+3`` below edge 5. The model
+cannot read two updates of one bank at the same edge either. In the
+count-captured sweep, packet 12 is taken after the swept packet from edge 10
+on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Model variant
+     - Run
+     - Case
+   * - ``lane_no_history``
+     - ``hub``
+     - hub updates every 4 cycles, in both stages
+   * - ``lane_one_history_entry``
+     - ``hub``
+     - hub updates every 5 cycles, in both stages
+   * - ``capture_no_captured_bit``
+     - ``capture``
+     - ``model-captured-bit``, edges -3 to 5
+   * - ``capture_no_count_captured_bit``
+     - ``capture``
+     - ``model-count-captured``, edges 2 to 13
+   * - ``capture_no_beat_valid``, ``capture_no_beat_lock``,
+       ``capture_lock_before_ra``
+     - ``capture``
+     - ``model-beat-valid``
+   * - ``capture_handover_at_issue``
+     - ``capture``
+     - ``model-dirty-bit``, edge 7
+   * - ``capture_no_dirty_bit``, ``capture_match_ahead_unlock_blind``
+     - ``capture``
+     - ``model-dirty-bit``, edges 3 to 11
+   * - ``capture_locked_write_not_counted``
+     - ``capture``
+     - ``model-count-copy``, edges 3 to 11
+   * - ``capture_early_read``
+     - ``capture``
+     - ``model-dirty-bit``, edges 1 to 9
+   * - ``capture_handover_at_issue_locked_early_read``
+     - ``capture``
+     - ``model-dirty-bit``, edges -1 to 7
+   * - ``capture_stall_holds_queue``
+     - ``capture``
+     - ``model-stall``
+   * - ``capture_read_by_count``
+     - ``capture``
+     - ``model-dirty-bit``, edges -2 to 5
+
+The tiles were run alone against three copies of the RTL, each with one fault
+put in by hand. With read data taken over a captured beat, ``model-dirty-bit``
+at edge 4 and ``model-count-copy`` at edges 4 and 5 gave wrong rows. With the
+zero fill of a beat ignoring its lock, the run stopped at its tenth error, all
+of them rows of +0.0 in ``model-beat-valid``, ``model-stall`` and
+``model-count-captured`` at edge 2. With the count copy
+loaded from the tracker alone, without a beat-3 write at its own edge, these
+tiles passed, and the whole ``capture`` run failed only on DEGREE_ERR set at its
+end.
 
 Mutants and coverage
 --------------------
