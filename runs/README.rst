@@ -81,3 +81,33 @@ the runs that decided something.
      - 0
      - 22,685
      - ``04_whole_signoff.rst``
+   * - throughput change, 13-row pool
+     - RTL of ``3ff3656``
+     - detailed routing
+     - placed +26.8, routed +13.7
+     - 0
+     - +7.8 (router)
+     - 0
+     - 0
+     - not kept (start 66.38%)
+     - ``05_throughput_change.rst``
+   * - throughput change, header ids and hand-over
+     - RTL of ``d0cbe50``
+     - detailed routing
+     - placed +24.9, routed +8.1
+     - 0
+     - +1.9 (router)
+     - 0
+     - 0
+     - 24,422
+     - ``05_throughput_change.rst``
+   * - throughput change, merged RTL
+     - ``a236c47``
+     - detailed routing, sign-off slack and electrical
+     - +41.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 24,538
+     - ``05_throughput_change.rst``

@@ -64,6 +64,8 @@ proc output_nets {inst} {
 proc scan_load {iterm} {
   set inst [$iterm getInst]
   if {[[$iterm getMTerm] getName] eq "SI" && [[$inst getMaster] isSequential]} { return 1 }
+  # the scan_out gate can reach its port through a port buffer
+  if {[string match scan_out_gate* [$inst getName]]} { return 1 }
   foreach net [output_nets $inst] {
     foreach port [$net getBTerms] {
       if {[string match scan_out* [$port getName]]} { return 1 }
