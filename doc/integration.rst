@@ -33,8 +33,9 @@ are in ``build/hexham_hae/check_views.txt``.
      - ``views/hexham_hae.lef``
      - By the router. Its size is the die, its signal pins are the ports of
        the netlist and the rows of the pin order, with the same direction,
-       edge, layer and place. It has ``VDD`` and ``VSS`` and blocks M1 to M9
-       over the whole block, the monitor's keep-out included.
+       edge, layer and place. It has ``VDD`` and ``VSS``, blocks M4 to M9
+       over the whole block, and leaves the monitor's keep-out open on the
+       device layers and M1 to M3.
      - The abstract is not compared with the layout (no LVS of the LEF).
    * - Timing
      - ``views/hexham_hae_{ss,tt,ff}.lib``
