@@ -603,6 +603,11 @@ run to pass without a mutant.
      - 20 of 20
      - 100 %
      - 99.5 %
+   * - with the capture model's cases, commit ``1a692f7`` of release 1.0
+     - 29 of 30
+     - 20 of 20
+     - 100 % (1,009 of 1,009)
+     - 99.5 % (423 of 425)
 
 One mutant of the first run survived in the issue unit: the register that
 lets a header whose list can be released at once pass without holding
