@@ -207,15 +207,17 @@ Long nets
      - Sinks
    * - ``s1_stall``
      - stage-1 backpressure enable in ``hae_intake``
-     - dispatch, pool and skid registers, several hundred loads
+     - dispatch and unpack registers and the queue pushes; 35 loads through
+       2 repeaters in run ``release-4``
    * - ``s2_stall``
      - stage-2 issue enable in ``hae_issue``, one copy per vertex lane
-     - issue and unpack registers and the vertex queue pushes, about 100 loads
+     - issue and unpack registers and the vertex queue pushes; 39 loads
+       through 3 repeaters in run ``release-4``
    * - ``s1_bcast_row``
-     - 256-bit stage-1 row pool
+     - stage-1 row pool, 13 rows of 256 bits
      - four hyperedge lanes
    * - ``s2_bcast_row``
-     - 512-bit stage-2 row pool
+     - stage-2 row pool, 8 rows of 512 bits
      - four vertex lanes
 
 Both stall enables are computed one cycle ahead from registered state and
