@@ -111,3 +111,23 @@ the runs that decided something.
      - 0
      - 24,538
      - ``05_throughput_change.rst``
+   * - release-3, whole sign-off
+     - ``1a692f7``
+     - SIGNOFF FAIL (gatesim of the spread run, not yet pending)
+     - +41.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 24,383
+     - ``07_release_1_0.rst``
+   * - release-4, whole sign-off, release 1.0
+     - ``34387e7``
+     - SIGNOFF OPEN, every miss pending
+     - +41.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 24,383
+     - ``07_release_1_0.rst``

@@ -10,66 +10,96 @@ vertices; the results leave as BF16 rows. Tiles of up to 128 hyperedges and
 
 ![Routed layout: hyperedge banks west, vertex banks east, keep-out at 40% of the width and 35% of the height](doc/layout.png)
 
-**Status: signed off.** `make signoff` at commit `61280c3` rebuilt the design
-from a clean build folder and the whole sign-off run on it gave
-`SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels,
-faults, record` (run `release-2`, [runs/04_whole_signoff.rst](runs/04_whole_signoff.rst),
-figures in [runs/signoff.csv](runs/signoff.csv)). The project's own checks
-passed in the same build. RTL freeze: the RTL is frozen at commit `b83a9d5`;
-since then an RTL change needs a reason from a report, a review or a failing
-test, written in its commit.
+## Release 1.0
+
+Release 1.0 is run `release-4`: `make signoff SIGNOFF_FLAGS=--record` in a
+clean checkout of commit `34387e7`, with an empty build folder, 8 threads for
+the flow and 4 sign-off jobs, in 61 minutes. It gave
+
+    SIGNOFF OPEN hexham_hae (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults, record
+
+**Status: not signed off.** Every check passed except the four that the
+failing `spread` run holds open (bench, coverage, mutants, gatesim): timing
+in both modes at SS, TT and FF, the frozen die area, routing, DRC, LVS, IR
+drop, equivalence, the register comparison with the RTL, and the project's
+own checks. What is open stands in `signoff/pending`: stage 2 runs
+below 0.95 incidences per cycle on four of the eight evenly spread traces of
+the bench's `spread` run, so that run fails, and coverage, mutants and the
+gate-level runs, which need every run to pass, are open with it. The commits
+after `34387e7` change only documents and run records. The release record is
+[runs/07_release_1_0.rst](runs/07_release_1_0.rst); the hand-off report on
+both stall enables and both broadcasts is
+[runs/08_handoff_report.rst](runs/08_handoff_report.rst).
 
 ## Targets and results
 
-Every figure is from run `release-2` at commit `61280c3`. Limits are the
-specification's.
+Every figure is from run `release-4` at commit `34387e7`, unless the row says
+otherwise. Limits are the specification's.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock 1.05 GHz, setup WNS, func at SS / TT / FF | 0 ps or better | +36.5 / +194.6 / +242.6 ps | sign-off slack |
-| Hold WNS, func at SS / TT / FF | 0 ps or better | +35.6 / +21.6 / +9.7 ps | sign-off slack |
-| Scan shift 100 MHz, setup / hold WNS at SS | 0 ps or better | +8,150 / +35.6 ps | sign-off slack |
+| Core clock 1.05 GHz, setup WNS, func at SS / TT / FF | 0 ps or better | +41.2 / +204.1 / +255.1 ps | sign-off slack |
+| Hold WNS, func at SS / TT / FF | 0 ps or better | +31.3 / +20.4 / +7.7 ps | sign-off slack |
+| Scan shift 100 MHz, setup WNS at SS / TT / FF | 0 ps or better | +8,116 / +8,393 / +8,544 ps | sign-off slack |
+| Scan shift, hold WNS at SS / TT / FF | 0 ps or better | +31.3 / +20.4 / +7.7 ps | sign-off slack |
 | Register clock 525 MHz, divided and synchronous | | `lite_clk` on the divider gate | sign-off sdc, clocks |
 | Uncertainty setup / hold, 5% derate, 10% on the SRAM | as specified | as specified | sign-off sdc |
-| Port budgets: DMA 380 ps, result 475 ps, AXI4-Lite and scan 1.05 ns | locked limits | met, port skew 7.7 ps | sign-off sdc, clocks |
-| Outline 1.25:1 at 63% starting utilization | 63% | 210.276 by 168.210 um (35,371 um2), 63.07% | own check |
+| Port budgets: DMA 380 ps, result 475 ps, AXI4-Lite and scan 1.05 ns | locked limits | met, port skew 10.9 ps | sign-off sdc, clocks |
+| Outline 1.25:1, fixed at RTL freeze | 35,370 to 35,371 um2 | 210.276 by 168.210 um (35,370.5 um2) | sign-off goals |
+| Starting utilization (63% at RTL freeze) | | 67.84% inside the frozen outline, 73.1% routed | own check, sign-off placement |
 | Keep-out 25 by 25 um at 40% / 35%, M1 to M3 blocked | nothing inside | clean | floorplan check |
 | Signal on M1 to M7, power on M8 and M9 | | signal M2 to M7, grid M8 and M9 | sign-off routing, floorplan check |
-| Static IR drop per rail, 2.0 mW per SRAM (estimate) | 3% | 1.67% at 170.9 mW | sign-off ir |
-| SLVT share of cells | 28% at most | 3.09% | own check |
-| Cells (planned about 85,000) | 255,000 | 102,719 synthesized, 121,380 placed | sign-off size, placement |
-| Stage-1 incidences per cycle, evenly spread trace | 0.95 at least | 1.022 | sign-off goals (bench `workload`) |
-| Stage-2 incidences per cycle, evenly spread trace | 0.95 at least | 1.013 | sign-off goals (bench `workload`) |
+| Static IR drop per rail, 2.0 mW per SRAM (estimate) | 3% | 1.69% of 0.7 V (11.8 mV, 1.87% of 0.63 V) at 173.7 mW | sign-off ir |
+| SLVT share of cells | 28% at most | 3.38% | own check |
+| Cells (planned about 85,000) | 255,000 | 114,748 synthesized, 134,252 placed | sign-off size, placement |
+| Stage-1 incidences per cycle, workload trace | 0.95 at least | 1.022 | sign-off goals (bench `workload`) |
+| Stage-2 incidences per cycle, workload trace | 0.95 at least | 1.013 | sign-off goals (bench `workload`) |
+| Stage 1, evenly spread, 1 to 4 ids per vertex | 0.95 at least | 0.984 to 1.020 | bench `spread` |
+| Stage 2, evenly spread lists of 2 to 4 ids after stage 1 | 0.95 at least | 1.024 to 1.028 | bench `spread` |
+| Stage 2, evenly spread lists of 1 id after stage 1 | 0.95 at least | **0.864, missed** | bench `spread` (pending) |
+| Stage 2, evenly spread lists of 1 to 4 ids, overlapping | 0.95 at least | **0.734, 0.799, 0.825, 0.833, missed** | bench `spread` (pending) |
 | Hyperedge hand-off without contention | 13 cycles at most | 11 | sign-off goals (bench `handoff`) |
+| Stage-2 issue in one cycle | one cycle | one cycle | microarchitecture notes |
 | Router violations, DRC, LVS | 0 | 0, 0, clean | sign-off routing, drc, lvs |
-| Coverage, lines / branches | 90% / 90% | 99.7% / 99.2% | sign-off coverage |
-| Mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 | sign-off mutants |
-| Scan chains, shift through all 16 | all pass | 16 chains of 1,372 and 1,373 flops | own check |
-| Clock skew / slew at typical | 60 ps slew | skew 20.9 ps, slew 30.8 ps | sign-off clocks |
-| Hand-off report on both stall enables and broadcasts | report | worst setup +92.5 ps (SS), worst hold +40.4 ps (FF) | own check |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.5% without the `spread` run (commit `1a692f7`) | sign-off coverage (pending) |
+| Mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 without the `spread` run (commit `1a692f7`) | sign-off mutants (pending) |
+| Scan chains, shift through all 16 | all pass | 16 chains of 1,491 flops | own check |
+| Clock skew / slew at typical | 60 ps slew | skew 31.3 ps, slew 32.6 ps | sign-off clocks |
+| Hand-off report on both stall enables and broadcasts | report | worst setup +125.2 ps (SS), worst hold +38.9 ps (FF) | own check, [runs/08_handoff_report.rst](runs/08_handoff_report.rst) |
 
-The hand-off report, the clock report at the port registers, the scan shift
-and the four-state run are the project's own scripts (`make own-checks`);
-each is also run on a damaged input, where it fails (`make test-own-checks`).
+The hand-off report, the clock report at the port registers, the read-back
+of the hand-off views, the scan shift and the four-state run are the
+project's own scripts (`make own-checks`); each is also run on a damaged
+input, where it fails (`make test-own-checks`). The synthesized count is
+about 4% above the 110,000 cells for which the whole sign-off was planned on
+this machine; the run fitted with 4 jobs.
 
 ## Open items
 
-Nothing is pending in `signoff/pending`. What remains open or weak:
+`signoff/pending` lists, with their figures and causes:
 
-- Stage 2 runs below one incidence per cycle on lists of one or two ids and
-  on empty lists (0.77 on plain two-id lists), because a header costs an
-  issue cycle there. The evenly spread trace of the targets is not affected.
+- Stage 2 on evenly spread lists of one id (0.864 after stage 1). A row
+  register is reused every 8 cycles and turns round in 7 cycles plus the
+  last reader's queue wait. Three attempts raised the figure from 0.476;
+  a third register per bank would take about 10,000 cells more.
+- Stage 2 on evenly spread lists with the stages overlapping (0.734 to
+  0.833). These lists run more than eight hyperedges behind stage 1, so every
+  row is read from its bank, and those reads share each bank's read port with
+  stage 1's updates, which leave exactly the slots stage 2 needs.
+- Coverage, mutants and the gate-level runs of the `spread` run, which need
+  every run to pass. Without that run, coverage and mutants pass (table
+  above), and every other run passes on both netlists.
+
+Also open or weak:
+
 - One mutant (an accumulator NaN whose only mantissa bit is bit 1) survives;
-  the verification manual shows that no input reaches it.
+  the verification manual argues that no input reaches it.
 - The 16 um bump pad of the feed-point model is an assumption about the
-  chip's bump array; with one point per bump the placed design dropped 1.46%
-  and 1.75%.
+  chip's bump array.
 - M8 and M9 carry the sign-off's estimated 0.401 ohm per square, and the
   SRAM has a typical-only view, so IR drop, power and every SRAM path are
-  estimates.
-- The sign-off's register-by-register RTL comparison cannot follow
-  synthesis in the drain, which is listed under `[[retimed]]`; the
-  equivalence run proves the netlist equal to the RTL.
+  estimates. The drop was analysed at 0.7 V and the typical corner's power
+  only.
 - Flat timing across a hierarchy does not apply: `hexham_hae` is one flat
   level.
 
@@ -90,10 +120,18 @@ damaged input, where it must fail.
 
 Other targets: `make model` (Murphi models, outside CI), `make sim` (the bench
 in the simulator), `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make gds`, `make views` (LEF, Liberty and SPEF per corner,
-netlist, SDC, pin order), `make own-checks` and `make signoff` (everything
-from a clean checkout to GDS, the sign-off run and the own checks). Results go
-to `build/hexham_hae/`.
+`make route`, `make gds`, `make views`, `make own-checks` and `make signoff`.
+Results go to `build/hexham_hae/`.
+
+`make signoff` is the release target. From a clean checkout it synthesizes,
+lays out and merges the design, writes every hand-off view, runs the
+project's own checks and then the whole sign-off. The hand-off views are the
+GDS (`final.gds`), the abstract (`views/hexham_hae.lef`), Liberty at SS, TT
+and FF (`views/hexham_hae_{ss,tt,ff}.lib`), the routed netlist
+(`views/hexham_hae.v`), SPEF at each corner (`views/hexham_hae_{ss,tt,ff}.spef`),
+the SDC of each mode (`views/hexham_hae_{func,shift}.sdc`) and the pin order
+(`hexham_hae.pins.csv`). Each is read back by the own check `check-views`;
+the integration notes say what is read and what is not.
 
 Tools needed: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the ASAP7 platform of OpenROAD-flow-scripts in
