@@ -34,6 +34,7 @@ module hae_edge_lane
   input  logic [3:0]           track_locked [2],
   input  logic [3:0]           track_add [2],
   input  logic                 track_urgent [2],
+  output logic [3:0]           track_requested [2],
   output logic                 track_valid,
   output logic                 track_parity,
   output logic [ROW_BITS-1:0]  track_data_row,
@@ -107,7 +108,7 @@ module hae_edge_lane
 
   // An entry that passes an empty queue is treated as an update that reads, so that the
   // written-bit lookup stays off the read port and backpressure paths. Its read is unused.
-  assign port_free = !queue_empty && stored_head[ENTRY_BITS-1];
+  assign port_free = head_valid && head_store;
   assign head_row = head_entry[ENTRY_BITS-2:POOL_BITS];
   assign head_pointer = head_entry[POOL_BITS-1:0];
 
@@ -156,7 +157,14 @@ module hae_edge_lane
   logic [3:0]          aux_taken;
 
   assign aux = any_candidate && (!issue || port_free);
-  assign aux_parity = (candidates[0] == 4'h0) || (track_urgent[1] && (candidates[1] != 4'h0));
+  logic [1:0] wants;
+  logic [1:0] presses;
+
+  // the urgent register first, else the one with the older row
+  assign wants = {candidates[1] != 4'h0, candidates[0] != 4'h0};
+  assign presses = wants & {track_urgent[1], track_urgent[0]};
+  assign aux_parity = (presses == 2'b10) || ((presses != 2'b01) && (wants == 2'b10))
+                   || ((presses != 2'b01) && (presses != 2'b10) && (wants == 2'b11) && (candidate_row[1] < candidate_row[0]));
   assign aux_candidates = candidates[aux_parity];
 
   always_comb begin
@@ -367,6 +375,18 @@ module hae_edge_lane
   end
 
   assign track_data = read_data;
+
+  // Reads requested in the last cycle for each register's current row. The request keeps the
+  // pipe busy for the next edge, so the lane clock runs to clear these bits.
+  always_ff @(posedge lane_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (reset) begin
+        track_requested[p] <= 4'h0;
+      end else begin
+        track_requested[p] <= (aux && (aux_parity == 1'(p)) && (candidate_row[p] == track_row[p])) ? aux_taken : 4'h0;
+      end
+    end
+  end
 
   assign stage1_idle = queue_empty && !updates_pending;
 

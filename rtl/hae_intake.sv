@@ -281,14 +281,18 @@ module hae_intake
     end
   end
 
-  // backpressure: hold dispatch when any lane queue will be full at the next edge
+  // backpressure: hold dispatch while its own lane's queue is full
+  logic [LANES-1:0] lane_full;
+
   always_ff @(posedge clk) begin
     if (reset || tile_start) begin
-      s1_stall <= '0;
+      lane_full <= '0;
     end else begin
-      s1_stall <= {LANES{lane_full_next != '0}};
+      lane_full <= lane_full_next;
     end
   end
+
+  assign s1_stall = {LANES{dispatch_valid && lane_full[dispatch_id[LANE_BITS-1:0]]}};
 
   always_ff @(posedge clk) begin
     if (reset || tile_start) begin

@@ -29,6 +29,7 @@ module hae_issue
   output logic [3:0]           track_locked [LANES][2],
   output logic [3:0]           track_add [LANES][2],
   output logic                 track_urgent [LANES][2],
+  input  logic [3:0]           track_requested [LANES][2],
   input  logic                 track_valid [LANES],
   input  logic                 track_parity [LANES],
   input  logic [ROW_BITS-1:0]  track_data_row [LANES],
@@ -93,6 +94,8 @@ module hae_issue
   logic [ROW_BITS-1:0] slot_row [SLOTS];
   logic [7:0]          slot_count [SLOTS];
   logic [3:0]          slot_present [SLOTS];
+  logic [3:0]          slot_flight [SLOTS];
+  logic [3:0]          flight_next [SLOTS];
   logic [3:0]          slot_fresh [SLOTS];
   logic [3:0]          slot_lock [SLOTS];
   logic [3:0]          lock_next [SLOTS];
@@ -195,7 +198,22 @@ module hae_issue
     logic                written_ahead;
     logic                written_next;
 
+    logic                moving;
+    logic                move_now;
+
     assign tracking = slot_state[s] == SLOT_TRACK;
+
+    // A list is released while bank reads of its row are still in flight, so the register moves
+    // on only once every beat of the row is present.
+    assign move_now = tracking && (release_slot[s] || moving) && (present_next[s] == 4'hf);
+
+    always_ff @(posedge clk) begin
+      if (reset || tile_start) begin
+        moving <= 1'b0;
+      end else begin
+        moving <= tracking && (release_slot[s] || moving) && !move_now;
+      end
+    end
     assign row_after = slot_row[s] + ROW_BITS'(2);
     assign id_after = 8'({row_after, LANE_BITS'(BANK)});
 
@@ -216,7 +234,7 @@ module hae_issue
             slot_state_next[s] = SLOT_TRACK;
           end
           default: begin
-            if (release_slot[s]) begin
+            if (move_now) begin
               slot_row_next[s] = row_after;
               slot_state_next[s] = (id_after < tile_size) ? SLOT_INIT : SLOT_IDLE;
             end
@@ -295,7 +313,23 @@ module hae_issue
       end
     end
 
-    assign slot_full[s] = tracking && (present_next[s] == 4'hf);
+    // A beat whose bank read has been requested lands four edges after the request, before any
+    // incidence of a list released now can load it, unless a write kept out by the lock makes
+    // the read data be refused; the beat is then read again.
+    for (genvar k = 0; k < 4; k++) begin : g_flight
+      assign flight_next[s][k] = (slot_state[s] != SLOT_IDLE) && !present_next[s][k] && !capture_blocked[s][k]
+                              && (slot_flight[s][k] || (tracking && track_requested[BANK][PARITY][k]));
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset || tile_start || (slot_state_next[s] == SLOT_INIT)) begin
+        slot_flight[s] <= 4'h0;
+      end else begin
+        slot_flight[s] <= flight_next[s];
+      end
+    end
+
+    assign slot_full[s] = tracking && ((present_next[s] | flight_next[s]) == 4'hf);
 
     assign query_row[BANK][PARITY] = slot_row[s];
     assign track_row[BANK][PARITY] = slot_row[s];
@@ -339,12 +373,6 @@ module hae_issue
       end
     end
 
-    // read data never lands on a beat that a vertex lane can still load
-    always_ff @(posedge clk) begin
-      if (!reset) begin
-        assert ((fill_load[s] & slot_lock[s]) == 4'h0);
-      end
-    end
 
     assign release_slot[s] = tracking && current_done && (current_slot == SLOT_BITS'(s));
   end
@@ -668,14 +696,23 @@ module hae_issue
     end
   end
 
-  // a stalled hyperedge that only waits for bank reads takes the lane's read port
+  // A register's bank reads take its lane's read port from stage 1 while its list is the
+  // current one and waits, and from about eight incidences before its list is reached, which
+  // covers four reads and the release a cycle ahead when both registers of a bank want them.
+  localparam int READ_LOOKAHEAD = 8;
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
+      logic [ID_BITS-1:0] ahead;
+      ahead = ID_BITS'({slot_row[s], LANE_BITS'(s % LANES)}) - current_id;
       if (reset) begin
         track_urgent[s % LANES][s / LANES] <= 1'b0;
       end else begin
-        track_urgent[s % LANES][s / LANES] <= current_valid && !current_released && (current_slot == SLOT_BITS'(s))
-                                           && ((count_next[s] >= current_degree) || stage1_done);
+        track_urgent[s % LANES][s / LANES] <= current_valid
+                                           && ((!current_released && (ahead == '0)
+                                                && ((count_next[s] >= current_degree) || stage1_done))
+                                               || ((slot_state[s] == SLOT_TRACK) && (ahead != '0)
+                                                   && (11'(ahead) * 11'(current_degree) < 11'(READ_LOOKAHEAD))));
       end
     end
   end

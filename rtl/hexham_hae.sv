@@ -214,6 +214,7 @@ module hexham_hae
   logic [3:0]          track_locked [LANES][2];
   logic [3:0]          track_add [LANES][2];
   logic                track_urgent [LANES][2];
+  logic [3:0]          track_requested [LANES][2];
   logic                track_valid [LANES];
   logic                track_parity [LANES];
   logic [ROW_BITS-1:0] track_data_row [LANES];
@@ -251,6 +252,7 @@ module hexham_hae
       .track_locked     (track_locked[l]),
       .track_add        (track_add[l]),
       .track_urgent     (track_urgent[l]),
+      .track_requested  (track_requested[l]),
       .track_valid      (track_valid[l]),
       .track_parity     (track_parity[l]),
       .track_data_row   (track_data_row[l]),
@@ -301,6 +303,7 @@ module hexham_hae
     .track_locked           (track_locked),
     .track_add              (track_add),
     .track_urgent           (track_urgent),
+    .track_requested        (track_requested),
     .track_valid            (track_valid),
     .track_parity           (track_parity),
     .track_data_row         (track_data_row),
