@@ -14,12 +14,15 @@ export FLOW_SDC = $(FUNC_SDC)
 design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES := $(call design,d["files"])
 BENCH_TOP := $(call design,[d["bench"]["top"]])
-BENCH_FILES := $(call design,d["bench"]["files"])
+# the project's own simulation adds the checks bound into the design, which the sign-off bench may not
+# hold because they reach inside it
+BOUND_CHECKS = checks/hae_bound_checks.sv
+BENCH_FILES := $(call design,d["bench"]["files"]) $(BOUND_CHECKS)
 BENCH_RUNS := $(call design,[arg.replace("+test=", "") for arg in d["bench"]["plusargs"]])
 
 include tools/tools.mk
 
-.PHONY: all model rtl-lint sim synth floorplan place cts route gds views equivalence early check signoff ci clean FORCE
+.PHONY: all model measure-spread rtl-lint sim synth floorplan place cts route gds views equivalence early check signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -143,7 +146,8 @@ signoff: gds views own-checks
 # what CI runs: the sources' checks, the flow at full size through detailed routing, the gate on its slack and
 # router violations, the floorplan and scan check, the constraints on the placed layout, and equivalence of the
 # routed netlist; each own check also shows that it fails on a damaged input
-ci: check rtl-lint route
+ci: check rtl-lint sim route
+	SIMULATE="$(SIMULATE)" bash scripts/test_bound_checks.sh
 	python3 scripts/flow_gate.py $(LOGS)/route.log route signoff/pending
 	bash scripts/test_flow_gate.sh $(LOGS)/route.log
 	python3 scripts/check_floorplan.py --build $(BUILD) --placed $(BUILD)/3_place.def
@@ -164,3 +168,12 @@ update-power-sources: $(BUILD)/floorplan.done
 picture: $(BUILD)/route.done
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def openroad -exit -no_init scripts/picture.tcl > $(LOGS)/picture.log 2>&1 \
 		|| { tail -n 20 $(LOGS)/picture.log; exit 1; }
+
+# throughput of the bench's spread run over eight trace seeds, with the read-port probe bound in, outside CI
+MEASURE_SEEDS ?= 1 2 3 4 5 6 7 8
+measure-spread: $(BUILD)/sim.inputs
+	mkdir -p $(BUILD)/measure
+	$(foreach seed,$(MEASURE_SEEDS),$(call SIM_RUN,checks/hae_measure.sv +test=spread +measure +seed=$(seed),$(BUILD)/measure/spread_$(seed).log) &) wait
+	python3 scripts/spread_summary.py $(addprefix $(BUILD)/measure/spread_,$(addsuffix .log,$(MEASURE_SEEDS))) \
+		> $(BUILD)/measure/summary.txt
+	cat $(BUILD)/measure/summary.txt

@@ -128,8 +128,10 @@ The unpack register takes an ``s_vinc_`` beat from the buffer and hands the
 lowest kept id to the dispatch register in each cycle. An id at or above the
 tile size is dropped with ``ID_RANGE`` and costs one cycle. A packet with no ids
 also costs one cycle. ``s1_stall`` is a register, one copy per edge lane, set
-when any edge-lane queue will be full at the next edge. It holds the dispatch
-and unpack registers and the queue pushes.
+when the lane of the id that the dispatch register holds after the edge will
+have a full queue. It holds the dispatch and unpack registers and the queue
+pushes. A lane whose updates wait for stage-2 reads therefore stops the intake
+only once its own next id arrives, not while the other lanes' ids pass.
 
 Stage 1 is finished when all ``N`` packets have been dispatched, the id buffer,
 unpack and dispatch registers are empty, and every edge lane has an empty queue
@@ -154,8 +156,8 @@ registers of a bank take the bank's hyperedges alternately in ascending order.
        starts the bank reads of a written row
    * - track
      - captures writes and read data until the last incidence of its list
-       enters the issue register; at that edge it takes the hyperedge two rows
-       on
+       has entered the issue register and all four beats are present; at that
+       edge it takes the hyperedge two rows on
 
 A register captures every stage-1 write of its row from the edge at which init
 ends, and its count copy takes the lane's count after that edge. The row's
@@ -190,9 +192,10 @@ register loads that beat after the next edge. A locked beat takes no write and
 no zero flag. A write of a locked beat is still counted, and the beat is then
 read from the bank. A beat of a row that was never written becomes present with
 its zero flag in the cycle in which it is free, unless a write arrives at the
-same edge, which then wins. Locks only fall during a hand-over, because the next
-incidence of a register follows the release of its new list, and release needs
-all four beats present.
+same edge, which then wins. A released list's own incidences also lock beats
+whose reads are still in flight, and their read data must land there, so the
+lock only keeps out writes and zero flags. Read data of a new row is kept off
+beats that an older row's incidences still load by the read hold below.
 
 Bank reads do not wait for the lock. A read requested in cycle ``c`` is sampled
 by the macro at edge ``c+2`` and its data enters the row register at ``c+4``, so
@@ -224,8 +227,9 @@ like the lock and seen by the edge lane two edges after the lane computes it
 
 A hold bit that is clear in cycle ``c`` therefore means that no operand register
 loads that beat after ``c+4``, which is also the lock's meaning in cycle ``c+3``.
-Read data always lands on a free beat, and an assertion in the issue unit
-checks this. A read can now be sampled while its beat is still locked, so a
+Read data therefore never lands on a beat that an older row's incidence can
+still load, and a bound check of the bench tests every operand load against
+the row its beat holds. A read can now be sampled while its beat is still locked, so a
 write that the lock keeps out can be made at or after the sampling edge. Read
 data is refused when a write of its beat was kept out at its sampling edge or
 at the edge after, and a write at the landing edge wins as before. The kept-out
@@ -247,10 +251,23 @@ A2 stage and from the tag of the read while it is in the macro, so that the
 registers.
 
 The edge lane places tracking reads in read slots that its updates do not need:
-idle cycles and the beats of first updates, which store. When stage 2 waits on
-a list whose count condition holds but whose register still lacks beats, the
-lane gives the missing reads priority over its next reading update for those
-cycles.
+idle cycles and the beats of first updates, which store. A first update that
+passes an empty queue also leaves the port free, so the written-bit lookup of
+the pushed row now lies on the read-port path. A tracking read takes priority
+over the lane's next reading update when its register is urgent:
+
+- its list is the current one, waits, and its count condition holds, or
+- its hyperedge lies ``d`` lists ahead of the current one, with ``d`` times the
+  current list's degree below 8.
+
+Eight incidences at one per cycle cover the four reads of a row, one more set
+of four for the bank's other register, and the release decided a cycle ahead.
+With both registers of a bank wanting the port, the urgent one goes first, and
+otherwise the one with the older row. The lookahead was measured at 6, 8 and 10
+incidences with the spread run over eight seeds (see Measured throughput): at
+6 the overlapping lists of three ids fell to 0.918 in stage 2, at 10 the lists
+of two ids fell to 0.898 in stage 1, because reads of rows that stage 1 has not
+finished are wasted.
 
 Release and issue
 -----------------
@@ -266,8 +283,17 @@ has ids to issue, so a header costs no issue cycle and single-beat lists can
 follow one another in consecutive cycles.
 
 A list is released when its row register tracks the list's hyperedge, every
-beat will be present after the edge, and either the count copy after the edge
-reaches or passes the degree or stage 1 is finished. Lists are released in
+beat will be present after the edge or has its bank read in flight, and either
+the count copy after the edge reaches or passes the degree or stage 1 is
+finished. A read requested in cycle ``c`` is seen by the issue unit in cycle
+``c+1`` and lands at edge ``c+4``. Released in cycle ``D >= c+1``, the list's
+first incidence is in the issue register at edge ``D+2``, and passing an empty
+vertex queue it loads beat ``k`` at edge ``D+5+k`` at the earliest, so every
+beat in flight lands at least one edge before any incidence loads it. A write
+that the lock keeps out ends the beat's flight, because its read data will be
+refused and the beat read again. The register moves on to its next row only
+once all four beats are present, so no read of a released row lands after the
+register has left it. Lists are released in
 order. The decision is registered one cycle ahead, so that the release register
 and the issue register change on consecutive edges. A released list whose count
 differs from its degree sets ``DEGREE_ERR``, and so does any beat-3 write to a
@@ -354,11 +380,16 @@ Sizes
        cycles (12 rows gave 0.96 to 0.98 incidences per cycle, 13 rows 1.00)
    * - stage-2 row pool
      - 2 rows of 512 bits per bank
-     - at lists of two ids a bank receives a list every 8 cycles, so a register
-       is reused every 16. Handed over beat by beat it turns round in
-       ``max(8, 7+w)`` cycles, where ``w`` is the cycles that the last
-       incidence of the old list waits in its vertex queue (see Open points).
-       Lists of one id reuse a register every 8 cycles
+     - lists of one id reuse a register every 8 cycles. Handed over beat by
+       beat and released on reads in flight, it turns round in
+       ``max(8, 5+w)`` cycles, where ``w`` is the cycles that the last
+       incidence of the old list waits in its vertex queue. A queue of four
+       bounds ``w`` at 3, and the spread run measured each of 0 to 3 in about
+       a quarter of the one-id incidences (see Measured throughput)
+   * - flight bits
+     - 4 per row register (32)
+     - one bit per beat whose bank read was requested and will land before a
+       released list loads it
    * - beat locks and read holds
      - for each kind, 4 bits per row register in each vertex lane (128
        registers) and 4 in the issue unit (32), plus 4 bits of read requests
@@ -405,9 +436,16 @@ Decisions beyond the plan
    * - read data tagged with its row
      - a read issued for a register's previous hyperedge can land after the
        register has moved on
-   * - tracking reads take priority over the lane's updates only while stage 2
-       waits on them
-     - reads otherwise use only idle and store slots and cost stage 1 nothing
+   * - tracking reads take priority over the lane's updates from about eight
+       incidences before their list is reached
+     - the reads of a row then finish before its list is current; earlier
+       priority reads rows that stage 1 has not finished and wastes port
+       slots, later priority makes the list wait
+   * - a list is released with bank reads of its row still in flight
+     - removes the four edges of read latency from each register's turnaround,
+       which one-id lists need to keep a register every 8 cycles
+   * - stage-1 dispatch holds only for its own lane's full queue
+     - a lane held by stage-2 reads no longer stops the other three
    * - ``s2_stall`` covers full vertex queues only; the release is a separate
        register
      - the issue register still passes the last incidence of a list while the
@@ -427,9 +465,12 @@ Decisions beyond the plan
    * - an empty list waits for its release
      - a later update of its hyperedge must still set ``DEGREE_ERR``
    * - a row register moves on when its list's last incidence enters the
-       issue register, and the issue register locks every beat of its row
+       issue register and its four beats are present, and the issue register
+       locks every beat of its row
      - one edge earlier than waiting for the incidence to leave, with the
-       same guarantee, since the incidence reaches a lane no sooner
+       same guarantee, since the incidence reaches a lane no sooner; a read
+       still in flight for a released row must land before the register
+       leaves the row
    * - tracking reads wait for a read hold that looks four edges ahead, writes
        for the lock
      - a read's data lands four edges after its request, so the read can start
@@ -515,68 +556,142 @@ lookup row cost about 2,500 cells more than a second lookup in the rotated
 written bits, and a one-hot select of the vertex lanes' stage-2 operand gave
 no fewer cells than the indexed select, so neither was kept.
 
-Open points
------------
+Measured throughput
+-------------------
 
-Evenly spread lists of one id miss the 0.95 target. The testbench's spread run
-gives 0.864 incidences per cycle after stage 1 and 0.734 with the stages
-overlapping, and the trial trace above 0.77 to 0.84 over eight seeds. A row
-register is needed every 8 cycles. Counted from the edge ``I`` at which the
-old list's last incidence enters the issue register, with ``w`` the cycles that
-this incidence then waits in its vertex queue:
+``make measure-spread`` runs the testbench's spread run for eight trace seeds
+with a probe bound into the design, which counts each hyperedge bank's read
+port while both stages run. Seed 1 is the testbench's own trace.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge or cycle
-     - Event
-   * - ``I``
-     - register moves to its next row; the written bit was looked up in the
-       cycle before
-   * - ``I+3+w+k``
-     - the old incidence loads beat ``k`` into its operand register
-   * - cycle ``I+max(k, w-1+k)``
-     - read of beat ``k`` requested, one read per cycle in beat order
-   * - ``I+max(7, 6+w)``
-     - beat 3 lands and the release register is set
-   * - ``I+max(8, 7+w)``
-     - issue register holds the next list's incidence
+   * - Trace
+     - Release 1.0, seed 1
+     - Now, seed 1
+     - Now, lowest of eight seeds
+   * - stage 2 after stage 1, lists of one id
+     - 0.864
+     - 1.000
+     - 1.000
+   * - stage 2 overlapping, lists of one, two, three and four ids
+     - 0.734, 0.799, 0.825, 0.833
+     - 1.000, 0.988, 0.974, 0.971
+     - 1.000, 0.962, 0.957, 0.948
+   * - stage 1 overlapping, one, two, three and four ids per vertex
+     - 0.984, 1.016, 1.008, 1.006
+     - 0.984, 0.962, 0.967, 0.992
+     - 0.984, 0.948, 0.960, 0.966
 
-The register therefore keeps pace only while ``w`` is at most 1. On the evenly
-spread trace a lane receives its incidences in random order within each group
-of four, so ``w`` is often 2 or 3. Each cycle in which a list waits also stops
-``s_hlist_``, which has taken one beat beyond the waiting list's header, and
-the restart costs one or two more idle issue cycles.
+The other eight figures of the run did not change (0.984 to 1.028). At release
+1.0 the lowest of the eight seeds was 0.747 for one-id lists after stage 1.
 
-Three attempts were made at lists of one id, each measured with the
-testbench's spread run after stage 1. Handing a register over beat by beat
-raised the figure from 0.476 (header ids alone) to 0.718. Starting its bank
-reads ahead of the unlock, as above, raised it to 0.864. Releasing a list
-while its last bank read is still in the macro took one more edge off the
-turnaround, but the figure fell to 0.847, the overlapping figures rose by 0.03
-to 0.08 and synthesis grew by about 1,800 cells, so that step was not kept.
-What remains would take a third register per bank, reused every 12 cycles,
-which covers ``w`` up to 5, at about 10,000 cells (2,048 registers and each
-vertex lane's operand select from 32 to 48 beats of 128 bits), so about
-125,000 cells in all at ``LANES`` = 4, beyond what sign-off fits on the
-machine. Letting ``s_hlist_`` take two beats beyond the waiting list's header
-would remove the idle cycles after a wait, and would change the port rule and
-the hand-off offset of the interface specification.
+.. list-table:: Read port while both stages run, seed 1, share of the cycles, mean of the four banks
+   :header-rows: 1
 
-With the stages overlapping, the spread run gives 0.73 to 0.83 for lists of one
-to four ids. Its lists run more than eight hyperedges behind stage 1, so each
-row register starts tracking after its row was written, and every row is read
-from its bank. Those reads take the read slots that stage 1's updates leave.
-An update that adds reads four beats, a first update none. At ``n`` ids per
-vertex and per list, stage 1 at one incidence per cycle leaves each bank's
-read port ``1/n`` of its slots, which is exactly what stage 2 needs at one
-incidence per cycle (``1/(4n)`` rows of four beats per bank and cycle), so the
-port runs full and neither stage keeps its rate. Stage 1 keeps 0.98 to 1.02,
-because tracking reads take priority only while a list waits. The trace of the
-workload run, whose lists follow stage 1 within eight hyperedges, keeps both
-stages at one incidence per cycle, because its rows are captured as they are
-written. A second read port per bank, or row registers that track further
-ahead, would be needed, at the cost of the third register above or more.
+   * - Overlapping tile
+     - Stage-1 reads
+     - Unused reads of stores
+     - Stage-2 reads
+     - Store beats without a read
+     - Idle
+     - Updates held for stage 2
+   * - one id, release 1.0
+     - 0.0 %
+     - 5.6 %
+     - 68.6 %
+     - 24.2 %
+     - 1.6 %
+     - 0.0 %
+   * - one id, now
+     - 0.0 %
+     - 0.0 %
+     - 96.8 %
+     - 3.2 %
+     - 0.0 %
+     - 0.0 %
+   * - two ids, release 1.0
+     - 49.8 %
+     - 1.4 %
+     - 34.4 %
+     - 14.1 %
+     - 0.3 %
+     - 0.7 %
+   * - two ids, now
+     - 44.8 %
+     - 0.0 %
+     - 46.4 %
+     - 6.6 %
+     - 2.2 %
+     - 6.8 %
+   * - three ids, release 1.0
+     - 65.0 %
+     - 0.7 %
+     - 24.1 %
+     - 9.5 %
+     - 0.7 %
+     - 2.0 %
+   * - three ids, now
+     - 60.2 %
+     - 0.0 %
+     - 28.4 %
+     - 9.9 %
+     - 1.5 %
+     - 8.0 %
+   * - four ids, release 1.0
+     - 72.6 %
+     - 0.7 %
+     - 17.7 %
+     - 8.8 %
+     - 0.3 %
+     - 2.1 %
+   * - four ids, now
+     - 70.4 %
+     - 0.0 %
+     - 19.9 %
+     - 8.3 %
+     - 1.4 %
+     - 4.5 %
+
+At ``n`` ids per vertex and per list, both stages at one incidence per cycle
+fill each bank's read port exactly: stage 1 reads ``(n-1)/n`` of the slots,
+since a first update stores, and stage 2 reads four beats for every ``4n``
+incidences. What is left is the store beats that no tracking read could use,
+because both registers of the bank already held their rows or waited for an
+older row's incidences. These 7 to 10 % are what keeps the overlapping lists
+of two to four ids between 0.95 and 1.0. A third register per bank would give
+the reads more rows to work ahead on, at about 10,000 cells.
+
+Three changes were measured one after the other on seed 1, with the figures of
+stage 2 overlapping for one to four ids and after stage 1 for one id:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Stage 2 overlapping
+     - One id after
+     - Stage 1 overlapping
+   * - release 1.0
+     - 0.734, 0.799, 0.825, 0.833
+     - 0.864
+     - 0.984 to 1.016
+   * - reads urgent from three lists ahead
+     - 0.799, 0.876, 0.948, 0.958
+     - 0.864
+     - 0.955 to 0.996
+   * - and release on reads in flight
+     - 0.901, 0.944, 0.972, 0.958
+     - 1.000
+     - 0.957 to 0.984
+   * - and stores passing an empty queue free the port
+     - 1.000, 0.944, 0.974, 0.958
+     - 1.000
+     - 0.960 to 0.984
+   * - and lookahead by incidences, dispatch held per lane, older row first
+     - 1.000, 0.988, 0.974, 0.971
+     - 1.000
+     - 0.962 to 0.992
 
 The design synthesizes to 114,764 cells (sign-off's count of the netlist is
 given in the README), about 4% above the 110,000 for which sign-off was

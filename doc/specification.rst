@@ -151,18 +151,21 @@ hyperedges not yet issued. A register starts tracking at the edge at which its
 first bank read is sampled, and from that edge it captures every stage-1 write
 to its row. A per-beat captured bit discards read data for a beat that a write
 at or after the read's sampling edge has already supplied. The bank is read
-only for a row that already had writes before tracking began, and that read
-uses a read slot that the lane does not need. The count copy follows the same
-capture rule.
+only for a row that already had writes before tracking began. Such reads use
+read slots that the lane's updates do not need, and take the port from stage 1
+from about eight incidences before their list is reached. The count copy
+follows the same capture rule.
 
-A hyperedge is released when every beat of its row register is valid and
-either its count reaches or passes its degree or stage 1 is finished as the
-interface document defines. A row register takes its next hyperedge as soon as
-the last incidence of its list has entered the issue register. Its beats change
-over one at a time. A write or a zero fill reaches a beat only once no queued or
-issuing incidence will still read it, and a bank read of the beat is started
-early enough that its data lands just after the last such read, so that a
-register turns round within the 16 cycles that lists of two ids allow.
+A hyperedge is released when every beat of its row register is valid or has
+its bank read in flight, and either its count reaches or passes its degree or
+stage 1 is finished as the interface document defines. A read in flight lands
+before any incidence of the released list can load its beat. A row register
+takes its next hyperedge once the last incidence of its list has entered the
+issue register and every beat is valid. Its beats change over one at a time. A
+write or a zero fill reaches a beat only once no queued or issuing incidence
+will still read it, and a bank read of the beat is started early enough that
+its data lands just after the last such read, so that a register turns round
+within the 8 cycles that lists of one id allow.
 ``s2_stall`` stops new issue only, never the queues or the capture.
 
 Hand-off
@@ -206,13 +209,12 @@ Long nets
      - Source
      - Sinks
    * - ``s1_stall``
-     - stage-1 backpressure enable in ``hae_intake``
-     - dispatch and unpack registers and the queue pushes; 35 loads through
-       2 repeaters in run ``release-4``
+     - stage-1 backpressure enable in ``hae_intake``, one copy per edge
+       lane, set while the dispatch register's lane has a full queue
+     - dispatch and unpack registers and the queue pushes
    * - ``s2_stall``
      - stage-2 issue enable in ``hae_issue``, one copy per vertex lane
-     - issue and unpack registers and the vertex queue pushes; 39 loads
-       through 3 repeaters in run ``release-4``
+     - issue and unpack registers and the vertex queue pushes
    * - ``s1_bcast_row``
      - stage-1 row pool, 13 rows of 256 bits
      - four hyperedge lanes

@@ -281,18 +281,20 @@ module hae_intake
     end
   end
 
-  // backpressure: hold dispatch while its own lane's queue is full
-  logic [LANES-1:0] lane_full;
+  // backpressure: hold dispatch while the lane of the id it holds after this edge will be full
+  logic                 dispatch_valid_next;
+  logic [LANE_BITS-1:0] dispatch_lane_next;
+
+  assign dispatch_valid_next = s1_stall[0] ? dispatch_valid : (advance && has_id && in_range);
+  assign dispatch_lane_next = s1_stall[0] ? dispatch_id[LANE_BITS-1:0] : selected_id[LANE_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (reset || tile_start) begin
-      lane_full <= '0;
+      s1_stall <= '0;
     end else begin
-      lane_full <= lane_full_next;
+      s1_stall <= {LANES{dispatch_valid_next && lane_full_next[dispatch_lane_next]}};
     end
   end
-
-  assign s1_stall = {LANES{dispatch_valid && lane_full[dispatch_id[LANE_BITS-1:0]]}};
 
   always_ff @(posedge clk) begin
     if (reset || tile_start) begin

@@ -50,4 +50,5 @@ test-own-checks: $(BUILD)/views.done
 	scripts/test_clock_report.sh $(BUILD)
 	scripts/test_scan_shift.sh $(BUILD)
 	scripts/test_xprop.sh
+	scripts/test_bound_checks.sh
 	scripts/test_design_figures.sh $(BUILD)
