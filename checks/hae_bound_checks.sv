@@ -118,6 +118,12 @@ module hae_operand_row_check
 );
 
   int clock_edge = 0;
+  int loads = 0;
+  int deep_pushes = 0;
+
+  bit print_counts;
+
+  initial print_counts = $test$plusargs("bound_counts");
 
   // row whose data each beat holds: a captured write, landed read data or a zero flag, each
   // taken for the row that the register tracks at that edge
@@ -153,6 +159,9 @@ module hae_operand_row_check
 
   always @(posedge clk) begin
     clock_edge++;
+    if (tile_start && print_counts)
+      $display("bound check counts: %0d operand loads checked, %0d incidences pushed to the third or fourth place of a vertex queue",
+               loads, deep_pushes);
     if (reset || tile_start) begin
       for (int l = 0; l < LANES; l++) begin
         queued[l].delete();
@@ -163,6 +172,7 @@ module hae_operand_row_check
       for (int l = 0; l < LANES; l++) begin
         // the operand register loads the beat that rm selects at this edge
         if (rm_valid[l]) begin
+          loads++;
           assert (held[rm_slot[l]][rm_beat[l]]
                   && (held_row[rm_slot[l]][rm_beat[l]] == rm_hyperedge[l][ID_BITS-1:LANE_BITS]))
           else $error("bound check operand_row: vertex lane %0d loaded beat %0d of row register %0d for hyperedge %0d, which holds %s row %0d, after edge %0d",
@@ -178,8 +188,11 @@ module hae_operand_row_check
         ra_slot[l] <= head_slot[l];
         ra_beat[l] <= beat[l];
         ra_hyperedge[l] <= head_hyperedge[l];
-        if (push[l])
+        if (push[l]) begin
           queued[l].push_back(issue_hyperedge);
+          if (queued[l].size() > 2)
+            deep_pushes++;
+        end
         if (pop[l] && (queued[l].size() > 0))
           void'(queued[l].pop_front());
       end

@@ -33,6 +33,8 @@ module hae_measure
   int s2_cycles;
   // vertex-queue waits of pushed incidences, by cycles
   int wait_hist [8];
+  // stage-1 last-beat writes during the overlap, by how many hyperedges they lie ahead of the current list
+  int ahead_hist [5];
   int pushed_at [LANES][$];
   int cycle;
   bit stage2_started;
@@ -50,6 +52,8 @@ module hae_measure
     $display("%s", line);
     $display("MEASURE tile %0d stage2 cycles %0d issue %0d wait_release %0d stall %0d no_list %0d",
              tile, s2_cycles, s2_issue, s2_wait_release, s2_stall, s2_no_list);
+    $display("MEASURE tile %0d writes_ahead below_8 %0d 8_to_11 %0d 12_to_15 %0d 16_to_31 %0d from_32 %0d",
+             tile, ahead_hist[0], ahead_hist[1], ahead_hist[2], ahead_hist[3], ahead_hist[4]);
     line = $sformatf("MEASURE tile %0d vertex_wait", tile);
     for (int i = 0; i < 8; i++)
       line = {line, $sformatf(" %0d:%0d", i, wait_hist[i])};
@@ -67,6 +71,8 @@ module hae_measure
     s2_issue = 0; s2_wait_release = 0; s2_stall = 0; s2_no_list = 0; s2_cycles = 0;
     for (int i = 0; i < 8; i++)
       wait_hist[i] = 0;
+    for (int i = 0; i < 5; i++)
+      ahead_hist[i] = 0;
     stage2_started = 0;
   endtask
 
@@ -123,6 +129,12 @@ module hae_measure
           endcase
         end
       end
+      if (!stage1_done && hexham_hae.u_issue.current_valid) begin
+        note_write(0, hexham_hae.g_edge[0].u_lane.write_valid, hexham_hae.g_edge[0].u_lane.write_address);
+        note_write(1, hexham_hae.g_edge[1].u_lane.write_valid, hexham_hae.g_edge[1].u_lane.write_address);
+        note_write(2, hexham_hae.g_edge[2].u_lane.write_valid, hexham_hae.g_edge[2].u_lane.write_address);
+        note_write(3, hexham_hae.g_edge[3].u_lane.write_valid, hexham_hae.g_edge[3].u_lane.write_address);
+      end
       if (hexham_hae.u_issue.current_valid)
         stage2_started = 1;
       if (stage2_started && !stage2_done) begin
@@ -163,6 +175,14 @@ module hae_measure
     end
     if (hold)
       held[l]++;
+  endtask
+
+  task automatic note_write(int l, logic valid, logic [6:0] address);
+    int ahead;
+    if (valid && address[1:0] == 2'd3) begin
+      ahead = int'({address[6:2], 2'(l)}) - int'(hexham_hae.u_issue.current_id);
+      ahead_hist[ahead < 8 ? 0 : ahead < 12 ? 1 : ahead < 16 ? 2 : ahead < 32 ? 3 : 4]++;
+    end
   endtask
 
   // an incidence starts when it issues beat 0 as the head; pushes and starts are in order

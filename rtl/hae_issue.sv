@@ -699,6 +699,7 @@ module hae_issue
   // A register's bank reads take its lane's read port from stage 1 while its list is the
   // current one and waits, and from about eight incidences before its list is reached, which
   // covers four reads and the release a cycle ahead when both registers of a bank want them.
+  // The next list's register always does, so lists of eight ids or more keep a lookahead.
   localparam int READ_LOOKAHEAD = 8;
 
   always_ff @(posedge clk) begin
@@ -712,7 +713,8 @@ module hae_issue
                                            && ((!current_released && (ahead == '0)
                                                 && ((count_next[s] >= current_degree) || stage1_done))
                                                || ((slot_state[s] == SLOT_TRACK) && (ahead != '0)
-                                                   && (11'(ahead) * 11'(current_degree) < 11'(READ_LOOKAHEAD))));
+                                                   && ((ahead == ID_BITS'(1))
+                                                       || (11'(ahead) * 11'(current_degree) < 11'(READ_LOOKAHEAD)))));
       end
     end
   end

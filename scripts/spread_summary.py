@@ -31,7 +31,12 @@ def parse(path):
         ports[int(m.group(1))] = (int(m.group(2)), [tuple(map(int, b)) for b in banks])
     if len(ports) != 8:
         sys.exit(f"{path}: probe lines for {len(ports)} tiles, 8 expected")
-    return seed, figures, ports
+    ahead = {int(m.group(1)): tuple(map(int, m.groups()[1:]))
+             for m in re.finditer(r"^MEASURE tile (\d+) writes_ahead below_8 (\d+) 8_to_11 (\d+) 12_to_15 (\d+) "
+                                  r"16_to_31 (\d+) from_32 (\d+)$", text, re.M)}
+    if len(ahead) != 8:
+        sys.exit(f"{path}: write distances for {len(ahead)} tiles, 8 expected")
+    return seed, figures, (ports, ahead)
 
 
 def main():
@@ -45,7 +50,7 @@ def main():
             values = [figures[name] for _, figures, _ in runs]
             print(f"{name:28s} {min(values):.3f}  {statistics.mean(values):.3f}  "
                   + " ".join(f"{v:.3f}" for v in values))
-    seed, _, ports = runs[0]
+    seed, _, (ports, ahead) = runs[0]
     print()
     print(f"read port while both stages run, seed {seed}, in % of the overlap cycles, mean of the four banks")
     print("tile           cycles  stage-1 reads  unused reads  stage-2 reads  free store beats  idle  updates held")
@@ -58,6 +63,16 @@ def main():
         idle = statistics.mean(b[4] - b[5] for b in banks) * 100.0 / cycles
         print(f"{tile:14s} {cycles:6d}  {share(0):12.1f}  {share(1):12.1f}  {share(2):13.1f}  "
               f"{share(5):16.1f}  {idle:4.1f}  {share(3):12.1f}")
+    print()
+    print(f"stage-1 updates while both stages run, seed {seed}, by hyperedges ahead of the current list, in %")
+    print("tile           updates  below 8  8 to 11  12 to 15  16 to 31  32 and more")
+    for index, tile in enumerate(TILES[:4], start=1):
+        counts = ahead[index]
+        total = sum(counts)
+        if total == 0:
+            print(f"{tile:14s} {total:7d}")
+            continue
+        print(f"{tile:14s} {total:7d}  " + "  ".join(f"{100.0 * c / total:7.1f}" for c in counts))
 
 
 main()
