@@ -73,12 +73,12 @@ module hae_count_copy_check
   int clock_edge = 0;
 
   // a difference is reported at the edge at which it appears
-  logic [1:0] differs = 2'b00;
+  logic [REGISTERS-1:0] differs = '0;
 
   always @(posedge clk) begin
     clock_edge++;
 
-    for (int parity = 0; parity < 2; parity++) begin
+    for (int parity = 0; parity < REGISTERS; parity++) begin
       int s;
       logic wrong;
       s = parity * LANES + LANE;

@@ -23,20 +23,20 @@ module hae_edge_lane
   output logic                 write_next_valid,
   output logic [6:0]           write_next_address,
 
-  input  logic [ROW_BITS-1:0]  query_row [2],
-  output logic                 query_written [2],
-  output logic                 query_written_after [2],
-  output logic [7:0]           query_count [2],
+  input  logic [ROW_BITS-1:0]  query_row [REGISTERS],
+  output logic                 query_written [REGISTERS],
+  output logic                 query_written_after [REGISTERS],
+  output logic [7:0]           query_count [REGISTERS],
 
-  input  logic                 track_start [2],
-  input  logic [ROW_BITS-1:0]  track_row [2],
-  input  logic [3:0]           track_present [2],
-  input  logic [3:0]           track_locked [2],
-  input  logic [3:0]           track_add [2],
-  input  logic                 track_urgent [2],
-  output logic [3:0]           track_requested [2],
+  input  logic                 track_start [REGISTERS],
+  input  logic [ROW_BITS-1:0]  track_row [REGISTERS],
+  input  logic [3:0]           track_present [REGISTERS],
+  input  logic [3:0]           track_locked [REGISTERS],
+  input  logic [3:0]           track_add [REGISTERS],
+  input  logic                 track_urgent [REGISTERS],
+  output logic [3:0]           track_requested [REGISTERS],
   output logic                 track_valid,
-  output logic                 track_parity,
+  output logic [PARITY_BITS-1:0] track_parity,
   output logic [ROW_BITS-1:0]  track_data_row,
   output logic [1:0]           track_beat,
   output logic [127:0]         track_data
@@ -115,22 +115,25 @@ module hae_edge_lane
   // Tracking read candidates: beats still missing whose read data will land after every vertex
   // lane has loaded the old beat. A register that starts tracking a written row asks for all
   // four beats in its init cycle, before its present bits are cleared.
-  logic [3:0]          pending [2];
-  logic [ROW_BITS-1:0] pending_row [2];
-  logic [ROW_BITS-1:0] candidate_row [2];
-  logic [3:0]          missing [2];
-  logic [3:0]          candidates [2];
+  logic [3:0]          pending [REGISTERS];
+  logic [ROW_BITS-1:0] pending_row [REGISTERS];
+  logic [ROW_BITS-1:0] candidate_row [REGISTERS];
+  logic [3:0]          missing [REGISTERS];
+  logic [3:0]          candidates [REGISTERS];
   logic                any_candidate;
   logic                urgent;
 
-  assign missing[0] = track_start[0] ? 4'hf : pending[0] & ~track_present[0];
-  assign missing[1] = track_start[1] ? 4'hf : pending[1] & ~track_present[1];
-  assign candidate_row[0] = track_start[0] ? track_row[0] : pending_row[0];
-  assign candidate_row[1] = track_start[1] ? track_row[1] : pending_row[1];
-  assign candidates[0] = missing[0] & ~track_locked[0];
-  assign candidates[1] = missing[1] & ~track_locked[1];
-  assign any_candidate = (candidates[0] != 4'h0) || (candidates[1] != 4'h0);
-  assign urgent = (track_urgent[0] && (candidates[0] != 4'h0)) || (track_urgent[1] && (candidates[1] != 4'h0));
+  always_comb begin
+    any_candidate = 1'b0;
+    urgent = 1'b0;
+    for (int p = 0; p < REGISTERS; p++) begin
+      missing[p] = track_start[p] ? 4'hf : pending[p] & ~track_present[p];
+      candidate_row[p] = track_start[p] ? track_row[p] : pending_row[p];
+      candidates[p] = missing[p] & ~track_locked[p];
+      any_candidate = any_candidate || (candidates[p] != 4'h0);
+      urgent = urgent || (track_urgent[p] && (candidates[p] != 4'h0));
+    end
+  end
 
   // beat issue
   logic [1:0] beat;
@@ -151,20 +154,34 @@ module hae_edge_lane
 
   // tracking read in a slot that the update does not need
   logic                aux;
-  logic                aux_parity;
+  logic [PARITY_BITS-1:0] aux_parity;
   logic [3:0]          aux_candidates;
   logic [1:0]          aux_beat;
   logic [3:0]          aux_taken;
 
   assign aux = any_candidate && (!issue || port_free);
-  logic [1:0] wants;
-  logic [1:0] presses;
 
-  // the urgent register first, else the one with the older row
-  assign wants = {candidates[1] != 4'h0, candidates[0] != 4'h0};
-  assign presses = wants & {track_urgent[1], track_urgent[0]};
-  assign aux_parity = (presses == 2'b10) || ((presses != 2'b01) && (wants == 2'b10))
-                   || ((presses != 2'b01) && (presses != 2'b10) && (wants == 2'b11) && (candidate_row[1] < candidate_row[0]));
+  // an urgent register first, else the one with the oldest row
+  always_comb begin
+    logic                chosen;
+    logic                chosen_urgent;
+    logic [ROW_BITS-1:0] chosen_row;
+    chosen = 1'b0;
+    chosen_urgent = 1'b0;
+    chosen_row = '0;
+    aux_parity = '0;
+    for (int p = 0; p < REGISTERS; p++) begin
+      if ((candidates[p] != 4'h0)
+          && (!chosen || (track_urgent[p] && !chosen_urgent)
+              || ((track_urgent[p] == chosen_urgent) && (candidate_row[p] < chosen_row)))) begin
+        chosen = 1'b1;
+        chosen_urgent = track_urgent[p];
+        chosen_row = candidate_row[p];
+        aux_parity = PARITY_BITS'(p);
+      end
+    end
+  end
+
   assign aux_candidates = candidates[aux_parity];
 
   always_comb begin
@@ -179,10 +196,10 @@ module hae_edge_lane
   assign aux_taken = aux ? (4'b0001 << aux_beat) : 4'h0;
 
   always_ff @(posedge lane_clk) begin
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < REGISTERS; p++) begin
       if (reset) begin
         pending[p] <= 4'h0;
-      end else if (aux_parity == 1'(p)) begin
+      end else if (aux_parity == PARITY_BITS'(p)) begin
         pending[p] <= (missing[p] & ~aux_taken) | track_add[p];
       end else begin
         pending[p] <= missing[p] | track_add[p];
@@ -191,7 +208,7 @@ module hae_edge_lane
   end
 
   always_ff @(posedge lane_clk) begin
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < REGISTERS; p++) begin
       if (track_start[p] || (track_add[p] != 4'h0)) begin
         pending_row[p] <= track_row[p];
       end
@@ -338,12 +355,12 @@ module hae_edge_lane
     end
   end
 
-  // written bits of the rows two on, for the row registers' next rows
+  // written bits of the rows REGISTERS on, for the row registers' next rows
   logic [ROWS_PER_BANK-1:0] written_after;
 
-  assign written_after = {written[1:0], written[ROWS_PER_BANK-1:2]};
+  assign written_after = {written[REGISTERS-1:0], written[ROWS_PER_BANK-1:REGISTERS]};
 
-  for (genvar p = 0; p < 2; p++) begin : g_query
+  for (genvar p = 0; p < REGISTERS; p++) begin : g_query
     assign query_written[p] = written[query_row[p]];
     assign query_written_after[p] = written_after[query_row[p]];
     assign query_count[p] = count[query_row[p]];
@@ -351,7 +368,7 @@ module hae_edge_lane
 
   // tracking reads: the tag is given while the macro reads, the data follows in rd
   logic                aux_ra_valid;
-  logic                aux_ra_parity;
+  logic [PARITY_BITS-1:0] aux_ra_parity;
   logic [ROW_BITS-1:0] aux_ra_row;
   logic [1:0]          aux_ra_beat;
 
@@ -379,11 +396,11 @@ module hae_edge_lane
   // Reads requested in the last cycle for each register's current row. The request keeps the
   // pipe busy for the next edge, so the lane clock runs to clear these bits.
   always_ff @(posedge lane_clk) begin
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < REGISTERS; p++) begin
       if (reset) begin
         track_requested[p] <= 4'h0;
       end else begin
-        track_requested[p] <= (aux && (aux_parity == 1'(p)) && (candidate_row[p] == track_row[p])) ? aux_taken : 4'h0;
+        track_requested[p] <= (aux && (aux_parity == PARITY_BITS'(p)) && (candidate_row[p] == track_row[p])) ? aux_taken : 4'h0;
       end
     end
   end
@@ -391,8 +408,15 @@ module hae_edge_lane
   assign stage1_idle = queue_empty && !updates_pending;
 
   // lane clock runs while any register of the lane can change
-  assign lane_enable = push || !queue_empty || pipe_busy || clear
-                    || (pending[0] != 4'h0) || (pending[1] != 4'h0)
-                    || track_start[0] || track_start[1] || (track_add[0] != 4'h0) || (track_add[1] != 4'h0);
+  logic tracking_work;
+
+  always_comb begin
+    tracking_work = 1'b0;
+    for (int p = 0; p < REGISTERS; p++) begin
+      tracking_work = tracking_work || (pending[p] != 4'h0) || track_start[p] || (track_add[p] != 4'h0);
+    end
+  end
+
+  assign lane_enable = push || !queue_empty || pipe_busy || clear || tracking_work;
 
 endmodule

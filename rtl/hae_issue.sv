@@ -19,19 +19,19 @@ module hae_issue
   input  logic [127:0]         edge_write_data [LANES],
   input  logic                 edge_write_next_valid [LANES],
   input  logic [6:0]           edge_write_next_address [LANES],
-  output logic [ROW_BITS-1:0]  query_row [LANES][2],
-  input  logic                 query_written [LANES][2],
-  input  logic                 query_written_after [LANES][2],
-  input  logic [7:0]           query_count [LANES][2],
-  output logic                 track_start [LANES][2],
-  output logic [ROW_BITS-1:0]  track_row [LANES][2],
-  output logic [3:0]           track_present [LANES][2],
-  output logic [3:0]           track_locked [LANES][2],
-  output logic [3:0]           track_add [LANES][2],
-  output logic                 track_urgent [LANES][2],
-  input  logic [3:0]           track_requested [LANES][2],
+  output logic [ROW_BITS-1:0]  query_row [LANES][REGISTERS],
+  input  logic                 query_written [LANES][REGISTERS],
+  input  logic                 query_written_after [LANES][REGISTERS],
+  input  logic [7:0]           query_count [LANES][REGISTERS],
+  output logic                 track_start [LANES][REGISTERS],
+  output logic [ROW_BITS-1:0]  track_row [LANES][REGISTERS],
+  output logic [3:0]           track_present [LANES][REGISTERS],
+  output logic [3:0]           track_locked [LANES][REGISTERS],
+  output logic [3:0]           track_add [LANES][REGISTERS],
+  output logic                 track_urgent [LANES][REGISTERS],
+  input  logic [3:0]           track_requested [LANES][REGISTERS],
   input  logic                 track_valid [LANES],
-  input  logic                 track_parity [LANES],
+  input  logic [PARITY_BITS-1:0] track_parity [LANES],
   input  logic [ROW_BITS-1:0]  track_data_row [LANES],
   input  logic [1:0]           track_beat [LANES],
   input  logic [127:0]         track_data [LANES],
@@ -192,7 +192,7 @@ module hae_issue
 
     logic                tracking;
     logic [ROW_BITS-1:0] row_after;
-    logic [7:0]          id_after;
+    logic [ID_BITS:0]    id_after;
     logic [7:0]          count_start;
     logic                written;
     logic                written_ahead;
@@ -214,8 +214,9 @@ module hae_issue
         moving <= tracking && (release_slot[s] || moving) && !move_now;
       end
     end
-    assign row_after = slot_row[s] + ROW_BITS'(2);
-    assign id_after = 8'({row_after, LANE_BITS'(BANK)});
+    // the row after the tile's last one gives an id beyond any tile size, never a wrapped row
+    assign row_after = slot_row[s] + ROW_BITS'(REGISTERS);
+    assign id_after = {(ROW_BITS + 1)'(slot_row[s]) + (ROW_BITS + 1)'(REGISTERS), LANE_BITS'(BANK)};
 
     always_comb begin
       slot_state_next[s] = slot_state[s];
@@ -236,7 +237,7 @@ module hae_issue
           default: begin
             if (move_now) begin
               slot_row_next[s] = row_after;
-              slot_state_next[s] = (id_after < tile_size) ? SLOT_INIT : SLOT_IDLE;
+              slot_state_next[s] = (id_after < (ID_BITS + 1)'(tile_size)) ? SLOT_INIT : SLOT_IDLE;
             end
           end
         endcase
@@ -252,7 +253,7 @@ module hae_issue
       assign capture_next[s][k] = (slot_state_next[s] != SLOT_IDLE) && edge_write_next_valid[BANK]
                                && (edge_write_next_address[BANK] == {slot_row_next[s], 2'(k)});
       assign fill_next[s][k] = (slot_state_next[s] == SLOT_TRACK) && track_valid[BANK]
-                            && (track_parity[BANK] == 1'(PARITY)) && (track_data_row[BANK] == slot_row_next[s])
+                            && (track_parity[BANK] == PARITY_BITS'(PARITY)) && (track_data_row[BANK] == slot_row_next[s])
                             && (track_beat[BANK] == 2'(k)) && !present_next[s][k] && !capture_next[s][k]
                             && !capture_blocked[s][k] && !track_add[BANK][PARITY][k];
     end
@@ -417,7 +418,7 @@ module hae_issue
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       logic [SLOT_BITS-1:0] s;
-      s = test_id[t][SLOT_BITS-1:0];
+      s = slot_of(test_id[t]);
       test_ready[t] = slot_full[s] && (slot_row[s] == test_id[t][ID_BITS-1:LANE_BITS])
                    && ((count_next[s] >= test_degree[t]) || stage1_done);
       test_differs[t] = count_next[s] != test_degree[t];
@@ -435,7 +436,7 @@ module hae_issue
   assign test_id[TEST_NEXT] = next_id;
   assign test_degree[TEST_NEXT] = next_degree;
 
-  assign current_slot = current_id[SLOT_BITS-1:0];
+  assign current_slot = slot_of(current_id);
   assign current_release = current_valid && test_ready[TEST_CURRENT];
   assign next_release = next_valid && test_ready[TEST_NEXT];
   assign current_released_next = current_released || current_release;

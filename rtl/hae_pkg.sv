@@ -17,8 +17,14 @@ package hae_pkg;
   localparam int POOL_ROWS = 13;
   localparam int POOL_BITS = $clog2(POOL_ROWS);
 
-  // stage-2 row pool: two row registers per bank, picked by bit LANE_BITS of the hyperedge id
-  localparam int SLOTS = 2 * LANES;
-  localparam int SLOT_BITS = LANE_BITS + 1;
+  // stage-2 row pool: REGISTERS row registers per bank, hyperedge row r on register r mod REGISTERS
+  localparam int REGISTERS = 3;
+  localparam int PARITY_BITS = $clog2(REGISTERS);
+  localparam int SLOTS = REGISTERS * LANES;
+  localparam int SLOT_BITS = LANE_BITS + PARITY_BITS;
+
+  function automatic logic [SLOT_BITS-1:0] slot_of(logic [ID_BITS-1:0] id);
+    return {PARITY_BITS'(id[ID_BITS-1:LANE_BITS] % ROW_BITS'(REGISTERS)), id[LANE_BITS-1:0]};
+  endfunction
 
 endpackage
