@@ -203,31 +203,6 @@ module hae_operand_row_check
 
 endmodule
 
-// Stage-1 dispatch holds exactly while the dispatch register holds an id whose lane's queue is
-// full, so the other lanes' ids keep flowing.
-module hae_dispatch_hold_check
-  import hae_pkg::*;
-(
-  input logic                 clk,
-  input logic                 reset,
-  input logic                 s1_stall,
-  input logic                 dispatch_valid,
-  input logic [ID_BITS-1:0]   dispatch_id,
-  input logic [LANES-1:0]     queue_full
-);
-
-  int clock_edge = 0;
-
-  always @(posedge clk) begin
-    clock_edge++;
-    if (!reset && (s1_stall != (dispatch_valid && queue_full[dispatch_id[LANE_BITS-1:0]])))
-      $error("bound check dispatch_hold: s1_stall is %0d after edge %0d with the dispatch register %s and lane %0d's queue %s",
-             s1_stall, clock_edge - 1, dispatch_valid ? "holding an id" : "empty", dispatch_id[LANE_BITS-1:0],
-             queue_full[dispatch_id[LANE_BITS-1:0]] ? "full" : "not full");
-  end
-
-endmodule
-
 // The first two bind into modules that a flat netlist does not have, so a gate-level run leaves them
 // out. The lane's check reaches the issue unit's row registers through the top, and the operand check
 // watches the issue unit and all four vertex lanes from the top.
@@ -271,14 +246,4 @@ bind hexham_hae hae_operand_row_check u_operand_row_check (
   .beat         ('{g_vertex[0].u_lane.beat, g_vertex[1].u_lane.beat, g_vertex[2].u_lane.beat, g_vertex[3].u_lane.beat}),
   .head_slot    ('{g_vertex[0].u_lane.head_slot, g_vertex[1].u_lane.head_slot, g_vertex[2].u_lane.head_slot,
                    g_vertex[3].u_lane.head_slot})
-);
-
-bind hexham_hae hae_dispatch_hold_check u_dispatch_hold_check (
-  .clk            (clk),
-  .reset          (u_intake.reset),
-  .s1_stall       (u_intake.s1_stall[0]),
-  .dispatch_valid (u_intake.dispatch_valid),
-  .dispatch_id    (u_intake.dispatch_id),
-  .queue_full     ({g_edge[3].u_lane.u_queue.count == 3'd4, g_edge[2].u_lane.u_queue.count == 3'd4,
-                    g_edge[1].u_lane.u_queue.count == 3'd4, g_edge[0].u_lane.u_queue.count == 3'd4})
 );

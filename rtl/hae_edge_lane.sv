@@ -108,7 +108,7 @@ module hae_edge_lane
 
   // An entry that passes an empty queue is treated as an update that reads, so that the
   // written-bit lookup stays off the read port and backpressure paths. Its read is unused.
-  assign port_free = head_valid && head_store;
+  assign port_free = !queue_empty && stored_head[ENTRY_BITS-1];
   assign head_row = head_entry[ENTRY_BITS-2:POOL_BITS];
   assign head_pointer = head_entry[POOL_BITS-1:0];
 

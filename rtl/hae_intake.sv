@@ -281,18 +281,12 @@ module hae_intake
     end
   end
 
-  // backpressure: hold dispatch while the lane of the id it holds after this edge will be full
-  logic                 dispatch_valid_next;
-  logic [LANE_BITS-1:0] dispatch_lane_next;
-
-  assign dispatch_valid_next = s1_stall[0] ? dispatch_valid : (advance && has_id && in_range);
-  assign dispatch_lane_next = s1_stall[0] ? dispatch_id[LANE_BITS-1:0] : selected_id[LANE_BITS-1:0];
-
+  // backpressure: hold dispatch when any lane queue will be full at the next edge
   always_ff @(posedge clk) begin
     if (reset || tile_start) begin
       s1_stall <= '0;
     end else begin
-      s1_stall <= {LANES{dispatch_valid_next && lane_full_next[dispatch_lane_next]}};
+      s1_stall <= {LANES{lane_full_next != '0}};
     end
   end
 

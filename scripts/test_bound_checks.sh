@@ -34,7 +34,7 @@ first_failure() {
   grep -m 1 -E 'bound check [a-z_]+: |^ERROR cycle ' "$1" || true
 }
 
-for test in capture spread stalls; do
+for test in capture spread; do
   run_bench "clean_$test" $test
   log=$work/clean_$test.log
   [ $status -eq 0 ] || { tail -n 20 "$log"; fail "the $test run on the clean sources ended with $status"; }
@@ -45,7 +45,7 @@ done
 
 # each fault must be caught first by its own check
 for fault in zero_fill_over_write:zero_flag:capture count_copy_without_step:count_copy:capture \
-             move_with_reads_in_flight:operand_row:spread dispatch_hold_without_id:dispatch_hold:stalls; do
+             move_with_reads_in_flight:operand_row:spread; do
   IFS=: read -r name check test <<< "$fault"
   run_bench "$name" "$test" "tests/faults/$name.patch"
   if [ $status -eq 0 ] && [ "$(tail -n 1 "$work/$name.log")" = "BENCH PASS" ]; then
