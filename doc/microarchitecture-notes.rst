@@ -128,10 +128,8 @@ The unpack register takes an ``s_vinc_`` beat from the buffer and hands the
 lowest kept id to the dispatch register in each cycle. An id at or above the
 tile size is dropped with ``ID_RANGE`` and costs one cycle. A packet with no ids
 also costs one cycle. ``s1_stall`` is a register, one copy per edge lane, set
-when the lane of the id that the dispatch register holds after the edge will
-have a full queue. It holds the dispatch and unpack registers and the queue
-pushes. A lane whose updates wait for stage-2 reads therefore stops the intake
-only once its own next id arrives, not while the other lanes' ids pass.
+when any edge-lane queue will be full at the next edge. It holds the dispatch
+and unpack registers and the queue pushes.
 
 Stage 1 is finished when all ``N`` packets have been dispatched, the id buffer,
 unpack and dispatch registers are empty, and every edge lane has an empty queue
@@ -140,9 +138,10 @@ and no update in RA to A3.
 Stage-2 row pool
 ----------------
 
-Each bank has two 512-bit row registers. Hyperedge ``e`` always uses the
-register selected by ``e[2:0]`` (bank ``e[1:0]``, register ``e[2]``), so the two
-registers of a bank take the bank's hyperedges alternately in ascending order.
+Each bank has three 512-bit row registers. Hyperedge ``e`` of row ``r = e/4``
+always uses register ``r mod 3`` of bank ``e[1:0]``, so the three registers of
+a bank take the bank's hyperedges in turn in ascending order, and each tracks
+a row up to eleven hyperedges ahead of the list being issued.
 
 .. list-table::
    :header-rows: 1
@@ -157,12 +156,13 @@ registers of a bank take the bank's hyperedges alternately in ascending order.
    * - track
      - captures writes and read data until the last incidence of its list
        has entered the issue register and all four beats are present; at that
-       edge it takes the hyperedge two rows on
+       edge it takes the hyperedge three rows on, or goes idle when that
+       hyperedge lies beyond the tile
 
 A register captures every stage-1 write of its row from the edge at which init
 ends, and its count copy takes the lane's count after that edge. The row's
 written bit is looked up in the cycle before init, from the edge lane's written
-bits rotated by two rows. An entry that reaches the edge lane after the lookup
+bits rotated by three rows. An entry that reaches the edge lane after the lookup
 writes its row at least six edges later, so all its writes are captured. A row
 whose written bit was clear gets every beat present with a zero flag, so it is
 broadcast as +0.0 until a write replaces a beat. A row that was written starts
@@ -192,7 +192,8 @@ register loads that beat after the next edge. A locked beat takes no write and
 no zero flag. A write of a locked beat is still counted, and the beat is then
 read from the bank. A beat of a row that was never written becomes present with
 its zero flag in the cycle in which it is free, unless a write arrives at the
-same edge, which then wins. A released list's own incidences also lock beats
+same edge, which then wins. A write that the lock keeps out cancels the zero
+fill of its beat, and the beat is read from the bank once it is free. A released list's own incidences also lock beats
 whose reads are still in flight, and their read data must land there, so the
 lock only keeps out writes and zero flags. Read data of a new row is kept off
 beats that an older row's incidences still load by the read hold below.
@@ -218,7 +219,8 @@ like the lock and seen by the edge lane two edges after the lane computes it
    * - entering the issue register, or pushed from it in this cycle, into a
        queue where it starts ``d`` cycles later
      - beats ``k`` with ``k >= 2-d`` when entering, ``k >= 3-d`` when pushed
-   * - in a vertex lane behind the entry that follows the head
+   * - in a vertex lane behind the entry that follows the head, or pushed to
+       such a place
      - all four
    * - the entry behind a head issuing beat ``j``, or pushed to that place
      - beats ``j`` and above
@@ -241,7 +243,7 @@ for the lock and read data for the hold.
 One present bit per beat serves as the captured bit. A write sets it and always
 wins over read data at the same edge, and read data is taken only for a beat
 that is not present, so data read before or at the edge of a later write never
-overwrites that write. Each beat is read at most once per hyperedge, and read
+overwrites that write. A beat is read again only after a refused read, and read
 data carries its row, so a late read for a register that has moved on is
 discarded.
 
@@ -251,23 +253,24 @@ A2 stage and from the tag of the read while it is in the macro, so that the
 registers.
 
 The edge lane places tracking reads in read slots that its updates do not need:
-idle cycles and the beats of first updates, which store. A first update that
-passes an empty queue also leaves the port free, so the written-bit lookup of
-the pushed row now lies on the read-port path. A tracking read takes priority
-over the lane's next reading update when its register is urgent:
+idle cycles and the beats of first updates, which store. A tracking read takes
+priority over the lane's next reading update when its register is urgent:
 
-- its list is the current one, waits, and its count condition holds, or
+- its list is the current one, waits, and its count condition holds,
+- its list is the next one, or
 - its hyperedge lies ``d`` lists ahead of the current one, with ``d`` times the
   current list's degree below 8.
 
 Eight incidences at one per cycle cover the four reads of a row, one more set
-of four for the bank's other register, and the release decided a cycle ahead.
-With both registers of a bank wanting the port, the urgent one goes first, and
-otherwise the one with the older row. The lookahead was measured at 6, 8 and 10
-incidences with the spread run over eight seeds (see Measured throughput): at
-6 the overlapping lists of three ids fell to 0.918 in stage 2, at 10 the lists
-of two ids fell to 0.898 in stage 1, because reads of rows that stage 1 has not
-finished are wasted.
+of four for another register of the bank, and the release decided a cycle
+ahead. Lists of eight ids or more still get the next list's reads ahead. An
+empty current list makes every tracking register of the bank urgent for its
+one issue cycle. Among the registers of a bank that want the port, an urgent
+one goes first, and otherwise the one with the oldest row. The lookahead was
+measured at 6, 8 and 10 incidences with the spread run over eight seeds, with
+two registers per bank: at 6 the overlapping lists of three ids fell to 0.918
+in stage 2, at 10 the lists of two ids fell to 0.898 in stage 1, because reads
+of rows that stage 1 has not finished are wasted.
 
 Release and issue
 -----------------
@@ -293,8 +296,12 @@ beat in flight lands at least one edge before any incidence loads it. A write
 that the lock keeps out ends the beat's flight, because its read data will be
 refused and the beat read again. The register moves on to its next row only
 once all four beats are present, so no read of a released row lands after the
-register has left it. Lists are released in
-order. The decision is registered one cycle ahead, so that the release register
+register has left it. For an empty list the register moves on once the list
+is released and its one issue cycle has passed. Flight bits are cleared at the
+init edge, at tile start and at reset, and a beat that becomes present ends its
+flight, so no flight outlives its row.
+
+Lists are released in order. The decision is registered one cycle ahead, so that the release register
 and the issue register change on consecutive edges. A released list whose count
 differs from its degree sets ``DEGREE_ERR``, and so does any beat-3 write to a
 hyperedge below the oldest unreleased list.
@@ -379,21 +386,24 @@ Sizes
        freeing adds the wait of earlier rows, so the mean life measured 12.4
        cycles (12 rows gave 0.96 to 0.98 incidences per cycle, 13 rows 1.00)
    * - stage-2 row pool
-     - 2 rows of 512 bits per bank
-     - lists of one id reuse a register every 8 cycles. Handed over beat by
+     - 3 rows of 512 bits per bank
+     - lists of one id reuse a register every 12 cycles. Handed over beat by
        beat and released on reads in flight, it turns round in
-       ``max(8, 5+w)`` cycles, where ``w`` is the cycles that the last
-       incidence of the old list waits in its vertex queue. A queue of four
-       bounds ``w`` at 3, and the spread run measured each of 0 to 3 in about
-       a quarter of the one-id incidences (see Measured throughput)
+       ``max(12, 5+w)`` cycles, where ``w`` is the cycles that the last
+       incidence of the old list waits in its vertex queue. On the spread
+       run ``w`` was 0 to 3, each in about a quarter of the one-id incidences;
+       a queue of four lets it reach 12 behind three entries. With two
+       registers, the 8-cycle reuse left ``w`` no room beyond 3, and the
+       overlapping lists of two to four ids found no row to read ahead in
+       7 to 10 % of the read slots (see Measured throughput)
    * - flight bits
-     - 4 per row register (32)
+     - 4 per row register (48)
      - one bit per beat whose bank read was requested and will land before a
        released list loads it
    * - beat locks and read holds
-     - for each kind, 4 bits per row register in each vertex lane (128
-       registers) and 4 in the issue unit (32), plus 4 bits of read requests
-       per register (32)
+     - for each kind, 4 bits per row register in each vertex lane (192
+       registers) and 4 in the issue unit (48), plus 4 bits of read requests
+       per register (48)
      - one bit per beat that an operand register may still load, registered
        twice so that the 128-bit load enables and the read requests start from
        registers
@@ -428,11 +438,12 @@ Decisions beyond the plan
        must still be flagged
    * - counts and row register captures taken from A2, one cycle ahead
      - the 128-bit load enables and the release test start from registers
-   * - row register chosen by ``e[2:0]``
-     - two registers per bank alternate in hyperedge order, so no search is
-       needed
+   * - row register chosen by the row modulo 3
+     - three registers per bank take hyperedges in turn, so no search is
+       needed; the modulo of a 5-bit row is a small table
    * - one present bit per beat, no separate captured bit
-     - each beat is read at most once and a capture wins over read data
+     - a capture wins over read data, and read data is taken only for a beat
+       that is not present
    * - read data tagged with its row
      - a read issued for a register's previous hyperedge can land after the
        register has moved on
@@ -444,8 +455,6 @@ Decisions beyond the plan
    * - a list is released with bank reads of its row still in flight
      - removes the four edges of read latency from each register's turnaround,
        which one-id lists need to keep a register every 8 cycles
-   * - stage-1 dispatch holds only for its own lane's full queue
-     - a lane held by stage-2 reads no longer stops the other three
    * - ``s2_stall`` covers full vertex queues only; the release is a separate
        register
      - the issue register still passes the last incidence of a list while the
@@ -568,23 +577,87 @@ port while both stages run. Seed 1 is the testbench's own trace.
 
    * - Trace
      - Release 1.0, seed 1
+     - Release 1.0, lowest of eight seeds
      - Now, seed 1
      - Now, lowest of eight seeds
    * - stage 2 after stage 1, lists of one id
      - 0.864
+     - 0.747
      - 1.000
      - 1.000
    * - stage 2 overlapping, lists of one, two, three and four ids
      - 0.734, 0.799, 0.825, 0.833
-     - 1.000, 0.988, 0.974, 0.971
-     - 1.000, 0.962, 0.957, 0.948
+     - 0.734, 0.799, 0.802, 0.826
+     - 1.000, 1.024, 1.027, 1.008
+     - 1.000, 1.024, 1.013, 1.000
    * - stage 1 overlapping, one, two, three and four ids per vertex
      - 0.984, 1.016, 1.008, 1.006
-     - 0.984, 0.962, 0.967, 0.992
-     - 0.984, 0.948, 0.960, 0.966
+     - 0.984, 1.016, 1.005, 0.994
+     - 0.984, 1.016, 1.011, 1.020
+     - 0.977, 1.016, 1.011, 1.006
 
-The other eight figures of the run did not change (0.984 to 1.028). At release
-1.0 the lowest of the eight seeds was 0.747 for one-id lists after stage 1.
+The other figures of the run, stage 2 after stage 1 for two to four ids and
+stage 1 after, stayed at 0.984 to 1.028 for every seed.
+
+Three approaches were derived and measured with the spread run at RTL, each
+over eight seeds, before any layout:
+
+a) The row register was decoupled from the vertex-queue wait by releasing a
+   list on bank reads in flight (Release and issue). Its turnaround fell from
+   ``max(8, 7+w)`` to ``max(8, 5+w)`` cycles, which covers every ``w`` measured
+   on the spread run, and lists of one id after stage 1 went from 0.864 to
+   1.000 with 32 flight bits instead of a third register.
+b) Each bank's read port was shared ahead of need: tracking reads take the
+   port from about eight incidences before their list, with the oldest row
+   first. On the overlapping lists of two to four ids, stage 2 rose from 0.80
+   to 0.83 to 0.96 to 1.02, but with two registers per bank 7 to 10 % of the
+   read slots found no row to read ahead, and stage 1 fell to 0.948 on one
+   seed.
+c) A third register per bank lets the registers track rows further ahead, so
+   more rows are captured as stage 1 writes them and fewer are read back, and
+   gives the reads of (b) rows to work on. The probe counts the stage-1
+   updates made while both stages run by how far their hyperedge lies ahead
+   of the current list: 10 to 15 % lie within 8, in reach of two registers,
+   and a further 15 to 17 % within 12, in reach of three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design, measured in order
+     - Stage 2 overlapping, seed 1
+     - Stage 2, lowest of eight seeds
+     - Stage 1 overlapping, lowest of eight seeds
+   * - release 1.0
+     - 0.734, 0.799, 0.825, 0.833
+     - 0.734
+     - 0.984
+   * - (b) reads urgent from three lists ahead
+     - 0.799, 0.876, 0.948, 0.958
+     - not measured
+     - not measured
+   * - and (a) release on reads in flight
+     - 0.901, 0.944, 0.972, 0.958
+     - not measured
+     - not measured
+   * - and stores that pass an empty queue free the read port, lookahead of
+       eight incidences, dispatch held per lane, oldest row first
+     - 1.000, 0.988, 0.974, 0.971
+     - 0.948
+     - 0.948
+   * - and (c) a third register per bank
+     - 1.000, 1.024, 1.027, 1.008
+     - 1.000
+     - 0.977
+   * - the same without the port freed for passing stores and without the
+       per-lane dispatch hold (the design)
+     - 1.000, 1.024, 1.027, 1.008
+     - 1.000
+     - 0.977
+
+With three registers, freeing the port for stores that pass an empty queue
+and holding dispatch per lane raised no figure, so both were taken out again.
+Without the lookahead of (b), the lowest stage-2 figure over the seeds fell to
+0.977, and without the release of (a) to 0.979, so both stay.
 
 .. list-table:: Read port while both stages run, seed 1, share of the cycles, mean of the four banks
    :header-rows: 1
@@ -605,11 +678,11 @@ The other eight figures of the run did not change (0.984 to 1.028). At release
      - 0.0 %
    * - one id, now
      - 0.0 %
+     - 4.2 %
+     - 93.4 %
+     - 2.5 %
      - 0.0 %
-     - 96.8 %
-     - 3.2 %
-     - 0.0 %
-     - 0.0 %
+     - 1.7 %
    * - two ids, release 1.0
      - 49.8 %
      - 1.4 %
@@ -618,12 +691,12 @@ The other eight figures of the run did not change (0.984 to 1.028). At release
      - 0.3 %
      - 0.7 %
    * - two ids, now
-     - 44.8 %
-     - 0.0 %
-     - 46.4 %
-     - 6.6 %
-     - 2.2 %
-     - 6.8 %
+     - 49.5 %
+     - 1.4 %
+     - 45.3 %
+     - 3.7 %
+     - 0.1 %
+     - 0.8 %
    * - three ids, release 1.0
      - 65.0 %
      - 0.7 %
@@ -632,12 +705,12 @@ The other eight figures of the run did not change (0.984 to 1.028). At release
      - 0.7 %
      - 2.0 %
    * - three ids, now
-     - 60.2 %
-     - 0.0 %
-     - 28.4 %
-     - 9.9 %
-     - 1.5 %
-     - 8.0 %
+     - 65.2 %
+     - 0.7 %
+     - 25.7 %
+     - 7.9 %
+     - 0.5 %
+     - 1.3 %
    * - four ids, release 1.0
      - 72.6 %
      - 0.7 %
@@ -646,52 +719,19 @@ The other eight figures of the run did not change (0.984 to 1.028). At release
      - 0.3 %
      - 2.1 %
    * - four ids, now
-     - 70.4 %
-     - 0.0 %
-     - 19.9 %
-     - 8.3 %
-     - 1.4 %
-     - 4.5 %
+     - 73.5 %
+     - 0.5 %
+     - 15.9 %
+     - 8.8 %
+     - 1.2 %
+     - 0.7 %
 
 At ``n`` ids per vertex and per list, both stages at one incidence per cycle
 fill each bank's read port exactly: stage 1 reads ``(n-1)/n`` of the slots,
 since a first update stores, and stage 2 reads four beats for every ``4n``
-incidences. What is left is the store beats that no tracking read could use,
-because both registers of the bank already held their rows or waited for an
-older row's incidences. These 7 to 10 % are what keeps the overlapping lists
-of two to four ids between 0.95 and 1.0. A third register per bank would give
-the reads more rows to work ahead on, at about 10,000 cells.
-
-Three changes were measured one after the other on seed 1, with the figures of
-stage 2 overlapping for one to four ids and after stage 1 for one id:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Change
-     - Stage 2 overlapping
-     - One id after
-     - Stage 1 overlapping
-   * - release 1.0
-     - 0.734, 0.799, 0.825, 0.833
-     - 0.864
-     - 0.984 to 1.016
-   * - reads urgent from three lists ahead
-     - 0.799, 0.876, 0.948, 0.958
-     - 0.864
-     - 0.955 to 0.996
-   * - and release on reads in flight
-     - 0.901, 0.944, 0.972, 0.958
-     - 1.000
-     - 0.957 to 0.984
-   * - and stores passing an empty queue free the port
-     - 1.000, 0.944, 0.974, 0.958
-     - 1.000
-     - 0.960 to 0.984
-   * - and lookahead by incidences, dispatch held per lane, older row first
-     - 1.000, 0.988, 0.974, 0.971
-     - 1.000
-     - 0.962 to 0.992
+incidences. With three registers stage 2 reads less than that share at three
+and four ids, because more rows are captured as they are written, and stage 1
+is held for it in under 2 % of the cycles.
 
 The design synthesizes to 114,764 cells (sign-off's count of the netlist is
 given in the README), about 4% above the 110,000 for which sign-off was
