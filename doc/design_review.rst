@@ -223,9 +223,10 @@ Findings C1 to C9 are that reading.
      - Lists of one id reuse a register every 8 cycles, and its turnaround is
        longer. A third register per bank costs about 10,000 cells.
      - high
-     - None within the cell budget. Early bank reads raised the figure from
-       0.718 to 0.864 after stage 1. The miss is pending with its figure.
-     - ``spread`` (pending)
+     - In release 1.0 none within the cell budget: early bank reads raised the
+       figure from 0.718 to 0.864 after stage 1. Release 1.1 releases a list on
+       reads in flight and has a third register per bank (D1 to D13): 1.000.
+     - ``spread``
    * - C3
      - A stage-1 write lands on a never-written row's beat at the edge at
        which the beat unlocks, and the zero fill overwrites it.
@@ -281,3 +282,139 @@ Findings C1 to C9 are that reading.
      - The rule reads: every beat present, and the count reaching the degree
        or stage 1 finished.
      - ``capture``, ``spread``
+
+Review of the release on reads in flight
+----------------------------------------
+
+Release 1.0 left stage 2 at 0.734 to 0.864 incidences per cycle on four of the
+eight evenly spread traces. The change releases a list while bank reads of its
+row are in flight, gives those reads the read port ahead of need, and (after
+this reading) gives each bank a third row register. The plan of the release on
+reads in flight, with two registers per bank, was read against the
+requirements by one reviewer who was given only the requirements and the
+changed plan, and who worked four cases through it edge by edge: a one-id list
+whose incidence waits as long as the vertex queue allows, a register reused
+while its old row is still read, a list released while stage 1 writes its row,
+and tile end and reset during a hand-over. Findings D1 to D13 are that reading.
+Where a finding is about the plan's wording and the RTL already held the rule,
+the column Fix says so.
+
+The bound checks named below are those of the verification manual (Bound
+checks). The operand check tests every stage-2 operand load of every run
+against the row that its beat holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A one-id list whose incidence waits ``w = 3``: the next row's beats
+       land at the edges at which the old incidence loads the old beats, so
+       the spacing of 8 holds with no margin. The plan's "a queue of four
+       bounds ``w`` at 3" is false: ``w`` reaches 12 behind three entries.
+     - medium
+     - Wording. An operand register samples the beat before the landing edge,
+       so the old value is loaded. The notes now give ``w`` as measured (0 to
+       3 on the spread run) and the queue's bound of 12; with three registers
+       a one-id list reuses a register every 12 cycles.
+     - Operand check in every run; ``stalls`` fills the vertex queues
+       (2,228 incidences pushed to the third or fourth place).
+   * - D2
+     - The read hold had no "or pushed" clause for the third and fourth
+       queue places, so a new row's beat 0 could land under an old load.
+     - high
+     - Wording. The vertex lane holds all four beats for an incidence pushed
+       behind the second place, as for one already there. The hold table
+       now says so.
+     - Operand check in every run, with 459 to 2,228 pushes to the third or
+       fourth place in ``workload``, ``capture``, ``errors`` and ``stalls``.
+   * - D3
+     - A never-written row whose first write the old row's lock keeps out:
+       the zero fill would make the beat present and the re-read would be
+       discarded, so the row goes out as +0.0 with no flag.
+     - high
+     - Wording. A write that the lock keeps out cancels the beat's pending
+       zero fill, and the beat is read from the bank once it is free. The
+       notes now state this rule.
+     - ``capture``: the only update of the next row swept across the
+       list's header (review case C3); zero-flag and operand checks; the
+       capture model's dirty-bit runs.
+   * - D4
+     - Release on stage 1 finished while the row's last update is still
+       being written.
+     - none
+     - Stage 1 is finished only with no update in RA to A3, so every write is
+       made by the decision edge.
+     - ``spread`` (after stage 1), ``capture``.
+   * - D5
+     - An update after the list's release gives its vertices a mix of
+       values.
+     - medium
+     - None needed. ``DEGREE_ERR`` is set, and the interface specification
+       leaves those vertices' results undefined.
+     - ``errors``: a late update, with the flag.
+   * - D6
+     - A write kept out while a read of its beat is in flight ends the
+       flight; a release resting on such a flight would need three reads in
+       two port slots, so it cannot happen.
+     - low
+     - None needed. A kept-out write ends the flight in the same cycle, and
+       the release waits for the re-read.
+     - Capture model (release on reads in flight, with early read refusal).
+   * - D7
+     - Tile end and core reset during a hand-over: the state of the row
+       registers and their per-beat bits after either is not stated.
+     - medium
+     - Wording. Reset and tile start set every register idle and clear its
+       flight bits and its wait to move on. The notes now state this.
+     - ``core_reset`` (reset swept across a running tile), every run's tile
+       sequence.
+   * - D8
+     - A flight bit left set when the register moves on would stop the next
+       row's read or count it in flight.
+     - medium
+     - Wording. Flight bits are cleared at the init edge, and a beat that
+       becomes present ends its flight.
+     - Operand check in every run; capture model.
+   * - D9
+     - The move-on rule for an empty list, which has no last incidence.
+     - medium
+     - Wording. The register moves on once the empty list is released and its
+       one issue cycle has passed.
+     - ``handoff`` (an empty last list), ``capture`` (empty headers and the
+       release of an empty list 0), ``errors`` (an empty list of degree 0).
+   * - D10
+     - The lookahead "``d`` times the degree below 8" gives lists of eight
+       ids or more no lookahead.
+     - medium
+     - The next list's register is always urgent.
+     - ``workload``: the degree-8 trace keeps 1.003 to 1.013 in stage 2;
+       ``hub`` passes.
+   * - D11
+     - The notes contradicted themselves on stores that pass an empty
+       queue, the new path through the written-bit lookup had no timing
+       figure, and the per-lane dispatch hold was overstated.
+     - medium
+     - With three registers neither change raised a figure, so both were
+       taken out and the text is as in release 1.0.
+     - ``make measure-spread`` (microarchitecture notes, Measured
+       throughput).
+   * - D12
+     - With two registers the lowest of eight trace seeds was 0.948 in both
+       stages, below 0.95.
+     - medium
+     - A third row register per bank. Over the eight seeds stage 2 is now
+       1.000 or more and stage 1 0.977 or more.
+     - ``spread``; ``make measure-spread``.
+   * - D13
+     - Sentences no longer true: each beat read at most once, the bound on
+       ``w``, two figure tables from different designs, the flight bit's
+       meaning.
+     - low
+     - Wording, in the notes.
+     - None needed.
