@@ -300,10 +300,10 @@ where noted.
        are offered once stage 1 has ended. Fails if any of the sixteen stage
        figures is below 0.95, after every result row has been checked.
      - R2, S4
-     - fails (every seed): stage 2 at 0.73, 0.80, 0.83 and 0.83 for one to
-       four ids with the stages overlapping, and at 0.86 for one id after
-       stage 1. Stage 1 is at 0.98 or more in every tile, and stage 2 after
-       stage 1 at 1.01 or more for two to four ids.
+     - passes: stage 2 at 1.000 to 1.028 and stage 1 at 0.984 to 1.020 in the
+       eight tiles. Over eight trace seeds (``make measure-spread``) stage 2
+       stays at 1.000 or more and stage 1 at 0.977 or more. Release 1.0
+       failed it with stage 2 at 0.73 to 0.86.
 
 Figures
 -------
@@ -470,7 +470,7 @@ follows.
    * - C2
      - lists of one id, evenly spread, with the stages overlapping and after
        stage 1
-     - ``spread``, which fails with the figures above
+     - ``spread``
    * - C3
      - the only update of ``e+8`` swept over 17 cycles around ``e``'s header,
        with one to three incidences ahead in the lane
@@ -577,6 +577,87 @@ loaded from the tracker alone, without a beat-3 write at its own edge, these
 tiles passed, and the whole ``capture`` run failed only on DEGREE_ERR set at its
 end.
 
+Bound checks
+------------
+
+Three checks in ``checks/hae_bound_checks.sv`` watch the stage-2 row registers
+from inside the design and report a fault at the edge at which it happens,
+where the testbench sees it only when a result row or a flag comes out. They
+are clocked by ``clk`` and are off during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Check
+     - Bound into
+     - Rule
+   * - ``zero_flag``
+     - ``hae_issue``
+     - A beat of a row register that takes a stage-1 write (``capture_load``
+       with the beat unlocked) has its zero flag clear after that edge, and
+       keeps it clear as long as the register holds the same row.
+   * - ``count_copy``
+     - ``hae_edge_lane``
+     - In every cycle in which a row register is in its track state, its
+       count copy equals the edge lane's count of the register's row. Both
+       step at the edge of the row's beat-3 write.
+   * - ``operand_row``
+     - ``hexham_hae``
+     - Every stage-2 operand load reads a beat that holds data of its own
+       incidence's hyperedge: a captured write, landed read data or a zero
+       flag taken while the register tracked that row.
+
+A failure prints ``bound check NAME:`` with the row register, the beat or row,
+and the edge after which the state is wrong. Edges are numbered as the
+testbench numbers its cycles. With ``+bound_counts`` the operand check prints
+how many loads it has checked and how many incidences were pushed to the
+third or fourth place of a vertex queue: in ``stalls`` 29,480 loads and 2,228
+such pushes, in ``capture`` 17,020 and 994, in ``workload`` 16,384 and 459, in
+``spread`` 8,192 and none.
+
+The checks run in the project's own simulation, which adds the file to the
+bench's files (``make sim``, in CI). The sign-off bench does not hold them: its
+design check refuses a bench that binds into the design ("the bench reaches
+inside the design"). The operand check binds into the top, which a flat
+netlist has as well, so the file serves RTL runs only.
+
+Each check was seen to fail on a copy of the RTL with one fault put in, kept
+as a patch in ``tests/faults``. ``scripts/test_bound_checks.sh`` runs
+``capture`` and ``spread`` on a clean copy, which must pass without a check
+message, and each patched copy, which must fail with its own check's message
+before any testbench error. The edges are from the four-state simulator with
+seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Fault
+     - Check fails after edge
+     - Testbench first fails
+     - Testbench failure
+   * - zero fill of a never-written row's beat wins over a write at the same
+       edge (review case C3), ``capture``
+     - 14,375, ``zero_flag``
+     - cycle 14,412
+     - result row of one tile of the hand-over write sweep
+   * - count copy loaded from the lane's count alone, without the beat-3
+       write at its own edge, ``capture``
+     - 4,747, ``count_copy``
+     - cycle 21,333
+     - ``DEGREE_ERR`` read at the end of the run
+   * - the register leaves a released row while its reads are in flight,
+       ``spread``
+     - 102, ``operand_row``
+     - cycle 241
+     - result row of the first tile
+
+The zero-fill fault shows in the same tile in which the testbench catches it,
+37 cycles earlier and with the beat named. The count-copy fault is reported
+where the copy first differs, where the testbench had only the flag at the
+end of the run.
+
 Mutants and coverage
 --------------------
 
@@ -628,10 +709,12 @@ unreached, where a row's count of updates saturates at 255.
 Not checked
 -----------
 
-* The design's internal timing: when a hyperedge is released, which beat a row
-  register captures, or how full a queue is. These show only through exact
-  results and through port timing (the hub's recurrence, the promotion sweep,
-  the hand-off and the rates).
+* The design's internal timing in the sign-off bench: when a hyperedge is
+  released, which beat a row register captures, or how full a queue is. These
+  show there only through exact results and through port timing (the hub's
+  recurrence, the promotion sweep, the hand-off and the rates). The bound
+  checks above test the row registers from inside, in the project's own
+  simulation only.
 * When stage 1 has ended. The spread tiles that wait for it offer their lists
   64 cycles after the last packet is taken.
 * ``tready`` on ``s_vinc_`` and ``s_hlist_`` after a tile's last beat, where the
