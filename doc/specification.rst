@@ -209,17 +209,16 @@ Long nets
      - Source
      - Sinks
    * - ``s1_stall``
-     - stage-1 backpressure enable in ``hae_intake``, one copy per edge
-       lane, set while the dispatch register's lane has a full queue
-     - dispatch and unpack registers and the queue pushes
+     - stage-1 backpressure enable in ``hae_intake``, one copy per edge lane
+     - dispatch and unpack registers and the queue pushes; @S1LOADS@
    * - ``s2_stall``
      - stage-2 issue enable in ``hae_issue``, one copy per vertex lane
-     - issue and unpack registers and the vertex queue pushes
+     - issue and unpack registers and the vertex queue pushes; @S2LOADS@
    * - ``s1_bcast_row``
      - stage-1 row pool, 13 rows of 256 bits
      - four hyperedge lanes
    * - ``s2_bcast_row``
-     - stage-2 row pool, 8 rows of 512 bits
+     - stage-2 row pool, 12 rows of 512 bits
      - four vertex lanes
 
 Both stall enables are computed one cycle ahead from registered state and
