@@ -51,8 +51,10 @@ if {$unannotated eq "" || $partial eq ""} { fail "no counts in the annotation re
 if {$partial} { fail "$partial drivers are annotated in part" }
 if {[llength $pins] != $unannotated} { fail "$unannotated unannotated drivers counted, [llength $pins] listed" }
 set loaded {}
+# an output pin on no net, such as an unused carry of a full adder, has no load either
 foreach name $pins {
   set net [get_nets -of_objects [get_pins $name]]
+  if {$net eq ""} { continue }
   if {[llength [get_pins -of_objects $net]] != 1 || [llength [get_ports -of_objects $net]]} { lappend loaded $name }
 }
 if {[llength $loaded]} {
