@@ -54,7 +54,7 @@ set loaded {}
 # an output pin on no net, such as an unused carry of a full adder, has no load either
 foreach name $pins {
   set net [get_nets -of_objects [get_pins $name]]
-  if {$net eq ""} { continue }
+  if {$net eq "" || $net eq "NULL"} { continue }
   if {[llength [get_pins -of_objects $net]] != 1 || [llength [get_ports -of_objects $net]]} { lappend loaded $name }
 }
 if {[llength $loaded]} {
