@@ -131,3 +131,33 @@ the runs that decided something.
      - 0
      - 24,383
      - ``07_release_1_0.rst``
+   * - two registers, release on reads in flight and read lookahead
+     - ``45af0ab``
+     - detailed routing
+     - placed +25.4, routed +15.6
+     - 0
+     - +9.4 (router)
+     - 0
+     - 0
+     - 24,110 (placed)
+     - ``09_stage2_rates.rst``
+   * - three registers per bank
+     - ``29be1a2``
+     - detailed routing
+     - placed +19.9, routed +10.4
+     - 0
+     - +9.6 (router)
+     - 0
+     - 0
+     - 27,185
+     - ``09_stage2_rates.rst``
+   * - dry-1.1, three registers, release-1.0 stage-1 hold
+     - ``5bac319`` and read-back fixes
+     - own checks, whole sign-off
+     - placed +26.6, routed +17.6
+     - 0
+     - +11.2 (router)
+     - 0
+     - 0
+     - 27,332
+     - ``09_stage2_rates.rst``
