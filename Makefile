@@ -143,9 +143,10 @@ SIGNOFF_JOBS ?= 4
 signoff: gds views own-checks
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# what CI runs: the sources' checks, the flow at full size through detailed routing, the gate on its slack and
-# router violations, the floorplan and scan check, the constraints on the placed layout, and equivalence of the
-# routed netlist; each own check also shows that it fails on a damaged input
+# what CI runs: the sources' checks, the bench in the simulator with the bound checks, the flow at full size
+# through detailed routing, the gate on its slack and router violations, the floorplan and scan check, the
+# constraints on the placed layout, and equivalence of the routed netlist; each own check also shows that it
+# fails on a damaged input
 ci: check rtl-lint sim route
 	SIMULATE="$(SIMULATE)" bash scripts/test_bound_checks.sh
 	python3 scripts/flow_gate.py $(LOGS)/route.log route signoff/pending
