@@ -494,7 +494,9 @@ Trial figures
 A throwaway harness drove small and full tiles through the RTL with the
 project's macro and clock-gate models, and checked every result row against
 integer-exact sums. Figures are measured at the ports as the interface
-specification defines them.
+specification defines them. The traces table is of the RTL freeze, before the
+throughput changes, and its traces are the harness's own; the testbench's
+figures of the design as built are under Measured throughput.
 
 .. list-table::
    :header-rows: 1
@@ -557,6 +559,12 @@ adders sit at the clock period and take what the timing repair gives them.
    * - reads requested before the unlock, written bit looked up a cycle ahead
      - 112,615
      - 23,856
+   * - release on reads in flight, read lookahead, two registers per bank
+     - 118,800
+     - 23,928
+   * - three registers per bank (release 1.1)
+     - 129,755
+     - 26,441
 
 Twelve pool rows gave 0.948 incidences per cycle on the testbench's evenly
 spread trace of one id per vertex with the stages overlapping, so the pool
@@ -733,6 +741,8 @@ incidences. With three registers stage 2 reads less than that share at three
 and four ids, because more rows are captured as they are written, and stage 1
 is held for it in under 2 % of the cycles.
 
-The design synthesizes to 114,764 cells (sign-off's count of the netlist is
-given in the README), about 4% above the 110,000 for which sign-off was
-planned on this machine.
+The design synthesizes to 129,755 cells (sign-off's count of the netlist is
+given in the README), 18% above the 110,000 for which sign-off was planned on
+this machine. The third register accounts for about 11,000 of them: 2,048 data
+registers, the vertex lanes' operand select from 48 beats in place of 32, and
+a third of the issue unit's capture and release logic more.
