@@ -203,8 +203,64 @@ module hae_operand_row_check
 
 endmodule
 
-// The first two bind into modules that a flat netlist does not have, so a gate-level run leaves them
-// out. The lane's check reaches the issue unit's row registers through the top, and the operand check
+// A list may be released while bank reads of its row register are still in flight. An incidence
+// that enters the issue register at edge N loads beat 0 into a vertex lane's operand register at
+// edge N+3 at the earliest, so every beat of its row must be present after edge N+2. A register
+// that has moved on to its next row had every beat present when it moved.
+module hae_flight_check
+  import hae_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 tile_start,
+  input  logic                 issue_load,
+  input  logic [SLOT_BITS-1:0] current_slot,
+  input  logic [1:0]           slot_state [SLOTS],
+  input  logic [ROW_BITS-1:0]  slot_row [SLOTS],
+  input  logic [3:0]           slot_present [SLOTS]
+);
+
+  localparam logic [1:0] SLOT_TRACK = 2'd2;
+
+  int clock_edge = 0;
+
+  // incidences entering the issue register at the last three edges, newest first
+  logic                 loaded [3];
+  logic [SLOT_BITS-1:0] loaded_slot [3];
+  logic [ROW_BITS-1:0]  loaded_row [3];
+  int                   loaded_edge [3];
+
+  always @(posedge clk) begin
+    clock_edge++;
+
+    if (!reset && !tile_start && loaded[2] && (slot_row[loaded_slot[2]] == loaded_row[2])
+        && (slot_present[loaded_slot[2]] != 4'hf)) begin
+      $error("bound check flight: row register %0d lacks beats %b of row %0d after edge %0d, and an incidence of that row entered the issue register at edge %0d",
+             loaded_slot[2], ~slot_present[loaded_slot[2]], loaded_row[2], clock_edge - 1, loaded_edge[2]);
+    end
+
+    for (int i = 2; i > 0; i--) begin
+      loaded[i] <= loaded[i - 1];
+      loaded_slot[i] <= loaded_slot[i - 1];
+      loaded_row[i] <= loaded_row[i - 1];
+      loaded_edge[i] <= loaded_edge[i - 1];
+    end
+    loaded[0] <= !reset && !tile_start && issue_load && (slot_state[current_slot] == SLOT_TRACK);
+    loaded_slot[0] <= current_slot;
+    loaded_row[0] <= slot_row[current_slot];
+    loaded_edge[0] <= clock_edge;
+
+    if (reset || tile_start) begin
+      for (int i = 1; i < 3; i++) begin
+        loaded[i] <= 1'b0;
+      end
+    end
+  end
+
+endmodule
+
+// The checks bound into hae_issue and hae_edge_lane bind into modules that a flat netlist does not
+// have. The lane's check reaches the issue unit's row registers through the top, and the operand check
 // watches the issue unit and all four vertex lanes from the top.
 bind hae_issue hae_zero_flag_check u_zero_flag_check (
   .clk           (clk),
@@ -214,6 +270,17 @@ bind hae_issue hae_zero_flag_check u_zero_flag_check (
   .slot_lock     (slot_lock),
   .capture_load  (capture_load),
   .s2_bcast_zero (s2_bcast_zero)
+);
+
+bind hae_issue hae_flight_check u_flight_check (
+  .clk          (clk),
+  .reset        (reset),
+  .tile_start   (tile_start),
+  .issue_load   (issue_load),
+  .current_slot (current_slot),
+  .slot_state   (slot_state),
+  .slot_row     (slot_row),
+  .slot_present (slot_present)
 );
 
 bind hae_edge_lane hae_count_copy_check #(

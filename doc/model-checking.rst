@@ -77,49 +77,84 @@ register, and one vertex lane with a queue of four entries and its RA and RM
 stages. Hyperedge ``i`` of the model stands for the bank's hyperedge ``b+4i``
 and uses row register ``i mod 2``, so hyperedge 2 takes register 0 over from
 hyperedge 0. Degrees are chosen before the first edge, and the stage-1 updates
-of all hyperedges arrive in any order.
+of all hyperedges arrive in any order. The constants of the model select the
+rules below, and their defaults are those of the RTL.
 
-* A stage-1 update reads beats 0 to 3 at consecutive edges and writes each beat
-  five edges after its read. The first update of a row stores and needs no
-  read. The completion tracker takes the new count at the edge at which beat 3
-  is written.
-* A hyperedge is released when its count copy is valid and at least its degree
-  and every beat is valid. The issue then loads one incidence per edge into the
-  issue register, which writes it into the vertex queue at the next edge.
-  ``s2_stall`` holds the issue register while the queue is full, and at any
-  edge at which the model lets another vertex lane's queue be full.
+The RTL gives each bank three row registers, so a register is reused after
+three hyperedges of its bank. The model keeps two, and one in a variant, so a
+register is handed over sooner than in the RTL, and every hand-over rule is met
+at a shorter distance. No run was made with three registers, which would need
+a fourth hyperedge for any reuse; the runs were made on the RTL of two
+registers per bank, whose rules of release, hand-over and read hold are those
+of the three-register RTL.
+
+* A stage-1 update reads beats 0 to 3 in order and writes each beat five edges
+  after its read. The first update of a row stores and needs no read. The
+  completion tracker takes the new count at the edge at which beat 3 is
+  written.
+* A hyperedge is released when its count copy is valid and at least its degree,
+  and every beat is valid or has a bank read in flight that was sampled at an
+  earlier edge and has not been refused. The issue then loads one incidence
+  per edge into the issue register, which writes it into the vertex queue at
+  the next edge. ``s2_stall`` holds the issue register while the queue is full,
+  and at any edge at which the model lets another vertex lane's queue be full.
 * The vertex lane sends the four beats of its head entry on consecutive edges
   through RA and RM, and the operand register samples the row register's beat
   at the edge at which the beat leaves RM. The lane may wait before beat 0 of an
   entry. This wait stands for readers of the same register in other lanes,
   which also read beats 0 to 3 on consecutive edges, so the locks of all lanes
-  together fall in the same pattern as those of one lane that starts later. A
-  pushed entry reaches RA one edge after the push at the earliest, except in
-  the runs with the queue bypass.
-* A register is handed over to its next hyperedge at the edge at which the
-  last incidence of its list leaves the issue register, or at the release of
-  a list without incidences. At that edge it looks up the row's written bit and
-  reads the tracker's count, which returns one edge later, and every beat is
-  still held for the old row.
-* A beat is locked while the vertex queue holds an entry of the register,
-  while the head entry has not yet sent the beat, and while RA or RM holds it.
-  At the first edge at which a held beat is seen unlocked, it passes to the new
-  row. It is read from the bank if the written bit was set at the lookup or the
-  beat is dirty, and otherwise it becomes present as +0.0.
+  together fall in the same pattern as those of one lane that starts later. An
+  entry pushed into an empty queue passes to RA at the edge of the push.
+* A register is handed over to its next hyperedge once the last incidence of
+  its list has entered the issue register, or its list without incidences has
+  been released, and every beat of the old row is valid. Read data that lands
+  at that edge still fills the old row. At the handover the register looks up
+  the row's written bit and reads the tracker's count, which returns one edge
+  later, and every beat is still held for the old row.
+* A beat is locked while the issue register or an entry behind the head of the
+  vertex queue holds an incidence of the register, while the head entry has
+  not yet sent the beat, and while RA holds it. At the first edge at which no incidence of the old row
+  locks a held beat, it passes to the new row. It then becomes +0.0, unless the
+  written bit was set at the lookup or the beat is dirty.
 * A stage-1 write of the register's row is captured by a beat that has passed
-  and marks a held beat dirty. A beat-3 write loads the count copy and sets its
-  captured bit in both cases. Read data returns one edge after its read and is
-  dropped for a captured beat, and a write at the edge at which read data
-  returns takes precedence.
+  and is kept out of a held beat, which it marks dirty. A beat-3 write loads the
+  count copy and sets its captured bit in both cases.
 * A tracking read takes the lane's read port at an edge where the lane sends no
-  beat, sends a storing beat, or holds its head inside a row for the read. Its
-  beat is chosen at the edge before, among beats that have passed.
+  beat, sends a storing beat, or holds its head inside a row for the read. It
+  reads the lowest beat that is not valid and has no read in flight, if the
+  written bit was set at the lookup or the beat is dirty, and is chosen at the
+  edge before its sampling. Its data lands two edges after the sampling. A read
+  of a held beat is made only when no incidence of the old row loads the beat
+  after the data lands (the read hold), so the data is taken whatever the lock.
+  A read that is in flight when a write of its beat is kept out is refused and
+  made again. Read data is also dropped for a beat that a write has captured,
+  and a write at the edge at which read data lands takes precedence.
+* Once a register has issued its last hyperedge of the model and tracks a row
+  beyond it, the lane's head may also be held inside a row at any edge, which
+  stands for that register's tracking reads.
+
+The RTL decides a release in the cycle before its release register is set, and
+a read that its edge lane requests in cycle ``c`` lands in the row register at
+edge ``c+4``. The model has neither the release register nor the request
+register, so both paths are one edge shorter. A read counts as in flight only
+from the edge after its sampling, so it was chosen at least one cycle before
+the release is decided, as in the RTL. Such a read lands at the release edge
+``r`` or the edge after, and the first incidence loads beat 0 into the operand
+register at edge ``r+3``. The margin of two edges is that of the RTL, where
+the read lands at edge ``d+3`` at the latest and the load takes place at edge
+``d+5`` after a decision in cycle ``d``.
 
 The model checks that:
 
 * a released row equals the hyperedge's final row and the bank's final row,
+  where a beat in flight is checked by the data of its read,
 * the vertex lane reads only its own hyperedge's final row, so no beat passes
   to the new row before the last reader of the old row has sampled it,
+* a beat of the register's current row is valid when the vertex lane loads it,
+  which holds only if every read in flight at the release lands at least one
+  edge before the first load,
+* read data never lands on a beat that an incidence of an older row still
+  loads after the landing edge,
 * beats pass to the new row in order 0 to 3, and a beat that has passed is not
   locked again before the new list is released,
 * from every state, the end of the tile (every hyperedge issued and read) can
@@ -133,12 +168,27 @@ counts a cover point that is never reached as an error:
 * a dirty beat of a row without writes at the lookup, read after its unlock,
 * beat 0 passing to the new row while beat 3 of the old row is still locked,
 * a register handed over at the edge at which its last incidence is queued,
-* a tracking read and a write of one beat at the same edge,
+* a tracking read and a write of one beat at the same edge, and a read that
+  such a write refuses,
+* a read of a beat that an incidence of the old row still locks,
+* a list released with a read in flight, and read data landing on a beat that
+  the list's own incidences lock,
+* with one register, a register that waits for read data after its list has
+  been issued, and one handed over at the edge at which its last read lands,
 * read data dropped for a captured beat, and a count read dropped for a
   captured count,
 * a hyperedge complete before its register is handed over,
 * a tracking read in the slot of a storing beat, and a head held inside a row
   for a tracking read.
+
+Before lists were released with reads in flight, the planned rules held. A
+list waited for every beat to be valid, and a register was handed over as the
+last incidence left the issue register, which locked nothing. A pushed entry
+reached RA one edge after the push, the lock held through RM, tracking reads
+started at the unlock of their beat, and read data landed one edge after the
+read. The other register's reads were not modelled. The constants keep these
+rules as options, and the runs marked planned in the tables below start from
+them.
 
 Results
 -------
@@ -155,82 +205,207 @@ Results
      - 2 rows of 4 beats, 8 updates
      - no error found
      - 36,889
-     - 0.5 s
+     - 0.4 s
    * - ``lane_history_every_edge``
      - history holds the writes of the last two edges
      - no error found
      - 105,213
-     - 1.5 s
+     - 1.2 s
    * - ``lane_no_stage_compare``
      - no A1 to A3 compare
      - no error found
      - 36,889
      - 0.4 s
    * - ``capture``
-     - 3 hyperedges of degree 0 to 2, 2 registers, queue of 4
+     - 3 hyperedges of degree 0 to 2, 2 registers, queue of 4, without the
+       deadlock check
+     - no error found
+     - 1,314,408
+     - 61 s
+   * - ``capture_end``
+     - as ``capture``, without the other register's reads, with the deadlock
+       check
+     - no error found
+     - 392,142
+     - 99 s
+   * - ``capture_one_register``
+     - 1 register per bank, handed over twice, with the deadlock check
+     - no error found
+     - 293,368
+     - 38 s
+   * - ``capture_degree_3``
+     - degrees 0 to 3, as ``capture_end`` without the deadlock check
+     - no error found
+     - 4,334,668
+     - 212 s
+   * - ``capture_release_on_new_read``
+     - a read sampled at the release edge also counts, without the deadlock
+       check
+     - no error found
+     - 1,317,182
+     - 64 s
+   * - ``capture_read_latency_3``
+     - read data lands three edges after the read, without the deadlock check
+     - no error found
+     - 2,117,060
+     - 109 s
+   * - ``capture_planned``
+     - the planned configuration, 3 hyperedges of degree 0 to 2, 2 registers,
+       queue of 4
      - no error found
      - 340,983
-     - 61 s
+     - 68 s
    * - ``capture_from_bank_read``
-     - a beat that waits for its read captures from the read
+     - planned, a beat that waits for its read captures from the read
      - no error found
      - 431,476
-     - 86 s
-   * - ``capture_one_register``
-     - 1 register per bank, handed over twice
+     - 87 s
+   * - ``capture_planned_one_register``
+     - planned, 1 register per bank, handed over twice
      - no error found
      - 303,535
-     - 27 s
+     - 28 s
    * - ``capture_lock_through_ra``
-     - the lock ends when the beat leaves RA
+     - planned, the lock ends when the beat leaves RA
      - no error found
      - 365,157
-     - 66 s
+     - 68 s
    * - ``capture_match_ahead``
-     - writes matched against the locks of the edge before
+     - planned, writes matched against the locks of the edge before
      - no error found
      - 342,015
-     - 60 s
+     - 65 s
    * - ``capture_unlock_blind``
-     - the unlock does not see a write at its own edge
+     - planned, the unlock does not see a write at its own edge
      - no error found
      - 340,983
-     - 57 s
+     - 64 s
    * - ``capture_handover_at_issue_locked``
-     - handover as the last incidence enters the issue register, which locks
-       all four beats, queue bypass, lock through RA
+     - planned, handover as the last incidence enters the issue register, which
+       locks all four beats, queue bypass, lock through RA
      - no error found
      - 265,225
-     - 48 s
+     - 43 s
    * - ``capture_early_read_refused``
      - as above, with tracking reads of locked beats whose data is dropped
        after a write kept out at the read's sampling edge, and a release that
        counts a read landing at its own edge
      - no error found
      - 788,580
-     - 164 s
-   * - ``capture_degree_3``
-     - degrees 0 to 3, without the deadlock check
-     - no error found
-     - 3,870,209
-     - 149 s
+     - 167 s
 
-Times are for the verifier alone, on two threads. Generating and compiling each
-verifier takes about 4 s more, and the whole target, with the counterexamples
-below, about 21 minutes. The deadlock check takes most of each capture run.
+Times are for the verifier alone, on two threads, on a machine shared with
+other jobs. Generating and compiling each verifier takes about 4 s more, and
+the whole target, with the counterexamples below, about 31 minutes. The
+deadlock check takes most of each capture run that has it. The ``capture``
+configuration with the deadlock check passes too, with 1,314,408 states in
+403 s, which is past the limit of 300 s of ``make model``.
+
+The variants stop at their first error, on one thread. The states are those
+explored up to the error, and the error is the model's own message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Error
+     - States
+     - Time
+   * - ``lane_one_history_entry``
+     - read of a word written at the same edge used
+     - 64
+     - 0.0 s
+   * - ``lane_no_history``
+     - word left from before the tile used
+     - 46
+     - 0.0 s
+   * - ``capture_move_at_issue``
+     - vertex lane read a beat that is not its hyperedge's final row
+     - 94,051
+     - 5.2 s
+   * - ``capture_count_refused_reads``
+     - released row differs from the final row
+     - 297,660
+     - 22 s
+   * - ``capture_read_latency_3_new_read``
+     - vertex lane loaded a beat before its read data landed
+     - 842,328
+     - 67 s
+   * - ``capture_hold_head_only``
+     - read data landed on a beat that a reader of an older row still loads
+     - 19,869
+     - 1.3 s
+   * - ``capture_hold_without_wait``
+     - read data landed on a beat that a reader of an older row still loads
+     - 166,039
+     - 13 s
+   * - ``capture_no_captured_bit``
+     - released row differs from the final row
+     - 6,264
+     - 0.2 s
+   * - ``capture_no_count_captured_bit``
+     - liveness property
+     - 341,064
+     - 84 s
+   * - ``capture_no_beat_valid``
+     - released row differs from the final row
+     - 12,300
+     - 0.6 s
+   * - ``capture_no_beat_lock``
+     - vertex lane read a beat that is not its hyperedge's final row
+     - 15,088
+     - 0.7 s
+   * - ``capture_lock_before_ra``
+     - vertex lane read a beat that is not its hyperedge's final row
+     - 14,462
+     - 0.8 s
+   * - ``capture_handover_at_issue``
+     - a handed-over beat was locked again
+     - 10,189
+     - 0.5 s
+   * - ``capture_no_dirty_bit``
+     - released row differs from the final row
+     - 50,898
+     - 2.9 s
+   * - ``capture_early_read``
+     - released row differs from the final row
+     - 158,025
+     - 8.6 s
+   * - ``capture_handover_at_issue_locked_early_read``
+     - released row differs from the final row
+     - 65,325
+     - 3.1 s
+   * - ``capture_locked_write_not_counted``
+     - liveness property
+     - 348,292
+     - 112 s
+   * - ``capture_match_ahead_unlock_blind``
+     - released row differs from the final row
+     - 52,268
+     - 2.5 s
+   * - ``capture_stall_holds_queue``
+     - liveness property
+     - 78,920
+     - 37 s
+   * - ``capture_read_by_count``
+     - released row differs from the final row
+     - 46,376
+     - 2.3 s
 
 Counterexamples
 ---------------
 
-Each variant changes one or two constants of a model, and ``make model``
-expects its counterexample. The traces below are those of the breadth-first
+Each variant changes one or two constants of a model, or of the planned
+configuration of the capture model, and ``make model`` expects its
+counterexample. The traces below are those of the breadth-first
 runs, and for a liveness failure the path to a state from which the tile
 cannot end. Edges are counted from the first edge of the model.
 
-For the capture runs, hyperedge ``i`` of the model is tile hyperedge ``4i`` in
-bank 0, except where the run names others. Stage-1 updates come from vertices
-0, 4, 8 and on, so that every stage-2 incidence is queued in vertex lane 0, and
-every other vertex has an empty packet. Other hyperedges below the size have
+For the capture runs of the planned configuration, hyperedge ``i`` of the
+model is tile hyperedge ``4i`` in bank 0, except where the run names others.
+Stage-1 updates come from vertices 0, 4, 8 and on, so that every stage-2
+incidence is queued in vertex lane 0, and every other vertex has an empty
+packet. Other hyperedges below the size have
 degree 0 and an empty list, and all lists are offered from the tile start. An
 update whose beat 0 the model reads at edge ``m`` has its id in byte 0 of an
 ``s_vinc_`` beat taken at edge ``m-4``, from the hand-off schedule. The RTL
@@ -364,6 +539,92 @@ checks the results at ``m_vout_`` and the flags after each tile.
      - Size 9, v0 = {0} at -3, v4 = {8} at 1, lists 0 = [v0], 4 empty, 8 =
        [v4]. Sweep v4 over edges -3 to 5.
 
+The runs below check the release with reads in flight on the default
+configuration. Their traces depend on the placement of tracking reads and of
+the other register's reads, which the testbench does not control, so the last
+column gives what was seen when the rule was taken out of the RTL and all
+twelve testbench runs were repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and change
+     - Trace
+     - Testbench
+   * - ``capture_move_at_issue``, one register, handed over as the last
+       incidence enters the issue register with reads still in flight
+     - Hyperedges 0, 1 and 2 have degrees 1, 1 and 0 and share register 0.
+       The register moves to hyperedge 1 at edge 10 with the written bit set,
+       and hyperedge 1's only update writes beats 0 to 3 at edges 11 to 14
+       while hyperedge 0's incidence locks them. Their reads are sampled at
+       edges 12 to 15. Hyperedge 1 is released at edge 16 with beats 2 and 3
+       in flight, and the register moves on to hyperedge 2 at the same edge,
+       which drops both reads. At edge 21 the vertex lane loads beat 2 of
+       hyperedge 1 and finds hyperedge 0's row.
+     - Driven. The ``capture``, ``stalls`` and ``spread`` runs fail.
+   * - ``capture_count_refused_reads``, a refused read still counts as in
+       flight
+     - Hyperedges 0, 1 and 2 have degrees 2, 0 and 1. Register 0 moves to
+       hyperedge 2 at edge 15, as hyperedge 0's second incidence enters the
+       issue register, with the written bit set. Hyperedge 2's only update is
+       held inside its row at edge 17 for a read of register 1, which has
+       moved on to a row beyond the model, so it writes beats 0 to 3 at edges
+       19, 20, 21 and 23, each while the second incidence locks the beat. The
+       reads of beats 0 to 3 are sampled at edges 20 to 23, and the read of
+       beat 3 meets the write at its own edge and is refused. The count copy
+       reaches 1 at edge 23, and the list is released at edge 24 with beat 3
+       counted in flight and its read data undefined.
+     - Not driven. All runs pass, and none has a release decision at which a
+       kept-out write ends a read in flight. The bound check of in-flight
+       beats reports the case in any run that reaches it.
+   * - ``capture_read_latency_3_new_read``, read data lands three edges after
+       the read, and a read sampled at the release edge counts
+     - Hyperedges 0, 1 and 2 have degrees 2, 0 and 2. Register 0 moves to
+       hyperedge 2 at edge 15, and the second update of hyperedge 2, held
+       inside its row at edge 17, writes beats 0 and 1 at edges 20 and 21
+       while they are locked and beats 2 and 3 at edges 23 and 24 after they
+       have passed. The read of beat 0 sampled at edge 20 is refused. The
+       list is released at edge 25 with beat 1 in flight and with the repeated
+       read of beat 0 sampled at that edge. Its data lands at edge 28, the
+       edge at which the operand register loads beat 0.
+     - Not an RTL rule. The bound check of in-flight beats checks the
+       margin.
+   * - ``capture_hold_head_only``, the read hold leaves out the issue
+       register and the queue behind the head
+     - Hyperedges 0, 1 and 2 have degrees 1, 0 and 1. Register 0 moves to
+       hyperedge 2 at edge 10, as hyperedge 0's incidence enters the issue
+       register, and another lane's full queue holds the incidence there at
+       edge 11. The read of beat 0 is sampled at edge 11 and lands at edge 13,
+       while the incidence holds beat 0 in RA.
+     - Driven. With the issue register left out of the RTL's read hold,
+       every run but ``banded`` fails.
+   * - ``capture_hold_without_wait``, the read hold takes the head to send
+       beat 0 at the next edge
+     - Hyperedges 0, 1 and 2 have degrees 2, 0 and 1. Hyperedge 0's second
+       incidence reaches the head of the vertex queue at edge 18 and waits
+       before beat 0 at edges 19 and 20. The read of beat 0 is sampled at edge
+       19 and lands at edge 21, with the incidence still at the head.
+     - No RTL counterpart. A vertex lane of the RTL never waits, and the
+       read hold is the union of the holds of all lanes.
+
+The bound check of in-flight beats (``hae_flight_check``, bound into
+``hae_issue``) follows every incidence that enters the issue register. One that
+enters at edge ``N`` loads beat 0 at edge ``N+3`` at the earliest, so the check
+reports a row register that lacks a beat of the incidence's row after edge
+``N+2``. A register that has moved on to its next row is not checked, because
+it moved with every beat present. The check was silent in all twelve testbench
+runs of the RTL, and stays silent when it asks for every beat after edge
+``N+1``, which is the latest landing that the release rule gives. After edge
+``N`` it found a beat still in flight 214 times, mostly in the ``spread``,
+``banded`` and ``capture`` runs, so the testbench reaches the release with
+reads in flight at the latest edge. With the RTL changed to release a list on
+its count alone, or to count a beat as in flight before its read was requested,
+it reported missing beats in five runs each, where the testbench failed in
+three runs and in one. These figures are of the two-register RTL. With three
+registers the check is silent in all twelve runs, and the second of those
+faults is kept as a patch that the check must catch (verification manual,
+Bound checks).
+
 Findings for the specification
 ------------------------------
 
@@ -387,9 +648,10 @@ Findings for the specification
   captured bit rule applies to it exactly as to a beat.
 * Read data that returns at the edge of a captured write of the same beat is
   dropped.
-* A hyperedge is released only when its count reaches the degree and all four
-  beats are valid. With beats handed over one by one, a list that is complete by
-  its count can otherwise be released while the old row still holds beats.
+* A hyperedge is released only when its count reaches the degree and every
+  beat is valid or on its way from a bank read of its own row. With beats
+  handed over one by one, a list that is complete by its count can otherwise be
+  released while the old row still holds beats.
 * A register is handed over only at the edge at which the last incidence of
   its list is written into a vertex queue. The incidence in the issue register
   holds no lock, so a handover at the edge at which it enters the issue
@@ -417,17 +679,14 @@ Findings for the specification
   of the beat at its own edge as dirty and read the beat from the bank. With
   this rule both forms of the match pass, and without it only the match against
   the current lock passes.
-* A tracking read is made only for a beat that has passed to the new row, so
-  the edge lane's reads of a written row start beat by beat at the unlocks and
-  not all at the handover. Read data of a read sampled while its beat was
-  locked must be dropped even if the beat has unlocked when the data returns,
-  because a write of the beat at or after the sampling edge was marked dirty
-  and not captured. A read may be made while its beat is locked, to land just
-  after the unlock, if a write of the locked beat at or after its sampling
-  edge refuses its data and the beat is read again. A list may then also be
-  released while the read of its last beat is landing at the edge of the
-  release. Both pass together with the handover as the last incidence enters
-  the issue register.
+* In the planned configuration a tracking read is made only for a beat that
+  has passed to the new row, so the edge lane's reads of a written row start
+  beat by beat at the unlocks and not all at the handover. Read data of a read
+  sampled while its beat was locked must be dropped even if the beat has
+  unlocked when the data returns, because a write of the beat at or after the
+  sampling edge was marked dirty and not captured. A read may be made while
+  its beat is locked if a write of the locked beat at or after its sampling
+  edge refuses its data and the beat is read again.
 * Capture of a beat that waits for its bank read may start at its unlock or at
   the edge of its read. Both pass.
 * Beats pass to the new row in order 0 to 3, and no beat is locked again
@@ -436,6 +695,26 @@ Findings for the specification
 * ``s2_stall`` holds the issue register only. Holding the vertex-lane queues
   with it deadlocks the tile, because a held queue keeps the beats of its
   register locked and the next list can never be released.
+* A list may be released while bank reads of its register are in flight, if
+  each was sampled at an edge before the release (requested at least one cycle
+  before the decision in the RTL) and has not been refused. Such a read lands
+  two edges before the first incidence loads beat 0. A read that a kept-out
+  write has refused must not count, because the list can then be released
+  with an undefined beat.
+* A read sampled at the edge of the release could also count. It lands one
+  edge before the first load, and the run passes. A read path one edge longer
+  also passes with reads counted from the edge after their sampling, but not
+  with both, so the RTL has one edge of margin.
+* A register whose list was released with reads in flight moves on only once
+  every beat is valid. Read data that lands at the edge of the move belongs to
+  the old row. A register that moves on as the last incidence enters the issue
+  register drops the reads, and the vertex lane reads a stale beat.
+* A tracking read of a locked beat may be made once no incidence of an older
+  row loads the beat after its data lands. The hold must cover an incidence
+  held in the issue register, the entries behind the head, and the readers of
+  every vertex lane, because any of them can load the beat later. With such
+  holds read data needs no lock check when it lands, and it may land on a beat
+  that only the released list's own incidences lock.
 
 What the models leave out
 -------------------------
@@ -448,22 +727,37 @@ The capture model covers one bank, three hyperedges and one vertex lane. The
 other banks and lanes show only as free edges in the stage-1 lane, as waits
 before beat 0 of a vertex entry and as a full queue that stalls the issue
 register at any edge. Each register is handed over once with two registers
-and twice with one. The model leaves out the list parser and ``s_hlist_``,
-the release at the end of stage 1, the ``DEGREE_ERR`` flag and degrees that
-differ from the update count, the registered form of the release test, the
-broadcast register, the zero flags as separate bits (a +0.0 beat is a word of
-count 0) and FP32 values. The capture match and the unlock act on the same
+and twice with one. With two registers the register that is handed over
+starts its first row with the tile and never has bank reads, so the handover
+of a register with reads in flight is checked only with one register. The
+other register's reads for rows beyond the model appear only as a head held
+inside a row, once that register has issued its last row of the model. The
+model leaves out the list parser and ``s_hlist_``, the release at the end of
+stage 1, the ``DEGREE_ERR`` flag and degrees that differ from the update
+count, the release and request registers, the broadcast register, the zero
+flags as separate bits (a +0.0 beat is a word of count 0) and FP32 values. The
+scheduling of tracking reads, the lookahead urgency of the RTL included, is a
+free choice at every edge. The capture match and the unlock act on the same
 edge, and the one-cycle-ahead match of the RTL is modelled only through
 ``MATCH_AHEAD``. A lock acts at the edge after the lane state that sets it. A
 lock that is registered on its way and predicted a cycle or two ahead to make
 up for that is correct only if it ends at the same edge, which the model does
-not check. The queue bypass is modelled only in the
-``capture_handover_at_issue_locked`` and ``capture_early_read_refused`` runs.
-Read data lands one edge after the read is sampled, where the RTL takes two, so
-the refusal of read data after a kept-out write is checked for the sampling
-edge only. At degree 3 the model runs past five minutes with the
-deadlock check, so ``capture_degree_3`` checks data and order only. It checks
-that the tile can always end, not that it ends under every order of traffic, so
-the model does not show that tracking reads get a read slot under a continuous
-stage-1 stream. Throughput, the turnaround of a register and the hand-off limit
-are measured by the testbench, not here.
+not check.
+
+The read hold of the model is derived from its own vertex lane, and is coarser
+than the RTL's holds by queue place, which the model does not check. The
+tracking read takes the lowest missing beat, and a held beat can be read at
+the earliest when the head sends it, so no reachable state has a write kept
+out at the edge after a read's sampling, and that refusal is not checked. In
+the RTL, the bound check of in-flight beats reports a release that counts such
+a read.
+
+With the other register's reads, the deadlock check takes about 400 s, so
+``capture`` and the runs built on it check data and order only, and
+``capture_end`` checks that the tile can always end without those reads. At
+degree 3 the model runs past five minutes with the other register's reads,
+even without the deadlock check, so ``capture_degree_3`` leaves out both.
+The model checks that the tile can always end, not that it ends under every
+order of traffic, so it does not show that tracking reads get a read slot
+under a continuous stage-1 stream. Throughput, the turnaround of a register
+and the hand-off limit are measured by the testbench, not here.

@@ -580,7 +580,7 @@ end.
 Bound checks
 ------------
 
-Three checks in ``checks/hae_bound_checks.sv`` watch the stage-2 row registers
+Four checks in ``checks/hae_bound_checks.sv`` watch the stage-2 row registers
 from inside the design and report a fault at the edge at which it happens,
 where the testbench sees it only when a result row or a flag comes out. They
 are clocked by ``clk`` and are off during reset.
@@ -607,14 +607,19 @@ are clocked by ``clk`` and are off during reset.
      - Every stage-2 operand load reads a beat that holds data of its own
        incidence's hyperedge: a captured write, landed read data or a zero
        flag taken while the register tracked that row.
+   * - ``flight``
+     - ``hae_issue``
+     - An incidence that enters the issue register at edge ``N`` finds every
+       beat of its row register present after edge ``N+2``, the last edge
+       before it can load beat 0, unless the register has moved on.
 
 A failure prints ``bound check NAME:`` with the row register, the beat or row,
 and the edge after which the state is wrong. Edges are numbered as the
 testbench numbers its cycles. With ``+bound_counts`` the operand check prints
 how many loads it has checked and how many incidences were pushed to the
-third or fourth place of a vertex queue: in ``stalls`` 29,480 loads and 2,228
-such pushes, in ``capture`` 17,020 and 994, in ``workload`` 16,384 and 459, in
-``spread`` 8,192 and none.
+third or fourth place of a vertex queue: in ``stalls`` 29,480 loads and 2,236
+such pushes, in ``capture`` 17,020 and 1,007, in ``workload`` 16,384 and 459,
+in ``spread`` 8,192 and none.
 
 The checks run in the project's own simulation, which adds the file to the
 bench's files (``make sim``, in CI). The sign-off bench does not hold them: its
@@ -639,24 +644,34 @@ seed 1.
      - Testbench failure
    * - zero fill of a never-written row's beat wins over a write at the same
        edge (review case C3), ``capture``
-     - 14,375, ``zero_flag``
-     - cycle 14,412
+     - 13,474, ``zero_flag``
+     - cycle 13,525
      - result row of one tile of the hand-over write sweep
    * - count copy loaded from the lane's count alone, without the beat-3
        write at its own edge, ``capture``
-     - 4,747, ``count_copy``
-     - cycle 21,333
+     - 1,379, ``count_copy``
+     - cycle 21,157
      - ``DEGREE_ERR`` read at the end of the run
    * - the register leaves a released row while its reads are in flight,
+       ``capture``
+     - 15,517, ``operand_row``
+     - cycle 15,536
+     - result row
+   * - a read of one beat counts every missing beat of the row in flight,
        ``spread``
-     - 102, ``operand_row``
-     - cycle 241
-     - result row of the first tile
+     - 1,682, ``flight``
+     - never
+     - the run passes: the early release was not caught at the ports
 
 The zero-fill fault shows in the same tile in which the testbench catches it,
-37 cycles earlier and with the beat named. The count-copy fault is reported
+51 cycles earlier and with the beat named. The count-copy fault is reported
 where the copy first differs, where the testbench had only the flag at the
-end of the run.
+end of the run. With the flight fault every bench run passes, so only the
+bound check sees the early release. The capture model's counterexample of a
+release that counts a refused read is a case that no bench run reaches (model
+checking manual), and the flight check is the check that would see it. With the two
+registers per bank of the first layout the fault of the third row failed
+``spread`` too; with three, only ``capture`` and ``stalls`` reach it.
 
 Mutants and coverage
 --------------------

@@ -13,18 +13,39 @@ const
   -- edges from a lane's read of a beat to its write
   READ_TO_WRITE: 5;
 
+  -- edges from the sampling of a tracking read to the edge at which its data lands in the register
+  READ_LATENCY: 2;
+
   -- a beat that waits for its bank read captures from its unlock (false: from the edge of its read)
   CAPTURE_FROM_UNLOCK: true;
 
   -- a tracking read is made only for a beat that has passed (false: also for a locked beat, whose read
   -- data is then dropped only if it returns while the beat is still locked)
-  READ_AFTER_UNLOCK: true;
+  READ_AFTER_UNLOCK: false;
 
-  -- read data is also dropped when a write of its beat was kept out by the lock at the read's sampling edge
-  EARLY_READ_REFUSAL: false;
+  -- a read of a locked beat is made only once no reader of the old row loads the beat after its data lands,
+  -- and its data is then taken whatever the lock (false: data that lands on a locked beat is dropped)
+  READ_HOLD: true;
 
-  -- a list may be released while the read of its last missing beat returns at that edge
-  RELEASE_IN_FLIGHT: false;
+  -- the read hold covers the issue register and the queue behind the head (false: the head only)
+  HOLD_BEHIND_HEAD: true;
+
+  -- the read hold allows for a head that waits before its beat 0 (false: the head sends beat 0 at the next
+  -- edge, as a lone vertex lane would)
+  HOLD_HEAD_WAITS: true;
+
+  -- read data is also dropped when a write of its beat was kept out by the lock at or after the read's
+  -- sampling edge
+  EARLY_READ_REFUSAL: true;
+
+  -- a list may be released while reads of its missing beats, sampled at an earlier edge, are in flight
+  RELEASE_IN_FLIGHT: true;
+
+  -- a read sampled at the edge of the release also counts as in flight
+  RELEASE_ON_NEW_READ: false;
+
+  -- a read whose data a kept-out write has refused still counts as in flight
+  COUNT_REFUSED_READS: false;
 
   -- read data is dropped for a beat already captured from a write
   CAPTURED_BIT: true;
@@ -39,16 +60,19 @@ const
   BEAT_LOCK: true;
 
   -- vertex-lane stages after the head that lock their beat: 2 for RA and RM, 1 for RA only, 0 for none
-  LOCK_STAGES: 2;
+  LOCK_STAGES: 1;
 
   -- the register is handed over when the last incidence leaves the issue register (false: when it enters it)
-  HANDOVER_AFTER_ISSUE_REGISTER: true;
+  HANDOVER_AFTER_ISSUE_REGISTER: false;
+
+  -- the handover also waits for every beat of the old row to be valid, so for its reads in flight
+  MOVE_WHEN_VALID: true;
 
   -- an incidence in the issue register locks all four beats of its register
-  ISSUE_REGISTER_LOCK: false;
+  ISSUE_REGISTER_LOCK: true;
 
   -- an empty vertex queue passes a pushed entry to RA at the edge of the push
-  QUEUE_BYPASS: false;
+  QUEUE_BYPASS: true;
 
   -- a write of a locked beat marks it dirty
   DIRTY_BIT: true;
@@ -61,6 +85,10 @@ const
 
   -- a beat that unlocks at the edge of a write of it is read from the bank
   UNLOCK_SEES_WRITE: true;
+
+  -- the lane's head may also be held inside a row for a read of a register that has moved on to a row beyond
+  -- the model
+  OTHER_READS: true;
 
   -- s2_stall also holds the vertex queue (false: it holds the issue register only)
   STALL_HOLDS_QUEUE: false;
@@ -83,6 +111,7 @@ type
   beat_t: 0..BEATS-1;
   count_t: 0..MAX_DEGREE;
   delay_t: 0..READ_TO_WRITE-1;
+  read_index_t: 0..READ_LATENCY-1;
   queue_index_t: 0..QUEUE_DEPTH-1;
   queue_count_t: 0..QUEUE_DEPTH;
   lane_choice_t: IDLE..NEW_UPDATE + HYPEREDGES - 1;
@@ -110,8 +139,9 @@ type
     row: hyperedge_t;
   end;
 
-  read_return_t: record
+  tracking_read_t: record
     busy: boolean;
+    register: register_t;
     beat: beat_t;
     refused: boolean;
     data: word_t;
@@ -136,7 +166,6 @@ type
     row: hyperedge_t;
     written_at_lookup: boolean;
     beats: array[beat_t] of beat_state_t;
-    read_return: read_return_t;
     count: count_t;
     count_valid: boolean;
     count_captured: boolean;
@@ -155,6 +184,9 @@ var
   taken: array[hyperedge_t] of count_t;
   head: lane_op_t;
   in_flight: array[delay_t] of lane_op_t;
+
+  -- tracking reads of the lane's read port, entry 0 sampled at the last edge
+  reads: array[read_index_t] of tracking_read_t;
 
   pool: array[register_t] of row_register_t;
 
@@ -186,9 +218,33 @@ begin
   return op;
 end;
 
+function idle_read(): tracking_read_t;
+var read: tracking_read_t;
+begin
+  undefine read;
+  read.busy := false;
+  return read;
+end;
+
 function register_of(e: hyperedge_t): register_t;
 begin
   return e % REGISTERS;
+end;
+
+-- an incidence of row e reads a register that has moved on to a later row
+function older_row(e: hyperedge_t): boolean;
+var p: register_t;
+begin
+  p := register_of(e);
+  return pool[p].active & pool[p].row != e;
+end;
+
+-- a register has issued its last row of the model and tracks a row beyond it, which may have bank reads
+function beyond_model(): boolean;
+begin
+  return exists p: register_t do
+           pool[p].active & pool[p].row < current & pool[p].row + REGISTERS >= HYPEREDGES
+         endexists;
 end;
 
 function stage1_done(): boolean;
@@ -204,10 +260,85 @@ begin
          & !issue_register.busy & queue_count = 0 & !vertex_ra.busy & !vertex_rm.busy;
 end;
 
-function awaits_read(p: register_t; k: beat_t): boolean;
+-- beats of each register that a reader of an older row may load after the edge at which a read sampled at
+-- the next edge lands, where RA and RM load before that edge
+function read_holds(): locks_t;
+var holds: locks_t;
+var p: register_t;
 begin
-  return (!pool[p].beats[k].held | (!READ_AFTER_UNLOCK & pool[p].written_at_lookup))
-         & !pool[p].beats[k].valid & !pool[p].beats[k].requested;
+  for q: register_t do
+    for k: beat_t do
+      holds[q][k] := false;
+    endfor;
+  endfor;
+
+  for i: queue_index_t do
+    if i < queue_count & older_row(queue[i]) & (i = 0 | HOLD_BEHIND_HEAD) then
+      p := register_of(queue[i]);
+      -- a head that has started sends beat k after k - vertex_beat edges and loads it two edges later
+      for k: beat_t do
+        if i > 0 | (vertex_beat = 0 & HOLD_HEAD_WAITS) | STALL_HOLDS_QUEUE
+           | k + 2 > vertex_beat + READ_LATENCY then
+          holds[p][k] := true;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  if HOLD_BEHIND_HEAD & issue_register.busy & older_row(issue_register.row) then
+    for k: beat_t do
+      holds[register_of(issue_register.row)][k] := true;
+    endfor;
+  endif;
+  return holds;
+end;
+
+-- beats of each register that a reader of an older row loads after this edge
+function older_loads(): locks_t;
+var loads: locks_t;
+var p: register_t;
+begin
+  for q: register_t do
+    for k: beat_t do
+      loads[q][k] := false;
+    endfor;
+  endfor;
+
+  for i: queue_index_t do
+    if i < queue_count & older_row(queue[i]) then
+      p := register_of(queue[i]);
+      for k: beat_t do
+        if i > 0 | k >= vertex_beat then
+          loads[p][k] := true;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  if issue_register.busy & older_row(issue_register.row) then
+    for k: beat_t do
+      loads[register_of(issue_register.row)][k] := true;
+    endfor;
+  endif;
+  if vertex_ra.busy & older_row(vertex_ra.row) then
+    loads[register_of(vertex_ra.row)][vertex_ra.beat] := true;
+  endif;
+  return loads;
+end;
+
+function awaits_read(p: register_t; k: beat_t): boolean;
+var holds: locks_t;
+begin
+  if !pool[p].active | pool[p].beats[k].valid | pool[p].beats[k].requested then
+    return false;
+  endif;
+  if READ_HOLD then
+    holds := read_holds();
+    if holds[p][k] then
+      return false;
+    endif;
+  endif;
+  return !pool[p].beats[k].held
+         | (!READ_AFTER_UNLOCK & pool[p].written_at_lookup)
+         | (!READ_AFTER_UNLOCK & READ_HOLD & pool[p].beats[k].dirty);
 end;
 
 function needs_read(p: register_t): boolean;
@@ -243,7 +374,40 @@ begin
   return !isundefined(w.row) & !isundefined(w.count) & w.row = e & w.count = degree[e];
 end;
 
-function released(): boolean;
+-- a tracking read that a release may count as a beat on its way
+function counts_as_flight(read: tracking_read_t; p: register_t; k: beat_t): boolean;
+begin
+  return read.busy & read.register = p & read.beat = k
+         & (COUNT_REFUSED_READS | !read.refused)
+         & (READ_HOLD | !pool[p].beats[k].held);
+end;
+
+-- new_read is the read sampled at this edge, if any
+function flight_of(p: register_t; k: beat_t; new_read: tracking_read_t): tracking_read_t;
+var flight: tracking_read_t;
+begin
+  flight := idle_read();
+  if RELEASE_IN_FLIGHT then
+    for i: read_index_t do
+      if counts_as_flight(reads[i], p, k) then
+        flight := reads[i];
+      endif;
+    endfor;
+    if RELEASE_ON_NEW_READ & counts_as_flight(new_read, p, k) then
+      flight := new_read;
+    endif;
+  endif;
+  return flight;
+end;
+
+function has_flight(p: register_t; k: beat_t; new_read: tracking_read_t): boolean;
+var flight: tracking_read_t;
+begin
+  flight := flight_of(p, k, new_read);
+  return flight.busy;
+end;
+
+function released(new_read: tracking_read_t): boolean;
 var p: register_t;
 begin
   if current = HYPEREDGES then
@@ -253,26 +417,24 @@ begin
   return pool[p].active & pool[p].row = current
          & pool[p].count_valid & pool[p].count >= degree[current]
          & (!BEAT_VALID | forall k: beat_t do
-              pool[p].beats[k].valid
-              | (RELEASE_IN_FLIGHT & pool[p].read_return.busy & pool[p].read_return.beat = k
-                 & !pool[p].beats[k].held & !pool[p].read_return.refused)
+              pool[p].beats[k].valid | has_flight(p, k, new_read)
             endforall);
 end;
 
 -- the register's list has been released, so new references to it may follow
 function list_released(p: register_t): boolean;
 begin
-  return pool[p].row < current | (pool[p].row = current & released());
+  return pool[p].row < current | (pool[p].row = current & released(idle_read()));
 end;
 
 -- issue waits for the current hyperedge
 function issue_waits(): boolean;
 begin
-  return current < HYPEREDGES & issued = 0 & !released();
+  return current < HYPEREDGES & issued = 0 & !released(idle_read());
 end;
 
--- beats that the vertex lane still has to read, per register
-function vertex_locks(): locks_t;
+-- beats that the vertex lane still has to read, per register, from every row or from older rows only
+function vertex_locks(older_only: boolean): locks_t;
 var locks: locks_t;
 begin
   for p: register_t do
@@ -285,7 +447,7 @@ begin
   endif;
 
   for i: queue_index_t do
-    if i < queue_count then
+    if i < queue_count & (!older_only | older_row(queue[i])) then
       for k: beat_t do
         if i > 0 | k >= vertex_beat then
           locks[register_of(queue[i])][k] := true;
@@ -293,15 +455,15 @@ begin
       endfor;
     endif;
   endfor;
-  if ISSUE_REGISTER_LOCK & issue_register.busy then
+  if ISSUE_REGISTER_LOCK & issue_register.busy & (!older_only | older_row(issue_register.row)) then
     for k: beat_t do
       locks[register_of(issue_register.row)][k] := true;
     endfor;
   endif;
-  if LOCK_STAGES >= 1 & vertex_ra.busy then
+  if LOCK_STAGES >= 1 & vertex_ra.busy & (!older_only | older_row(vertex_ra.row)) then
     locks[register_of(vertex_ra.row)][vertex_ra.beat] := true;
   endif;
-  if LOCK_STAGES >= 2 & vertex_rm.busy then
+  if LOCK_STAGES >= 2 & vertex_rm.busy & (!older_only | older_row(vertex_rm.row)) then
     locks[register_of(vertex_rm.row)][vertex_rm.beat] := true;
   endif;
   return locks;
@@ -324,8 +486,11 @@ begin
     pool[p].beats[k].requested := false;
     pool[p].beats[k].captured := false;
   endfor;
-  undefine pool[p].read_return;
-  pool[p].read_return.busy := false;
+  for i: read_index_t do
+    if reads[i].busy & reads[i].register = p then
+      reads[i] := idle_read();
+    endif;
+  endfor;
   undefine pool[p].count;
   pool[p].count_valid := false;
   pool[p].count_captured := false;
@@ -336,38 +501,53 @@ end;
 procedure edge(lane_choice: lane_choice_t; track: track_choice_t; vertex_moves: boolean; other_lane_full: boolean);
 var write: lane_op_t;
 var lane_read: lane_op_t;
-var tracking_read: array[register_t] of read_return_t;
-var read_return: array[register_t] of read_return_t;
+var new_read: tracking_read_t;
+var landing: tracking_read_t;
+var earlier_reads: array[read_index_t] of tracking_read_t;
+var flight: tracking_read_t;
 var count_return: array[register_t] of count_return_t;
 var retargeted: array[register_t] of boolean;
 var locks: locks_t;
+var older_locks: locks_t;
+var loads: locks_t;
 var held_before: locks_t;
 var write_locked: boolean;
+var lands_here: boolean;
+var all_valid: boolean;
 var e: hyperedge_t;
 var k: beat_t;
 var t: register_t;
 var hold_queue: boolean;
 var pushed: boolean;
-var read_beat: beat_t;
 var queue_was_empty: boolean;
 var landed: word_t;
 begin
   write := in_flight[READ_TO_WRITE - 1];
+  landing := reads[READ_LATENCY - 1];
 
   -- the tracking read address was chosen at the edge before, from the state before this edge
+  new_read := idle_read();
   if track > 0 then
-    read_beat := next_read_beat(track - 1);
-  else
-    undefine read_beat;
+    t := track - 1;
+    k := next_read_beat(t);
+    new_read.busy := true;
+    new_read.register := t;
+    new_read.beat := k;
+    new_read.refused := false;
+    if write.busy & write.row = pool[t].row & write.beat = k then
+      undefine new_read.data;
+    else
+      new_read.data := bank[pool[t].row][k];
+    endif;
   endif;
+
   hold_queue := STALL_HOLDS_QUEUE & issue_waits();
   queue_was_empty := queue_count = 0;
-  locks := vertex_locks();
+  locks := vertex_locks(false);
+  older_locks := vertex_locks(true);
+  loads := older_loads();
   for p: register_t do
-    read_return[p] := pool[p].read_return;
     count_return[p] := pool[p].count_return;
-    undefine tracking_read[p];
-    tracking_read[p].busy := false;
     retargeted[p] := false;
     for j: beat_t do
       held_before[p][j] := pool[p].active & pool[p].beats[j].held;
@@ -387,6 +567,8 @@ begin
   if vertex_rm.busy then
     e := vertex_rm.row;
     t := register_of(e);
+    assert !(pool[t].active & pool[t].row = e & !pool[t].beats[vertex_rm.beat].valid)
+      "vertex lane loaded a beat before its read data landed";
     assert is_final(pool[t].beats[vertex_rm.beat].data, e)
       "vertex lane read a beat that is not its hyperedge's final row";
   endif;
@@ -426,15 +608,17 @@ begin
     endif;
   endif;
 
-  -- stage-2 issue, one incidence per edge from a released list
-  if !issue_register.busy & current < HYPEREDGES & (issued > 0 | released()) then
+  -- stage-2 issue, one incidence per edge from a released list, and a beat on its way is checked by its read data
+  if !issue_register.busy & current < HYPEREDGES & (issued > 0 | released(new_read)) then
     if issued = 0 then
       t := register_of(current);
       for j: beat_t do
+        flight := flight_of(t, j, new_read);
+        cover "list released with a read in flight" !RELEASE_IN_FLIGHT | (!pool[t].beats[j].valid & flight.busy);
         if pool[t].beats[j].valid then
           landed := pool[t].beats[j].data;
-        elsif RELEASE_IN_FLIGHT & pool[t].read_return.busy & pool[t].read_return.beat = j then
-          landed := pool[t].read_return.data;
+        elsif flight.busy then
+          landed := flight.data;
         else
           undefine landed;
         endif;
@@ -453,7 +637,8 @@ begin
     endif;
   endif;
 
-  -- a register goes to its next hyperedge once its list is issued
+  -- a register goes to its next hyperedge once its list is issued, and read data landing at that edge still
+  -- fills the old row
   for p: register_t do
     if !pool[p].active then
       if p < HYPEREDGES then
@@ -462,9 +647,29 @@ begin
       endif;
     elsif pool[p].row < current & pool[p].row + REGISTERS < HYPEREDGES
           & (!HANDOVER_AFTER_ISSUE_REGISTER | !(issue_register.busy & issue_register.row = pool[p].row)) then
-      cover "register handed over with its last incidence just queued" pushed & degree[pool[p].row] > 0;
-      retargeted[p] := true;
-      retarget(p, pool[p].row + REGISTERS);
+      lands_here := MOVE_WHEN_VALID & landing.busy & landing.register = p
+                    & !(EARLY_READ_REFUSAL & landing.refused) & (READ_HOLD | !pool[p].beats[landing.beat].held)
+                    & !pool[p].beats[landing.beat].valid;
+      all_valid := forall j: beat_t do
+                     pool[p].beats[j].valid | (lands_here & landing.beat = j)
+                   endforall;
+      -- with two registers the only register that moves on starts its first row with the tile, so it never
+      -- waits for a read
+      cover "register waits for read data after its list is issued" REGISTERS > 1 | !MOVE_WHEN_VALID | !all_valid;
+      cover "register handed over at the edge at which its last read lands"
+        REGISTERS > 1 | !MOVE_WHEN_VALID | (all_valid & lands_here);
+      if !MOVE_WHEN_VALID | all_valid then
+        cover "register handed over with its last incidence just queued" pushed & degree[pool[p].row] > 0;
+        if lands_here then
+          pool[p].beats[landing.beat].data := landing.data;
+          landing := idle_read();
+        endif;
+        if landing.busy & landing.register = p then
+          landing := idle_read();
+        endif;
+        retargeted[p] := true;
+        retarget(p, pool[p].row + REGISTERS);
+      endif;
     endif;
   endfor;
 
@@ -472,11 +677,13 @@ begin
   for p: register_t do
     if !retargeted[p] & pool[p].active then
       for j: beat_t do
-        if pool[p].beats[j].held & !locks[p][j] then
+        if pool[p].beats[j].held & !older_locks[p][j] then
           assert j = 0 | !pool[p].beats[j - 1].held "beats handed over out of order";
           cover "beat 0 handed over while beat 3 of the old row is locked" j = 0 & locks[p][BEATS - 1];
           pool[p].beats[j].held := false;
-          if !(read_return[p].busy & read_return[p].beat = j) then
+          if !READ_HOLD & !(exists i: read_index_t do
+                               reads[i].busy & reads[i].register = p & reads[i].beat = j
+                             endexists) then
             pool[p].beats[j].requested := false;
           endif;
           if pool[p].written_at_lookup | pool[p].beats[j].dirty
@@ -514,33 +721,44 @@ begin
     head.beat := 1;
   endif;
 
-  if track > 0 then
-    t := track - 1;
-    if !retargeted[t] then
+  if new_read.busy then
+    t := new_read.register;
+    if retargeted[t] then
+      new_read := idle_read();
+    else
+      cover "tracking read and write of one beat at one edge"
+        write.busy & write.row = pool[t].row & write.beat = new_read.beat;
       cover "tracking read in the slot of a storing beat" lane_choice != IDLE;
       cover "lane held inside a row for a tracking read" lane_choice = IDLE & head.busy;
-      k := read_beat;
-      pool[t].beats[k].requested := true;
-      tracking_read[t].busy := true;
-      tracking_read[t].beat := k;
-      tracking_read[t].refused := false;
-      if write.busy & write.row = pool[t].row & write.beat = k then
-        cover "tracking read and write of one beat at one edge" true;
-        undefine tracking_read[t].data;
-      else
-        tracking_read[t].data := bank[pool[t].row][k];
-      endif;
+      cover "read of a beat that a reader of the old row still locks"
+        READ_AFTER_UNLOCK | pool[t].beats[new_read.beat].held;
+      pool[t].beats[new_read.beat].requested := true;
     endif;
   endif;
 
-  -- register capture, a write at this edge wins over returning read data
+  -- register capture, a write at this edge wins over landing read data
   for p: register_t do
-    if !retargeted[p] & read_return[p].busy then
-      k := read_return[p].beat;
-      if pool[p].beats[k].held | (EARLY_READ_REFUSAL & read_return[p].refused) then
+    write_locked := false;
+    if pool[p].active & write.busy & write.row = pool[p].row then
+      if MATCH_AHEAD then
+        write_locked := held_before[p][write.beat] & !retargeted[p];
+      else
+        write_locked := pool[p].beats[write.beat].held;
+      endif;
+      write_locked := write_locked | retargeted[p];
+    endif;
+
+    if !retargeted[p] & landing.busy & landing.register = p then
+      k := landing.beat;
+      if READ_HOLD then
+        assert !loads[p][k] "read data landed on a beat that a reader of an older row still loads";
+      endif;
+      if (pool[p].beats[k].held & !READ_HOLD) | (EARLY_READ_REFUSAL & landing.refused)
+         | (READ_HOLD & write_locked & write.beat = k) then
         pool[p].beats[k].requested := false;
       elsif !(CAPTURED_BIT & pool[p].beats[k].captured) then
-        pool[p].beats[k].data := read_return[p].data;
+        cover "read data landed on a beat that its own list locks" !READ_HOLD | locks[p][k];
+        pool[p].beats[k].data := landing.data;
         pool[p].beats[k].valid := true;
       endif;
       cover "read data dropped for a captured beat" pool[p].beats[k].captured;
@@ -557,18 +775,16 @@ begin
 
     if pool[p].active & write.busy & write.row = pool[p].row then
       k := write.beat;
-      if MATCH_AHEAD then
-        write_locked := held_before[p][k] & !retargeted[p];
-      else
-        write_locked := pool[p].beats[k].held;
-      endif;
-      write_locked := write_locked | retargeted[p];
-
       if write_locked then
         cover "write of a locked beat" true;
-        if tracking_read[p].busy & tracking_read[p].beat = k then
-          tracking_read[p].refused := true;
+        if new_read.busy & new_read.register = p & new_read.beat = k then
+          new_read.refused := true;
         endif;
+        for i: read_index_t do
+          if i + 1 < READ_LATENCY & reads[i].busy & reads[i].register = p & reads[i].beat = k then
+            reads[i].refused := true;
+          endif;
+        endfor;
         if DIRTY_BIT then
           pool[p].beats[k].dirty := true;
         endif;
@@ -587,11 +803,20 @@ begin
     endif;
 
     if !retargeted[p] & pool[p].active then
-      pool[p].read_return := tracking_read[p];
       undefine pool[p].count_return;
       pool[p].count_return.busy := false;
     endif;
   endfor;
+
+  cover "read refused by a write at its sampling edge" READ_AFTER_UNLOCK | (new_read.busy & new_read.refused);
+
+  earlier_reads := reads;
+  for i: read_index_t do
+    if i > 0 then
+      reads[i] := earlier_reads[i - 1];
+    endif;
+  endfor;
+  reads[0] := new_read;
 
   -- bank write and tracker count, the count moves with the last beat
   if write.busy then
@@ -621,6 +846,9 @@ begin
   for i: delay_t do
     in_flight[i] := idle_lane_op();
   endfor;
+  for i: read_index_t do
+    reads[i] := idle_read();
+  endfor;
   for p: register_t do
     undefine pool[p];
     pool[p].active := false;
@@ -646,13 +874,13 @@ ruleset e: hyperedge_t; d: count_t do
   end;
 endruleset;
 
--- a busy head either sends its next beat or is held for a tracking read
+-- a busy head either sends its next beat or is held for a tracking read, which may be one of a row beyond the model
 -- a vertex lane sends the beats of an entry on consecutive edges but may wait before beat 0, which stands
 -- for readers of the same register in other lanes; other lanes also show as a full queue that stalls issue
 ruleset lane_choice: lane_choice_t; track: track_choice_t; vertex_moves: boolean; other_lane_full: boolean do
   rule "edge"
     !isundefined(degree[HYPEREDGES - 1])
-    & (head.busy -> (lane_choice = NEXT_BEAT | (lane_choice = IDLE & track > 0)))
+    & (head.busy -> (lane_choice = NEXT_BEAT | (lane_choice = IDLE & (track > 0 | (OTHER_READS & beyond_model())))))
     & (!head.busy -> lane_choice != NEXT_BEAT)
     & (lane_choice < NEW_UPDATE | taken[lane_choice - NEW_UPDATE] < degree[lane_choice - NEW_UPDATE])
     & (track > 0 -> (needs_read(track - 1) & (lane_choice = IDLE | store_beat(lane_choice))))
