@@ -676,10 +676,10 @@ registers per bank of the first layout the fault of the third row failed
 Mutants and coverage
 --------------------
 
-The sign-off's mutant and coverage checks were run on a copy of the design
-description whose bench leaves out ``spread``. That run fails on its
-throughput figures with the RTL as it is, and the mutant check needs every
-run to pass without a mutant.
+Release 1.1 is the first release whose whole bench passes, so the sign-off
+judged its mutants and coverage on the bench as it stands. Release 1.0's
+figures were taken on a copy of the design description whose bench left out
+``spread``, which then failed on its throughput figures.
 
 .. list-table::
    :header-rows: 1
@@ -689,27 +689,63 @@ run to pass without a mutant.
      - Control mutants
      - Lines
      - Branches
-   * - before the hand-over cases
+   * - before the hand-over cases, without ``spread``
      - 29 of 30
      - 19 of 20
      - 99.7 %
      - 99.3 %
-   * - with them
+   * - with them, without ``spread``
      - 29 of 30
      - 20 of 20
      - 100 %
      - 99.5 %
-   * - with the capture model's cases, commit ``1a692f7`` of release 1.0
+   * - with the capture model's cases, commit ``1a692f7`` of release 1.0,
+       without ``spread``
      - 29 of 30
      - 20 of 20
      - 100 % (1,009 of 1,009)
      - 99.5 % (423 of 425)
+   * - release 1.1, every run, run ``dry-1.1``
+     - 26 of 30
+     - 19 of 20
+     - 100 % (1,048 of 1,048)
+     - 99.5 % (427 of 429)
 
-One mutant of the first run survived in the issue unit: the register that
+The release 1.1 draw is over the changed RTL, so most of its mutants are new.
+Five survived. The bench is locked with release 1.0, so each survivor was run
+instead against the bound checks of the project's own simulation, with the
+mutant put in by hand:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Survivor
+     - What sees it
+   * - row register 4 moves on with beats still to land (``move_now``)
+     - the operand check, in ``fpspecial``: a vertex lane loads beat 3 of
+       hyperedge 28 from a register that holds row 4
+   * - a write kept out by the lock does not end the beat's flight
+     - nothing: no run has a release decided while a kept-out write ends a
+       read in flight. The capture model reaches it and shows it needed
+       (``capture_count_refused_reads``)
+   * - the row of one release test's degree compare taken modulo 1 instead
+       of 3 (``test_differs``)
+     - not run by hand. The compare selects the count of another register of
+       the bank; the flag it feeds rises only for a header whose list is
+       released on arrival with a count that differs from its degree
+   * - the urgency of one row register inverted (``track_urgent``)
+     - a rate effect only, and no bound of the bench is tight enough. A
+       hand-made copy that inverted the urgency of row register 4 failed
+       ``spread``; which register the sign-off's mutant inverts was not traced
+   * - bit 1 of an adder's NaN test
+     - nothing; the argument below holds
+
+In release 1.0, one mutant of the first run survived in the issue unit: the register that
 lets a header whose list can be released at once pass without holding
 ``s_hlist_`` was never loaded, so every header held the port. No bound caught
 it, because the lists of two ids in ``capture``, which it slowed from 1.000 to
-0.882, had none. That trace now fails below 0.95. The survivor of both runs
+0.882, had none. That trace now fails below 0.95. The survivor of every run
 forces bit 1 of an adder's NaN test on a stored row to zero. A stored row is a widened BF16
 value, whose low 16 bits are zero, or a sum, whose NaN is 0x7FC00000, so no
 input can reach that bit with the exponent all ones, and the mutant cannot be
