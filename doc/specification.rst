@@ -25,8 +25,10 @@ Sizing parameter
 accepted range is 2 to 4, but 3 is not built because the lane and the bank row
 are bit fields of an id (lane ``e[1:0]``, row ``e[6:2]``). ``LANES`` would be 2
 only if the first synthesis at 4 gave more than 110,000 cells, the most that
-sign-off fits on this machine in one level. The first synthesis at 4 gave
-103,078 cells, so ``LANES`` stays 4.
+sign-off was then planned to fit on this machine in one level. The first
+synthesis at 4 gave 103,078 cells, so ``LANES`` stays 4. Release 1.1, with a
+third stage-2 row register per bank, synthesizes to 129,739 cells, and its
+whole sign-off ran with 4 jobs in at most @MEM@ GB of the machine's 47 GB.
 
 The planned size of about 85,000 cells is corrected to the synthesized one.
 
@@ -146,8 +148,8 @@ Stage-2 row pool and release
 ----------------------------
 
 Stage 2 takes hyperedges in ascending order, so the next hyperedge of each bank
-is known in advance. Each bank has row registers that track its lowest
-hyperedges not yet issued. A register starts tracking at the edge at which its
+is known in advance. Each bank has three row registers that track its three
+lowest hyperedges not yet issued. A register starts tracking at the edge at which its
 first bank read is sampled, and from that edge it captures every stage-1 write
 to its row. A per-beat captured bit discards read data for a beat that a write
 at or after the read's sampling edge has already supplied. The bank is read
