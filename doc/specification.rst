@@ -28,7 +28,7 @@ only if the first synthesis at 4 gave more than 110,000 cells, the most that
 sign-off was then planned to fit on this machine in one level. The first
 synthesis at 4 gave 103,078 cells, so ``LANES`` stays 4. Release 1.1, with a
 third stage-2 row register per bank, synthesizes to 129,739 cells, and its
-whole sign-off ran with 4 jobs in at most @MEM@ GB of the machine's 47 GB.
+whole sign-off ran with 4 jobs in at most 28.8 GB of the machine's 47 GB.
 
 The planned size of about 85,000 cells is corrected to the synthesized one.
 

@@ -161,3 +161,13 @@ the runs that decided something.
      - 0
      - 27,332
      - ``09_stage2_rates.rst``
+   * - release-5, whole sign-off, release 1.1
+     - ``f9225c8``
+     - SIGNOFF PASS
+     - +29.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 27,178
+     - ``10_release_1_1.rst``

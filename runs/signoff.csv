@@ -1,8 +1,8 @@
 name,figure,value
-hexham_hae,bench_banded0_stage2_incidences_per_cycle,0.851
-hexham_hae,bench_banded1_stage2_incidences_per_cycle,0.867
+hexham_hae,bench_banded0_stage2_incidences_per_cycle,0.942
+hexham_hae,bench_banded1_stage2_incidences_per_cycle,0.943
 hexham_hae,bench_banded_handoff_cycles,46
-hexham_hae,bench_banded_stage1_incidences_per_cycle,1.007
+hexham_hae,bench_banded_stage1_incidences_per_cycle,1.02
 hexham_hae,bench_cycles,9285
 hexham_hae,bench_handoff_cycles,11
 hexham_hae,bench_inorder_stage1_incidences_per_cycle,1.022
@@ -12,19 +12,35 @@ hexham_hae,bench_overlap_stage1_incidences_per_cycle,1.022
 hexham_hae,bench_overlap_stage2_incidences_per_cycle,1.003
 hexham_hae,bench_short_lists_stage2_incidences_per_cycle,1.009
 hexham_hae,bench_stage1_incidences_per_cycle,1.022
+hexham_hae,bench_stage1_spread_ids1_after,0.984
+hexham_hae,bench_stage1_spread_ids1_overlap,0.984
+hexham_hae,bench_stage1_spread_ids2_after,1.016
+hexham_hae,bench_stage1_spread_ids2_overlap,1.016
+hexham_hae,bench_stage1_spread_ids3_after,1.019
+hexham_hae,bench_stage1_spread_ids3_overlap,1.011
+hexham_hae,bench_stage1_spread_ids4_after,1.02
+hexham_hae,bench_stage1_spread_ids4_overlap,1.02
 hexham_hae,bench_stage2_incidences_per_cycle,1.013
+hexham_hae,bench_stage2_spread_ids1_after,1
+hexham_hae,bench_stage2_spread_ids1_overlap,1
+hexham_hae,bench_stage2_spread_ids2_after,1.024
+hexham_hae,bench_stage2_spread_ids2_overlap,1.024
+hexham_hae,bench_stage2_spread_ids3_after,1.027
+hexham_hae,bench_stage2_spread_ids3_overlap,1.027
+hexham_hae,bench_stage2_spread_ids4_after,1.028
+hexham_hae,bench_stage2_spread_ids4_overlap,1.008
 hexham_hae,bench_three_id_lists_stage2_incidences_per_cycle,1.008
 hexham_hae,bench_uniform_stage1_incidences_per_cycle,0.755
 hexham_hae,bench_uniform_stage2_incidences_per_cycle,0.762
-hexham_hae,cell_area_um2,19888.8
+hexham_hae,cell_area_um2,22683.2
 hexham_hae,core_area_um2,33577.1
 hexham_hae,die_area_um2,35370.5
 hexham_hae,excepted_endpoints,0
 hexham_hae,exceptions,3
-hexham_hae,hold_slack_ns,0.007667
+hexham_hae,hold_slack_ns,0.006972
 hexham_hae,period_ns,0.952
-hexham_hae,power_mw,173.672
-hexham_hae,setup_slack_ns,0.041197
-hexham_hae,synth_cells,114748
-hexham_hae,timed_endpoints,98606
-hexham_hae,wire_length_um,977063
+hexham_hae,power_mw,178.266
+hexham_hae,setup_slack_ns,0.029506
+hexham_hae,synth_cells,129739
+hexham_hae,timed_endpoints,108946
+hexham_hae,wire_length_um,1.10756e+06
