@@ -213,11 +213,11 @@ Long nets
    * - ``s1_stall``
      - stage-1 backpressure enable in ``hae_intake``, one copy per edge lane
      - dispatch and unpack registers and the queue pushes; 36 loads through
-       3 repeaters in run ``release-5``
+       3 repeaters in run ``release-6``
    * - ``s2_stall``
      - stage-2 issue enable in ``hae_issue``, one copy per vertex lane
      - issue and unpack registers and the vertex queue pushes; 38 loads
-       through 5 repeaters in run ``release-5``
+       through 5 repeaters in run ``release-6``
    * - ``s1_bcast_row``
      - stage-1 row pool, 13 rows of 256 bits
      - four hyperedge lanes

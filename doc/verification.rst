@@ -705,7 +705,7 @@ figures were taken on a copy of the design description whose bench left out
      - 20 of 20
      - 100 % (1,009 of 1,009)
      - 99.5 % (423 of 425)
-   * - release 1.1, every run, run ``release-5``
+   * - release 1.1, every run, run ``release-6``
      - 26 of 30
      - 19 of 20
      - 100 % (1,048 of 1,048)

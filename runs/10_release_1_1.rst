@@ -1,5 +1,5 @@
-Release 1.1: whole sign-off run release-5
-=========================================
+Release 1.1: whole sign-off runs release-5 and release-6
+========================================================
 
 Release 1.1 is the RTL of the stage-2 rate change (runs/09): three row
 registers per bank, a list released while the bank reads of its row are in
@@ -119,3 +119,23 @@ which the design never forms. The equivalence job now lets an x of the
 reference take any value, and proves both netlists in under a minute
 (tools/README.rst, Equivalence). That job is not an input of ``make signoff``,
 so the run was made again on the commit that holds it, as ``release-6``.
+
+Run release-6, commit ``6cb6c43``
+---------------------------------
+
+Since ``f9225c8`` the commits changed the equivalence job, documents and run
+records; the RTL, constraints and layout scripts are those of ``release-5``.
+Run ``release-6`` was made in the same way, in 63 minutes, and built the
+same netlist and DEF (the same SHA-256 as ``release-5``), with the same figures
+in ``runs/signoff.csv`` and the same verdict:
+
+::
+
+   SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The machine's memory in use peaked at 29.3 GB, while CI ran beside the run for
+its first 15 minutes; the run took 63 minutes against the 62 of ``release-5``.
+CI (``.ci/run``, which calls ``make ci``) passed on commit ``6cb6c43`` in a fresh
+clone with an empty ``HOME``, in 15 minutes, beside the sign-off run; its
+equivalence step proved the routed netlist.
+

@@ -171,3 +171,13 @@ the runs that decided something.
      - 0
      - 27,178
      - ``10_release_1_1.rst``
+   * - release-6, whole sign-off, release 1.1 (the equivalence job corrected)
+     - ``6cb6c43``
+     - SIGNOFF PASS
+     - +29.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 27,178
+     - ``10_release_1_1.rst``

@@ -12,15 +12,19 @@ vertices; the results leave as BF16 rows. Tiles of up to 128 hyperedges and
 
 ## Release 1.1
 
-Release 1.1 is run `release-5`: `make signoff SIGNOFF_FLAGS=--record` in a
-clean checkout of commit `f9225c8`, with an empty build folder and an empty
-`HOME`, 8 threads for the flow and 4 sign-off jobs, in 62 minutes. The machine's memory in use
-peaked at 28.8 GB of 47 GB while the run was alone. It gave
+Release 1.1 is run `release-6`: `make signoff SIGNOFF_FLAGS=--record` in a
+clean checkout of commit `6cb6c43`, with an empty build folder and an empty
+`HOME`, 8 threads for the flow and 4 sign-off jobs, in 63 minutes. The
+machine's memory in use peaked at 29.3 GB of 47 GB, with a CI run beside it for
+its first 15 minutes; run `release-5`, alone for its first half, peaked at
+28.8 GB. It gave
 
     SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-**Status: signed off.** `signoff/pending` is empty. Every figure below is from run `release-5` unless the
-row says otherwise. The release record is
+**Status: signed off.** `signoff/pending` is empty. CI passed on commit `6cb6c43` (`.ci/run` in a fresh clone with an empty `HOME`, 15 minutes). Every figure below is
+from run `release-6` unless the row says otherwise. Run `release-5`, at commit
+`f9225c8`, gave the same verdict and the same layout, but CI stopped there at
+its equivalence step, whose job was then corrected (runs/10). The release record is
 [runs/10_release_1_1.rst](runs/10_release_1_1.rst), and the hand-off report
 on both stall enables and both broadcasts is
 [runs/11_handoff_report.rst](runs/11_handoff_report.rst).
@@ -84,13 +88,14 @@ project's own scripts (`make own-checks`); each is also run on a damaged
 input, where it fails (`make test-own-checks`). The bound checks of the row
 registers are seen to fail on four faults (`scripts/test_bound_checks.sh`,
 in CI). The synthesized count is 18% above the 110,000 cells for which the
-whole sign-off was first planned on this machine; the whole run fitted in
-28.8 GB with 4 jobs (40.1 GB while a CI run went on beside it).
+whole sign-off was first planned on this machine; with 4 jobs the whole run
+`release-5` fitted in 28.8 GB while alone (40.1 GB once a CI run went on beside
+it).
 
 ## Open items
 
 `signoff/pending` is empty: every target of the specification is met in run
-`release-5`.
+`release-6`.
 
 Also open or weak:
 
