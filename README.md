@@ -109,6 +109,11 @@ Also open or weak:
   eight trace seeds, below the 0.984 of seed 1.
 - The bound checks run only in the project's simulation: the sign-off's
   design check refuses a bench that binds into the design.
+- The project's equivalence run lets an x of the RTL reference take any
+  value: the vertex lanes index the 12-register pool with 4 bits, and slots
+  12 to 15, never formed, read x. With x held free the checker gave no
+  answer on the three-register netlists (tools/README.rst, Equivalence). The
+  sign-off's own equivalence check passes without that allowance.
 - The capture model keeps two row registers per bank, where the RTL has
   three; it checks the release, hand-over and hold rules at the shorter reuse
   distance.
