@@ -113,7 +113,7 @@ Also open or weak:
   value: the vertex lanes index the 12-register pool with 4 bits, and slots
   12 to 15, never formed, read x. With x held free the checker gave no
   answer on the three-register netlists (tools/README.rst, Equivalence). The
-  sign-off's own equivalence check passes without that allowance.
+  sign-off's own equivalence check passed on both netlists.
 - The capture model keeps two row registers per bank, where the RTL has
   three; it checks the release, hand-over and hold rules at the shorter reuse
   distance.
