@@ -259,6 +259,50 @@ module hae_flight_check
 
 endmodule
 
+// The stage-2 row pool has 12 registers under a 4-bit slot index, and the register field of a slot
+// (row modulo 3) never reaches 3. No slot index of 12 or more is formed, in the issue register, at a
+// vertex queue head or in an edge lane's choice of register for a tracking read.
+module hae_slot_index_check
+  import hae_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   issue_valid,
+  input  logic [SLOT_BITS-1:0]   issue_slot,
+  input  logic                   current_valid,
+  input  logic [SLOT_BITS-1:0]   current_slot,
+  input  logic [LANES-1:0]       head_valid,
+  input  logic [SLOT_BITS-1:0]   head_slot [LANES],
+  input  logic [LANES-1:0]       aux,
+  input  logic [PARITY_BITS-1:0] aux_parity [LANES]
+);
+
+  int clock_edge = 0;
+
+  always @(posedge clk) begin
+    clock_edge++;
+    if (!reset) begin
+      if (issue_valid && (issue_slot >= SLOT_BITS'(SLOTS))) begin
+        $error("bound check slot_index: the issue register holds slot %0d after edge %0d", issue_slot, clock_edge - 1);
+      end
+      if (current_valid && (current_slot >= SLOT_BITS'(SLOTS))) begin
+        $error("bound check slot_index: the current list maps to slot %0d after edge %0d", current_slot, clock_edge - 1);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (head_valid[l] && (head_slot[l] >= SLOT_BITS'(SLOTS))) begin
+          $error("bound check slot_index: vertex lane %0d has slot %0d at its queue head after edge %0d",
+                 l, head_slot[l], clock_edge - 1);
+        end
+        if (aux[l] && (aux_parity[l] >= PARITY_BITS'(REGISTERS))) begin
+          $error("bound check slot_index: edge lane %0d chose row register %0d for a tracking read after edge %0d",
+                 l, aux_parity[l], clock_edge - 1);
+        end
+      end
+    end
+  end
+
+endmodule
+
 // The checks bound into hae_issue and hae_edge_lane bind into modules that a flat netlist does not
 // have. The lane's check reaches the issue unit's row registers through the top, and the operand check
 // watches the issue unit and all four vertex lanes from the top.
@@ -313,4 +357,20 @@ bind hexham_hae hae_operand_row_check u_operand_row_check (
   .beat         ('{g_vertex[0].u_lane.beat, g_vertex[1].u_lane.beat, g_vertex[2].u_lane.beat, g_vertex[3].u_lane.beat}),
   .head_slot    ('{g_vertex[0].u_lane.head_slot, g_vertex[1].u_lane.head_slot, g_vertex[2].u_lane.head_slot,
                    g_vertex[3].u_lane.head_slot})
+);
+
+bind hexham_hae hae_slot_index_check u_slot_index_check (
+  .clk           (clk),
+  .reset         (u_issue.reset),
+  .issue_valid   (issue_valid),
+  .issue_slot    (issue_slot),
+  .current_valid (u_issue.current_valid),
+  .current_slot  (u_issue.current_slot),
+  .head_valid    ({g_vertex[3].u_lane.head_valid, g_vertex[2].u_lane.head_valid, g_vertex[1].u_lane.head_valid,
+                   g_vertex[0].u_lane.head_valid}),
+  .head_slot     ('{g_vertex[0].u_lane.head_slot, g_vertex[1].u_lane.head_slot, g_vertex[2].u_lane.head_slot,
+                    g_vertex[3].u_lane.head_slot}),
+  .aux           ({g_edge[3].u_lane.aux, g_edge[2].u_lane.aux, g_edge[1].u_lane.aux, g_edge[0].u_lane.aux}),
+  .aux_parity    ('{g_edge[0].u_lane.aux_parity, g_edge[1].u_lane.aux_parity, g_edge[2].u_lane.aux_parity,
+                    g_edge[3].u_lane.aux_parity})
 );

@@ -580,7 +580,7 @@ end.
 Bound checks
 ------------
 
-Four checks in ``checks/hae_bound_checks.sv`` watch the stage-2 row registers
+Five checks in ``checks/hae_bound_checks.sv`` watch the stage-2 row registers
 from inside the design and report a fault at the edge at which it happens,
 where the testbench sees it only when a result row or a flag comes out. They
 are clocked by ``clk`` and are off during reset.
@@ -612,6 +612,13 @@ are clocked by ``clk`` and are off during reset.
      - An incidence that enters the issue register at edge ``N`` finds every
        beat of its row register present after edge ``N+2``, the last edge
        before it can load beat 0, unless the register has moved on.
+   * - ``slot_index``
+     - ``hexham_hae``
+     - No slot index of 12 or more is formed: not in the issue register, not
+       for the current list, not at a vertex queue head, and no edge lane
+       chooses a fourth register for a tracking read. The pool has 12 row
+       registers under a 4-bit slot index, and its reads give zero past
+       the end.
 
 A failure prints ``bound check NAME:`` with the row register, the beat or row,
 and the edge after which the state is wrong. Edges are numbered as the
@@ -662,6 +669,11 @@ seed 1.
      - 1,682, ``flight``
      - never
      - the run passes: the early release was not caught at the ports
+   * - a hyperedge row goes to register row mod 4, which forms slots 12 to
+       15, ``capture``
+     - 483, ``slot_index``
+     - cycle 486
+     - an unknown ``tready`` on an input stream
 
 The zero-fill fault shows in the same tile in which the testbench catches it,
 51 cycles earlier and with the beat named. The count-copy fault is reported

@@ -182,7 +182,19 @@ module hae_edge_lane
     end
   end
 
-  assign aux_candidates = candidates[aux_parity];
+  // the three registers sit under a 2-bit index, so the chosen one is read by compare
+  logic [ROW_BITS-1:0] aux_row;
+
+  always_comb begin
+    aux_candidates = 4'h0;
+    aux_row = '0;
+    for (int p = 0; p < REGISTERS; p++) begin
+      if (aux_parity == PARITY_BITS'(p)) begin
+        aux_candidates = candidates[p];
+        aux_row = candidate_row[p];
+      end
+    end
+  end
 
   always_comb begin
     aux_beat = 2'd3;
@@ -230,7 +242,7 @@ module hae_edge_lane
     .beat_read       (!port_free),
     .beat_address    ({head_row, beat}),
     .aux_read        (aux),
-    .aux_address     ({candidate_row[aux_parity], aux_beat}),
+    .aux_address     ({aux_row, aux_beat}),
     .direct_read     (1'b0),
     .direct_address  (7'h00),
     .operand         (operand),
@@ -384,7 +396,7 @@ module hae_edge_lane
 
   always_ff @(posedge lane_clk) begin
     aux_ra_parity <= aux_parity;
-    aux_ra_row <= candidate_row[aux_parity];
+    aux_ra_row <= aux_row;
     aux_ra_beat <= aux_beat;
     track_parity <= aux_ra_parity;
     track_data_row <= aux_ra_row;

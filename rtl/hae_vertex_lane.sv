@@ -157,8 +157,27 @@ module hae_vertex_lane
     operand_rm_beat <= operand_ra_beat;
   end
 
-  assign operand_row = s2_bcast_row[operand_rm_slot];
-  assign operand_zero = s2_bcast_zero[operand_rm_slot];
+  // The pool has 12 row registers under a 4-bit slot index, so the read selects the bank first and then
+  // the register, and an index of 12 or more, which is never formed, reads zero in place of an x.
+  logic [511:0] bank_row [REGISTERS][LANES];
+  logic [3:0]   bank_zero [REGISTERS][LANES];
+
+  always_comb begin
+    for (int p = 0; p < REGISTERS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        bank_row[p][l] = s2_bcast_row[p * LANES + l];
+        bank_zero[p][l] = s2_bcast_zero[p * LANES + l];
+      end
+    end
+    operand_row = '0;
+    operand_zero = 4'h0;
+    for (int p = 0; p < REGISTERS; p++) begin
+      if (operand_rm_slot[SLOT_BITS-1:LANE_BITS] == PARITY_BITS'(p)) begin
+        operand_row = bank_row[p][operand_rm_slot[LANE_BITS-1:0]];
+        operand_zero = bank_zero[p][operand_rm_slot[LANE_BITS-1:0]];
+      end
+    end
+  end
 
   always_ff @(posedge lane_clk) begin
     operand <= operand_zero[operand_rm_beat] ? 128'h0 : operand_row[128*operand_rm_beat +: 128];
@@ -239,17 +258,19 @@ module hae_vertex_lane
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       held_next[s] = 4'h0;
-    end
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (entry_valid[i] && entry_second[i]) begin
-        held_next[entries[i][SLOT_BITS-1:0]] = held_next[entries[i][SLOT_BITS-1:0]] | from_beat;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (entry_valid[i] && (entries[i][SLOT_BITS-1:0] == SLOT_BITS'(s))) begin
+          if (entry_second[i]) begin
+            held_next[s] = held_next[s] | from_beat;
+          end
+          if (!entry_head[i] && !entry_second[i]) begin
+            held_next[s] = 4'hf;
+          end
+        end
       end
-      if (entry_valid[i] && !entry_head[i] && !entry_second[i]) begin
-        held_next[entries[i][SLOT_BITS-1:0]] = 4'hf;
+      if (push && !queue_empty && (issue_slot == SLOT_BITS'(s))) begin
+        held_next[s] = held_next[s] | (second_valid ? 4'hf : from_beat);
       end
-    end
-    if (push && !queue_empty) begin
-      held_next[issue_slot] = held_next[issue_slot] | (second_valid ? 4'hf : from_beat);
     end
   end
 
