@@ -33,6 +33,11 @@ SYNTH_INPUTS = tools/synth.tcl
 LINT_MODELS = tb/macros/fakeregfile_128x64.sv tb/macros/ICGx1_ASAP7_75t_R.sv
 LINT_RUN = $(SYNTH) lint --top $(TOP) --rules chip --portable $(addprefix --ours ,$(LINT_MODELS)) $(RTL_FILES)
 
+# a read that can pass an array's end is x in simulation and any value in the netlist, so a lint or
+# synthesis log that reports one fails its step: $(call refuse_undefined_reads,log)
+export UNDEFINED_READ = [SV-276]
+refuse_undefined_reads = ! grep -F '$(UNDEFINED_READ)' $(1)
+
 # simulation of one bench run: $(call SIM_RUN,plusargs,log)
 SIM = poppy
 SIM_MODELS = $(LINT_MODELS)
