@@ -45,6 +45,7 @@ include model/Makefile-fragment
 # RTL
 rtl-lint: | $(LOGS)
 	$(LINT_RUN) > $(LOGS)/lint.log 2>&1 || { cat $(LOGS)/lint.log; exit 1; }
+	$(call refuse_undefined_reads,$(LOGS)/lint.log)
 	verilator --lint-only --top-module $(TOP) $(LINT_MODELS) $(RTL_FILES) \
 		> $(LOGS)/verilator_lint.log 2>&1 || { cat $(LOGS)/verilator_lint.log; exit 1; }
 
@@ -65,6 +66,7 @@ $(eval $(call stage_inputs,synth,design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_IN
 
 $(BUILD)/synth.done: $(BUILD)/synth.inputs
 	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -n 40 $(LOGS)/synth.log; exit 1; }
+	$(call refuse_undefined_reads,$(LOGS)/synth.log)
 	touch $@
 
 # layout: each stage script reads the database of the stage before it under $(BUILD) and writes its own
@@ -145,15 +147,17 @@ signoff: gds views own-checks
 
 # what CI runs: the sources' checks, the bench in the simulator with the bound checks, the flow at full size
 # through detailed routing, the gate on its slack and router violations, the floorplan and scan check, the
-# constraints on the placed layout, and equivalence of the routed netlist; each own check also shows that it
-# fails on a damaged input
+# constraints on the placed layout, and equivalence of the synthesized and the routed netlist; each own check
+# also shows that it fails on a damaged input
 ci: check rtl-lint sim route
 	SIMULATE="$(SIMULATE)" bash scripts/test_bound_checks.sh
+	LINT_RUN="$(LINT_RUN)" bash scripts/test_undefined_reads.sh
 	python3 scripts/flow_gate.py $(LOGS)/route.log route signoff/pending
 	bash scripts/test_flow_gate.sh $(LOGS)/route.log
 	python3 scripts/check_floorplan.py --build $(BUILD) --placed $(BUILD)/3_place.def
 	sh scripts/test_check_floorplan.sh $(BUILD)
 	$(MAKE) early EARLY_STAGE=place
+	$(MAKE) equivalence
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/final.v
 
 clean:
