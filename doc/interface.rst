@@ -194,8 +194,11 @@ After reset no tile is armed and the three input streams hold ``tready`` low.
    as its row is complete (see Hyperedge release), so ``s_hlist_`` stalls while
    the current hyperedge is incomplete.
 4. When the last list has been taken and every stage-2 update applied, the
-   result rows are sent. The tile ends at the transfer of row ``N-1``, and
-   ``STATUS.BUSY`` falls in the following cycle.
+   result rows are sent. They are sent only after all ``N`` rows, ``N``
+   packets and ``N`` lists of the tile have been taken, even when every list
+   has been released before the last row or packet arrives. The tile ends at
+   the transfer of row ``N-1``, and ``STATUS.BUSY`` falls in the following
+   cycle.
 
 A size write while a tile runs arms the next tile, which starts when the running
 one has ended. A second write before that replaces the armed size. A write of 0
@@ -203,7 +206,36 @@ or of more than 128 is refused: it sets ``SIZE_ERR``, arms nothing and leaves
 ``TILE_SIZE`` as it was.
 
 Beats offered after a tile's last beat on a stream are not taken until the next
-tile starts.
+tile starts. This holds for any number of beats, so a sender that offers more
+than ``N`` packets or lists has its surplus taken as the first beats of the
+next tile.
+
+The steps fall on these core edges. ``W`` is the edge at which the size write
+that armed the tile is taken, ``D`` the edge at which the tile's row ``N-1``
+is taken, and ``P`` the edge at which the previous tile's row ``N-1`` was
+taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - ``W+1``
+     - The tile is armed, and ``ARMED`` reads 1 from this edge on.
+   * - ``S``, the later of ``W+2`` and ``P+2``
+     - The tile starts, and ``BUSY`` reads 1 from this edge on.
+   * - ``S+1``
+     - ``ARMED`` reads 0, unless a size write taken at ``S`` or later has armed
+       the next tile.
+   * - ``S+3``
+     - The earliest edge at which a beat of the tile is taken on any stream.
+   * - ``D+1``
+     - ``BUSY`` reads 0 until the next tile starts.
+
+From the edge after a tile's last beat on a stream until edge ``S+2`` of the
+next tile, ``tready`` of that stream is low, whether or not a beat is offered.
+After a core reset the streams stay closed in the same way until edge ``S+2``
+of the first tile.
 
 Hyperedge release
 -----------------
@@ -215,10 +247,13 @@ once stage 1 is finished: all ``N`` packets of ``s_vinc_`` have been taken, all
 their ids dispatched, and every queue and pipeline of stage 1 is empty.
 
 A hyperedge released with a count other than its degree sets ``DEGREE_ERR``. So
-does a stage-1 update that reaches a hyperedge after its release. In both cases
-the stage-2 results of the vertices in that hyperedge's list are not defined.
-Every other result row stays exact, no stream hangs, and the next tile is
-unaffected.
+does a stage-1 update that reaches a hyperedge after its release. A count below
+the degree can only be released once stage 1 is finished, when every update of
+the hyperedge has been applied, so the vertices in its list get the results of
+the Function section. For a count above the degree, and for an update after the
+release, the stage-2 results of the vertices in that hyperedge's list are not
+defined. Every other result row stays exact, no stream hangs, and the next tile
+is unaffected.
 
 Ids out of range
 ----------------
@@ -263,14 +298,30 @@ its write has no effect. Listed addresses answer ``OKAY``.
 
 Unlisted bits read 0. A write to ``STATUS`` answers ``OKAY`` and changes
 nothing. A flag clear acts at the core edge after the write is taken, and a
-flag that is set in the same cycle as it is cleared stays set.
+flag that is set in the same cycle as it is cleared stays set. A flag set at
+edge ``F`` therefore stays set after a clear whose write is taken at edge
+``F-1`` or earlier, and is cleared by one taken at ``F`` or later. The flags of
+a tile are set before its row ``N-1`` is taken. For two flags the edge ``F`` is
+fixed by a port event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set at edge
+   * - ``VROW_LAST``
+     - ``A+2``, for the row taken at edge ``A``
+   * - ``ID_RANGE`` from ``s_vinc_``
+     - ``A+3+k``, for the kept id ``k`` (counted from 0) of a beat taken at edge
+       ``A``, with the intake otherwise idle as in Throughput and hand-off
 
 The port takes a write when ``awvalid`` and ``wvalid`` are both high, raising
 ``awready`` and ``wready`` together, and answers on ``b`` before it takes another.
 It takes a read on ``ar`` and answers on ``r`` before it takes another. Reads and
 writes are independent. A read that follows a write's response returns the
 written value. ``STATUS`` and ``FLAGS`` show the core's state with at most three
-core cycles of delay.
+core cycles of delay. A read whose address is taken at edge ``R`` returns their
+state after one of the core edges ``R-3`` to ``R``.
 
 Resets
 ------
