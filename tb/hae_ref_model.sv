@@ -172,6 +172,7 @@ package hae_ref_model;
     int degree[CAPACITY];
     int header_id[CAPACITY];
     bit degree_error[CAPACITY];
+    bit degree_above[CAPACITY];
     int vinc_ids;
     int hlist_ids;
 
@@ -201,6 +202,7 @@ package hae_ref_model;
         degree[i] = 0;
         header_id[i] = 0;
         degree_error[i] = 0;
+        degree_above[i] = 0;
         defined[i] = 1;
         result[i] = '0;
       end
@@ -283,8 +285,12 @@ package hae_ref_model;
               flags[FLAG_ID_RANGE] = 1;
               continue;
             end
-            if (degree_error[e])
+            // a count below the degree is released once stage 1 has finished, so those rows are exact
+            // (interface specification, section Hyperedge release)
+            if (degree_error[e] && update_count[e] > degree[e])
               defined[id] = 0;
+            if (update_count[e] < degree[e])
+              degree_above[id] = 1;
             if (vertex_written[id])
               vertex_row[id] = number_format::row_add(vertex_row[id], operand);
             else
