@@ -1370,6 +1370,7 @@ module hexham_hae_tb;
       check_tail(HLIST, "s_hlist_", s_hlist_tready === 1'b1);
     end
 
+    port_rules_core();
     if (vrow_fire)
       accept_beat(VROW, "s_vrow_");
     if (vinc_fire)
@@ -1472,6 +1473,7 @@ module hexham_hae_tb;
       last_read_lite_cycle = lite_cycle;
     if (aw_fire || w_fire || b_fire || ar_fire || r_fire)
       last_progress = cycle;
+    port_rules_lite();
 
     prev_bvalid = (s_axil_bvalid === 1'b1);
     prev_bready = s_axil_bready;
@@ -1485,6 +1487,164 @@ module hexham_hae_tb;
     prev_arvalid = s_axil_arvalid;
     prev_arready = (s_axil_arready === 1'b1);
     prev_araddr = s_axil_araddr;
+  endfunction
+
+  // port rules of the tile sequence and the register port. The timeline follows, from the port events, the
+  // STATUS value after every core edge as the interface's tile sequence gives it, from the first reset of
+  // both domains until any later reset
+
+  bit timeline_on = 0;
+  bit timeline_armed = 0;
+  bit timeline_busy = 0;
+  int timeline_arm_edge = -1;
+  int timeline_pending_arm = -1;
+  int timeline_start = -1;
+  int timeline_done = -100;
+  int status_known_from = 1 << 30;
+  logic [2:0] status_after [4];
+  bit status_read_open = 0;
+  int status_read_edge = -1;
+  logic [2:0] status_read_states [4];
+  logic [4:0] flags_must_after [4];
+  bit flags_read_open = 0;
+  int flags_read_edge = -1;
+  logic [4:0] flags_read_required = '0;
+  bit stream_closed [3] = '{0, 0, 0};
+  int stream_closed_at [3] = '{-1, -1, -1};
+  tile_run stream_closed_tile [3];
+
+  function automatic void port_rules_start();
+    timeline_on = 1;
+    timeline_armed = 0;
+    timeline_busy = 0;
+    timeline_pending_arm = -1;
+    timeline_done = -100;
+    status_known_from = cycle + 2;
+    for (int s = 0; s < 3; s++) begin
+      stream_closed[s] = 1;
+      stream_closed_at[s] = cycle;
+      stream_closed_tile[s] = null;
+    end
+  endfunction
+
+  // A stream stays closed from the edge after a tile's last beat on it, or from reset, until the next tile
+  // starts at edge S, and its first beat can be taken at S+3. Without the timeline, S is at least two
+  // edges after the last row of the tile that closed the stream.
+  function automatic bit stream_reopens(int s);
+    tile_run t;
+    t = stream_closed_tile[s];
+    if (timeline_on)
+      return timeline_busy && timeline_start > stream_closed_at[s] && cycle >= timeline_start + 3;
+    return t == null || (t.done && cycle >= t.done_edge + 5);
+  endfunction
+
+  function automatic void port_rules_core();
+    bit ready [3];
+    tile_run t;
+    string names [3];
+    names = '{"s_vrow_", "s_vinc_", "s_hlist_"};
+    ready = '{s_vrow_tready === 1'b1, s_vinc_tready === 1'b1, s_hlist_tready === 1'b1};
+
+    if (rst_n !== 1'b1 || s_axil_aresetn !== 1'b1) begin
+      timeline_on = 0;
+      status_known_from = 1 << 30;
+    end
+    if (rst_n !== 1'b1)
+      for (int s = 0; s < 3; s++)
+        stream_closed[s] = 0;
+
+    // timeline: arming at the edge after the size write, start, end of the running tile
+    if (vout_fire && out_q.size() > 0 && out_row == out_q[0].size - 1)
+      timeline_done = cycle;
+    if (timeline_on) begin
+      if (timeline_busy && timeline_start == cycle - 1)
+        timeline_armed = 0;
+      if (timeline_pending_arm == cycle && !timeline_armed) begin
+        timeline_armed = 1;
+        timeline_arm_edge = cycle;
+      end
+      if (timeline_busy && timeline_done == cycle - 1)
+        timeline_busy = 0;
+      if (!timeline_busy && timeline_armed && cycle >= timeline_arm_edge + 1 && cycle >= timeline_done + 2) begin
+        timeline_busy = 1;
+        timeline_start = cycle;
+      end
+      status_after[cycle % 4] = {1'b0, timeline_busy, timeline_armed};
+      flags_must_after[cycle % 4] = flags_must;
+    end
+
+    // no beat while a stream is closed, and none taken after it closes
+    for (int s = 0; s < 3; s++) begin
+      if (stream_closed[s] && stream_reopens(s))
+        stream_closed[s] = 0;
+      if (checks_on && stream_closed[s] && ready[s])
+        fail($sformatf("%stready high at edge %0d, closed since the edge after %0s %0d, before the next tile may take a beat%0s",
+                       names[s], cycle, stream_closed_tile[s] == null ? "the reset at" : "the last beat of its tile at",
+                       stream_closed_at[s], timeline_on && timeline_busy && timeline_start > stream_closed_at[s] ?
+                       $sformatf(" (start at %0d, first beat at %0d)", timeline_start, timeline_start + 3) : ""));
+      if (fired(s) && stream_count(s) > 0) begin
+        t = stream_head(s);
+        if (stream_pos[s] == t.beats(s) - 1) begin
+          stream_closed[s] = 1;
+          stream_closed_at[s] = cycle;
+          stream_closed_tile[s] = t;
+        end
+      end
+    end
+
+    // a tile's first result row comes after every beat of its own on the three streams, and the rows of
+    // vertices listed for a hyperedge whose degree is above its count are exact
+    if (vout_fire && out_q.size() > 0) begin
+      t = out_q[0];
+      if (out_row == 0)
+        for (int s = 0; s < 3; s++)
+          if (t.edge_of(s, t.beats(s) - 1) < 0)
+            fail($sformatf("tile %0d (%s) sent its first result row before its last beat on %0s was taken", t.number,
+                           t.name, names[s]));
+      if (t.model.degree_above[out_row] && t.model.defined[out_row] && m_vout_tdata !== t.model.result[out_row])
+        fail($sformatf("tile %0d (%s) row %0d, listed for a hyperedge whose degree is above its count, differs from the model",
+                       t.number, t.name, out_row));
+    end
+  endfunction
+
+  // A read of STATUS taken at edge R returns the state after one of the core edges R-3 to R. A read of
+  // FLAGS holds the flags of every tile whose last row was taken by edge R-3.
+  function automatic void port_rules_lite();
+    logic [2:0] value;
+    if (lite_reset_history[2] || lite_reset_history[3]) begin
+      status_read_open = 0;
+      flags_read_open = 0;
+    end
+    if (aw_fire && s_axil_awaddr[7:2] == ADDR_TILE_SIZE[7:2] && s_axil_wstrb[0] && s_axil_wdata[7:0] >= 8'd1 &&
+        s_axil_wdata[7:0] <= 8'd128)
+      timeline_pending_arm = cycle + 1;
+    if (r_fire && status_read_open) begin
+      status_read_open = 0;
+      value = r_data_seen[2:0];
+      if (r_data_seen[31:3] != 0 || (value !== status_read_states[0] && value !== status_read_states[1] &&
+                                     value !== status_read_states[2] && value !== status_read_states[3]))
+        fail($sformatf("STATUS read taken at edge %0d gave %h, while the state after edges %0d to %0d was %0h %0h %0h %0h",
+                       status_read_edge, r_data_seen, status_read_edge - 3, status_read_edge, status_read_states[3],
+                       status_read_states[2], status_read_states[1], status_read_states[0]));
+    end
+    if (r_fire && flags_read_open) begin
+      flags_read_open = 0;
+      if ((r_data_seen[4:0] & flags_read_required) != flags_read_required)
+        fail($sformatf("FLAGS read taken at edge %0d gave %b, without %b of the tiles that had ended by edge %0d",
+                       flags_read_edge, r_data_seen[4:0], flags_read_required & ~r_data_seen[4:0],
+                       flags_read_edge - 3));
+    end
+    if (ar_fire && s_axil_araddr[7:2] == ADDR_FLAGS[7:2] && timeline_on && cycle - 3 >= status_known_from) begin
+      flags_read_open = 1;
+      flags_read_edge = cycle;
+      flags_read_required = flags_must_after[(cycle - 2) % 4];
+    end
+    if (ar_fire && s_axil_araddr[7:2] == ADDR_STATUS[7:2] && timeline_on && cycle - 3 >= status_known_from) begin
+      status_read_open = 1;
+      status_read_edge = cycle;
+      for (int k = 0; k < 4; k++)
+        status_read_states[k] = status_after[(cycle - k) % 4];
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -1814,6 +1974,7 @@ module hexham_hae_tb;
       checks_on = 1;
       tile_size_value = 0;
       flags_must = '0;
+      port_rules_start();
     endtask
 
     task figure(string name, real value);
@@ -2791,6 +2952,7 @@ module hexham_hae_tb;
       checks_on = 1;
       tile_size_value = 0;
       flags_must = '0;
+      port_rules_start();
       arm_tile(first);
       wait_idle("first tile after reset");
       check_flags("first tile after reset");
