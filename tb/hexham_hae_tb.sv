@@ -583,6 +583,9 @@ module hexham_hae_tb;
 
   class tile_builder;
 
+    // a packet or a list with id beats ends with a beat of tkeep zero and tlast
+    bit close_with_null = 0;
+
     // row values
 
     function logic [15:0] random_bf16();
@@ -668,6 +671,13 @@ module hexham_hae_tb;
             position++;
           end
         beat.last = (position == count);
+        if (beat.last && close_with_null) begin
+          beat.last = 1'b0;
+          push_ids(t, to_list, beat);
+          beat.data = (style != 0) ? junk64() : '0;
+          beat.keep = '0;
+          beat.last = 1'b1;
+        end
         push_ids(t, to_list, beat);
       end
     endfunction
@@ -1100,6 +1110,7 @@ module hexham_hae_tb;
   int out_row = 0;
   int vout_ready_percent = 100;
   bit vout_hold = 0;
+  int vout_hold_until = 0;
   int bready_percent = 100;
   int rready_percent = 100;
   bit rready_hold = 0;
@@ -1236,7 +1247,9 @@ module hexham_hae_tb;
     scan_in = 16'(next_random(RANDOM_DRIVE));
     for (int s = 0; s < 3; s++)
       drive_stream(s);
-    m_vout_tready = !vout_hold && (vout_ready_percent >= 100 || chance(RANDOM_DRIVE, vout_ready_percent));
+    m_vout_tready = !vout_hold && (vout_ready_percent >= 100 || chance(RANDOM_DRIVE, vout_ready_percent)) &&
+                    cycle >= vout_hold_until;
+    drive_idle_junk();
   end
 
   // sampling, checks and the result monitor
@@ -1509,9 +1522,49 @@ module hexham_hae_tb;
   bit flags_read_open = 0;
   int flags_read_edge = -1;
   logic [4:0] flags_read_required = '0;
+  bit idle_junk = 0;
+  logic [63:0] junk_state = 64'h0123_4567_89AB_CDEF;
   bit stream_closed [3] = '{0, 0, 0};
   int stream_closed_at [3] = '{-1, -1, -1};
   tile_run stream_closed_tile [3];
+
+  // Payload, keep and last of every input whose valid is low take random values, or X half of the time,
+  // from a generator of their own, so that the stimulus of the runs stays as it is.
+  function automatic logic [63:0] next_junk();
+    junk_state = junk_state ^ (junk_state << 13);
+    junk_state = junk_state ^ (junk_state >> 7);
+    junk_state = junk_state ^ (junk_state << 17);
+    return junk_state;
+  endfunction
+
+  function automatic void drive_idle_junk();
+    bit unknown;
+    if (!idle_junk)
+      return;
+    unknown = next_junk() % 2 == 0;
+    if (!s_vrow_tvalid) begin
+      s_vrow_tdata = unknown ? 'x : {next_junk(), next_junk(), next_junk(), next_junk()};
+      s_vrow_tlast = unknown ? 1'bx : next_junk() % 2 == 0;
+    end
+    if (!s_vinc_tvalid) begin
+      s_vinc_tdata = unknown ? 'x : next_junk();
+      s_vinc_tkeep = unknown ? 'x : 8'(next_junk());
+      s_vinc_tlast = unknown ? 1'bx : next_junk() % 2 == 0;
+    end
+    if (!s_hlist_tvalid) begin
+      s_hlist_tdata = unknown ? 'x : next_junk();
+      s_hlist_tkeep = unknown ? 'x : 8'(next_junk());
+      s_hlist_tlast = unknown ? 1'bx : next_junk() % 2 == 0;
+    end
+    if (!s_axil_awvalid)
+      s_axil_awaddr = unknown ? 'x : 8'(next_junk());
+    if (!s_axil_wvalid) begin
+      s_axil_wdata = unknown ? 'x : 32'(next_junk());
+      s_axil_wstrb = unknown ? 'x : 4'(next_junk());
+    end
+    if (!s_axil_arvalid)
+      s_axil_araddr = unknown ? 'x : 8'(next_junk());
+  endfunction
 
   function automatic void port_rules_start();
     timeline_on = 1;
@@ -3498,6 +3551,451 @@ module hexham_hae_tb;
       return build_tile(spec, "fp-nan-payloads");
     endfunction
 
+    // port rules: tile sequence, STATUS and FLAGS, register port accesses, both resets
+
+    // a tile of one vertex, whose single result row is its last
+    function tile_run gen_single(string name);
+      tile_spec spec;
+      spec = new_spec(1);
+      spec.packets[0] = '{0, 0};
+      spec.lists[0] = '{0};
+      return build_tile(spec, name);
+    endfunction
+
+    // Every hyperedge is complete once the second-last packet is applied, so stage 2 can end while the last
+    // row and the empty last packet are held back, and the last list is offered at once.
+    function tile_run gen_held_tail(int size, string name);
+      tile_spec spec;
+      tile_run t;
+      spec = new_spec(size);
+      for (int v = 0; v < size - 1; v++)
+        for (int k = 0; k < 2; k++)
+          spec.packets[v].push_back(urand(size));
+      transpose(spec, 0);
+      spec.lists[urand(size)].push_back(size - 1);
+      t = build_tile(spec, name);
+      t.set_gap(VROW, size - 1, 120);
+      t.set_dep(HLIST, t.beats(HLIST) - 1, -1, 0, 0);
+      return t;
+    endfunction
+
+    // Beat 4 sets the flag: a tlast on row 4 sets VROW_LAST, id 200 in packet 4 sets ID_RANGE. The beat is
+    // offered gap cycles after beat 3 of its stream is taken.
+    function tile_run gen_flag_race(int flag, int gap, string name);
+      tile_spec spec;
+      tile_run t;
+      spec = new_spec(8);
+      for (int v = 0; v < 8; v++)
+        spec.packets[v].push_back(v);
+      if (flag == FLAG_ID_RANGE)
+        spec.packets[4] = '{200};
+      transpose(spec, 0);
+      if (flag == FLAG_VROW_LAST)
+        spec.row_last[4] = 1;
+      t = build_tile(spec, name);
+      t.set_gap(flag == FLAG_VROW_LAST ? VROW : VINC, 4, gap);
+      return t;
+    endfunction
+
+    // Degrees above the count in every lane, one of them on a hyperedge that is never written, and one
+    // degree below the count, whose vertices stay undefined. The last packet holds the last update of each
+    // hyperedge of lanes 0 to 3 whose degree is raised, so their lists wait for the end of stage 1.
+    function tile_run gen_degree_rows(bit after, string name);
+      tile_spec spec;
+      tile_run t;
+      int quiet;
+      spec = gen_error_base(32);
+      quiet = 30;
+      for (int v = 0; v < 32; v++)
+        for (int k = spec.packets[v].size() - 1; k >= 0; k--)
+          if (spec.packets[v][k] == quiet)
+            spec.packets[v].delete(k);
+      spec.packets[0].push_back(21);
+      spec.packets[5].push_back(21);
+      for (int b = 0; b < 4; b++)
+        spec.packets[31].push_back(4 * (b + 1) + b);
+      transpose(spec, 0);
+      for (int b = 0; b < 4; b++)
+        spec.degree_adjust[4 * (b + 1) + b] = 1 + urand(3);
+      spec.degree_adjust[21] = -1;
+      spec.lists[quiet] = '{2, 9, 17, 30};
+      spec.degree_adjust[quiet] = 2;
+      t = build_tile(spec, name);
+      if (after)
+        t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 64);
+      return t;
+    endfunction
+
+    // waits for a register port transfer of the given kind at a register edge, at most 200 of them
+    task wait_transfer(string kind, output bit seen);
+      seen = 0;
+      for (int i = 0; i < 200 && !seen; i++) begin
+        wait_lite();
+        case (kind)
+          "aw": seen = aw_fire;
+          "b": seen = b_fire;
+          "ar": seen = ar_fire;
+          default: seen = r_fire;
+        endcase
+      end
+      if (!seen)
+        fail({"no ", kind, " transfer within 200 register cycles"});
+    endtask
+
+    // STATUS after a size write, around the last row and in mid tile; then FLAGS once BUSY reads 0
+    task port_status();
+      tile_run t;
+      tile_run next;
+      logic [31:0] value;
+      bit polling;
+      int delta;
+      int limit;
+      int seen [int];
+      string line;
+
+      // Vertices of hyperedges whose degree is above the count are exact, and FLAGS holds DEGREE_ERR at
+      // the first read after STATUS shows the tile ended.
+      for (int after = 0; after < 2; after++) begin
+        t = gen_degree_rows(after, after ? "degree-rows-after" : "degree-rows-overlap");
+        queue_tile(t);
+        arm_tile(t);
+        value = 32'h3;
+        limit = cycle + 40 * WATCHDOG_CYCLES;
+        while ((value[1:0] != 0 || t.first_edge < 0) && cycle < limit)
+          reg_read(ADDR_STATUS, value);
+        reg_read(ADDR_FLAGS, value);
+        if (!t.done || value[FLAG_DEGREE_ERR] !== 1'b1)
+          fail($sformatf("%s: FLAGS reads %h at the first read after STATUS showed the tile ended", t.name, value));
+        wait_idle("degree above the count");
+        check_flags("degree above the count");
+      end
+
+      // STATUS polled from before a size write to an idle core until its tile has ended
+      line = "";
+      for (int offset = 0; offset < 4; offset++) begin
+        t = gen_single($sformatf("status-after-write-%0d", offset));
+        queue_tile(t);
+        polling = 1;
+        fork
+          begin
+            arm_tile(t);
+            wait_idle("STATUS after a size write");
+            wait_cycles(8);
+            polling = 0;
+          end
+          begin
+            wait_cycles(2 * offset);
+            while (polling) begin
+              reg_read(ADDR_STATUS, value);
+              if (t.arm_edge >= 0)
+                line = {line, $sformatf(" %0d:%0h", status_read_edge - t.arm_edge, value[2:0])};
+            end
+          end
+        join
+      end
+      $display("STATUS by read edge less size write edge:%s", line);
+
+      // the last row taken from 4 edges before to 5 edges after a STATUS read, with the next tile armed
+      // at the even offsets after the read
+      line = "";
+      for (int offset = -4; offset <= 5; offset++) begin
+        t = gen_single($sformatf("busy-fall-%0d", offset));
+        queue_tile(t);
+        vout_hold_until = 1 << 30;
+        arm_tile(t);
+        while (!(port_m_vout_tvalid === 1'b1 && out_q.size() > 0 && out_q[0] == t))
+          @(negedge clk);
+        if (offset > 0 && offset % 2 == 0) begin
+          next = gen_single($sformatf("busy-fall-next-%0d", offset));
+          queue_tile(next);
+          arm_tile(next);
+        end
+        wait_lite();
+        vout_hold_until = cycle + 5 + offset;
+        reg_read(ADDR_STATUS, value);
+        wait_idle("BUSY after the last row");
+        delta = status_read_edge - t.done_edge;
+        seen[delta] = 1;
+        line = {line, $sformatf(" %0d:%0h", delta, value[2:0])};
+      end
+      vout_hold_until = 0;
+      $display("STATUS by read edge less last row edge:%s", line);
+      if (!seen.exists(0) || !seen.exists(4))
+        fail("bench: no STATUS read taken at the last row's edge and four edges later");
+      check_flags("STATUS around the tile sequence");
+    endtask
+
+    // Beats of the next tile offered for 100 cycles after a tile has ended, before its size is written, a
+    // tile whose last row and packet come after every list has been released, and a tile whose packets
+    // and lists end with a beat of tkeep zero. STATUS is polled throughout.
+    task port_tails();
+      tile_run t;
+      tile_run next;
+      tile_run tiles [$];
+      tile_spec spec;
+      logic [31:0] value;
+      bit polling;
+
+      t = build_tile(gen_random(24), "extra-beats-first");
+      next = build_tile(gen_random(20), "extra-beats-second");
+      tiles = '{gen_held_tail(16, "held-tail"), build_tile(gen_random(12), "after-held-tail")};
+      close_with_null = 1;
+      tiles.push_back(build_tile(gen_random(40), "null-closed-random"));
+      spec = gen_even(32);
+      tiles.push_back(build_tile(spec, "null-closed-even"));
+      close_with_null = 0;
+      polling = 1;
+      fork
+        begin
+          queue_tile(t);
+          queue_tile(next);
+          arm_tile(t);
+          while (!t.done)
+            @(negedge clk);
+          wait_cycles(100);
+          if (next.first_edge >= 0)
+            fail("bench: a beat of the next tile was taken before its size write");
+          arm_tile(next);
+          run_tiles(tiles, "tile ends after its held row");
+          polling = 0;
+        end
+        while (polling)
+          reg_read(ADDR_STATUS, value);
+      join
+      check_flags("beats beyond the tile");
+      $display("held-tail: last row taken at %0d, last list at %0d, first result row at %0d", tiles[0].vrow_edge[15],
+               tiles[0].hlist_edge[tiles[0].beats(HLIST) - 1], tiles[0].vout_edge[0]);
+    endtask
+
+    // A clear of the flag swept against the edge at which beat 4 sets it, which is A+2 for VROW_LAST and
+    // A+3 for ID_RANGE for the beat taken at edge A. The flag stays set when it is set at or after the
+    // edge after the clear's write.
+    task port_flag_clears(int flag);
+      tile_run t;
+      logic [31:0] value;
+      logic [1:0] resp;
+      bit done;
+      int stream;
+      int set_edge;
+      int taken;
+      int delta;
+      int deltas [$];
+      int values [$];
+      string line;
+      stream = (flag == FLAG_VROW_LAST) ? VROW : VINC;
+      for (int gap = 0; gap < 8; gap++) begin
+        t = gen_flag_race(flag, gap, $sformatf("flag-%0d-clear-%0d", flag, gap));
+        queue_tile(t);
+        arm_tile(t);
+        while (t.edge_of(stream, 3) < 0)
+          @(negedge clk);
+        lite_write(ADDR_FLAGS, 32'(1 << flag), 4'hF, resp, taken, done);
+        if (!done || resp !== RESP_OKAY)
+          fail("FLAGS clear beside a flag's set not answered OKAY");
+        wait_idle("flag clear against its set");
+        set_edge = t.edge_of(stream, 4) + ((flag == FLAG_VROW_LAST) ? 2 : 3);
+        delta = set_edge - (taken + 1);
+        flags_must[flag] = (delta >= 0);
+        wait_cycles(8);
+        reg_read(ADDR_FLAGS, value);
+        deltas.push_back(delta);
+        values.push_back(int'(value[flag]));
+        if (value[flag] !== (delta >= 0))
+          fail($sformatf("%s: flag %0d reads %b after a clear taken at edge %0d, set at edge %0d", t.name, flag,
+                         value[flag], taken, set_edge));
+        check_flags(t.name);
+      end
+      line = "";
+      foreach (deltas[i])
+        line = {line, $sformatf(" %0d:%0d", deltas[i], values[i])};
+      $display("flag %0d by set edge less clear edge:%s", flag, line);
+      if (!(-1 inside {deltas}) || !(0 inside {deltas}) || !(1 inside {deltas}))
+        fail($sformatf("bench: the clear sweep of flag %0d did not reach set edges -1, 0 and +1 from the clear", flag));
+    endtask
+
+    // byte strobes and byte addresses, refused sizes beside an armed tile, and a second access offered
+    // while the first one's answer waits
+    task port_registers();
+      tile_run t;
+      tile_run next;
+      tile_spec spec;
+      logic [31:0] value;
+      bit seen;
+      int taken;
+
+      // a size written through byte address 01h and wstrb 0001b arms its tile
+      t = gen_single("size-through-byte-address");
+      queue_tile(t);
+      arm_target = t;
+      reg_write(8'h01, 32'hA5A5_A501, 4'b0001, taken);
+      arm_target = null;
+      reg_read(8'h02, value);
+      wait_idle("size written through a byte address");
+
+      // ID_RANGE and HLIST_ID set, then writes of 1Fh to FLAGS without wstrb[0] leave them, and one at
+      // byte address 0Bh clears them
+      spec = gen_error_base(16);
+      spec.packets[2].push_back(90);
+      spec.header[5] = 7;
+      t = build_tile(spec, "flags-for-strobes");
+      queue_tile(t);
+      arm_tile(t);
+      wait_idle("flags for the byte strobes");
+      reg_write(ADDR_FLAGS, 32'h1F, 4'b1110, taken);
+      reg_write(8'h09, 32'h1F1F_1F1F, 4'b1110, taken);
+      check_status("idle after writes to FLAGS without wstrb[0]", 32'h0);
+      reg_read(ADDR_FLAGS, value);
+      if (value[4:0] !== 5'b10010)
+        fail($sformatf("FLAGS reads %b after writes without wstrb[0], expected 10010", value[4:0]));
+      reg_write(8'h0B, 32'hFFFF_FF1F, 4'b0001, taken);
+      check_flags("FLAGS cleared through byte address 0Bh");
+
+      // refused sizes while a tile runs and the next one is armed
+      t = build_tile(gen_random(24), "running-beside-refused");
+      next = build_tile(gen_random(16), "armed-beside-refused");
+      vout_hold_until = 1 << 30;
+      queue_tile(t);
+      arm_tile(t);
+      queue_tile(next);
+      arm_tile(next);
+      reg_write(ADDR_TILE_SIZE, 32'd0, 4'hF, taken);
+      reg_write(8'h03, 32'd200, 4'b0001, taken);
+      reg_read(ADDR_TILE_SIZE, value);
+      while (!(port_m_vout_tvalid === 1'b1 && out_q.size() > 0 && out_q[0] == t))
+        @(negedge clk);
+      check_status("running with a tile armed, after refused sizes", 32'h3);
+      vout_hold_until = cycle + 2;
+      wait_idle("refused sizes beside an armed tile");
+      check_flags("refused sizes beside an armed tile");
+
+      // two size writes, the second offered while bready holds the first one's answer
+      t = gen_single("first-of-held-writes");
+      next = build_tile(gen_random(8), "second-of-held-writes");
+      queue_tile(t);
+      queue_tile(next);
+      write_busy = 1;
+      wait_lite();
+      arm_target = t;
+      s_axil_awaddr = ADDR_TILE_SIZE;
+      s_axil_wdata = 32'(t.size);
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      wait_transfer("aw", seen);
+      arm_target = next;
+      s_axil_wdata = 32'(next.size);
+      repeat (8)
+        wait_lite();
+      if (next.arm_edge >= 0)
+        fail("a second write was taken while the first one's answer waited");
+      s_axil_bready = 1'b1;
+      wait_transfer("b", seen);
+      if (b_resp_seen !== RESP_OKAY)
+        fail("held size write not answered OKAY");
+      if (!aw_fire)
+        wait_transfer("aw", seen);
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      arm_target = null;
+      wait_transfer("b", seen);
+      s_axil_bready = 1'b0;
+      write_busy = 0;
+      tile_size_value = next.size;
+      wait_idle("size write offered while an answer waits");
+
+      // a read of STATUS, then one of TILE_SIZE offered while rready holds the first answer
+      read_busy = 1;
+      wait_lite();
+      s_axil_araddr = ADDR_STATUS;
+      s_axil_arvalid = 1'b1;
+      wait_transfer("ar", seen);
+      s_axil_araddr = ADDR_TILE_SIZE;
+      repeat (8)
+        wait_lite();
+      s_axil_rready = 1'b1;
+      wait_transfer("r", seen);
+      if (r_data_seen !== 32'h0)
+        fail($sformatf("held STATUS read gave %h", r_data_seen));
+      if (!ar_fire)
+        wait_transfer("ar", seen);
+      s_axil_arvalid = 1'b0;
+      wait_transfer("r", seen);
+      if (r_data_seen !== 32'(next.size))
+        fail($sformatf("TILE_SIZE read offered behind a held answer gave %h", r_data_seen));
+      s_axil_rready = 1'b0;
+      read_busy = 0;
+      check_flags("register port accesses");
+    endtask
+
+    // Both resets in mid tile, released register port first, with a size write and a STATUS read offered
+    // at once, then released core first with the write and read offered in the first register cycle.
+    task port_both_resets();
+      tile_run busy;
+      tile_run held;
+      tile_run last;
+      logic [31:0] value;
+
+      for (int order = 0; order < 2; order++) begin
+        busy = build_tile(gen_even(64), $sformatf("both-resets-mid-tile-%0d", order));
+        busy.set_dep(HLIST, 0, VINC, busy.last_inc_beat[0], 24);
+        queue_tile(busy);
+        arm_tile(busy);
+        while (busy.vinc_edge[30] < 0)
+          @(negedge clk);
+        wait_lite();
+        rst_n = 1'b0;
+        s_axil_aresetn = 1'b0;
+        wait_cycles(3);
+        flush_core_side();
+        wait_cycles(9);
+        tile_size_value = 0;
+        flags_must = '0;
+        held = build_tile(gen_random(20), $sformatf("both-resets-after-%0d", order));
+        queue_tile(held);
+        wait_lite();
+        if (order == 0) begin
+          s_axil_aresetn = 1'b1;
+          fork
+            arm_tile(held);
+            begin
+              reg_read(ADDR_STATUS, value);
+              if (value !== 32'h4)
+                fail($sformatf("STATUS reads %h with the register port out of reset and the core in reset", value));
+              wait_cycles(16);
+              rst_n = 1'b1;
+            end
+          join
+        end else begin
+          rst_n = 1'b1;
+          wait_cycles(10);
+          wait_lite();
+          s_axil_aresetn = 1'b1;
+          fork
+            arm_tile(held);
+            reg_read(ADDR_STATUS, value);
+          join
+          if (last_read_lite_cycle != lite_release_cycle + 3)
+            fail($sformatf("first read after both resets taken at register edge u+%0d, expected u+3",
+                           last_read_lite_cycle - lite_release_cycle));
+        end
+        wait_idle("tile armed as both resets end");
+        reg_read(ADDR_TILE_SIZE, value);
+        check_flags("after both resets");
+      end
+      last = build_tile(gen_random(24), "after-both-resets");
+      run_one(last, "tile after both resets");
+    endtask
+
+    task test_ports();
+      idle_junk = 1;
+      port_status();
+      port_tails();
+      port_flag_clears(FLAG_VROW_LAST);
+      port_flag_clears(FLAG_ID_RANGE);
+      port_registers();
+      port_both_resets();
+    endtask
+
     task test_fpspecial();
       tile_run tiles [$];
       tiles.push_back(gen_fp_directed());
@@ -3573,12 +4071,16 @@ module hexham_hae_tb;
       "banded": runs.test_banded();
       "capture": runs.test_capture();
       "errors": runs.test_errors();
-      "arming": runs.test_arming();
+      "arming": begin
+        runs.test_arming();
+        runs.test_ports();
+      end
       "core_reset": runs.test_core_reset();
       "lite_reset": runs.test_lite_reset();
       "stalls": runs.test_stalls();
       "fpspecial": runs.test_fpspecial();
       "spread": runs.test_spread();
+      "ports": runs.test_ports();
       default: fail({"unknown test ", test_name});
     endcase
 
