@@ -151,6 +151,7 @@ signoff: gds views own-checks
 # also shows that it fails on a damaged input
 ci: check rtl-lint sim route
 	SIMULATE="$(SIMULATE)" bash scripts/test_bound_checks.sh
+	SIMULATE="$(SIMULATE)" bash scripts/test_port_faults.sh
 	LINT_RUN="$(LINT_RUN)" bash scripts/test_undefined_reads.sh
 	python3 scripts/flow_gate.py $(LOGS)/route.log route signoff/pending
 	bash scripts/test_flow_gate.sh $(LOGS)/route.log

@@ -51,4 +51,5 @@ test-own-checks: $(BUILD)/views.done
 	scripts/test_scan_shift.sh $(BUILD)
 	scripts/test_xprop.sh
 	scripts/test_bound_checks.sh
+	scripts/test_port_faults.sh
 	scripts/test_design_figures.sh $(BUILD)
