@@ -48,9 +48,10 @@ HLIST_ID for a header id other than the expected hyperedge, VROW_LAST for a
 a hyperedge whose header degree differs from its count of in-range stage-1
 ids. The release rule enters the model only through that comparison: a tile
 whose counts equal their degrees must come out exact whatever the order in
-which the two stages run. The rows of vertices listed for a hyperedge with
-DEGREE_ERR are marked undefined, and the bench then checks their ``tlast`` but
-not their data.
+which the two stages run. The rows of vertices listed for a hyperedge whose
+count ends above its degree are marked undefined, and the bench then checks
+their ``tlast`` but not their data. A count below the degree is released once
+stage 1 is finished, so the rows of its vertices are compared like any other.
 
 The adder and the rounding were compared with IEEE single-precision addition
 in numpy, with subnormal operands and results set to zero of their own sign and
@@ -130,9 +131,36 @@ of ones and reads ``FLAGS`` again.
      - with ``s_axil_aresetn`` first sampled low at register edge ``t`` and
        high at ``u``, the five ready and valid outputs are low at register
        edges ``t+2`` to ``u+2``, and answers still open at ``t+2`` never come
+   * - closed streams
+     - from the edge after a tile's last beat on a stream, and after the reset
+       that opens a run, ``tready`` of that stream is low up to edge ``S+2`` of
+       the next tile
+   * - end of the input
+     - no result row of a tile before its last beat on each of the three
+       streams has been taken
+   * - ``STATUS``
+     - a read taken at edge ``R`` returns the timeline's state after one of the
+       edges ``R-3`` to ``R``
+   * - ``FLAGS``
+     - a read taken at edge ``R`` holds the flags of every tile whose row
+       ``N-1`` was taken by edge ``R-3`` and which were not cleared since
+   * - degree above the count
+     - a row listed for such a hyperedge that differs from the model is also
+       reported as such
    * - watchdog
      - a run fails after 6,000 cycles without a transfer on any port, or after
        400,000 cycles in all
+
+The stream, ``STATUS`` and ``FLAGS`` checks follow a timeline of the tile
+sequence built from port events alone, as the interface specification gives
+its edges: a tile is armed at the edge after its size write is taken, starts
+at the later of two edges after that write and two edges after the previous
+tile's row ``N-1``, shows ``ARMED`` until the edge after its start and ``BUSY``
+until the edge after its own row ``N-1``. The timeline runs from the reset of
+both domains that opens every run until any later reset. Without it the stream
+check keeps a stream closed only up to four edges after the closing tile's row
+``N-1``. The ``STATUS`` check is as wide as the specification's delay of three
+cycles, while this design answers with the state after edge ``R-1``.
 
 A run prints ``BENCH PASS`` or ``BENCH FAIL`` as its last line, and stops at
 the tenth error. Each error names the cycle, the tile, the row and the first
@@ -247,9 +275,31 @@ where noted.
        ``STATUS``. A size written during a running tile, two sizes written
        before the next tile starts, and a read of ``TILE_SIZE`` beside a
        write. With every flag set, writes of 1Fh to ``STATUS``, to an unlisted
-       address and to ``TILE_SIZE`` must leave every flag set.
-     - R7
-     - pass
+       address and to ``TILE_SIZE`` must leave every flag set. Then the port
+       rules of the tile sequence and of the register port, which also run
+       alone as ``+test=ports`` after a reset of both domains, with the
+       payload, ``tkeep`` and ``tlast`` of every input random or X while its
+       valid is low. Two tiles with degrees above the count in every lane and
+       on a hyperedge never written, with ``FLAGS`` read as soon as ``STATUS``
+       shows the tile ended. ``STATUS`` polled from before a size write to an
+       idle core, and read from 5 edges before to 4 edges after a tile's last
+       row, with and without the next tile armed. The next tile's beats
+       offered for 100 cycles after a tile ended and before its size write, a
+       tile whose last row and empty last packet come 120 cycles after every
+       list was offered, and tiles whose packets and lists end with a beat of
+       ``tkeep`` zero, with ``STATUS`` polled throughout. Clears of
+       ``VROW_LAST`` and of ``ID_RANGE`` swept over eight edges around the edge
+       that sets the flag. A size written through byte address 01h with
+       ``wstrb`` 0001b, ``FLAGS`` written without ``wstrb[0]`` and cleared at
+       byte address 0Bh, sizes 0 and 200 refused beside an armed tile, and a
+       write and a read offered while the answer before them is held. Both
+       resets in mid tile, released in either order, with a size write and a
+       ``STATUS`` read offered at once.
+     - R7, D14 to D22
+     - pass. ``STATUS`` shows ``BUSY`` to a read taken one edge after the last
+       row and 0 from the second edge, so its delay is one cycle. Each flag
+       stays set when its set edge is at or after the clear's edge and is
+       cleared one edge before.
    * - ``core_reset``
      - ``rst_n`` alone in stage 1 and 2 with all input streams busy, and again
        while rows drain with the next tile armed. A size write held off while
@@ -409,9 +459,35 @@ packet, and there it includes the queueing of the intake and the lanes.
 Run time
 --------
 
-On this machine the twelve runs take about 1.5 s together in Verilator, after a
-build of about 30 s, and about 10 s in the four-state simulator, its builds
-included. No run takes more than 0.4 s or 22,000 cycles in Verilator.
+The times below were taken on this machine while other jobs ran on it, and
+vary with the load by about as much as the change. The Verilator figures are
+the simulator's own processor time, the least of twelve repetitions of every
+run, summed over the runs, with Verilator built by the sign-off's options on
+the RTL files. The last column is the wall time of ``make sim`` with one job,
+which builds each run in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Verilator runs
+     - ``arming``
+     - Verilator build
+     - ``make sim``, one job
+   * - before the port rules
+     - 0.92 to 0.97 s
+     - 0.06 s
+     - 25 to 28 s
+     - 8.3 to 9.0 s
+   * - with the port rules
+     - 0.98 to 1.17 s
+     - 0.13 to 0.14 s
+     - 28 to 36 s
+     - 8.2 to 10.4 s
+
+No run takes more than 0.4 s or 22,000 cycles in Verilator. The port checks
+left the cycle counts of the other eleven runs as they were, and ``arming``
+takes 15,095 cycles instead of 5,814.
 
 Seen to fail
 ------------
@@ -448,6 +524,70 @@ only after an issued incidence, ``errors``, ``capture`` and ``stalls`` stopped
 at the watchdog. With ``s_hlist_`` holding after every header, the lists of two
 ids in ``capture`` fell to 0.882. The case of the full vertex lane was not run
 against a fault.
+
+Each port check was seen to fail on a copy of the RTL with one fault put in,
+kept as a patch in ``tests/faults``. ``scripts/test_port_faults.sh`` (in
+``make ci``) runs the port cases alone (``+test=ports``) on a clean copy, which
+must pass, and on each patched copy, which must fail with the message of its
+check. A run that ends without a verdict fails the script, which takes about
+10 s on three threads. The cycles are those of the port cases alone in the
+four-state simulator with seed 1, and the last column gives the runs of the
+bench before the port rules that failed on the same fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 12 28
+
+   * - Fault
+     - Check that fails
+     - Cycle
+     - Bench before
+   * - ``s_hlist_tready`` high again in the cycle after the last list
+     - closed streams
+     - 956
+     - ten runs, on the end-of-tile rule and the tile order
+   * - ``s_vrow_tready`` raised at the edge after the start
+     - closed streams
+     - 31
+     - passes
+   * - the drain ends once the last row is loaded, before it is taken
+     - ``STATUS``
+     - 1,493
+     - passes
+   * - the tile drains without waiting for stage 1
+     - end of the input
+     - 2,922
+     - passes
+   * - a clear of ``VROW_LAST`` wins over a set in the same cycle
+     - ``VROW_LAST`` clear sweep
+     - 4,977
+     - passes
+   * - a flag clear acts one edge late
+     - ``VROW_LAST`` clear sweep
+     - 4,977
+     - passes
+   * - a clear of ``ID_RANGE`` wins over a set in the same cycle
+     - ``ID_RANGE`` clear sweep
+     - 5,743
+     - passes
+   * - stage 1 finished while updates are still in the lanes
+     - degree above the count
+     - 371
+     - ten runs, on result rows and flags
+   * - ``DEGREE_ERR`` reported at the next tile start
+     - ``FLAGS``
+     - 421
+     - ``errors``
+   * - ``FLAGS`` cleared whatever ``wstrb[0]``
+     - writes without ``wstrb[0]``
+     - 6,539
+     - passes
+
+A register port that took a write while the answer of the one before still
+waited on ``bready`` failed every run of both benches on the AXI4-Lite checks,
+because it also took the stale request of the write just answered. It is not
+kept as a fault. The payload driven while valid is low was not run against a
+fault of its own.
 
 Findings of the hand-over review
 --------------------------------
@@ -780,19 +920,28 @@ Not checked
   simulation only.
 * When stage 1 has ended. The spread tiles that wait for it offer their lists
   64 cycles after the last packet is taken.
-* ``tready`` on ``s_vinc_`` and ``s_hlist_`` after a tile's last beat, where the
-  end-of-tile rule is no longer checked.
-* ``STATUS`` in mid tile, its delay of at most three cycles, and ``BUSY``
-  falling in the cycle after the last row. ``STATUS`` is read only where it is
-  settled.
-* A flag set in the same cycle as it is cleared, and the core edge at which a
-  clear acts.
-* The rows of vertices listed for a hyperedge with DEGREE_ERR.
-* A tile that could drain while some of its own input beats are still
-  outside, and more packets or lists than the tile size.
+* ``STATUS``, ``FLAGS`` and closed streams against the timeline after a reset
+  other than the one that opens a run. There ``STATUS`` is read only where it
+  is settled, and a closed stream is held only to four edges after the closing
+  tile's row ``N-1``.
+* A flag set in the same cycle as it is cleared, for ``SIZE_ERR``,
+  ``DEGREE_ERR`` and ``HLIST_ID``, whose set edges are not fixed at the ports.
+  ``VROW_LAST`` and ``ID_RANGE`` are swept in ``arming``.
+* The rows of vertices listed for a hyperedge whose count ends above its
+  degree, which the interface specification leaves undefined.
+* A second size write taken at the edge after the running tile's row ``N-1``
+  while a tile is already armed. The design then starts the armed tile with the
+  earlier size, and the later size arms nothing although it is answered OKAY
+  and ``TILE_SIZE`` reads it. The interface specification (Tile sequence) has
+  the later size replace the armed one, so no run drives that edge until the
+  RTL is changed.
 * The exact register edge at which a write held over a core reset is taken,
   beyond that it comes once the core runs.
-* Scan shift: ``scan_en`` stays low and ``scan_in`` carries random values.
+* Scan shift. The chains exist only in the stitched netlist, where the
+  project's scan shift simulation (``scripts/scan_shift.sh``) shifts through
+  all 16. In the bench ``scan_en`` stays low and ``scan_in`` carries random
+  values.
 * ``lite_phase`` in any pattern other than every second cycle.
-* Unknown values in Verilator, which simulates two states. The X checks act in
-  the four-state simulator and in the sign-off's gate-level runs.
+* Unknown values in Verilator, which simulates two states. The X checks, and
+  the X that ``arming`` drives on idle inputs, act in the four-state simulator
+  and in the sign-off's gate-level runs.
