@@ -418,3 +418,104 @@ against the row that its beat holds.
      - low
      - Wording, in the notes.
      - None needed.
+
+Review of the bench's port rules
+--------------------------------
+
+For release 1.2 the testbench of release 1.1 was reviewed against the
+requirements and the interface specification for port and register rules that
+no run checked, in the order in which an integrator's system meets them.
+Nothing was simulated for the review. Findings D14 to D23 are that review. Each
+finding was then given a case or a check, in ``arming`` or in every run, or a
+reason to stay open, and the interface specification was given the edges that
+the checks need where it stated none (Tile sequence and Registers). The checks
+are those of the verification manual (Testbench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D14
+     - ``STATUS`` was compared only where settled: never as 2h while one tile
+       runs with nothing armed, never near a size write or the last row, and
+       the poll of ``stalls`` masked it, so a ``BUSY`` that read "running and
+       armed", a late fall of ``BUSY`` or a delay beyond three cycles passed.
+     - medium
+     - Every ``STATUS`` read is compared with the tile sequence's state after
+       one of the three edges before it, and every ``FLAGS`` read must hold the
+       flags of the tiles ended three edges before it.
+     - Every run from its opening reset; ``arming`` (reads swept over a size
+       write and over the last row, polls in mid tile, ``FLAGS`` at the first
+       read after ``BUSY`` falls); the polled reads of ``stalls``.
+   * - D15
+     - Every tile held its last packet until its last row was taken and its
+       last list until its last packet, so a tile that ends while its own
+       last row or packet is still outside was never driven.
+     - medium
+     - The interface specification states that the result rows follow all
+       ``N`` rows, packets and lists, and the bench checks it for every tile.
+     - ``arming``: the last row and an empty last packet 120 cycles after every
+       list, then a second tile; every run.
+   * - D16
+     - Payload, ``tkeep`` and ``tlast`` held their last values while valid was
+       low, so a design that used them without their valid passed.
+     - medium
+     - ``arming`` drives random values or X on every input whose valid is low.
+     - ``arming``, with X in the four-state simulator only.
+   * - D17
+     - No write or read was offered while the answer before it waited, so the
+       rule of one outstanding access per direction was never exercised.
+     - low
+     - A size write and a ``TILE_SIZE`` read each offered while ``bready`` or
+       ``rready`` holds the previous answer for eight register cycles.
+     - ``arming``, under the AXI4-Lite checks.
+   * - D18
+     - No packet, and no list with id beats, ended with a beat of ``tkeep``
+       zero and ``tlast``, as width converters send.
+     - medium
+     - Tiles in which every packet and every list with id beats ends with such
+       a beat, packet ``N-1`` and list ``N-2`` included.
+     - ``arming`` (two tiles), under the result, flag and end-of-tile checks.
+   * - D19
+     - A ``FLAGS`` clear never met the set of the same flag, so neither the
+       same-cycle rule nor the edge at which a clear acts was seen.
+     - medium
+     - The set edges of ``VROW_LAST`` and ``ID_RANGE`` are given at the ports.
+       A clear of each is swept over eight edges around its set.
+     - ``arming``. ``SIZE_ERR``, ``DEGREE_ERR`` and ``HLIST_ID`` have no set
+       edge at the ports and stay unswept.
+   * - D20
+     - Both resets were never asserted together in mid tile, nor released in
+       either order.
+     - medium
+     - Both resets in mid tile, released register port first (``STATUS`` must
+       read 4h, the held size write arms its tile once the core runs) and core
+       first (the read is taken at register edge ``u+3``).
+     - ``arming``, under the reset checks.
+   * - D21
+     - Writes used ``wstrb`` 4'hF and word addresses, apart from one
+       ``TILE_SIZE`` write with 4'hE.
+     - low
+     - A size written through byte address 01h with ``wstrb`` 0001b, two
+       ``FLAGS`` writes without ``wstrb[0]`` that must clear nothing, and a
+       clear at byte address 0Bh.
+     - ``arming``.
+   * - D22
+     - Refused sizes were written only while the core was idle.
+     - low
+     - Sizes 0 and 200 written while a tile runs and the next is armed.
+       ``STATUS`` must read 3h, ``TILE_SIZE`` the armed size, and the armed
+       tile must run with its own size.
+     - ``arming``.
+   * - D23
+     - No run enters scan shift at the ports.
+     - low
+     - None in the bench: the RTL has no chains, which are stitched after
+       placement.
+     - Scan shift simulation through all 16 chains of the netlist
+       (``scripts/scan_shift.sh``).
