@@ -201,7 +201,10 @@ After reset no tile is armed and the three input streams hold ``tready`` low.
    cycle.
 
 A size write while a tile runs arms the next tile, which starts when the running
-one has ended. A second write before that replaces the armed size. A write of 0
+one has ended. A second write before that replaces the armed size, and the tile
+then starts with it at ``W+2`` of the later write at the earliest, so a write
+taken at the edge after the running tile's last row moves the start by one
+edge. A write of 0
 or of more than 128 is refused: it sets ``SIZE_ERR``, arms nothing and leaves
 ``TILE_SIZE`` as it was.
 

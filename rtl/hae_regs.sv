@@ -27,6 +27,7 @@ module hae_regs (
 
   output logic        arm_valid,
   output logic [7:0]  arm_size,
+  output logic        arm_renew,
   input  logic        arm_take,
   input  logic        busy,
   input  logic        flag_id_range,
@@ -216,6 +217,7 @@ module hae_regs (
   end
 
   assign arm_request = (arm_toggle != arm_seen) && !lite_reset_late;
+  assign arm_renew = arm_request;
   assign clear_request = (clear_toggle != clear_seen) && !lite_reset_late;
 
   always_ff @(posedge clk) begin

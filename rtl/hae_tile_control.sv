@@ -3,6 +3,7 @@ module hae_tile_control (
   input  logic       reset,
   input  logic       arm_valid,
   input  logic [7:0] arm_size,
+  input  logic       arm_renew,
   output logic       arm_take,
   output logic       busy,
   output logic       tile_start,
@@ -33,8 +34,10 @@ module hae_tile_control (
       tile_start <= 1'b0;
       start_drain <= 1'b0;
       case (state)
+        // A size write that lands in the arm register at this edge replaces the armed size, so the
+        // tile starts one edge later with it. Started now, the take would clear the new arm.
         TILE_IDLE: begin
-          if (arm_valid && !arm_take) begin
+          if (arm_valid && !arm_take && !arm_renew) begin
             state <= TILE_RUN;
             arm_take <= 1'b1;
             tile_start <= 1'b1;

@@ -96,6 +96,7 @@ module hexham_hae
   // registers and tile sequence
   logic       arm_valid;
   logic [7:0] arm_size;
+  logic       arm_renew;
   logic       arm_take;
   logic       busy;
   logic       flag_id_range;
@@ -135,6 +136,7 @@ module hexham_hae
     .s_axil_rready    (s_axil_rready),
     .arm_valid        (arm_valid),
     .arm_size         (arm_size),
+    .arm_renew        (arm_renew),
     .arm_take         (arm_take),
     .busy             (busy),
     .flag_id_range    (flag_id_range),
@@ -148,6 +150,7 @@ module hexham_hae
     .reset       (core_reset[RESET_CONTROL]),
     .arm_valid   (arm_valid),
     .arm_size    (arm_size),
+    .arm_renew   (arm_renew),
     .arm_take    (arm_take),
     .busy        (busy),
     .tile_start  (tile_start),
