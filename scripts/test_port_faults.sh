@@ -64,5 +64,6 @@ stage1_done_with_updates_in_lanes|listed for a hyperedge whose degree is above i
 degree_flag_at_next_start|FLAGS read taken at edge [0-9]+ gave [01]+, without
 id_range_clear_over_set|flag 1 reads 0 after a clear
 flags_clear_without_strobe|after writes without wstrb\[0\]
+size_write_lost_at_start|s_vrow_tready high at edge
 EOF
 echo "each port check failed on its own fault, as it must"

@@ -16,6 +16,8 @@ module hexham_hae_tb;
   localparam int HLIST = 2;
 
   localparam int WATCHDOG_CYCLES = 6000;
+  localparam int REPLACE_OFFSETS = 8;
+  localparam int REPLACE_LEAD = 4;
   localparam int CONTENDED_WAIT_CYCLES = 64;
   localparam int MAX_CYCLES = 400000;
   localparam int MAX_ERRORS = 10;
@@ -3725,6 +3727,45 @@ module hexham_hae_tb;
       check_flags("STATUS around the tile sequence");
     endtask
 
+    // A size write that replaces the armed size, taken from a few edges before to the edge after the running
+    // tile's last row: the armed tile starts with the later size at every offset. A write taken one edge
+    // later than that arms a tile of its own.
+    task port_replace_at_end();
+      tile_run t;
+      tile_run replaced;
+      int taken;
+      int delta;
+      int seen [int];
+      string line;
+
+      line = "";
+      for (int offset = 0; offset < REPLACE_OFFSETS; offset++) begin
+        t = gen_single($sformatf("replace-at-end-%0d", offset));
+        replaced = build_tile(gen_random(6), $sformatf("replacing-at-end-%0d", offset));
+        queue_tile(t);
+        vout_hold_until = 1 << 30;
+        arm_tile(t);
+        while (!(port_m_vout_tvalid === 1'b1 && out_q.size() > 0 && out_q[0] == t))
+          @(negedge clk);
+        reg_write(ADDR_TILE_SIZE, 32'd10, 4'hF, taken);
+        queue_tile(replaced);
+        wait_lite();
+        vout_hold_until = cycle + REPLACE_LEAD + offset;
+        arm_target = replaced;
+        reg_write(ADDR_TILE_SIZE, 32'(replaced.size), 4'hF, taken);
+        arm_target = null;
+        wait_idle("size write replaced at a tile's last row");
+        delta = replaced.arm_edge - t.done_edge;
+        seen[delta] = 1;
+        line = {line, $sformatf(" %0d", delta)};
+      end
+      vout_hold_until = 0;
+      $display("replacing size write edge less last row edge:%s", line);
+      if (!seen.exists(1) || !seen.exists(0))
+        fail("bench: no replacing size write taken at the last row's edge and at the edge after it");
+      check_flags("size writes replaced at a tile's last row");
+    endtask
+
     // Beats of the next tile offered for 100 cycles after a tile has ended, before its size is written, a
     // tile whose last row and packet come after every list has been released, and a tile whose packets
     // and lists end with a beat of tkeep zero. STATUS is polled throughout.
@@ -3989,6 +4030,7 @@ module hexham_hae_tb;
     task test_ports();
       idle_junk = 1;
       port_status();
+      port_replace_at_end();
       port_tails();
       port_flag_clears(FLAG_VROW_LAST);
       port_flag_clears(FLAG_ID_RANGE);
