@@ -2,13 +2,16 @@
 -- hyperedge i stands for the bank's hyperedge b+4i, and a word holds its row and its count of updates
 
 const
-  HYPEREDGES: 3;
+  HYPEREDGES: 4;
   BEATS: 4;
   MAX_DEGREE: 2;
   QUEUE_DEPTH: 4;
 
   -- row registers of the bank, hyperedge i uses register i mod REGISTERS
-  REGISTERS: 2;
+  REGISTERS: 3;
+
+  -- total degree of the hyperedges whose register takes no other hyperedge of the model
+  SPACER_UPDATES: 1;
 
   -- edges from a lane's read of a beat to its write
   READ_TO_WRITE: 5;
@@ -229,6 +232,28 @@ end;
 function register_of(e: hyperedge_t): register_t;
 begin
   return e % REGISTERS;
+end;
+
+-- the hyperedge's register takes no other hyperedge of the model
+function spacer(e: hyperedge_t): boolean;
+begin
+  return e < REGISTERS & e + REGISTERS >= HYPEREDGES;
+end;
+
+-- the spacers take SPACER_UPDATES updates at most, and the degrees are chosen in order of hyperedge
+function degree_allowed(e: hyperedge_t; d: count_t): boolean;
+var updates: 0..MAX_DEGREE * HYPEREDGES;
+begin
+  if !spacer(e) then
+    return true;
+  endif;
+  updates := d;
+  for i: hyperedge_t do
+    if i < e & spacer(i) then
+      updates := updates + degree[i];
+    endif;
+  endfor;
+  return updates <= SPACER_UPDATES;
 end;
 
 -- an incidence of row e reads a register that has moved on to a later row
@@ -561,6 +586,10 @@ begin
         assert !(locks[p][j] & !pool[p].beats[j].held) "a handed-over beat was locked again";
       endfor;
     endif;
+    cover "beat held for the old row with an incidence of another register queued"
+      REGISTERS = 1
+      | ((exists j: beat_t do older_locks[p][j] endexists)
+         & (exists i: queue_index_t do i < queue_count & register_of(queue[i]) != p endexists));
   endfor;
 
   -- vertex lane: the operand register samples the beat in RM, RA moves on, the head sends its next beat
@@ -653,8 +682,8 @@ begin
       all_valid := forall j: beat_t do
                      pool[p].beats[j].valid | (lands_here & landing.beat = j)
                    endforall;
-      -- with two registers the only register that moves on starts its first row with the tile, so it never
-      -- waits for a read
+      -- with more than one register, a register moves on at most once, from the row that it took at the tile
+      -- start, so it never waits for a read
       cover "register waits for read data after its list is issued" REGISTERS > 1 | !MOVE_WHEN_VALID | !all_valid;
       cover "register handed over at the edge at which its last read lands"
         REGISTERS > 1 | !MOVE_WHEN_VALID | (all_valid & lands_here);
@@ -867,7 +896,7 @@ end;
 -- degrees of the tile, one hyperedge at a time before the first edge
 ruleset e: hyperedge_t; d: count_t do
   rule "degree"
-    isundefined(degree[e]) & (e = 0 | !isundefined(degree[e - 1]))
+    isundefined(degree[e]) & (e = 0 | !isundefined(degree[e - 1])) & degree_allowed(e, d)
   ==>
   begin
     degree[e] := d;
