@@ -72,21 +72,41 @@ Row capture
 -----------
 
 ``model/hae_capture.m`` holds one bank's stage-1 lane as a stream of writes,
-the bank's two row registers with their count copies, the stage-2 issue
+the bank's three row registers with their count copies, the stage-2 issue
 register, and one vertex lane with a queue of four entries and its RA and RM
 stages. Hyperedge ``i`` of the model stands for the bank's hyperedge ``b+4i``
-and uses row register ``i mod 2``, so hyperedge 2 takes register 0 over from
-hyperedge 0. Degrees are chosen before the first edge, and the stage-1 updates
-of all hyperedges arrive in any order. The constants of the model select the
-rules below, and their defaults are those of the RTL.
+and uses row register ``i mod 3``, as in the RTL. The model has four
+hyperedges, the fewest at which a register is reused: hyperedge 3 takes
+register 0 over from hyperedge 0, and hyperedges 1 and 2 are the only rows of
+registers 1 and 2. Degrees are chosen before the first edge, and the stage-1
+updates of all hyperedges arrive in any order. The constants of the model
+select the rules below, and their defaults are those of the RTL.
 
-The RTL gives each bank three row registers, so a register is reused after
-three hyperedges of its bank. The model keeps two, and one in a variant, so a
-register is handed over sooner than in the RTL, and every hand-over rule is met
-at a shorter distance. No run was made with three registers, which would need
-a fourth hyperedge for any reuse; the runs were made on the RTL of two
-registers per bank, whose rules of release, hand-over and read hold are those
-of the three-register RTL.
+Hyperedges 0 and 3 take degrees 0 to 2. Hyperedges 1 and 2 together take at
+most one update (``SPACER_UPDATES``), because with degrees 0 to 2 on all four
+hyperedges the search does not fit the limit of ``make model``. In that size
+``capture`` had explored 16 million states after 1,080 s on two threads
+without ending, and ``capture_end`` reached 7.3 million states, against 392,142
+with two registers, and was stopped in its deadlock check after 12 minutes.
+
+The smaller size keeps the collisions of the hand-over, which all fall on
+register 0. Every rule of the model acts on one register at a time, and
+registers 1 and 2 reach register 0 in three ways only. Their updates and
+tracking reads take slots of the stage-1 lane, their incidences take places in
+the vertex queue ahead of those of hyperedge 3, and their lists take issue
+cycles between lists 0 and 3. The free choices of the model already delay each
+of these by any number of edges: the lane may idle at any edge between updates
+and is held inside a row for the reads of a register beyond the model, the
+issue register may be stalled at any edge, which also holds back lists 1 and
+2, and the vertex lane may wait before beat 0 of any entry. With one update,
+one of the two lists still holds an incidence that is queued between the
+readers of the old row and those of the new row, and a cover point shows it
+queued while beats are held for the old row. ``capture_spacer_updates_2``
+allows two updates, as the one hyperedge between the rows of a register had
+with two registers per bank, and passes without the other registers' reads
+and the deadlock check. Every counterexample below is found with hyperedges 1
+and 2 at degree 0, except the three liveness paths, which give one of them one
+update.
 
 * A stage-1 update reads beats 0 to 3 in order and writes each beat five edges
   after its read. The first update of a row stores and needs no read. The
@@ -179,14 +199,16 @@ counts a cover point that is never reached as an error:
   captured count,
 * a hyperedge complete before its register is handed over,
 * a tracking read in the slot of a storing beat, and a head held inside a row
-  for a tracking read.
+  for a tracking read,
+* a beat held for the old row while an incidence of another register is
+  queued.
 
 Before lists were released with reads in flight, the planned rules held. A
 list waited for every beat to be valid, and a register was handed over as the
 last incidence left the issue register, which locked nothing. A pushed entry
 reached RA one edge after the push, the lock held through RM, tracking reads
 started at the unlock of their beat, and read data landed one edge after the
-read. The other register's reads were not modelled. The constants keep these
+read. The other registers' reads were not modelled. The constants keep these
 rules as options, and the runs marked planned in the tables below start from
 them.
 
@@ -205,101 +227,111 @@ Results
      - 2 rows of 4 beats, 8 updates
      - no error found
      - 36,889
-     - 0.4 s
+     - 0.5 s
    * - ``lane_history_every_edge``
      - history holds the writes of the last two edges
      - no error found
      - 105,213
-     - 1.2 s
+     - 1.4 s
    * - ``lane_no_stage_compare``
      - no A1 to A3 compare
      - no error found
      - 36,889
      - 0.4 s
    * - ``capture``
-     - 3 hyperedges of degree 0 to 2, 2 registers, queue of 4, without the
-       deadlock check
+     - 4 hyperedges, 3 registers, degrees 0 to 2 and one update on
+       hyperedges 1 and 2 together, queue of 4, without the deadlock check
      - no error found
-     - 1,314,408
-     - 61 s
+     - 1,110,889
+     - 68.9 s
    * - ``capture_end``
-     - as ``capture``, without the other register's reads, with the deadlock
+     - as ``capture``, without the other registers' reads, with the deadlock
        check
      - no error found
-     - 392,142
-     - 99 s
+     - 263,613
+     - 74.5 s
    * - ``capture_one_register``
-     - 1 register per bank, handed over twice, with the deadlock check
+     - 1 register per bank, 3 hyperedges, handed over twice, with the
+       deadlock check
      - no error found
      - 293,368
-     - 38 s
+     - 34.7 s
    * - ``capture_degree_3``
-     - degrees 0 to 3, as ``capture_end`` without the deadlock check
+     - degrees 0 to 3 on hyperedges 0 and 3, as ``capture_end`` without the
+       deadlock check
      - no error found
-     - 4,334,668
-     - 212 s
+     - 1,349,011
+     - 80.8 s
+   * - ``capture_spacer_updates_2``
+     - two updates on hyperedges 1 and 2 together, as ``capture_end``
+       without the deadlock check
+     - no error found
+     - 1,530,213
+     - 95.1 s
    * - ``capture_release_on_new_read``
      - a read sampled at the release edge also counts, without the deadlock
        check
      - no error found
-     - 1,317,182
-     - 64 s
+     - 1,112,872
+     - 69.4 s
    * - ``capture_read_latency_3``
      - read data lands three edges after the read, without the deadlock check
      - no error found
-     - 2,117,060
-     - 109 s
+     - 1,832,638
+     - 117.1 s
    * - ``capture_planned``
-     - the planned configuration, 3 hyperedges of degree 0 to 2, 2 registers,
-       queue of 4
+     - the planned configuration, sizes as ``capture``, with the deadlock
+       check
      - no error found
-     - 340,983
-     - 68 s
+     - 218,142
+     - 51.4 s
    * - ``capture_from_bank_read``
      - planned, a beat that waits for its read captures from the read
      - no error found
-     - 431,476
-     - 87 s
+     - 270,144
+     - 68.8 s
    * - ``capture_planned_one_register``
-     - planned, 1 register per bank, handed over twice
+     - planned, 1 register per bank, 3 hyperedges, handed over twice
      - no error found
      - 303,535
-     - 28 s
+     - 27.6 s
    * - ``capture_lock_through_ra``
      - planned, the lock ends when the beat leaves RA
      - no error found
-     - 365,157
-     - 68 s
+     - 233,818
+     - 49.9 s
    * - ``capture_match_ahead``
      - planned, writes matched against the locks of the edge before
      - no error found
-     - 342,015
-     - 65 s
+     - 219,168
+     - 48.1 s
    * - ``capture_unlock_blind``
      - planned, the unlock does not see a write at its own edge
      - no error found
-     - 340,983
-     - 64 s
+     - 218,142
+     - 51.2 s
    * - ``capture_handover_at_issue_locked``
      - planned, handover as the last incidence enters the issue register, which
        locks all four beats, queue bypass, lock through RA
      - no error found
-     - 265,225
-     - 43 s
+     - 170,162
+     - 36.9 s
    * - ``capture_early_read_refused``
      - as above, with tracking reads of locked beats whose data is dropped
        after a write kept out at the read's sampling edge, and a release that
        counts a read landing at its own edge
      - no error found
-     - 788,580
-     - 167 s
+     - 554,876
+     - 155.5 s
 
 Times are for the verifier alone, on two threads, on a machine shared with
 other jobs. Generating and compiling each verifier takes about 4 s more, and
-the whole target, with the counterexamples below, about 31 minutes. The
+the whole target, 38 runs with the counterexamples below, took 1,771 s. The
 deadlock check takes most of each capture run that has it. The ``capture``
-configuration with the deadlock check passes too, with 1,314,408 states in
-403 s, which is past the limit of 300 s of ``make model``.
+configuration with the deadlock check passes too, with 1,110,889 states in
+361 s, which is past the limit of 300 s of ``make model``. With three
+registers no property fails on the default or the planned configuration, and
+every variant stops at the error that it gave with two.
 
 The variants stop at their first error, on one thread. The states are those
 explored up to the error, and the error is the model's own message.
@@ -322,75 +354,75 @@ explored up to the error, and the error is the model's own message.
    * - ``capture_move_at_issue``
      - vertex lane read a beat that is not its hyperedge's final row
      - 94,051
-     - 5.2 s
+     - 4.8 s
    * - ``capture_count_refused_reads``
      - released row differs from the final row
-     - 297,660
-     - 22 s
+     - 388,451
+     - 40.3 s
    * - ``capture_read_latency_3_new_read``
      - vertex lane loaded a beat before its read data landed
-     - 842,328
-     - 67 s
+     - 1,148,267
+     - 123.9 s
    * - ``capture_hold_head_only``
      - read data landed on a beat that a reader of an older row still loads
-     - 19,869
-     - 1.3 s
+     - 29,907
+     - 2.9 s
    * - ``capture_hold_without_wait``
      - read data landed on a beat that a reader of an older row still loads
-     - 166,039
-     - 13 s
+     - 245,068
+     - 26.0 s
    * - ``capture_no_captured_bit``
      - released row differs from the final row
-     - 6,264
-     - 0.2 s
+     - 6,078
+     - 0.3 s
    * - ``capture_no_count_captured_bit``
      - liveness property
-     - 341,064
-     - 84 s
+     - 218,165
+     - 68.0 s
    * - ``capture_no_beat_valid``
      - released row differs from the final row
-     - 12,300
-     - 0.6 s
+     - 11,015
+     - 0.8 s
    * - ``capture_no_beat_lock``
      - vertex lane read a beat that is not its hyperedge's final row
-     - 15,088
-     - 0.7 s
+     - 13,544
+     - 1.0 s
    * - ``capture_lock_before_ra``
      - vertex lane read a beat that is not its hyperedge's final row
-     - 14,462
-     - 0.8 s
+     - 12,918
+     - 1.0 s
    * - ``capture_handover_at_issue``
      - a handed-over beat was locked again
-     - 10,189
-     - 0.5 s
+     - 9,289
+     - 0.7 s
    * - ``capture_no_dirty_bit``
      - released row differs from the final row
-     - 50,898
-     - 2.9 s
+     - 43,586
+     - 3.5 s
    * - ``capture_early_read``
      - released row differs from the final row
-     - 158,025
-     - 8.6 s
+     - 153,279
+     - 11.6 s
    * - ``capture_handover_at_issue_locked_early_read``
      - released row differs from the final row
-     - 65,325
-     - 3.1 s
+     - 62,297
+     - 4.4 s
    * - ``capture_locked_write_not_counted``
      - liveness property
-     - 348,292
-     - 112 s
+     - 222,203
+     - 91.3 s
    * - ``capture_match_ahead_unlock_blind``
      - released row differs from the final row
-     - 52,268
-     - 2.5 s
+     - 46,077
+     - 3.6 s
    * - ``capture_stall_holds_queue``
      - liveness property
-     - 78,920
-     - 37 s
+     - 62,582
+     - 45.8 s
    * - ``capture_read_by_count``
      - released row differs from the final row
-     - 46,376
-     - 2.3 s
+     - 38,586
+     - 2.9 s
 
 Counterexamples
 ---------------
@@ -413,6 +445,18 @@ places its own tracking reads and may differ from the model by a cycle inside,
 so a run sweeps the named packet over the window given, one tile per edge, and
 checks the results at ``m_vout_`` and the flags after each tile.
 
+The traces are those of the three-register model. Apart from the three
+liveness paths, each is the trace of the two-register model at the same edges,
+with hyperedge 2 of that model now hyperedge 3 and hyperedges 1 and 2 empty.
+The testbench tiles in the last column were written for the two-register
+traces, in which model hyperedge 2 was tile hyperedge 8 and took register 0
+over from hyperedge 0. In the three-register RTL, tile hyperedge 8 is row 2 and
+starts on register 2 with the tile, so these tiles no longer reach the
+hand-over of register 0 that the traces describe. A tile of the same shape for
+three registers uses tile hyperedge 12 for model hyperedge 3, with the size
+raised by four and list 8 empty. The testbench holds no such tile, and none was
+run.
+
 .. list-table::
    :header-rows: 1
 
@@ -430,8 +474,9 @@ checks the results at ``m_vout_`` and the flags after each tile.
        edge 8 has pushed beat 0 out of the history.
      - ``+test=hub``, one-cycle bubble
    * - ``capture_no_captured_bit``, read data never dropped
-     - Hyperedge 0 has no update, and register 0 is handed over to hyperedge 2
-       at edge 3, after the first read of hyperedge 2's only update at edge 1.
+     - Hyperedges 0, 1 and 2 have no update, and register 0 is handed over to
+       hyperedge 3 at edge 3, after the first read of hyperedge 3's only update
+       at edge 1.
        Beats 0 and 1 are captured from the writes at edges 6 and 7. The tracking
        read of beat 2 is sampled at edge 8, where beat 2 is written, and its
        undefined data overwrites the captured write at edge 9. The row is
@@ -439,29 +484,29 @@ checks the results at ``m_vout_`` and the flags after each tile.
      - Size 9, v0 = {8} at edge -3, lists 0 and 4 empty, 8 = [v0]. Sweep v0
        over edges -3 to 5.
    * - ``capture_no_count_captured_bit``, count read never dropped
-     - Hyperedges 0, 1 and 2 have degrees 1, 1 and 2. Hyperedge 0 is written at
-       edges 6 to 9 and its incidence enters the issue register at edge 10,
-       where another lane's full queue holds it until edge 17. Register 0 is
-       handed over at edge 17, the edge of the beat-3 write of hyperedge 2's
-       second update. The count copy captures 2, and the count read returns 1
-       at edge 18 and overwrites it. Hyperedge 2 is never released (design
-       review, R6).
+     - Hyperedges 0 to 3 have degrees 2, 1, 0 and 2. Hyperedge 0's second
+       incidence enters the issue register at edge 15, where another lane's
+       full queue holds it at edges 16 to 20. Register 0 is handed over at
+       edge 21, as the incidence is queued and as the second update of
+       hyperedge 3 writes beat 3. The count copy captures 2, and the count
+       read returns 1 at edge 22 and overwrites it. Hyperedge 3 is never
+       released (design review, R6).
      - Model hyperedges 0, 1 and 2 are tile hyperedges 8, 12 and 16. Size 18,
        v0 = {8} at -3, v4 = {16} at 1, v8 = {16} at 5, v12 = {12} at
        10, and hyperedge 7 = [v1, v5, v9, v13, v17] from packets {7} of those
        vertices, so that vertex lane 1 is full while list 8 is issued. Lists 8
        = [v0], 12 = [v12], 16 = [v4, v8]. Sweep v8 over edges 1 to 13.
    * - ``capture_no_beat_valid``, release on the count alone
-     - Register 0 is handed over to hyperedge 2, of degree 0, at edge 11, while
+     - Register 0 is handed over to hyperedge 3, of degree 0, at edge 11, while
        hyperedge 0's incidence is queued. The count read returns 0 at edge 12,
-       and hyperedge 2 is released at edge 13 with every beat still held for
+       and hyperedge 3 is released at edge 13 with every beat still held for
        hyperedge 0.
      - Size 9, v0 = {0} at -3, lists 0 = [v0], 4 and 8 empty.
    * - ``capture_no_beat_lock``, every beat passes at the handover
      - Hyperedge 0's update is written at edges 6 to 9, its incidence is queued
-       at edge 11 and register 0 goes to hyperedge 2, which has no write. All
+       at edge 11 and register 0 goes to hyperedge 3, which has no write. All
        four beats become +0.0 at edge 12, and the vertex lane reads +0.0 of
-       hyperedge 2 for beat 0 of hyperedge 0 at edge 14.
+       hyperedge 3 for beat 0 of hyperedge 0 at edge 14.
      - Same as ``capture_no_beat_valid``, with an idle vertex lane 0.
    * - ``capture_lock_before_ra``, the lock ends when the head has sent the beat
      - As above, but beat 0 passes at edge 13, when it has left the head and
@@ -471,12 +516,12 @@ checks the results at ``m_vout_`` and the flags after each tile.
        the issue register
      - Register 0 is handed over at edge 10, as hyperedge 0's incidence enters
        the issue register, which no lane reports as a reader. All four beats
-       pass to hyperedge 2 at edge 11, the edge at which the incidence is
+       pass to hyperedge 3 at edge 11, the edge at which the incidence is
        queued and locks them again.
      - Size 9, v0 = {0} at -3, v4 = {8} at 7, lists 0 = [v0], 4 empty, 8 =
        [v4].
    * - ``capture_no_dirty_bit``, writes of a locked beat ignored
-     - Register 0 is handed over at edge 11, when hyperedge 2's written bit is
+     - Register 0 is handed over at edge 11, when hyperedge 3's written bit is
        still clear, because its only update reads beat 0 at that edge. The
        update writes beats 0 to 3 at edges 16 to 19, each one edge before the
        beat unlocks, while the vertex lane reads hyperedge 0. Without the dirty
@@ -486,16 +531,20 @@ checks the results at ``m_vout_`` and the flags after each tile.
        [v4]. Sweep v4 over edges 3 to 11.
    * - ``capture_locked_write_not_counted``, a locked beat-3 write does not
        load the count copy
-     - As in ``capture_no_dirty_bit``, with an update of hyperedge 1 after that
-       of hyperedge 2. Hyperedge 2's only update writes beat 3 at edge 19, while the
-       vertex lane still has beat 3 of hyperedge 0 in RM. The count copy stays at
-       0, and hyperedge 2 is never released.
+     - Hyperedges 0 to 3 have degrees 2, 0, 1 and 2. Hyperedge 0's second
+       incidence enters the issue register at edge 15, where another lane's
+       full queue holds it at edges 16 to 18. Register 0 is handed over at edge
+       19, as the incidence is queued and as the first update of hyperedge 3
+       writes beat 3, so the count copy starts at 1. The second update writes
+       beats 0 to 3 at edges 22 to 25 while the incidence locks them, beat 3
+       while the vertex lane has beat 3 of hyperedge 0 in RM. The count copy
+       stays at 1, and hyperedge 3 is never released.
      - Size 9, v0 = {0} at -3, v4 = {8} at 7, v8 = {4} at 11, lists 0 = [v0],
        4 = [v8], 8 = [v4]. Sweep v4 over edges 3 to 11.
    * - ``capture_early_read``, tracking reads of a written row start at the
        handover, as before the change, and read data is dropped only while its
        beat is locked
-     - Hyperedge 2's update reads beat 0 at edge 9, and register 0 is handed
+     - Hyperedge 3's update reads beat 0 at edge 9, and register 0 is handed
        over at edge 11 with the written bit set. The read of beat 0 at edge 12
        returns while the beat is locked and is dropped. The repeated read is
        sampled at edge 14, where beat 0 is written while locked and marked
@@ -506,10 +555,10 @@ checks the results at ``m_vout_`` and the flags after each tile.
    * - ``capture_handover_at_issue_locked_early_read``, as
        ``capture_handover_at_issue_locked``, with reads as in
        ``capture_early_read``
-     - Hyperedge 2's update reads beat 0 at edge 7. Register 0 is handed over
+     - Hyperedge 3's update reads beat 0 at edge 7. Register 0 is handed over
        at edge 10, as hyperedge 0's incidence enters the issue register, with
        the written bit set. The incidence is queued at edge 11 and passes to RA.
-       Hyperedge 2 writes beats 0 to 3 at edges 12 to 15 while they are locked,
+       Hyperedge 3 writes beats 0 to 3 at edges 12 to 15 while they are locked,
        and the tracking read of each beat is sampled at the edge of its write.
        Each read returns at the edge at which its beat unlocks, 13 to 16, and
        its undefined data is taken.
@@ -518,21 +567,26 @@ checks the results at ``m_vout_`` and the flags after each tile.
    * - ``capture_match_ahead_unlock_blind``, the write match uses the lock of
        the edge before, and the unlock ignores a write at its own edge
      - As in ``capture_no_dirty_bit``, but the vertex lane waits one edge, so
-       hyperedge 2 writes beats 0 to 3 at edges 16 to 19, exactly as each beat
+       hyperedge 3 writes beats 0 to 3 at edges 16 to 19, exactly as each beat
        unlocks. The match still sees the beat locked and marks it dirty, the
        unlock sees no dirty bit, and each beat becomes +0.0.
      - Same stimulus and sweep, which also moves the writes by one edge
        against the unlocks.
    * - ``capture_stall_holds_queue``, ``s2_stall`` also holds the vertex queue
-     - Hyperedges 0, 1 and 2 have degrees 1, 2 and 2. While the issue waits for
-       hyperedge 2, the stall holds the vertex lane with hyperedge 0's entry at
-       its head before beat 3. Beat 3 of register 0 stays locked, so hyperedge
-       2 can never be released, and the tile cannot end.
+     - Hyperedges 0 to 3 have degrees 2, 0, 1 and 0. Another lane's full
+       queue holds hyperedge 0's second incidence in the issue register until
+       it is queued at edge 19, where register 0 is handed over to hyperedge
+       3. From edge 20 the issue waits for hyperedge 2, whose update reads
+       beat 0 at that edge, and the stall holds the vertex queue with that
+       incidence at its head before beat 0. The edge that releases hyperedge 2
+       also makes the issue wait for hyperedge 3, so the head sends beat 0 at
+       most. Beats 1 to 3 of register 0 stay locked, hyperedge 3 can never be
+       released, and the tile cannot end.
      - Size 17, v0 = {0} at -3, v4 = {4} at 1, v8 = {8} at 5, v12 = {4} at 9,
        v16 = {8} at 19, lists 0 = [v0], 4 = [v4, v12], 8 = [v8, v16]. It
        passes with the stall as planned and would hang until the watchdog.
    * - ``capture_read_by_count``, read decided by a count above 0
-     - Hyperedge 2's update writes beat 0 at edge 10, before register 0 is
+     - Hyperedge 3's update writes beat 0 at edge 10, before register 0 is
        handed over at edge 11 with a count of 0. Beats 1 to 3 are written while
        locked and are read, but beat 0 is neither dirty nor read and becomes
        +0.0 at edge 15.
@@ -541,7 +595,7 @@ checks the results at ``m_vout_`` and the flags after each tile.
 
 The runs below check the release with reads in flight on the default
 configuration. Their traces depend on the placement of tracking reads and of
-the other register's reads, which the testbench does not control, so the last
+the other registers' reads, which the testbench does not control, so the last
 column gives what was seen when the rule was taken out of the RTL and all
 twelve testbench runs were repeated.
 
@@ -553,7 +607,8 @@ twelve testbench runs were repeated.
      - Testbench
    * - ``capture_move_at_issue``, one register, handed over as the last
        incidence enters the issue register with reads still in flight
-     - Hyperedges 0, 1 and 2 have degrees 1, 1 and 0 and share register 0.
+     - With three hyperedges, hyperedges 0, 1 and 2 have degrees 1, 1 and 0
+       and share register 0.
        The register moves to hyperedge 1 at edge 10 with the written bit set,
        and hyperedge 1's only update writes beats 0 to 3 at edges 11 to 14
        while hyperedge 0's incidence locks them. Their reads are sampled at
@@ -564,11 +619,11 @@ twelve testbench runs were repeated.
      - Driven. The ``capture``, ``stalls`` and ``spread`` runs fail.
    * - ``capture_count_refused_reads``, a refused read still counts as in
        flight
-     - Hyperedges 0, 1 and 2 have degrees 2, 0 and 1. Register 0 moves to
-       hyperedge 2 at edge 15, as hyperedge 0's second incidence enters the
-       issue register, with the written bit set. Hyperedge 2's only update is
-       held inside its row at edge 17 for a read of register 1, which has
-       moved on to a row beyond the model, so it writes beats 0 to 3 at edges
+     - Hyperedges 0 to 3 have degrees 2, 0, 0 and 1. Register 0 moves to
+       hyperedge 3 at edge 15, as hyperedge 0's second incidence enters the
+       issue register, with the written bit set. Hyperedge 3's only update is
+       held inside its row at edge 17 for a read of register 1 or 2, both
+       moved on to rows beyond the model, so it writes beats 0 to 3 at edges
        19, 20, 21 and 23, each while the second incidence locks the beat. The
        reads of beats 0 to 3 are sampled at edges 20 to 23, and the read of
        beat 3 meets the write at its own edge and is refused. The count copy
@@ -579,8 +634,8 @@ twelve testbench runs were repeated.
        beats reports the case in any run that reaches it.
    * - ``capture_read_latency_3_new_read``, read data lands three edges after
        the read, and a read sampled at the release edge counts
-     - Hyperedges 0, 1 and 2 have degrees 2, 0 and 2. Register 0 moves to
-       hyperedge 2 at edge 15, and the second update of hyperedge 2, held
+     - Hyperedges 0 to 3 have degrees 2, 0, 0 and 2. Register 0 moves to
+       hyperedge 3 at edge 15, and the second update of hyperedge 3, held
        inside its row at edge 17, writes beats 0 and 1 at edges 20 and 21
        while they are locked and beats 2 and 3 at edges 23 and 24 after they
        have passed. The read of beat 0 sampled at edge 20 is refused. The
@@ -591,8 +646,8 @@ twelve testbench runs were repeated.
        margin.
    * - ``capture_hold_head_only``, the read hold leaves out the issue
        register and the queue behind the head
-     - Hyperedges 0, 1 and 2 have degrees 1, 0 and 1. Register 0 moves to
-       hyperedge 2 at edge 10, as hyperedge 0's incidence enters the issue
+     - Hyperedges 0 to 3 have degrees 1, 0, 0 and 1. Register 0 moves to
+       hyperedge 3 at edge 10, as hyperedge 0's incidence enters the issue
        register, and another lane's full queue holds the incidence there at
        edge 11. The read of beat 0 is sampled at edge 11 and lands at edge 13,
        while the incidence holds beat 0 in RA.
@@ -600,7 +655,7 @@ twelve testbench runs were repeated.
        every run but ``banded`` fails.
    * - ``capture_hold_without_wait``, the read hold takes the head to send
        beat 0 at the next edge
-     - Hyperedges 0, 1 and 2 have degrees 2, 0 and 1. Hyperedge 0's second
+     - Hyperedges 0 to 3 have degrees 2, 0, 0 and 1. Hyperedge 0's second
        incidence reaches the head of the vertex queue at edge 18 and waits
        before beat 0 at edges 19 and 20. The read of beat 0 is sampled at edge
        19 and lands at edge 21, with the incidence still at the head.
@@ -672,7 +727,8 @@ Findings for the specification
   beat must still load the count copy.
 * The count read at the handover needs the captured bit. With two registers
   its case arises only when ``s2_stall`` holds the last incidence in the issue
-  register, so that the handover falls on a beat-3 write of the next row.
+  register, so that the handover falls on a beat-3 write of the next row, and
+  the counterexample with three registers takes the same way.
 * Where the write match is made a cycle ahead, as from A2, it sees the lock of
   the edge before the write. A beat that unlocks at the edge of that write then
   finds the write neither captured nor yet dirty. The unlock must treat a write
@@ -691,7 +747,7 @@ Findings for the specification
   the edge of its read. Both pass.
 * Beats pass to the new row in order 0 to 3, and no beat is locked again
   before the new list is released. Both hold in every reachable state, with
-  one and with two registers.
+  one and with three registers, as they did with two.
 * ``s2_stall`` holds the issue register only. Holding the vertex-lane queues
   with it deadlocks the tile, because a held queue keeps the beats of its
   register locked and the next list can never be released.
@@ -723,16 +779,19 @@ The lane model leaves out the FP32 values and the store-or-add choice beyond a
 per-row written bit, the input queue behind its head, the drain's read port,
 and the tile start, which happens once.
 
-The capture model covers one bank, three hyperedges and one vertex lane. The
+The capture model covers one bank, four hyperedges and one vertex lane. The
 other banks and lanes show only as free edges in the stage-1 lane, as waits
 before beat 0 of a vertex entry and as a full queue that stalls the issue
-register at any edge. Each register is handed over once with two registers
-and twice with one. With two registers the register that is handed over
-starts its first row with the tile and never has bank reads, so the handover
-of a register with reads in flight is checked only with one register. The
-other register's reads for rows beyond the model appear only as a head held
-inside a row, once that register has issued its last row of the model. The
-model leaves out the list parser and ``s_hlist_``, the release at the end of
+register at any edge. With three registers only register 0 is handed over,
+once, and hyperedges 1 and 2 take one update between them, or two in
+``capture_spacer_updates_2``. The runs with one register have three
+hyperedges, and the register is handed over twice. Register 0 starts its
+first row with the tile and never has bank reads for it, so the handover of a
+register with reads in flight is checked only with one register. The other
+registers' reads for rows beyond the model appear only as a head held inside a
+row, once such a register has issued its last row of the model. The model
+leaves out the move of a register past the last row of the tile, the list
+parser and ``s_hlist_``, the release at the end of
 stage 1, the ``DEGREE_ERR`` flag and degrees that differ from the update
 count, the release and request registers, the broadcast register, the zero
 flags as separate bits (a +0.0 beat is a word of count 0) and FP32 values. The
@@ -752,11 +811,11 @@ out at the edge after a read's sampling, and that refusal is not checked. In
 the RTL, the bound check of in-flight beats reports a release that counts such
 a read.
 
-With the other register's reads, the deadlock check takes about 400 s, so
+With the other registers' reads, the deadlock check takes 361 s, so
 ``capture`` and the runs built on it check data and order only, and
-``capture_end`` checks that the tile can always end without those reads. At
-degree 3 the model runs past five minutes with the other register's reads,
-even without the deadlock check, so ``capture_degree_3`` leaves out both.
+``capture_end`` checks that the tile can always end without those reads.
+``capture_degree_3`` and ``capture_spacer_updates_2`` leave out both, and were
+not run with them.
 The model checks that the tile can always end, not that it ends under every
 order of traffic, so it does not show that tracking reads get a read slot
 under a continuous stage-1 stream. Throughput, the turnaround of a register
