@@ -303,6 +303,40 @@ module hae_slot_index_check
 
 endmodule
 
+// A row register that is not idle holds a row of its own, row modulo 3 equal to its register.
+// Past the tile's last row the register's row wraps to another register's row, and it must then
+// stay idle.
+module hae_own_row_check
+  import hae_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+  input  logic [1:0]          slot_state [SLOTS],
+  input  logic [ROW_BITS-1:0] slot_row [SLOTS]
+);
+
+  localparam logic [1:0] SLOT_IDLE = 2'd0;
+
+  int clock_edge = 0;
+  logic [SLOTS-1:0] reported = '0;
+
+  always @(posedge clk) begin
+    clock_edge++;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!reset && (slot_state[s] != SLOT_IDLE) && ((slot_row[s] % REGISTERS) != (s / LANES))) begin
+        if (!reported[s]) begin
+          $error("bound check own_row: row register %0d tracks row %0d, a row of register %0d, after edge %0d",
+                 s, slot_row[s], slot_row[s] % REGISTERS, clock_edge - 1);
+        end
+        reported[s] <= 1'b1;
+      end else begin
+        reported[s] <= 1'b0;
+      end
+    end
+  end
+
+endmodule
+
 // The checks bound into hae_issue and hae_edge_lane bind into modules that a flat netlist does not
 // have. The lane's check reaches the issue unit's row registers through the top, and the operand check
 // watches the issue unit and all four vertex lanes from the top.
@@ -373,4 +407,11 @@ bind hexham_hae hae_slot_index_check u_slot_index_check (
   .aux           ({g_edge[3].u_lane.aux, g_edge[2].u_lane.aux, g_edge[1].u_lane.aux, g_edge[0].u_lane.aux}),
   .aux_parity    ('{g_edge[0].u_lane.aux_parity, g_edge[1].u_lane.aux_parity, g_edge[2].u_lane.aux_parity,
                     g_edge[3].u_lane.aux_parity})
+);
+
+bind hae_issue hae_own_row_check u_own_row_check (
+  .clk        (clk),
+  .reset      (reset),
+  .slot_state (slot_state),
+  .slot_row   (slot_row)
 );

@@ -71,8 +71,13 @@ edges, and register port inputs only after a register edge. The checks take
 every output as it stood at the falling edge before each rising edge, which is
 the value that the design's own registers see.
 
-Stimulus comes from a generator seeded by ``+seed``, which gives the same
-traces in every simulator. A tile is built as a list of beats for each input
+Stimulus comes from a generator seeded by ``+seed``. Runs whose threads share
+it only in a fixed order give the same traces in both simulators. In
+``stalls`` the register polling draws from it beside the streams, and the run
+takes 23 tiles in both simulators but 20,811 cycles in the four-state one and
+18,711 in Verilator; ``lite_reset`` differs by two cycles. The order of
+threads within a time step, which the two simulators need not share, is the
+likely cause; it was not traced. A tile is built as a list of beats for each input
 stream, each beat with its own pacing: idle cycles before it, a wait for a beat
 of another stream to be taken, or random idle cycles. The beats of a tile are
 offered as soon as the tile is queued, so the design must itself hold them off
@@ -727,7 +732,7 @@ end.
 Bound checks
 ------------
 
-Five checks in ``checks/hae_bound_checks.sv`` watch the stage-2 row registers
+Six checks in ``checks/hae_bound_checks.sv`` watch the stage-2 row registers
 from inside the design and report a fault at the edge at which it happens,
 where the testbench sees it only when a result row or a flag comes out. They
 are clocked by ``clk`` and are off during reset.
@@ -766,6 +771,12 @@ are clocked by ``clk`` and are off during reset.
        chooses a fourth register for a tracking read. The pool has 12 row
        registers under a 4-bit slot index, and its reads give zero past
        the end.
+   * - ``own_row``
+     - ``hae_issue``
+     - A row register that is not idle holds a row of its own (row modulo 3
+       equal to its register). Past the tile's last row a register's 5-bit
+       row wraps to another register's row (29 + 3 gives 0), and the
+       register must then stay idle.
 
 A failure prints ``bound check NAME:`` with the row register, the beat or row,
 and the edge after which the state is wrong. Edges are numbered as the
@@ -821,6 +832,12 @@ seed 1.
      - 483, ``slot_index``
      - cycle 486
      - an unknown ``tready`` on an input stream
+   * - an idle register starts a track on any row inside the tile, so one
+       whose row wrapped tracks another register's row (the RTL of release
+       1.1), ``capture``
+     - 9,168, ``own_row``
+     - never
+     - the run passes: the wasted track shows at no port
 
 The zero-fill fault shows in the same tile in which the testbench catches it,
 51 cycles earlier and with the beat named. The count-copy fault is reported

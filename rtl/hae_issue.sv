@@ -214,7 +214,8 @@ module hae_issue
         moving <= tracking && (release_slot[s] || moving) && !move_now;
       end
     end
-    // the row after the tile's last one gives an id beyond any tile size, never a wrapped row
+    // the row after the tile's last one gives an id beyond any tile size, never a wrapped row,
+    // although the register's row itself wraps
     assign row_after = slot_row[s] + ROW_BITS'(REGISTERS);
     assign id_after = {(ROW_BITS + 1)'(slot_row[s]) + (ROW_BITS + 1)'(REGISTERS), LANE_BITS'(BANK)};
 
@@ -226,8 +227,11 @@ module hae_issue
         slot_row_next[s] = ROW_BITS'(PARITY);
       end else begin
         case (slot_state[s])
+          // Past row 28 the next row wraps to another register's row, which must not start a track,
+          // so only the register's first row leaves the idle state.
           SLOT_IDLE: begin
-            if (tile_open && (8'({slot_row[s], LANE_BITS'(BANK)}) < tile_size)) begin
+            if (tile_open && (slot_row[s] == ROW_BITS'(PARITY))
+                && (8'({slot_row[s], LANE_BITS'(BANK)}) < tile_size)) begin
               slot_state_next[s] = SLOT_INIT;
             end
           end

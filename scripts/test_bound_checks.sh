@@ -46,7 +46,7 @@ done
 # each fault must be caught first by its own check
 for fault in zero_fill_over_write:zero_flag:capture count_copy_without_step:count_copy:capture \
              move_with_reads_in_flight:operand_row:capture flight_without_request:flight:spread \
-             slot_index_past_pool:slot_index:capture; do
+             slot_index_past_pool:slot_index:capture track_on_wrapped_row:own_row:capture; do
   IFS=: read -r name check test <<< "$fault"
   run_bench "$name" "$test" "tests/faults/$name.patch"
   if [ $status -eq 0 ] && [ "$(tail -n 1 "$work/$name.log")" = "BENCH PASS" ]; then
