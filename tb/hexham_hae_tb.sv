@@ -2743,6 +2743,236 @@ module hexham_hae_tb;
       return model_tile(spec, '{0, 4, 8, 12, 16}, '{-3, 1, 5, 9, 19}, name);
     endfunction
 
+    // Three-register versions of the hand-over tiles. A row register takes
+    // row r + 3 of its bank after row r, so the register of hyperedge e goes
+    // on to e + 12, and these tiles use e + 12 where the tiles above use
+    // e + 8, which is on another register.
+
+    // The hub is hyperedge 12, which register 0 of bank 0 takes over from
+    // hyperedge 0 when list 0 is released, one cycle later in each tile.
+    function tile_run gen_reuse_promotion(int delay, int header_ids, string name);
+      tile_spec spec;
+      tile_run t;
+      int size;
+      size = 32;
+      spec = new_spec(size);
+      spec.packets[0].push_back(0);
+      spec.packets[0].push_back(12);
+      for (int v = 1; v < size; v++) begin
+        spec.packets[v].push_back(12);
+        for (int b = 1; b < 4; b++)
+          spec.packets[v].push_back(pick_in_bank(size, b, -1, 8));
+        spec.packets[v] = shuffled(spec.packets[v]);
+      end
+      transpose(spec, 0);
+      spec.lists[0].push_back(1 + urand(size - 1));
+      spec.header_ids[0] = header_ids;
+      t = build_tile(spec, name);
+      t.set_dep(HLIST, 0, VINC, 6, delay);
+      return t;
+    endfunction
+
+    // Hyperedge 12 is complete after vertex 2, and register 0 takes it over
+    // from hyperedge 0 once list 0 is released, while hyperedges 16 and up
+    // of bank 0 keep lane 0 busy. Hyperedges 4 and 8 have no update.
+    function tile_run gen_reuse_early_complete(int turn, string name);
+      tile_spec spec;
+      tile_run t;
+      int size;
+      size = 64;
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++) begin
+        if (v < 3)
+          spec.packets[v].push_back(12);
+        else if (v < turn)
+          spec.packets[v].push_back(0);
+        else
+          spec.packets[v].push_back(pick_in_bank(size, 0, -1, 16));
+        spec.packets[v].push_back(v < 3 ? 1 + v : pick_in_bank(size, 1, -1, 8));
+        spec.packets[v].push_back(pick_in_bank(size, 2, -1, 8));
+        spec.packets[v].push_back(pick_in_bank(size, 3, -1, 8));
+        spec.packets[v] = shuffled(spec.packets[v]);
+      end
+      transpose(spec, 1);
+      t = build_tile(spec, name);
+      return t;
+    endfunction
+
+    // As gen_busy_bank, with hyperedge slot + 12 waiting for the register of
+    // hyperedge slot.
+    function tile_run gen_reuse_busy_bank(int slot, string name);
+      tile_spec spec;
+      tile_run t;
+      int size;
+      int target;
+      size = 52;
+      target = slot + 12;
+      spec = new_spec(size);
+      spec.packets[0].push_back(target);
+      for (int v = 1; v < size; v++) begin
+        for (int b = 0; b < 4; b++)
+          spec.packets[v].push_back(size - 4 + b);
+        spec.packets[v] = shuffled(spec.packets[v]);
+      end
+      for (int k = 0; k < 6; k++)
+        spec.lists[slot].push_back(4 * (1 + urand(size / 4 - 1)));
+      for (int b = 0; b < 4; b++)
+        spec.lists[target].push_back(4 * urand(size / 4) + b);
+      for (int e = size - 4; e < size; e++)
+        for (int k = 0; k < 3; k++)
+          spec.lists[e].push_back(urand(size));
+      t = build_tile(spec, name);
+      t.set_dep(HLIST, 0, VINC, 3, 16);
+      return t;
+    endfunction
+
+    // As gen_idle_handover, with slot + 12 never written.
+    function tile_run gen_reuse_idle_handover(int slot, string name);
+      tile_spec spec;
+      tile_run t;
+      int size;
+      size = 28;
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++)
+        if (v != slot + 12)
+          spec.packets[v].push_back(v);
+      for (int k = 0; k < 2; k++)
+        spec.packets[urand(size)].push_back(slot);
+      spec.lists[slot].push_back(urand(size));
+      spec.lists[slot + 12].push_back(urand(size));
+      for (int e = slot + 13; e < size; e++)
+        spec.lists[e].push_back(urand(size));
+      t = build_tile(spec, name);
+      t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 64);
+      return t;
+    endfunction
+
+    // As gen_handover_base, with packet 16 holding the last update of
+    // slot + 12: packets 0 to 15 complete hyperedges 0 to slot + 11 and the
+    // lists from slot + 1 to slot + 11 are empty.
+    function tile_spec gen_reuse_handover_base(int size, int slot, int early, int lane, int busy);
+      tile_spec spec;
+      int target;
+      target = slot + 12;
+      spec = new_spec(size);
+      for (int h = 0; h < target; h++)
+        spec.packets[h % 16].push_back(h);
+      for (int k = 0; k < early; k++)
+        spec.packets[urand(16)].push_back(target);
+      spec.packets[16].push_back(target);
+      for (int h = target + 1; h < size; h++)
+        spec.packets[17 + (h - target - 1) % (size - 17)].push_back(h);
+
+      for (int e = 0; e < slot - 1; e++)
+        spec.lists[e].push_back(4 * urand(size / 4) + (lane + 1 + urand(3)) % 4);
+      for (int k = 0; k < busy; k++)
+        spec.lists[slot - 1].push_back(4 * urand(size / 4) + lane);
+      spec.lists[slot].push_back(4 * urand(size / 4) + lane);
+      for (int k = 0; k < 2; k++)
+        spec.lists[target].push_back(urand(size));
+      for (int e = target + 1; e < size; e++)
+        spec.lists[e].push_back(urand(size));
+      return spec;
+    endfunction
+
+    // Capture model tiles with model hyperedge 3 as tile hyperedge 12, the
+    // size raised by four and list 8 empty.
+    function tile_run gen_reuse_model_captured_bit(int swept, string name);
+      tile_spec spec;
+      spec = model_spec(13);
+      spec.packets[0] = '{12};
+      spec.lists[12] = '{0};
+      return model_tile(spec, '{0}, '{swept}, name);
+    endfunction
+
+    function tile_run gen_reuse_model_beat_valid(string name);
+      tile_spec spec;
+      spec = model_spec(13);
+      spec.packets[0] = '{0};
+      spec.lists[0] = '{0};
+      return model_tile(spec, '{0}, '{-3}, name);
+    endfunction
+
+    function tile_run gen_reuse_model_dirty_bit(int swept, string name);
+      tile_spec spec;
+      int vertex;
+      vertex = (swept < 1) ? swept + 3 : 4;
+      spec = model_spec(13);
+      spec.packets[0] = '{0};
+      spec.packets[vertex] = '{12};
+      spec.lists[0] = '{0};
+      spec.lists[12] = '{4};
+      return model_tile(spec, '{0, vertex}, '{-3, swept}, name);
+    endfunction
+
+    function tile_run gen_reuse_model_count_copy(int swept, string name);
+      tile_spec spec;
+      spec = model_spec(13);
+      spec.packets[0] = '{0};
+      spec.packets[4] = '{12};
+      spec.packets[8] = '{4};
+      spec.lists[0] = '{0};
+      spec.lists[4] = '{8};
+      spec.lists[12] = '{4};
+      return model_tile(spec, '{0, 4, 8}, '{-3, swept, 11}, name);
+    endfunction
+
+    function tile_run gen_reuse_model_stall(string name);
+      tile_spec spec;
+      spec = model_spec(21);
+      spec.packets[0] = '{0};
+      spec.packets[4] = '{4};
+      spec.packets[8] = '{12};
+      spec.packets[12] = '{4};
+      spec.packets[16] = '{12};
+      spec.lists[0] = '{0};
+      spec.lists[4] = '{4, 12};
+      spec.lists[12] = '{8, 16};
+      return model_tile(spec, '{0, 4, 8, 12, 16}, '{-3, 1, 5, 9, 19}, name);
+    endfunction
+
+    // Model hyperedges 0 to 3 are tile hyperedges 12, 16, 20 and 24, and
+    // list 11 fills vertex lane 1 while list 12 is issued.
+    function tile_run gen_reuse_model_count_captured(int swept, string name);
+      tile_spec spec;
+      int vertex;
+      vertex = (swept < 5) ? swept + 3 : 8;
+      spec = model_spec(26);
+      for (int v = 1; v < 18; v += 4)
+        spec.packets[v] = '{11};
+      spec.packets[0] = '{12};
+      spec.packets[4] = '{24};
+      spec.packets[vertex].push_front(24);
+      spec.packets[12] = '{16};
+      spec.lists[11] = '{1, 5, 9, 13, 17};
+      spec.lists[12] = '{0};
+      spec.lists[16] = '{12};
+      spec.lists[24] = '{4, 8};
+      return model_tile(spec, '{0, 4, vertex, 12}, '{-3, 1, swept, 10}, name);
+    endfunction
+
+    // The tiles above take the second update of hyperedge 24 before packets 13
+    // and 17 complete list 11, so its beat 3 is written 15 or more edges before
+    // the hand-over. Here hyperedge 11 is complete after vertex 1 and the first
+    // update of hyperedge 24 stands in packet 0, so that the second one writes
+    // beat 3 at the edge at which register 0 takes hyperedge 24 over, as in
+    // the model's trace, and later.
+    function tile_run gen_reuse_model_count_at_handover(int swept, string name);
+      tile_spec spec;
+      int vertex;
+      vertex = (swept < 5) ? swept + 3 : 8;
+      spec = model_spec(26);
+      spec.packets[0] = '{24, 12};
+      spec.packets[1] = '{11};
+      spec.packets[vertex] = '{24};
+      spec.packets[12] = '{16};
+      spec.lists[11] = '{1, 5, 9, 13, 17};
+      spec.lists[12] = '{0};
+      spec.lists[16] = '{12};
+      spec.lists[24] = '{4, 8};
+      return model_tile(spec, '{0, vertex, 12}, '{-3, swept, 10}, name);
+    endfunction
+
     function string model_edges(tile_run tiles [$], int hyperedge_id);
       string line;
       line = "";
@@ -2851,6 +3081,111 @@ module hexham_hae_tb;
                          busy[s].name, target, waited, CONTENDED_WAIT_CYCLES));
       end
       $display("busy bank, cycles from the previous list to release by slot:%s", line);
+
+      // the same cases with three registers, each register handed on to the
+      // row three rows on
+      begin
+        tile_run reuse [$];
+        tile_run reuse_promotion [$];
+        tile_run reuse_busy [$];
+        tile_run reuse_swept [$];
+        int reuse_swept_slot [$];
+        tile_run reuse_full [$];
+        int reuse_full_slot [$];
+        tile_run reuse_captured_bit [$];
+        tile_run reuse_count_captured [$];
+        tile_run reuse_count_at_handover [$];
+        tile_run reuse_dirty_bit [$];
+        tile_run reuse_count_copy [$];
+        for (int d = 0; d < 8; d++) begin
+          reuse_promotion.push_back(gen_reuse_promotion(d, header_ids, $sformatf("reuse-promotion-%0d", d)));
+          reuse.push_back(reuse_promotion[d]);
+        end
+        for (int turn = 9; turn < 13; turn++)
+          reuse.push_back(gen_reuse_early_complete(turn, $sformatf("reuse-early-complete-%0d", turn)));
+        for (int s = 0; s < 12; s++) begin
+          reuse_busy.push_back(gen_reuse_busy_bank(s, $sformatf("reuse-busy-bank-slot-%0d", s)));
+          reuse.push_back(reuse_busy[s]);
+        end
+        for (int s = 0; s < 12; s++)
+          reuse.push_back(gen_reuse_idle_handover(s, $sformatf("reuse-idle-handover-slot-%0d", s)));
+        for (int busy = 1; busy <= 3; busy++)
+          for (int offset = -8; offset <= 8; offset++) begin
+            slot = 8 + (offset + 8) % 12;
+            reuse_swept.push_back(timed_handover(gen_reuse_handover_base(32, slot, 0, urand(4), busy), slot, offset,
+                                                 $sformatf("reuse-handover-write-%0d-%0d", busy, offset)));
+            reuse_swept_slot.push_back(slot);
+            reuse.push_back(reuse_swept[reuse_swept.size() - 1]);
+          end
+        for (int offset = -4; offset <= 12; offset += 2) begin
+          slot = 8 + (offset + 4) / 2;
+          reuse_full.push_back(timed_handover(gen_reuse_handover_base(36, slot, 1, urand(4), 4), slot, offset,
+                                              $sformatf("reuse-full-lane-%0d", offset)));
+          reuse_full_slot.push_back(slot);
+          reuse.push_back(reuse_full[reuse_full.size() - 1]);
+        end
+        run_tiles(reuse, "capture, three registers, hand-over tiles");
+        check_flags("capture, three registers, hand-over tiles");
+
+        reuse.delete();
+        reuse.push_back(gen_reuse_model_beat_valid("reuse-model-beat-valid"));
+        reuse.push_back(gen_reuse_model_stall("reuse-model-stall"));
+        for (int m = -3; m <= 5; m++)
+          reuse_captured_bit.push_back(gen_reuse_model_captured_bit(m, $sformatf("reuse-model-captured-bit-%0d", m)));
+        for (int m = 2; m <= 13; m++)
+          reuse_count_captured.push_back(gen_reuse_model_count_captured(m,
+                                         $sformatf("reuse-model-count-captured-%0d", m)));
+        for (int m = -1; m <= 10; m++)
+          reuse_count_at_handover.push_back(gen_reuse_model_count_at_handover(m,
+                                            $sformatf("reuse-model-count-at-handover-%0d", m)));
+        for (int m = -2; m <= 11; m++)
+          reuse_dirty_bit.push_back(gen_reuse_model_dirty_bit(m, $sformatf("reuse-model-dirty-bit-%0d", m)));
+        for (int m = 3; m <= 11; m++)
+          reuse_count_copy.push_back(gen_reuse_model_count_copy(m, $sformatf("reuse-model-count-copy-%0d", m)));
+        foreach (reuse_captured_bit[i])
+          reuse.push_back(reuse_captured_bit[i]);
+        foreach (reuse_count_captured[i])
+          reuse.push_back(reuse_count_captured[i]);
+        foreach (reuse_count_at_handover[i])
+          reuse.push_back(reuse_count_at_handover[i]);
+        foreach (reuse_dirty_bit[i])
+          reuse.push_back(reuse_dirty_bit[i]);
+        foreach (reuse_count_copy[i])
+          reuse.push_back(reuse_count_copy[i]);
+        run_tiles(reuse, "capture, three registers, model tiles");
+        check_flags("capture, three registers, model tiles");
+        $display("three registers, hand-over write, packet 16 taken after the header by offset:%s",
+                 handover_offsets(reuse_swept, reuse_swept_slot));
+        $display("three registers, full lane, packet 16 taken after the header by offset:%s",
+                 handover_offsets(reuse_full, reuse_full_slot));
+        $display("three registers, swept packet at model edge: captured bit%s, count captured%s",
+                 model_edges(reuse_captured_bit, 12), model_edges(reuse_count_captured, 24));
+        $display("three registers, swept packet at model edge: count at the hand-over%s, dirty bit%s, count copy%s",
+                 model_edges(reuse_count_at_handover, 24), model_edges(reuse_dirty_bit, 12),
+                 model_edges(reuse_count_copy, 12));
+
+        for (int d = 1; d < 8; d++) begin
+          first[0] = reuse_promotion[d - 1].hlist_edge[reuse_promotion[d - 1].release_beat(0)] -
+                     reuse_promotion[d - 1].vinc_edge[6];
+          first[1] = reuse_promotion[d].hlist_edge[reuse_promotion[d].release_beat(0)] -
+                     reuse_promotion[d].vinc_edge[6];
+          if (first[1] != first[0] + 1)
+            fail($sformatf("%s: hyperedge 0 not issued one cycle after %s", reuse_promotion[d].name,
+                           reuse_promotion[d - 1].name));
+        end
+
+        line = "";
+        foreach (reuse_busy[s]) begin
+          target = s + 12;
+          waited = reuse_busy[s].hlist_edge[reuse_busy[s].release_beat(target)] -
+                   reuse_busy[s].hlist_edge[reuse_busy[s].list_first_beat[target] - 1];
+          line = {line, $sformatf(" %0d", waited)};
+          if (waited > CONTENDED_WAIT_CYCLES)
+            fail($sformatf("%s: list of complete hyperedge %0d held %0d cycles after the list before it, limit %0d",
+                           reuse_busy[s].name, target, waited, CONTENDED_WAIT_CYCLES));
+        end
+        $display("three registers, busy bank, cycles from the previous list to release by slot:%s", line);
+      end
     endtask
 
     // errors
