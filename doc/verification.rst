@@ -232,26 +232,30 @@ where noted.
        stands in the header in all eight tiles or in none. Hyperedge 4 complete
        long before its turn while lane 0 is busy. Complete hyperedges of degree
        1 and 2 issued back to back with their lists piled on one vertex lane.
-       Eight tiles, one for each row register, in which hyperedge ``s+8`` is
-       complete before register ``s`` is free to take it and four hubs keep
-       its bank busy. Its list must be released within 64 cycles of the
-       previous list's last beat, after which its header is offered at once.
-       Lists of two ids, evenly spread, on complete hyperedges, which fail
-       below 0.95. Eight tiles, one for each row register ``s``, in which,
-       after stage 1, the list of ``s`` holds one vertex whose lane is idle
-       and ``s+8`` was never written, so the register moves on while the lane
-       loads the old row. 51 tiles with the stages overlapping, in which the
-       list of ``e`` holds one vertex queued behind one to three incidences of
-       the list before, and the only update of ``e+8`` is offered on
-       ``s_vinc_`` so that it is taken from 8 cycles before to 8 cycles after
-       ``e``'s header, in steps of one cycle. The run prints the offsets seen
-       at the ports. A tile of 128 lists of three ids, each a header with
-       ``tkeep`` 8'h03 and no ``tlast`` and one id beat, after stage 1. Last,
-       46 small tiles that drive the counterexamples of the capture model,
-       listed below.
-     - R3, R5, R6, S1, S3, C1, C3, C8
-     - pass, the busy-bank lists released 14 cycles after the list before,
-       lists of two ids at 1.000, lists of three ids at 1.008
+       Eight tiles, for ``s`` from 0 to 7, in which hyperedge ``s+8`` is
+       complete before the list of ``s`` is issued and four hubs keep its
+       bank busy. Its list must be released within 64 cycles of the previous
+       list's last beat, after which its header is offered at once. Lists of
+       two ids, evenly spread, on complete hyperedges, which fail below 0.95.
+       Eight tiles, for ``s`` from 0 to 7, in which, after stage 1, the list
+       of ``s`` holds one vertex whose lane is idle and ``s+8`` was never
+       written. 51 tiles with the stages overlapping, in which the list of
+       ``e`` holds one vertex queued behind one to three incidences of the
+       list before, and the only update of ``e+8`` is offered on ``s_vinc_``
+       so that it is taken from 8 cycles before to 8 cycles after ``e``'s
+       header, in steps of one cycle. The run prints the offsets seen at the
+       ports. A tile of 128 lists of three ids, each a header with ``tkeep``
+       8'h03 and no ``tlast`` and one id beat, after stage 1. Then 46 small
+       tiles that drive the counterexamples of the capture model, listed
+       below. These hand-over tiles were written for two row registers per
+       bank, and with three they no longer reach the hand-over that they
+       name. Last, 154 tiles that repeat them with the next row three rows
+       on, each group followed by a flag check (Hand-over tiles with three
+       registers).
+     - R3, R5, R6, S1, S3, C1, C3, C4, C8
+     - pass, the busy-bank lists released 3 cycles after the list before
+       (8 in the three-register tiles), lists of two ids at 1.000, lists of
+       three ids at 1.008
    * - ``errors``
      - Degree too high, degree too low with and without an update after the
        release, ids 130 and 255 on both streams (size 128), ids just beyond
@@ -263,8 +267,10 @@ where noted.
        lists later by one that does: an empty list of degree 0, a single-beat
        header whose only ids are at or above the size, and six ids in the
        header followed by a beat that holds only id 255. One tile has its
-       lists after stage 1, and the three together use all eight row
-       registers. An ordinary tile after them.
+       lists after stage 1. The quiet lists are hyperedges 0 to 7, on
+       registers 0 and 1 of their banks, and with three registers each
+       register goes on to the list twelve hyperedges on, which issues. An
+       ordinary tile after them.
      - R8, S2, C5
      - pass
    * - ``arming``
@@ -331,7 +337,9 @@ where noted.
        the list before ``e`` puts four incidences into the lane of ``e``'s
        only vertex, so that lane's queue is full, while the last of two
        updates of ``e+8`` is taken from 4 cycles before to 12 cycles after
-       ``e``'s header.
+       ``e``'s header. With three row registers per bank ``e+8`` is not the
+       next row of ``e``'s register, and ``capture`` repeats these tiles with
+       ``e+12``.
      - R4, sizes, C4
      - pass
    * - ``fpspecial``
@@ -487,9 +495,41 @@ which builds each run in the four-state simulator.
      - 28 to 36 s
      - 8.2 to 10.4 s
 
-No run takes more than 0.4 s or 22,000 cycles in Verilator. The port checks
-left the cycle counts of the other eleven runs as they were, and ``arming``
-takes 15,095 cycles instead of 5,814.
+The port checks left the cycle counts of the other eleven runs as they were,
+and ``arming`` takes 15,095 cycles instead of 5,814.
+
+The three-register hand-over tiles were timed the same way, with a load
+average of 8 to 11 on the machine. Both Verilator builds used three jobs, and
+the last column is the wall time of the twelve runs one after the other in
+the four-state simulator on three threads, with the bound checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Verilator runs
+     - ``capture``
+     - ``capture`` cycles
+     - Verilator build
+     - Four-state runs
+   * - before the three-register tiles
+     - 1.54 s
+     - 0.28 to 0.35 s
+     - 21,163
+     - 51 s
+     - 11.4 s
+   * - with them
+     - 1.99 s
+     - 0.60 to 0.65 s
+     - 46,483
+     - 48 s
+     - 11.2 s
+
+The other eleven runs keep their cycle counts. ``capture`` is now the longest
+run, and no other run takes more than 0.3 s or 22,000 cycles in Verilator. In
+two sign-off bench checks, which ran the twelve runs two at a time,
+``capture`` took 0.83 s and 0.70 s, and all twelve 2.5 s of the 40 s that the
+sign-off allows.
 
 Seen to fail
 ------------
@@ -515,17 +555,17 @@ copies of the RTL that took the beats of a tile's last packet, or of its last
 list, in consecutive cycles. The spread run's check of its own tiles failed on
 a generator that ignored the groups of four.
 
-The hand-over cases were each run against a copy of the RTL with the fault
-that they target put in by hand. Without the issue register among the lock
-sources, every idle-lane tile of ``capture`` gave wrong rows for the vertex of
-list ``s``, and so did ``handoff``, ``errors`` and ``stalls``. With the zero
-fill winning over a write at the same edge, one tile of the write sweep
-(two incidences ahead in the lane, packet taken 3 cycles after the header) sent
-a row of +0.0 elements, and no other run failed. With the register handed on
-only after an issued incidence, ``errors``, ``capture`` and ``stalls`` stopped
-at the watchdog. With ``s_hlist_`` holding after every header, the lists of two
-ids in ``capture`` fell to 0.882. The case of the full vertex lane was not run
-against a fault.
+The hand-over cases were each run against a copy of the RTL with two row
+registers per bank and the fault that they target put in by hand. Without the
+issue register among the lock sources, every idle-lane tile of ``capture`` gave
+wrong rows for the vertex of list ``s``, and so did ``handoff``, ``errors`` and
+``stalls``. With the zero fill winning over a write at the same edge, one tile
+of the write sweep (two incidences ahead in the lane, packet taken 3 cycles
+after the header) sent a row of +0.0 elements, and no other run failed. With
+the register handed on only after an issued incidence, ``errors``, ``capture``
+and ``stalls`` stopped at the watchdog. With ``s_hlist_`` holding after every
+header, the lists of two ids in ``capture`` fell to 0.882. The case of the full
+vertex lane was not run against a fault.
 
 Each port check was seen to fail on a copy of the RTL with one fault put in,
 kept as a patch in ``tests/faults``. ``scripts/test_port_faults.sh`` (in
@@ -601,7 +641,9 @@ Findings of the hand-over review
 
 The review of the beat-by-beat hand-over of the row registers gave findings C1
 to C9, which the design review lists. The bench covers them at the ports as
-follows.
+follows. The cases of C1, C3 and C4 were first written with ``s+8`` and
+``e+8``, the next row of a register with two registers per bank, and those
+tiles still run in ``capture`` and ``stalls``.
 
 .. list-table::
    :header-rows: 1
@@ -611,21 +653,21 @@ follows.
      - Case
      - Run
    * - C1
-     - one vertex with an idle lane in list ``s``, ``s+8`` never written, for
+     - one vertex with an idle lane in list ``s``, ``s+12`` never written, for
        every row register, after stage 1
-     - ``capture`` (idle-handover tiles)
+     - ``capture`` (three-register idle-handover tiles)
    * - C2
      - lists of one id, evenly spread, with the stages overlapping and after
        stage 1
      - ``spread``
    * - C3
-     - the only update of ``e+8`` swept over 17 cycles around ``e``'s header,
+     - the only update of ``e+12`` swept over 17 cycles around ``e``'s header,
        with one to three incidences ahead in the lane
-     - ``capture`` (hand-over write tiles)
+     - ``capture`` (three-register hand-over write tiles)
    * - C4
      - a full vertex lane holding the incidence of ``e`` while the last
-       update of ``e+8`` arrives and its list waits
-     - ``stalls`` (full-lane tiles)
+       update of ``e+12`` arrives and its list waits
+     - ``capture`` (three-register full-lane tiles)
    * - C5
      - an empty list of degree 0, a header with only ids at or above the size,
        and a last beat with only id 255, each eight lists before one that
@@ -669,6 +711,24 @@ cannot read two updates of one bank at the same edge either. In the
 count-captured sweep, packet 12 is taken after the swept packet from edge 10
 on.
 
+The tiles were written for the two-register traces, in which tile hyperedge 8
+took register 0 over from hyperedge 0. With three registers tile hyperedge 8
+starts on register 2 with the tile, so each tile has a three-register copy
+whose name begins with ``reuse-``. The copy has tile hyperedge 12 in place of 8
+and the size raised by four, with list 8 empty. The count-captured copy has
+hyperedges 12, 16 and 24 in place of 8, 12 and 16, list 11 in place of list 7,
+and size 26. Each copy keeps the sweep of its original, and it is the copies
+that drive the traces in the three-register RTL. In the table below, each tile
+name stands for the tile and its copy.
+
+The count-captured tiles, and their copies, take the packets that complete
+list 7 (list 11) after the swept packet, so the list of model hyperedge 0 is
+issued late, and the swept update writes beat 3 15 to 27 edges before the
+register takes model hyperedge 3 over. The model's trace has that write at
+the hand-over edge. ``reuse-model-count-at-handover`` gets it there: list 11
+is complete after vertex 1, and the first update of hyperedge 24 stands in
+packet 0 beside that of hyperedge 12.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 14 46
@@ -687,7 +747,8 @@ on.
      - ``model-captured-bit``, edges -3 to 5
    * - ``capture_no_count_captured_bit``
      - ``capture``
-     - ``model-count-captured``, edges 2 to 13
+     - ``model-count-captured``, edges 2 to 13, and
+       ``reuse-model-count-at-handover``, edges -1 to 10
    * - ``capture_no_beat_valid``, ``capture_no_beat_lock``,
        ``capture_lock_before_ra``
      - ``capture``
@@ -714,15 +775,185 @@ on.
      - ``capture``
      - ``model-dirty-bit``, edges -2 to 5
 
-The tiles were run alone against three copies of the RTL, each with one fault
-put in by hand. With read data taken over a captured beat, ``model-dirty-bit``
-at edge 4 and ``model-count-copy`` at edges 4 and 5 gave wrong rows. With the
-zero fill of a beat ignoring its lock, the run stopped at its tenth error, all
-of them rows of +0.0 in ``model-beat-valid``, ``model-stall`` and
-``model-count-captured`` at edge 2. With the count copy
-loaded from the tracker alone, without a beat-3 write at its own edge, these
-tiles passed, and the whole ``capture`` run failed only on DEGREE_ERR set at its
-end.
+The two-register tiles were run alone against three copies of the RTL with two
+registers per bank, each with one fault put in by hand. With read data taken
+over a captured beat, ``model-dirty-bit`` at edge 4 and ``model-count-copy`` at
+edges 4 and 5 gave wrong rows. With the zero fill of a beat ignoring its lock,
+the run stopped at its tenth error, all of them rows of +0.0 in
+``model-beat-valid``, ``model-stall`` and ``model-count-captured`` at edge 2.
+With the count copy loaded from the tracker alone, without a beat-3 write at
+its own edge, these tiles passed, and the whole ``capture`` run failed only on
+DEGREE_ERR set at its end.
+
+Hand-over tiles with three registers
+------------------------------------
+
+Each bank has three stage-2 row registers. Hyperedge row ``r`` is held by
+register ``r mod 3``, and a register that releases its row goes on to row
+``r+3``, so the register of hyperedge ``e`` is next handed to hyperedge
+``e+12``. The hand-over tiles of ``capture`` and ``stalls`` were written for
+two registers, where that was ``e+8``. With three, ``e+8`` is on another
+register, which either tracks it from the tile start or takes it over from
+``e-4``, and the tile no longer reaches the hand-over that it names. The
+promotion and early-complete tiles name hyperedge 4 as the next row of
+register 0. Hyperedge 4 has a register of its own with two registers as well,
+so they did not reach a hand-over in either design.
+
+``capture`` therefore ends with a copy of each of these tiles in which
+register 0 of a bank, or the register of ``s``, goes on to the row three rows
+on. The copies keep the stimulus and the sweep of their originals and are
+named after them with the prefix ``reuse-``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 22 44
+
+   * - Tiles
+     - Count
+     - Hand-over
+     - Stimulus
+   * - ``reuse-promotion-d``
+     - 8
+     - 0 to hub 12
+     - hub 12 in every packet, list 0 offered ``d`` cycles later in tile
+       ``d``, for ``d`` from 0 to 7
+   * - ``reuse-early-complete-t``
+     - 4
+     - 0 to 12
+     - hyperedge 12 complete after vertex 2, lane 0 busy with hyperedges 16
+       and up, hyperedge 0 complete after packet ``t-1``
+   * - ``reuse-busy-bank-slot-s``
+     - 12
+     - ``s`` to ``s+12``
+     - as ``busy-bank-slot``, size 52, for ``s`` from 0 to 11
+   * - ``reuse-idle-handover-slot-s``
+     - 12
+     - ``s`` to ``s+12``
+     - as ``idle-handover-slot``, size 28, for ``s`` from 0 to 11
+   * - ``reuse-handover-write-b-o``
+     - 51
+     - ``e`` to ``e+12``
+     - as ``handover-write``, size 32, with ``e = 8 + (o+8) mod 12`` so that
+       ``e`` runs from 8 to 19 and every register of every bank is swept
+   * - ``reuse-full-lane-o``
+     - 9
+     - ``e`` to ``e+12``
+     - as the full-lane tiles of ``stalls``, size 36, ``e`` from 8 to 16
+   * - ``reuse-model-...``
+     - 58
+     - 0 to 12, or 12 to 24
+     - the capture model's tiles, and ``reuse-model-count-at-handover``
+       (Counterexamples of the capture model)
+
+The promotion copies must release hyperedge 0 one cycle later in each tile,
+and the busy-bank copies within 64 cycles of the previous list, as their
+originals. The hand-over tiles and the model tiles are run as two groups, and
+``FLAGS`` is checked after each.
+
+Where the tiles reach the hand-over was seen in a scratch simulation outside
+the repository, with a probe bound into ``hae_issue`` that printed every change
+of a register's row and every beat-3 write of the edge lanes, against the
+port edges that the testbench recorded. Edges are counted as the testbench
+counts its cycles, and a write is counted at the edge at which it is made.
+Every one of the 154 copies hands the named register from the old row to the
+row three rows on. The same probe on the two-register tiles found that no
+hand-over tile of ``capture`` or ``stalls`` hands the register of ``s`` (or
+register 0) to the row that the tile names. On a copy of the RTL with two
+registers per bank, the original model tiles gave the same figures as their
+copies below. There the beat-3 write of the write sweep fell 1 to 17 edges
+after the move, that of the full-lane tiles 7 to 22, and the busy-bank lists
+were released 12 cycles after the list before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Tiles
+     - Seen at the hand-over
+   * - ``reuse-promotion``
+     - Register 0 moves to hyperedge 12 5 to 12 cycles after packet 6 is
+       taken, one cycle later in each tile, and 1, 2, 3, 0, 1, 2, 3 and 0
+       edges after a beat-3 write of the hub, so at each of the four phases
+       of its writes twice.
+   * - ``reuse-early-complete``
+     - Register 0 moves to hyperedge 12 53 to 68 cycles after the header of
+       list 0, 32 to 45 cycles after hyperedge 12's last write.
+   * - ``reuse-busy-bank-slot``
+     - The register moves 7 or 8 cycles after the header of ``s``, 16 to 26
+       cycles after the only write of ``s+12``. The list of ``s+12`` is
+       released 8 cycles after the list before it.
+   * - ``reuse-idle-handover-slot``
+     - The register moves 2 or 3 cycles after the header of ``s`` to the
+       never-written ``s+12``.
+   * - ``reuse-handover-write``
+     - Packet 16 is taken from 8 cycles before to 8 after ``e``'s header, and
+       the register moves 2 to 12 cycles after that header. The beat-3 write
+       of packet 16's update falls from 0 to 17 edges after the move.
+   * - ``reuse-full-lane``
+     - Packet 16 is taken from 4 cycles before to 12 after ``e``'s header,
+       and its beat-3 write falls 2 to 23 edges after the move.
+   * - ``reuse-model-captured-bit``
+     - The move is at model edge -1, and the only write of hyperedge 12
+       falls 10 to 18 edges after it.
+   * - ``reuse-model-count-captured``
+     - The move is at model edges 33 to 40, and the swept update's beat-3
+       write falls 15 to 27 edges before it.
+   * - ``reuse-model-count-at-handover``
+     - The move is at model edge 17. The first update of hyperedge 24 writes
+       beat 3 8 edges before it, and the swept update at the move edge for
+       edges -1 to 4, then 1, 1, 2, 3, 4 and 5 edges after it.
+   * - ``reuse-model-beat-valid``, ``reuse-model-stall``
+     - The move is at model edge 10. In the stall tile the updates of
+       hyperedge 12 write beat 3 7 and 21 edges after it.
+   * - ``reuse-model-dirty-bit``
+     - The move is at model edge 10, and the swept write falls 3 to 13
+       edges after it.
+   * - ``reuse-model-count-copy``
+     - The move is at model edge 10, and the swept write falls 5 to 13
+       edges after it.
+
+Three faults of the row registers, kept as patches in ``tests/faults``, were
+put into copies of the RTL, and ``capture`` was run on each in the four-state
+simulator with the bound checks. The copies run after the two-register tiles,
+which fail first, so the run's first testbench error is the same with and
+without them. The last column is from a scratch copy of the testbench that
+leaves the two-register tiles out, with cycles counted from that run's start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 20 32
+
+   * - Fault
+     - First error, before the copies
+     - First error, with them
+     - The copies alone
+   * - zero fill of a never-written row's beat wins over a write at the same
+       edge
+     - cycle 13,525, result row of ``handover-write-2--4``
+     - cycle 13,525
+     - cycle 18,883, result row of ``reuse-handover-write-3-7``, 56 cycles
+       after the ``zero_flag`` check in the same tile
+   * - count copy loaded from the lane's count alone
+     - cycle 21,157, ``DEGREE_ERR`` at the end of the two-register tiles
+     - cycle 21,157
+     - cycle 20,585, ``DEGREE_ERR`` after the hand-over group. The
+       ``count_copy`` check fails in four promotion tiles, every busy-bank
+       tile, three write tiles, two full-lane tiles and
+       ``reuse-model-count-at-handover`` at edges 5 and 6.
+   * - the register leaves a released row with reads in flight
+     - cycle 15,536, result row of ``handover-write-3--5``
+     - cycle 15,536
+     - passes, with no bound check message
+
+The two-register tiles catch the first and the third fault at a hand-over
+from ``e`` to ``e+12`` that they reach by chance, where ``e+12`` is one of the
+rows that the tile fills after ``e+8``. No copy catches the third fault, which
+needs a list released while reads of its row are still in flight. A scratch
+sweep that took packet 16 up to 28 cycles before the header, so that the
+update was written up to 11 edges before the move and had to be read, did not
+catch it either. The count-copy fault shows at the ports only as
+``DEGREE_ERR``, because the hyperedge is then released once stage 1 is
+finished and its rows stay exact.
 
 Bound checks
 ------------
@@ -772,7 +1003,7 @@ and the edge after which the state is wrong. Edges are numbered as the
 testbench numbers its cycles. With ``+bound_counts`` the operand check prints
 how many loads it has checked and how many incidences were pushed to the
 third or fourth place of a vertex queue: in ``stalls`` 29,480 loads and 2,236
-such pushes, in ``capture`` 17,020 and 1,007, in ``workload`` 16,384 and 459,
+such pushes, in ``capture`` 33,668 and 2,108, in ``workload`` 16,384 and 459,
 in ``spread`` 8,192 and none.
 
 The checks run in the project's own simulation, which adds the file to the
@@ -925,6 +1156,11 @@ Not checked
   recurrence, the promotion sweep, the hand-off and the rates). The bound
   checks above test the row registers from inside, in the project's own
   simulation only.
+* A list released while the bank reads of its row are still in flight, in
+  the three-register hand-over tiles. Only two-register tiles of ``capture``
+  reach it, by chance, and the bound checks see it wherever it occurs.
+* Register 2 of each bank after a list that issues nothing. The quiet lists
+  of ``errors`` are hyperedges 0 to 7.
 * When stage 1 has ended. The spread tiles that wait for it offer their lists
   64 cycles after the last packet is taken.
 * ``STATUS``, ``FLAGS`` and closed streams against the timeline after a reset
