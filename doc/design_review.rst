@@ -217,8 +217,8 @@ Findings C1 to C9 are that reading.
      - high
      - The issue register locks every beat of its row, and the lane locks
        and read holds cover an incidence entering the issue register.
-     - ``capture``: eight tiles, one for each row register, each list of one
-       id followed by a never-written row.
+     - ``capture``: twelve tiles, one for each row register, each list of one
+       id followed by a never-written row three rows on.
    * - C2
      - Lists of one id reuse a register every 8 cycles, and its turnaround is
        longer. A third register per bank costs about 10,000 cells.
@@ -242,7 +242,7 @@ Findings C1 to C9 are that reading.
      - medium
      - A read is requested only for a beat that the read hold has freed, and a
        refused read is asked for again.
-     - ``stalls``: a full vertex queue while the next row's last update
+     - ``capture``: a full vertex queue while the next row's last update
        arrives, under the watchdog.
    * - C5
      - A list that issues no incidence (an empty list, or one whose ids are

@@ -452,10 +452,11 @@ The testbench tiles in the last column were written for the two-register
 traces, in which model hyperedge 2 was tile hyperedge 8 and took register 0
 over from hyperedge 0. In the three-register RTL, tile hyperedge 8 is row 2 and
 starts on register 2 with the tile, so these tiles no longer reach the
-hand-over of register 0 that the traces describe. A tile of the same shape for
-three registers uses tile hyperedge 12 for model hyperedge 3, with the size
-raised by four and list 8 empty. The testbench holds no such tile, and none was
-run.
+hand-over of register 0 that the traces describe. Each tile therefore has a
+copy for three registers, which uses tile hyperedge 12 for model hyperedge 3,
+with the size raised by four and list 8 empty, and the verification manual
+(Hand-over tiles with three registers) gives the edges at which the copies
+reach the hand-over.
 
 .. list-table::
    :header-rows: 1
