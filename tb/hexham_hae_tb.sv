@@ -2535,6 +2535,75 @@ module hexham_hae_tb;
       return line;
     endfunction
 
+    // Hyperedge slot + 12 is written in stage 1, and the list of slot puts
+    // its ids into vertex lane 0, whose queue they fill. The register reaches
+    // slot + 12 only once they have loaded the old row, and must then read
+    // the row from the bank. The eleven lists between are empty, so the list
+    // of slot + 12, one vertex in an idle lane, is released while those reads
+    // are in flight and is issued before they land.
+    function tile_run gen_read_in_flight(int slot, int queued, string name);
+      tile_spec spec;
+      tile_run t;
+      int size;
+      size = 24;
+      spec = new_spec(size);
+      spec.packets[2] = '{slot};
+      spec.packets[3] = '{slot + 12};
+      for (int k = 0; k < queued; k++)
+        spec.lists[slot].push_back(4 * k);
+      spec.lists[slot + 12] = '{1};
+      for (int e = 0; e < size; e++)
+        spec.header_ids[e] = 6;
+      t = build_tile(spec, name);
+      t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 64);
+      return t;
+    endfunction
+
+    // The row register of old is handed to old + 12 while three incidences
+    // of old wait in vertex lane 0. Hyperedge old + 12 is written early, so
+    // its row is read from the bank beat by beat as the old incidences load
+    // it, and its second and last update is taken offset cycles after the
+    // header of old. The register of old + 8 reads its own row of the same
+    // bank just before, which holds that update between two beats, and three
+    // updates of a hub follow it in the bank. In some tiles of the sweep the
+    // write of beat 3 comes while the old row still holds the beat and after
+    // its read was sampled, so the read is refused, and the same write
+    // completes the count of old + 12, whose list of one vertex in an idle
+    // lane then waits for the beat to be read again.
+    function tile_run gen_refused_read(int slot, int offset, string name);
+      tile_spec spec;
+      tile_run t;
+      int old;
+      int size;
+      int hub;
+      old = (slot < 4) ? slot + 12 : slot;
+      size = old + 32;
+      hub = old + 28;
+      spec = new_spec(size);
+      spec.packets[2] = '{old + 12};
+      spec.packets[3] = '{old};
+      spec.packets[4] = '{old + 8};
+      spec.packets[5] = '{old - 4};
+      spec.packets[6] = '{hub};
+      spec.packets[7] = '{old + 12};
+      for (int v = 8; v < 11; v++)
+        spec.packets[v] = '{hub};
+      spec.lists[old] = '{0, 4, 8, 15};
+      spec.lists[old - 4] = '{2, 6, 10, 14};
+      spec.lists[old - 3] = '{3, 7, 11, 15};
+      spec.lists[old + 8] = '{17};
+      spec.lists[old + 12] = '{1};
+      spec.lists[hub] = '{5};
+      for (int e = 0; e < size; e++)
+        spec.header_ids[e] = 6;
+      t = build_tile(spec, name);
+      if (t.beats(VINC) != size)
+        fail($sformatf("bench: %s has packets of more than one beat", name));
+      t.set_dep(VINC, 7, HLIST, t.list_first_beat[old], offset);
+      t.set_dep(HLIST, t.list_first_beat[old + 12], HLIST, t.list_first_beat[old + 11], 2);
+      return t;
+    endfunction
+
     task test_capture();
       tile_run tiles [$];
       tile_run busy [$];
@@ -2552,6 +2621,7 @@ module hexham_hae_tb;
       tile_run count_captured [$];
       tile_run dirty_bit [$];
       tile_run count_copy [$];
+      tile_run refused [$];
       tiles.push_back(gen_two_pairs(1, 0, "pairs-e1"));
       tiles.push_back(gen_two_pairs(4, 0, "pairs-e4"));
       tiles.push_back(gen_two_pairs(1, 1, "pairs-e1-late"));
@@ -2598,6 +2668,14 @@ module hexham_hae_tb;
         tiles.push_back(dirty_bit[i]);
       foreach (count_copy[i])
         tiles.push_back(count_copy[i]);
+      for (int s = 0; s < 12; s++)
+        for (int queued = 4; queued <= 5; queued++)
+          tiles.push_back(gen_read_in_flight(s, queued, $sformatf("read-in-flight-%0d-%0d", s, queued)));
+      for (int s = 0; s < 12; s++)
+        for (int offset = 5; offset <= 10; offset++) begin
+          refused.push_back(gen_refused_read(s, offset, $sformatf("refused-read-%0d-%0d", s, offset)));
+          tiles.push_back(refused[refused.size() - 1]);
+        end
 
       run_tiles(tiles, "capture");
       check_flags("capture");
@@ -2611,6 +2689,10 @@ module hexham_hae_tb;
       $display("model tiles, swept packet at model edge: captured bit%s, count captured%s, dirty bit%s, count copy%s",
                model_edges(captured_bit, 8), model_edges(count_captured, 16), model_edges(dirty_bit, 8),
                model_edges(count_copy, 8));
+      line = "";
+      foreach (refused[i])
+        line = {line, $sformatf(" %0d", refused[i].vinc_edge[7] - refused[i].hlist_edge[refused[i].list_first_beat[(i < 24) ? i / 6 + 12 : i / 6]])};
+      $display("refused read, last update taken after the header of the old list, by register and offset:%s", line);
 
       // each promotion tile must release hyperedge 0 one cycle later than the
       // one before, relative to the hub's update stream
