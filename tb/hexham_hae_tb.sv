@@ -218,6 +218,15 @@ module hexham_hae_tb;
     return z[63:32];
   endfunction
 
+  // stream position kept and restored
+  function automatic logic [63:0] random_mark(int stream);
+    return random_state[stream];
+  endfunction
+
+  function automatic void random_return(int stream, logic [63:0] mark);
+    random_state[stream] = mark;
+  endfunction
+
   function automatic int urand(int limit);
     if (limit <= 1)
       return 0;
@@ -2771,6 +2780,39 @@ module hexham_hae_tb;
       return t;
     endfunction
 
+    // Lists offered one at a time after stage 1, each eight cycles after the
+    // last beat of the list before, so that each is released as its header
+    // arrives. Hyperedge 4 has one update and degree 3, while hyperedges 8
+    // and 12, the other rows of its bank, have three updates each, and every
+    // other hyperedge one. The flag must rise for hyperedge 4 even where the
+    // count of another register of the bank equals its degree. The tile is
+    // drawn from a copy of the generator, so that the tiles after it keep
+    // their traces.
+    function tile_run gen_degree_on_arrival(string name);
+      tile_spec spec;
+      tile_run t;
+      int size;
+      logic [63:0] mark;
+      mark = random_mark(RANDOM_GEN);
+      size = 13;
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++)
+        spec.packets[v].push_back(v);
+      for (int v = 0; v < 4; v++)
+        spec.packets[v].push_back(v < 2 ? 8 : 12);
+      for (int e = 0; e < size; e++) begin
+        spec.lists[e].push_back(urand(size));
+        spec.header_ids[e] = 6;
+      end
+      spec.degree_adjust[4] = 2;
+      t = build_tile(spec, name);
+      t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 64);
+      for (int e = 1; e < size; e++)
+        t.set_dep(HLIST, t.list_first_beat[e], HLIST, t.list_last_beat[e - 1], 8);
+      random_return(RANDOM_GEN, mark);
+      return t;
+    endfunction
+
     task test_errors();
       tile_spec spec;
       tile_run t;
@@ -2795,6 +2837,8 @@ module hexham_hae_tb;
       t = build_tile(spec, "degree-low-late");
       t.set_dep(VINC, t.beats(VINC) - 1, HLIST, t.list_last_beat[5], 20);
       run_one(t, "update after the release");
+
+      run_one(gen_degree_on_arrival("degree-on-arrival"), "degree too high, list released on arrival");
 
       spec = gen_error_base(128);
       spec.packets[3].push_back(130);
