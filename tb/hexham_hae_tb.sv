@@ -1859,14 +1859,44 @@ module hexham_hae_tb;
       return build_tile(spec, name);
     endfunction
 
+    // Every vertex has four ids. Three updates of every hyperedge come first,
+    // evenly spread in random order, and the last ones follow in hyperedge
+    // order, so the hyperedges complete in order at one per cycle. Every list
+    // holds one vertex, and the lists are evenly spread too.
+    function tile_run gen_inorder_one_id(int size, string name);
+      tile_spec spec;
+      tile_run t;
+      int order[$];
+      int vertices[$];
+      for (int k = 0; k < 3; k++)
+        for (int e = 0; e < size; e++)
+          order.push_back(e);
+      order = bank_groups(order);
+      for (int e = 0; e < size; e++)
+        order.push_back(e);
+      spec = new_spec(size);
+      foreach (order[i])
+        spec.packets[i / 4].push_back(order[i]);
+      vertices = bank_groups(random_permutation(size));
+      for (int e = 0; e < size; e++) begin
+        spec.lists[e].push_back(vertices[e]);
+        spec.header_ids[e] = 6;
+      end
+      t = build_tile(spec, name);
+      if (t.beats(VINC) != size || t.beats(HLIST) != size || !t.evenly_spread(VINC) || !t.evenly_spread(HLIST))
+        fail($sformatf("bench: %s is not an evenly spread tile of single-beat packets and lists", name));
+      return t;
+    endfunction
+
     task test_workload();
       tile_run even;
       tile_run overlap;
       tile_run inorder;
       tile_run uniform;
       tile_run short_lists;
+      tile_run one_id;
       tile_run tiles [$];
-      real rate [9];
+      real rate [11];
 
       even = build_tile(gen_even(128), "even");
       even.set_dep(HLIST, 0, VINC, even.beats(VINC) - 1, 32);
@@ -1878,7 +1908,10 @@ module hexham_hae_tb;
       uniform.set_dep(HLIST, 0, VINC, uniform.beats(VINC) - 1, 32);
       short_lists = gen_short_lists(128, "short-lists");
       short_lists.set_dep(HLIST, 0, VINC, short_lists.beats(VINC) - 1, 32);
-      tiles = '{even, overlap, inorder, uniform, short_lists};
+      // the lists trail the hyperedges' last updates by 22 cycles
+      one_id = gen_inorder_one_id(128, "inorder-one-id");
+      one_id.set_dep(HLIST, 0, VINC, one_id.last_inc_beat[0], 22);
+      tiles = '{even, overlap, inorder, uniform, short_lists, one_id};
       run_tiles(tiles, "workload");
       check_flags("workload");
 
@@ -1891,6 +1924,8 @@ module hexham_hae_tb;
       rate[6] = uniform.stage1_rate();
       rate[7] = uniform.stage2_rate();
       rate[8] = short_lists.stage2_rate();
+      rate[9] = one_id.stage1_rate();
+      rate[10] = one_id.stage2_rate();
       figure("stage1_incidences_per_cycle", rate[0]);
       figure("stage2_incidences_per_cycle", rate[1]);
       figure("overlap_stage1_incidences_per_cycle", rate[2]);
@@ -1900,12 +1935,18 @@ module hexham_hae_tb;
       figure("uniform_stage1_incidences_per_cycle", rate[6]);
       figure("uniform_stage2_incidences_per_cycle", rate[7]);
       figure("short_lists_stage2_incidences_per_cycle", rate[8]);
+      figure("inorder_one_id_stage1_incidences_per_cycle", rate[9]);
+      figure("inorder_one_id_stage2_incidences_per_cycle", rate[10]);
       for (int i = 0; i < 6; i++)
         if (rate[i] < 0.95)
           fail($sformatf("evenly spread trace %s, stage %0d: %0.3f incidences per cycle, below 0.95",
                          tiles[i / 2].name, i % 2 + 1, rate[i]));
       if (rate[8] < 0.95)
         fail($sformatf("evenly spread trace short-lists, stage 2: %0.3f incidences per cycle, below 0.95", rate[8]));
+      for (int i = 9; i < 11; i++)
+        if (rate[i] < 0.95)
+          fail($sformatf("evenly spread trace inorder-one-id, stage %0d: %0.3f incidences per cycle, below 0.95", i - 8,
+                         rate[i]));
     endtask
 
     // Each packet completes the hyperedge of its own number with the id in byte
