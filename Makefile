@@ -149,6 +149,7 @@ signoff: gds views own-checks
 # fails on a damaged input
 ci: check rtl-lint sim route
 	SIMULATE="$(SIMULATE)" bash scripts/test_bound_checks.sh
+	SIMULATE="$(SIMULATE)" bash scripts/test_bench_faults.sh
 	python3 scripts/flow_gate.py $(LOGS)/route.log route signoff/pending
 	bash scripts/test_flow_gate.sh $(LOGS)/route.log
 	python3 scripts/check_floorplan.py --build $(BUILD) --placed $(BUILD)/3_place.def
