@@ -160,11 +160,17 @@ where noted.
        hyperedges complete in order and the stages overlap (``v-7`` to ``v``),
        and a uniformly random trace. A fifth tile has lists of two, two and
        four ids in turn, evenly spread, whose hyperedges are all complete before
-       the lists arrive. Fails if any stage of the three evenly spread traces,
-       or stage 2 of the short lists, is below 0.95.
+       the lists arrive. A sixth tile, the in-order trace with lists of one
+       id, has four ids to a vertex. Three updates of every hyperedge come
+       first, evenly spread, and the last updates follow in hyperedge order, so
+       that the hyperedges complete in order at one per cycle, and every list
+       holds one vertex. Fails if any stage of the three evenly spread traces
+       or of the in-order trace with lists of one id, or stage 2 of the short
+       lists, is below 0.95.
      - R2, R9, S4
      - pass, at 1.022 and 1.013 incidences per cycle, 1.022 and 1.003 or
-       better on both overlapping traces, and 1.009 on the short lists
+       better on both overlapping traces, 1.009 on the short lists, and 1.020
+       and 0.984 on the in-order trace with lists of one id
    * - ``handoff``
      - Three tiles (32, 24 and 24) in which each packet completes one
        hyperedge with its id in byte ``v mod 8`` and packets come 40 cycles
@@ -218,9 +224,11 @@ where noted.
        ``s_vinc_`` so that it is taken from 8 cycles before to 8 cycles after
        ``e``'s header, in steps of one cycle. The run prints the offsets seen
        at the ports. A tile of 128 lists of three ids, each a header with
-       ``tkeep`` 8'h03 and no ``tlast`` and one id beat, after stage 1. Last,
+       ``tkeep`` 8'h03 and no ``tlast`` and one id beat, after stage 1. Then
        46 small tiles that drive the counterexamples of the capture model,
-       listed below.
+       listed below. Then 24 tiles of reads in flight, two for each row
+       register, and 72 tiles of refused reads, six for each row register,
+       described below.
      - R3, R5, R6, S1, S3, C1, C3, C8
      - pass, the busy-bank lists released 14 cycles after the list before,
        lists of two ids at 1.000, lists of three ids at 1.008
@@ -236,7 +244,13 @@ where noted.
        header whose only ids are at or above the size, and six ids in the
        header followed by a beat that holds only id 255. One tile has its
        lists after stage 1, and the three together use all eight row
-       registers. An ordinary tile after them.
+       registers. An ordinary tile after them. A tile whose lists are offered
+       one at a time after stage 1, so that each is released as its header
+       arrives, in which hyperedge 4 has one update and degree 3 while
+       hyperedges 8 and 12, the other rows of its bank, have three updates and
+       degree 3, so that another row register of the bank holds a count equal
+       to the degree. It is drawn from a copy of the trace generator and run
+       fourth, and the tiles after it keep their traces.
      - R8, S2, C5
      - pass
    * - ``arming``
@@ -320,6 +334,17 @@ is taken and stage 2 is measured on its own. On the two overlapping traces the
 lists are offered 24 cycles after hyperedge 0's last packet is taken, so a
 stage-2 figure never includes the wait for a hyperedge's first update.
 
+On the in-order trace with lists of one id the lists are offered 22 cycles
+after hyperedge 0's last packet is taken, and they trail the last updates by
+about that much throughout, because both streams then run at one id per cycle.
+A row register then reaches each hyperedge before its last update and takes
+the row from that update's writes. Offered 26 cycles or more after it, the RTL
+gives a stage-2 figure of about 0.54 on this trace. A register then reaches
+each hyperedge only after its last update and must read the row from the bank,
+and those reads take the bank's read port from stage 1 only once the list is
+next, because the lookahead counts a list by its degree of four, not by its
+one id. That trace is not in the bench, and it misses the target.
+
 The tiles of ``spread`` are built from blocks of four rows. In a block, every
 four consecutive ids take the four banks and no row repeats a bank. Sixteen
 rows form a window that holds one random block under four renamings of the
@@ -373,6 +398,10 @@ packet, and there it includes the queueing of the intake and the lanes.
      - ``workload``
      - lists of 2, 2 and 4 ids, evenly spread
      - 0.95 or more
+   * - ``inorder_one_id_stage1_incidences_per_cycle``, ``inorder_one_id_stage2_...``
+     - ``workload``
+     - four ids to a vertex, hyperedges complete in order, lists of one id
+     - 0.95 or more
    * - ``handoff_cycles``
      - ``handoff``
      - no contention
@@ -409,9 +438,13 @@ packet, and there it includes the queueing of the intake and the lanes.
 Run time
 --------
 
-On this machine the twelve runs take about 1.5 s together in Verilator, after a
-build of about 30 s, and about 10 s in the four-state simulator, its builds
-included. No run takes more than 0.4 s or 22,000 cycles in Verilator.
+On this machine the twelve runs take about 2.3 s of processor time together in
+Verilator, after a build of 30 to 55 s, against about 2.0 s before the cases of
+reads in flight, refused reads, release on arrival and the in-order trace with
+lists of one id were added, both measured on the same build while other jobs
+loaded the machine. In the four-state simulator they take about 12 s on three
+threads, builds included. ``capture`` is the longest run, about 0.7 s and
+35,873 cycles in Verilator.
 
 Seen to fail
 ------------
@@ -577,6 +610,92 @@ loaded from the tracker alone, without a beat-3 write at its own edge, these
 tiles passed, and the whole ``capture`` run failed only on DEGREE_ERR set at its
 end.
 
+Reads in flight and refused reads
+---------------------------------
+
+A list is released while bank reads of its row register are still in flight,
+and a read is refused when a write that the lock keeps out comes at or after
+its sampling edge. Two families of ``capture`` tiles drive both cases for
+every row register, and ``errors`` and ``workload`` each have one more case of
+the release. Each case was seen to fail on a copy of the RTL with one fault of
+``tests/faults`` put in, which ``scripts/test_bench_faults.sh`` repeats in
+``make ci``.
+
+In the tiles of reads in flight (size 24), hyperedge ``s+12`` of row register
+``s`` is written in stage 1, and the list of ``s`` puts four or five vertex
+ids into vertex lane 0. The register reaches ``s+12`` only once those
+incidences have loaded the old row, and must then read the row from the bank.
+The eleven lists between are empty, so the list of ``s+12``, one vertex in an
+idle lane, is released while the reads are in flight and issued before they
+land. The lists are offered after stage 1. A register that moves on with
+those reads in flight leaves the vertex with beat 3 of hyperedge ``s``.
+
+In the tiles of refused reads, the old hyperedge is ``s``, or ``s+12`` for the
+four registers whose first row is row 0. Its list puts three vertex ids into
+vertex lane 0 and one into lane 3, while the new hyperedge, twelve on, has an
+early update and a second one whose packet is taken 6 to 11 cycles after the
+old list's header, one tile for each offset. The register of the hyperedge eight on from the old
+one reads its own row from the same bank just before, which holds that update
+between two beats, and three updates of a hub follow it in the bank. At some
+offsets the update's write of beat 3 comes while the old row's incidences
+still hold the beat and after the beat's read was sampled, so the read is
+refused, and the same write brings the count to the degree. The list of the
+new hyperedge, one vertex in an idle lane, must then wait for beat 3 to be
+read again. The run prints the offsets seen at the ports. This is the state of
+the capture model's counterexample ``capture_count_refused_reads``, a refused
+read of beat 3 counted in flight at a release, reached with three registers to
+a bank and the RTL's read hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Case
+     - Fault put in (``tests/faults``)
+     - Seen at the ports
+   * - reads in flight, ``capture``
+     - row register 4 moves on as soon as its list has been issued, with reads
+       of the released row in flight
+       (``one_register_moves_with_reads_in_flight``)
+     - both tiles of register 4 send a row whose beat 3 is hyperedge 4's, and
+       so do five of the six tiles of refused reads of that register. The same
+       fault in every register (``move_with_reads_in_flight``) fails both
+       tiles of every register.
+   * - refused reads, ``capture``
+     - in row register 8, a kept-out write of beat 3 does not end its read's
+       flight (``refused_read_counts_in_flight``)
+     - the tiles of register 8 with the packet taken 7 to 10 cycles after the
+       header send a row whose beat 3 is the old row's. With the fault in
+       every beat of every register, the four tiles at those offsets fail for
+       every register, and so do they with the bound checks' fault of a read
+       that counts every missing beat in flight (``flight_without_request``).
+   * - release on arrival, ``errors``
+     - the degree compare of the test of a header at the head of the list
+       buffer takes the count of the bank's first row register
+       (``degree_compare_on_other_register``)
+     - DEGREE_ERR stays clear after the tile, because the count of hyperedge
+       12 equals the degree of hyperedge 4
+   * - in-order trace with lists of one id, ``workload``
+     - the urgency of row register 6 is inverted
+       (``urgency_inverted_on_one_register``)
+     - stage 2 at 0.575, against 0.984 on the RTL
+
+Row register 6 holds the rows of bank 2 that are 1 modulo 3 (hyperedges 6,
+18, and so on to 126). With its urgency inverted it reads each of those rows
+at once when it reaches it, before the row's last update, and holds stage 1 of
+bank 2 for the four reads instead of taking the row from that update's writes.
+Bank 2 falls behind, the lists then reach their row registers after the rows'
+last updates, and every register has to read its rows from the bank, which for
+lists of one id and degree four starts only one list ahead. In Verilator about
+100 tracking reads were made in each bank instead of 14 to 16.
+
+``scripts/test_bench_faults.sh`` copies the RTL and the bench into
+``build/bench_faults``, runs ``capture``, ``errors`` and ``workload`` on the
+clean copy, each of which must pass, and runs the targeted run on each copy
+with one fault put in, which must give ``BENCH FAIL`` with an error of the case
+that targets it. A run that times out, cannot run or ends without a verdict
+fails the script. It took about 9 s on three threads.
+
 Bound checks
 ------------
 
@@ -650,7 +769,7 @@ seed 1.
    * - count copy loaded from the lane's count alone, without the beat-3
        write at its own edge, ``capture``
      - 1,379, ``count_copy``
-     - cycle 21,157
+     - cycle 36,003
      - ``DEGREE_ERR`` read at the end of the run
    * - the register leaves a released row while its reads are in flight,
        ``capture``
@@ -666,10 +785,10 @@ seed 1.
 The zero-fill fault shows in the same tile in which the testbench catches it,
 51 cycles earlier and with the beat named. The count-copy fault is reported
 where the copy first differs, where the testbench had only the flag at the
-end of the run. With the flight fault every bench run passes, so only the
-bound check sees the early release. The capture model's counterexample of a
-release that counts a refused read is a case that no bench run reaches (model
-checking manual), and the flight check is the check that would see it. With the two
+end of the run. With the flight fault ``spread`` passes, so in that run only
+the bound check sees the early release, and ``capture`` fails in its tiles of
+refused reads (cycle 25,347). Those tiles also drive the capture model's
+counterexample of a release that counts a refused read. With the two
 registers per bank of the first layout the fault of the third row failed
 ``spread`` too; with three, only ``capture`` and ``stalls`` reach it.
 
@@ -712,34 +831,66 @@ figures were taken on a copy of the design description whose bench left out
      - 99.5 % (427 of 429)
 
 The release 1.1 draw is over the changed RTL, so most of its mutants are new.
-Five survived. The bench is locked with release 1.0, so each survivor was run
-instead against the bound checks of the project's own simulation, with the
-mutant put in by hand:
+Five survived. The bench was locked with release 1.0, so each survivor was first
+run against the bound checks of the project's own simulation, with the mutant
+put in by hand. Release 1.2 adds a case at the ports for each survivor that the
+ports can show (section Reads in flight and refused reads). Each of them fails
+on the sign-off's own build of the mutated design with that mutant switched on,
+and every run passes on it with none.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 62
+   :widths: 38 34 28
 
    * - Survivor
-     - What sees it
+     - Case
+     - Fault by hand
    * - row register 4 moves on with beats still to land (``move_now``)
-     - the operand check, in ``fpspecial``: a vertex lane loads beat 3 of
-       hyperedge 28 from a register that holds row 4
-   * - a write kept out by the lock does not end the beat's flight
-     - nothing: no run has a release decided while a kept-out write ends a
-       read in flight. The capture model reaches it and shows it needed
-       (``capture_count_refused_reads``)
-   * - the row of one release test's degree compare taken modulo 1 instead
-       of 3 (``test_differs``)
-     - not run by hand. The compare selects the count of another register of
-       the bank; the flag it feeds rises only for a header whose list is
-       released on arrival with a count that differs from its degree
-   * - the urgency of one row register inverted (``track_urgent``)
-     - a rate effect only, and no bound of the bench is tight enough. A
-       hand-made copy that inverted the urgency of row register 4 failed
-       ``spread``; which register the sign-off's mutant inverts was not traced
+     - ``capture``, reads in flight and refused reads of register 4. The
+       operand check also sees it in ``fpspecial``.
+     - ``one_register_moves_with_reads_in_flight``
+   * - a write kept out by the lock does not end the flight of beat 3 of row
+       register 8
+     - ``capture``, refused reads of register 8
+     - ``refused_read_counts_in_flight``
+   * - the urgency of row register 6 inverted (``track_urgent``)
+     - ``workload``, in-order trace with lists of one id
+     - ``urgency_inverted_on_one_register``
+   * - the register index of one release test taken modulo 1 instead of 3
+     - none, see below
+     - none
    * - bit 1 of an adder's NaN test
-     - nothing; the argument below holds
+     - none, the argument below holds
+     - none
+
+The mutant of the release test changes the constant 3 to 1 in one modulo
+operator of the synthesized design, the register index of the test of the
+header at the head of the list buffer. That operator serves the whole test,
+its row compare and present beats as well as its count, and not the degree
+compare alone. For a hyperedge whose row is 1 or 2 modulo 3 the test then
+looks at the bank's register of rows 0 modulo 3, whose row never matches, so
+the list is not released as its header reaches the list parser. The test of
+the current list releases it one cycle later with the same rule and the same
+compare. Its flag is set as before. A count that differs from the degree is
+flagged at that release, and a stage-1 update that completes in the cycle
+between is counted there and flagged by the compare instead of by the rule of
+updates after a release. Result rows and flags are those of the RTL, and only
+the issue of such a list starts a cycle later. The head test decides only when
+the parser is empty as the header reaches it. A header that arrives while
+another list is issued becomes the next list and is tested by the unchanged
+test of the next list, and the hold of ``s_hlist_`` is decided by the
+unchanged test of the header at the port. A list delayed this way therefore
+sends the lists behind it through the test of the next list, and the delays do
+not add up within a tile. At the ports the mutant moves later beats and result
+rows by a cycle, which makes five runs 2 to 140 cycles longer over 4 to 228
+tiles and changes no figure of the bench. No rule of the interface
+specification bounds that cycle. It adds at most one cycle to a hand-off,
+which is 11 cycles in ``handoff`` against the limit of 13, and one cycle to a
+tile's rate. The draw's description names only the degree compare. That
+fault, with the compare alone on the first register's count, is
+``degree_compare_on_other_register``, which the tile of a list released on
+arrival in ``errors`` catches, along with the false flags that it raises in
+six runs.
 
 In release 1.0, one mutant of the first run survived in the issue unit: the register that
 lets a header whose list can be released at once pass without holding
@@ -768,6 +919,12 @@ Not checked
   simulation only.
 * When stage 1 has ended. The spread tiles that wait for it offer their lists
   64 cycles after the last packet is taken.
+* The cycle in which a list whose header reaches an empty list parser starts
+  to issue. No rule of the interface specification fixes it, and the surviving
+  mutant of the release test moves it by one cycle.
+* The in-order trace with lists of one id offered 26 cycles or more after the
+  hyperedges' last updates, on which the RTL misses the stage-2 target
+  (section Figures).
 * ``tready`` on ``s_vinc_`` and ``s_hlist_`` after a tile's last beat, where the
   end-of-tile rule is no longer checked.
 * ``STATUS`` in mid tile, its delay of at most three cycles, and ``BUSY``
