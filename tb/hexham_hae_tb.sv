@@ -220,6 +220,15 @@ module hexham_hae_tb;
     return z[63:32];
   endfunction
 
+  // stream position kept and restored
+  function automatic logic [63:0] random_mark(int stream);
+    return random_state[stream];
+  endfunction
+
+  function automatic void random_return(int stream, logic [63:0] mark);
+    random_state[stream] = mark;
+  endfunction
+
   function automatic int urand(int limit);
     if (limit <= 1)
       return 0;
@@ -2066,14 +2075,44 @@ module hexham_hae_tb;
       return build_tile(spec, name);
     endfunction
 
+    // Every vertex has four ids. Three updates of every hyperedge come first,
+    // evenly spread in random order, and the last ones follow in hyperedge
+    // order, so the hyperedges complete in order at one per cycle. Every list
+    // holds one vertex, and the lists are evenly spread too.
+    function tile_run gen_inorder_one_id(int size, string name);
+      tile_spec spec;
+      tile_run t;
+      int order[$];
+      int vertices[$];
+      for (int k = 0; k < 3; k++)
+        for (int e = 0; e < size; e++)
+          order.push_back(e);
+      order = bank_groups(order);
+      for (int e = 0; e < size; e++)
+        order.push_back(e);
+      spec = new_spec(size);
+      foreach (order[i])
+        spec.packets[i / 4].push_back(order[i]);
+      vertices = bank_groups(random_permutation(size));
+      for (int e = 0; e < size; e++) begin
+        spec.lists[e].push_back(vertices[e]);
+        spec.header_ids[e] = 6;
+      end
+      t = build_tile(spec, name);
+      if (t.beats(VINC) != size || t.beats(HLIST) != size || !t.evenly_spread(VINC) || !t.evenly_spread(HLIST))
+        fail($sformatf("bench: %s is not an evenly spread tile of single-beat packets and lists", name));
+      return t;
+    endfunction
+
     task test_workload();
       tile_run even;
       tile_run overlap;
       tile_run inorder;
       tile_run uniform;
       tile_run short_lists;
+      tile_run one_id;
       tile_run tiles [$];
-      real rate [9];
+      real rate [11];
 
       even = build_tile(gen_even(128), "even");
       even.set_dep(HLIST, 0, VINC, even.beats(VINC) - 1, 32);
@@ -2085,7 +2124,10 @@ module hexham_hae_tb;
       uniform.set_dep(HLIST, 0, VINC, uniform.beats(VINC) - 1, 32);
       short_lists = gen_short_lists(128, "short-lists");
       short_lists.set_dep(HLIST, 0, VINC, short_lists.beats(VINC) - 1, 32);
-      tiles = '{even, overlap, inorder, uniform, short_lists};
+      // the lists trail the hyperedges' last updates by 22 cycles
+      one_id = gen_inorder_one_id(128, "inorder-one-id");
+      one_id.set_dep(HLIST, 0, VINC, one_id.last_inc_beat[0], 22);
+      tiles = '{even, overlap, inorder, uniform, short_lists, one_id};
       run_tiles(tiles, "workload");
       check_flags("workload");
 
@@ -2098,6 +2140,8 @@ module hexham_hae_tb;
       rate[6] = uniform.stage1_rate();
       rate[7] = uniform.stage2_rate();
       rate[8] = short_lists.stage2_rate();
+      rate[9] = one_id.stage1_rate();
+      rate[10] = one_id.stage2_rate();
       figure("stage1_incidences_per_cycle", rate[0]);
       figure("stage2_incidences_per_cycle", rate[1]);
       figure("overlap_stage1_incidences_per_cycle", rate[2]);
@@ -2107,12 +2151,18 @@ module hexham_hae_tb;
       figure("uniform_stage1_incidences_per_cycle", rate[6]);
       figure("uniform_stage2_incidences_per_cycle", rate[7]);
       figure("short_lists_stage2_incidences_per_cycle", rate[8]);
+      figure("inorder_one_id_stage1_incidences_per_cycle", rate[9]);
+      figure("inorder_one_id_stage2_incidences_per_cycle", rate[10]);
       for (int i = 0; i < 6; i++)
         if (rate[i] < 0.95)
           fail($sformatf("evenly spread trace %s, stage %0d: %0.3f incidences per cycle, below 0.95",
                          tiles[i / 2].name, i % 2 + 1, rate[i]));
       if (rate[8] < 0.95)
         fail($sformatf("evenly spread trace short-lists, stage 2: %0.3f incidences per cycle, below 0.95", rate[8]));
+      for (int i = 9; i < 11; i++)
+        if (rate[i] < 0.95)
+          fail($sformatf("evenly spread trace inorder-one-id, stage %0d: %0.3f incidences per cycle, below 0.95", i - 8,
+                         rate[i]));
     endtask
 
     // Each packet completes the hyperedge of its own number with the id in byte
@@ -2981,6 +3031,75 @@ module hexham_hae_tb;
       return line;
     endfunction
 
+    // Hyperedge slot + 12 is written in stage 1, and the list of slot puts
+    // its ids into vertex lane 0, whose queue they fill. The register reaches
+    // slot + 12 only once they have loaded the old row, and must then read
+    // the row from the bank. The eleven lists between are empty, so the list
+    // of slot + 12, one vertex in an idle lane, is released while those reads
+    // are in flight and is issued before they land.
+    function tile_run gen_read_in_flight(int slot, int queued, string name);
+      tile_spec spec;
+      tile_run t;
+      int size;
+      size = 24;
+      spec = new_spec(size);
+      spec.packets[2] = '{slot};
+      spec.packets[3] = '{slot + 12};
+      for (int k = 0; k < queued; k++)
+        spec.lists[slot].push_back(4 * k);
+      spec.lists[slot + 12] = '{1};
+      for (int e = 0; e < size; e++)
+        spec.header_ids[e] = 6;
+      t = build_tile(spec, name);
+      t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 64);
+      return t;
+    endfunction
+
+    // The row register of old is handed to old + 12 while three incidences
+    // of old wait in vertex lane 0. Hyperedge old + 12 is written early, so
+    // its row is read from the bank beat by beat as the old incidences load
+    // it, and its second and last update is taken offset cycles after the
+    // header of old. The register of old + 8 reads its own row of the same
+    // bank just before, which holds that update between two beats, and three
+    // updates of a hub follow it in the bank. In some tiles of the sweep the
+    // write of beat 3 comes while the old row still holds the beat and after
+    // its read was sampled, so the read is refused, and the same write
+    // completes the count of old + 12, whose list of one vertex in an idle
+    // lane then waits for the beat to be read again.
+    function tile_run gen_refused_read(int slot, int offset, string name);
+      tile_spec spec;
+      tile_run t;
+      int old;
+      int size;
+      int hub;
+      old = (slot < 4) ? slot + 12 : slot;
+      size = old + 32;
+      hub = old + 28;
+      spec = new_spec(size);
+      spec.packets[2] = '{old + 12};
+      spec.packets[3] = '{old};
+      spec.packets[4] = '{old + 8};
+      spec.packets[5] = '{old - 4};
+      spec.packets[6] = '{hub};
+      spec.packets[7] = '{old + 12};
+      for (int v = 8; v < 11; v++)
+        spec.packets[v] = '{hub};
+      spec.lists[old] = '{0, 4, 8, 15};
+      spec.lists[old - 4] = '{2, 6, 10, 14};
+      spec.lists[old - 3] = '{3, 7, 11, 15};
+      spec.lists[old + 8] = '{17};
+      spec.lists[old + 12] = '{1};
+      spec.lists[hub] = '{5};
+      for (int e = 0; e < size; e++)
+        spec.header_ids[e] = 6;
+      t = build_tile(spec, name);
+      if (t.beats(VINC) != size)
+        fail($sformatf("bench: %s has packets of more than one beat", name));
+      t.set_dep(VINC, 7, HLIST, t.list_first_beat[old], offset);
+      t.set_dep(HLIST, t.list_first_beat[old + 12], HLIST, t.list_first_beat[old + 11], 2);
+      return t;
+    endfunction
+
     task test_capture();
       tile_run tiles [$];
       tile_run busy [$];
@@ -2998,6 +3117,7 @@ module hexham_hae_tb;
       tile_run count_captured [$];
       tile_run dirty_bit [$];
       tile_run count_copy [$];
+      tile_run refused [$];
       tiles.push_back(gen_two_pairs(1, 0, "pairs-e1"));
       tiles.push_back(gen_two_pairs(4, 0, "pairs-e4"));
       tiles.push_back(gen_two_pairs(1, 1, "pairs-e1-late"));
@@ -3044,6 +3164,14 @@ module hexham_hae_tb;
         tiles.push_back(dirty_bit[i]);
       foreach (count_copy[i])
         tiles.push_back(count_copy[i]);
+      for (int s = 0; s < 12; s++)
+        for (int queued = 4; queued <= 5; queued++)
+          tiles.push_back(gen_read_in_flight(s, queued, $sformatf("read-in-flight-%0d-%0d", s, queued)));
+      for (int s = 0; s < 12; s++)
+        for (int offset = 5; offset <= 10; offset++) begin
+          refused.push_back(gen_refused_read(s, offset, $sformatf("refused-read-%0d-%0d", s, offset)));
+          tiles.push_back(refused[refused.size() - 1]);
+        end
 
       run_tiles(tiles, "capture");
       check_flags("capture");
@@ -3057,6 +3185,10 @@ module hexham_hae_tb;
       $display("model tiles, swept packet at model edge: captured bit%s, count captured%s, dirty bit%s, count copy%s",
                model_edges(captured_bit, 8), model_edges(count_captured, 16), model_edges(dirty_bit, 8),
                model_edges(count_copy, 8));
+      line = "";
+      foreach (refused[i])
+        line = {line, $sformatf(" %0d", refused[i].vinc_edge[7] - refused[i].hlist_edge[refused[i].list_first_beat[(i < 24) ? i / 6 + 12 : i / 6]])};
+      $display("refused read, last update taken after the header of the old list, by register and offset:%s", line);
 
       // each promotion tile must release hyperedge 0 one cycle later than the
       // one before, relative to the hub's update stream
@@ -3240,6 +3372,39 @@ module hexham_hae_tb;
       return t;
     endfunction
 
+    // Lists offered one at a time after stage 1, each eight cycles after the
+    // last beat of the list before, so that each is released as its header
+    // arrives. Hyperedge 4 has one update and degree 3, while hyperedges 8
+    // and 12, the other rows of its bank, have three updates each, and every
+    // other hyperedge one. The flag must rise for hyperedge 4 even where the
+    // count of another register of the bank equals its degree. The tile is
+    // drawn from a copy of the generator, so that the tiles after it keep
+    // their traces.
+    function tile_run gen_degree_on_arrival(string name);
+      tile_spec spec;
+      tile_run t;
+      int size;
+      logic [63:0] mark;
+      mark = random_mark(RANDOM_GEN);
+      size = 13;
+      spec = new_spec(size);
+      for (int v = 0; v < size; v++)
+        spec.packets[v].push_back(v);
+      for (int v = 0; v < 4; v++)
+        spec.packets[v].push_back(v < 2 ? 8 : 12);
+      for (int e = 0; e < size; e++) begin
+        spec.lists[e].push_back(urand(size));
+        spec.header_ids[e] = 6;
+      end
+      spec.degree_adjust[4] = 2;
+      t = build_tile(spec, name);
+      t.set_dep(HLIST, 0, VINC, t.beats(VINC) - 1, 64);
+      for (int e = 1; e < size; e++)
+        t.set_dep(HLIST, t.list_first_beat[e], HLIST, t.list_last_beat[e - 1], 8);
+      random_return(RANDOM_GEN, mark);
+      return t;
+    endfunction
+
     task test_errors();
       tile_spec spec;
       tile_run t;
@@ -3264,6 +3429,8 @@ module hexham_hae_tb;
       t = build_tile(spec, "degree-low-late");
       t.set_dep(VINC, t.beats(VINC) - 1, HLIST, t.list_last_beat[5], 20);
       run_one(t, "update after the release");
+
+      run_one(gen_degree_on_arrival("degree-on-arrival"), "degree too high, list released on arrival");
 
       spec = gen_error_base(128);
       spec.packets[3].push_back(130);
