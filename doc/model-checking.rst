@@ -630,9 +630,11 @@ twelve testbench runs were repeated.
        beat 3 meets the write at its own edge and is refused. The count copy
        reaches 1 at edge 23, and the list is released at edge 24 with beat 3
        counted in flight and its read data undefined.
-     - Not driven. All runs pass, and none has a release decision at which a
-       kept-out write ends a read in flight. The bound check of in-flight
-       beats reports the case in any run that reaches it.
+     - Driven by the refused-read tiles of ``capture`` (verification
+       manual, Reads in flight and refused reads): with a kept-out write
+       ending the beat's flight, four of the six tiles of row register 8
+       fail on their result rows. The bound check of in-flight beats
+       reports the case in any run that reaches it.
    * - ``capture_read_latency_3_new_read``, read data lands three edges after
        the read, and a read sampled at the release edge counts
      - Hyperedges 0 to 3 have degrees 2, 0, 0 and 2. Register 0 moves to
