@@ -1258,8 +1258,10 @@ module hexham_hae_tb;
     scan_in = 16'(next_random(RANDOM_DRIVE));
     for (int s = 0; s < 3; s++)
       drive_stream(s);
+    // m_vout_tvalid is undefined until the edge after the opening reset is first sampled, so no beat is taken
+    // before the checks start
     m_vout_tready = !vout_hold && (vout_ready_percent >= 100 || chance(RANDOM_DRIVE, vout_ready_percent)) &&
-                    cycle >= vout_hold_until;
+                    cycle >= vout_hold_until && checks_on;
     drive_idle_junk();
   end
 
