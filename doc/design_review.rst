@@ -519,3 +519,39 @@ are those of the verification manual (Testbench).
        placement.
      - Scan shift simulation through all 16 chains of the netlist
        (``scripts/scan_shift.sh``).
+
+Two more findings came from the work on these checks and on the capture model
+with three registers, and changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D24
+     - A size write taken at the edge after the running tile's last row, with
+       a tile already armed, reached the arm register at the edge at which the
+       armed tile started, and the take one edge later cleared it: the tile
+       ran with the earlier size, and the later one, answered OKAY and read
+       back in ``TILE_SIZE``, armed nothing. Found by the port checks.
+     - high
+     - The tile control waits one edge while a size request lands, so the
+       later size replaces the armed one (interface specification, Tile
+       sequence).
+     - ``arming``: a replacing size write taken from six edges before to the
+       edge after the running tile's last row;
+       ``tests/faults/size_write_lost_at_start.patch``.
+   * - D25
+     - A row register that moved on from row 29, 30 or 31 went idle with a
+       5-bit row of 0, 1 or 2, and the idle state started a track of that row,
+       which belongs to another register: wasted tracking reads at the end of
+       every full tile, with no effect at the ports. Found while the capture
+       model was given three registers.
+     - low
+     - Only a register's first row leaves the idle state.
+     - Bound check ``own_row`` in the project's simulation;
+       ``tests/faults/track_on_wrapped_row.patch``.

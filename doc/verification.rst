@@ -1238,6 +1238,21 @@ figures were taken on a copy of the design description whose bench left out
      - 19 of 20
      - 100 % (1,048 of 1,048)
      - 99.5 % (427 of 429)
+   * - release 1.2, every run, run ``release-7``
+     - 29 of 30
+     - 20 of 20
+     - 100 % (1,068 of 1,068)
+     - 99.5 % (433 of 435)
+
+Release 1.2 changed the reads of the row pool, the start of an armed tile and
+the idle state of a row register. Of the release 1.1 draw, the mutants in the
+rewritten reads gave way to three mutants in the new selects of the vertex
+lanes, all caught, and the adder's NaN bit is no longer drawn; the other 27
+are the same mutants at moved lines. The figures of ``release-7`` equal those
+of a mutant and coverage run on the same RTL and bench before the release
+(``--only design,bench,mutants,coverage``). The two branches left are both
+the saturation of a row's count of updates at 255, in the edge lane's count
+and in a row register's starting count.
 
 The release 1.1 draw is over the changed RTL, so most of its mutants are new.
 Five survived. The bench was locked with release 1.0, so each survivor was first
