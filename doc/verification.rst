@@ -1238,7 +1238,7 @@ figures were taken on a copy of the design description whose bench left out
      - 19 of 20
      - 100 % (1,048 of 1,048)
      - 99.5 % (427 of 429)
-   * - release 1.2, every run, run ``release-7``
+   * - release 1.2, every run, run ``release-8``
      - 29 of 30
      - 20 of 20
      - 100 % (1,068 of 1,068)
@@ -1248,7 +1248,7 @@ Release 1.2 changed the reads of the row pool, the start of an armed tile and
 the idle state of a row register. Of the release 1.1 draw, the mutants in the
 rewritten reads gave way to three mutants in the new selects of the vertex
 lanes, all caught, and the adder's NaN bit is no longer drawn; the other 27
-are the same mutants at moved lines. The figures of ``release-7`` equal those
+are the same mutants at moved lines. The figures of ``release-7`` and ``release-8`` equal those
 of a mutant and coverage run on the same RTL and bench before the release
 (``--only design,bench,mutants,coverage``). The two branches left are both
 the saturation of a row's count of updates at 255, in the edge lane's count

@@ -181,3 +181,23 @@ the runs that decided something.
      - 0
      - 27,178
      - ``10_release_1_1.rst``
+   * - release-7, whole sign-off, release 1.2 (gate-level runs of the synthesized netlist failed)
+     - ``d941d52``
+     - SIGNOFF FAIL
+     - +30.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 26,821
+     - ``12_release_1_2.rst``
+   * - release-8, whole sign-off, release 1.2
+     - ``0f4b039``
+     - SIGNOFF PASS
+     - +30.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 26,821
+     - ``12_release_1_2.rst``
