@@ -54,7 +54,7 @@ Run release-7, commit ``d941d52``
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout with an empty
 build folder and an empty ``HOME``, 8 flow threads and 4 sign-off jobs, took
-73 minutes (4,375 s), with a CI run beside it for its first 17 minutes; the
+73 minutes (4,375 s), with a CI run beside it for its first 18 minutes; the
 machine's memory in use peaked at 31.2 GB of 47 GB. It failed one check:
 
 ::
