@@ -212,12 +212,12 @@ Long nets
      - Sinks
    * - ``s1_stall``
      - stage-1 backpressure enable in ``hae_intake``, one copy per edge lane
-     - dispatch and unpack registers and the queue pushes; 36 loads through
-       3 repeaters in run ``release-6``
+     - dispatch and unpack registers and the queue pushes; 33 loads through
+       4 repeaters in run ``release-8``
    * - ``s2_stall``
      - stage-2 issue enable in ``hae_issue``, one copy per vertex lane
-     - issue and unpack registers and the vertex queue pushes; 38 loads
-       through 5 repeaters in run ``release-6``
+     - issue and unpack registers and the vertex queue pushes; 45 loads
+       through 9 repeaters in run ``release-8``
    * - ``s1_bcast_row``
      - stage-1 row pool, 13 rows of 256 bits
      - four hyperedge lanes
