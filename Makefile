@@ -150,6 +150,7 @@ signoff: gds views own-checks
 # constraints on the placed layout, and equivalence of the synthesized and the routed netlist; each own check
 # also shows that it fails on a damaged input
 ci: check rtl-lint sim route
+	sh scripts/test_area_power_split.sh
 	SIMULATE="$(SIMULATE)" bash scripts/test_bound_checks.sh
 	SIMULATE="$(SIMULATE)" bash scripts/test_port_faults.sh
 	SIMULATE="$(SIMULATE)" bash scripts/test_bench_faults.sh

@@ -118,6 +118,15 @@ with a CI run beside it for its first 17 minutes.
 
 Also open or weak:
 
+- Area and power recovery (release 1.3) is open. `runs/14_area_and_power.rst`
+  gives release 1.2's area by unit and kind (scripts/area_power_split.py) and
+  its TT power by unit from the sign-off's power run `area-base-power`
+  (177.99 mW, clock network 11.88 mW). A first attempt, clock gates on the
+  three row stores (run `area-cg1`, branch `area-clock-gates`, not on the main
+  line), brought starting utilization from 74.94% to 69.89% and routed with
+  positive flow slack, but has not been through the sign-off; 63% is not
+  reached, and the further attempts and the release have not been made.
+
 - One mutant survives: the register index of the release test of the header
   at the head of the list buffer taken modulo 1 instead of 3. It delays the
   issue of such a list by one cycle and changes no result, flag or figure of
