@@ -2,6 +2,7 @@ module hae_drain
   import hae_pkg::*;
 (
   input  logic                     clk,
+  input  logic                     scan_en,
   input  logic                     reset,
   input  logic                     reset_early,
 
@@ -166,14 +167,36 @@ module hae_drain
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SETS; s++) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (drain_data_valid[l] && (receive_set == 2'(s))) begin
-          for (int e = 0; e < 4; e++) begin
-            row_buffer[s][l][receive_beat][16*e +: 16] <= row_zero[s][l] ? 16'h0000 : round_bf16(drain_data[l][32*e +: 32]);
-          end
+  // each 64-bit beat of a row buffer is held by a clock gate in place of a hold mux on every flop; the enable
+  // comes from registers and the test enable is scan_en
+  logic [LANES-1:0][63:0] rounded;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int e = 0; e < 4; e++) begin
+        rounded[l][16*e +: 16] = round_bf16(drain_data[l][32*e +: 32]);
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SETS; s++) begin : g_set
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      for (genvar k = 0; k < 4; k++) begin : g_beat
+        logic        beat_clk;
+        logic [63:0] row_buffer_q;
+
+        hae_clock_gate u_beat_gate (
+          .clk         (clk),
+          .enable      (drain_data_valid[l] && (receive_set == 2'(s)) && (receive_beat == 2'(k))),
+          .test_enable (scan_en),
+          .gated_clk   (beat_clk)
+        );
+
+        always_ff @(posedge beat_clk) begin
+          row_buffer_q <= row_zero[s][l] ? 64'h0 : rounded[l];
         end
+
+        assign row_buffer[s][l][k] = row_buffer_q;
       end
     end
   end

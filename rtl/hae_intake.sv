@@ -2,6 +2,7 @@ module hae_intake
   import hae_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 reset,
   input  logic                 port_reset,
   input  logic                 tile_start,
@@ -102,13 +103,24 @@ module hae_intake
 
   assign free_now = (dispatched != '0) && !free_referenced;
 
-  // one-hot write select, so that each 256-bit row enable is a single gate
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < POOL_ROWS; i++) begin
-      if (row_port_valid && write_select[i]) begin
-        s1_bcast_row[i] <= row_port_data;
-      end
+  // One-hot write select, so that each row's enable is a single gate of two registers. Each 256-bit row is
+  // held by a clock gate in place of a hold mux on every flop; its test enable is scan_en.
+  for (genvar i = 0; i < POOL_ROWS; i++) begin : g_row
+    logic         row_clk;
+    logic [255:0] s1_bcast_row_q;
+
+    hae_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_port_valid && write_select[i]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      s1_bcast_row_q <= row_port_data;
     end
+
+    assign s1_bcast_row[i] = s1_bcast_row_q;
   end
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@ module hae_issue
   import hae_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 reset,
   input  logic                 port_reset,
   input  logic                 tile_start,
@@ -368,14 +369,24 @@ module hae_issue
       end
     end
 
+    // each 128-bit beat is held by a clock gate in place of a hold mux on every flop; the enable comes from
+    // registers and the test enable is scan_en
     for (genvar k = 0; k < 4; k++) begin : g_data
-      always_ff @(posedge clk) begin
-        if (capture_load[s][k] && !slot_lock[s][k]) begin
-          s2_bcast_row[s][128*k +: 128] <= edge_write_data[BANK];
-        end else if (fill_load[s][k]) begin
-          s2_bcast_row[s][128*k +: 128] <= track_data[BANK];
-        end
+      logic         beat_clk;
+      logic [127:0] s2_bcast_row_q;
+
+      hae_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      ((capture_load[s][k] && !slot_lock[s][k]) || fill_load[s][k]),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        s2_bcast_row_q <= (capture_load[s][k] && !slot_lock[s][k]) ? edge_write_data[BANK] : track_data[BANK];
       end
+
+      assign s2_bcast_row[s][128*k +: 128] = s2_bcast_row_q;
     end
 
 

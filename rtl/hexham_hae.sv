@@ -175,6 +175,7 @@ module hexham_hae
 
   hae_intake u_intake (
     .clk                  (clk),
+    .scan_en              (scan_en),
     .reset                (core_reset[RESET_INTAKE]),
     .port_reset           (core_reset_early),
     .tile_start           (tile_start),
@@ -281,6 +282,7 @@ module hexham_hae
 
   hae_issue u_issue (
     .clk                    (clk),
+    .scan_en                (scan_en),
     .reset                  (core_reset[RESET_ISSUE]),
     .port_reset             (core_reset_early),
     .tile_start             (tile_start),
@@ -372,6 +374,7 @@ module hexham_hae
   // result rows
   hae_drain u_drain (
     .clk              (clk),
+    .scan_en          (scan_en),
     .reset            (core_reset[RESET_DRAIN]),
     .reset_early      (core_reset_early),
     .start_drain      (start_drain),

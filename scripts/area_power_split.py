@@ -40,16 +40,16 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|FILLERxp|TIE)")
 
 # register name -> unit; the first rule that matches stands
 UNIT_RULES = [
-    (r"^u_intake\.s1_bcast_row", "intake row pool"),
+    (r"^u_intake\.(s1_bcast_row|g_row\[)", "intake row pool"),
     (r"^u_intake\.", "intake"),
-    (r"^u_issue\.s2_bcast_(row|zero)", "issue row pool"),
+    (r"^u_issue\.(s2_bcast_(row|zero)|g_slot\[\d+\]\.g_data\[)", "issue row pool"),
     (r"^u_issue\.", "issue"),
     (r"^g_(edge|vertex)\[(\d)\]\.u_lane\.u_queue\.", r"\1 lane \2 queue"),
     (r"^g_(edge|vertex)\[(\d)\]\.u_lane\.u_pipe\.g_adder", r"\1 lane \2 adders"),
     (r"^g_(edge|vertex)\[(\d)\]\.u_lane\.u_pipe\.", r"\1 lane \2 pipe"),
     (r"^g_(edge)\[(\d)\]\.u_lane\.count", r"\1 lane \2 counts"),
     (r"^g_(edge|vertex)\[(\d)\]\.u_lane\.", r"\1 lane \2 control"),
-    (r"^u_drain\.row_buffer", "drain row buffer"),
+    (r"^u_drain\.(row_buffer|g_set\[)", "drain row buffer"),
     (r"^u_drain\.", "drain"),
     (r"^(u_regs|u_tile_control|u_core_reset|lite_phase)", "registers"),
 ]
