@@ -730,7 +730,10 @@ module hae_issue
                                                 && ((count_next[s] >= current_degree) || stage1_done))
                                                || ((slot_state[s] == SLOT_TRACK) && (ahead != '0)
                                                    && ((ahead == ID_BITS'(1))
-                                                       || (11'(ahead) * 11'(current_degree) < 11'(READ_LOOKAHEAD)))));
+                                                       || ((ahead < ID_BITS'(READ_LOOKAHEAD))
+                                                           && (current_degree < 8'(READ_LOOKAHEAD))
+                                                           && (6'(ahead[2:0]) * 6'(current_degree[2:0])
+                                                               < 6'(READ_LOOKAHEAD))))));
       end
     end
   end
