@@ -28,9 +28,9 @@ Units and hierarchy
      - tile start, tile size, start of the drain, ``STATUS.BUSY``
    * - ``u_intake``
      - ``hae_intake``
-     - ``s_vrow_`` port register, stage-1 row pool (``s1_bcast_row``),
-       ``s_vinc_`` buffer (``hae_stream_buffer``), unpack and dispatch
-       registers, ``s1_stall``
+     - ``s_vrow_`` port register, stage-1 row pool (``s1_bcast_row``, 13 row
+       clock gates ``g_row[i].u_row_gate``), ``s_vinc_`` buffer
+       (``hae_stream_buffer``), unpack and dispatch registers, ``s1_stall``
    * - ``g_edge[l].u_lane``
      - ``hae_edge_lane``
      - clock gate, input queue (``hae_lane_queue``), read-modify-write pipe
@@ -39,19 +39,32 @@ Units and hierarchy
    * - ``u_issue``
      - ``hae_issue``
      - ``s_hlist_`` buffer and list parser, stage-2 row pool
-       (``s2_bcast_row``), release test, issue register, ``s2_stall``
+       (``s2_bcast_row``, 48 beat clock gates ``g_slot[s].g_data[k].u_beat_gate``),
+       release test, issue register, ``s2_stall``
    * - ``g_vertex[l].u_lane``
      - ``hae_vertex_lane``
      - clock gate, input queue, read-modify-write pipe, written bits, drain
        read port
    * - ``u_drain``
      - ``hae_drain``
-     - result rows on ``m_vout_``
+     - result rows on ``m_vout_``; three sets of row buffers (48 beat clock
+       gates ``g_set[s].g_lane[l].g_beat[k].u_beat_gate``)
 
 Every lane runs on its own gated clock. The gate is enabled while an entry is
 pushed or queued, while any pipe stage, write history entry or tracking read is
 valid, during a drain read, and in the cycle of the tile-start clear. The macros
 take the ungated core clock.
+
+The three row stores load one row or beat at a time, so each row of the
+stage-1 pool, each 128-bit beat of the stage-2 pool and each 64-bit beat of the
+drain's row buffers loads on a clock of its own, through a clock gate whose
+enable is the store's write enable, in place of a hold multiplexer in front of
+every flop (109 gates). Every enable comes from registers through a few
+gates, is timed at the gate's enable pin, and the test enable takes
+``scan_en``, as the lanes' gates do. The flops keep their hierarchical names
+under the gate's generate scope (``g_row[i].s1_bcast_row_q``,
+``g_slot[s].g_data[k].s2_bcast_row_q``,
+``g_set[s].g_lane[l].g_beat[k].row_buffer_q``).
 
 Lane pipeline
 -------------
@@ -259,7 +272,11 @@ priority over the lane's next reading update when its register is urgent:
 - its list is the current one, waits, and its count condition holds,
 - its list is the next one, or
 - its hyperedge lies ``d`` lists ahead of the current one, with ``d`` times the
-  current list's degree below 8.
+  current list's degree below 8. Such a product needs both factors below 8, so
+  the compare takes their low three bits once both are below 8, in place of an
+  11-bit multiplier per row register. Until release 1.2 the 11-bit product
+  could also wrap to a small value for a large distance and degree, which
+  marked that register urgent; it no longer does.
 
 Eight incidences at one per cycle cover the four reads of a row, one more set
 of four for another register of the bank, and the release decided a cycle

@@ -90,9 +90,10 @@ Units
      - 16
      - Wrapper of one ``fakeregfile_128x64``.
    * - ``hae_clock_gate``
-     - 9
-     - Wrapper of the kit's ICG cell: one per lane and the register clock
-       divider.
+     - 118
+     - Wrapper of the kit's ICG cell: one per lane, the register clock
+       divider, and one per row or beat of the three row stores (13 in the
+       stage-1 pool, 48 in the stage-2 pool, 48 in the drain's row buffers).
    * - ``hae_reset``
      - 2
      - Port register and replicas of one domain's reset.

@@ -1,5 +1,5 @@
-Area and power of release 1.2, and the first area attempt
-=========================================================
+Area and power of release 1.2, and three area attempts
+======================================================
 
 This record gives where the area and the power of release 1.2 go, by unit, as the
 first step of the area and power recovery in the frozen outline. The tables below
@@ -41,47 +41,95 @@ What the tables show
 - Power without the macros is 53.2 mW: registers 30.1 mW (mostly clock-pin
   power of flops that hold), clock network 11.9 mW.
 
-Attempt 1: clock gates on the row stores
-----------------------------------------
+Three attempts
+--------------
 
-The intake's 13 pool rows, the issue pool's 48 beats of 128 bits and the
-drain's 48 beats of 64 bits each load on a clock of their own, through the
-existing clock-gate cell with its test enable on ``scan_en`` (109 gates). Run
-``area-cg1`` (the flow to detailed routing at 8 threads, build folder of its
-own):
+Each attempt was measured at placement and global route, as the record of
+stage-2 rates did, with the flow at 8 threads in a build folder of its own,
+and taken to detailed routing to see its routed slack. The figures of
+release 1.2 are those of run ``area-base``, the flow rebuilt at ``3cdff50``
+(release 1.2's RTL) on this machine; they equal those of the build above.
+Starting utilization is the floorplan's, with scan flops, over the core of
+33,577 um2. Placed slack is the flow's own at SS, and congestion counts the
+global router's gcells over the adjusted capacity
+(``scripts/congestion_map.py``).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - release 1.2 (``7775c8f``)
-     - attempt 1
-   * - synthesized cells / area
+   * - run, commit
+     - synthesized cells / area (synthesis)
+     - starting / placed utilization
+     - placed worst setup (SS)
+     - gcells over capacity
+     - routed worst setup / hold (flow)
+   * - ``area-base``, ``3cdff50`` (release 1.2)
      - 128,075 / 23,144.8 um2
-     - 110,250 / 21,449.5 um2
-   * - registers
-     - 26,441
-     - 26,441
-   * - starting utilization
-     - 74.94%
-     - 69.89%
-   * - placed worst setup (flow, SS)
+     - 74.94% / 78.6%
      - +11.9 ps
-     - +15.5 ps
-   * - routed worst setup / hold (flow)
-     - +14.5 / +5.5 ps
-     - +45.6 / +3.9 ps
-   * - global-route congestion markers
      - 1,611
+     - +14.5 / +5.5 ps
+   * - ``area-a1``, ``827b8e2``: clock gates on the row stores
+     - 110,250 / 21,449.5 um2
+     - 69.89% / 73.1%
+     - +15.5 ps
      - 2,620
+     - +45.6 / +3.9 ps
+   * - ``area-a2``, ``e3829f1`` (on ``827b8e2``): operand pick, not kept
+     - 109,505 / 21,382.4 um2
+     - 69.69% / 73.0%
+     - -1.1 ps
+     - 3,132
+     - +30.5 / -0.8 ps
+   * - ``area-a3``, ``01036ec`` (on ``827b8e2``): lookahead compare, kept
+     - 108,974 / 21,292.0 um2
+     - 69.42% / 72.8%
+     - +39.8 ps
+     - 2,115
+     - +66.5 / +7.2 ps
 
-Attempt 1 saves 1,695 um2 and 17,825 cells at the same register count, and
-brings starting utilization to 69.89%; it does not reach 63%. The congestion
-report has about 1,000 more markers, around the issue pool's gates. It has not
-been through the sign-off, the bench, the mutants or the equivalence proof, so
-it is not on the main line: it stands on the branch ``area-clock-gates``.
-Open: the sign-off of attempt 1, its power, the two further attempts, and
-release 1.3.
+Attempt 1, clock gates on the row stores (hold/select of the intake row pool
+412, the issue row pool 902 and the drain row buffer 363 um2). The intake's 13
+pool rows, the issue pool's 48 beats of 128 bits and the drain's 48 beats of
+64 bits each load on a clock of their own, through the existing clock-gate
+cell with its test enable on ``scan_en`` (109 gates). It saves 1,695 um2 and
+17,825 cells at the same register count. The issue pool keeps 724 um2 of
+select: a beat loads either the bank's write data or its read data, and both
+can arrive in one cycle for different registers of a bank. The global router's
+count rose by about 1,000 gcells, most of them around the issue pool at the
+centre. Kept (``827b8e2``).
+
+Attempt 2, the vertex lanes' operand select (other logic of each vertex lane's
+control, about 435 um2). The operand was a 12-way select of whole 512-bit rows
+followed by a 4-way select of the beat; the attempt made it an and-or of the 48
+beats under a one-hot pick of slot and beat, as the edge lanes' select of the
+stage-1 pool is built. Synthesis already mapped the old form to nearly the
+same cells: each lane's other logic went from 434 to 432 um2, the whole design
+lost 67 um2 (0.2 points of starting utilization), and placed setup fell to
+-1.1 ps, with 500 more gcells over capacity and a routed hold of -0.8 ps. Not
+kept; its commit ``e3829f1`` is not on the main line.
+
+Attempt 3, the read lookahead's compare (other logic of the issue unit,
+808 um2, and the worst placed path of attempt 1, which ends at
+``track_urgent``). Each of the 12 row registers compared an 11-bit product of
+its distance and the current degree with 8. A product below 8 needs both
+factors below 8, so the compare now takes the low three bits of each once both
+are. The 11-bit product also wrapped to a small value for a large distance and
+degree, which marked a register urgent that was not; that no longer happens.
+The bench's figures are unchanged, every run and every fault of
+``tests/faults`` gave the same verdicts. It saves 157 um2, and placed setup
+rose from +15.5 to +39.8 ps with about 500 fewer gcells over capacity. Kept
+(``01036ec``).
+
+After three attempts the starting utilization is 69.42%, not 63%. What limits
+it is in the tables of the release record (runs/15_release_1_3.rst): the
+registers and their scan flops are 9,643 um2 of the 16,659 um2 of standard
+cells that 63% would leave beside the macros, and half of those registers
+are the three row stores. The logic left (9,173 um2) is mostly the 32 adders'
+arithmetic (3,036 um2), the vertex lanes' operand selects (about 1,745), the
+issue unit's control (726), the edge lanes' control (about 907) and the issue
+pool's write-or-read select (724), none of which attempt 2 or 3 could reduce
+further without dropping a function.
 
 
 Tables
