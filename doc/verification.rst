@@ -1243,6 +1243,11 @@ figures were taken on a copy of the design description whose bench left out
      - 20 of 20
      - 100 % (1,068 of 1,068)
      - 99.5 % (433 of 435)
+   * - release 1.3, every run, run ``area-a3-check`` at ``01036ec``
+     - 29 of 30
+     - 20 of 20
+     - 100 % (1,064 of 1,064)
+     - 99.5 % (428 of 430)
 
 Release 1.2 changed the reads of the row pool, the start of an armed tile and
 the idle state of a row register. Of the release 1.1 draw, the mutants in the
@@ -1253,6 +1258,26 @@ of a mutant and coverage run on the same RTL and bench before the release
 (``--only design,bench,mutants,coverage``). The two branches left are both
 the saturation of a row's count of updates at 255, in the edge lane's count
 and in a row register's starting count.
+
+Release 1.3 put clock gates on the three row stores and replaced the read
+lookahead's multiplier by a compare of three-bit operands. The sign-off's
+mutants and coverage were run on that RTL with the locked bench of release
+1.2 (``signoff run --only design,bench,mutants,coverage``, run
+``area-a3-check``). Of its thirty mutants and twenty control mutants, three
+are in the new gates: the test enable
+of a drain row-buffer gate inverted (caught in ``fpspecial``), the lock term
+of a stage-2 beat gate's enable stuck at 0 (caught in ``fpspecial``) and the
+capture term of another beat gate's enable inverted (control, caught in
+``fpspecial``). No new mutant survived, so no case was added for the next
+bench. The one survivor is the release test's register index taken modulo 1,
+as before (below). Coverage lost four lines and five branches with the
+replaced hold logic and multiplier; the two branches left are the same two
+saturations. The refused-read case of register 8 still catches its fault on
+the new RTL: ``scripts/test_bench_faults.sh`` ran
+``refused_read_counts_in_flight`` and ``capture`` failed at tile 205
+(refused-read-8-6), the offset-6 tile of register 8, as before. Every fault
+of ``tests/faults`` was carried to its new lines, and each still fails its
+run (``make ci``).
 
 The release 1.1 draw is over the changed RTL, so most of its mutants are new.
 Five survived. The bench was locked with release 1.0, so each survivor was first
