@@ -105,9 +105,11 @@ Clocks and resets
 ``clk`` is the only clock pin. The port budgets count from the mean clock
 arrival at the block's port registers, so the top must balance the block's
 clock against the DMA and the vector unit by that arrival. The clock report
-(``make clock-report``) gives it for every interface: in run ``release-8``
-the mean arrival was 270 to 284 ps after the ``clk`` pin at SS and 196 to
-208 ps at TT, with at most 11.7 ps of spread within an interface. ``lite_phase`` must
+(``make clock-report``) gives it for every interface: in run ``release-9``
+the mean arrival was 286 to 298 ps after the ``clk`` pin at SS and 211 to
+222 ps at TT, with at most 9.7 ps of spread within an interface (release
+1.2: 270 to 284 and 196 to 208 ps, before the tree fed the row stores' 109
+clock gates). ``lite_phase`` must
 be high in every second core cycle and must mark the edges on which the chip's
 own 525 MHz register clock rises, so that the AXI4-Lite master and the block
 agree on the register clock's phase.
@@ -124,9 +126,9 @@ than 50 um apart, as ``signoff/hexham_hae.power.toml`` lists them for the
 block's own analysis. The block's static drop is held to 3% on each rail with
 2.0 mW for every SRAM. The sign-off analysis takes the drop as a share of
 0.7 V, the supply of the kit's typical corner, at which it also computes the
-power. In run ``release-8`` (commit ``0f4b039``) the worst drop was 10.0 mV on
-VDD and 12.0 mV on VSS at 178 mW, that is 1.43% and 1.71% of 0.7 V, or 1.59%
-and 1.90% of 0.63 V, the supply of the specification's slow corner. Both are
+power. In run ``release-9`` (commit ``01036ec``) the worst drop was 9.4 mV on
+VDD and 11.4 mV on VSS at 159.5 mW, that is 1.34% and 1.63% of 0.7 V, or 1.49%
+and 1.81% of 0.63 V, the supply of the specification's slow corner. Both are
 within 3%. The drop at the slow corner itself was not analysed: its current
 would differ from the typical one. In a hierarchy the drops of the levels add, so the
 chip's share of the supply budget must leave room for the block's 3%.
@@ -135,7 +137,7 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,652 or 1,653
-flops each in run ``release-8``, balanced by location. The ASAP7 scan flop has only an inverted output, so
+flops each in run ``release-9``, balanced by location. The ASAP7 scan flop has only an inverted output, so
 a chain of odd length delivers its input inverted; the chain lengths and
 inversions of each build are in ``build/hexham_hae/scan_chains.rpt``.
 ``scan_out`` is 0 while ``scan_en`` is 0. Shift is timed at 100 MHz.

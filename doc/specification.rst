@@ -320,6 +320,17 @@ apart. The die is larger than the plan's estimate of 185 by 148 um because the
 netlist is. The outline was fixed at RTL freeze, from the netlist of the frozen
 RTL (102,995 cells).
 
+Release 1.3 starts at 69.42% in this outline (run ``release-9``: 108,958
+synthesized cells, 20,746 um2 of placed standard cells, 75.17% final), against
+74.94% in release 1.2. The 63% that the outline was sized for was not reached
+after three attempts (the run records of area and power and of release 1.3).
+At 63% the standard cells, scan flops included, could take 16,659 um2 beside
+the macros. The 26,441 registers and their scan flops alone are 9,643 um2, and
+12,544 of the registers are the three row stores. The logic beside them is
+9,173 um2: the 32 adders' arithmetic (3,036), the vertex lanes' operand
+selects (about 1,745), the edge lanes' control (about 907), the issue unit's
+control (726) and the issue pool's write-or-read select (724).
+
 The sixteen macros stand upright in two rows, flush with the north and south
 core edges. The west half holds the hyperedge banks (lanes 0 and 1 north,
 lanes 2 and 3 south), and the east half the vertex banks in the same order.

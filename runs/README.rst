@@ -201,3 +201,73 @@ the runs that decided something.
      - 0
      - 26,821
      - ``12_release_1_2.rst``
+   * - area-base-power, power of release 1.2's layout (``--only power``)
+     - ``7775c8f`` (RTL of ``0f4b039``)
+     - power at TT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``14_area_and_power.rst``
+   * - area-base, flow of release 1.2 rebuilt on this machine
+     - ``3cdff50`` (RTL of ``0f4b039``)
+     - detailed routing
+     - placed +11.9, routed +14.5
+     - 0
+     - +5.5 (router)
+     - 1,611 gcells over the adjusted capacity, no overflow
+     - 0
+     - 23,145 (synthesis)
+     - ``14_area_and_power.rst``
+   * - area-a1, clock gates on the row stores
+     - ``827b8e2``
+     - detailed routing
+     - placed +15.5, routed +45.6
+     - 0
+     - +3.9 (router)
+     - 2,620 gcells over the adjusted capacity, no overflow
+     - 0
+     - 21,449 (synthesis)
+     - ``14_area_and_power.rst``
+   * - area-a2, operand pick in the vertex lanes (not kept)
+     - ``e3829f1``
+     - detailed routing
+     - placed -1.1, routed +30.5
+     - placed -1.1, routed 0
+     - -0.8 (router)
+     - 3,132 gcells over the adjusted capacity, no overflow
+     - 0
+     - 21,382 (synthesis)
+     - ``14_area_and_power.rst``
+   * - area-a3, lookahead compare
+     - ``01036ec``
+     - detailed routing, own checks, equivalence
+     - placed +39.8, routed +66.5
+     - 0
+     - +7.2 (router)
+     - 2,115 gcells over the adjusted capacity, no overflow
+     - 0
+     - 21,292 (synthesis)
+     - ``14_area_and_power.rst``
+   * - area-a3-check, mutants and coverage on the new RTL
+     - ``01036ec``
+     - ``--only design,bench,mutants,coverage``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``15_release_1_3.rst``
+   * - release-9, whole sign-off, release 1.3
+     - ``01036ec``
+     - SIGNOFF PASS
+     - +82.0
+     - 0
+     - +6.5
+     - 2,115 gcells over the adjusted capacity, no overflow
+     - 0
+     - 25,241
+     - ``15_release_1_3.rst``

@@ -34,15 +34,15 @@ hexham_hae,bench_stage2_spread_ids4_overlap,1.008
 hexham_hae,bench_three_id_lists_stage2_incidences_per_cycle,1.008
 hexham_hae,bench_uniform_stage1_incidences_per_cycle,0.755
 hexham_hae,bench_uniform_stage2_incidences_per_cycle,0.762
-hexham_hae,cell_area_um2,22326.6
+hexham_hae,cell_area_um2,20746.5
 hexham_hae,core_area_um2,33577.1
 hexham_hae,die_area_um2,35370.5
 hexham_hae,excepted_endpoints,0
 hexham_hae,exceptions,3
-hexham_hae,hold_slack_ns,0.005898
+hexham_hae,hold_slack_ns,0.006515
 hexham_hae,period_ns,0.952
-hexham_hae,power_mw,177.989
-hexham_hae,setup_slack_ns,0.030584
-hexham_hae,synth_cells,128059
-hexham_hae,timed_endpoints,108946
-hexham_hae,wire_length_um,1.09574e+06
+hexham_hae,power_mw,159.511
+hexham_hae,setup_slack_ns,0.082027
+hexham_hae,synth_cells,108958
+hexham_hae,timed_endpoints,109164
+hexham_hae,wire_length_um,1.07702e+06

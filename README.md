@@ -10,57 +10,59 @@ vertices; the results leave as BF16 rows. Tiles of up to 128 hyperedges and
 
 ![Routed layout: hyperedge banks west, vertex banks east, keep-out at 40% of the width and 35% of the height](doc/layout.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is run `release-8`: `make signoff SIGNOFF_FLAGS=--record` in a
-clean checkout of commit `0f4b039`, with an empty build folder and an empty
-`HOME`, 8 threads for the flow and 4 sign-off jobs, in 73 minutes, with
-the machine's memory in use at 31.2 GB of 47 GB at its peak. It gave
+Release 1.3 is run `release-9`: `make signoff SIGNOFF_FLAGS=--record` in a
+clean checkout of commit `01036ec`, with an empty build folder and an empty
+`HOME`, 8 threads for the flow and 4 sign-off jobs, in 59 minutes, with the
+machine's memory in use at 27.3 GiB of 47.2 GiB at its peak. It gave
 
     SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-**Status: signed off.** `signoff/pending` is empty. CI passed on commit `0f4b039`
-(`.ci/run` in a fresh clone with an empty `HOME`, 17 minutes). Every
-figure below is from run `release-8` unless the row says otherwise. Run
-`release-7`, at commit `d941d52`, built the same layout but failed the
-gate-level runs of the synthesized netlist from random register values, where
-the bench took an undefined `m_vout_tvalid` during the opening reset as a
-result row; the bench was corrected. The release record is
-[runs/12_release_1_2.rst](runs/12_release_1_2.rst), and the hand-off report
-on both stall enables and both broadcasts is
-[runs/13_handoff_report.rst](runs/13_handoff_report.rst).
+**Status: signed off.** `signoff/pending` is empty. Every figure below is from
+run `release-9` unless the row says otherwise. The release record is
+[runs/15_release_1_3.rst](runs/15_release_1_3.rst), the area and power split
+and the three attempts are in
+[runs/14_area_and_power.rst](runs/14_area_and_power.rst), and the hand-off
+report on both stall enables and both broadcasts is
+[runs/16_handoff_report.rst](runs/16_handoff_report.rst).
 
-Release 1.2 keeps the function, interface and floorplan of release 1.1 and
-closes three of its weak points:
+Release 1.3 keeps the function, interface, outline, pins and floorplan of
+release 1.2 and recovers area and power under release 1.2's locked bench:
 
-- No read of the RTL can pass an array's end. The row pool is read by bank and
-  then by register, lint and synthesis fail on such a read, and the
-  equivalence job proves the synthesized and the routed netlist in CI with
-  every x of the reference free. A bound check shows that no slot index of 12
-  or more is formed.
-- Each catchable mutant that survived release 1.1 now has a case at the ports
-  (reads in flight and refused reads in `capture`, an in-order trace with
-  lists of one id in `workload`, a list released on arrival in `errors`), each
-  seen to fail on its fault in `tests/faults`. The sign-off's mutants rose from
-  26 of 30 and 19 of 20 to 29 of 30 and 20 of 20.
-- The port rules of the tile sequence, the streams between tiles, `STATUS`,
-  `FLAGS` and their clears, byte strobes, held answers and both resets are
-  checked in every run and in new port cases of `arming`. The interface
-  specification now gives the edges where it was silent. A review of the
-  bench against the requirements and the interface listed ten unchecked rules
-  (design review, D14 to D23); nine are now covered.
+- The three row stores (the stage-1 pool's 13 rows, the stage-2 pool's 48
+  beats and the drain's 48 row-buffer beats) load through 109 clock gates,
+  each with its test enable on `scan_en`, in place of a hold multiplexer on
+  every flop (their hold/select cells were 1,677 um2 of release 1.2's 2,690).
+- The read lookahead compares three-bit operands in place of an 11-bit
+  multiplier for each of the 12 row registers (the issue unit's logic and the
+  worst placed path after the gates).
+- A third attempt, the vertex lanes' operand as an and-or of a one-hot pick,
+  saved 67 um2 and cost placed setup slack; it was not kept.
 
-The port checks found a size write lost at the edge after a tile's last row,
-and the three-register capture model's review found row registers tracking
-another register's row after their row wrapped at the end of a full tile.
-Both were corrected in the RTL. The capture model now has three row registers
-per bank, and the capture hand-over tiles were repeated at the three-row reuse
-distance. No register was added: the design synthesizes to 128,059 cells
-(129,739 in release 1.1), and the placed worst setup slack at SS is +11.9 ps
-(+26.6 ps).
+| Figure | Release 1.2 (`release-8`) | Release 1.3 (`release-9`) |
+|---|---|---|
+| Synthesized / placed cells | 128,059 / 148,015 | 108,958 / 130,836 |
+| Starting / final utilization in the frozen outline | 74.94% / 79.88% | 69.42% / 75.17% |
+| Power at TT, workload run | 177.99 mW | 159.51 mW |
+| Clock network (share of the total) | 11.88 mW (6.7%) | 6.62 mW (4.2%) |
+| Setup WNS func at SS, hold WNS func at FF | +30.6 ps, +5.9 ps | +82.0 ps, +7.7 ps |
+| Global-route gcells over capacity (flow) | 1,611 (run `area-base`, the same layout) | 2,115 |
+| Mutants / control mutants | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
 
-Release 1.1 is commit `6cb6c43` (run `release-6`, SIGNOFF PASS), and release
-1.0 is commit `34387e7`; each stays buildable from its commit
+The 63% starting utilization that the outline was sized for is not reached:
+69.42% is the best figure after three attempts. The registers and their scan
+flops (9,643 um2, about half of them in the row stores) and the logic that no attempt
+could reduce further (the adders' arithmetic 3,036 um2, the vertex lanes'
+operand selects about 1,745, the lanes' and the issue unit's control, the
+issue pool's write-or-read select 724) leave no room for the 16,659 um2 of
+standard cells that 63% allows beside the macros (specification, Floorplan).
+The macros are 124.8 mW of the 159.5 mW; the rest fell from 53.2 to 34.7 mW.
+CI: see Building and testing.
+
+Release 1.2 is commit `0f4b039` (run `release-8`, SIGNOFF PASS,
+[runs/12_release_1_2.rst](runs/12_release_1_2.rst)). Release 1.1 is commit `6cb6c43` (run `release-6`, SIGNOFF PASS), and release
+1.0 is commit `34387e7`; each release stays buildable from its commit
 ([runs/10_release_1_1.rst](runs/10_release_1_1.rst),
 [runs/07_release_1_0.rst](runs/07_release_1_0.rst)).
 
@@ -70,20 +72,21 @@ Limits are the specification's.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock 1.05 GHz, setup WNS, func at SS / TT / FF | 0 ps or better | +30.6 / +198.2 / +245.1 ps | sign-off slack |
-| Hold WNS, func at SS / TT / FF | 0 ps or better | +26.5 / +16.7 / +5.9 ps | sign-off slack |
-| Scan shift 100 MHz, setup WNS at SS / TT / FF | 0 ps or better | +8,168.6 / +8,434.3 / +8,577.2 ps | sign-off slack |
-| Scan shift, hold WNS at SS / TT / FF | 0 ps or better | +26.5 / +16.7 / +5.9 ps | sign-off slack |
+| Core clock 1.05 GHz, setup WNS, func at SS / TT / FF | 0 ps or better | +82.0 / +189.3 / +241.4 ps (release 1.2: +30.6 / +198.2 / +245.1) | sign-off slack |
+| Hold WNS, func at SS / TT / FF | 0 ps or better | +28.7 / +20.2 / +7.7 ps (release 1.2: +26.5 / +16.7 / +5.9) | sign-off slack |
+| Scan shift 100 MHz, setup WNS at SS / TT / FF | 0 ps or better | +8,133.3 / +8,404.9 / +8,553.6 ps | sign-off slack |
+| Scan shift, hold WNS at SS / TT / FF | 0 ps or better | +28.7 / +17.3 / +6.5 ps | sign-off slack |
 | Register clock 525 MHz, divided and synchronous | | `lite_clk` on the divider gate | sign-off sdc, clocks |
 | Uncertainty setup / hold, 5% derate, 10% on the SRAM | as specified | as specified | sign-off sdc |
-| Port budgets: DMA 380 ps, result 475 ps, AXI4-Lite and scan 1.05 ns | locked limits | met, port skew 8.7 ps | sign-off sdc, clocks |
+| Port budgets: DMA 380 ps, result 475 ps, AXI4-Lite and scan 1.05 ns | locked limits | met, port skew 10.7 ps | sign-off sdc, clocks |
 | Outline 1.25:1, fixed at RTL freeze | 35,370 to 35,371 um2 | 210.276 by 168.210 um (35,370.5 um2) | sign-off goals |
-| Starting utilization (63% at RTL freeze) | | 74.94% inside the frozen outline, 79.88% routed | own check |
+| Starting utilization (63% at RTL freeze, the target of release 1.3) | 63% | 69.42% inside the frozen outline, 75.17% routed (release 1.2: 74.94%, 79.88%); not met after three attempts | own check |
 | Keep-out 25 by 25 um at 40% / 35%, M1 to M3 blocked | nothing inside | clean | floorplan check |
 | Signal on M1 to M7, power on M8 and M9 | | signal M2 to M7, grid M8 and M9 | sign-off routing, floorplan check |
-| Static IR drop per rail, 2.0 mW per SRAM (estimate) | 3% | 1.71% of 0.7 V (12.0 mV, 1.90% of 0.63 V) at 178.0 mW | sign-off ir |
-| SLVT share of cells | 28% at most | 3.05% | own check |
-| Cells (planned about 85,000) | 170,000 | 128,059 synthesized, 148,015 placed | sign-off size, placement |
+| Static IR drop per rail, 2.0 mW per SRAM (estimate) | 3% | 1.63% of 0.7 V (11.4 mV, 1.81% of 0.63 V) at 159.5 mW | sign-off ir |
+| Power at TT on the workload run (release 1.3: below release 1.2's 178.0 mW) | below 178.0 mW | 159.51 mW, clock network 6.62 mW (4.2%; release 1.2: 11.88 mW, 6.7%) | sign-off power |
+| SLVT share of cells | 28% at most | 3.58% | own check |
+| Cells (planned about 85,000) | 170,000 | 108,958 synthesized, 130,836 placed | sign-off size, placement |
 | Stage-1 incidences per cycle, workload trace | 0.95 at least | 1.022 | sign-off goals (bench `workload`) |
 | Stage-2 incidences per cycle, workload trace | 0.95 at least | 1.013 | sign-off goals (bench `workload`) |
 | Stage 1, evenly spread, 1 to 4 ids per vertex | 0.95 at least | 0.984 to 1.020 (0.977 or more over eight seeds, on release 1.1's RTL) | bench `spread` |
@@ -93,12 +96,12 @@ Limits are the specification's.
 | Hyperedge hand-off without contention | 13 cycles at most | 11 | sign-off goals (bench `handoff`) |
 | Stage-2 issue in one cycle | one cycle | one cycle | microarchitecture notes |
 | Router violations, DRC, LVS | 0 | 0, 0, clean | sign-off routing, drc, lvs |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.5% (433 of 435) | sign-off coverage |
-| Mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 (release 1.1: 26 of 30 / 19 of 20) | sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.5% (428 of 430) | sign-off coverage |
+| Mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20, no new survivor on the new RTL | sign-off mutants |
 | Gate-level runs, synthesized and routed netlists | every run | 24 of 24 | sign-off gatesim |
-| Scan chains, shift through all 16 | all pass | 16 chains of 1,652 or 1,653 flops | own check |
-| Clock skew / slew at typical | 60 ps slew | skew 36.6 ps, slew 41.1 ps | sign-off clocks |
-| Hand-off report on both stall enables and broadcasts | report | worst setup +104.1 ps (SS), worst hold +38.9 ps (FF) | own check, [runs/13_handoff_report.rst](runs/13_handoff_report.rst) |
+| Scan chains, shift through all 16 | all pass | 16 chains of 1,652 or 1,653 flops, 109 new clock gates forced on by `scan_en` | own check |
+| Clock skew / slew at typical | 60 ps slew | skew 26.6 ps, slew 33.7 ps | sign-off clocks |
+| Hand-off report on both stall enables and broadcasts | report | worst setup +140.6 ps (SS), worst hold +45.4 ps (FF) | own check, [runs/16_handoff_report.rst](runs/16_handoff_report.rst) |
 
 The hand-off report, the clock report at the port registers, the read-back
 of the hand-off views, the scan shift and the four-state run are the
@@ -107,25 +110,29 @@ input, where it fails (`make test-own-checks`). The bound checks of the row
 registers are seen to fail on six faults (`scripts/test_bound_checks.sh`,
 in CI), the port checks on eleven (`scripts/test_port_faults.sh`) and the
 mutant cases on four (`scripts/test_bench_faults.sh`). The synthesized count
-is 16% above the 110,000 cells for which the whole sign-off was first planned
-on this machine; with 4 jobs the whole run `release-8` peaked at 31.2 GB
-with a CI run beside it for its first 17 minutes.
+(108,958) is within the 110,000 cells for which the whole sign-off was first
+planned on this machine; with 4 jobs the whole run `release-9` peaked at
+27.3 GiB.
 
 ## Open items
 
 `signoff/pending` is empty: every target of the specification is met in run
-`release-8`.
+`release-9`.
 
 Also open or weak:
 
-- Area and power recovery (release 1.3) is open. `runs/14_area_and_power.rst`
-  gives release 1.2's area by unit and kind (scripts/area_power_split.py) and
-  its TT power by unit from the sign-off's power run `area-base-power`
-  (177.99 mW, clock network 11.88 mW). A first attempt, clock gates on the
-  three row stores (run `area-cg1`, branch `area-clock-gates`, not on the main
-  line), brought starting utilization from 74.94% to 69.89% and routed with
-  positive flow slack, but has not been through the sign-off; 63% is not
-  reached, and the further attempts and the release have not been made.
+- Starting utilization is 69.42%, not the 63% that the outline was sized for
+  and that release 1.3 aimed at. Three attempts were made
+  ([runs/14_area_and_power.rst](runs/14_area_and_power.rst)); what limits the
+  figure, by unit, is in the specification (Floorplan) and the release record.
+  The clock gates raised the global router's count of gcells over capacity
+  from 1,611 to 2,115 (no overflow, no router violation).
+- The power figures, like release 1.2's, come from a run without cell delays
+  (no glitch power) and from the specification's 2.0 mW a macro; the split by
+  unit attributes logic to registers by its cones (`scripts/area_power_split.py`).
+- Release 1.3 changes one heuristic: the read lookahead's 11-bit product could
+  wrap to a small value for a large distance and degree and mark a register
+  urgent; it no longer does. No figure of the bench moved.
 
 - One mutant survives: the register index of the release test of the header
   at the head of the list buffer taken modulo 1 instead of 3. It delays the
@@ -136,7 +143,8 @@ Also open or weak:
   is caught by a case of `errors`.
 - The case of refused reads catches its mutant on four sweep offsets of
   register 8 that a search found; a timing change of the RTL can move it out
-  of the swept window.
+  of the swept window. On release 1.3's RTL it still fails its fault, at the
+  offset-6 tile (tile 205).
 - Stage 2 falls to about 0.54 on an evenly spread in-order trace whose lists
   hold one id for hyperedges of degree 4, offered 26 cycles or more behind
   the hyperedges' last updates, because the read lookahead counts a list by
