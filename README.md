@@ -47,7 +47,7 @@ release 1.2 and recovers area and power under release 1.2's locked bench:
 | Power at TT, workload run | 177.99 mW | 159.51 mW |
 | Clock network (share of the total) | 11.88 mW (6.7%) | 6.62 mW (4.2%) |
 | Setup WNS func at SS, hold WNS func at FF | +30.6 ps, +5.9 ps | +82.0 ps, +7.7 ps |
-| Global-route gcells over capacity (flow) | 1,611 (run `area-base`, the same layout) | 2,115 |
+| Global-route gcells over capacity (flow) | 1,611 (run `area-base`, release 1.2 rebuilt) | 2,115 |
 | Mutants / control mutants | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
 
 The 63% starting utilization that the outline was sized for is not reached:
