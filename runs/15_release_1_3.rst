@@ -50,7 +50,12 @@ It built the same netlist and DEF as run ``area-a3`` (SHA-256 equal). It gave
 
 (an excerpt: every other check passed). ``signoff/pending`` was empty. The
 project's own checks passed in the same build (``own_checks pass: 8 rows``),
-and the hand-off report is runs/16_handoff_report.rst.
+and the hand-off report is runs/16_handoff_report.rst. CI (``.ci/run``, which
+calls ``make ci``) passed in a fresh clone with an empty ``HOME`` in 13 minutes
+(804 s) on ``92a6930``, which differs from ``01036ec`` only in documents, run
+records, the sign-off figures and the layout picture; its equivalence steps
+proved the synthesized and the routed netlist with every x of the reference
+free.
 
 .. list-table::
    :header-rows: 1
