@@ -19,7 +19,10 @@ machine's memory in use at 27.3 GiB of 47.2 GiB at its peak. It gave
 
     SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-**Status: signed off.** `signoff/pending` is empty. Every figure below is from
+**Status: signed off.** `signoff/pending` is empty. Closed in release 1.3:
+the area and power split, two kept area changes, TT power below release 1.2's
+178.0 mW, slack at SS setup and FF hold no worse. Open: the 63% starting
+utilization (69.42% stands, see below). Every figure below is from
 run `release-9` unless the row says otherwise. The release record is
 [runs/15_release_1_3.rst](runs/15_release_1_3.rst), the area and power split
 and the three attempts are in
