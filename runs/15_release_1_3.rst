@@ -11,7 +11,11 @@ runs/14_area_and_power.rst; two of the attempts are in the release:
   buffer (363). Each of the intake pool's 13 rows, the issue pool's 48 beats
   and the drain's 48 row-buffer beats loads on a clock of its own through the
   existing clock-gate cell, with its test enable on ``scan_en`` and its enable
-  from registers, timed at the gate's enable pin in both modes.
+  from registers. All 109 enable pins are timed endpoints of the sign-off's
+  timing in the functional mode: worst setup +156.3 ps at SS
+  (``u_issue.g_slot[7].g_data[0]``, from ``slot_lock``), worst hold +130.2 ps
+  at FF (``u_intake.g_row[7]``), read from the slack tables of the sign-off's
+  timing run.
 * The read lookahead's compare (``01036ec``), from the issue unit's other logic
   (808 um2) and attempt 1's worst placed path, which ended at ``track_urgent``:
   a compare of three-bit operands in place of an 11-bit multiplier for each of
