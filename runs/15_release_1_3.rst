@@ -55,11 +55,11 @@ It built the same netlist and DEF as run ``area-a3`` (SHA-256 equal). It gave
 (an excerpt: every other check passed). ``signoff/pending`` was empty. The
 project's own checks passed in the same build (``own_checks pass: 8 rows``),
 and the hand-off report is runs/16_handoff_report.rst. CI (``.ci/run``, which
-calls ``make ci``) passed in a fresh clone with an empty ``HOME`` in 13 minutes
-(804 s) on ``92a6930``, which differs from ``01036ec`` only in documents, run
-records, the sign-off figures and the layout picture; its equivalence steps
-proved the synthesized and the routed netlist with every x of the reference
-free.
+calls ``make ci``) passed in a fresh clone with an empty ``HOME`` on
+``01036ec`` in 13 minutes (756 s), and on ``92a6930`` (804 s) and ``77a8869``
+(778 s), which add only documents, run records, the sign-off figures and the
+layout picture; its equivalence steps proved the synthesized and the routed
+netlist with every x of the reference free.
 
 .. list-table::
    :header-rows: 1

@@ -61,9 +61,9 @@ operand selects about 1,745, the lanes' and the issue unit's control, the
 issue pool's write-or-read select 724) leave no room for the 16,659 um2 of
 standard cells that 63% allows beside the macros (specification, Floorplan).
 The macros are 124.8 mW of the 159.5 mW; the rest fell from 53.2 to 34.7 mW.
-CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on commit
-`92a6930` in 13 minutes; it differs from `01036ec` only in documents, run
-records, the sign-off figures and the layout picture.
+CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on the release
+commit `01036ec` in 13 minutes, and on `92a6930` and `77a8869`, which add only
+documents, run records, the sign-off figures and the layout picture.
 
 Release 1.2 is commit `0f4b039` (run `release-8`, SIGNOFF PASS,
 [runs/12_release_1_2.rst](runs/12_release_1_2.rst)). Release 1.1 is commit `6cb6c43` (run `release-6`, SIGNOFF PASS), and release
