@@ -22,7 +22,7 @@ BENCH_RUNS := $(call design,[arg.replace("+test=", "") for arg in d["bench"]["pl
 
 include tools/tools.mk
 
-.PHONY: all model measure-spread rtl-lint sim synth floorplan place cts route gds views equivalence early check signoff ci clean FORCE
+.PHONY: all model measure-spread rtl-lint sim synth floorplan place cts route eco gds views equivalence early check signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -99,9 +99,16 @@ $(BUILD)/route.done: $(BUILD)/route.inputs
 	$(call pnr,route)
 	touch $@
 
+# the last misses repaired on the routed layout, which becomes the final one
+eco: $(BUILD)/eco.done
+$(eval $(call stage_inputs,eco,$(BUILD)/5_route.odb flow/eco.tcl $(FLOW_COMMON),$(PNR),$(BUILD)/route.done))
+$(BUILD)/eco.done: $(BUILD)/eco.inputs
+	$(call pnr,eco)
+	touch $@
+
 # the GDS merge
 gds: $(BUILD)/gds.done
-$(eval $(call stage_inputs,gds,$(BUILD)/final.def flow/gds.py,python3 flow/gds.py,$(BUILD)/route.done))
+$(eval $(call stage_inputs,gds,$(BUILD)/final.def flow/gds.py,python3 flow/gds.py,$(BUILD)/eco.done))
 $(BUILD)/gds.done: $(BUILD)/gds.inputs
 	python3 flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds > $(LOGS)/gds.log 2>&1 || { tail -n 40 $(LOGS)/gds.log; exit 1; }
 	touch $@
@@ -109,7 +116,7 @@ $(BUILD)/gds.done: $(BUILD)/gds.inputs
 # hand-off views; each corner's timing view is written in a session of its own
 VIEW_CORNERS = ss tt ff
 views: $(BUILD)/views.done
-$(eval $(call stage_inputs,views,$(BUILD)/5_route.odb flow/views.tcl $(FLOW_COMMON),$(PNR),$(BUILD)/route.done))
+$(eval $(call stage_inputs,views,$(BUILD)/final.odb flow/views.tcl $(FLOW_COMMON),$(PNR),$(BUILD)/eco.done))
 $(BUILD)/views.done: $(BUILD)/views.inputs
 	for corner in $(VIEW_CORNERS); do \
 		FLOW_CORNER=$$corner $(PNR) -log $(LOGS)/views_$$corner.log flow/views.tcl > /dev/null \
@@ -132,7 +139,7 @@ equivalence: $(BUILD)/synth.done
 # sign-off: constraints on the last layout (or the netlist), the sources, and the whole run
 EARLY_STAGE ?= place
 early_input = $(BUILD)/$(or $(word 2,$(subst :, ,$(filter $(1):%,synth:synth.v floorplan:2_floorplan.def \
-	place:3_place.def cts:4_cts.def route:5_route.def))),unknown_stage_$(1))
+	place:3_place.def cts:4_cts.def route:5_route.def eco:final.def))),unknown_stage_$(1))
 early: $(BUILD)/$(EARLY_STAGE).done
 	signoff run $(CONFIG) --early $(call early_input,$(EARLY_STAGE))
 
@@ -149,14 +156,14 @@ signoff: gds views own-checks
 # through detailed routing, the gate on its slack and router violations, the floorplan and scan check, the
 # constraints on the placed layout, and equivalence of the synthesized and the routed netlist; each own check
 # also shows that it fails on a damaged input
-ci: check rtl-lint sim route
+ci: check rtl-lint sim eco
 	sh scripts/test_area_power_split.sh
 	SIMULATE="$(SIMULATE)" bash scripts/test_bound_checks.sh
 	SIMULATE="$(SIMULATE)" bash scripts/test_port_faults.sh
 	SIMULATE="$(SIMULATE)" bash scripts/test_bench_faults.sh
 	LINT_RUN="$(LINT_RUN)" bash scripts/test_undefined_reads.sh
-	python3 scripts/flow_gate.py $(LOGS)/route.log route signoff/pending
-	bash scripts/test_flow_gate.sh $(LOGS)/route.log
+	python3 scripts/flow_gate.py $(LOGS)/eco.log eco signoff/pending
+	bash scripts/test_flow_gate.sh $(LOGS)/eco.log
 	python3 scripts/check_floorplan.py --build $(BUILD) --placed $(BUILD)/3_place.def
 	sh scripts/test_check_floorplan.sh $(BUILD)
 	$(MAKE) early EARLY_STAGE=place
@@ -173,7 +180,7 @@ update-power-sources: $(BUILD)/floorplan.done
 	cp $(BUILD)/power_sources.toml signoff/$(TOP).power.toml
 
 # the layout picture of the README, from the routed layout
-picture: $(BUILD)/route.done
+picture: $(BUILD)/eco.done
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def openroad -exit -no_init scripts/picture.tcl > $(LOGS)/picture.log 2>&1 \
 		|| { tail -n 20 $(LOGS)/picture.log; exit 1; }
 

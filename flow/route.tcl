@@ -31,8 +31,10 @@ check_placement -verbose
 
 detailed_route -output_drc $build_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# routed timing on extracted wires
+# routed timing on extracted wires, which timing sees once they are read back
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $build_dir/5_route_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > $build_dir/5_route_hold.rpt
 puts "route: setup worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
@@ -51,5 +53,3 @@ foreach net_name {VDD VSS} {
 }
 
 save_stage 5_route
-file copy -force $build_dir/5_route.def $build_dir/final.def
-write_verilog $build_dir/final.v

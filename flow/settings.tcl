@@ -85,6 +85,9 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 set hold_margin 10
 
+# routed repair
+set eco_hold_margin 5
+
 # routing
 set routing_adjustment 0.25
 set fill_cells {}

@@ -19,7 +19,7 @@ file mkdir $view_dir
 file delete -force {*}$written
 
 read_libraries
-read_db $build_dir/5_route.odb
+read_db $build_dir/final.odb
 
 # parasitics, which agree between the corners to rounding, because the kit has one set of extraction rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

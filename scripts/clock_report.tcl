@@ -16,7 +16,7 @@ set spef_file $build_dir/views/${design}_$corner.spef
 if {$corner eq "ss"} { file delete -force $report_file }
 
 read_libraries
-read_db $build_dir/5_route.odb
+read_db $build_dir/final.odb
 if {![file exists $spef_file]} { error "clock report: no parasitics $spef_file" }
 read_spef $spef_file
 set ::clock_tree_built 1
@@ -102,7 +102,7 @@ if {$corner eq "ss"} {
   set report [open $report_file w]
   puts $report "Clock report of $design at its port registers"
   puts $report ""
-  puts $report "Read from $build_dir/5_route.odb with the parasitics of the hand-off views and the functional"
+  puts $report "Read from $build_dir/final.odb with the parasitics of the hand-off views and the functional"
   puts $report "constraints ($sdc_file), one corner a session. A port register ends a path from an input"
   puts $report "of the interface or starts a path to an output of it. Insertion delay is the rising-edge arrival"
   puts $report "at its clock pin from the clk port, midway between early and late; skew is its spread. The scan"

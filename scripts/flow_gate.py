@@ -43,9 +43,13 @@ def main():
         if hold < 0:
             misses.append(("flow_hold_slack", f"hold worst slack {hold} ps"))
 
-    if stage == "route":
-        violations = int(last_match(r"Number of violations = ([0-9]+)\.", log, "router violation count"))
-        if "Complete detail routing" not in log:
+    if stage in ("route", "eco"):
+        # an ECO that found nothing to repair leaves the routed layout as it was, whose log is beside its own
+        routed = log
+        if stage == "eco" and re.search(r"^eco: nothing to repair$", log, re.MULTILINE):
+            routed = (Path(log_path).parent / "route.log").read_text()
+        violations = int(last_match(r"Number of violations = ([0-9]+)\.", routed, "router violation count"))
+        if "Complete detail routing" not in routed:
             sys.exit("flow gate: detailed routing did not complete")
         if violations:
             misses.append(("flow_router_violations", f"{violations} router violations"))

@@ -32,11 +32,11 @@ $(BUILD)/clock_report.txt: $(BUILD)/views.done scripts/clock_report.tcl $(FLOW_C
 	$(call own_pnr,clock_report,ff)
 
 scan-shift: $(BUILD)/scan_shift.txt
-$(BUILD)/scan_shift.txt: $(BUILD)/route.done scripts/scan_shift.sh scripts/cell_models.sh tests/scan_shift_tb.sv
+$(BUILD)/scan_shift.txt: $(BUILD)/eco.done scripts/scan_shift.sh scripts/cell_models.sh tests/scan_shift_tb.sv
 	BUILD=$(BUILD) scripts/scan_shift.sh
 
 xprop: $(BUILD)/xprop.txt
-$(BUILD)/xprop.txt: $(BUILD)/route.done scripts/xprop.sh scripts/cell_models.sh tests/xprop_tb.sv design.json $(RTL_FILES)
+$(BUILD)/xprop.txt: $(BUILD)/eco.done scripts/xprop.sh scripts/cell_models.sh tests/xprop_tb.sv design.json $(RTL_FILES)
 	BUILD=$(BUILD) scripts/xprop.sh
 
 own-checks: $(BUILD)/own_checks.txt

@@ -16,7 +16,7 @@ if {$corner eq "ss"} { file delete -force $report_file }
 set spef_file $build_dir/views/${design}_$corner.spef
 
 read_libraries
-read_db $build_dir/5_route.odb
+read_db $build_dir/final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -209,7 +209,7 @@ if {$corner eq "ss"} {
   set report [open $report_file w]
   puts $report "Hand-off report of $design"
   puts $report ""
-  puts $report "Read from $build_dir/5_route.odb with the parasitics of the hand-off views and the functional"
+  puts $report "Read from $build_dir/final.odb with the parasitics of the hand-off views and the functional"
   puts $report "constraints ($sdc_file), one corner a session. Distances are Manhattan, from the register's"
   puts $report "output pin to each load pin of its net, through the repeaters (load), and from the register to the"
   puts $report "farthest endpoint of a path through the net (end). Scan inputs and scan_out gates are left out of the"

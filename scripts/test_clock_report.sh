@@ -7,7 +7,7 @@ trap 'rm -rf "$work"' EXIT
 
 # the hyperedge-list inputs cut from their registers in a copy of the routed database
 cat > "$work/damage.tcl" <<TCL
-read_db $build/5_route.odb
+read_db $build/final.odb
 set cut 0
 foreach port [[ord::get_db_block] getBTerms] {
   if {[string match s_hlist_t* [\$port getName]] && [\$port getIoType] eq "INPUT"} {
@@ -16,7 +16,7 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
 }
 if {!\$cut} { error "no s_hlist input to cut" }
-write_db $work/5_route.odb
+write_db $work/final.odb
 TCL
 $PNR "$work/damage.tcl" > "$work/damage.log" 2>&1 || { cat "$work/damage.log"; exit 1; }
 ln -s "$(realpath "$build/views")" "$work/views"

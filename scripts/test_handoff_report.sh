@@ -7,7 +7,7 @@ trap 'rm -rf "$work"' EXIT
 
 # the stage-2 stall registers renamed in a copy of the routed database
 cat > "$work/damage.tcl" <<TCL
-read_db $build/5_route.odb
+read_db $build/final.odb
 set renamed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regsub {(^|\.)s2_stall} [\$inst getName] {\1s2_hold} name]} {
@@ -16,7 +16,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {!\$renamed} { error "no s2_stall register to rename" }
-write_db $work/5_route.odb
+write_db $work/final.odb
 TCL
 $PNR "$work/damage.tcl" > "$work/damage.log" 2>&1 || { cat "$work/damage.log"; exit 1; }
 ln -s "$(realpath "$build/views")" "$work/views"
