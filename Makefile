@@ -5,6 +5,11 @@ CONFIG = signoff/$(TOP).toml
 FUNC_SDC = constraints/$(TOP)_func.sdc
 SHIFT_SDC = constraints/$(TOP)_shift.sdc
 
+# one layout is built for the faster grade and signed off at both periods; the flow's synthesis and repairs
+# target this period, and each sign-off configuration sets its own
+FLOW_PERIOD_PS ?= 952
+export CORE_PERIOD_PS = $(FLOW_PERIOD_PS)
+
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export FLOW_BUILD_DIR = $(BUILD)
@@ -35,7 +40,7 @@ $(BUILD) $(LOGS):
 # $(call stage_inputs,STAGE,FILES,COMMAND,EARLIER)
 define stage_inputs
 $(BUILD)/$(1).inputs: FORCE $(4) | $(LOGS)
-	@{ sha256sum $(2); printf '%s\n' '$(subst ','\'',$(3))'; } > $$@.new
+	@{ sha256sum $(2); printf '%s\n' '$(subst ','\'',$(3))' 'period $(CORE_PERIOD_PS)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -147,16 +152,21 @@ CHECK_GROUPS ?= lock,design,bench,mutants,coverage
 check:
 	signoff run $(CONFIG) --only $(CHECK_GROUPS) --out $(BUILD)/signoff_check
 
-# four cores keep a whole run of this size within the machine's memory
+# four cores keep a whole run of this size within the machine's memory. every level is signed off on the one
+# build, the specification's level and then the 1.2 GHz grade, and a failing level does not stop the next
 SIGNOFF_JOBS ?= 4
+SIGNOFF_LEVELS ?= $(TOP) $(TOP)_1200
 signoff: gds views own-checks
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	status=0; for level in $(SIGNOFF_LEVELS); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; exit $$status
 
 # what CI runs: the sources' checks, the bench in the simulator with the bound checks, the flow at full size
 # through detailed routing, the gate on its slack and router violations, the floorplan and scan check, the
 # constraints on the placed layout, and equivalence of the synthesized and the routed netlist; each own check
 # also shows that it fails on a damaged input
 ci: check rtl-lint sim eco
+	signoff run signoff/$(TOP)_1200.toml --only lock --out $(BUILD)/signoff_lock_1200
 	sh scripts/test_area_power_split.sh
 	SIMULATE="$(SIMULATE)" bash scripts/test_bound_checks.sh
 	SIMULATE="$(SIMULATE)" bash scripts/test_port_faults.sh

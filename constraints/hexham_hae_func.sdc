@@ -1,5 +1,14 @@
-# core clock
-create_clock -name core_clk -period 952 [get_ports clk]
+# core clock. One layout is signed off at two periods, so the period in ps is not written here: each sign-off
+# configuration sets CORE_PERIOD_PS for its own level (952 for the specification's level, 833 for the 1.2 GHz
+# grade), and the flow sets it to the grade that it builds for. A reading without it stops here.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  error "constraints: CORE_PERIOD_PS, the core clock's period in ps, is not set"
+}
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 

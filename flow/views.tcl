@@ -13,7 +13,8 @@ set thread_count [ord::thread_count]
 set view_dir $build_dir/views
 set written [list $view_dir/${design}_$corner.spef $view_dir/${design}_$corner.lib]
 if {$corner eq "ss"} {
-  lappend written $view_dir/$design.lef $view_dir/$design.v $view_dir/${design}_func.sdc $view_dir/${design}_shift.sdc
+  lappend written $view_dir/$design.lef $view_dir/$design.v $view_dir/${design}_func.sdc $view_dir/${design}_1200_func.sdc \
+    $view_dir/${design}_shift.sdc
 }
 file mkdir $view_dir
 file delete -force {*}$written
@@ -99,9 +100,17 @@ if {$corner eq "ss"} {
   if {![llength $physical]} { error "views: no fill, decap or tap master found" }
   write_verilog -remove_cells $physical $view_dir/$design.v
 
-  foreach mode {func shift} {
-    file copy -force constraints/${design}_$mode.sdc $view_dir/${design}_$mode.sdc
+  # the functional constraints once for each level, with its core clock period set ahead of them
+  set source [open constraints/${design}_func.sdc]
+  set text [read $source]
+  close $source
+  foreach {name period} {func 952 1200_func 833} {
+    set target [open $view_dir/${design}_$name.sdc w]
+    puts $target "set CORE_PERIOD_PS $period"
+    puts -nonewline $target $text
+    close $target
   }
+  file copy -force constraints/${design}_shift.sdc $view_dir/${design}_shift.sdc
 }
 
 foreach file $written {

@@ -11,7 +11,7 @@ from collections import Counter
 
 TIMEOUT_S = 900
 CORNERS = ("ss", "tt", "ff")
-MODES = ("func", "shift")
+MODES = ("func", "1200_func", "shift")  # the functional constraints of each level, and shift
 
 
 class CheckError(Exception):

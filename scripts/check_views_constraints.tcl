@@ -1,8 +1,10 @@
 source flow/settings.tcl
 source flow/open.tcl
 
-if {![info exists ::env(FLOW_MODE)] || $::env(FLOW_MODE) ni {func shift}} {
-  error "check_views: FLOW_MODE must be func or shift"
+# the functional constraints come once for each level: func at 952 ps, 1200_func at 833 ps
+set periods {func 952 1200_func 833 shift 10000}
+if {![info exists ::env(FLOW_MODE)] || ![dict exists $periods $::env(FLOW_MODE)]} {
+  error "check_views: FLOW_MODE must be func, 1200_func or shift"
 }
 set mode $::env(FLOW_MODE)
 set corners ss
@@ -29,5 +31,8 @@ if {![llength $clocks]} { fail "$constraint_file defines no clock" }
 foreach clock $clocks {
   if {![llength [get_property $clock sources]]} { fail "clock [get_name $clock] has no source" }
 }
+set core_clock [get_clocks [expr {$mode eq "shift" ? "scan_clk" : "core_clk"}]]
+set period [format %.0f [get_property $core_clock period]]
+if {$period != [dict get $periods $mode]} { fail "$constraint_file gives [get_name $core_clock] $period ps, not [dict get $periods $mode]" }
 puts "check_views: constraints $mode read on the netlist, clocks [join [lmap clock $clocks { get_name $clock }] {, }]"
 puts "check_views: constraints read"

@@ -2,9 +2,9 @@
 # session of its own, the slow corner first
 OWN_TIMEOUT = timeout 900
 export PNR SIMULATE
-OWN_RESULTS = $(addprefix $(BUILD)/,check_views.txt handoff_report.txt clock_report.txt scan_shift.txt xprop.txt)
-own_pnr = FLOW_CORNER=$(2) $(OWN_TIMEOUT) $(PNR) -log $(LOGS)/$(1)_$(2).log scripts/$(1).tcl > /dev/null \
-	|| { tail -n 20 $(LOGS)/$(1)_$(2).log; exit 1; }
+OWN_RESULTS = $(addprefix $(BUILD)/,check_views.txt handoff_report.txt handoff_report_1200.txt clock_report.txt scan_shift.txt xprop.txt)
+own_pnr = FLOW_CORNER=$(2) $(3) $(OWN_TIMEOUT) $(PNR) -log $(LOGS)/$(1)$(4)_$(2).log scripts/$(1).tcl > /dev/null \
+	|| { tail -n 20 $(LOGS)/$(1)$(4)_$(2).log; exit 1; }
 
 .PHONY: check-views handoff-report handoff-record clock-report scan-shift xprop own-checks test-own-checks
 
@@ -14,10 +14,14 @@ $(BUILD)/check_views.txt: $(BUILD)/views.done $(BUILD)/gds.done scripts/check_vi
 		$(FLOW_COMMON)
 	python3 scripts/check_views.py --build $(BUILD)
 
-handoff-report: $(BUILD)/handoff_report.txt
+# the hand-off report at each level's core clock period: the specification's level and the 1.2 GHz grade
+handoff-report: $(BUILD)/handoff_report.txt $(BUILD)/handoff_report_1200.txt
 $(BUILD)/handoff_report.txt: $(BUILD)/views.done scripts/handoff_report.tcl $(FLOW_COMMON)
-	$(call own_pnr,handoff_report,ss)
-	$(call own_pnr,handoff_report,ff)
+	$(call own_pnr,handoff_report,ss,CORE_PERIOD_PS=952)
+	$(call own_pnr,handoff_report,ff,CORE_PERIOD_PS=952)
+$(BUILD)/handoff_report_1200.txt: $(BUILD)/views.done scripts/handoff_report.tcl $(FLOW_COMMON)
+	$(call own_pnr,handoff_report,ss,CORE_PERIOD_PS=833 FLOW_REPORT_NAME=handoff_report_1200,_1200)
+	$(call own_pnr,handoff_report,ff,CORE_PERIOD_PS=833 FLOW_REPORT_NAME=handoff_report_1200,_1200)
 
 # the run record of the report, for the run named on the command line: make handoff-record RUN=NAME
 COMMIT ?= $(shell git rev-parse --short HEAD)

@@ -11,7 +11,10 @@ set corner $::env(FLOW_CORNER)
 set corners [list $corner]
 # the thread count of the command line stands
 set thread_count [ord::thread_count]
-set report_file $build_dir/handoff_report.txt
+# one report a period, named by FLOW_REPORT_NAME, because one layout is handed off at two core clock periods
+set report_name handoff_report
+if {[info exists ::env(FLOW_REPORT_NAME)]} { set report_name $::env(FLOW_REPORT_NAME) }
+set report_file $build_dir/$report_name.txt
 if {$corner eq "ss"} { file delete -force $report_file }
 set spef_file $build_dir/views/${design}_$corner.spef
 
@@ -210,7 +213,8 @@ if {$corner eq "ss"} {
   puts $report "Hand-off report of $design"
   puts $report ""
   puts $report "Read from $build_dir/final.odb with the parasitics of the hand-off views and the functional"
-  puts $report "constraints ($sdc_file), one corner a session. Distances are Manhattan, from the register's"
+  puts $report "constraints ($sdc_file) at a core clock period of [format %.0f [get_property [get_clocks core_clk] period]] ps,"
+  puts $report "one corner a session. Distances are Manhattan, from the register's"
   puts $report "output pin to each load pin of its net, through the repeaters (load), and from the register to the"
   puts $report "farthest endpoint of a path through the net (end). Scan inputs and scan_out gates are left out of the"
   puts $report "loads and of the slack, because the chains are timed in shift mode."
@@ -229,7 +233,7 @@ if {$corner eq "ss"} {
   set previous [open $report_file]
   set text [read $previous]
   close $previous
-  if {![string match "*\nSlack at SS, ps\n*" $text] || [string match "*\nhandoff_report *" $text]} {
+  if {![string match "*\nSlack at SS, ps\n*" $text] || [string match "*\n$report_name *" $text]} {
     error "handoff report: $report_file holds no slow-corner section to add to; run FLOW_CORNER=ss first"
   }
   set report [open $report_file a]
@@ -241,7 +245,7 @@ puts $report [format "%-13s %9s %9s   %s" "registers" "setup" "hold" "worst setu
 foreach line $lines { puts $report $line }
 if {$corner eq "ff"} {
   puts $report ""
-  puts $report "handoff_report pass: [llength $groups] groups of registers at SS and FF"
+  puts $report "$report_name pass: [llength $groups] groups of registers at SS and FF"
 }
 close $report
 puts "handoff report: $corner written to $report_file"

@@ -49,6 +49,11 @@ rm "$work/views/${design}_func.sdc"
 { cat "$build/views/${design}_func.sdc"; echo "set_false_path -to [get_cells u_no_such_unit*]"; } > "$work/views/${design}_func.sdc"
 expect_fail constraints_func views/${design}_func.sdc "constraints that match no cell"
 
+# the faster grade's constraints at the level's period
+rm "$work/views/${design}_1200_func.sdc"
+sed 's/^set CORE_PERIOD_PS 833$/set CORE_PERIOD_PS 952/' "$build/views/${design}_1200_func.sdc" > "$work/views/${design}_1200_func.sdc"
+expect_fail constraints_1200_func views/${design}_1200_func.sdc "the 1.2 GHz constraints at 952 ps"
+
 # layout with the label of clk moved off its pin
 rm "$work/final.gds"
 python3 - "$build/final.gds" "$work/final.gds" <<'PYTHON'
