@@ -7,7 +7,7 @@ SHIFT_SDC = constraints/$(TOP)_shift.sdc
 
 # one layout is built for the faster grade and signed off at both periods; the flow's synthesis and repairs
 # target this period, and each sign-off configuration sets its own
-FLOW_PERIOD_PS ?= 952
+FLOW_PERIOD_PS ?= 833
 export CORE_PERIOD_PS = $(FLOW_PERIOD_PS)
 
 FLOW_HOME ?= /opt/orfs/flow
