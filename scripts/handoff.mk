@@ -25,9 +25,9 @@ $(BUILD)/handoff_report_1200.txt: $(BUILD)/views.done scripts/handoff_report.tcl
 
 # the run record of the report, for the run named on the command line: make handoff-record RUN=NAME
 COMMIT ?= $(shell git rev-parse --short HEAD)
-handoff-record: $(BUILD)/handoff_report.txt
+handoff-record: $(BUILD)/handoff_report.txt $(BUILD)/handoff_report_1200.txt
 	$(if $(RUN),,$(error handoff-record needs RUN, the name of the run))
-	python3 scripts/handoff_record.py --run $(RUN) --commit $(COMMIT) --report $<
+	python3 scripts/handoff_record.py --run $(RUN) --commit $(COMMIT) $(addprefix --report ,$^)
 
 clock-report: $(BUILD)/clock_report.txt
 $(BUILD)/clock_report.txt: $(BUILD)/views.done scripts/clock_report.tcl $(FLOW_COMMON)

@@ -38,6 +38,17 @@ CLASSES = [
 ]
 
 
+def unit(name):
+    """The unit of a register or macro pin, or the port's name."""
+    head = name.split("/")[0]
+    match = re.match(r"^g_(edge|vertex)\[(\d+)\]\.", head)
+    if match:
+        return f"{match.group(1)} lane {match.group(2)}"
+    if "." not in head:
+        return "port " + re.sub(r"\[\d+\]$", "", head)
+    return head.split(".")[0]
+
+
 def classify(start, end):
     for name, rule in CLASSES:
         if rule(start, end):
@@ -70,9 +81,17 @@ def main():
     parser.add_argument("--check", default="setup", choices=("setup", "hold"))
     parser.add_argument("--details")
     parser.add_argument("--below", type=float, default=0.0, help="slack in ps under which an endpoint counts")
+    parser.add_argument("--worst", type=int, metavar="N", help="list the N worst endpoints instead of the classes")
     args = parser.parse_args()
 
     rows = read_slacks(os.path.join(args.out, "timing", args.mode, args.corner, "sta.tsv"), args.check)
+    if args.worst:
+        print("\t".join(["slack ps", "start", "end", "units"]))
+        for slack, end, start in sorted(rows)[:args.worst]:
+            clean = [re.sub(r"\$_[A-Z_]*_", "", name_) for name_ in (start, end)]
+            units = unit(start) if unit(start) == unit(end) else f"{unit(start)} to {unit(end)}"
+            print("\t".join([f"{slack:.1f}"] + clean + [units]))
+        return
     failing = [row for row in rows if row[0] < args.below]
     details = {}
     if args.details:
