@@ -61,9 +61,12 @@ are in ``build/hexham_hae/check_views.txt``.
      - The three are written with one set of RC rules, so they differ only
        in rounding. No other extractor is compared.
    * - Constraints
-     - ``views/hexham_hae_func.sdc``, ``views/hexham_hae_shift.sdc``
+     - ``views/hexham_hae_func.sdc`` (1.05 GHz level),
+       ``views/hexham_hae_1200_func.sdc`` (1.2 GHz grade),
+       ``views/hexham_hae_shift.sdc``
      - By the router's timer, on the netlist as after the clock tree, with
-       no error and no object that matches nothing.
+       no error and no object that matches nothing, and each functional file
+       with its grade's core period (952 or 833 ps).
      - Nothing is timed here. The sign-off run times both modes.
    * - Pin order
      - ``hexham_hae.pins.csv``
@@ -72,7 +75,10 @@ are in ``build/hexham_hae/check_views.txt``.
      -
 
 The timing views are written one corner a session, in the functional mode,
-and carry the block's 5% derates. A top that derates the block again counts
+and carry the block's 5% derates. One set of timing views serves both grades,
+since the block's arcs do not depend on the period; the top picks the
+functional constraints of its grade, which differ only in the first line
+(``set CORE_PERIOD_PS``). A top that derates the block again counts
 them twice, which errs on the safe side.
 
 Placement and floorplan

@@ -278,6 +278,37 @@ Port budgets count from the mean clock arrival at the port registers:
 1.05 ns on the AXI4-Lite port against the register clock (south). Scan ports
 have 1.05 ns in shift mode only.
 
+1.2 GHz grade
+-------------
+
+The same layout is also signed off as a faster grade, ``hexham_hae_1200``,
+into which the chip's dies are sorted. Only the two functional periods change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level ``hexham_hae``
+     - Grade ``hexham_hae_1200``
+   * - ``core_clk``
+     - 0.952 ns
+     - 0.833 ns
+   * - ``lite_clk``
+     - 1.904 ns
+     - 1.666 ns
+   * - ``scan_clk``
+     - 10.0 ns
+     - 10.0 ns
+
+Every other target is the level's: uncertainty, derates, the port budgets
+(absolute, since the neighbours' delays do not scale with this block's clock),
+IR drop, layers, the cell ceiling, throughput, hand-off and the die. At 833 ps
+a core path keeps about 680 ps for logic after the same deductions as above,
+and a path from ``m_vout_tready`` keeps 328 ps after its 475 ps budget and the
+uncertainty. The functional constraints read the core period from
+``CORE_PERIOD_PS``: each sign-off configuration sets its own, and the flow
+maps and repairs at 833 ps, so one netlist and one layout serve both.
+
 Floorplan
 ---------
 
