@@ -10,3 +10,8 @@ vars = { CORE_PERIOD_PS = "833" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/hexham_hae_shift.sdc"]
+
+# the bench's clock follows its period_ns plusarg, so the workload runs at the grade's period and the
+# power and drop are the grade's
+[power]
+workload = "test=workload +period_ns=0.833"
