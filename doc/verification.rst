@@ -9,7 +9,10 @@ with the model bit for bit, and the protocol of all five interfaces is checked
 in every cycle. The bench has twelve runs, selected by ``+test=NAME``, and
 takes ``+seed=N`` (default 1) and ``+period_ns=T`` (default 0.952). It
 instantiates the design as ``dut`` with its default parameters and uses no DPI,
-no files and no signal inside the design.
+no files and no signal inside the design. Every run is at 0.952 ns at both
+sign-off levels, except the workload run that gives the 1.2 GHz grade's power,
+which the grade's configuration passes ``+period_ns=0.833``; the bench counts
+in cycles, so no throughput figure depends on the period.
 
 Reference model
 ---------------

@@ -271,3 +271,63 @@ the runs that decided something.
      - 0
      - 25,241
      - ``15_release_1_3.rst``
+   * - base-1200, release 1.3's layout timed at the 1.2 GHz grade
+     - ``4fb2337`` (RTL and flow of ``01036ec``)
+     - ``--only timing``, grade's configuration
+     - -37.0 (403 endpoints)
+     - -4,607.8
+     - +6.5
+     - 
+     - 
+     - 
+     - ``17_grade_1200_start.rst``
+   * - grade-a1, flow aimed at 833 ps
+     - ``aca863c``
+     - detailed routing, routed repair (nothing to repair), own checks
+     - placed -73.7, routed +11.4 at 833 ps
+     - placed -1,264.6, routed 0
+     - +5.6 (extracted)
+     - 1,957 gcells over the adjusted capacity, no overflow
+     - 0
+     - 21,532 (synthesis)
+     - ``18_grade_1200_closure.rst``
+   * - grade-a1-1200 and grade-a1-1050, sign-off timing of grade-a1
+     - ``aca863c``
+     - ``--only timing`` and ``slack,electrical,clocks``
+     - +18.9 at 833 ps, +137.9 at 952 ps
+     - 0
+     - +5.0
+     - 
+     - 
+     - 
+     - ``18_grade_1200_closure.rst``
+   * - eco-test, routed repair forced below 10 ps of hold (not kept)
+     - ``aca863c``
+     - routed repair and detailed routing
+     - +11.3 (flow)
+     - 0
+     - +10.8 (flow)
+     - 
+     - 0
+     - 2,032 hold buffers added
+     - ``18_grade_1200_closure.rst``
+   * - grade-a1-full, whole sign-off of the grade
+     - ``aca863c``
+     - SIGNOFF FAIL: power (workload at 952 ps), ir, record
+     - +18.9
+     - 0
+     - +5.0
+     - 
+     - 0
+     - 21,039
+     - ``18_grade_1200_closure.rst``
+   * - release-10, whole sign-off of both levels, release 1.4
+     - ``312926b``
+     - SIGNOFF PASS at ``hexham_hae`` and ``hexham_hae_1200``
+     - +137.9 at 952 ps, +18.9 at 833 ps
+     - 0
+     - +5.0
+     - 1,957 gcells over the adjusted capacity, no overflow
+     - 0
+     - 21,039
+     - ``19_release_1_4.rst``
