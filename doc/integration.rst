@@ -111,13 +111,13 @@ Clocks and resets
 ``clk`` is the only clock pin. The port budgets count from the mean clock
 arrival at the block's port registers, so the top must balance the block's
 clock against the DMA and the vector unit by that arrival. The clock report
-(``make clock-report``) gives it for every interface: in run ``release-9``
-the mean arrival was 286 to 298 ps after the ``clk`` pin at SS and 211 to
-222 ps at TT, with at most 9.7 ps of spread within an interface (release
-1.2: 270 to 284 and 196 to 208 ps, before the tree fed the row stores' 109
-clock gates). ``lite_phase`` must
+(``make clock-report``) gives it for every interface: in run ``release-10``
+the mean arrival was 299 to 305 ps after the ``clk`` pin at SS and 218 to
+225 ps at TT, with at most 11.9 ps of spread within an interface (release
+1.3: 286 to 298 and 211 to 222 ps). The tree is the same at both grades.
+``lite_phase`` must
 be high in every second core cycle and must mark the edges on which the chip's
-own 525 MHz register clock rises, so that the AXI4-Lite master and the block
+own register clock (525 MHz, or 600 MHz in the 1.2 GHz grade) rises, so that the AXI4-Lite master and the block
 agree on the register clock's phase.
 
 ``rst_n`` and ``s_axil_aresetn`` are synchronous to ``clk`` and to the register
