@@ -29,7 +29,10 @@ own checks 6 minutes, the level's sign-off 55 minutes, then the grade's
 ``signoff/pending`` was empty, and the locked pending list allows rows under
 both names, of which none was needed. The project's own checks passed in the
 same build (``own_checks pass: 9 rows``, the hand-off report at both periods
-among them); the hand-off record is runs/20_handoff_report.rst. CI (``.ci/run``, which
+among them); the hand-off record is runs/20_handoff_report.rst. ``make
+test-own-checks`` on that build (264 s) failed each own check on its damaged
+input, as it must, among them the new case of the grade's view constraints
+set to 952 ps (``constraints_1200_func``). CI (``.ci/run``, which
 calls ``make ci``) passed in a fresh clone with an empty ``HOME`` on
 ``312926b`` in 15 minutes (888 s). It runs the flow once, for the one layout,
 checks the lock for both levels, and its equivalence steps proved the
