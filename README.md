@@ -120,8 +120,8 @@ peaked at 27 GiB.
 
 ## Open items
 
-`signoff/pending` is empty: every target of the specification is met at both
-levels in run `release-10`.
+`signoff/pending` is empty: every check of the sign-off passes at both levels
+in run `release-10`.
 
 Also open or weak:
 
