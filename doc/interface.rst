@@ -193,8 +193,8 @@ After reset no tile is armed and the three input streams hold ``tready`` low.
 3. Stage 1 and stage 2 run together. A hyperedge's stage-2 list is taken as soon
    as its row is complete (see Hyperedge release), so ``s_hlist_`` stalls while
    the current hyperedge is incomplete.
-4. When the last list has been taken and every stage-2 update applied, the
-   result rows are sent. They are sent only after all ``N`` rows, ``N``
+4. When stage 1 is finished (see Hyperedge release), the last list has been
+   taken and every stage-2 update applied, the result rows are sent. They are sent only after all ``N`` rows, ``N``
    packets and ``N`` lists of the tile have been taken, even when every list
    has been released before the last row or packet arrives. The tile ends at
    the transfer of row ``N-1``, and ``STATUS.BUSY`` falls in the following
@@ -297,15 +297,16 @@ its write has no effect. Listed addresses answer ``OKAY``.
      - read, write 1 to clear
      - 0
      - ``[0]`` SIZE_ERR, ``[1]`` ID_RANGE, ``[2]`` DEGREE_ERR, ``[3]`` VROW_LAST,
-       ``[4]`` HLIST_ID
+       ``[4]`` HLIST_ID, ``[5]`` HSUM_OVF, ``[6]`` VSUM_OVF, ``[7]`` BF16_OVF
 
 Unlisted bits read 0. A write to ``STATUS`` answers ``OKAY`` and changes
-nothing. A flag clear acts at the core edge after the write is taken, and a
+nothing. Bits 5 to 7 of ``FLAGS`` came with release 1.5 (see Overflow flags). A flag clear acts at the core edge after the write is taken, and a
 flag that is set in the same cycle as it is cleared stays set. A flag set at
 edge ``F`` therefore stays set after a clear whose write is taken at edge
 ``F-1`` or earlier, and is cleared by one taken at ``F`` or later. The flags of
-a tile are set before its row ``N-1`` is taken. For two flags the edge ``F`` is
-fixed by a port event.
+a tile are set before its row ``N-1`` is taken, except ``BF16_OVF``, which is set
+by the edge at which the row that sets it is taken. For two flags the edge ``F``
+is fixed by a port event, and for ``BF16_OVF`` it is bounded by one.
 
 .. list-table::
    :header-rows: 1
@@ -317,6 +318,10 @@ fixed by a port event.
    * - ``ID_RANGE`` from ``s_vinc_``
      - ``A+3+k``, for the kept id ``k`` (counted from 0) of a beat taken at edge
        ``A``, with the intake otherwise idle as in Throughput and hand-off
+   * - ``BF16_OVF``
+     - ``L+1`` or earlier, where ``L`` is the edge after which
+       ``m_vout_tvalid`` is first high with the row that holds the element, so
+       that the row is taken at ``L+1`` or later
 
 The port takes a write when ``awvalid`` and ``wvalid`` are both high, raising
 ``awready`` and ``wready`` together, and answers on ``b`` before it takes another.
@@ -326,11 +331,59 @@ written value. ``STATUS`` and ``FLAGS`` show the core's state with at most three
 core cycles of delay. A read whose address is taken at edge ``R`` returns their
 state after one of the core edges ``R-3`` to ``R``.
 
+Overflow flags
+--------------
+
+Three flags report an FP32 or BF16 overflow that the Function section turns into
+an infinity. Each is set in any element of the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set by
+   * - ``HSUM_OVF``
+     - a stage-1 update that is not the row's first, whose two operands are
+       finite and whose sum is an infinity
+   * - ``VSUM_OVF``
+     - the same for a stage-2 update
+   * - ``BF16_OVF``
+     - the rounding of a finite FP32 element of a sent result row to a BF16
+       infinity
+
+A finite operand has an exponent field below 255, so an operand with a zero
+exponent field is finite. The first update of a row stores its operand and sets
+nothing. An infinite or NaN operand, a NaN result and a result flushed to zero
+set nothing either. A sum of two finite operands is an infinity exactly when its
+magnitude after rounding is 2\ :sup:`128` or more. A finite FP32 value rounds to
+a BF16 infinity exactly when its exponent field is 254 and bits 22 to 15 of its
+fraction are all ones. A vertex row that received no update in the tile is sent
+as +0.0 and sets nothing, whatever the bank holds from an earlier tile.
+
+The stage-1 flag follows from the stage-1 sums, which are exact in every tile. In
+a tile where a hyperedge is released with a count above its degree, or gets a
+stage-1 update after its release, the stage-2 rows of that hyperedge's vertices
+are not defined (see Hyperedge release). ``VSUM_OVF`` and ``BF16_OVF`` are then
+not defined for that tile: each may be set or not. This holds whether or not
+``DEGREE_ERR`` was already set. A count below the degree leaves every result
+exact, and both flags exact with it. A later tile's own overflows set the flags
+exactly, and the sticky flags keep what an earlier tile set until they are
+cleared.
+
+Like the other flags, the overflow flags are sticky. A write of 1 to the bit
+clears it, a core reset clears it, and a register port reset leaves it.
+``HSUM_OVF`` and ``VSUM_OVF`` are set before the tile's row ``N-1`` is taken, at an
+edge that the lanes' queues decide and no port event fixes. ``BF16_OVF`` is set no
+later than the edge at which the row that sets it is taken, as the Registers
+section gives it, so a clear taken in the last cycles of a tile can come before
+it.
+
 Resets
 ------
 
 ``rst_n`` resets the core: both stages, the banks' row state, the drain, the
-armed tile and the flags DEGREE_ERR, ID_RANGE, VROW_LAST and HLIST_ID.
+armed tile and the flags DEGREE_ERR, ID_RANGE, VROW_LAST, HLIST_ID, HSUM_OVF,
+VSUM_OVF and BF16_OVF.
 ``s_axil_aresetn`` resets the register port: ``TILE_SIZE``, SIZE_ERR and the
 channel state. Each reset acts alone, and the other domain keeps running.
 
@@ -356,8 +409,9 @@ channel state. Each reset acts alone, and the other domain keeps running.
        runs again. Reads are answered throughout.
    * - ``s_axil_aresetn`` first sampled low at register edge ``t``
      - From register edge ``t+1`` the five AXI4-Lite ready and valid outputs are
-       low, and any answer not yet given is dropped. A size write taken at
-       edge ``t+1`` still arms its tile, but its answer is dropped. The core
+       low, and any answer not yet given is dropped. A write taken at
+       edge ``t+1`` still acts, so a size write arms its tile and a ``FLAGS``
+       write clears its flags, but its answer is dropped. The core
        keeps its armed tile, its running tile and its flags.
    * - ``s_axil_aresetn`` first sampled high at register edge ``u``
      - The ready outputs rise at register edge ``u+2``, so the first transfer
@@ -426,5 +480,8 @@ Resource conflicts
      - held off by ``awready`` and ``wready`` until the core is out of reset
    * - clear of a flag in the cycle that sets it
      - the flag stays set
+   * - overflow in a tile where a hyperedge gets more updates than its degree,
+       or one after its release
+     - ``HSUM_OVF`` exact; ``VSUM_OVF`` and ``BF16_OVF`` may be set or not
    * - simultaneous read and write of the register port
      - both taken; a read of the address being written returns either value
