@@ -152,11 +152,12 @@ CHECK_GROUPS ?= lock,design,bench,mutants,coverage
 check:
 	signoff run $(CONFIG) --only $(CHECK_GROUPS) --out $(BUILD)/signoff_check
 
-# four cores keep a whole run of this size within the machine's memory. every level is signed off on the one
-# build, the specification's level and then the 1.2 GHz grade, and a failing level does not stop the next
+# four cores keep a whole run of this size within the machine's memory. every level is signed off from the one
+# build: the specification's level and the 1.2 GHz grade on the released layout, then the overflow-flag change
+# on it at both, and a failing level does not stop the next
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LEVELS ?= $(TOP) $(TOP)_1200
-signoff: gds views own-checks
+SIGNOFF_LEVELS ?= $(TOP) $(TOP)_1200 $(TOP)_eco1 $(TOP)_eco1_1200
+signoff: gds views own-checks eco1-gds eco1-views eco1-own-checks
 	status=0; for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; exit $$status
@@ -179,6 +180,7 @@ ci: check rtl-lint sim eco
 	$(MAKE) early EARLY_STAGE=place
 	$(MAKE) equivalence
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/final.v
+	$(MAKE) eco1-ci
 
 clean:
 	rm -rf $(BUILD)
@@ -202,3 +204,4 @@ measure-spread: $(BUILD)/sim.inputs
 	python3 scripts/spread_summary.py $(addprefix $(BUILD)/measure/spread_,$(addsuffix .log,$(MEASURE_SEEDS))) \
 		> $(BUILD)/measure/summary.txt
 	cat $(BUILD)/measure/summary.txt
+include eco/eco.mk
