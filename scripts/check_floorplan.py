@@ -15,6 +15,8 @@ EAST = ("m_vout_",)
 SOUTH = ("clk", "rst_n", "lite_phase", "s_axil_", "scan_")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+FLOP = re.compile(r"^(S?DFF|SDF)")
+PLAIN_FLOP = re.compile(r"^DFF")
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 
 failures = []
@@ -164,7 +166,7 @@ def check_floorplan(design, settings, sizes):
     return core
 
 
-def check_placed(design, settings, sizes, core):
+def check_placed(design, settings, sizes, core, spare_prefix=None):
     die_width, die_height = design.die[2], design.die[3]
 
     # keep-out
@@ -237,7 +239,7 @@ def check_placed(design, settings, sizes, core):
              "macro rows flush with the west and east core edges")
 
     # chains
-    check_chains(design, int(settings["scan_chains"]))
+    check_chains(design, int(settings["scan_chains"]), spare_prefix)
 
     # layers
     signal_low, signal_high = settings["signal_layers"].split("-")
@@ -258,7 +260,7 @@ def check_placed(design, settings, sizes, core):
              f"{net} straps across the core on M8 ({spans['M8']:.1f} um) and M9 ({spans['M9']:.1f} um)")
 
 
-def check_chains(design, count):
+def check_chains(design, count, spare_prefix=None):
     drivers = {}
     loads = collections.defaultdict(list)
     for net, connections in design.nets.items():
@@ -349,6 +351,19 @@ def check_chains(design, count):
          f"chain lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
     rule(scan_enable, "scan_en is a net")
 
+    # spare flops are kept for later metal-only changes, so they are of a kind without scan and on no chain;
+    # every other flop is a scan flop
+    plain = sorted(name for name, component in design.components.items()
+                   if PLAIN_FLOP.match(component[0]) and not (spare_prefix and name.startswith(spare_prefix)))
+    spares = [name for name, component in design.components.items()
+              if spare_prefix and name.startswith(spare_prefix) and FLOP.match(component[0])]
+    rule(not plain, f"{len(plain)} flops without scan outside the spare cells"
+                    f"{' (' + spare_prefix + '*)' if spare_prefix else ''}{', such as ' + plain[0] if plain else ''}")
+    if spare_prefix:
+        scan_spares = [name for name in spares if name in scan_flops or name in stitched]
+        rule(spares and not scan_spares, f"{len(spares)} spare flops ({spare_prefix}*), {len(scan_spares)} of a scan kind "
+                                         f"or on a chain")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -356,6 +371,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan", help="default: BUILD/2_floorplan.def")
     parser.add_argument("--placed", help="default: BUILD/3_place.def")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells, whose flops stay off the chains")
     args = parser.parse_args()
     floorplan = args.floorplan or os.path.join(args.build, "2_floorplan.def")
     placed = args.placed or os.path.join(args.build, "3_place.def")
@@ -367,7 +383,7 @@ def main():
         settings = read_settings(args.settings)
         sizes = read_lef_sizes(lefs)
         core = check_floorplan(Def(floorplan), settings, sizes)
-        check_placed(Def(placed), settings, sizes, core)
+        check_placed(Def(placed), settings, sizes, core, args.spare_prefix)
     except (OSError, KeyError, ValueError, AttributeError) as error:
         rule(False, f"check could not run: {error!r}")
     print(f"{len(failures)} failed")

@@ -34,3 +34,16 @@ if python3 scripts/check_floorplan.py --build "$build" --settings "$work/setting
 fi
 grep -q "^FAIL  die 210.276 x 168.210 um, frozen outline 205.000" "$work/die.txt"
 echo "the check failed on a die other than the frozen outline, as it must"
+
+# a layout with spare cells: one spare flop that loses its prefix, and one of a scan kind
+if [ -n "${2:-}" ]; then
+  sed -e '0,/- spare_\(\S*\)_dffhqnx1 /s//- unlisted_\1_dffhqnx1 /' \
+    -e '0,/\(- spare_\S*_dffhqnx1\) DFFHQNx1_ASAP7_75t_R/s//\1 SDFHx1_ASAP7_75t_R/' "$2" > "$work/spares.def"
+  if python3 scripts/check_floorplan.py --build "$build" --placed "$work/spares.def" --spare-prefix spare_ > "$work/spares.txt"; then
+    echo "the check passed a spare flop without its prefix and one of a scan kind"
+    exit 1
+  fi
+  grep -q "^FAIL  1 flops without scan outside the spare cells (spare_\*), such as unlisted_" "$work/spares.txt"
+  grep -q "^FAIL  23 spare flops (spare_\*), 1 of a scan kind or on a chain" "$work/spares.txt"
+  echo "the check failed on the misnamed and the scan-kind spare flop, as it must"
+fi
