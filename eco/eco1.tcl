@@ -72,6 +72,33 @@ proc place_new_cells {} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 place_new_cells
+
+# the change's long nets, such as the scan links between distant stages and the flags' joins across the core,
+# get repeaters where their slew or load would come within 20% of the kit's limits. every start cell and net is
+# kept as it is
+proc keep_start {on} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::start_cells [$inst getName]]} { $inst setDoNotTouch $on }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $::start_nets [$net getName]]} { $net setDoNotTouch $on }
+  }
+}
+set eco_slew_margin 20
+keep_start 1
+estimate_parasitics -placement
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+keep_start 0
+set repeater 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && ![string match eco1_* [$inst getName]]} {
+    $inst rename eco1_repeater_$repeater
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }] 0]
+    if {$output ne "" && $output ne "NULL"} { $output rename eco1_repeater_${repeater}_Y }
+    incr repeater
+  }
+}
+place_new_cells
 set change_cells [new_cells]
 puts "eco: [llength $change_cells] change cells placed"
 
