@@ -555,3 +555,104 @@ with three registers, and changed the RTL.
      - Only a register's first row leaves the idle state.
      - Bound check ``own_row`` in the project's simulation;
        ``tests/faults/track_on_wrapped_row.patch``.
+
+Review of the overflow-flag change
+----------------------------------
+
+Release 1.5 adds three overflow flags to ``FLAGS`` and is made as an ECO on the
+routed database of release 1.4. The change request was read once against the
+requirements, the interface specification, the RTL of the register block, the
+adders and the drain, the scan scripts and the sign-off's rules for ECOs
+(findings E1 to E4, fixed in the request). The change's interface
+specification was then read by a reviewer who had only it and the requirements
+(findings F1 to F5). Each fix is in the interface specification or in the ECO's
+configuration, and the runs named are those of the verification manual
+(Release 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Goals on ``cells_added`` and ``nets_rerouted`` sized on the change alone
+       fail once the same script adds spare cells and their ties, and the
+       router moves nets that the change does not touch.
+     - high
+     - ``cells_added`` counts the change, the scan-link buffers, the spares
+       with their ties and an allowance of 56 hold and repair buffers;
+       ``nets_rerouted`` is recorded without a bound.
+     - The goals of both ECO levels in sign-off.
+   * - E2
+     - New flops joined to the nearest chain make one chain 1,659 long beside
+       chains of 1,652, and an unstitched spare scan flop breaks "every scan
+       flop on a chain".
+     - medium
+     - The new flops are shared out so that the chains stay within one of each
+       other. Spare flops are of a kind without scan, on no chain, and the
+       chain rule names their prefix.
+     - The floorplan and scan check on the ECO's DEF (chains 1,655 to 1,656)
+       and the scan shift simulation of the ECO's netlist.
+   * - E3
+     - In a tile whose hyperedge gets more updates than its degree, stage 2
+       can take its row before or after the extra update reaches infinity, so
+       ``VSUM_OVF`` of a later vertex sum may or may not be set.
+     - medium
+     - ``VSUM_OVF`` and ``BF16_OVF`` are not defined in such a tile, and the
+       model gives them as flags that may be set.
+     - ``overflow``: count above the degree, with and without a stage-1
+       overflow.
+   * - E4
+     - A vertex row that got no update in tile k+1 is sent as +0.0, but the
+       drain still reads the bank's word from tile k, so a test at the rounding
+       sets ``BF16_OVF`` for a zero row.
+     - medium
+     - A row sent as +0.0 sets nothing. The drain masks the test with the
+       row's zero flag.
+     - ``overflow``: a row left at 0x7F7F8000 by one tile, the flag cleared,
+       the row unwritten in the next; ``eco/faults/bf16_flag_on_zero_rows.patch``.
+   * - F1
+     - Step 4 of the tile sequence waited only for the lists, so after an early
+       release the last stage-1 update could overflow after row ``N-1`` had
+       been taken, against the rule that a tile's flags are set before it.
+     - high
+     - Step 4 now waits for stage 1 to finish as well, which the RTL already
+       did.
+     - ``overflow``: one hyperedge of degree 1 given sixteen updates of
+       2\ :sup:`124`.
+   * - F2
+     - A tile with a count below a degree sets ``DEGREE_ERR`` but keeps exact
+       results, yet the first wording left ``VSUM_OVF`` and ``BF16_OVF`` open
+       in every tile with ``DEGREE_ERR``.
+     - medium
+     - Only a count above the degree or an update after the release leaves the
+       two flags open.
+     - ``overflow``: count below the degree with a stage-2 overflow.
+   * - F3
+     - The edge that bounds ``BF16_OVF`` could be read as the first edge at
+       which ``m_vout_tvalid`` is high or the first at which it is sampled
+       high, so a clear just before the last row had two outcomes.
+     - medium
+     - Edge ``L`` is defined once, as the edge after which ``m_vout_tvalid`` is
+       first high with the row, and the flag is set by ``L+1``.
+     - ``overflow``: reads from ``L-1`` to ``L+4`` and clears from ``L-7`` to
+       ``L+4``.
+   * - F4
+     - A ``FLAGS`` clear taken at register edge ``t+1`` of a register port
+       reset had no stated outcome.
+     - medium
+     - Every write taken at ``t+1`` acts, and only its answer is dropped.
+     - ``overflow``: a clear at ``t+1`` of a register port reset.
+   * - F5
+     - A second tile with a count above its degree found ``DEGREE_ERR``
+       already set, and "a later tile is unaffected" suggested that its
+       overflow flags read 0.
+     - low
+     - The open flags follow the tile's own degree errors, and sticky flags keep
+       what an earlier tile set until cleared.
+     - ``overflow``: two such tiles back to back, then a clear and a clean
+       tile.

@@ -5,6 +5,46 @@ Hexham-HAE is delivered as one hard block, ``hexham_hae``, placed 16 times on
 the chip. These notes give what chip integration needs beyond the interface
 and the specification.
 
+Release 1.5 and its build
+-------------------------
+
+The design handed off from release 1.5 is the overflow-flag change, made as an
+ECO on the routed database of release 1.4. Its database, views and GDS are
+those of ``build/hexham_hae_eco1``. The released sources stay as they were, so
+``make gds views`` rebuilds release 1.4's layout in ``build/hexham_hae``, and
+``hexham_hae`` and ``hexham_hae_1200`` still sign it off. ``make eco1``
+applies ``eco/overflow_flags.patch`` to a copy of the sources, synthesizes the
+copy, and makes the change on a copy of that database: the cones of the new and
+changed registers are copied in as cells named ``eco1_*``, placed beside their
+logic with every cell of release 1.4 in place, stitched into the chains and
+routed. ``make eco1-gds eco1-views`` then writes the change's GDS and views,
+and ``make eco1-own-checks`` reads them back as below. The abstract, the pins
+and the clock tree's cells are those of release 1.4, and the timing views and
+parasitics differ from them only by the change's cells and wires.
+
+The database also holds 24 kits of spare cells, ``spare_*``, for later
+metal-only changes. Each kit is a ``TIELOx1`` whose output ties every input of
+``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
+``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and a ``DFFHQNx1`` flop without scan, all
+RVT. Outputs are open. The flop's clock pin is tied low too, so it is no sink of
+the clock tree and on no chain. A kit takes 1.28 um2 and leaks about 1.1 nW at
+TT (the kit's Liberty, averaged over input states), so the 24 take 30.8 um2 and
+about 26 nW. The kits are shared out over a 4 by 4 grid of the core by each
+region's cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (column, row from south-west)
+     - Cells
+     - Kits
+   * - c0r0, c0r3, c1r1, c1r3, c2r2, c2r3, c3r0, c3r3
+     - 4,974 to 8,210
+     - 1 each
+   * - c0r1, c0r2, c1r0, c1r2, c2r0, c2r1, c3r1, c3r2
+     - 8,508 to 11,543
+     - 2 each
+
 Views
 -----
 
@@ -143,7 +183,10 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,652 or 1,653
-flops each in run ``release-9``, balanced by location. The ASAP7 scan flop has only an inverted output, so
+flops each in run ``release-9``, balanced by location. The change of release 1.5
+adds its 51 flops so that the chains hold 1,655 or 1,656, each new flop fed
+through a buffer beside the stage that follows it; its chain list is
+``build/hexham_hae_eco1/scan_chains.txt``. The ASAP7 scan flop has only an inverted output, so
 a chain of odd length delivers its input inverted; the chain lengths and
 inversions of each build are in ``build/hexham_hae/scan_chains.rpt``.
 ``scan_out`` is 0 while ``scan_en`` is 0. Shift is timed at 100 MHz.

@@ -1204,6 +1204,126 @@ counterexample of a release that counts a refused read. With the two
 registers per bank of the first layout the fault of the third row failed
 ``spread`` too; with three, only ``capture`` and ``stalls`` reach it.
 
+Overflow flags
+--------------
+
+Release 1.5 adds ``HSUM_OVF``, ``VSUM_OVF`` and ``BF16_OVF`` to ``FLAGS``
+(interface specification, Overflow flags), made as an ECO on the layout of
+release 1.4. The released sources keep the bench of release 1.4, which signs
+off the rebuilt base. The patch in ``eco/overflow_flags.patch`` changes the
+bench and the model of the patched copy, which the ECO levels sign off. Both
+were written from the change's interface specification by someone other than
+the RTL's author, and the RTL was not read for them.
+
+The model keeps eight flag bits. ``HSUM_OVF`` and ``VSUM_OVF`` are set by an
+add that is not a row's first store, whose two operands have an exponent field
+below 255 and whose sum is an infinity. ``BF16_OVF`` is set by a sent row that
+got an update in the tile and has a finite element that rounds to a BF16
+infinity. In a tile where a hyperedge's count ends above its degree, or an
+update reaches it after its release, the model marks ``VSUM_OVF`` and
+``BF16_OVF`` as flags that may be set.
+
+Every ``FLAGS`` read of every run is compared on bits 7 to 0 with the sticky
+copy of the flags, by the rule of D14. For each row whose model sets
+``BF16_OVF``, the flag must be set from edge ``L+1`` of that row unless a clear
+of it was taken during the tile. The overflow cases are a run of their own,
+``+test=overflow`` (183 tiles, 22,597 cycles), and the sign-off's ``fpspecial``
+run takes them after its own cases, since sign-off allows twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - What they hold
+   * - Sums near 2\ :sup:`128`
+     - In all four lanes, many elements and both signs: 0x7F7FFFFF, that plus
+       2\ :sup:`100`, a tie that rounds down to 0x7F7FFFFE and a cancellation
+       set nothing; the tie 2\ :sup:`128` - 2\ :sup:`103`, the largest value
+       plus half a unit and 2\ :sup:`127` + 2\ :sup:`127` set ``HSUM_OVF`` in
+       stage 1 and ``VSUM_OVF`` in stage 2 alone. A stage-2 sum of a stage-1
+       sum.
+   * - Every adder alone
+     - For each stage, lane and adder, one tile whose one update overflows
+       there, and one whose sums reach exponent fields 127, 191, 223, 239, 247,
+       251, 253 and 254 (all ones with one bit cleared) and must set nothing.
+       The flags are read after each tile and cleared.
+   * - BF16 boundary
+     - 0x7F7F7FFF and the tie 0x7F7E8000 stay finite; 0x7F7F8000 and
+       0x7F7F8001 set ``BF16_OVF``, in both stages' rows.
+   * - Special operands
+     - Infinite and NaN operands, +Inf plus -Inf, zero exponent fields and
+       stores of huge values, infinities and NaNs set nothing.
+   * - History
+     - A row left at 0x7F7F8000 by one tile, the flag cleared, and the row
+       sent as +0.0 by the next tile sets nothing (E4). A flag stays set over
+       a clean tile until cleared. Two tiles with open flags back to back, a
+       clear and a clean tile (F5).
+   * - Degree errors
+     - A count above the degree, with and without a stage-1 overflow (E3); a
+       count below the degree with a stage-2 overflow, which stays exact (F2);
+       one hyperedge of degree 1 given sixteen updates of 2\ :sup:`124` (F1).
+   * - Clears
+     - Writes with ``wstrb`` 1110, a 1Fh clear and a write to ``STATUS`` leave
+       the flags; bits 5, 6 and 7 cleared one at a time; a clear through byte
+       address 0Bh.
+   * - Edge ``L``
+     - Reads from ``L-1`` to ``L+4`` and clears from ``L-7`` to ``L+4`` of a
+       row that sets ``BF16_OVF`` (F3), and clears offered 4 to 40 cycles
+       after the tile's last list, across the edge that sets the flag, whose
+       outcome must change once.
+   * - End of tile
+     - A ``FLAGS`` read swept around the last row of one-vertex tiles for each
+       flag.
+   * - Resets
+     - A core reset in mid tile clears the flags and the next tile is exact; a
+       clear taken at register edge ``t+1`` of a register port reset acts
+       (F4).
+
+``arming`` gains a tile that sets all three flags, and its writes that must
+leave the flags write FFh; the strobe case of the port checks writes FFh and
+checks eight bits. The cycle counts of the other runs are unchanged, except
+``arming`` (17,135 to 17,247) and ``fpspecial`` (2,213 to 24,805 with the
+overflow cases). The tiles of every adder alone came after the first sign-off
+draw of mutants left one alive in vertex lane 2: the exponent compare of one
+adder with one bit of its constant inverted. Rebuilt for adders 0 and 3 of
+that lane, it passed the earlier cases and fails these.
+
+``eco/test_faults.sh``, which CI runs, applies every fault of ``tests/faults``
+to the patched copy and runs the released fault scripts there, and each is
+caught in its case as in release 1.4. Each flag has faults of its own in
+``eco/faults``, and each fails ``+test=overflow``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First error
+   * - ``hsum_flag_from_stage2``
+     - cycle 407, a ``FLAGS`` read without ``HSUM_OVF`` of an ended tile
+   * - ``vsum_clear_on_hsum_bit``
+     - cycle 1,033, ``VSUM_OVF`` still set after its own clear
+   * - ``bf16_flag_on_zero_rows``
+     - cycle 267, an unknown ``rdata``: in the four-state simulator a bank row
+       that was never written reads X, and the flag of a zero row carries it
+       to the read. A two-state build fails at the ports on rows that earlier
+       tiles left.
+   * - ``sum_flags_on_nan``
+     - cycle 4,035, ``FLAGS`` 60h after special operands
+   * - ``sum_flags_on_store``
+     - cycle 4,035, ``FLAGS`` 60h after stores of huge values
+
+Not checked for the change:
+
+* A set of an overflow flag in the cycle of its clear. No port event fixes the
+  set edge of ``HSUM_OVF`` or ``VSUM_OVF``, and ``BF16_OVF`` is set long before
+  edge ``L`` in these tiles, so a design in which the clear wins would pass.
+* Set edges closer than three edges. Reads show the state of one of the three
+  edges before them, so a flag set up to two edges late passes.
+* ``VSUM_OVF`` and ``BF16_OVF`` of other rows in a tile with an open flag,
+  which the specification leaves open for the whole tile.
+* The random traces never overflow, so only ``fpspecial``, ``arming`` and the
+  overflow cases set the new flags.
+
 Mutants and coverage
 --------------------
 
