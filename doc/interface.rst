@@ -300,8 +300,10 @@ its write has no effect. Listed addresses answer ``OKAY``.
        ``[4]`` HLIST_ID, ``[5]`` HSUM_OVF, ``[6]`` VSUM_OVF, ``[7]`` BF16_OVF
 
 Unlisted bits read 0. A write to ``STATUS`` answers ``OKAY`` and changes
-nothing. Bits 5 to 7 of ``FLAGS`` came with release 1.5 (see Overflow flags). A flag clear acts at the core edge after the write is taken, and a
-flag that is set in the same cycle as it is cleared stays set. A flag set at
+nothing. Bits 5 to 7 of ``FLAGS`` came with release 1.5, made as an ECO on the
+layout of release 1.4 (see Overflow flags), and read 0 in release 1.4. A flag
+clear acts at the core edge after the write is taken, and a flag that is set in
+the same cycle as it is cleared stays set. A flag set at
 edge ``F`` therefore stays set after a clear whose write is taken at edge
 ``F-1`` or earlier, and is cleared by one taken at ``F`` or later. The flags of
 a tile are set before its row ``N-1`` is taken, except ``BF16_OVF``, which is set

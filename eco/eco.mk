@@ -19,7 +19,7 @@ eco_pnr = FLOW_BUILD_DIR=$(ECO_BUILD) $(2) $(PNR) -log $(ECO_LOGS)/$(1).log $(3)
 # released rules in a make of their own, with the change's folder as the build
 ifneq ($(BUILD),$(ECO_BUILD))
 
-.PHONY: eco1-picture eco1-test-faults eco1 eco1-src eco1-synth eco1-sim eco1-gds eco1-views eco1-equivalence eco1-own-checks eco1-signoff eco1-ci
+.PHONY: eco1-paths eco1-picture eco1-test-faults eco1 eco1-src eco1-synth eco1-sim eco1-gds eco1-views eco1-equivalence eco1-own-checks eco1-signoff eco1-ci
 
 $(ECO_BUILD) $(ECO_LOGS):
 	mkdir -p $@
@@ -107,6 +107,13 @@ $(ECO_BUILD)/floorplan_check.txt: $(ECO_BUILD)/eco1.done scripts/check_floorplan
 $(ECO_BUILD)/own_checks.txt: $(ECO_OWN) scripts/design_figures.py
 	python3 scripts/design_figures.py --build $(ECO_BUILD) --floorplan $(BUILD)/2_floorplan.def \
 		$(addprefix --with ,$(filter-out %/floorplan_check.txt,$(ECO_OWN)))
+
+# the worst paths through the change's nets at both periods, for its run record
+eco1-paths: $(ECO_BUILD)/views.done eco/new_paths.tcl
+	for period in 952 833; do for corner in ss ff; do \
+		$(call eco_pnr,new_paths_$${corner}_$$period,FLOW_CORNER=$$corner CORE_PERIOD_PS=$$period,eco/new_paths.tcl); \
+		grep '^new paths: worst' $(ECO_LOGS)/new_paths_$${corner}_$$period.log || exit 1; \
+	done; done
 
 # the picture of the change's cells on the layout, for its run record
 eco1-picture: $(ECO_BUILD)/eco1.done
