@@ -80,9 +80,11 @@ $(ECO_BUILD)/views.done: $(ECO_BUILD)/eco1.done flow/views.tcl $(FLOW_COMMON)
 	done
 	touch $@
 
-# equivalence of the change's netlist with the patched RTL
+# equivalence of the change's netlist with the patched RTL. the checker pairs registers by name, so its copy
+# of the netlist gives the new flops back the names that synthesis gave them
 eco1-equivalence: $(ECO_BUILD)/eco1.done
-	$(MAKE) --no-print-directory equivalence BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_BUILD)/final.v
+	python3 eco/checker_names.py $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v $(ECO_BUILD)/final_checker.v
+	$(MAKE) --no-print-directory equivalence BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_BUILD)/final_checker.v
 
 # the own checks on the change's layout; the floorplan stage is the released one
 ECO_OWN = $(addprefix $(ECO_BUILD)/,check_views.txt handoff_report.txt handoff_report_1200.txt clock_report.txt \
