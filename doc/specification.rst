@@ -432,6 +432,33 @@ inverted output, so resets are synchronous and chains invert. Each
 ``scan_out`` bit is gated by ``scan_en``, so it is constant in functional mode.
 The clock gates' test enables take ``scan_en``.
 
+Overflow flags
+--------------
+
+Release 1.5 adds the overflow flags ``HSUM_OVF``, ``VSUM_OVF`` and ``BF16_OVF``
+as an ECO on the routed database of release 1.4, with the RTL change kept as a
+patch (``eco/overflow_flags.patch``). The flags are taken from registers, so no
+new load falls on the adders' rounding logic, whose second and third stages
+hold the grade's worst paths.
+
+Each adder registers, beside its sum, whether the add had two finite operands
+and was no store (``sum_of_finite``, from the A2 flags). With that bit set, a
+sum whose exponent field is all ones can only be an infinity from rounding. Each
+lane's pipe joins its four adders' tests with the write valid of A3 into one
+pulse on the free-running clock (``sum_overflow``), so the pulse ends even when
+the lane clock stops. The edge lanes' pulses set ``HSUM_OVF`` and the vertex
+lanes' ``VSUM_OVF``. The drain tests the returned data register beside the
+rounding: a finite element rounds to a BF16 infinity exactly when its bits 30 to
+15 are 16'hfeff, and a row sent as +0.0 is masked by its zero flag. Each lane's
+test is registered beside its bank (``lane_overflow_q``), because the banks lie
+in the four corners of the core, and then joined into ``round_overflow``. The
+register block keeps the three sticky flags and three more clear-mask bits.
+
+The change adds 51 flops and 278 gates, and rewires the next state of three
+bits of the read data (``s_axil_rdata[7:5]``). On the layout it adds a buffer
+on each new scan link, four repeaters and five hold buffers, and 24 kits of
+spare cells (integration notes, Release 1.5 and its build).
+
 Memories
 --------
 
