@@ -19,7 +19,7 @@ eco_pnr = FLOW_BUILD_DIR=$(ECO_BUILD) $(2) $(PNR) -log $(ECO_LOGS)/$(1).log $(3)
 # released rules in a make of their own, with the change's folder as the build
 ifneq ($(BUILD),$(ECO_BUILD))
 
-.PHONY: eco1-paths eco1-picture eco1-test-faults eco1 eco1-src eco1-synth eco1-sim eco1-gds eco1-views eco1-equivalence eco1-own-checks eco1-signoff eco1-ci
+.PHONY: eco1-test-own-checks eco1-paths eco1-picture eco1-test-faults eco1 eco1-src eco1-synth eco1-sim eco1-gds eco1-views eco1-equivalence eco1-own-checks eco1-signoff eco1-ci
 
 $(ECO_BUILD) $(ECO_LOGS):
 	mkdir -p $@
@@ -120,6 +120,14 @@ eco1-paths: $(ECO_BUILD)/views.done eco/new_paths.tcl
 # the picture of the change's cells on the layout, for its run record
 eco1-picture: $(ECO_BUILD)/eco1.done
 	$${PYTHON_EXE:-python3} eco/picture.py $(ECO_BUILD)/final.def runs/21_overflow_eco_cells.png
+
+# each own check once on a damaged copy of its input from the change's build, where it must fail
+eco1-test-own-checks: $(ECO_BUILD)/own_checks.txt
+	scripts/test_check_views.sh $(ECO_BUILD)
+	scripts/test_handoff_report.sh $(ECO_BUILD)
+	scripts/test_clock_report.sh $(ECO_BUILD)
+	scripts/test_scan_shift.sh $(ECO_BUILD)
+	scripts/test_design_figures.sh $(ECO_BUILD) $(BUILD)/2_floorplan.def
 
 # the change's levels, after the released ones
 eco1-signoff: eco1-gds eco1-views eco1-own-checks

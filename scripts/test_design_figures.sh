@@ -1,6 +1,7 @@
 #!/bin/bash
 set -euo pipefail
 build=${1:-build/hexham_hae}
+floorplan=${2:-$build/2_floorplan.def}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
@@ -25,7 +26,7 @@ if swapped < 1000:
     sys.exit("too few cells to swap")
 PYTHON
 
-if python3 scripts/design_figures.py --build "$build" --final "$work/final.def" --output "$work/own_checks.txt" \
+if python3 scripts/design_figures.py --build "$build" --floorplan "$floorplan" --final "$work/final.def" --output "$work/own_checks.txt" \
     --with "$work/missing_check.txt" > "$work/run.log" 2>&1; then
   echo "the check passed a layout with half its cells in SLVT"
   exit 1

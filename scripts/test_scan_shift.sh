@@ -20,7 +20,7 @@ if count != 1:
 open(sys.argv[3], "w").write(text[:start] + cell + text[end:])
 PYTHON
 
-if NETLIST=$work/final.v OUTPUT=$work/scan_shift.txt scripts/scan_shift.sh > "$work/run.log" 2>&1; then
+if BUILD=$build NETLIST=$work/final.v OUTPUT=$work/scan_shift.txt scripts/scan_shift.sh > "$work/run.log" 2>&1; then
   echo "the simulation passed a netlist with a broken chain"
   exit 1
 fi
