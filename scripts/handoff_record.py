@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--report", action="append", metavar="REPORT",
                         help="a report of make handoff-report, once for each period; default: both reports under "
                              "build/hexham_hae")
+    parser.add_argument("--target", default="handoff-report", help="the make target that wrote the reports")
     parser.add_argument("--output", help="default: the next free number in runs/")
     args = parser.parse_args()
     if not re.fullmatch(r"[0-9a-f]{7,40}", args.commit):
@@ -73,7 +74,7 @@ def main():
         title,
         "=" * len(title),
         "",
-        f"``make handoff-report`` read the routed database of run ``{args.run}`` at commit ``{args.commit}``, "
+        f"``make {args.target}`` read the routed database of run ``{args.run}`` at commit ``{args.commit}``, "
         "with the parasitics of the hand-off views and the functional constraints, and wrote the report below. "
         "It gives, for both stall enables and both broadcasts, the driving registers, their repeaters and loads, "
         "the farthest load and the worst setup and hold slack at SS and FF. "
