@@ -331,3 +331,53 @@ the runs that decided something.
      - 0
      - 21,039
      - ``19_release_1_4.rst``
+   * - eco1-a1, change with new flops stitched before the nearest stage of the shortest chains (flow, 833 ps)
+     - working tree before ``a5b72db``
+     - routed change
+     - -100.1
+     - -1,159.9
+     - -1.8
+     - 8 after incremental global route, before its reroute passes
+     - 0
+     - 
+     - ``21_overflow_eco.rst``
+   * - eco1-a2, chain shares by distance, scan input straight on the stage before
+     - working tree
+     - routed change
+     - -15.4
+     - -17.6
+     - -12.5
+     - 
+     - 0
+     - 
+     - ``21_overflow_eco.rst``
+   * - eco1-a3, link buffers, drain registered per lane, targeted hold buffers
+     - working tree, as ``a5b72db``
+     - routed change
+     - +11.2
+     - 0
+     - +5.5
+     - 4 before the reroute passes
+     - 0
+     - 
+     - ``21_overflow_eco.rst``
+   * - t1200 and e1200, sign-off timing and electrical of the grade on the change
+     - working tree, as ``a5b72db`` and ``ffd65c0``
+     - sign-off ``--only timing``, then ``--only electrical``
+     - slack passed; 8 pins over the slew limit, then none after the repeaters
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``21_overflow_eco.rst``
+   * - release-11, whole sign-off of four levels, release 1.5
+     - ``6f6b917``
+     - SIGNOFF PASS at ``hexham_hae``, ``hexham_hae_1200`` and ``hexham_hae_eco1``; ``hexham_hae_eco1_1200`` running
+     - +137.8 at 952 ps (ECO)
+     - 0
+     - +4.4 (ECO, shift)
+     - 1,957 gcells over the adjusted capacity in the released route; the change's incremental route 4 before its reroute passes
+     - 0
+     - 21,119 (ECO)
+     - ``22_release_1_5.rst``
