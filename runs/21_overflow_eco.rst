@@ -209,11 +209,13 @@ row registers, as released) and +4.4 ps in shift (``s_axil_araddr[7]`` into
 its port register). The worst shift setup, +8,016.6 ps, ends at a new flop's
 scan input (``eco1_u_regs.flag_round_overflow_sticky``).
 
-The sign-off of the ECO at the grade's clocks (``hexham_hae_eco1_1200``) is the
-last level of run ``release-11`` and had not ended when this record was
-written; its earlier runs ``t1200`` and ``e1200`` passed slack and electrical
-(runs/README.rst).
-
+Sign-off of the ECO at the grade's clocks (``hexham_hae_eco1_1200``, run
+``release-11``) gave SIGNOFF PASS, 30 checks passed, with the same frozen
+figures (653 cells added, none moved, resized or removed, 1,299 nets rerouted).
+Its worst setup at SS is +18.8 ps on the same adder path (+18.9 ps in release
+1.4), the result stream's outputs +81.3 ps, and hold as at the level. TT power
+is 177.88 mW (177.74 mW in release 1.4) and the worse rail's IR drop 1.82%
+(12.8 mV at a vertex bank).
 
 Routing
 -------

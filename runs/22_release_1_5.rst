@@ -14,17 +14,18 @@ Run release-11, commit ``6f6b917``
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of ``6f6b917``
 with an empty build folder and an empty ``HOME``, 8 flow threads and 4
-sign-off jobs, ran the flow, the change, views and own checks of both layouts, then the
-four levels in turn; it had run over four hours when this record was written. Its base and ECO DEF files equal those of the working build on which the
+sign-off jobs, took 290 minutes (17,419 s): the flow, the change, views and own checks of
+both layouts, then the four levels in turn. Its base and ECO DEF files equal those of the working build on which the
 change was made (equal after their header lines), and its base DEF equals that
 of run ``release-10``. Its verdicts::
 
    SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS hexham_hae_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS hexham_hae_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS hexham_hae_eco1_1200: 30 passed; not applicable: antenna, levels, faults, record
 
-``hexham_hae_eco1_1200`` was still running; until it ends release 1.5 has not
-landed. ``signoff/pending`` is empty.
+``signoff/pending`` was empty, and the locked pending list allows rows under
+all four names, of which none was needed.
 
 The project's own checks passed on both layouts (``own_checks pass: 9 rows``
 each, the hand-off report at both periods among them; the ECO's floorplan and
@@ -74,10 +75,13 @@ Figures
      - 29.6 / 35.7 ps
      - 29.5 / 36.7 ps
 
+At the grade (``hexham_hae_1200`` against ``hexham_hae_eco1_1200``): setup at SS
++18.9 and +18.8 ps, TT power 177.74 and 177.88 mW, IR drop 1.82% at both.
+
 Mutants and coverage
 --------------------
 
-At ``hexham_hae_eco1`` 29 of 30 mutants were caught (96.7%) and 20 of 20 of
+At each ECO level 29 of 30 mutants were caught (96.7%) and 20 of 20 of
 the control mutants; the survivor is release 1.3's (``test_differs``). An
 earlier draw on the first patched bench left one more in the new logic, which
 the adder tiles of the overflow cases now catch (verification manual, Overflow

@@ -373,8 +373,8 @@ the runs that decided something.
      - ``21_overflow_eco.rst``
    * - release-11, whole sign-off of four levels, release 1.5
      - ``6f6b917``
-     - SIGNOFF PASS at ``hexham_hae``, ``hexham_hae_1200`` and ``hexham_hae_eco1``; ``hexham_hae_eco1_1200`` running
-     - +137.8 at 952 ps (ECO)
+     - SIGNOFF PASS at all four levels
+     - +137.8 at 952 ps, +18.8 at 833 ps (ECO)
      - 0
      - +4.4 (ECO, shift)
      - 1,957 gcells over the adjusted capacity in the released route; the change's incremental route 4 before its reroute passes

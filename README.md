@@ -16,18 +16,16 @@ protocol and, from release 1.5, arithmetic overflow flags.
 
 Release 1.5 is run `release-11`: `make signoff SIGNOFF_FLAGS=--record` in a
 clean checkout of commit `6f6b917`, with an empty build folder and an empty
-`HOME`, 8 threads for the flow and 4 sign-off jobs, in a run that had taken over 240 minutes when this was written. It
+`HOME`, 8 threads for the flow and 4 sign-off jobs, in 290 minutes (17,419 s). It
 builds release 1.4's layout again and makes the overflow-flag change on it as
 an ECO, and signs off four levels from that one build:
 
     SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS hexham_hae_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS hexham_hae_eco1: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS hexham_hae_eco1_1200: 30 passed; not applicable: antenna, levels, faults, record
 
-The fourth level, `hexham_hae_eco1_1200`, was still running in `release-11`
-when this README was written, so release 1.5 has not yet landed.
-
-**Status: three of four levels signed off, the grade's ECO level still in its run.** The design handed off is the ECO's (`hexham_hae_eco1`
+**Status: signed off at all four levels.**** The design handed off is the ECO's (`hexham_hae_eco1`
 at 1.05 GHz and `hexham_hae_eco1_1200` at 1.2 GHz, in
 `build/hexham_hae_eco1`); `hexham_hae` and `hexham_hae_1200` sign off the
 rebuilt release 1.4 layout, as released. Closed in release 1.5: three sticky
@@ -58,11 +56,11 @@ the touched nets again.
 | Cells moved, resized, removed | | 0, 0, 0 |
 | Nets routed again (touched by the change / all that the router moved) | | 1,162 / 1,299 |
 | Final utilization | 76.05% | 76.28% |
-| Power at TT, workload run at 952 ps / 833 ps | 159.94 / 177.74 mW | 160.06 / (running) mW |
-| IR drop at the 1.2 GHz power, VSS / VDD | 1.82% / 1.50% | (running)% worst rail |
-| Setup WNS func at SS, 952 ps / 833 ps | +137.9 / +18.9 ps | +137.8 / (running) ps |
+| Power at TT, workload run at 952 ps / 833 ps | 159.94 / 177.74 mW | 160.06 / 177.88 mW |
+| IR drop at the 1.2 GHz power, worse rail / other rail | 1.82% / 1.50% | 1.82% / 1.50% |
+| Setup WNS func at SS, 952 ps / 833 ps | +137.9 / +18.9 ps | +137.8 / +18.8 ps |
 | Hold WNS func at FF | +5.0 ps | +5.0 ps |
-| Mutants caught, all / control (level / grade) | 29 of 30 / 20 of 20 | 96.7% / 100.0%, (running)% / (running)% |
+| Mutants caught, all / control (level / grade) | 29 of 30 / 20 of 20 | 96.7% / 100.0%, 96.7% / 100.0% |
 
 CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on the release
 commit `6f6b917` in 22 minutes (1,323 s); it runs the flow once, then the
@@ -88,11 +86,11 @@ release 1.4's in parentheses where they differ.
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Core clock 1.05 GHz (`hexham_hae_eco1`), setup WNS, func at SS / TT / FF | 0 ps or better | +137.8 / +239.5 / +285.7 ps (+137.9 / +239.6 / +285.8) | sign-off slack |
-| Core clock 1.2 GHz (`hexham_hae_eco1_1200`), setup WNS, func at SS / TT / FF | 0 ps or better | (running) / (running) / (running) ps (+18.9 / +120.6 / +166.8) | sign-off slack |
+| Core clock 1.2 GHz (`hexham_hae_eco1_1200`), setup WNS, func at SS / TT / FF | 0 ps or better | +18.8 / +120.5 / +166.7 ps (+18.9 / +120.6 / +166.8) | sign-off slack |
 | Hold WNS, func at SS / TT / FF, both levels | 0 ps or better | +22.6 / +18.2 / +5.0 ps (+22.6 / +18.1 / +5.0) | sign-off slack |
 | Scan shift 100 MHz, setup WNS at SS / TT / FF, both levels | 0 ps or better | +8,016.6 / +8,328.9 / +8,500.0 ps | sign-off slack |
 | Scan shift, hold WNS at SS / TT / FF, both levels | 0 ps or better | +22.6 / +16.7 / +4.4 ps (+22.6 / +18.1 / +5.0) | sign-off slack |
-| ECO: released ports, pins, pin order, outline, placement and clock tree kept | no change but the listed new flops | no change beyond the 51 new flops and the spare flops (`hexham_hae_eco1`) | sign-off frozen |
+| ECO: released ports, pins, pin order, outline, placement and clock tree kept | no change but the listed new flops | no change beyond the 51 new flops and the spare flops, at both ECO levels | sign-off frozen |
 | ECO: cells added / moved, resized, removed | 700 at most / 0 | 653 / 0, 0, 0 | sign-off goals |
 | Register clock 525 MHz (600 MHz in the grade), divided and synchronous | | `lite_clk` on the divider gate | sign-off sdc, clocks |
 | Uncertainty setup / hold, 5% derate, 10% on the SRAM | as specified | as specified, both levels | sign-off sdc |
@@ -101,8 +99,8 @@ release 1.4's in parentheses where they differ.
 | Starting utilization (63% at RTL freeze, the target of release 1.3) | 63% | 70.14% inside the frozen outline, 76.05% routed (release 1.3: 69.42%, 75.17%); not met | own check |
 | Keep-out 25 by 25 um at 40% / 35%, M1 to M3 blocked | nothing inside | clean | floorplan check |
 | Signal on M1 to M7, power on M8 and M9 | | signal M2 to M7, grid M8 and M9 | sign-off routing, floorplan check |
-| Static IR drop per rail, 2.0 mW per SRAM (estimate) | 3% | 1.65% of 0.7 V (11.5 mV) on the worse rail at 952 ps, (running)% ((running) mV) at 833 ps (1.65% and 1.82%) | sign-off ir |
-| Power at TT on the workload run | 167.5 mW at 952 ps (release 1.4's bound) | 160.06 mW (clock network 6.65 mW) at 952 ps; (running) mW at 833 ps (159.94 and 177.74 mW) | sign-off power |
+| Static IR drop per rail, 2.0 mW per SRAM (estimate) | 3% | 1.65% of 0.7 V (11.5 mV) on the worse rail at 952 ps, 1.82% (12.8 mV) at 833 ps (1.65% and 1.82%) | sign-off ir |
+| Power at TT on the workload run | 167.5 mW at 952 ps (release 1.4's bound) | 160.06 mW (clock network 6.65 mW) at 952 ps; 177.88 mW at 833 ps (159.94 and 177.74 mW) | sign-off power |
 | SLVT share of cells | 28% at most | 2.57% (3,442 of 133,901) | own check |
 | Cells (planned about 85,000) | 170,000 | 111,374 synthesized (patched RTL), 133,901 placed (110,943 and 133,248) | sign-off size, placement |
 | Stage-1 incidences per cycle, workload trace | 0.95 at least | 1.022 | sign-off goals (bench `workload`) |
@@ -114,9 +112,9 @@ release 1.4's in parentheses where they differ.
 | Hyperedge hand-off without contention | 13 cycles at most | 11 | sign-off goals (bench `handoff`) |
 | Stage-2 issue in one cycle | one cycle | one cycle | microarchitecture notes |
 | Router violations, DRC, LVS | 0 | 0, 0, clean | sign-off routing, drc, lvs |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.5% (432 of 434), `hexham_hae_eco1` | sign-off coverage |
-| Mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 at `hexham_hae_eco1`, after the bench's new adder tiles; the survivor is release 1.3's | sign-off mutants |
-| Gate-level runs, synthesized and routed netlists | every run | 24 of 24 at `hexham_hae_eco1` | sign-off gatesim |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.5% (432 of 434), both ECO levels | sign-off coverage |
+| Mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 at each ECO level, after the bench's new adder tiles; the survivor is release 1.3's | sign-off mutants |
+| Gate-level runs, synthesized and routed netlists | every run | 24 of 24 at each ECO level | sign-off gatesim |
 | Scan chains, shift through all 16 | all pass | 16 chains of 1,655 or 1,656, 1,784 shift cycles (1,652 or 1,653, 1,781) | own check |
 | Clock skew / slew at typical | 60 ps slew | skew 29.5 ps, slew 36.7 ps | sign-off clocks |
 | Hand-off report on both stall enables and broadcasts, at both periods | report | worst setup at SS +180.8 ps at 952 ps and +61.8 ps at 833 ps, worst hold at FF +46.8 ps (+180.7, +61.7, +46.8) | own check, [runs/23_handoff_report.rst](runs/23_handoff_report.rst) |
@@ -134,9 +132,8 @@ peaked at 27 GiB.
 
 ## Open items
 
-`signoff/pending` is empty. In run `release-11` every check of `hexham_hae`,
-`hexham_hae_1200` and `hexham_hae_eco1` passes; `hexham_hae_eco1_1200` had not
-ended.
+`signoff/pending` is empty: every check of the sign-off passes at all four
+levels in run `release-11`.
 
 Also open or weak:
 
