@@ -16,6 +16,7 @@ module hae_drain
   input  logic                     drain_data_valid [LANES],
   input  logic [ROWS_PER_BANK-1:0] row_written [LANES],
   output logic                     drain_done,
+  output logic                     round_overflow,
 
   output logic [255:0]             m_vout_tdata,
   output logic                     m_vout_tvalid,
@@ -177,6 +178,34 @@ module hae_drain
         rounded[l][16*e +: 16] = round_bf16(drain_data[l][32*e +: 32]);
       end
     end
+  end
+
+  // a finite element rounds to an infinity only from exponent 254 with the upper 8 fraction bits all ones,
+  // which is bits 30 to 15 at 16'hfeff. the test reads the returned data register, beside the rounding, and
+  // a row sent as zero sets nothing whatever its bank holds. each lane's result is registered beside the lane
+  // before the lanes are joined, because the banks lie in the four corners of the core
+  logic [LANES-1:0] lane_overflow;
+  logic [LANES-1:0] lane_overflow_q;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic element_overflow;
+      element_overflow = 1'b0;
+      for (int e = 0; e < 4; e++) begin
+        element_overflow = element_overflow || (drain_data[l][32*e+15 +: 16] == 16'hfeff);
+      end
+      lane_overflow[l] = 1'b0;
+      for (int s = 0; s < SETS; s++) begin
+        if (receive_set == 2'(s)) begin
+          lane_overflow[l] = drain_data_valid[l] && !row_zero[s][l] && element_overflow;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_overflow_q <= reset ? '0 : lane_overflow;
+    round_overflow <= !reset && (lane_overflow_q != '0);
   end
 
   for (genvar s = 0; s < SETS; s++) begin : g_set

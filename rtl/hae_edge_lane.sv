@@ -39,7 +39,8 @@ module hae_edge_lane
   output logic [PARITY_BITS-1:0] track_parity,
   output logic [ROW_BITS-1:0]  track_data_row,
   output logic [1:0]           track_beat,
-  output logic [127:0]         track_data
+  output logic [127:0]         track_data,
+  output logic                 sum_overflow
 );
 
   localparam int ENTRY_BITS = 1 + ROW_BITS + POOL_BITS;
@@ -253,7 +254,8 @@ module hae_edge_lane
     .write_next_valid   (write_next_valid),
     .write_next_address (write_next_address),
     .updates_pending (updates_pending),
-    .busy            (pipe_busy)
+    .busy            (pipe_busy),
+    .sum_overflow    (sum_overflow)
   );
 
   // operand from the stage-1 row pool, two edges after the read address

@@ -3,7 +3,8 @@ module hae_fp32_add (
   input  logic        store,
   input  logic [31:0] acc,
   input  logic [31:0] opd,
-  output logic [31:0] sum
+  output logic [31:0] sum,
+  output logic        sum_of_finite
 );
 
   // a1: classify, order by magnitude, exponent difference
@@ -205,6 +206,12 @@ module hae_fp32_add (
 
   always_ff @(posedge clk) begin
     sum <= result;
+  end
+
+  // an add of two finite operands, for the overflow flags; with it, an exponent field of all ones in the sum
+  // can only be an infinity from rounding
+  always_ff @(posedge clk) begin
+    sum_of_finite <= !a2_pass && !a2_nan && !a2_inf;
   end
 
 endmodule

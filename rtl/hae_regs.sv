@@ -33,7 +33,10 @@ module hae_regs (
   input  logic        flag_id_range,
   input  logic        flag_degree,
   input  logic        flag_vrow_last,
-  input  logic        flag_hlist_id
+  input  logic        flag_hlist_id,
+  input  logic        flag_edge_overflow,
+  input  logic        flag_vertex_overflow,
+  input  logic        flag_round_overflow
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -123,7 +126,7 @@ module hae_regs (
   logic       size_error;
   logic       arm_toggle;
   logic       clear_toggle;
-  logic [3:0] clear_mask;
+  logic [6:0] clear_mask;
   logic       size_write;
   logic       flags_write;
   logic       size_legal;
@@ -138,7 +141,7 @@ module hae_regs (
       size_error <= 1'b0;
       arm_toggle <= 1'b0;
       clear_toggle <= 1'b0;
-      clear_mask <= 4'h0;
+      clear_mask <= 7'h00;
     end else begin
       if (size_write && size_legal) begin
         tile_size <= w_byte_q;
@@ -152,7 +155,7 @@ module hae_regs (
       end
 
       if (flags_write) begin
-        clear_mask <= w_byte_q[4:1];
+        clear_mask <= w_byte_q[7:1];
         clear_toggle <= !clear_toggle;
       end
     end
@@ -163,6 +166,9 @@ module hae_regs (
   logic        flag_degree_sticky;
   logic        flag_vrow_last_sticky;
   logic        flag_hlist_id_sticky;
+  logic        flag_edge_overflow_sticky;
+  logic        flag_vertex_overflow_sticky;
+  logic        flag_round_overflow_sticky;
   logic [31:0] read_value;
   logic        read_listed;
 
@@ -171,7 +177,8 @@ module hae_regs (
     case (ar_word_q)
       TILE_SIZE: read_value[7:0] = tile_size;
       STATUS: read_value[2:0] = {core_in_reset, busy, arm_valid};
-      FLAGS: read_value[4:0] = {flag_hlist_id_sticky, flag_vrow_last_sticky, flag_degree_sticky, flag_id_range_sticky, size_error};
+      FLAGS: read_value[7:0] = {flag_round_overflow_sticky, flag_vertex_overflow_sticky, flag_edge_overflow_sticky,
+                                flag_hlist_id_sticky, flag_vrow_last_sticky, flag_degree_sticky, flag_id_range_sticky, size_error};
       default: read_value = 32'h0;
     endcase
   end
@@ -239,11 +246,17 @@ module hae_regs (
       flag_degree_sticky <= 1'b0;
       flag_vrow_last_sticky <= 1'b0;
       flag_hlist_id_sticky <= 1'b0;
+      flag_edge_overflow_sticky <= 1'b0;
+      flag_vertex_overflow_sticky <= 1'b0;
+      flag_round_overflow_sticky <= 1'b0;
     end else begin
       flag_id_range_sticky <= flag_id_range || (flag_id_range_sticky && !(clear_request && clear_mask[0]));
       flag_degree_sticky <= flag_degree || (flag_degree_sticky && !(clear_request && clear_mask[1]));
       flag_vrow_last_sticky <= flag_vrow_last || (flag_vrow_last_sticky && !(clear_request && clear_mask[2]));
       flag_hlist_id_sticky <= flag_hlist_id || (flag_hlist_id_sticky && !(clear_request && clear_mask[3]));
+      flag_edge_overflow_sticky <= flag_edge_overflow || (flag_edge_overflow_sticky && !(clear_request && clear_mask[4]));
+      flag_vertex_overflow_sticky <= flag_vertex_overflow || (flag_vertex_overflow_sticky && !(clear_request && clear_mask[5]));
+      flag_round_overflow_sticky <= flag_round_overflow || (flag_round_overflow_sticky && !(clear_request && clear_mask[6]));
     end
   end
 

@@ -18,7 +18,8 @@ module hae_rmw_pipe (
   output logic         write_next_valid,
   output logic [6:0]   write_next_address,
   output logic         updates_pending,
-  output logic         busy
+  output logic         busy,
+  output logic         sum_overflow
 );
 
   // ra: read address
@@ -152,13 +153,16 @@ module hae_rmw_pipe (
   logic [6:0] a2_address;
   logic [6:0] a3_address;
 
+  logic [3:0] sum_of_finite;
+
   for (genvar i = 0; i < 4; i++) begin : g_adder
     hae_fp32_add u_add (
-      .clk   (lane_clk),
-      .store (rd_store),
-      .acc   (accumulator[32*i +: 32]),
-      .opd   (operand[32*i +: 32]),
-      .sum   (write_data[32*i +: 32])
+      .clk           (lane_clk),
+      .store         (rd_store),
+      .acc           (accumulator[32*i +: 32]),
+      .opd           (operand[32*i +: 32]),
+      .sum           (write_data[32*i +: 32]),
+      .sum_of_finite (sum_of_finite[i])
     );
   end
 
@@ -201,6 +205,18 @@ module hae_rmw_pipe (
     history_address[1] <= history_address[0];
     history_data[0] <= write_data;
     history_data[1] <= history_data[0];
+  end
+
+  // overflow of an update, taken from the sum registers rather than from the rounding logic. the pulse is on
+  // the free-running clock, so that it ends even when the lane clock stops
+  logic [3:0] element_overflow;
+
+  for (genvar i = 0; i < 4; i++) begin : g_overflow
+    assign element_overflow[i] = sum_of_finite[i] && (write_data[32*i+23 +: 8] == 8'hff);
+  end
+
+  always_ff @(posedge clk) begin
+    sum_overflow <= !reset && a3_valid && (element_overflow != 4'h0);
   end
 
   assign updates_pending = ra_valid || rm_valid || rd_valid || a1_valid || a2_valid || a3_valid;

@@ -26,7 +26,8 @@ module hae_vertex_lane
   input  logic [1:0]           drain_beat,
   output logic [127:0]         drain_data,
   output logic                 drain_data_valid,
-  output logic [ROWS_PER_BANK-1:0] row_written
+  output logic [ROWS_PER_BANK-1:0] row_written,
+  output logic                 sum_overflow
 );
 
   localparam int ENTRY_BITS = 1 + ROW_BITS + SLOT_BITS;
@@ -139,7 +140,8 @@ module hae_vertex_lane
     .write_next_address (),
     /* verilator lint_on PINCONNECTEMPTY */
     .updates_pending (updates_pending),
-    .busy            (pipe_busy)
+    .busy            (pipe_busy),
+    .sum_overflow    (sum_overflow)
   );
 
   // operand from the stage-2 row pool, two edges after the read address

@@ -103,6 +103,9 @@ module hexham_hae
   logic       flag_degree;
   logic       flag_vrow_last;
   logic       flag_hlist_id;
+  logic       flag_edge_overflow;
+  logic       flag_vertex_overflow;
+  logic       flag_round_overflow;
   logic       tile_start;
   logic       tile_open;
   logic [7:0] tile_size;
@@ -142,7 +145,10 @@ module hexham_hae
     .flag_id_range    (flag_id_range),
     .flag_degree      (flag_degree),
     .flag_vrow_last   (flag_vrow_last),
-    .flag_hlist_id    (flag_hlist_id)
+    .flag_hlist_id    (flag_hlist_id),
+    .flag_edge_overflow   (flag_edge_overflow),
+    .flag_vertex_overflow (flag_vertex_overflow),
+    .flag_round_overflow  (flag_round_overflow)
   );
 
   hae_tile_control u_tile_control (
@@ -224,6 +230,7 @@ module hexham_hae
   logic [ROW_BITS-1:0] track_data_row [LANES];
   logic [1:0]          track_beat [LANES];
   logic [127:0]        track_data [LANES];
+  logic [LANES-1:0]    edge_overflow;
 
   for (genvar l = 0; l < LANES; l++) begin : g_edge
     hae_edge_lane #(
@@ -261,9 +268,12 @@ module hexham_hae
       .track_parity     (track_parity[l]),
       .track_data_row   (track_data_row[l]),
       .track_beat       (track_beat[l]),
-      .track_data       (track_data[l])
+      .track_data       (track_data[l]),
+      .sum_overflow     (edge_overflow[l])
     );
   end
+
+  assign flag_edge_overflow = edge_overflow != '0;
 
   // stage 2
   logic                 issue_valid;
@@ -341,6 +351,7 @@ module hexham_hae
   logic [127:0]             drain_data [LANES];
   logic                     drain_data_valid [LANES];
   logic [ROWS_PER_BANK-1:0] row_written [LANES];
+  logic [LANES-1:0]         vertex_overflow;
 
   for (genvar l = 0; l < LANES; l++) begin : g_vertex
     hae_vertex_lane #(
@@ -367,9 +378,12 @@ module hexham_hae
       .drain_beat       (drain_beat),
       .drain_data       (drain_data[l]),
       .drain_data_valid (drain_data_valid[l]),
-      .row_written      (row_written[l])
+      .row_written      (row_written[l]),
+      .sum_overflow     (vertex_overflow[l])
     );
   end
+
+  assign flag_vertex_overflow = vertex_overflow != '0;
 
   // result rows
   hae_drain u_drain (
@@ -386,6 +400,7 @@ module hexham_hae
     .drain_data_valid (drain_data_valid),
     .row_written      (row_written),
     .drain_done       (drain_done),
+    .round_overflow   (flag_round_overflow),
     .m_vout_tdata     (m_vout_tdata),
     .m_vout_tvalid    (m_vout_tvalid),
     .m_vout_tready    (m_vout_tready),
