@@ -431,6 +431,7 @@ module hae_edge_lane
     end
   end
 
-  assign lane_enable = push || !queue_empty || pipe_busy || clear || tracking_work;
+  // the gate also runs in reset, because every register behind it is reset synchronously
+  assign lane_enable = reset || push || !queue_empty || pipe_busy || clear || tracking_work;
 
 endmodule

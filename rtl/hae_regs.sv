@@ -97,8 +97,9 @@ module hae_regs (
   // a write is held off while the core is in reset, so that its arming is never lost there
   assign write_start = aw_valid_q && w_valid_q && !s_axil_bvalid && !core_in_reset;
 
-  // ready is raised for one cycle only and valid is held by the master, so the transfer takes place at the next edge
-  assign write_taken = s_axil_awready;
+  // ready is raised for one cycle only. a master in reset drops its valids without a transfer, so the
+  // write is taken only where both valids meet the readies
+  assign write_taken = s_axil_awready && s_axil_awvalid && s_axil_wvalid;
   assign write_listed = (aw_word_q == TILE_SIZE) || (aw_word_q == STATUS) || (aw_word_q == FLAGS);
 
   always_ff @(posedge lite_clk) begin
@@ -110,7 +111,7 @@ module hae_regs (
     end else if (s_axil_awready) begin
       s_axil_awready <= 1'b0;
       s_axil_wready <= 1'b0;
-      s_axil_bvalid <= 1'b1;
+      s_axil_bvalid <= write_taken;
       s_axil_bresp <= write_listed ? OKAY : SLVERR;
     end else begin
       s_axil_awready <= write_start;
@@ -193,7 +194,7 @@ module hae_regs (
       s_axil_rresp <= OKAY;
     end else if (s_axil_arready) begin
       s_axil_arready <= 1'b0;
-      s_axil_rvalid <= 1'b1;
+      s_axil_rvalid <= s_axil_arvalid;
       s_axil_rdata <= read_value;
       s_axil_rresp <= read_listed ? OKAY : SLVERR;
     end else begin

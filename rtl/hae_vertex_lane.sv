@@ -303,7 +303,8 @@ module hae_vertex_lane
 
   assign stage2_idle = queue_empty && !updates_pending;
 
-  assign lane_enable = push || !queue_empty || pipe_busy || clear
+  // the gate also runs in reset, because every register behind it is reset synchronously
+  assign lane_enable = reset || push || !queue_empty || pipe_busy || clear
                     || drain_request || drain_read_sampled || drain_data_valid;
 
 endmodule
