@@ -237,6 +237,8 @@ taken.
 
 From the edge after a tile's last beat on a stream until edge ``S+2`` of the
 next tile, ``tready`` of that stream is low, whether or not a beat is offered.
+``tready`` rises at edge ``S+2`` at the earliest, so the first beat is taken at
+``S+3`` or later.
 After a core reset the streams stay closed in the same way until edge ``S+2``
 of the first tile.
 
@@ -284,7 +286,8 @@ its write has no effect. Listed addresses answer ``OKAY``.
      - ``TILE_SIZE``
      - read, write
      - 0
-     - ``[7:0]`` size of the last accepted write. A write with ``wstrb[0]`` set
+     - ``[7:0]`` size of the last accepted write taken since the register port
+       left reset, 0 before one (see Resets). A write with ``wstrb[0]`` set
        arms a tile of size ``wdata[7:0]`` (see Tile sequence), and the other
        bits of ``wdata`` are ignored.
    * - 0x04
@@ -300,21 +303,22 @@ its write has no effect. Listed addresses answer ``OKAY``.
        ``[4]`` HLIST_ID, ``[5]`` HSUM_OVF, ``[6]`` VSUM_OVF, ``[7]`` BF16_OVF
 
 Unlisted bits read 0. A write to ``STATUS`` answers ``OKAY`` and changes
-nothing. Bits 5 to 7 of ``FLAGS`` came with release 1.5, made as an ECO on the
-layout of release 1.4 (see Overflow flags), and read 0 in release 1.4. A flag
+nothing. A flag
 clear acts at the core edge after the write is taken, and a flag that is set in
 the same cycle as it is cleared stays set. A flag set at
 edge ``F`` therefore stays set after a clear whose write is taken at edge
 ``F-1`` or earlier, and is cleared by one taken at ``F`` or later. The flags of
 a tile are set before its row ``N-1`` is taken, except ``BF16_OVF``, which is set
-by the edge at which the row that sets it is taken. For two flags the edge ``F``
-is fixed by a port event, and for ``BF16_OVF`` it is bounded by one.
+by the edge at which the row that sets it is taken. For three flags the edge
+``F`` is fixed by a port event, and for ``BF16_OVF`` it is bounded by one.
 
 .. list-table::
    :header-rows: 1
 
    * - Flag
      - Set at edge
+   * - ``SIZE_ERR``
+     - the register edge at which the refused size write is taken
    * - ``VROW_LAST``
      - ``A+2``, for the row taken at edge ``A``
    * - ``ID_RANGE`` from ``s_vinc_``
@@ -325,11 +329,16 @@ is fixed by a port event, and for ``BF16_OVF`` it is bounded by one.
        ``m_vout_tvalid`` is first high with the row that holds the element, so
        that the row is taken at ``L+1`` or later
 
-The port takes a write when ``awvalid`` and ``wvalid`` are both high, raising
-``awready`` and ``wready`` together, and answers on ``b`` before it takes another.
-It takes a read on ``ar`` and answers on ``r`` before it takes another. Reads and
-writes are independent. A read that follows a write's response returns the
-written value. ``STATUS`` and ``FLAGS`` show the core's state with at most three
+The port raises ``awready`` and ``wready`` together when ``awvalid`` and
+``wvalid`` are both high, and ``arready`` when ``arvalid`` is high. A write,
+``FLAGS`` clears included, is taken and acts only at a register edge at which
+``awvalid``, ``wvalid``, ``awready`` and ``wready`` are all high, and a read is
+taken only at one at which ``arvalid`` and ``arready`` are both high. A request
+that is not taken gets no response, because ``bvalid`` and ``rvalid`` rise only
+for a taken transfer. The port answers a write on ``b`` before it takes another,
+and a read on ``r`` before it takes another. Reads and writes are independent. A
+read taken at a later register edge than a write returns the value that the
+write left. ``STATUS`` and ``FLAGS`` show the core's state with at most three
 core cycles of delay. A read whose address is taken at edge ``R`` returns their
 state after one of the core edges ``R-3`` to ``R``.
 
@@ -388,6 +397,8 @@ armed tile and the flags DEGREE_ERR, ID_RANGE, VROW_LAST, HLIST_ID, HSUM_OVF,
 VSUM_OVF and BF16_OVF.
 ``s_axil_aresetn`` resets the register port: ``TILE_SIZE``, SIZE_ERR and the
 channel state. Each reset acts alone, and the other domain keeps running.
+``rst_n`` may be low for a single core cycle, and such a pulse is a full core
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -402,22 +413,36 @@ channel state. Each reset acts alone, and the other domain keeps running.
      - The core runs from edge ``u+2``. Its input streams stay closed until a
        tile is armed.
    * - core in reset, register port running
-     - ``STATUS`` reads CORE_RESET = 1. ``awready`` and ``wready`` are low from
-       core edge ``t+3`` until the core is out of reset, so no write is taken
-       while the core cannot act on it, and the held write is taken once the
-       core runs. A size write taken at or before core edge ``t`` arms a tile
-       that the reset then clears, like any armed tile. One taken at ``t+1`` or
-       ``t+2``, as the core's logic enters reset, arms its tile once the core
-       runs again. Reads are answered throughout.
+     - ``STATUS`` reads CORE_RESET = 1 for the core's state after edges ``t``
+       to ``u``. No write is taken after core edge ``t+2`` until the core is out
+       of reset. A write offered meanwhile is held off by ``awready`` and
+       ``wready`` and is taken at core edge ``u+4`` at the earliest. A size
+       write taken at or before core edge ``t`` arms a tile that the reset then
+       clears, like any armed tile. One taken at ``t+1`` or ``t+2``, as the
+       core's logic enters reset, arms its tile at core edge ``u+2``, as a write
+       taken at ``u+1`` would, so that tile starts at ``u+3`` at the earliest.
+       Reads are answered throughout.
    * - ``s_axil_aresetn`` first sampled low at register edge ``t``
      - From register edge ``t+1`` the five AXI4-Lite ready and valid outputs are
        low, and any answer not yet given is dropped. A write taken at
        edge ``t+1`` still acts, so a size write arms its tile and a ``FLAGS``
-       write clears its flags, but its answer is dropped. The core
-       keeps its armed tile, its running tile and its flags.
+       write clears its flags, but its answer is dropped. A write whose ready is
+       high at ``t+1`` after its valids have fallen, as a master in reset drops
+       them, is not taken and has no effect, so ``ARMED``, an armed size and the
+       flags stay as they were. ``TILE_SIZE`` reads 0 after the reset, also
+       when a size write taken at ``t+1`` has armed its tile. The core keeps its
+       armed tile, its running tile and its flags.
    * - ``s_axil_aresetn`` first sampled high at register edge ``u``
-     - The ready outputs rise at register edge ``u+2``, so the first transfer
-       completes at edge ``u+3``.
+     - For a request offered in the cycle after edge ``u``, its ready rises at
+       register edge ``u+2``, so the first transfer completes at edge ``u+3``.
+   * - both resets, ``rst_n`` as above and ``s_axil_aresetn`` first sampled low
+       at register edge ``r``
+     - A size write taken at core edge ``t+1`` or ``t+2`` is dropped and arms
+       nothing when it is taken at register edge ``r+1`` or earlier and
+       ``r+1`` falls at or before core edge ``u``. When the register port leaves
+       reset before the core, a read can be taken three register edges after
+       ``s_axil_aresetn`` is first sampled high, as above, but a write stays
+       held off as in the core's row, until core edge ``u+4`` at the earliest.
 
 Scan
 ----
@@ -435,9 +460,11 @@ Each stage takes one incidence per cycle when ids spread evenly over the four
 banks. The testbench measures stage 1 as kept ids taken on ``s_vinc_`` per core
 cycle, and stage 2 as vertex ids taken on ``s_hlist_`` per core cycle, the ids
 in headers included, each from the first to the last beat of that stream in a
-tile. The issue takes one vertex id per cycle, and an empty list costs one
-issue cycle. A list of up to six ids can be a single beat, so ``s_hlist_`` can
-take one list per cycle.
+tile. The stage-2 figure holds for lists offered once every stage-1 update of
+their hyperedge has been applied. A list offered earlier waits for its
+hyperedge, and the wait is counted. The issue takes one vertex id per cycle,
+and an empty list costs one issue cycle. A list of up to six ids can be a
+single beat, so ``s_hlist_`` can take one list per cycle.
 
 ``s_hlist_`` takes the header of the oldest list that is not yet released and
 one more beat, and then holds ``tready`` low until that list is released. A
@@ -445,7 +472,8 @@ header does not hold the port when its own list and every earlier list can be
 released in the cycle after the header is taken. From the cycle after the
 beat that ends list ``N-2`` until the tile's last beat is taken, ``tready`` is
 never high in two consecutive cycles, and the same holds on ``s_vinc_`` from
-the cycle after the beat that ends packet ``N-2``.
+the cycle after the beat that ends packet ``N-2``. For ``N`` = 1 both hold from
+the tile's start.
 
 The hand-off of a hyperedge is counted from the edge at which the dispatch
 register takes its last stage-1 incidence to the edge at which the issue
