@@ -78,6 +78,8 @@ set scan_chains 16
 
 # placement
 set place_density 0.70
+set issue_cap_size 15.0
+set issue_cap_density 60
 
 # clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
