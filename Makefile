@@ -22,12 +22,19 @@ BENCH_TOP := $(call design,[d["bench"]["top"]])
 # the project's own simulation adds the checks bound into the design, which the sign-off bench may not
 # hold because they reach inside it
 BOUND_CHECKS = checks/hae_bound_checks.sv
-BENCH_FILES := $(call design,d["bench"]["files"]) $(BOUND_CHECKS)
 BENCH_RUNS := $(call design,[arg.replace("+test=", "") for arg in d["bench"]["plusargs"]])
+
+# the released bench stays as it is, and the bench of the design as it now stands is a patched copy of it, with
+# the overflow flags' cases and the reset cases. the copy holds the sources beside it, so that the fault
+# scripts run in it as they would in the repository, and its design description names the patched bench
+BENCH_PATCH = tests/bench.patch
+SRC = $(BUILD)/src
+SRC_SOURCES = rtl tb checks tests design.json
+BENCH_FILES := $(addprefix $(SRC)/,$(call design,d["bench"]["files"])) $(BOUND_CHECKS)
 
 include tools/tools.mk
 
-.PHONY: all model measure-spread rtl-lint sim synth floorplan place cts route eco gds views equivalence early check signoff ci clean FORCE
+.PHONY: all model measure-spread bench-src rtl-lint sim synth floorplan place cts route eco gds views equivalence early check signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -47,6 +54,19 @@ endef
 # models of the protocols, outside CI
 include model/Makefile-fragment
 
+# the patched bench
+bench-src: $(BUILD)/src.done
+$(eval $(call stage_inputs,src,$(BENCH_PATCH) $(shell git ls-files $(SRC_SOURCES) 2>/dev/null || find $(SRC_SOURCES) -type f),patch))
+$(BUILD)/src.done: $(BUILD)/src.inputs
+	rm -rf $(SRC) && mkdir -p $(SRC)
+	cp -r $(SRC_SOURCES) $(SRC)/
+	patch -s -p1 -d $(SRC) < $(BENCH_PATCH)
+	python3 -c 'import json; d = json.load(open("design.json")); \
+		prefix = lambda items: ["$(SRC)/" + item for item in items]; \
+		d["bench"]["files"] = prefix(d["bench"]["files"]); d["model"] = "$(SRC)/" + d["model"]; \
+		json.dump(d, open("$(BUILD)/design.json", "w"), indent=2)'
+	touch $@
+
 # RTL
 rtl-lint: | $(LOGS)
 	$(LINT_RUN) > $(LOGS)/lint.log 2>&1 || { cat $(LOGS)/lint.log; exit 1; }
@@ -56,7 +76,7 @@ rtl-lint: | $(LOGS)
 
 sim: $(addprefix $(BUILD)/sim/,$(addsuffix .log,$(BENCH_RUNS)))
 
-$(eval $(call stage_inputs,sim,design.json $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) tools/tools.mk,$(call SIM_RUN,,)))
+$(eval $(call stage_inputs,sim,design.json $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) tools/tools.mk,$(call SIM_RUN,,),$(BUILD)/src.done))
 
 $(BUILD)/sim/%.log: $(BUILD)/sim.inputs
 	mkdir -p $(BUILD)/sim
@@ -145,42 +165,45 @@ equivalence: $(BUILD)/synth.done
 EARLY_STAGE ?= place
 early_input = $(BUILD)/$(or $(word 2,$(subst :, ,$(filter $(1):%,synth:synth.v floorplan:2_floorplan.def \
 	place:3_place.def cts:4_cts.def route:5_route.def eco:final.def))),unknown_stage_$(1))
-early: $(BUILD)/$(EARLY_STAGE).done
+early: $(BUILD)/$(EARLY_STAGE).done $(BUILD)/src.done
 	signoff run $(CONFIG) --early $(call early_input,$(EARLY_STAGE))
 
 CHECK_GROUPS ?= lock,design,bench,mutants,coverage
-check:
-	signoff run $(CONFIG) --only $(CHECK_GROUPS) --out $(BUILD)/signoff_check
+check: $(BUILD)/src.done
+	signoff run $(CONFIG) --only $(CHECK_GROUPS) --out $(BUILD)/signoff_check_$(notdir $(basename $(CONFIG)))
 
-# four cores keep a whole run of this size within the machine's memory. every level is signed off from the one
-# build: the specification's level and the 1.2 GHz grade on the released layout, then the overflow-flag change
-# on it at both, and a failing level does not stop the next
+# four cores keep a whole run of this size within the machine's memory. both levels are signed off on the one
+# layout, the specification's level and then the 1.2 GHz grade, and a failing level does not stop the next
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LEVELS ?= $(TOP) $(TOP)_1200 $(TOP)_eco1 $(TOP)_eco1_1200
-signoff: gds views own-checks eco1-gds eco1-views eco1-own-checks
+SIGNOFF_LEVELS ?= $(TOP) $(TOP)_1200
+signoff: gds views own-checks $(BUILD)/src.done
 	status=0; for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; exit $$status
 
-# what CI runs: the sources' checks, the bench in the simulator with the bound checks, the flow at full size
-# through detailed routing, the gate on its slack and router violations, the floorplan and scan check, the
-# constraints on the placed layout, and equivalence of the synthesized and the routed netlist; each own check
-# also shows that it fails on a damaged input
+# what CI runs: the sources' checks at both levels (mutants and coverage once, since both levels share the
+# sources and the bench), the bench in the simulator with the bound checks, the flow at full size through
+# detailed routing, the gate on its slack and router violations, the floorplan and scan check, each level's
+# constraints on the placed layout, and equivalence of the synthesized and the routed netlist. each own check
+# also shows that it fails on a damaged input, and the fault scripts run in the patched copy, whose bench is
+# the one that matches the RTL
 ci: check rtl-lint sim eco
-	signoff run signoff/$(TOP)_1200.toml --only lock --out $(BUILD)/signoff_lock_1200
+	$(MAKE) --no-print-directory check CONFIG=signoff/$(TOP)_1200.toml CHECK_GROUPS=lock,design,bench
 	sh scripts/test_area_power_split.sh
-	SIMULATE="$(SIMULATE)" bash scripts/test_bound_checks.sh
-	SIMULATE="$(SIMULATE)" bash scripts/test_port_faults.sh
-	SIMULATE="$(SIMULATE)" bash scripts/test_bench_faults.sh
+	cd $(SRC) && SIMULATE="$(SIMULATE)" bash $(CURDIR)/scripts/test_bound_checks.sh
+	cd $(SRC) && SIMULATE="$(SIMULATE)" bash $(CURDIR)/scripts/test_port_faults.sh
+	cd $(SRC) && SIMULATE="$(SIMULATE)" bash $(CURDIR)/scripts/test_bench_faults.sh
+	SIMULATE="$(SIMULATE)" bash scripts/test_overflow_faults.sh $(SRC)
+	cd $(SRC) && SIMULATE="$(SIMULATE)" SIMULATE_ZERO_START="$(SIMULATE_ZERO_START)" bash $(CURDIR)/scripts/test_reset_faults.sh
 	LINT_RUN="$(LINT_RUN)" bash scripts/test_undefined_reads.sh
 	python3 scripts/flow_gate.py $(LOGS)/eco.log eco signoff/pending
 	bash scripts/test_flow_gate.sh $(LOGS)/eco.log
 	python3 scripts/check_floorplan.py --build $(BUILD) --placed $(BUILD)/3_place.def
 	sh scripts/test_check_floorplan.sh $(BUILD)
-	$(MAKE) early EARLY_STAGE=place
+	$(MAKE) --no-print-directory early EARLY_STAGE=place
+	$(MAKE) --no-print-directory early EARLY_STAGE=place CONFIG=signoff/$(TOP)_1200.toml
 	$(MAKE) equivalence
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/final.v
-	$(MAKE) eco1-ci
 
 clean:
 	rm -rf $(BUILD)
@@ -204,4 +227,3 @@ measure-spread: $(BUILD)/sim.inputs
 	python3 scripts/spread_summary.py $(addprefix $(BUILD)/measure/spread_,$(addsuffix .log,$(MEASURE_SEEDS))) \
 		> $(BUILD)/measure/summary.txt
 	cat $(BUILD)/measure/summary.txt
-include eco/eco.mk

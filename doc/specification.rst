@@ -435,11 +435,9 @@ The clock gates' test enables take ``scan_en``.
 Overflow flags
 --------------
 
-Release 1.5 adds the overflow flags ``HSUM_OVF``, ``VSUM_OVF`` and ``BF16_OVF``
-as an ECO on the routed database of release 1.4, with the RTL change kept as a
-patch (``eco/overflow_flags.patch``). The flags are taken from registers, so no
-new load falls on the adders' rounding logic, whose second and third stages
-hold the grade's worst paths.
+The overflow flags ``HSUM_OVF``, ``VSUM_OVF`` and ``BF16_OVF`` are taken from
+registers, so no new load falls on the adders' rounding logic, whose second and
+third stages hold the grade's worst paths.
 
 Each adder registers, beside its sum, whether the add had two finite operands
 and was no store (``sum_of_finite``, from the A2 flags). With that bit set, a

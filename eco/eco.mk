@@ -1,6 +1,8 @@
 # The overflow-flag change of release 1.5, made on the routed database of release 1.4. The released sources stay
 # as they are; the patch is applied to a copy in the change's build folder, which is synthesized for the cones of
 # the changed registers and for equivalence, and the layout script edits a copy of the released database.
+# The design's sources now hold the change, so these rules, the configurations in eco/signoff/ (in signoff/ there)
+# and the fault script run only at commit 767e7b8, whose Makefile includes them.
 ECO_NAME = $(TOP)_eco1
 ECO_BUILD = build/$(ECO_NAME)
 ECO_LOGS = $(ECO_BUILD)/logs

@@ -48,12 +48,12 @@ $(BUILD)/own_checks.txt: $(OWN_RESULTS) $(BUILD)/floorplan.done scripts/design_f
 	python3 scripts/design_figures.py --build $(BUILD) $(addprefix --with ,$(OWN_RESULTS))
 
 # each own check once on a damaged copy of its input, where it must fail
-test-own-checks: $(BUILD)/views.done
+test-own-checks: $(BUILD)/views.done $(BUILD)/src.done
 	scripts/test_check_views.sh $(BUILD)
 	scripts/test_handoff_report.sh $(BUILD)
 	scripts/test_clock_report.sh $(BUILD)
 	scripts/test_scan_shift.sh $(BUILD)
 	scripts/test_xprop.sh
-	scripts/test_bound_checks.sh
-	scripts/test_port_faults.sh
+	cd $(SRC) && $(CURDIR)/scripts/test_bound_checks.sh
+	cd $(SRC) && $(CURDIR)/scripts/test_port_faults.sh
 	scripts/test_design_figures.sh $(BUILD)

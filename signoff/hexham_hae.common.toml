@@ -1,8 +1,9 @@
 # The one layout's part of the sign-off configuration, shared by the specification's level (hexham_hae.toml) and
 # the 1.2 GHz grade (hexham_hae_1200.toml): the design, the built files, the macro, scan, the neighbours' drivers
 # and loads, the ignored inputs and the committed feed points. Each level's own file includes its locked limits
-# and sets its modes, with the core clock's period that its constraints read.
-design = "design.json"
+# and sets its modes, with the core clock's period that its constraints read. The design description is the
+# build's copy, which names the patched bench (make bench-src).
+design = "build/hexham_hae/design.json"
 
 [files]
 synth = "build/hexham_hae/synth.v"
