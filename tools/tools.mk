@@ -63,3 +63,5 @@ export FLOW_CTS_HOOK = tools/hooks/cts.tcl
 
 # an own check's bench, four-state from X: $(SIMULATE) TOP FILES... PLUSARGS
 SIMULATE = $(SIM) sim --seed 1 --threads $(THREADS) --build-threads $(THREADS) --top
+# the same from a start of zeros, for the power-up state of a gated lane, which an unknown enable would clock
+SIMULATE_ZERO_START = $(SIM) sim --seed 1 --x-initial 0 --threads $(THREADS) --build-threads $(THREADS) --top
