@@ -87,7 +87,12 @@ only on the edges of the internal register clock (see Clocks).
 
 Every output is driven by a register. Every input is registered at the port
 except ``m_vout_tready``, ``s_axil_bready`` and ``s_axil_rready``, which only
-decide whether the output registers of their channel hold their value.
+decide whether the output registers of their channel hold their value, and
+``s_axil_awvalid``, ``s_axil_wvalid`` and ``s_axil_arvalid``, which are also
+read directly at the edge where their ready is high to decide whether the
+transfer is taken. The address, data and strobe of a taken write are those
+registered at the edge before, which AXI4-Lite's rule that a master holds them
+with its valid makes equal.
 
 Clocks
 ------
