@@ -614,7 +614,7 @@ configuration, and the runs named are those of the verification manual
      - A row sent as +0.0 sets nothing. The drain masks the test with the
        row's zero flag.
      - ``overflow``: a row left at 0x7F7F8000 by one tile, the flag cleared,
-       the row unwritten in the next; ``eco/faults/bf16_flag_on_zero_rows.patch``.
+       the row unwritten in the next; ``tests/faults/bf16_flag_on_zero_rows.patch``.
    * - F1
      - Step 4 of the tile sequence waited only for the lists, so after an early
        release the last stage-1 update could overflow after row ``N-1`` had

@@ -345,7 +345,8 @@ where noted.
        the armed tile go on and the core's flags stay. A read in the first
        register cycle after the reset must be taken at register edge ``u+3``. A
        size write swept over eight edges around a register port reset must arm
-       its tile whenever its address and data were taken.
+       its tile whenever its address and data were taken. Then the 72 cases of
+       a register port reset around an offered write (Reset cases).
      - R7, R10
      - pass
    * - ``stalls``
@@ -1207,12 +1208,12 @@ registers per bank of the first layout the fault of the third row failed
 Overflow flags
 --------------
 
-Release 1.5 adds ``HSUM_OVF``, ``VSUM_OVF`` and ``BF16_OVF`` to ``FLAGS``
-(interface specification, Overflow flags), made as an ECO on the layout of
-release 1.4. The released sources keep the bench of release 1.4, which signs
-off the rebuilt base. The patch in ``eco/overflow_flags.patch`` changes the
-bench and the model of the patched copy, which the ECO levels sign off. Both
-were written from the change's interface specification by someone other than
+``FLAGS`` holds ``HSUM_OVF``, ``VSUM_OVF`` and ``BF16_OVF`` (interface
+specification, Overflow flags). ``tb/`` keeps the bench of release 1.2 as
+released, and the bench that matches the RTL is its copy with
+``tests/bench.patch`` applied, which ``make bench-src`` writes to
+``build/hexham_hae/src`` and both sign-off levels read. The overflow cases of
+that patch were written from the interface specification by someone other than
 the RTL's author, and the RTL was not read for them.
 
 The model keeps eight flag bits. ``HSUM_OVF`` and ``VSUM_OVF`` are set by an
@@ -1288,10 +1289,10 @@ draw of mutants left one alive in vertex lane 2: the exponent compare of one
 adder with one bit of its constant inverted. Rebuilt for adders 0 and 3 of
 that lane, it passed the earlier cases and fails these.
 
-``eco/test_faults.sh``, which CI runs, applies every fault of ``tests/faults``
-to the patched copy and runs the released fault scripts there, and each is
-caught in its case as in release 1.4. Each flag has faults of its own in
-``eco/faults``, and each fails ``+test=overflow``:
+CI runs the fault scripts in the patched copy, and each fault of
+``tests/faults`` is caught in its case. Each flag has faults of its own,
+applied by ``scripts/test_overflow_faults.sh``, and each fails
+``+test=overflow``:
 
 .. list-table::
    :header-rows: 1
@@ -1323,6 +1324,70 @@ Not checked for the change:
   which the specification leaves open for the whole tile.
 * The random traces never overflow, so only ``fpspecial``, ``arming`` and the
   overflow cases set the new flags.
+
+Reset cases
+-----------
+
+Two cases hold the resets to the interface specification (Resets) where a
+reset meets a transfer or an idle lane.
+
+The ``lite_reset`` run ends with 72 cases of a register port reset around an
+offered write. A tile of size 3 runs in the background and sets ``VROW_LAST``
+and ``ID_RANGE``. A write of 17 to ``TILE_SIZE`` (``wstrb`` 0001) or of FFh to
+``FLAGS`` is offered beside a ``STATUS`` read, and ``s_axil_aresetn`` falls at
+each of twelve core edges, from two cycles before the valids rise to after the
+response. Three masters are taken: one that drops its valids with the reset
+pin, between two edges, one that drops them after register edge ``t``, and one
+that holds them to ``t+1``. After each case ``STATUS`` must read ``ARMED``
+exactly when a size write was taken, ``FLAGS`` must read the tile's flags or 0
+after a taken clear, ``TILE_SIZE`` must read 0, and a taken size write must run
+its tile of 17 rows, which the model checks. The response checks refuse a
+``bvalid`` or ``rvalid`` for a transfer that was not taken. The run fails if
+the sweep never met a ready with dropped valids, or a write taken at ``t+1``.
+
+A lane whose queue is empty and whose pipe and drain are idle has its clock
+gate off, so only a gate that also runs in reset brings the lane's registers
+to their reset values. ``checks/hae_power_up.sv`` sets such a state at time 0
+in vertex lane 3 (``+power_up=vertex``: beat 1, queue indices 2, slot locks
+and read holds set) or in edge lane 1 (``+power_up=edge``: beat 1, queue
+indices 2, track requests and a count step set), checks that the gate is off
+at the first edge, and the bench's ``power_up`` run applies both resets and
+checks one tile of 32 rows that uses every lane. The run starts every other
+register at 0, because in a four-state start an unknown enable clocks the
+lane and hides a gate that stays off. The run is not one of the sign-off's
+twelve, since it sets registers inside the design.
+
+``scripts/test_reset_faults.sh``, which CI runs, passes the three runs on the
+RTL and fails each on its fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First error
+   * - ``write_taken_on_ready_alone``
+     - ``lite_reset``
+     - cycle 4,893, a size write with the reset pin falling two cycles after
+       its valids rise and the valids dropped with the pin: ``STATUS`` reads
+       3, expected 2
+   * - ``vertex_lane_gate_off_in_reset``
+     - ``power_up``, vertex lane 3
+     - cycle 592, row 23 element 0 of the first tile after power-up: 44f6,
+       model 44fa
+   * - ``edge_lane_gate_off_in_reset``
+     - ``power_up``, edge lane 1
+     - cycle 569, row 0 element 1 of the first tile after power-up: 44ac,
+       model 4498
+
+The cases take ``lite_reset`` from 4,631 to 14,583 cycles. The sign-off's
+Verilator build ran the twelve runs in 3.1 s against 2.3 s before, with
+other jobs on the machine.
+
+Not checked: the power-up runs of the netlists. The sign-off's gate-level
+runs start from three random states and from all ones, which leave a lane's
+gate off with non-zero registers only rarely, and the power-up module names
+registers of the RTL.
 
 Mutants and coverage
 --------------------
