@@ -184,9 +184,10 @@ signoff: gds views own-checks $(BUILD)/src.done
 # what CI runs: the sources' checks at both levels (mutants and coverage once, since both levels share the
 # sources and the bench), the bench in the simulator with the bound checks, the flow at full size through
 # detailed routing, the gate on its slack and router violations, the floorplan and scan check, each level's
-# constraints on the placed layout (both at once), and equivalence of the synthesized and the routed
-# netlist. each own check also shows that it fails on a damaged input, and the fault scripts run in the
-# patched copy, whose bench is the one that matches the RTL
+# constraints on the placed layout, and equivalence of the synthesized and the routed netlist. each own
+# check also shows that it fails on a damaged input, and the fault scripts run in the patched copy, whose
+# bench is the one that matches the RTL. the two early runs go side by side on the placed database that the
+# eco prerequisite has built, so neither starts a make of its own
 ci: check rtl-lint sim eco
 	$(MAKE) --no-print-directory check CONFIG=signoff/$(TOP)_1200.toml CHECK_GROUPS=lock,design,bench
 	sh scripts/test_area_power_split.sh
@@ -200,8 +201,8 @@ ci: check rtl-lint sim eco
 	bash scripts/test_flow_gate.sh $(LOGS)/eco.log
 	python3 scripts/check_floorplan.py --build $(BUILD) --placed $(BUILD)/3_place.def
 	sh scripts/test_check_floorplan.sh $(BUILD)
-	$(MAKE) --no-print-directory early EARLY_STAGE=place > $(LOGS)/early.log 2>&1 & level=$$!; \
-	$(MAKE) --no-print-directory early EARLY_STAGE=place CONFIG=signoff/$(TOP)_1200.toml > $(LOGS)/early_1200.log 2>&1; \
+	signoff run $(CONFIG) --early $(call early_input,place) > $(LOGS)/early.log 2>&1 & level=$$!; \
+	signoff run signoff/$(TOP)_1200.toml --early $(call early_input,place) > $(LOGS)/early_1200.log 2>&1; \
 	grade=$$?; wait $$level; level=$$?; tail -n 3 $(LOGS)/early.log $(LOGS)/early_1200.log; \
 	[ $$level -eq 0 ] && [ $$grade -eq 0 ] || { cat $(LOGS)/early.log $(LOGS)/early_1200.log; exit 1; }
 	$(MAKE) equivalence
