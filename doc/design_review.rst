@@ -656,3 +656,43 @@ configuration, and the runs named are those of the verification manual
        what an earlier tile set until cleared.
      - ``overflow``: two such tiles back to back, then a clear and a clean
        tile.
+
+Reset faults of release 1.5
+---------------------------
+
+Two faults at the ports after a reset were found in release 1.5's RTL and are
+mended in release 1.6. Neither changes the architecture. The interface
+specification's open outcomes around the resets were made definite at the
+same time (Resets, Registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A tile of size 3 runs, a write of 17 to ``TILE_SIZE`` is offered, and
+       ``s_axil_aresetn`` falls with the master's valids after the edge that
+       raised the readies. At the next edge the write acts without a
+       transfer: ``ARMED`` reads 1 and a tile of 17 rows follows. A withdrawn
+       ``FLAGS`` write clears flags.
+     - high
+     - A write is taken only where both valids and both readies are high, and
+       ``bvalid`` and ``rvalid`` rise only for a taken transfer.
+     - ``lite_reset``: the reset at each of twelve edges around a size and a
+       flags write, for three masters;
+       ``tests/faults/write_taken_on_ready_alone.patch``.
+   * - G2
+     - A power-up state leaves a vertex lane's queue count at 0 and its pipe
+       idle, so its clock gate stays off through the core reset and its beat
+       counter keeps 1. The first tile's result rows carry beats that were
+       never written.
+     - high
+     - Reset enables the vertex and edge lanes' clock gates.
+     - ``power_up`` from a start of zeros in vertex lane 3 and edge lane 1;
+       ``tests/faults/vertex_lane_gate_off_in_reset.patch`` and
+       ``tests/faults/edge_lane_gate_off_in_reset.patch``.

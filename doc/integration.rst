@@ -5,45 +5,16 @@ Hexham-HAE is delivered as one hard block, ``hexham_hae``, placed 16 times on
 the chip. These notes give what chip integration needs beyond the interface
 and the specification.
 
-Release 1.5 and its build
--------------------------
+Build
+-----
 
-The design handed off from release 1.5 is the overflow-flag change, made as an
-ECO on the routed database of release 1.4. Its database, views and GDS are
-those of ``build/hexham_hae_eco1``. The released sources stay as they were, so
-``make gds views`` rebuilds release 1.4's layout in ``build/hexham_hae``, and
-``hexham_hae`` and ``hexham_hae_1200`` still sign it off. ``make eco1``
-applies ``eco/overflow_flags.patch`` to a copy of the sources, synthesizes the
-copy, and makes the change on a copy of that database: the cones of the new and
-changed registers are copied in as cells named ``eco1_*``, placed beside their
-logic with every cell of release 1.4 in place, stitched into the chains and
-routed. ``make eco1-gds eco1-views`` then writes the change's GDS and views,
-and ``make eco1-own-checks`` reads them back as below. The abstract, the pins
-and the clock tree's cells are those of release 1.4, and the timing views and
-parasitics differ from them only by the change's cells and wires.
-
-The database also holds 24 kits of spare cells, ``spare_*``, for later
-metal-only changes. Each kit is a ``TIELOx1`` whose output ties every input of
-``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
-``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and a ``DFFHQNx1`` flop without scan, all
-RVT. Outputs are open. The flop's clock pin is tied low too, so it is no sink of
-the clock tree and on no chain. A kit takes 1.28 um2 and leaks about 1.1 nW at
-TT (the kit's Liberty, averaged over input states), so the 24 take 30.8 um2 and
-about 26 nW. The kits are shared out over a 4 by 4 grid of the core by each
-region's cells:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region (column, row from south-west)
-     - Cells
-     - Kits
-   * - c0r0, c0r3, c1r1, c1r3, c2r2, c2r3, c3r0, c3r3
-     - 4,974 to 8,210
-     - 1 each
-   * - c0r1, c0r2, c1r0, c1r2, c2r0, c2r1, c3r1, c3r2
-     - 8,508 to 11,543
-     - 2 each
+The design handed off is the layout of ``build/hexham_hae``, which ``make gds
+views`` builds from the sources, with the overflow flags in its RTL. The same
+layout is signed off at 1.05 GHz (``hexham_hae``) and as the 1.2 GHz grade
+(``hexham_hae_1200``). It holds no spare cells. Release 1.5's database, an
+ECO on release 1.4's with 24 kits of spare cells, is built by ``eco/`` at
+commit ``767e7b8``, and its pins, pin order, outline and macro places are
+those of this layout as well.
 
 Views
 -----
@@ -151,10 +122,9 @@ Clocks and resets
 ``clk`` is the only clock pin. The port budgets count from the mean clock
 arrival at the block's port registers, so the top must balance the block's
 clock against the DMA and the vector unit by that arrival. The clock report
-(``make clock-report``) gives it for every interface: in run ``release-10``
-the mean arrival was 299 to 305 ps after the ``clk`` pin at SS and 218 to
-225 ps at TT, with at most 11.9 ps of spread within an interface (release
-1.3: 286 to 298 and 211 to 222 ps). The tree is the same at both grades.
+(``make clock-report``) gives it for every interface: in run ``release-12``
+the mean arrival was 285 to 293 ps after the ``clk`` pin at SS and 208 to
+213 ps at TT, with at most 11.6 ps of spread within an interface. The tree is the same at both grades.
 ``lite_phase`` must
 be high in every second core cycle and must mark the edges on which the chip's
 own register clock (525 MHz, or 600 MHz in the 1.2 GHz grade) rises, so that the AXI4-Lite master and the block
@@ -172,21 +142,18 @@ than 50 um apart, as ``signoff/hexham_hae.power.toml`` lists them for the
 block's own analysis. The block's static drop is held to 3% on each rail with
 2.0 mW for every SRAM. The sign-off analysis takes the drop as a share of
 0.7 V, the supply of the kit's typical corner, at which it also computes the
-power. In run ``release-9`` (commit ``01036ec``) the worst drop was 9.4 mV on
-VDD and 11.4 mV on VSS at 159.5 mW, that is 1.34% and 1.63% of 0.7 V, or 1.49%
-and 1.81% of 0.63 V, the supply of the specification's slow corner. Both are
-within 3%. The drop at the slow corner itself was not analysed: its current
+power. In run ``release-12`` (commit ``0fadee9``, level ``hexham_hae``) the
+worst drop was 9.3 mV on VDD and 11.4 mV on VSS at 159.9 mW, that is 1.33%
+and 1.64% of 0.7 V, or 1.48% and 1.82% of 0.63 V, the supply of the
+specification's slow corner. Both are within 3%. The drop at the slow corner itself was not analysed: its current
 would differ from the typical one. In a hierarchy the drops of the levels add, so the
 chip's share of the supply budget must leave room for the block's 3%.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,652 or 1,653
-flops each in run ``release-9``, balanced by location. The change of release 1.5
-adds its 51 flops so that the chains hold 1,655 or 1,656, each new flop fed
-through a buffer beside the stage that follows it; its chain list is
-``build/hexham_hae_eco1/scan_chains.txt``. The ASAP7 scan flop has only an inverted output, so
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,655 or 1,656
+flops each, balanced by location. The ASAP7 scan flop has only an inverted output, so
 a chain of odd length delivers its input inverted; the chain lengths and
 inversions of each build are in ``build/hexham_hae/scan_chains.rpt``.
 ``scan_out`` is 0 while ``scan_en`` is 0. Shift is timed at 100 MHz.

@@ -351,7 +351,8 @@ apart. The die is larger than the plan's estimate of 185 by 148 um because the
 netlist is. The outline was fixed at RTL freeze, from the netlist of the frozen
 RTL (102,995 cells).
 
-Release 1.3 starts at 69.42% in this outline (run ``release-9``: 108,958
+The design starts at 70.00% in this outline (110,413 synthesized cells,
+75.64% final). Release 1.3 started at 69.42% (run ``release-9``: 108,958
 synthesized cells, 20,746 um2 of placed standard cells, 75.17% final), against
 74.94% in release 1.2. The 63% that the outline was sized for was not reached
 after three attempts (the run records of area and power and of release 1.3).
@@ -380,6 +381,13 @@ routing blocked on M1 to M3, so the routes that cross it use M4 and above.
 
 West and east pins are on M4 and M6, south pins on M5 and M7. Signal routing
 uses M1 to M7, and the power grid M8 and M9.
+
+The issue unit's 6,144 slot registers, their 48 beat gates and the buffers of
+the 512-bit broadcast to the vertex lanes gather in the middle band, and the
+repairs after the clock tree add more area there than anywhere else. The
+placement after the scan stitch caps the density at 60% over 30 by 30 um
+around the registers' centre, so that the tree and its repairs leave the
+router room (run record of the reset faults).
 
 Power grid
 ----------
@@ -452,10 +460,8 @@ test is registered beside its bank (``lane_overflow_q``), because the banks lie
 in the four corners of the core, and then joined into ``round_overflow``. The
 register block keeps the three sticky flags and three more clear-mask bits.
 
-The change adds 51 flops and 278 gates, and rewires the next state of three
-bits of the read data (``s_axil_rdata[7:5]``). On the layout it adds a buffer
-on each new scan link, four repeaters and five hold buffers, and 24 kits of
-spare cells (integration notes, Release 1.5 and its build).
+The flags take 51 flops, and three bits of the read data
+(``s_axil_rdata[7:5]``) carry them.
 
 Memories
 --------

@@ -381,3 +381,43 @@ the runs that decided something.
      - 0
      - 21,119 (ECO)
      - ``22_release_1_5.rst``
+   * - reset-base, release 1.4's sources laid out again for a comparison (833 ps)
+     - ``767e7b8``
+     - detailed routing
+     - routed +11.4
+     - 0
+     - +5.6
+     - 1,957 gcells over the adjusted capacity, no overflow
+     - 0
+     - 25,688
+     - ``24_reset_faults.rst``
+   * - reset-a1, overflow flags in the RTL and both reset mends, release 1.4's flow
+     - ``4cfcff2``
+     - detailed routing, stopped with violations
+     - placed +33.9, tree +12.5
+     - 0
+     - +10.0 (tree)
+     - 3,297 gcells over the adjusted capacity, no overflow
+     - 486
+     - 25,487 (tree)
+     - ``24_reset_faults.rst``
+   * - reset-a2, as reset-a1 with the placer's routability mode
+     - working tree
+     - placement, stopped (placement equal to reset-a1's)
+     - placed +33.9
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ``24_reset_faults.rst``
+   * - reset-a3, a 60% density cap around the issue unit's slot registers
+     - ``0147238``
+     - routed repair
+     - placed +23.0, routed +13.2
+     - 0
+     - +8.4
+     - 1,580 gcells over the adjusted capacity, no overflow
+     - 0
+     - 25,552
+     - ``24_reset_faults.rst``
