@@ -1436,6 +1436,11 @@ figures were taken on a copy of the design description whose bench left out
      - 20 of 20
      - 100 % (1,064 of 1,064)
      - 99.5 % (428 of 430)
+   * - release 1.6, every run with the reset cases, run ``release-12``
+     - 29 of 30
+     - 20 of 20
+     - 100 % (1,088 of 1,088)
+     - 99.5 % (432 of 434)
 
 Release 1.2 changed the reads of the row pool, the start of an armed tile and
 the idle state of a row register. Of the release 1.1 draw, the mutants in the

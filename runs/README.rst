@@ -421,3 +421,13 @@ the runs that decided something.
      - 0
      - 25,552
      - ``24_reset_faults.rst``
+   * - release-12, whole sign-off of both levels, release 1.6
+     - ``0fadee9``
+     - SIGNOFF PASS at ``hexham_hae`` and ``hexham_hae_1200``
+     - +138.2 at 952 ps, +19.2 at 833 ps
+     - 0
+     - +7.5
+     - 1,580 gcells over the adjusted capacity, no overflow
+     - 0
+     - 20,903
+     - ``25_release_1_6.rst``

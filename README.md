@@ -12,66 +12,54 @@ protocol and, from release 1.5, arithmetic overflow flags.
 
 ![Routed layout: hyperedge banks west, vertex banks east, keep-out at 40% of the width and 35% of the height](doc/layout.png)
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is run `release-11`: `make signoff SIGNOFF_FLAGS=--record` in a
-clean checkout of commit `6f6b917`, with an empty build folder and an empty
-`HOME`, 8 threads for the flow and 4 sign-off jobs, in 290 minutes (17,419 s). It
-builds release 1.4's layout again and makes the overflow-flag change on it as
-an ECO, and signs off four levels from that one build:
+Release 1.6 is run `release-12`: `make signoff SIGNOFF_FLAGS=--record` in a
+clean checkout of commit `0fadee9`, with an empty build folder and an empty
+`HOME`, 8 threads for the flow and 4 sign-off jobs, in 144 minutes. It lays
+the design out again, with the overflow flags of release 1.5 in its RTL, and
+signs off both levels on that one layout:
 
     SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS hexham_hae_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF PASS hexham_hae_eco1: 30 passed; not applicable: antenna, levels, faults, record
-    SIGNOFF PASS hexham_hae_eco1_1200: 30 passed; not applicable: antenna, levels, faults, record
 
-**Status: signed off at all four levels.**** The design handed off is the ECO's (`hexham_hae_eco1`
-at 1.05 GHz and `hexham_hae_eco1_1200` at 1.2 GHz, in
-`build/hexham_hae_eco1`); `hexham_hae` and `hexham_hae_1200` sign off the
-rebuilt release 1.4 layout, as released. Closed in release 1.5: three sticky
-overflow flags in `FLAGS` (`HSUM_OVF`, `VSUM_OVF`, `BF16_OVF`, interface
-specification, Overflow flags), made on the routed database of release 1.4
-(commit `312926b`) without a new placement or routing, with 24 kits of spare
-cells for later metal-only changes. Open: the 63% starting utilization of
-release 1.3 (70.14% stands). Every figure below is from run `release-11`
-unless the row says otherwise. The change at gate level, its placement,
-routing, frozen figures and timing are in
-[runs/21_overflow_eco.rst](runs/21_overflow_eco.rst), the release record is
-[runs/22_release_1_5.rst](runs/22_release_1_5.rst), and the hand-off report
-of the ECO's database at both periods is
-[runs/23_handoff_report.rst](runs/23_handoff_report.rst).
+**Status: signed off at both levels.** Closed in release 1.6: two faults at the ports after a
+reset. A register write whose ready had risen as the register port was reset
+acted although the master had dropped its valids; a write, and a read, is now
+taken only on its handshake. The lane clock gates could stay off through a
+core reset, so an idle lane kept its power-up state; reset now runs them
+([runs/24_reset_faults.rst](runs/24_reset_faults.rst)). CI now runs the
+sign-off's early checks and the source checks at both levels. The layout is
+new, in the frozen outline and with the same pins and macro places; a density
+cap around the issue unit's slot registers keeps its routing clean. Open: the
+63% starting utilization (70.00% stands). Every figure below is from run
+`release-12` unless the row says otherwise. The release record is
+[runs/25_release_1_6.rst](runs/25_release_1_6.rst), and the hand-off report
+at both periods is [runs/26_handoff_report.rst](runs/26_handoff_report.rst).
 
-The released sources stay as release 1.4 left them. The RTL, bench and model
-change is the patch `eco/overflow_flags.patch`, which make applies to a copy in
-`build/hexham_hae_eco1/src`; `eco/netlist_patch.py` copies the cones of the 51
-new flops and of the three changed read-data registers from the patched
-netlist into the released database, reusing every net whose logic it already
-has, and `eco/eco1.tcl` places them beside their logic with every released
-cell locked, stitches the new flops into the chains, adds the spares and routes
-the touched nets again.
+Release 1.5's ECO on release 1.4's database, with its patch, scripts and
+configurations in `eco/`, runs at its commit `767e7b8` (run `release-11`,
+[runs/22_release_1_5.rst](runs/22_release_1_5.rst)); its faults and their
+script are now in `tests/faults` and `scripts/`.
 
-| Change against release 1.4 (`release-10`) | Release 1.4 | Release 1.5 (ECO) |
+| Against release 1.5 (`release-11`) | Release 1.5 (ECO) | Release 1.6 |
 |---|---|---|
-| Cells added, change / spares with their ties | | 389 (51 flops, 278 gates, 51 scan-link buffers, 4 repeaters, 5 hold buffers) / 264 |
-| Cells moved, resized, removed | | 0, 0, 0 |
-| Nets routed again (touched by the change / all that the router moved) | | 1,162 / 1,299 |
-| Final utilization | 76.05% | 76.28% |
-| Power at TT, workload run at 952 ps / 833 ps | 159.94 / 177.74 mW | 160.06 / 177.88 mW |
-| IR drop at the 1.2 GHz power, worse rail / other rail | 1.82% / 1.50% | 1.82% / 1.50% |
-| Setup WNS func at SS, 952 ps / 833 ps | +137.9 / +18.9 ps | +137.8 / +18.8 ps |
-| Hold WNS func at FF | +5.0 ps | +5.0 ps |
-| Mutants caught, all / control (level / grade) | 29 of 30 / 20 of 20 | 96.7% / 100.0%, 96.7% / 100.0% |
+| Synthesized / placed cells | 111,374 / 133,901 | 110,397 / 132,024 |
+| Starting / final utilization | 70.14% / 76.28% | 70.00% / 75.64% |
+| Power at TT, workload run at 952 ps / 833 ps | 160.06 / 177.88 mW | 159.94 / 177.74 mW |
+| IR drop at the 1.2 GHz power, worse rail | 1.82% | 1.81% |
+| Setup WNS func at SS, 952 ps / 833 ps | +137.8 / +18.8 ps | +138.2 / +19.2 ps |
+| Hold WNS func at FF | +5.0 ps | +7.5 ps |
+| Spare cells | 24 kits of 11 (264 cells) | none |
 
-CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on the release
-commit `6f6b917` in 22 minutes (1,323 s); it runs the flow once, then the
-change with its gate on slack and router violations, proves the change's
-netlist equal to the patched RTL, runs the patched bench and the change's
-faults, and checks the lock of all four levels.
+CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on `31c47a7` in
+19 minutes (1,135 s), beside the release run; `31c47a7` changes only the CI
+recipe after the release commit, and the commits after it only documents and
+run records.
 
-Release 1.4 is commit `312926b` (run `release-10`, SIGNOFF PASS at both
-levels, [runs/19_release_1_4.rst](runs/19_release_1_4.rst)); its layout is the
-one that `hexham_hae` and `hexham_hae_1200` sign off here. Release 1.3 is
-commit `01036ec` (run `release-9`,
+Release 1.5 is commit `767e7b8` (run `release-11`); release 1.4 is commit
+`312926b` (run `release-10`, [runs/19_release_1_4.rst](runs/19_release_1_4.rst)),
+release 1.3 is commit `01036ec` (run `release-9`,
 [runs/15_release_1_3.rst](runs/15_release_1_3.rst)), release 1.2 is commit
 `0f4b039` (run `release-8`), release 1.1 is commit `6cb6c43` (run
 `release-6`), and release 1.0 is commit `34387e7`; each release stays
@@ -79,30 +67,28 @@ buildable from its commit.
 
 ## Targets and results
 
-Limits are the specification's. Measured figures are those of the shipped
-design, the ECO's levels `hexham_hae_eco1` and `hexham_hae_eco1_1200`, with
-release 1.4's in parentheses where they differ.
+Limits are the specification's. Measured figures are those of run
+`release-12`, with release 1.5's (the ECO levels of run `release-11`) in
+parentheses where they differ.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock 1.05 GHz (`hexham_hae_eco1`), setup WNS, func at SS / TT / FF | 0 ps or better | +137.8 / +239.5 / +285.7 ps (+137.9 / +239.6 / +285.8) | sign-off slack |
-| Core clock 1.2 GHz (`hexham_hae_eco1_1200`), setup WNS, func at SS / TT / FF | 0 ps or better | +18.8 / +120.5 / +166.7 ps (+18.9 / +120.6 / +166.8) | sign-off slack |
-| Hold WNS, func at SS / TT / FF, both levels | 0 ps or better | +22.6 / +18.2 / +5.0 ps (+22.6 / +18.1 / +5.0) | sign-off slack |
-| Scan shift 100 MHz, setup WNS at SS / TT / FF, both levels | 0 ps or better | +8,016.6 / +8,328.9 / +8,500.0 ps | sign-off slack |
-| Scan shift, hold WNS at SS / TT / FF, both levels | 0 ps or better | +22.6 / +16.7 / +4.4 ps (+22.6 / +18.1 / +5.0) | sign-off slack |
-| ECO: released ports, pins, pin order, outline, placement and clock tree kept | no change but the listed new flops | no change beyond the 51 new flops and the spare flops, at both ECO levels | sign-off frozen |
-| ECO: cells added / moved, resized, removed | 700 at most / 0 | 653 / 0, 0, 0 | sign-off goals |
+| Core clock 1.05 GHz (`hexham_hae`), setup WNS, func at SS / TT / FF | 0 ps or better | +138.2 / +238.1 / +283.9 ps (+137.8 / +239.5 / +285.7) | sign-off slack |
+| Core clock 1.2 GHz (`hexham_hae_1200`), setup WNS, func at SS / TT / FF | 0 ps or better | +19.2 / +119.1 / +164.9 ps (+18.8 / +120.5 / +166.7) | sign-off slack |
+| Hold WNS, func at SS / TT / FF, both levels | 0 ps or better | +29.5 / +20.1 / +7.5 ps (+22.6 / +18.2 / +5.0) | sign-off slack |
+| Scan shift 100 MHz, setup WNS at SS / TT / FF, both levels | 0 ps or better | +8,172.4 / +8,435.0 / +8,573.6 ps | sign-off slack |
+| Scan shift, hold WNS at SS / TT / FF, both levels | 0 ps or better | +27.4 / +15.3 / +7.5 ps (+22.6 / +16.7 / +4.4) | sign-off slack |
 | Register clock 525 MHz (600 MHz in the grade), divided and synchronous | | `lite_clk` on the divider gate | sign-off sdc, clocks |
 | Uncertainty setup / hold, 5% derate, 10% on the SRAM | as specified | as specified, both levels | sign-off sdc |
-| Port budgets: DMA 380 ps, result 475 ps, AXI4-Lite and scan 1.05 ns, absolute at both levels | locked limits | met, port skew 12.5 ps | sign-off sdc, clocks |
+| Port budgets: DMA 380 ps, result 475 ps, AXI4-Lite and scan 1.05 ns, absolute at both levels | locked limits | met, port skew 11.4 ps | sign-off sdc, clocks |
 | Outline 1.25:1, fixed at RTL freeze | 35,370 to 35,371 um2 | 210.276 by 168.210 um (35,370.5 um2) | sign-off goals |
-| Starting utilization (63% at RTL freeze, the target of release 1.3) | 63% | 70.14% inside the frozen outline, 76.05% routed (release 1.3: 69.42%, 75.17%); not met | own check |
+| Starting utilization (63% at RTL freeze, the target of release 1.3) | 63% | 70.00% inside the frozen outline, 75.64% routed (70.14%, 76.28%); not met | own check |
 | Keep-out 25 by 25 um at 40% / 35%, M1 to M3 blocked | nothing inside | clean | floorplan check |
 | Signal on M1 to M7, power on M8 and M9 | | signal M2 to M7, grid M8 and M9 | sign-off routing, floorplan check |
-| Static IR drop per rail, 2.0 mW per SRAM (estimate) | 3% | 1.65% of 0.7 V (11.5 mV) on the worse rail at 952 ps, 1.82% (12.8 mV) at 833 ps (1.65% and 1.82%) | sign-off ir |
-| Power at TT on the workload run | 167.5 mW at 952 ps (release 1.4's bound) | 160.06 mW (clock network 6.65 mW) at 952 ps; 177.88 mW at 833 ps (159.94 and 177.74 mW) | sign-off power |
-| SLVT share of cells | 28% at most | 2.57% (3,442 of 133,901) | own check |
-| Cells (planned about 85,000) | 170,000 | 111,374 synthesized (patched RTL), 133,901 placed (110,943 and 133,248) | sign-off size, placement |
+| Static IR drop per rail, 2.0 mW per SRAM (estimate) | 3% | 1.64% of 0.7 V (11.4 mV) on the worse rail at 952 ps, 1.81% (12.7 mV) at 833 ps (1.65% and 1.82%) | sign-off ir |
+| Power at TT on the workload run | 167.5 mW at 952 ps (release 1.4's bound) | 159.94 mW (clock network 6.81 mW) at 952 ps; 177.74 mW at 833 ps (160.06 and 177.88 mW) | sign-off power |
+| SLVT share of cells | 28% at most | 4.41%, 5,828 of 132,024 (2.57%) | own check |
+| Cells (planned about 85,000) | 170,000 | 110,397 synthesized, 132,024 placed (111,374 and 133,901) | sign-off size, placement |
 | Stage-1 incidences per cycle, workload trace | 0.95 at least | 1.022 | sign-off goals (bench `workload`) |
 | Stage-2 incidences per cycle, workload trace | 0.95 at least | 1.013 | sign-off goals (bench `workload`) |
 | Stage 1, evenly spread, 1 to 4 ids per vertex | 0.95 at least | 0.984 to 1.020 (0.977 or more over eight seeds, on release 1.1's RTL) | bench `spread` |
@@ -112,31 +98,44 @@ release 1.4's in parentheses where they differ.
 | Hyperedge hand-off without contention | 13 cycles at most | 11 | sign-off goals (bench `handoff`) |
 | Stage-2 issue in one cycle | one cycle | one cycle | microarchitecture notes |
 | Router violations, DRC, LVS | 0 | 0, 0, clean | sign-off routing, drc, lvs |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.5% (432 of 434), both ECO levels | sign-off coverage |
-| Mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 at each ECO level, after the bench's new adder tiles; the survivor is release 1.3's | sign-off mutants |
-| Gate-level runs, synthesized and routed netlists | every run | 24 of 24 at each ECO level | sign-off gatesim |
-| Scan chains, shift through all 16 | all pass | 16 chains of 1,655 or 1,656, 1,784 shift cycles (1,652 or 1,653, 1,781) | own check |
-| Clock skew / slew at typical | 60 ps slew | skew 29.5 ps, slew 36.7 ps | sign-off clocks |
-| Hand-off report on both stall enables and broadcasts, at both periods | report | worst setup at SS +180.8 ps at 952 ps and +61.8 ps at 833 ps, worst hold at FF +46.8 ps (+180.7, +61.7, +46.8) | own check, [runs/23_handoff_report.rst](runs/23_handoff_report.rst) |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.5% (432 of 434), both levels | sign-off coverage |
+| Mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 at each level; the survivor is release 1.3's | sign-off mutants |
+| Gate-level runs, synthesized and routed netlists | every run | 24 of 24 at each level | sign-off gatesim |
+| Register port reset around an offered write, and a lane's power-up state | every case | 72 of 72 cases in `lite_reset` at both levels; `power_up` in vertex lane 3 and edge lane 1 on the RTL | sign-off bench, `scripts/test_reset_faults.sh` |
+| Scan chains, shift through all 16 | all pass | 16 chains of 1,655 or 1,656, 1,784 shift cycles | own check |
+| Clock skew / slew at typical | 60 ps slew | skew 29.3 ps, slew 33.7 ps (29.5, 36.7) | sign-off clocks |
+| Hand-off report on both stall enables and broadcasts, at both periods | report | worst setup at SS +190.4 ps at 952 ps and +71.4 ps at 833 ps, worst hold at FF +34.8 ps (+180.8, +61.8, +46.8) | own check, [runs/26_handoff_report.rst](runs/26_handoff_report.rst) |
 
 The hand-off report, the clock report at the port registers, the read-back
 of the hand-off views, the scan shift and the four-state run are the
 project's own scripts (`make own-checks`); each is also run on a damaged
 input, where it fails (`make test-own-checks`). The bound checks of the row
 registers are seen to fail on six faults (`scripts/test_bound_checks.sh`,
-in CI), the port checks on eleven (`scripts/test_port_faults.sh`) and the
-mutant cases on four (`scripts/test_bench_faults.sh`). The synthesized count
-(110,943) is about the 110,000 cells for which the whole sign-off was first
-planned on this machine; with 4 jobs the run `release-10` of both levels
-peaked at 27 GiB.
+in CI), the port checks on eleven (`scripts/test_port_faults.sh`), the
+mutant cases on four (`scripts/test_bench_faults.sh`), the overflow cases on
+five (`scripts/test_overflow_faults.sh`) and the reset cases on three
+(`scripts/test_reset_faults.sh`). With 4 jobs the run `release-10` of two
+levels at about this size peaked at 27 GiB.
 
 ## Open items
 
-`signoff/pending` is empty: every check of the sign-off passes at all four
-levels in run `release-11`.
+`signoff/pending` is empty: every check of the sign-off passes at both levels in run `release-12`.
 
 Also open or weak:
 
+- The lanes' power-up cases run only on the RTL in the project's simulator,
+  from a start of zeros with one lane's registers set: they name registers
+  inside the design, so they are not among the sign-off's twelve runs and do
+  not run on the netlists. The sign-off's gate-level runs start from three
+  random states and from all ones, which rarely leave a lane's gate off with
+  non-zero registers.
+- The register port now reads `s_axil_awvalid`, `s_axil_wvalid` and
+  `s_axil_arvalid` directly at the handshake edge; the address, data and
+  strobe of a write still come from the port registers of the edge before,
+  which AXI4-Lite's rule that a master holds them with its valid makes equal.
+  A master that changes them under its valid is not checked.
+- The layout holds no spare cells for metal-only changes; release 1.5's 24
+  kits came with its ECO script.
 - The overflow flags' set edges: no port event fixes the edge at which
   `HSUM_OVF` or `VSUM_OVF` is set, and in the bench's tiles `BF16_OVF` is set
   long before its bound `L+1`, so a set that loses to a clear in the same
@@ -147,23 +146,13 @@ Also open or weak:
 - The fault of the drain's zero-row mask is caught in the four-state
   simulator first by an unknown read of `rdata`, since a bank row never
   written reads X there; a two-state build catches it at the ports.
-- The chains' shares force some scan links of the change to 92 um; each
-  takes its input through a buffer beside the stage after it, so no functional
-  net carries the long wire, and the sign-off's slew and hold pass on them.
-- The incremental global route of the change reported an overflow of 4 on its
-  1,157 nets before its reroute passes and no figure after them; detailed
-  routing ended with no violation, and the sign-off's routing and DRC judge the
-  result.
-
-- Starting utilization is 70.14%, not the 63% that the outline was sized for
+- Starting utilization is 70.00%, not the 63% that the outline was sized for
   and that release 1.3 aimed at (69.42% there, after three attempts,
-  [runs/14_area_and_power.rst](runs/14_area_and_power.rst)). Synthesis at
-  833 ps added 1,985 cells; what limits the figure, by unit, is in
-  the specification (Floorplan) and release 1.3's record.
-- The grade's margins are thin: +18.9 ps of setup at SS at 833 ps (the
-  adders' second and third stages and the result stream's ready), and hold at
-  FF fell from +7.7 to +5.0 ps at both levels (scan inputs of the issue pool's
-  row registers). The routed repair stage acts only on a negative slack of the
+  [runs/14_area_and_power.rst](runs/14_area_and_power.rst)); what limits the
+  figure, by unit, is in the specification (Floorplan) and release 1.3's
+  record.
+- The grade's margins are thin: +19.2 ps of setup at SS at 833 ps, and +7.5 ps of hold at FF at
+  both levels. The routed repair stage acts only on a negative slack of the
   flow's own timing; it added no cell.
 - Up to release 1.3 the flow's routed slack was the global router's estimate,
   because the router's extraction reaches its timer only through SPEF
@@ -226,50 +215,44 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off checks of the sources (lock, design, bench, mutants,
-coverage), lints the RTL (a read that can pass an array's end fails lint and
-synthesis), runs the bench in the simulator with the bound checks of
-`checks/`, shows each bound check, port check and mutant case failing on its
-fault in `tests/faults`, runs the flow at full size through detailed routing,
-fails on router violations or negative slack that `signoff/pending` does not
-list, holds the placed design to the floorplan and scan targets, runs the
-sign-off's early checks on the placed layout and proves the synthesized and
-the routed netlist equal to the RTL. The flow runs once, for the one layout,
-at the grade's 833 ps. It then makes the overflow-flag change on that
-layout, fails on the change's negative slack or router violations, holds its
-DEF to the chain rule, proves its netlist equal to the patched RTL, runs the
-patched bench and every fault on the patched copy, and checks the lock of all
-four levels. Each of the
+coverage) on the specification's level, and lock, design and bench on the
+1.2 GHz grade, which shares the sources; lints the RTL (a read that can pass
+an array's end fails lint and synthesis); runs the bench in the simulator with
+the bound checks of `checks/`; shows each bound check, port check, mutant
+case, overflow-flag case and reset case failing on its fault in
+`tests/faults`; runs the flow at full size through detailed routing; fails on
+router violations or negative slack that `signoff/pending` does not list;
+holds the placed design to the floorplan and scan targets; runs the
+sign-off's early checks of both levels on the placed layout; and proves the
+synthesized and the routed netlist equal to the RTL. The flow runs once, for
+the one layout, at the grade's 833 ps. The bench is the released bench of
+`tb/` with `tests/bench.patch` applied (`make bench-src`, in
+`build/hexham_hae/src`), and the fault scripts run in that copy. Each of the
 project's own checks also runs once on a damaged input, where it must fail.
 
-Other targets: `make model` (Murphi models, outside CI), `make sim` (the bench
-in the simulator, with the bound checks), `make measure-spread` (the `spread`
-run over eight trace seeds with a read-port probe, outside CI), `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make eco`, `make gds`, `make views`, `make own-checks` and
-`make signoff`. Results go to `build/hexham_hae/`. The overflow-flag change has
-its own targets in `eco/eco.mk`, with results in `build/hexham_hae_eco1/`:
-`make eco1-src` (the patched copy), `eco1-synth`, `eco1-sim`, `eco1` (the
-change on the released routed database), `eco1-gds`, `eco1-views`,
-`eco1-own-checks`, `eco1-test-own-checks`, `eco1-equivalence`,
-`eco1-test-faults`, `eco1-paths` and `eco1-picture`.
+Other targets: `make model` (Murphi models, outside CI), `make bench-src`
+(the patched bench), `make sim` (the bench in the simulator, with the bound
+checks), `make measure-spread` (the `spread` run over eight trace seeds with
+a read-port probe, outside CI), `make synth`, `make floorplan`, `make place`,
+`make cts`, `make route`, `make eco`, `make gds`, `make views`,
+`make own-checks`, `make test-own-checks` and `make signoff`. Results go to
+`build/hexham_hae/`.
 
 `make signoff` is the release target. From a clean checkout it synthesizes,
 lays out and merges the design, writes every hand-off view, runs the
-project's own checks, makes the overflow-flag change with its own GDS, views
-and own checks, and then runs the whole sign-off of each level on that one
-build: `hexham_hae` (1.05 GHz) and `hexham_hae_1200` (1.2 GHz) on release
-1.4's layout, then `hexham_hae_eco1` and `hexham_hae_eco1_1200` on the
-change's. One level alone is `make signoff SIGNOFF_LEVELS=NAME` with one of
-those four names (it still builds both layouts), or, on a build that is
-already made, `signoff run signoff/NAME.toml`. The flow's period is
-`FLOW_PERIOD_PS` (833). The hand-off views are the
-GDS (`final.gds`), the abstract (`views/hexham_hae.lef`), Liberty at SS, TT
-and FF (`views/hexham_hae_{ss,tt,ff}.lib`), the routed netlist
-(`views/hexham_hae.v`), SPEF at each corner (`views/hexham_hae_{ss,tt,ff}.spef`),
-the SDC of each mode (`views/hexham_hae_{func,shift}.sdc`, and
-`views/hexham_hae_1200_func.sdc` for the grade) and the pin order
-(`hexham_hae.pins.csv`). Each is read back by the own check `check-views`;
-the integration notes say what is read and what is not. The shipped views are
-those of `build/hexham_hae_eco1/`, with the same names.
+project's own checks, and then runs the whole sign-off of each level on that
+one build: `hexham_hae` (1.05 GHz) and `hexham_hae_1200` (1.2 GHz). One level
+alone is `make signoff SIGNOFF_LEVELS=NAME`, or, on a build that is already
+made, `signoff run signoff/NAME.toml`. The flow's period is `FLOW_PERIOD_PS`
+(833). The hand-off views are the GDS (`final.gds`), the abstract
+(`views/hexham_hae.lef`), Liberty at SS, TT and FF
+(`views/hexham_hae_{ss,tt,ff}.lib`), the routed netlist
+(`views/hexham_hae.v`), SPEF at each corner
+(`views/hexham_hae_{ss,tt,ff}.spef`), the SDC of each mode
+(`views/hexham_hae_{func,shift}.sdc`, and `views/hexham_hae_1200_func.sdc`
+for the grade) and the pin order (`hexham_hae.pins.csv`). Each is read back
+by the own check `check-views`; the integration notes say what is read and
+what is not.
 
 Tools needed: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the ASAP7 platform of OpenROAD-flow-scripts in
@@ -284,12 +267,12 @@ names those four tools lives in `tools/`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model, testbench, simulation models of the SRAM and clock gate |
-| `checks/` | checks bound into the design for the project's simulation, and the read-port probe |
-| `tests/` | faults that the bound checks, port checks and bench cases must catch, and the benches of own checks |
+| `checks/` | checks bound into the design for the project's simulation, the lanes' power-up state, and the read-port probe |
+| `tests/` | the patch of the released bench that holds the overflow-flag and reset cases, faults that the bound checks, port checks and bench cases must catch, and the benches of own checks |
 | `model/` | Murphi models of the lane pipeline and the row-pool capture |
 | `constraints/` | SDC by mode (`func`, `shift`); the core period comes from each level's configuration |
 | `flow/` | layout stages: floorplan, scan, grid, placement, clock tree, routing, routed repair, views, GDS |
-| `eco/` | the overflow-flag change: its patch of RTL, bench and model, its faults, the netlist patch and layout scripts, its make include |
+| `eco/` | release 1.5's overflow-flag ECO as it runs at commit `767e7b8`: its patch, netlist patch and layout scripts, make include and sign-off configurations; outside the build and CI |
 | `scripts/` | the project's own checks and their failure tests |
 | `tools/` | tool commands and options, synthesis script, equivalence job, hooks |
 | `signoff/` | sign-off configuration of each level and their shared part, the specification's limits, pending items |
