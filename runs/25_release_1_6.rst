@@ -19,6 +19,19 @@ lines). Its verdicts::
    SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS hexham_hae_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+The grade's run, from its log (the notes left out but the survivor's)::
+
+   PASS  slack        36 of 36 items passed, 1448 s
+   PASS  ir           2 of 2 items passed, 2457 s
+   PASS  clocks       13 of 13 items passed, 2959 s
+   PASS  routing      6 of 6 items passed, 3091 s
+   PASS  gatesim      24 of 24 items passed, 3395 s
+   PASS  drc          3 of 3 items passed, 3844 s
+   PASS  mutants      2 of 2 items passed, 4005 s
+           note: survivor 14 (all): rtl/hae_pkg.sv:27: bit 1 of a constant inverted in
+           'id[ID_BITS-1:LANE_BITS] % ROW_BITS'(REGISTERS)', in the logic of u_issue.test_differs
+   SIGNOFF PASS hexham_hae_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
 ``signoff/pending`` was empty. The project's own checks passed
 (``own_checks pass: 9 rows``): the hand-off report at both periods
 (runs/26_handoff_report.rst), the clock report at the port registers, the
