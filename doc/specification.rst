@@ -351,8 +351,8 @@ apart. The die is larger than the plan's estimate of 185 by 148 um because the
 netlist is. The outline was fixed at RTL freeze, from the netlist of the frozen
 RTL (102,995 cells).
 
-The design starts at 70.00% in this outline (110,413 synthesized cells,
-75.64% final). Release 1.3 started at 69.42% (run ``release-9``: 108,958
+The design starts at 70.00% in this outline (run ``release-12``: 110,397
+synthesized cells by the sign-off's count, 75.64% final). Release 1.3 started at 69.42% (run ``release-9``: 108,958
 synthesized cells, 20,746 um2 of placed standard cells, 75.17% final), against
 74.94% in release 1.2. The 63% that the outline was sized for was not reached
 after three attempts (the run records of area and power and of release 1.3).
