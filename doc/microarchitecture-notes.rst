@@ -52,8 +52,9 @@ Units and hierarchy
 
 Every lane runs on its own gated clock. The gate is enabled while an entry is
 pushed or queued, while any pipe stage, write history entry or tracking read is
-valid, during a drain read, and in the cycle of the tile-start clear. The macros
-take the ungated core clock.
+valid, during a drain read, in the cycle of the tile-start clear, and while
+the lane is in reset, since the registers behind the gate are reset
+synchronously. The macros take the ungated core clock.
 
 The three row stores load one row or beat at a time, so each row of the
 stage-1 pool, each 128-bit beat of the stage-2 pool and each 64-bit beat of the
