@@ -62,10 +62,10 @@ module hae_count_copy_check
 ) (
   input  logic                clk,
   input  logic                reset,
-  input  logic [7:0]          count [ROWS_PER_BANK],
+  input  logic [COUNT_BITS-1:0] count [ROWS_PER_BANK],
   input  logic [1:0]          slot_state [SLOTS],
   input  logic [ROW_BITS-1:0] slot_row [SLOTS],
-  input  logic [7:0]          slot_count [SLOTS]
+  input  logic [COUNT_BITS-1:0] slot_count [SLOTS]
 );
 
   localparam logic [1:0] SLOT_TRACK = 2'd2;

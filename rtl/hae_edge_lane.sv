@@ -26,7 +26,7 @@ module hae_edge_lane
   input  logic [ROW_BITS-1:0]  query_row [REGISTERS],
   output logic                 query_written [REGISTERS],
   output logic                 query_written_after [REGISTERS],
-  output logic [7:0]           query_count [REGISTERS],
+  output logic [COUNT_BITS-1:0] query_count [REGISTERS],
 
   input  logic                 track_start [REGISTERS],
   input  logic [ROW_BITS-1:0]  track_row [REGISTERS],
@@ -73,7 +73,7 @@ module hae_edge_lane
 
   // row state
   logic [ROWS_PER_BANK-1:0] written;
-  logic [7:0]               count [ROWS_PER_BANK];
+  logic [COUNT_BITS-1:0]    count [ROWS_PER_BANK];
 
   // the first update of a row in the tile stores; the written bit is set as it enters the queue
   assign push = dispatch_valid && !s1_stall && (dispatch_id[LANE_BITS-1:0] == LANE_BITS'(LANE));
@@ -330,11 +330,11 @@ module hae_edge_lane
 
   // written bits and update counts. The count of a row is read and incremented from the a2
   // stage, one cycle ahead of the beat-3 write, because a row's beat 3 recurs at most every
-  // four cycles.
+  // four cycles. It saturates at 256, its top bit, which no degree reaches.
   logic                count_step;
   logic [ROW_BITS-1:0] count_row;
-  logic [7:0]          count_value;
-  logic [7:0]          count_current;
+  logic [COUNT_BITS-1:0] count_value;
+  logic [COUNT_BITS-1:0] count_current;
 
   assign count_current = count[write_next_address[6:2]];
 
@@ -348,7 +348,7 @@ module hae_edge_lane
 
   always_ff @(posedge lane_clk) begin
     count_row <= write_next_address[6:2];
-    count_value <= (count_current == 8'hff) ? 8'hff : count_current + 8'd1;
+    count_value <= count_current[COUNT_BITS-1] ? count_current : count_current + COUNT_BITS'(1);
   end
 
   always_ff @(posedge lane_clk) begin
@@ -362,7 +362,7 @@ module hae_edge_lane
   always_ff @(posedge lane_clk) begin
     for (int r = 0; r < ROWS_PER_BANK; r++) begin
       if (clear) begin
-        count[r] <= 8'h00;
+        count[r] <= '0;
       end else if (count_step && (count_row == ROW_BITS'(r))) begin
         count[r] <= count_value;
       end

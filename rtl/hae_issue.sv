@@ -23,7 +23,7 @@ module hae_issue
   output logic [ROW_BITS-1:0]  query_row [LANES][REGISTERS],
   input  logic                 query_written [LANES][REGISTERS],
   input  logic                 query_written_after [LANES][REGISTERS],
-  input  logic [7:0]           query_count [LANES][REGISTERS],
+  input  logic [COUNT_BITS-1:0] query_count [LANES][REGISTERS],
   output logic                 track_start [LANES][REGISTERS],
   output logic [ROW_BITS-1:0]  track_row [LANES][REGISTERS],
   output logic [3:0]           track_present [LANES][REGISTERS],
@@ -93,7 +93,7 @@ module hae_issue
   // row registers, one pair per bank
   logic [1:0]          slot_state [SLOTS];
   logic [ROW_BITS-1:0] slot_row [SLOTS];
-  logic [7:0]          slot_count [SLOTS];
+  logic [COUNT_BITS-1:0] slot_count [SLOTS];
   logic [3:0]          slot_present [SLOTS];
   logic [3:0]          slot_flight [SLOTS];
   logic [3:0]          flight_next [SLOTS];
@@ -117,7 +117,7 @@ module hae_issue
   logic [3:0]          capture_blocked [SLOTS];
   logic [3:0]          zero_set [SLOTS];
   logic [3:0]          zero_clear [SLOTS];
-  logic [7:0]          count_next [SLOTS];
+  logic [COUNT_BITS-1:0] count_next [SLOTS];
   logic                slot_full [SLOTS];
   logic [SLOTS-1:0]    release_slot;
   logic                issue_load;
@@ -194,7 +194,7 @@ module hae_issue
     logic                tracking;
     logic [ROW_BITS-1:0] row_after;
     logic [ID_BITS:0]    id_after;
-    logic [7:0]          count_start;
+    logic [COUNT_BITS-1:0] count_start;
     logic                written;
     logic                written_ahead;
     logic                written_next;
@@ -279,8 +279,10 @@ module hae_issue
     end
 
     assign count_step[s] = capture[s][3];
-    assign count_next[s] = (count_step[s] && (slot_count[s] != 8'hff)) ? slot_count[s] + 8'd1 : slot_count[s];
-    assign count_start = (query_count[BANK][PARITY] == 8'hff) ? 8'hff : query_count[BANK][PARITY] + 8'(count_step[s]);
+    // the copy saturates at 256 as the lane's count does
+    assign count_next[s] = (count_step[s] && !slot_count[s][COUNT_BITS-1]) ? slot_count[s] + COUNT_BITS'(1) : slot_count[s];
+    assign count_start = query_count[BANK][PARITY][COUNT_BITS-1] ? query_count[BANK][PARITY]
+                                                                  : query_count[BANK][PARITY] + COUNT_BITS'(count_step[s]);
 
     // The written bit of the next row is looked up in the cycle before init, so that its bank
     // reads can be requested in the init cycle. A row whose first entry reaches the edge lane
@@ -419,7 +421,8 @@ module hae_issue
 
   // release test for the current list, the next list, the header at the buffer head and the
   // header at the port: the row register holds every beat after this edge, and the count
-  // reaches the degree or stage 1 has finished
+  // reaches the degree or stage 1 has finished. A count is one bit wider than a degree, so a
+  // count above 255 differs from every degree.
   localparam int TEST_CURRENT = 0;
   localparam int TEST_NEXT = 1;
   localparam int TEST_HEAD = 2;
@@ -435,8 +438,8 @@ module hae_issue
       logic [SLOT_BITS-1:0] s;
       s = slot_of(test_id[t]);
       test_ready[t] = slot_full[s] && (slot_row[s] == test_id[t][ID_BITS-1:LANE_BITS])
-                   && ((count_next[s] >= test_degree[t]) || stage1_done);
-      test_differs[t] = count_next[s] != test_degree[t];
+                   && ((count_next[s] >= {1'b0, test_degree[t]}) || stage1_done);
+      test_differs[t] = count_next[s] != {1'b0, test_degree[t]};
     end
   end
 
@@ -727,7 +730,7 @@ module hae_issue
       end else begin
         track_urgent[s % LANES][s / LANES] <= current_valid
                                            && ((!current_released && (ahead == '0)
-                                                && ((count_next[s] >= current_degree) || stage1_done))
+                                                && ((count_next[s] >= {1'b0, current_degree}) || stage1_done))
                                                || ((slot_state[s] == SLOT_TRACK) && (ahead != '0)
                                                    && ((ahead == ID_BITS'(1))
                                                        || ((ahead < ID_BITS'(READ_LOOKAHEAD))

@@ -10,6 +10,10 @@ package hae_pkg;
   /* verilator lint_on UNUSEDPARAM */
   localparam int ID_BITS = LANE_BITS + ROW_BITS;
 
+  // a row's count of stage-1 updates is one bit wider than a degree and saturates at 256, so that
+  // a count above 255 differs from every degree
+  localparam int COUNT_BITS = 9;
+
   // lane input queue, head entry included
   localparam int QUEUE_DEPTH = 4;
 

@@ -217,7 +217,7 @@ module hexham_hae
   logic [ROW_BITS-1:0] query_row [LANES][REGISTERS];
   logic                query_written [LANES][REGISTERS];
   logic                query_written_after [LANES][REGISTERS];
-  logic [7:0]          query_count [LANES][REGISTERS];
+  logic [COUNT_BITS-1:0] query_count [LANES][REGISTERS];
   logic                track_start [LANES][REGISTERS];
   logic [ROW_BITS-1:0] track_row [LANES][REGISTERS];
   logic [3:0]          track_present [LANES][REGISTERS];
