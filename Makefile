@@ -195,6 +195,7 @@ ci: check rtl-lint sim eco
 	cd $(SRC) && SIMULATE="$(SIMULATE)" bash $(CURDIR)/scripts/test_port_faults.sh
 	cd $(SRC) && SIMULATE="$(SIMULATE)" bash $(CURDIR)/scripts/test_bench_faults.sh
 	SIMULATE="$(SIMULATE)" bash scripts/test_overflow_faults.sh $(SRC)
+	SIMULATE="$(SIMULATE)" bash scripts/test_count_faults.sh $(SRC)
 	cd $(SRC) && SIMULATE="$(SIMULATE)" SIMULATE_ZERO_START="$(SIMULATE_ZERO_START)" bash $(CURDIR)/scripts/test_reset_faults.sh
 	LINT_RUN="$(LINT_RUN)" bash scripts/test_undefined_reads.sh
 	python3 scripts/flow_gate.py $(LOGS)/eco.log eco signoff/pending

@@ -292,7 +292,8 @@ where noted.
        12, the other rows of its bank, have three updates and degree 3, so
        that another row register of the bank holds a count equal to the
        degree. It is drawn from a copy of the trace generator and run fourth,
-       and the tiles after it keep their traces.
+       and the tiles after it keep their traces. Last, after a reset of both
+       domains, the six tiles of counts above 255 (Counts above 255).
      - R8, S2, C5
      - pass
    * - ``arming``
@@ -1388,6 +1389,116 @@ Not checked: the power-up runs of the netlists. The sign-off's gate-level
 runs start from three random states and from all ones, which leave a lane's
 gate off with non-zero registers only rarely, and the power-up module names
 registers of the RTL.
+
+Counts above 255
+----------------
+
+A row's count of stage-1 updates is one bit wider than a degree and stops at
+256, so a hyperedge with 256 updates differs from degree 255 at its release
+and sets ``DEGREE_ERR`` (interface specification, Hyperedge release). The cases
+are a run of their own, ``+test=degree_count`` (six tiles of 128, 11,185
+cycles), and the sign-off's ``errors`` run takes them after its own cases. Each
+tile follows a reset of both domains and a clear of every flag, and ``FLAGS`` is
+read 10 or 11 edges after the tile's last row. A read without ``DEGREE_ERR``
+fails with the name of its case, before the ``FLAGS`` rule reports the same
+read. The rows of the vertices listed for the hyperedge with 256 updates are
+not defined and are not compared, and every other row is checked against the
+model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Case
+     - Stimulus
+   * - A
+     - Hyperedge 9 takes two updates in each of packets 0 to 119 and a third in
+       packets 0 to 15, and its list of 40 vertices gives degree 255. Every
+       other packet holds at most one random id, never 8 or 9, and packet 127
+       holds id 8 alone. The other lists match the packets. The lists are
+       offered 64 cycles after the last packet is taken.
+   * - B
+     - As A, with the lists offered from the tile start, so that list 9 waits
+       behind list 8 until the last packet.
+   * - C
+     - A random tile with the same updates of hyperedge 9 and its list of 40
+       vertices. The last packet holds ids 3 to 8, so list 9 is released
+       together with lists 3 to 8.
+   * - D
+     - As A for hyperedge 21, the next row of hyperedge 9's register, which
+       takes the row over after stage 1 and starts from the edge lane's count.
+   * - E
+     - As A with degree 0, which a count compared on its low eight bits would
+       match.
+   * - F
+     - Hyperedge 21 with 256 updates and degree 255, while its register holds
+       hyperedge 9 until the one update of 9 in packet 120. Packets 120 to 127
+       add to rows of bank 1 written once before, which keeps the bank's read
+       port busy, so the register's reads of row 21 wait until list 21 is
+       next. Lists 10 to 20 are empty but of degree 8, so list 21 becomes the
+       current list before its row is complete.
+
+The run prints the port edges of each tile: the size write, the first row and
+packet, the 256th update, the last packet, the headers of list 8 and of the
+hyperedge's list, the second beat after that header, the last row and the
+``FLAGS`` read. With seed 1 the list is released by the test of the header at
+the head of the list buffer in A, B and E, by the test of the next list in C
+and D, and by the test of the current list in F. Over seeds 1 to 8, B, D and
+E move between the head and the next test, and A, C and F keep theirs. This
+was seen with a probe bound into the issue unit in a scratch copy, which is not
+part of the repository. No case releases the hyperedge by the test of the
+header at the port, so no fault narrows that compare alone.
+
+On the RTL of commit ``3b619f7``, whose counts stop at 255, cases A, B, C, D
+and F fail with seeds 1 to 9, and E passes, because a count held at 255 still
+differs from degree 0. With seed 1, A fails at cycle 1,577 and B at cycle
+3,101, each on a ``FLAGS`` read of 00000000.
+
+``scripts/test_count_faults.sh``, which CI runs in the patched copy, passes
+the run on the RTL and fails it on each fault below, whose first error must be
+the degree check of the case given. A run that times out, cannot run or ends
+without a verdict fails the script. It took about 7 s on eight threads. Cases
+A to C alone left four of these faults alive, and D, E and F were added for
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 10 34
+
+   * - Fault
+     - Case
+     - First error
+   * - the count copy of a row register stops at 255
+       (``copy_count_stops_at_255``)
+     - A
+     - cycle 1,577
+   * - the degree compare of the test of the header at the head of the list
+       buffer takes a count above 255 as 255 (``head_compare_stops_at_255``)
+     - A
+     - cycle 1,577
+   * - the same in the test of the next list (``next_compare_stops_at_255``)
+     - C
+     - cycle 6,085
+   * - the edge lane's count stops at 255 (``edge_count_stops_at_255``)
+     - D
+     - cycle 7,681
+   * - a row register's start count stops at 255
+       (``start_count_stops_at_255``)
+     - D
+     - cycle 7,681
+   * - the four release tests compare the low eight bits of the count
+       (``count_compare_low_byte``)
+     - E
+     - cycle 9,301
+   * - the degree compare of the test of the current list takes a count above
+       255 as 255 (``current_compare_stops_at_255``)
+     - F
+     - cycle 11,133
+
+With the copy, the lane's count or the start count stopped at 255, the
+``count_copy`` bound check also reports the difference where it first
+appears. ``errors`` grows from 7,701 to 18,397 cycles, and
+took 0.31 s of processor time in the sign-off's Verilator build.
 
 Mutants and coverage
 --------------------
