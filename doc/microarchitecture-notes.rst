@@ -119,8 +119,8 @@ An entry that passes an empty queue is treated as a reading update for the read
 port and the backpressure logic, to keep the written-bit lookup off those
 paths. Its read is not used.
 
-The edge lane keeps an 8-bit update count for each of its 32 rows, saturating
-at 255. The count of a row is read and incremented from the A2 stage and written
+The edge lane keeps a 9-bit update count for each of its 32 rows, saturating
+at 256. The count of a row is read and incremented from the A2 stage and written
 at the edge of the beat-3 write, which is safe because beat 3 of one row recurs
 at most every four cycles.
 
@@ -451,9 +451,10 @@ Decisions beyond the plan
        register's read decision only becomes more cautious
    * - an entry passing an empty queue reads the bank even if it stores
      - keeps the written-bit lookup off the read port and backpressure paths
-   * - counts saturate at 255
-     - a hyperedge can receive more updates than a degree can express, and
-       must still be flagged
+   * - counts 9 bits wide, saturating at 256, compared with the degree
+       widened by a zero bit
+     - a hyperedge can receive more updates than a degree can express, and a
+       count above 255 must still differ from every degree
    * - counts and row register captures taken from A2, one cycle ahead
      - the 128-bit load enables and the release test start from registers
    * - row register chosen by the row modulo 3
