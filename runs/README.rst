@@ -431,3 +431,23 @@ the runs that decided something.
      - 0
      - 20,903
      - ``25_release_1_6.rst``
+   * - count-a1, counts of 9 bits, release 1.6's flow
+     - ``83584ab``
+     - routed repair (nothing to repair)
+     - placed -22.0, routed +17.5
+     - placed -30.5, routed 0
+     - +6.2
+     - 2,701 gcells over the adjusted capacity, no overflow
+     - 0
+     - 25,738
+     - ``27_degree_count.rst``
+   * - count-a1-slack, sign-off slack group of count-a1 at 833 ps
+     - ``83584ab``
+     - ``--only slack``, SIGNOFF PARTIAL, slack passed
+     - +23.4
+     - 0
+     - +1.8 (shift, FF)
+     - 
+     - 
+     - 
+     - ``27_degree_count.rst``

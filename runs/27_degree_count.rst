@@ -1,0 +1,118 @@
+Counts above 255, and the design laid out again
+===============================================
+
+Release 1.6 left ``DEGREE_ERR`` clear for a hyperedge that received more than
+255 stage-1 updates against a degree of 255, when its list was released after
+the 256th update. The interface specification (Hyperedge release) asks for the
+flag whenever a hyperedge is released with a count other than its degree, and
+ids may repeat in a packet (Data formats), so a tile of 128 vertices can give
+one hyperedge far more updates than a degree byte holds. The counts are now
+one bit wider, and the block was laid out again from the new RTL in its frozen
+outline. The release run of this layout, ``release-13`` at commit
+``e9fcd46``, had not ended when this record was written, so it holds no
+sign-off verdict of the new layout.
+
+Cause
+-----
+
+The edge lane's count of a row was 8 bits and stopped at 255, and so did the
+row register's copy and its start value in the issue unit. A count of 256 or
+more therefore read 255, and the release test (``test_differs``) compared it
+equal with a degree of 255. The check of late updates only covers updates that
+arrive after the release. In the failing tile the lane made 256 beat-3 writes
+of hyperedge 9's row before list 9 was released from the head of the list
+buffer with a count of 255, a degree of 255 and stage 1 finished, so neither
+the head test's mismatch nor a late update was raised. A list released between
+the 255th and the 256th update was flagged, because the 256th update then
+arrived after the release.
+
+Mend
+----
+
+A count is now 9 bits (``COUNT_BITS``) and holds once its top bit is set, so
+it stops at 256, which differs from every degree. This holds for the edge
+lane's count of each of its 32 rows, the row register's copy and its start
+value. The release tests of the current list, the next list, the header at
+the head of the list buffer and the header at the port, and the read
+lookahead's count condition, compare the count with the degree widened by a
+zero bit. The count-copy bound check follows the width. Synthesis gave 144
+registers more (26,636), for the 128 lane counts and 12 row register copies
+and their pipeline bit, and 112,134 cells (110,413 for release 1.6's RTL).
+
+The throughput figures of the bench (``workload``, ``handoff``, ``spread``)
+are unchanged on the new RTL: 1.022 and 1.013 incidences per cycle on the
+workload trace, a hand-off of 11 cycles, and the same spread figures.
+
+Tests
+-----
+
+The patched bench runs six tiles of 256 updates (verification manual, Counts
+above 255), alone as ``+test=degree_count`` and at the end of the sign-off's
+``errors`` run. On the RTL of release 1.6 (``3b619f7``) cases A, B, C, D and
+F fail at every seed from 1 to 9; with seed 1::
+
+   ERROR cycle 1577 (1501000): degree_count case A (hyperedge 9, 256 updates against degree 255,
+     lists after stage 1): FLAGS read taken at edge 1575 gave 00000000, without DEGREE_ERR
+   ERROR cycle 3101 (2952000): degree_count case B (hyperedge 9, 256 updates against degree 255,
+     lists from the tile start): FLAGS read taken at edge 3099 gave 00000000, without DEGREE_ERR
+
+Case E (degree 0) passes there, because a count held at 255 differs from 0;
+it is there for a compare on the low eight bits. ``scripts/test_count_faults.sh``
+fails the run on seven faults in ``tests/faults``, each bringing the limit of
+255 back in one place (the lane's count, the copy, the start value, the
+compares of the head, next and current tests, and all four tests on the low
+byte). Cases A to C alone left four of them alive, and cases D to F were
+added for them. No case releases a list by the test of the header at the
+port. Two earlier faults on the count lines, ``count_copy_without_step`` and
+``degree_compare_on_other_register``, were carried to the 9-bit lines and
+still fail their runs.
+
+Layout, run count-a1
+--------------------
+
+``make eco`` at ``83584ab`` with release 1.6's flow, the density cap around
+the issue unit's slot registers included, 8 threads, about 4 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (``release-12``)
+     - count-a1
+   * - synthesized cells, registers
+     - 110,413, 26,492
+     - 112,134, 26,636
+   * - starting utilization
+     - 70.00%
+     - 70.61%
+   * - placed setup (flow, 833 ps)
+     - +23.0
+     - -22.0 ps (TNS -30.5 ps)
+   * - tree setup / hold
+     - +10.5 / +10.0
+     - +20.0 / +10.0
+   * - routed setup / hold
+     - +13.2 / +8.4
+     - +17.5 / +6.2
+   * - gcells over the adjusted capacity (no overflow)
+     - 1,580
+     - 2,701
+   * - router violations
+     - 0
+     - 0
+   * - design area, final
+     - 25,552 um2 (76%)
+     - 25,738 um2 (77%)
+
+The placement's miss was repaired after the tree, and the routed repair stage
+found nothing to repair. The sign-off's slack group at 833 ps on this build
+(``signoff run signoff/hexham_hae_1200.toml --only slack``, run
+count-a1-slack) passed: setup +23.4 ps at SS, hold +6.1 ps at FF in func and
++1.8 ps at FF in shift. The worst hold is the register port's input
+``s_axil_awvalid`` into ``aw_valid_q`` under the shift mode's input budget,
+which the flow, timing the functional constraints, does not repair against.
+It was left as it is: it passes, and no repair was made for margin alone.
+
+The release run's DEF equals count-a1's after their header lines, and its
+flow, views and the project's own checks passed (``own_checks pass: 9
+rows``).

@@ -12,52 +12,47 @@ protocol and, from release 1.5, arithmetic overflow flags.
 
 ![Routed layout: hyperedge banks west, vertex banks east, keep-out at 40% of the width and 35% of the height](doc/layout.png)
 
-## Release 1.6
+## Release 1.7, in sign-off
 
-Release 1.6 is run `release-12`: `make signoff SIGNOFF_FLAGS=--record` in a
-clean checkout of commit `0fadee9`, with an empty build folder and an empty
-`HOME`, 8 threads for the flow and 4 sign-off jobs, in 144 minutes. It lays
-the design out again, with the overflow flags of release 1.5 in its RTL, and
-signs off both levels on that one layout:
+The design at this commit counts each hyperedge's stage-1 updates in 9 bits,
+saturating at 256, so a hyperedge released with more than 255 updates against
+a degree of 255 sets `DEGREE_ERR`, as the interface specification (Hyperedge
+release) requires. The bench runs six such tiles at both levels, and seven
+faults show that each count and compare is tested
+([runs/27_degree_count.rst](runs/27_degree_count.rst)). The design is laid out
+again from this RTL in the frozen outline, with the same pins and macro places.
+
+**Status: not signed off.** The release run `release-13` (`make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of commit `e9fcd46`, empty build
+folder and `HOME`, 8 flow threads, 4 sign-off jobs) was started and had not
+ended when this commit was made, so no verdict of the new layout is recorded
+here. Its flow, views and own checks passed (`own_checks pass: 9 rows`), and
+its DEF equals that of the working build `count-a1`. What is known of the new
+layout comes from that build:
+
+| Figure | Release 1.6 (`release-12`) | New layout (`count-a1`) |
+|---|---|---|
+| Synthesized cells, registers | 110,413, 26,492 | 112,134, 26,636 |
+| Starting utilization | 70.00% | 70.61% |
+| Flow slack after routing at 833 ps, setup / hold | +13.2 / +8.4 ps | +17.5 / +6.2 ps |
+| Router violations | 0 | 0 |
+| Sign-off slack group at 833 ps (`--only slack`, run `count-a1-slack`): setup SS, hold FF func / shift | +19.2, +7.5 / +7.5 ps | +23.4, +6.1 / +1.8 ps |
+
+The figures in the rest of this README are release 1.6's, on its layout,
+unless a row says otherwise. Release 1.6 is run `release-12` at commit
+`0fadee9`, signed off at both levels with `signoff/pending` empty
+([runs/25_release_1_6.rst](runs/25_release_1_6.rst),
+[runs/26_handoff_report.rst](runs/26_handoff_report.rst)):
 
     SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS hexham_hae_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-**Status: signed off at both levels.** Closed in release 1.6: two faults at the ports after a
-reset. A register write whose ready had risen as the register port was reset
-acted although the master had dropped its valids; a write, and a read, is now
-taken only on its handshake. The lane clock gates could stay off through a
-core reset, so an idle lane kept its power-up state; reset now runs them
-([runs/24_reset_faults.rst](runs/24_reset_faults.rst)). CI now runs the
-sign-off's early checks and the source checks at both levels. The layout is
-new, in the frozen outline and with the same pins and macro places; a density
-cap around the issue unit's slot registers keeps its routing clean. Open: the
-63% starting utilization (70.00% stands). Every figure below is from run
-`release-12` unless the row says otherwise. The release record is
-[runs/25_release_1_6.rst](runs/25_release_1_6.rst), and the hand-off report
-at both periods is [runs/26_handoff_report.rst](runs/26_handoff_report.rst).
-
 Release 1.5's ECO on release 1.4's database, with its patch, scripts and
 configurations in `eco/`, runs at its commit `767e7b8` (run `release-11`,
-[runs/22_release_1_5.rst](runs/22_release_1_5.rst)); its faults and their
-script are now in `tests/faults` and `scripts/`.
+[runs/22_release_1_5.rst](runs/22_release_1_5.rst)).
 
-| Against release 1.5 (`release-11`) | Release 1.5 (ECO) | Release 1.6 |
-|---|---|---|
-| Synthesized / placed cells | 111,374 / 133,901 | 110,397 / 132,024 |
-| Starting / final utilization | 70.14% / 76.28% | 70.00% / 75.64% |
-| Power at TT, workload run at 952 ps / 833 ps | 160.06 / 177.88 mW | 159.94 / 177.74 mW |
-| IR drop at the 1.2 GHz power, worse rail | 1.82% | 1.81% |
-| Setup WNS func at SS, 952 ps / 833 ps | +137.8 / +18.8 ps | +138.2 / +19.2 ps |
-| Hold WNS func at FF | +5.0 ps | +7.5 ps |
-| Spare cells | 24 kits of 11 (264 cells) | none |
-
-CI (`.ci/run` in a fresh clone with an empty `HOME`) passed on `31c47a7` in
-19 minutes (1,135 s), beside the release run; `31c47a7` changes only the CI
-recipe after the release commit, and the commits after it only documents and
-run records.
-
-Release 1.5 is commit `767e7b8` (run `release-11`); release 1.4 is commit
+Release 1.6 is commit `0fadee9` (run `release-12`); release 1.5 is commit
+`767e7b8` (run `release-11`); release 1.4 is commit
 `312926b` (run `release-10`, [runs/19_release_1_4.rst](runs/19_release_1_4.rst)),
 release 1.3 is commit `01036ec` (run `release-9`,
 [runs/15_release_1_3.rst](runs/15_release_1_3.rst)), release 1.2 is commit
@@ -68,8 +63,8 @@ buildable from its commit.
 ## Targets and results
 
 Limits are the specification's. Measured figures are those of run
-`release-12`, with release 1.5's (the ECO levels of run `release-11`) in
-parentheses where they differ.
+`release-12` (release 1.6, the layout before the widened counts), with release
+1.5's (the ECO levels of run `release-11`) in parentheses where they differ.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -113,16 +108,31 @@ input, where it fails (`make test-own-checks`). The bound checks of the row
 registers are seen to fail on six faults (`scripts/test_bound_checks.sh`,
 in CI), the port checks on eleven (`scripts/test_port_faults.sh`), the
 mutant cases on four (`scripts/test_bench_faults.sh`), the overflow cases on
-five (`scripts/test_overflow_faults.sh`) and the reset cases on three
+five (`scripts/test_overflow_faults.sh`), the cases of counts above 255 on
+seven (`scripts/test_count_faults.sh`) and the reset cases on three
 (`scripts/test_reset_faults.sh`). With 4 jobs the run `release-10` of two
 levels at about this size peaked at 27 GiB.
 
 ## Open items
 
-`signoff/pending` is empty: every check of the sign-off passes at both levels in run `release-12`.
+`signoff/pending` is empty: every check of the sign-off passed at both levels in run `release-12` (release 1.6).
+The layout of this commit is not signed off: its release run had not ended when the commit was made.
 
 Also open or weak:
 
+- The layout of this commit has no sign-off verdict yet (Release 1.7, in
+  sign-off). On its working build the sign-off's slack group gave +1.8 ps of
+  hold at FF in the shift mode, on the register port's input
+  `s_axil_awvalid` into `aw_valid_q`, which the flow, timing the functional
+  constraints, does not repair against.
+- No case of counts above 255 releases its hyperedge by the test of the header
+  at the port, so no fault narrows that compare alone. Which release test
+  each case reaches was seen only with a probe in a scratch copy, and case F
+  reaches the current-list test only through the lanes' read arbitration
+  (verification manual, Counts above 255).
+- Mutants and coverage were not run on the new bench and RTL; the verification
+  manual's note that the two unreached branches are the counts' saturation
+  describes release 1.6.
 - The lanes' power-up cases run only on the RTL in the project's simulator,
   from a start of zeros with one lane's registers set: they name registers
   inside the design, so they are not among the sign-off's twelve runs and do
@@ -219,7 +229,7 @@ coverage) on the specification's level, and lock, design and bench on the
 1.2 GHz grade, which shares the sources; lints the RTL (a read that can pass
 an array's end fails lint and synthesis); runs the bench in the simulator with
 the bound checks of `checks/`; shows each bound check, port check, mutant
-case, overflow-flag case and reset case failing on its fault in
+case, overflow-flag case, count case and reset case failing on its fault in
 `tests/faults`; runs the flow at full size through detailed routing; fails on
 router violations or negative slack that `signoff/pending` does not list;
 holds the placed design to the floorplan and scan targets; runs the
