@@ -130,9 +130,18 @@ Also open or weak:
   each case reaches was seen only with a probe in a scratch copy, and case F
   reaches the current-list test only through the lanes' read arbitration
   (verification manual, Counts above 255).
-- Mutants and coverage were not run on the new bench and RTL; the verification
-  manual's note that the two unreached branches are the counts' saturation
-  describes release 1.6.
+- The sign-off's mutants and coverage on this commit's RTL and bench (CI's
+  `make check` on `a4f9c60`, `hexham_hae`): 28 of 30 mutants caught (85% is
+  the bar) and 20 of 20 control mutants; lines 100%, branches 433 of 434. A
+  new mutant survives: the top bit of the edge lane's count stuck at 0 as the
+  condition of a row register's start count (`hae_issue.sv`, `count_start`).
+  It gives 257 where the lane holds 256, and any count with its top bit set
+  acts the same in every release test, so no port shows it; no test was added.
+  The unreached branch is the lane's count holding at 256
+  (`hae_edge_lane.sv`, `count_value`), which needs a 257th update of a row;
+  no tile gives one. Release 1.3's survivor (the head test's register index
+  modulo 1) stays. The verification manual's note that the two unreached
+  branches are the counts' saturation at 255 describes release 1.6.
 - The lanes' power-up cases run only on the RTL in the project's simulator,
   from a start of zeros with one lane's registers set: they name registers
   inside the design, so they are not among the sign-off's twelve runs and do
