@@ -116,3 +116,61 @@ It was left as it is: it passes, and no repair was made for margin alone.
 The release run's DEF equals count-a1's after their header lines, and its
 flow, views and the project's own checks passed (``own_checks pass: 9
 rows``).
+
+Release run release-13, commit ``e9fcd46``
+------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of ``e9fcd46``
+beside the locked folder, with an empty build folder and an empty ``HOME``, 8
+flow threads and 4 sign-off jobs. The flow, views and own checks took about
+5 minutes and the level ``hexham_hae`` about 70 (``mutants`` ended at
+3,770 s)::
+
+   PASS  mutants      2 of 2 items passed, 3770 s
+           note: survivor 3 (all): rtl/hae_issue.sv:284: g_edge[0].u_lane.query_count[8] stuck at 0 as the
+           condition of 'assign count_start = query_count[BANK][PARITY][COUNT_BITS-1] ? query_count[BANK][PARITY]',
+           in the logic of u_issue.g_slot[8].count_start
+           note: survivor 14 (all): rtl/hae_pkg.sv:31: bit 1 of a constant inverted in
+           'id[ID_BITS-1:LANE_BITS] % ROW_BITS'(REGISTERS)', in the logic of u_issue.test_differs
+   SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The level ``hexham_hae_1200`` followed it and had not ended when this record
+was written.
+
+.. list-table:: Worst slack of ``hexham_hae`` (952 ps), ps
+   :header-rows: 1
+
+   * - Mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +142.4
+     - +240.6
+     - +285.9
+     - +26.8
+     - +17.4
+     - +6.1
+   * - shift
+     - +8,155.2
+     - +8,417.5
+     - +8,560.3
+     - +26.8
+     - +14.0
+     - +1.8
+
+Other figures of the level: 112,118 synthesized and 133,505 placed cells,
+26,636 registers, final utilization 76.65%, power at TT on the workload run
+160.17 mW (clock network 6.93 mW), IR drop 1.63% on the worse rail, clock skew
+27.0 ps and slew 43.6 ps at TT, port skew 10.5 ps, coverage 100% of lines and
+433 of 434 branches, mutants 28 of 30 and control 20 of 20, gate-level runs 24
+of 24, router violations 0, DRC 0, LVS clean.
+
+The new survivor, mutant 3, gives a row register a start count of 257 where
+the lane counts 256. Any count with its top bit set acts the same in every
+release test, so no port shows it, and no case was added for it. The
+unreached branch is the edge lane's count holding at 256, which needs a 257th
+update of one row.

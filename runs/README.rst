@@ -451,3 +451,13 @@ the runs that decided something.
      - 
      - 
      - ``27_degree_count.rst``
+   * - release-13, whole sign-off, release 1.7 candidate
+     - ``e9fcd46``
+     - SIGNOFF PASS at ``hexham_hae``; ``hexham_hae_1200`` not ended
+     - +142.4 at 952 ps
+     - 0
+     - +1.8 (shift, FF)
+     - no overflow
+     - 0
+     - 21,089
+     - ``27_degree_count.rst``

@@ -22,21 +22,38 @@ faults show that each count and compare is tested
 ([runs/27_degree_count.rst](runs/27_degree_count.rst)). The design is laid out
 again from this RTL in the frozen outline, with the same pins and macro places.
 
-**Status: not signed off.** The release run `release-13` (`make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of commit `e9fcd46`, empty build
-folder and `HOME`, 8 flow threads, 4 sign-off jobs) was started and had not
-ended when this commit was made, so no verdict of the new layout is recorded
-here. Its flow, views and own checks passed (`own_checks pass: 9 rows`), and
-its DEF equals that of the working build `count-a1`. What is known of the new
-layout comes from that build:
+**Status: signed off at `hexham_hae` (1.05 GHz); the 1.2 GHz grade is not
+signed off on this layout.** The release run `release-13` (`make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of commit `e9fcd46` beside the
+locked folder, empty build folder and `HOME`, 8 flow threads, 4 sign-off jobs)
+built the layout (its DEF equals that of the working build `count-a1`),
+passed the project's own checks (`own_checks pass: 9 rows`) and gave, for the
+specification's level:
 
-| Figure | Release 1.6 (`release-12`) | New layout (`count-a1`) |
+    SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The level `hexham_hae_1200` was still running when this commit was made, and
+has no verdict here. Commits after `e9fcd46` change only a CI check script
+and documents. Figures of run `release-13` at 952 ps:
+
+| Figure | Release 1.6 (`release-12`) | Release 1.7 candidate (`release-13`) |
 |---|---|---|
-| Synthesized cells, registers | 110,413, 26,492 | 112,134, 26,636 |
-| Starting utilization | 70.00% | 70.61% |
-| Flow slack after routing at 833 ps, setup / hold | +13.2 / +8.4 ps | +17.5 / +6.2 ps |
-| Router violations | 0 | 0 |
-| Sign-off slack group at 833 ps (`--only slack`, run `count-a1-slack`): setup SS, hold FF func / shift | +19.2, +7.5 / +7.5 ps | +23.4, +6.1 / +1.8 ps |
+| Setup WNS func at SS / TT / FF | +138.2 / +238.1 / +283.9 ps | +142.4 / +240.6 / +285.9 ps |
+| Hold WNS func at SS / TT / FF | +29.5 / +20.1 / +7.5 ps | +26.8 / +17.4 / +6.1 ps |
+| Scan shift setup / hold WNS at SS / TT / FF | +8,172.4 / +8,435.0 / +8,573.6, +27.4 / +15.3 / +7.5 ps | +8,155.2 / +8,417.5 / +8,560.3, +26.8 / +14.0 / +1.8 ps |
+| Synthesized / placed cells, registers | 110,397 / 132,024, 26,492 | 112,118 / 133,505, 26,636 |
+| Final utilization | 75.64% | 76.65% |
+| Power at TT, workload run (clock network) | 159.94 mW (6.81) | 160.17 mW (6.93) |
+| IR drop, worse rail | 1.64% | 1.63% |
+| Clock skew / slew at TT, port skew | 29.3 / 33.7 ps, 11.4 ps | 27.0 / 43.6 ps, 10.5 ps |
+| Coverage, lines / branches | 100% / 99.5% | 100% / 99.8% (433 of 434) |
+| Mutants, all / control | 29 of 30 / 20 of 20 | 28 of 30 / 20 of 20 |
+| Gate-level runs | 24 of 24 | 24 of 24 |
+| Router violations, DRC, LVS | 0, 0, clean | 0, 0, clean |
+
+The working build's slack group at 833 ps (`--only slack`, run
+`count-a1-slack`) passed with +23.4 ps of setup at SS (release 1.6: +19.2),
+but that is not the grade's sign-off.
 
 The figures in the rest of this README are release 1.6's, on its layout,
 unless a row says otherwise. Release 1.6 is run `release-12` at commit
@@ -116,13 +133,12 @@ levels at about this size peaked at 27 GiB.
 ## Open items
 
 `signoff/pending` is empty: every check of the sign-off passed at both levels in run `release-12` (release 1.6).
-The layout of this commit is not signed off: its release run had not ended when the commit was made.
+On this commit's layout, run `release-13` gave SIGNOFF PASS at `hexham_hae`; its `hexham_hae_1200` level had not ended when the commit was made.
 
 Also open or weak:
 
-- The layout of this commit has no sign-off verdict yet (Release 1.7, in
-  sign-off). On its working build the sign-off's slack group gave +1.8 ps of
-  hold at FF in the shift mode, on the register port's input
+- The 1.2 GHz grade has no sign-off verdict on this layout (Release 1.7, in
+  sign-off). Hold at FF in the shift mode is +1.8 ps at both periods, on the register port's input
   `s_axil_awvalid` into `aw_valid_q`, which the flow, timing the functional
   constraints, does not repair against.
 - No case of counts above 255 releases its hyperedge by the test of the header
