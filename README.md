@@ -12,6 +12,8 @@ protocol and, from release 1.5, arithmetic overflow flags.
 
 ![Routed layout: hyperedge banks west, vertex banks east, keep-out at 40% of the width and 35% of the height](doc/layout.png)
 
+The picture is the routed layout of run `release-13` (`make picture`).
+
 ## Release 1.7, in sign-off
 
 The design at this commit counts each hyperedge's stage-1 updates in 9 bits,
