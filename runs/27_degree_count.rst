@@ -174,3 +174,10 @@ the lane counts 256. Any count with its top bit set acts the same in every
 release test, so no port shows it, and no case was added for it. The
 unreached branch is the edge lane's count holding at 256, which needs a 257th
 update of one row.
+
+The hand-off report of the new layout at both periods is in
+runs/28_handoff_report.rst (worst setup at SS of the four groups +182.5 ps at
+952 ps and +63.5 ps at 833 ps, worst hold at FF +34.9 ps, from the release
+run's build). ``runs/signoff.csv`` still holds the
+rows of run ``release-12``: the release run writes both levels' rows, and its
+grade level had not ended.
