@@ -9,8 +9,7 @@ ids may repeat in a packet (Data formats), so a tile of 128 vertices can give
 one hyperedge far more updates than a degree byte holds. The counts are now
 one bit wider, and the block was laid out again from the new RTL in its frozen
 outline. The release run of this layout, ``release-13`` at commit
-``e9fcd46``, had not ended when this record was written, so it holds no
-sign-off verdict of the new layout.
+``e9fcd46``, signed off both levels (below).
 
 Cause
 -----
@@ -134,8 +133,18 @@ flow threads and 4 sign-off jobs. The flow, views and own checks took about
            'id[ID_BITS-1:LANE_BITS] % ROW_BITS'(REGISTERS)', in the logic of u_issue.test_differs
    SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The level ``hexham_hae_1200`` followed it and had not ended when this record
-was written.
+The level ``hexham_hae_1200`` followed it; the whole run took 135 minutes
+(8,117 s)::
+
+   PASS  slack        36 of 36 items passed, 1965 s
+   PASS  mutants      2 of 2 items passed, 3919 s
+   SIGNOFF PASS hexham_hae_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+At 833 ps the worst setup is +23.4 ps at SS, +121.6 ps at TT and +166.9 ps
+at FF in func; hold and shift equal those of ``hexham_hae`` below. Power at
+TT is 178.00 mW and the IR drop 1.80% on the worse rail. The mutants, coverage
+and gate-level figures equal those of ``hexham_hae``. ``signoff/pending`` was
+empty.
 
 .. list-table:: Worst slack of ``hexham_hae`` (952 ps), ps
    :header-rows: 1
@@ -178,6 +187,5 @@ update of one row.
 The hand-off report of the new layout at both periods is in
 runs/28_handoff_report.rst (worst setup at SS of the four groups +182.5 ps at
 952 ps and +63.5 ps at 833 ps, worst hold at FF +34.9 ps, from the release
-run's build). ``runs/signoff.csv`` still holds the
-rows of run ``release-12``: the release run writes both levels' rows, and its
-grade level had not ended.
+run's build). ``runs/signoff.csv`` holds the rows
+that run ``release-13`` recorded for both levels.

@@ -451,10 +451,10 @@ the runs that decided something.
      - 
      - 
      - ``27_degree_count.rst``
-   * - release-13, whole sign-off, release 1.7 candidate
+   * - release-13, whole sign-off of both levels, release 1.7
      - ``e9fcd46``
-     - SIGNOFF PASS at ``hexham_hae``; ``hexham_hae_1200`` not ended
-     - +142.4 at 952 ps
+     - SIGNOFF PASS at ``hexham_hae`` and ``hexham_hae_1200``
+     - +142.4 at 952 ps, +23.4 at 833 ps
      - 0
      - +1.8 (shift, FF)
      - no overflow

@@ -34,18 +34,18 @@ hexham_hae,bench_stage2_spread_ids4_overlap,1.008
 hexham_hae,bench_three_id_lists_stage2_incidences_per_cycle,1.008
 hexham_hae,bench_uniform_stage1_incidences_per_cycle,0.755
 hexham_hae,bench_uniform_stage2_incidences_per_cycle,0.762
-hexham_hae,cell_area_um2,20903.4
+hexham_hae,cell_area_um2,21089.4
 hexham_hae,core_area_um2,33577.1
 hexham_hae,die_area_um2,35370.5
 hexham_hae,excepted_endpoints,0
 hexham_hae,exceptions,3
-hexham_hae,hold_slack_ns,0.007493
+hexham_hae,hold_slack_ns,0.001775
 hexham_hae,period_ns,0.952
-hexham_hae,power_mw,159.944
-hexham_hae,setup_slack_ns,0.138219
-hexham_hae,synth_cells,110397
-hexham_hae,timed_endpoints,109368
-hexham_hae,wire_length_um,1.07587e+06
+hexham_hae,power_mw,160.166
+hexham_hae,setup_slack_ns,0.142364
+hexham_hae,synth_cells,112118
+hexham_hae,timed_endpoints,109944
+hexham_hae,wire_length_um,1.08776e+06
 hexham_hae_1200,bench_banded0_stage2_incidences_per_cycle,0.942
 hexham_hae_1200,bench_banded1_stage2_incidences_per_cycle,0.943
 hexham_hae_1200,bench_banded_handoff_cycles,46
@@ -81,15 +81,15 @@ hexham_hae_1200,bench_stage2_spread_ids4_overlap,1.008
 hexham_hae_1200,bench_three_id_lists_stage2_incidences_per_cycle,1.008
 hexham_hae_1200,bench_uniform_stage1_incidences_per_cycle,0.755
 hexham_hae_1200,bench_uniform_stage2_incidences_per_cycle,0.762
-hexham_hae_1200,cell_area_um2,20903.4
+hexham_hae_1200,cell_area_um2,21089.4
 hexham_hae_1200,core_area_um2,33577.1
 hexham_hae_1200,die_area_um2,35370.5
 hexham_hae_1200,excepted_endpoints,0
 hexham_hae_1200,exceptions,3
-hexham_hae_1200,hold_slack_ns,0.007493
+hexham_hae_1200,hold_slack_ns,0.001775
 hexham_hae_1200,period_ns,0.833
-hexham_hae_1200,power_mw,177.741
-hexham_hae_1200,setup_slack_ns,0.019219
-hexham_hae_1200,synth_cells,110397
-hexham_hae_1200,timed_endpoints,109368
-hexham_hae_1200,wire_length_um,1.07587e+06
+hexham_hae_1200,power_mw,177.996
+hexham_hae_1200,setup_slack_ns,0.023364
+hexham_hae_1200,synth_cells,112118
+hexham_hae_1200,timed_endpoints,109944
+hexham_hae_1200,wire_length_um,1.08776e+06

@@ -14,57 +14,48 @@ protocol and, from release 1.5, arithmetic overflow flags.
 
 The picture is the routed layout of run `release-13` (`make picture`).
 
-## Release 1.7, in sign-off
+## Release 1.7
 
-The design at this commit counts each hyperedge's stage-1 updates in 9 bits,
-saturating at 256, so a hyperedge released with more than 255 updates against
-a degree of 255 sets `DEGREE_ERR`, as the interface specification (Hyperedge
-release) requires. The bench runs six such tiles at both levels, and seven
-faults show that each count and compare is tested
-([runs/27_degree_count.rst](runs/27_degree_count.rst)). The design is laid out
-again from this RTL in the frozen outline, with the same pins and macro places.
-
-**Status: signed off at `hexham_hae` (1.05 GHz); the 1.2 GHz grade is not
-signed off on this layout.** The release run `release-13` (`make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of commit `e9fcd46` beside the
-locked folder, empty build folder and `HOME`, 8 flow threads, 4 sign-off jobs)
-built the layout (its DEF equals that of the working build `count-a1`),
-passed the project's own checks (`own_checks pass: 9 rows`) and gave, for the
-specification's level:
-
-    SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
-
-The level `hexham_hae_1200` was still running when this commit was made, and
-has no verdict here. Commits after `e9fcd46` change only a CI check script
-and documents. Figures of run `release-13` at 952 ps:
-
-| Figure | Release 1.6 (`release-12`) | Release 1.7 candidate (`release-13`) |
-|---|---|---|
-| Setup WNS func at SS / TT / FF | +138.2 / +238.1 / +283.9 ps | +142.4 / +240.6 / +285.9 ps |
-| Hold WNS func at SS / TT / FF | +29.5 / +20.1 / +7.5 ps | +26.8 / +17.4 / +6.1 ps |
-| Scan shift setup / hold WNS at SS / TT / FF | +8,172.4 / +8,435.0 / +8,573.6, +27.4 / +15.3 / +7.5 ps | +8,155.2 / +8,417.5 / +8,560.3, +26.8 / +14.0 / +1.8 ps |
-| Synthesized / placed cells, registers | 110,397 / 132,024, 26,492 | 112,118 / 133,505, 26,636 |
-| Final utilization | 75.64% | 76.65% |
-| Power at TT, workload run (clock network) | 159.94 mW (6.81) | 160.17 mW (6.93) |
-| IR drop, worse rail | 1.64% | 1.63% |
-| Clock skew / slew at TT, port skew | 29.3 / 33.7 ps, 11.4 ps | 27.0 / 43.6 ps, 10.5 ps |
-| Coverage, lines / branches | 100% / 99.5% | 100% / 99.8% (433 of 434) |
-| Mutants, all / control | 29 of 30 / 20 of 20 | 28 of 30 / 20 of 20 |
-| Gate-level runs | 24 of 24 | 24 of 24 |
-| Router violations, DRC, LVS | 0, 0, clean | 0, 0, clean |
-
-The working build's slack group at 833 ps (`--only slack`, run
-`count-a1-slack`) passed with +23.4 ps of setup at SS (release 1.6: +19.2),
-but that is not the grade's sign-off.
-
-The figures in the rest of this README are release 1.6's, on its layout,
-unless a row says otherwise. Release 1.6 is run `release-12` at commit
-`0fadee9`, signed off at both levels with `signoff/pending` empty
-([runs/25_release_1_6.rst](runs/25_release_1_6.rst),
-[runs/26_handoff_report.rst](runs/26_handoff_report.rst)):
+Release 1.7 is run `release-13`: `make signoff SIGNOFF_FLAGS=--record` in a
+clean checkout of commit `e9fcd46` beside the locked folder, with an empty
+build folder and an empty `HOME`, 8 threads for the flow and 4 sign-off jobs,
+in 135 minutes (8,117 s). It counts each hyperedge's stage-1 updates in 9
+bits, saturating at 256, so a hyperedge released with more than 255 updates
+against a degree of 255 sets `DEGREE_ERR`, as the interface specification
+(Hyperedge release) requires. The bench runs six such tiles at both levels,
+and seven faults show that each count and compare is tested
+([runs/27_degree_count.rst](runs/27_degree_count.rst)). The design is laid
+out again from this RTL in the frozen outline, with the same pins and macro
+places, and both levels are signed off on that one layout:
 
     SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS hexham_hae_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+**Status: signed off at both levels.** `signoff/pending` is empty. The
+run's DEF equals that of the working build `count-a1`, and the project's own
+checks passed (`own_checks pass: 9 rows`). Commits after `e9fcd46` change only
+a CI check script, documents, records and the layout picture. The hand-off
+report of the new layout is [runs/28_handoff_report.rst](runs/28_handoff_report.rst).
+
+| Figure | Release 1.6 (`release-12`) | Release 1.7 (`release-13`) |
+|---|---|---|
+| Setup WNS func at SS / TT / FF, 952 ps | +138.2 / +238.1 / +283.9 ps | +142.4 / +240.6 / +285.9 ps |
+| Setup WNS func at SS / TT / FF, 833 ps | +19.2 / +119.1 / +164.9 ps | +23.4 / +121.6 / +166.9 ps |
+| Hold WNS func at SS / TT / FF, both levels | +29.5 / +20.1 / +7.5 ps | +26.8 / +17.4 / +6.1 ps |
+| Scan shift setup / hold WNS at SS / TT / FF, both levels | +8,172.4 / +8,435.0 / +8,573.6, +27.4 / +15.3 / +7.5 ps | +8,155.2 / +8,417.5 / +8,560.3, +26.8 / +14.0 / +1.8 ps |
+| Synthesized / placed cells, registers | 110,397 / 132,024, 26,492 | 112,118 / 133,505, 26,636 |
+| Final utilization | 75.64% | 76.65% |
+| Power at TT, workload run, 952 ps / 833 ps | 159.94 / 177.74 mW | 160.17 / 178.00 mW |
+| IR drop, worse rail, 952 ps / 833 ps power | 1.64% / 1.81% | 1.63% / 1.80% |
+| Clock skew / slew at TT, port skew | 29.3 / 33.7 ps, 11.4 ps | 27.0 / 43.6 ps, 10.5 ps |
+| Coverage, lines / branches | 100% / 99.5% | 100% / 99.8% (433 of 434) |
+| Mutants, all / control | 29 of 30 / 20 of 20 | 28 of 30 / 20 of 20 at each level |
+| Gate-level runs | 24 of 24 at each level | 24 of 24 at each level |
+| Router violations, DRC, LVS | 0, 0, clean | 0, 0, clean |
+
+The figures in the "Targets and results" table below are still release 1.6's
+(run `release-12`, commit `0fadee9`, [runs/25_release_1_6.rst](runs/25_release_1_6.rst));
+release 1.7's are in the table above and in its run record.
 
 Release 1.5's ECO on release 1.4's database, with its patch, scripts and
 configurations in `eco/`, runs at its commit `767e7b8` (run `release-11`,
@@ -134,13 +125,11 @@ levels at about this size peaked at 27 GiB.
 
 ## Open items
 
-`signoff/pending` is empty: every check of the sign-off passed at both levels in run `release-12` (release 1.6).
-On this commit's layout, run `release-13` gave SIGNOFF PASS at `hexham_hae`; its `hexham_hae_1200` level had not ended when the commit was made.
+`signoff/pending` is empty: every check of the sign-off passed at both levels in run `release-13` (release 1.7).
 
 Also open or weak:
 
-- The 1.2 GHz grade has no sign-off verdict on this layout (Release 1.7, in
-  sign-off). Hold at FF in the shift mode is +1.8 ps at both periods, on the register port's input
+- Hold at FF in the shift mode is +1.8 ps at both levels in release 1.7, on the register port's input
   `s_axil_awvalid` into `aw_valid_q`, which the flow, timing the functional
   constraints, does not repair against.
 - No case of counts above 255 releases its hyperedge by the test of the header
@@ -188,9 +177,10 @@ Also open or weak:
   [runs/14_area_and_power.rst](runs/14_area_and_power.rst)); what limits the
   figure, by unit, is in the specification (Floorplan) and release 1.3's
   record.
-- The grade's margins are thin: +19.2 ps of setup at SS at 833 ps, and +7.5 ps of hold at FF at
-  both levels. The routed repair stage acts only on a negative slack of the
-  flow's own timing; it added no cell.
+- The grade's margins are thin in release 1.7: +23.4 ps of setup at SS at
+  833 ps, and +6.1 ps (func) and +1.8 ps (shift) of hold at FF at both
+  levels. The routed repair stage acts only on a negative slack of the flow's
+  own timing; it added no cell.
 - Up to release 1.3 the flow's routed slack was the global router's estimate,
   because the router's extraction reaches its timer only through SPEF
   ([tools/README.rst](tools/README.rst)); the `routed` figures of earlier rows
