@@ -46,3 +46,78 @@ through one ``always`` process fixed the baseline, and the check reached 28 of
 29 of 30 and 20 of 20. The last survivor cannot reach the ports, as the
 verification manual explains. A mutant keep on the clock gate wrapper, tried
 first, made no difference and was dropped.
+
+Run time as the cases were added
+--------------------------------
+
+These measurements were taken as cases were added to the bench from release
+1.0 to release 1.2. They stood in the verification manual until release 1.7's
+figures replaced them there, and "now" in them means the bench of that time.
+
+The times below were taken on this machine while other jobs ran on it, and
+vary with the load by about as much as the change. The Verilator figures are
+the simulator's own processor time, the least of twelve repetitions of every
+run, summed over the runs, with Verilator built by the sign-off's options on
+the RTL files. The last column is the wall time of ``make sim`` with one job,
+which builds each run in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Verilator runs
+     - ``arming``
+     - Verilator build
+     - ``make sim``, one job
+   * - before the port rules
+     - 0.92 to 0.97 s
+     - 0.06 s
+     - 25 to 28 s
+     - 8.3 to 9.0 s
+   * - with the port rules
+     - 0.98 to 1.17 s
+     - 0.13 to 0.14 s
+     - 28 to 36 s
+     - 8.2 to 10.4 s
+
+The port checks left the cycle counts of the other eleven runs as they were,
+and ``arming`` takes 15,095 cycles instead of 5,814.
+
+The three-register hand-over tiles were timed the same way, with a load
+average of 8 to 11 on the machine. Both Verilator builds used three jobs, and
+the last column is the wall time of the twelve runs one after the other in
+the four-state simulator on three threads, with the bound checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Verilator runs
+     - ``capture``
+     - ``capture`` cycles
+     - Verilator build
+     - Four-state runs
+   * - before the three-register tiles
+     - 1.54 s
+     - 0.28 to 0.35 s
+     - 21,163
+     - 51 s
+     - 11.4 s
+   * - with them
+     - 1.99 s
+     - 0.60 to 0.65 s
+     - 46,483
+     - 48 s
+     - 11.2 s
+
+The other eleven runs keep their cycle counts. ``capture`` is now the longest
+run, and no other run takes more than 0.3 s or 22,000 cycles in Verilator. In
+two sign-off bench checks, which ran the twelve runs two at a time,
+``capture`` took 0.83 s and 0.70 s, and all twelve 2.5 s of the 40 s that the
+sign-off allows.
+
+The cases of reads in flight, refused reads, release on arrival and the
+in-order trace with lists of one id raised the twelve runs from about 2.0 s to
+about 2.3 s of processor time in Verilator, measured on one build while other
+jobs loaded the machine, with ``capture`` at 35,873 cycles before the
+three-register tiles were added beside them.

@@ -106,7 +106,13 @@ build (``own_checks pass: 8 rows``).
      - 1.000, 1.024, 1.027, 1.008
 
 The hand-off report of the run is ``runs/11_handoff_report.rst``. Five mutants
-survive; the verification manual (Mutants and coverage) says what sees each.
+survive. The verification manual (Mutants and coverage) gives the cases that
+release 1.2 added for three of them and the argument for the register index of
+the release test. The fifth forces bit 1 of an adder's NaN test on a stored row
+to zero. A stored row is a widened BF16 value, whose low 16 bits are zero, or a
+sum, whose NaN is 0x7FC00000, so no input can reach that bit with the exponent
+all ones, and the mutant cannot be seen at the ports. Release 1.2's draw no
+longer holds it.
 
 CI on commit ``f9225c8`` ran beside the sign-off and failed in its last step:
 the equivalence checker gave no answer on the routed netlist of 151,859 cells

@@ -187,8 +187,27 @@ Checks on the release RTL
   netlist of run ``area-a3``, the same files as ``release-9``'s).
 * The mutants on the new RTL were run before the release (run
   ``area-a3-check``, ``--only design,bench,mutants,coverage``) and in
-  ``release-9``, with the same verdicts: no new survivor (verification manual,
-  Mutants and coverage).
+  ``release-9``, with the same verdicts: no new survivor (below).
+
+Release 1.3 put clock gates on the three row stores and replaced the read
+lookahead's multiplier by a compare of three-bit operands. The sign-off's
+mutants and coverage were run on that RTL with the locked bench of release
+1.2 (``signoff run --only design,bench,mutants,coverage``, run
+``area-a3-check``). Of its thirty mutants and twenty control mutants, three
+are in the new gates: the test enable
+of a drain row-buffer gate inverted (caught in ``fpspecial``), the lock term
+of a stage-2 beat gate's enable stuck at 0 (caught in ``fpspecial``) and the
+capture term of another beat gate's enable inverted (control, caught in
+``fpspecial``). No new mutant survived, so no case was added for the next
+bench. The one survivor is the release test's register index taken modulo 1,
+as before (verification manual, Mutants and coverage). Coverage lost four lines and five branches with the
+replaced hold logic and multiplier; the two branches left are the same two
+saturations. The refused-read case of register 8 still catches its fault on
+the new RTL: ``scripts/test_bench_faults.sh`` ran
+``refused_read_counts_in_flight`` and ``capture`` failed at tile 205
+(refused-read-8-6), the offset-6 tile of register 8, as before. Every fault
+of ``tests/faults`` was carried to its new lines, and each still fails its
+run (``make ci``).
 
 Tables after
 ------------
