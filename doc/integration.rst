@@ -122,9 +122,11 @@ Clocks and resets
 ``clk`` is the only clock pin. The port budgets count from the mean clock
 arrival at the block's port registers, so the top must balance the block's
 clock against the DMA and the vector unit by that arrival. The clock report
-(``make clock-report``) gives it for every interface: in run ``release-12``
-the mean arrival was 285 to 293 ps after the ``clk`` pin at SS and 208 to
-213 ps at TT, with at most 11.6 ps of spread within an interface. The tree is the same at both grades.
+(``make clock-report``) gives it for every interface. In run ``release-13``
+the mean arrival was 278.8 to 293.4 ps after the ``clk`` pin at SS, 209.4 to
+218.5 ps at TT and 170.7 to 177.6 ps at FF, with at most 13.3 ps of spread
+within an interface (the ``s_vrow_`` input registers at SS). The tree is the
+same at both grades.
 ``lite_phase`` must
 be high in every second core cycle and must mark the edges on which the chip's
 own register clock (525 MHz, or 600 MHz in the 1.2 GHz grade) rises, so that the AXI4-Lite master and the block
@@ -142,20 +144,26 @@ than 50 um apart, as ``signoff/hexham_hae.power.toml`` lists them for the
 block's own analysis. The block's static drop is held to 3% on each rail with
 2.0 mW for every SRAM. The sign-off analysis takes the drop as a share of
 0.7 V, the supply of the kit's typical corner, at which it also computes the
-power. In run ``release-12`` (commit ``0fadee9``, level ``hexham_hae``) the
-worst drop was 9.3 mV on VDD and 11.4 mV on VSS at 159.9 mW, that is 1.33%
-and 1.64% of 0.7 V, or 1.48% and 1.82% of 0.63 V, the supply of the
-specification's slow corner. Both are within 3%. The drop at the slow corner itself was not analysed: its current
+power. In run ``release-13`` (commit ``e9fcd46``) the worst drop was 10.0 mV
+on VDD and 11.4 mV on VSS at the 1.05 GHz level's 160.2 mW, that is 1.42% and
+1.63% of 0.7 V, or 1.58% and 1.81% of 0.63 V, the supply of the
+specification's slow corner. At the 1.2 GHz grade's 178.0 mW it was 11.2 mV
+and 12.6 mV, 1.60% and 1.80% of 0.7 V, or 1.78% and 2.00% of 0.63 V. All are
+within 3%. The drop at the slow corner itself was not analysed: its current
 would differ from the typical one. In a hierarchy the drops of the levels add, so the
 chip's share of the supply budget must leave room for the block's 3%.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,655 or 1,656
-flops each, balanced by location. The ASAP7 scan flop has only an inverted output, so
-a chain of odd length delivers its input inverted; the chain lengths and
-inversions of each build are in ``build/hexham_hae/scan_chains.rpt``.
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced by
+location. The ASAP7 scan flop has only an inverted output, so a chain of odd
+length delivers its input inverted. In run ``release-13`` chains 1, 2, 8 and
+11 hold 1,664 flops and deliver their input as it went in, and the other
+twelve hold 1,665 and deliver it inverted. A pattern is loaded in 1,665 shift
+cycles, and the project's scan shift run passes a test pattern through all 16
+chains in 1,793. The chain lengths and inversions of each build are in
+``build/hexham_hae/scan_chains.rpt``.
 ``scan_out`` is 0 while ``scan_en`` is 0. Shift is timed at 100 MHz.
 
 Estimates

@@ -275,9 +275,7 @@ priority over the lane's next reading update when its register is urgent:
 - its hyperedge lies ``d`` lists ahead of the current one, with ``d`` times the
   current list's degree below 8. Such a product needs both factors below 8, so
   the compare takes their low three bits once both are below 8, in place of an
-  11-bit multiplier per row register. Until release 1.2 the 11-bit product
-  could also wrap to a small value for a large distance and degree, which
-  marked that register urgent; it no longer does.
+  11-bit multiplier per row register.
 
 Eight incidences at one per cycle cover the four reads of a row, one more set
 of four for another register of the bank, and the release decided a cycle
@@ -597,7 +595,8 @@ Measured throughput
 
 ``make measure-spread`` runs the testbench's spread run for eight trace seeds
 with a probe bound into the design, which counts each hyperedge bank's read
-port while both stages run. Seed 1 is the testbench's own trace.
+port while both stages run. Seed 1 is the testbench's own trace. The release
+1.7 columns come from a run on its RTL and bench (run record of release 1.7).
 
 .. list-table::
    :header-rows: 1
@@ -605,8 +604,8 @@ port while both stages run. Seed 1 is the testbench's own trace.
    * - Trace
      - Release 1.0, seed 1
      - Release 1.0, lowest of eight seeds
-     - Now, seed 1
-     - Now, lowest of eight seeds
+     - Release 1.7, seed 1
+     - Release 1.7, lowest of eight seeds
    * - stage 2 after stage 1, lists of one id
      - 0.864
      - 0.747
@@ -703,7 +702,7 @@ Without the lookahead of (b), the lowest stage-2 figure over the seeds fell to
      - 24.2 %
      - 1.6 %
      - 0.0 %
-   * - one id, now
+   * - one id, release 1.7
      - 0.0 %
      - 4.2 %
      - 93.4 %
@@ -717,7 +716,7 @@ Without the lookahead of (b), the lowest stage-2 figure over the seeds fell to
      - 14.1 %
      - 0.3 %
      - 0.7 %
-   * - two ids, now
+   * - two ids, release 1.7
      - 49.5 %
      - 1.4 %
      - 45.3 %
@@ -731,7 +730,7 @@ Without the lookahead of (b), the lowest stage-2 figure over the seeds fell to
      - 9.5 %
      - 0.7 %
      - 2.0 %
-   * - three ids, now
+   * - three ids, release 1.7
      - 65.2 %
      - 0.7 %
      - 25.7 %
@@ -745,7 +744,7 @@ Without the lookahead of (b), the lowest stage-2 figure over the seeds fell to
      - 8.8 %
      - 0.3 %
      - 2.1 %
-   * - four ids, now
+   * - four ids, release 1.7
      - 73.5 %
      - 0.5 %
      - 15.9 %
@@ -760,8 +759,11 @@ incidences. With three registers stage 2 reads less than that share at three
 and four ids, because more rows are captured as they are written, and stage 1
 is held for it in under 2 % of the cycles.
 
-The design synthesizes to 129,755 cells (sign-off's count of the netlist is
-given in the README), 18% above the 110,000 for which sign-off was planned on
-this machine. The third register accounts for about 11,000 of them: 2,048 data
-registers, the vertex lanes' operand select from 48 beats in place of 32, and
-a third of the issue unit's capture and release logic more.
+With the third register the design of release 1.1 synthesized to 129,755
+cells, 18% above the 110,000 for which sign-off was planned on this machine.
+The third register accounted for about 11,000 of them: 2,048 data registers,
+the vertex lanes' operand select from 48 beats in place of 32, and a third of
+the issue unit's capture and release logic more. The clock gates on the row
+stores saved 17,825 cells in release 1.3 (run record of area and power), and
+release 1.7 synthesizes to 112,118 cells by the sign-off's count (run
+``release-13``).

@@ -26,9 +26,10 @@ accepted range is 2 to 4, but 3 is not built because the lane and the bank row
 are bit fields of an id (lane ``e[1:0]``, row ``e[6:2]``). ``LANES`` would be 2
 only if the first synthesis at 4 gave more than 110,000 cells, the most that
 sign-off was then planned to fit on this machine in one level. The first
-synthesis at 4 gave 103,078 cells, so ``LANES`` stays 4. Release 1.1, with a
-third stage-2 row register per bank, synthesizes to 129,739 cells, and its
-whole sign-off ran with 4 jobs in at most 28.8 GB of the machine's 47 GB.
+synthesis at 4 gave 103,078 cells, so ``LANES`` stays 4. The design now
+synthesizes to 112,118 cells by the sign-off's count (run ``release-13``), and
+a whole sign-off of both levels with 4 jobs peaked at 27 GiB of the machine's
+47 GiB (run ``release-10``, at about the same size).
 
 The planned size of about 85,000 cells is corrected to the synthesized one.
 
@@ -213,12 +214,12 @@ Long nets
      - Sinks
    * - ``s1_stall``
      - stage-1 backpressure enable in ``hae_intake``, one copy per edge lane
-     - dispatch and unpack registers and the queue pushes; 33 loads through
-       4 repeaters in run ``release-8``
+     - dispatch and unpack registers and the queue pushes; 38 loads through
+       3 repeaters in run ``release-13``
    * - ``s2_stall``
      - stage-2 issue enable in ``hae_issue``, one copy per vertex lane
-     - issue and unpack registers and the vertex queue pushes; 45 loads
-       through 9 repeaters in run ``release-8``
+     - issue and unpack registers and the vertex queue pushes; 42 loads
+       through 7 repeaters in run ``release-13``
    * - ``s1_bcast_row``
      - stage-1 row pool, 13 rows of 256 bits
      - four hyperedge lanes
@@ -351,17 +352,18 @@ apart. The die is larger than the plan's estimate of 185 by 148 um because the
 netlist is. The outline was fixed at RTL freeze, from the netlist of the frozen
 RTL (102,995 cells).
 
-The design starts at 70.00% in this outline (run ``release-12``: 110,397
-synthesized cells by the sign-off's count, 75.64% final). Release 1.3 started at 69.42% (run ``release-9``: 108,958
-synthesized cells, 20,746 um2 of placed standard cells, 75.17% final), against
-74.94% in release 1.2. The 63% that the outline was sized for was not reached
-after three attempts (the run records of area and power and of release 1.3).
-At 63% the standard cells, scan flops included, could take 16,659 um2 beside
-the macros. The 26,441 registers and their scan flops alone are 9,643 um2, and
-12,544 of the registers are the three row stores. The logic beside them is
-9,173 um2: the 32 adders' arithmetic (3,036), the vertex lanes' operand
-selects (about 1,745), the edge lanes' control (about 907), the issue unit's
-control (726) and the issue pool's write-or-read select (724).
+The design starts at 70.61% in this outline and ends at 76.19% after
+routing, by the project's own check (run ``release-13``: 112,118 synthesized
+cells by the sign-off's count, 133,505 placed). The 63% that the outline was
+sized for was not reached in three attempts at area recovery (the run records
+of area and power and of release 1.3). At 63% the standard cells, scan flops
+included, could take 16,659 um2 beside the macros. The 26,636 registers and
+their scan flops alone are 9,715 um2, and 12,544 of the registers are the
+three row stores. The logic beside them is 9,500 um2: the 32 adders'
+arithmetic (3,210), the vertex lanes' operand selects (about 1,776), the
+edge lanes' control (about 915), the issue unit's control (775) and the issue
+pool's write-or-read select (733), as the split by unit in the run record of
+release 1.7 gives them.
 
 The sixteen macros stand upright in two rows, flush with the north and south
 core edges. The west half holds the hyperedge banks (lanes 0 and 1 north,
@@ -400,8 +402,8 @@ kit's technology LEF gives no resistance for M8 and M9, so the flow's own
 analysis takes 0.401 ohm per square for them, as for M7. That figure is an
 estimate.
 
-The budget is 3% of 0.7 V, 21 mV on each rail. The flow's estimate on the placed
-design, at default switching activity, is 54 mW in the cells and 2.0 mW in each
+The budget is 3% of 0.7 V, 21 mV on each rail. The flow's estimate on the first
+placed design, at default switching activity, was 54 mW in the cells and 2.0 mW in each
 macro, 86 mW in all, or 123 mA on each rail.
 
 .. list-table::
@@ -428,8 +430,9 @@ macro, 86 mW in all, or 123 mA on each rail.
      - a bump is a 16 um pad that joins the M9 straps of its net beneath it
 
 The pad of 16 um is an assumption about the chip's bump array. With one feed
-point at the centre of each bump instead, the placed design drops 1.46% on VDD
-and 1.75% on VSS, against 0.89% and 1.02% with the pads.
+point at the centre of each bump instead, the first placed design dropped 1.46%
+on VDD and 1.75% on VSS in the flow's analysis, against 0.89% and 1.02% with
+the pads. The drop of the release layout is in the integration notes (Power).
 
 Scan and test
 -------------

@@ -236,7 +236,8 @@ where noted.
        if stage 1 falls below 0.95, or if a hand-off under this contention
        exceeds 64 cycles or is below 1.
      - R3
-     - pass, with stage 1 at 1.008 and a hand-off under contention of 46
+     - pass, with stage 1 at 1.020, stage 2 at 0.942 and 0.943, and a
+       hand-off under contention of 46
    * - ``capture``
      - The tile with e0 = {v0, v3} and e1 = {v1, v2}, the same with e4 and e5
        in place of e1, and with the ids held until the lists arrive. A hub
@@ -385,9 +386,9 @@ where noted.
        figures is below 0.95, after every result row has been checked.
      - R2, S4
      - passes: stage 2 at 1.000 to 1.028 and stage 1 at 0.984 to 1.020 in the
-       eight tiles. Over eight trace seeds (``make measure-spread``) stage 2
-       stays at 1.000 or more and stage 1 at 0.977 or more. Release 1.0
-       failed it with stage 2 at 0.73 to 0.86.
+       eight tiles. Over eight trace seeds (``make measure-spread`` on the
+       RTL of release 1.7) stage 2 stays at 1.000 or more and stage 1 at
+       0.977 or more.
 
 Figures
 -------
@@ -508,73 +509,58 @@ packet, and there it includes the queueing of the intake and the lanes.
 Run time
 --------
 
-The times below were taken on this machine while other jobs ran on it, and
-vary with the load by about as much as the change. The Verilator figures are
-the simulator's own processor time, the least of twelve repetitions of every
-run, summed over the runs, with Verilator built by the sign-off's options on
-the RTL files. The last column is the wall time of ``make sim`` with one job,
-which builds each run in the four-state simulator.
+The sign-off builds the bench in Verilator and runs each of the twelve runs
+once, and its gate-level runs and mutants repeat them, so the twelve must stay
+under the 40 s that the sign-off allows them together. In run ``release-13``
+they took 3.0 s of the simulator's own processor time at level
+``hexham_hae``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bench
-     - Verilator runs
-     - ``arming``
-     - Verilator build
-     - ``make sim``, one job
-   * - before the port rules
-     - 0.92 to 0.97 s
+   * - Run
+     - Cycles
+     - Processor time
+   * - ``workload``
+     - 9,967
+     - 0.14 s
+   * - ``handoff``
+     - 3,625
+     - 0.03 s
+   * - ``hub``
+     - 2,993
+     - 0.05 s
+   * - ``banded``
+     - 2,699
      - 0.06 s
-     - 25 to 28 s
-     - 8.3 to 9.0 s
-   * - with the port rules
-     - 0.98 to 1.17 s
-     - 0.13 to 0.14 s
-     - 28 to 36 s
-     - 8.2 to 10.4 s
+   * - ``capture``
+     - 61,067
+     - 0.81 s
+   * - ``errors``
+     - 18,397
+     - 0.32 s
+   * - ``arming``
+     - 17,247
+     - 0.38 s
+   * - ``core_reset``
+     - 6,667
+     - 0.17 s
+   * - ``lite_reset``
+     - 14,581
+     - 0.34 s
+   * - ``stalls``
+     - 18,711
+     - 0.25 s
+   * - ``fpspecial``
+     - 24,805
+     - 0.37 s
+   * - ``spread``
+     - 5,607
+     - 0.09 s
 
-The port checks left the cycle counts of the other eleven runs as they were,
-and ``arming`` takes 15,095 cycles instead of 5,814.
-
-The three-register hand-over tiles were timed the same way, with a load
-average of 8 to 11 on the machine. Both Verilator builds used three jobs, and
-the last column is the wall time of the twelve runs one after the other in
-the four-state simulator on three threads, with the bound checks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bench
-     - Verilator runs
-     - ``capture``
-     - ``capture`` cycles
-     - Verilator build
-     - Four-state runs
-   * - before the three-register tiles
-     - 1.54 s
-     - 0.28 to 0.35 s
-     - 21,163
-     - 51 s
-     - 11.4 s
-   * - with them
-     - 1.99 s
-     - 0.60 to 0.65 s
-     - 46,483
-     - 48 s
-     - 11.2 s
-
-The other eleven runs keep their cycle counts. ``capture`` is now the longest
-run, and no other run takes more than 0.3 s or 22,000 cycles in Verilator. In
-two sign-off bench checks, which ran the twelve runs two at a time,
-``capture`` took 0.83 s and 0.70 s, and all twelve 2.5 s of the 40 s that the
-sign-off allows.
-
-The cases of reads in flight, refused reads, release on arrival and the
-in-order trace with lists of one id raised the twelve runs from about 2.0 s to
-about 2.3 s of processor time in Verilator, measured on one build while other
-jobs loaded the machine, with ``capture`` at 35,873 cycles before the
-three-register tiles were added beside them.
+``make sim`` runs the same twelve in the four-state simulator, with the bound
+checks. The times of the bench as its cases were added are in the run record
+of the bench build time.
 
 Seen to fail
 ------------
@@ -1497,126 +1483,25 @@ them.
 
 With the copy, the lane's count or the start count stopped at 255, the
 ``count_copy`` bound check also reports the difference where it first
-appears. ``errors`` grows from 7,701 to 18,397 cycles, and
-took 0.31 s of processor time in the sign-off's Verilator build.
+appears. With the count cases ``errors`` takes 18,397 cycles and 0.32 s of processor
+time in the sign-off's Verilator build (run ``release-13``).
 
 Mutants and coverage
 --------------------
 
-Release 1.1 is the first release whose whole bench passes, so the sign-off
-judged its mutants and coverage on the bench as it stands. Release 1.0's
-figures were taken on a copy of the design description whose bench left out
-``spread``, which then failed on its throughput figures.
+The sign-off draws 30 mutants and 20 control mutants of the RTL and runs the
+whole bench on each. In run ``release-13`` both levels caught 28 of 30 and 20
+of 20 (the sign-off proved one other mutant equivalent), and covered 1,089 of
+1,089 lines and 433 of 434 branches. Each release's figures are in its run record.
 
-.. list-table::
-   :header-rows: 1
+Two mutants survive. The first holds the top bit of the edge lane's count at
+0 as the condition of a row register's start count (``count_start`` in the
+issue unit). Where the lane holds 256 the register then starts from 257. Any
+count with its top bit set differs from every degree and acts the same in
+every release test, so no port can show the difference, and no case was added
+for it.
 
-   * - Bench
-     - All mutants
-     - Control mutants
-     - Lines
-     - Branches
-   * - before the hand-over cases, without ``spread``
-     - 29 of 30
-     - 19 of 20
-     - 99.7 %
-     - 99.3 %
-   * - with them, without ``spread``
-     - 29 of 30
-     - 20 of 20
-     - 100 %
-     - 99.5 %
-   * - with the capture model's cases, commit ``1a692f7`` of release 1.0,
-       without ``spread``
-     - 29 of 30
-     - 20 of 20
-     - 100 % (1,009 of 1,009)
-     - 99.5 % (423 of 425)
-   * - release 1.1, every run, run ``release-6``
-     - 26 of 30
-     - 19 of 20
-     - 100 % (1,048 of 1,048)
-     - 99.5 % (427 of 429)
-   * - release 1.2, every run, run ``release-8``
-     - 29 of 30
-     - 20 of 20
-     - 100 % (1,068 of 1,068)
-     - 99.5 % (433 of 435)
-   * - release 1.3, every run, run ``area-a3-check`` at ``01036ec``
-     - 29 of 30
-     - 20 of 20
-     - 100 % (1,064 of 1,064)
-     - 99.5 % (428 of 430)
-   * - release 1.6, every run with the reset cases, run ``release-12``
-     - 29 of 30
-     - 20 of 20
-     - 100 % (1,088 of 1,088)
-     - 99.5 % (432 of 434)
-
-Release 1.2 changed the reads of the row pool, the start of an armed tile and
-the idle state of a row register. Of the release 1.1 draw, the mutants in the
-rewritten reads gave way to three mutants in the new selects of the vertex
-lanes, all caught, and the adder's NaN bit is no longer drawn; the other 27
-are the same mutants at moved lines. The figures of ``release-7`` and ``release-8`` equal those
-of a mutant and coverage run on the same RTL and bench before the release
-(``--only design,bench,mutants,coverage``). The two branches left are both
-the saturation of a row's count of updates at 255, in the edge lane's count
-and in a row register's starting count.
-
-Release 1.3 put clock gates on the three row stores and replaced the read
-lookahead's multiplier by a compare of three-bit operands. The sign-off's
-mutants and coverage were run on that RTL with the locked bench of release
-1.2 (``signoff run --only design,bench,mutants,coverage``, run
-``area-a3-check``). Of its thirty mutants and twenty control mutants, three
-are in the new gates: the test enable
-of a drain row-buffer gate inverted (caught in ``fpspecial``), the lock term
-of a stage-2 beat gate's enable stuck at 0 (caught in ``fpspecial``) and the
-capture term of another beat gate's enable inverted (control, caught in
-``fpspecial``). No new mutant survived, so no case was added for the next
-bench. The one survivor is the release test's register index taken modulo 1,
-as before (below). Coverage lost four lines and five branches with the
-replaced hold logic and multiplier; the two branches left are the same two
-saturations. The refused-read case of register 8 still catches its fault on
-the new RTL: ``scripts/test_bench_faults.sh`` ran
-``refused_read_counts_in_flight`` and ``capture`` failed at tile 205
-(refused-read-8-6), the offset-6 tile of register 8, as before. Every fault
-of ``tests/faults`` was carried to its new lines, and each still fails its
-run (``make ci``).
-
-The release 1.1 draw is over the changed RTL, so most of its mutants are new.
-Five survived. The bench was locked with release 1.0, so each survivor was first
-run against the bound checks of the project's own simulation, with the mutant
-put in by hand. Release 1.2 adds a case at the ports for each survivor that the
-ports can show (section Reads in flight and refused reads). Each of them fails
-on the sign-off's own build of the mutated design with that mutant switched on,
-and every run passes on it with none.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 38 34 28
-
-   * - Survivor
-     - Case
-     - Fault by hand
-   * - row register 4 moves on with beats still to land (``move_now``)
-     - ``capture``, reads in flight and refused reads of register 4. The
-       operand check also sees it in ``fpspecial``.
-     - ``one_register_moves_with_reads_in_flight``
-   * - a write kept out by the lock does not end the flight of beat 3 of row
-       register 8
-     - ``capture``, refused reads of register 8
-     - ``refused_read_counts_in_flight``
-   * - the urgency of row register 6 inverted (``track_urgent``)
-     - ``workload``, in-order trace with lists of one id
-     - ``urgency_inverted_on_one_register``
-   * - the register index of one release test taken modulo 1 instead of 3
-     - none, see below
-     - none
-   * - bit 1 of an adder's NaN test
-     - none, the argument below holds
-     - none
-
-The mutant of the release test changes the constant 3 to 1 in one modulo
+The second changes the constant 3 to 1 in one modulo
 operator of the synthesized design, the register index of the test of the
 header at the head of the list buffer. That operator serves the whole test,
 its row compare and present beats as well as its count, and not the degree
@@ -1645,21 +1530,43 @@ fault, with the compare alone on the first register's count, is
 arrival in ``errors`` catches, along with the false flags that it raises in
 six runs.
 
-In release 1.0, one mutant of the first run survived in the issue unit: the register that
-lets a header whose list can be released at once pass without holding
-``s_hlist_`` was never loaded, so every header held the port. No bound caught
-it, because the lists of two ids in ``capture``, which it slowed from 1.000 to
-0.882, had none. That trace now fails below 0.95. The survivor of every run
-forces bit 1 of an adder's NaN test on a stored row to zero. A stored row is a widened BF16
-value, whose low 16 bits are zero, or a sum, whose NaN is 0x7FC00000, so no
-input can reach that bit with the exponent all ones, and the mutant cannot be
-seen at the ports.
+The unreached branch is the edge lane's count holding at 256
+(``count_value``), which needs a 257th update of one row. No tile gives one.
 
-The first run left three lines of the release logic unreached, those that set
-DEGREE_ERR when a stage-1 update reaches a hyperedge after its release. The
-``errors`` run now has a tile in which the last update of a hyperedge whose
-degree is one too low is taken 20 cycles after its list. Two branches remain
-unreached, where a row's count of updates saturates at 255.
+Several cases of the bench were written for mutants that survived earlier
+draws. The first three below were put in by hand as the faults named, run
+against the bound checks of the project's own simulation, and each case fails
+on the sign-off's own build of the mutated design with that mutant switched
+on. ``scripts/test_bench_faults.sh`` (CI) fails each case on its fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 34 28
+
+   * - Mutant
+     - Case
+     - Fault by hand
+   * - row register 4 moves on with beats still to land (``move_now``)
+     - ``capture``, reads in flight and refused reads of register 4. The
+       operand check also sees it in ``fpspecial``.
+     - ``one_register_moves_with_reads_in_flight``
+   * - a write kept out by the lock does not end the flight of beat 3 of row
+       register 8
+     - ``capture``, refused reads of register 8
+     - ``refused_read_counts_in_flight``
+   * - the urgency of row register 6 inverted (``track_urgent``)
+     - ``workload``, in-order trace with lists of one id
+     - ``urgency_inverted_on_one_register``
+   * - the register that lets a header whose list can be released at once
+       pass without holding ``s_hlist_`` never loaded
+     - ``capture``, lists of two ids, whose stage-2 rate falls from 1.000 to
+       0.882, below its bound of 0.95
+     - none
+
+Three lines of the release logic, those that set ``DEGREE_ERR`` when a
+stage-1 update reaches a hyperedge after its release, are reached by a tile
+of ``errors`` in which the last update of a hyperedge whose degree is one too
+low is taken 20 cycles after its list.
 
 Not checked
 -----------

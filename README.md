@@ -22,40 +22,18 @@ build folder and an empty `HOME`, 8 threads for the flow and 4 sign-off jobs,
 in 135 minutes (8,117 s). It counts each hyperedge's stage-1 updates in 9
 bits, saturating at 256, so a hyperedge released with more than 255 updates
 against a degree of 255 sets `DEGREE_ERR`, as the interface specification
-(Hyperedge release) requires. The bench runs six such tiles at both levels,
-and seven faults show that each count and compare is tested
-([runs/27_degree_count.rst](runs/27_degree_count.rst)). The design is laid
-out again from this RTL in the frozen outline, with the same pins and macro
-places, and both levels are signed off on that one layout:
+(Hyperedge release) requires. Both levels are signed off on one layout:
 
     SIGNOFF PASS hexham_hae: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS hexham_hae_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-**Status: signed off at both levels.** `signoff/pending` is empty. The
-run's DEF equals that of the working build `count-a1`, and the project's own
-checks passed (`own_checks pass: 9 rows`). Commits after `e9fcd46` change only
-a CI check script, documents, records and the layout picture. The hand-off
-report of the new layout is [runs/28_handoff_report.rst](runs/28_handoff_report.rst).
-
-| Figure | Release 1.6 (`release-12`) | Release 1.7 (`release-13`) |
-|---|---|---|
-| Setup WNS func at SS / TT / FF, 952 ps | +138.2 / +238.1 / +283.9 ps | +142.4 / +240.6 / +285.9 ps |
-| Setup WNS func at SS / TT / FF, 833 ps | +19.2 / +119.1 / +164.9 ps | +23.4 / +121.6 / +166.9 ps |
-| Hold WNS func at SS / TT / FF, both levels | +29.5 / +20.1 / +7.5 ps | +26.8 / +17.4 / +6.1 ps |
-| Scan shift setup / hold WNS at SS / TT / FF, both levels | +8,172.4 / +8,435.0 / +8,573.6, +27.4 / +15.3 / +7.5 ps | +8,155.2 / +8,417.5 / +8,560.3, +26.8 / +14.0 / +1.8 ps |
-| Synthesized / placed cells, registers | 110,397 / 132,024, 26,492 | 112,118 / 133,505, 26,636 |
-| Final utilization | 75.64% | 76.65% |
-| Power at TT, workload run, 952 ps / 833 ps | 159.94 / 177.74 mW | 160.17 / 178.00 mW |
-| IR drop, worse rail, 952 ps / 833 ps power | 1.64% / 1.81% | 1.63% / 1.80% |
-| Clock skew / slew at TT, port skew | 29.3 / 33.7 ps, 11.4 ps | 27.0 / 43.6 ps, 10.5 ps |
-| Coverage, lines / branches | 100% / 99.5% | 100% / 99.8% (433 of 434) |
-| Mutants, all / control | 29 of 30 / 20 of 20 | 28 of 30 / 20 of 20 at each level |
-| Gate-level runs | 24 of 24 at each level | 24 of 24 at each level |
-| Router violations, DRC, LVS | 0, 0, clean | 0, 0, clean |
-
-The figures in the "Targets and results" table below are still release 1.6's
-(run `release-12`, commit `0fadee9`, [runs/25_release_1_6.rst](runs/25_release_1_6.rst));
-release 1.7's are in the table above and in its run record.
+**Status: signed off at both levels.** `signoff/pending` is empty, and the
+project's own checks passed in the same build (`own_checks pass: 9 rows`).
+Commits after `e9fcd46` change only a CI check script, documents, records and
+the layout picture. The change, its tests, the release run and its comparison
+with release 1.6 are in [runs/27_degree_count.rst](runs/27_degree_count.rst),
+and the hand-off report of the layout in
+[runs/28_handoff_report.rst](runs/28_handoff_report.rst).
 
 Release 1.5's ECO on release 1.4's database, with its patch, scripts and
 configurations in `eco/`, runs at its commit `767e7b8` (run `release-11`,
@@ -73,43 +51,45 @@ buildable from its commit.
 ## Targets and results
 
 Limits are the specification's. Measured figures are those of run
-`release-12` (release 1.6, the layout before the widened counts), with release
-1.5's (the ECO levels of run `release-11`) in parentheses where they differ.
+`release-13` (release 1.7, commit `e9fcd46`), except the spread over eight
+trace seeds, which `make measure-spread` gave on commit `7e1af33`, whose RTL
+and bench are release 1.7's.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock 1.05 GHz (`hexham_hae`), setup WNS, func at SS / TT / FF | 0 ps or better | +138.2 / +238.1 / +283.9 ps (+137.8 / +239.5 / +285.7) | sign-off slack |
-| Core clock 1.2 GHz (`hexham_hae_1200`), setup WNS, func at SS / TT / FF | 0 ps or better | +19.2 / +119.1 / +164.9 ps (+18.8 / +120.5 / +166.7) | sign-off slack |
-| Hold WNS, func at SS / TT / FF, both levels | 0 ps or better | +29.5 / +20.1 / +7.5 ps (+22.6 / +18.2 / +5.0) | sign-off slack |
-| Scan shift 100 MHz, setup WNS at SS / TT / FF, both levels | 0 ps or better | +8,172.4 / +8,435.0 / +8,573.6 ps | sign-off slack |
-| Scan shift, hold WNS at SS / TT / FF, both levels | 0 ps or better | +27.4 / +15.3 / +7.5 ps (+22.6 / +16.7 / +4.4) | sign-off slack |
+| Core clock 1.05 GHz (`hexham_hae`), setup WNS, func at SS / TT / FF | 0 ps or better | +142.4 / +240.6 / +285.9 ps | sign-off slack |
+| Core clock 1.2 GHz (`hexham_hae_1200`), setup WNS, func at SS / TT / FF | 0 ps or better | +23.4 / +121.6 / +166.9 ps | sign-off slack |
+| Hold WNS, func at SS / TT / FF, both levels | 0 ps or better | +26.8 / +17.4 / +6.1 ps | sign-off slack |
+| Scan shift 100 MHz, setup WNS at SS / TT / FF, both levels | 0 ps or better | +8,155.2 / +8,417.5 / +8,560.3 ps | sign-off slack |
+| Scan shift, hold WNS at SS / TT / FF, both levels | 0 ps or better | +26.8 / +14.0 / +1.8 ps | sign-off slack |
 | Register clock 525 MHz (600 MHz in the grade), divided and synchronous | | `lite_clk` on the divider gate | sign-off sdc, clocks |
 | Uncertainty setup / hold, 5% derate, 10% on the SRAM | as specified | as specified, both levels | sign-off sdc |
-| Port budgets: DMA 380 ps, result 475 ps, AXI4-Lite and scan 1.05 ns, absolute at both levels | locked limits | met, port skew 11.4 ps | sign-off sdc, clocks |
+| Port budgets: DMA 380 ps, result 475 ps, AXI4-Lite and scan 1.05 ns, absolute at both levels | locked limits | met, port skew 10.5 ps | sign-off sdc, clocks |
 | Outline 1.25:1, fixed at RTL freeze | 35,370 to 35,371 um2 | 210.276 by 168.210 um (35,370.5 um2) | sign-off goals |
-| Starting utilization (63% at RTL freeze, the target of release 1.3) | 63% | 70.00% inside the frozen outline, 75.64% routed (70.14%, 76.28%); not met | own check |
+| Starting utilization (63% at RTL freeze, the target of release 1.3) | 63% | 70.61% inside the frozen outline, 76.19% routed; not met | own check |
 | Keep-out 25 by 25 um at 40% / 35%, M1 to M3 blocked | nothing inside | clean | floorplan check |
 | Signal on M1 to M7, power on M8 and M9 | | signal M2 to M7, grid M8 and M9 | sign-off routing, floorplan check |
-| Static IR drop per rail, 2.0 mW per SRAM (estimate) | 3% | 1.64% of 0.7 V (11.4 mV) on the worse rail at 952 ps, 1.81% (12.7 mV) at 833 ps (1.65% and 1.82%) | sign-off ir |
-| Power at TT on the workload run | 167.5 mW at 952 ps (release 1.4's bound) | 159.94 mW (clock network 6.81 mW) at 952 ps; 177.74 mW at 833 ps (160.06 and 177.88 mW) | sign-off power |
-| SLVT share of cells | 28% at most | 4.41%, 5,828 of 132,024 (2.57%) | own check |
-| Cells (planned about 85,000) | 170,000 | 110,397 synthesized, 132,024 placed (111,374 and 133,901) | sign-off size, placement |
+| Static IR drop per rail, 2.0 mW per SRAM (estimate) | 3% | 1.63% of 0.7 V (11.4 mV) on the worse rail (VSS) at 952 ps, 1.80% (12.6 mV) at 833 ps | sign-off ir |
+| Power at TT on the workload run | 167.5 mW at 952 ps (release 1.4's bound) | 160.17 mW (clock network 6.93 mW) at 952 ps; 178.00 mW at 833 ps | sign-off power |
+| SLVT share of cells | 28% at most | 3.15%, 4,210 of 133,505 | own check |
+| Cells (planned about 85,000) | 170,000 | 112,118 synthesized, 133,505 placed, 26,636 registers | sign-off size, placement |
 | Stage-1 incidences per cycle, workload trace | 0.95 at least | 1.022 | sign-off goals (bench `workload`) |
 | Stage-2 incidences per cycle, workload trace | 0.95 at least | 1.013 | sign-off goals (bench `workload`) |
-| Stage 1, evenly spread, 1 to 4 ids per vertex | 0.95 at least | 0.984 to 1.020 (0.977 or more over eight seeds, on release 1.1's RTL) | bench `spread` |
-| Stage 2, evenly spread lists of 1 to 4 ids after stage 1 | 0.95 at least | 1.000, 1.024, 1.027, 1.028 (release 1.0: 0.864 for 1 id) | bench `spread` |
-| Stage 2, evenly spread lists of 1 to 4 ids, overlapping | 0.95 at least | 1.000, 1.024, 1.027, 1.008 (release 1.0: 0.734 to 0.833) | bench `spread` |
+| Stage 1, evenly spread, 1 to 4 ids per vertex | 0.95 at least | 0.984 to 1.020; 0.977 or more over eight trace seeds | bench `spread`, `make measure-spread` |
+| Stage 2, evenly spread lists of 1 to 4 ids after stage 1 | 0.95 at least | 1.000, 1.024, 1.027, 1.028 | bench `spread` |
+| Stage 2, evenly spread lists of 1 to 4 ids, overlapping | 0.95 at least | 1.000, 1.024, 1.027, 1.008; 1.000 or more over eight trace seeds | bench `spread`, `make measure-spread` |
 | Stage 1 / stage 2, in-order trace, lists of one id offered 22 cycles behind | 0.95 at least | 1.020 / 0.984 | bench `workload` |
 | Hyperedge hand-off without contention | 13 cycles at most | 11 | sign-off goals (bench `handoff`) |
 | Stage-2 issue in one cycle | one cycle | one cycle | microarchitecture notes |
 | Router violations, DRC, LVS | 0 | 0, 0, clean | sign-off routing, drc, lvs |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.5% (432 of 434), both levels | sign-off coverage |
-| Mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 at each level; the survivor is release 1.3's | sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 100% (1,089 of 1,089) / 99.8% (433 of 434), both levels | sign-off coverage |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 at each level; the two survivors are under Open items | sign-off mutants |
 | Gate-level runs, synthesized and routed netlists | every run | 24 of 24 at each level | sign-off gatesim |
 | Register port reset around an offered write, and a lane's power-up state | every case | 72 of 72 cases in `lite_reset` at both levels; `power_up` in vertex lane 3 and edge lane 1 on the RTL | sign-off bench, `scripts/test_reset_faults.sh` |
-| Scan chains, shift through all 16 | all pass | 16 chains of 1,655 or 1,656, 1,784 shift cycles | own check |
-| Clock skew / slew at typical | 60 ps slew | skew 29.3 ps, slew 33.7 ps (29.5, 36.7) | sign-off clocks |
-| Hand-off report on both stall enables and broadcasts, at both periods | report | worst setup at SS +190.4 ps at 952 ps and +71.4 ps at 833 ps, worst hold at FF +34.8 ps (+180.8, +61.8, +46.8) | own check, [runs/26_handoff_report.rst](runs/26_handoff_report.rst) |
+| `DEGREE_ERR` for a hyperedge with 256 updates | every case | 6 of 6 tiles in `errors` at both levels, bench and gate-level runs | sign-off bench, gatesim, `scripts/test_count_faults.sh` |
+| Scan chains, shift through all 16 | all pass | 16 chains of 1,664 or 1,665, 1,793 shift cycles | own check |
+| Clock skew / slew at typical | 60 ps slew | skew 27.0 ps, slew 43.6 ps | sign-off clocks |
+| Hand-off report on both stall enables and broadcasts, at both periods | report | worst setup at SS +182.5 ps at 952 ps and +63.5 ps at 833 ps, worst hold at FF +34.9 ps | own check, [runs/28_handoff_report.rst](runs/28_handoff_report.rst) |
 
 The hand-off report, the clock report at the port registers, the read-back
 of the hand-off views, the scan shift and the four-state run are the
@@ -129,7 +109,7 @@ levels at about this size peaked at 27 GiB.
 
 Also open or weak:
 
-- Hold at FF in the shift mode is +1.8 ps at both levels in release 1.7, on the register port's input
+- Hold at FF in the shift mode is +1.8 ps at both levels, on the register port's input
   `s_axil_awvalid` into `aw_valid_q`, which the flow, timing the functional
   constraints, does not repair against.
 - No case of counts above 255 releases its hyperedge by the test of the header
@@ -137,18 +117,25 @@ Also open or weak:
   each case reaches was seen only with a probe in a scratch copy, and case F
   reaches the current-list test only through the lanes' read arbitration
   (verification manual, Counts above 255).
-- The sign-off's mutants and coverage on this commit's RTL and bench (CI's
-  `make check` on `a4f9c60`, `hexham_hae`): 28 of 30 mutants caught (85% is
-  the bar) and 20 of 20 control mutants; lines 100%, branches 433 of 434. A
-  new mutant survives: the top bit of the edge lane's count stuck at 0 as the
-  condition of a row register's start count (`hae_issue.sv`, `count_start`).
-  It gives 257 where the lane holds 256, and any count with its top bit set
-  acts the same in every release test, so no port shows it; no test was added.
-  The unreached branch is the lane's count holding at 256
-  (`hae_edge_lane.sv`, `count_value`), which needs a 257th update of a row;
-  no tile gives one. Release 1.3's survivor (the head test's register index
-  modulo 1) stays. The verification manual's note that the two unreached
-  branches are the counts' saturation at 255 describes release 1.6.
+- In the sign-off's Verilator runs, the line that gives the port edges of each
+  count case prints its joined format string as one large number followed by
+  the bare edges, because that simulator does not take a concatenation as a
+  format. The four-state simulator prints the line in full, and the checks and
+  their failure messages do not use it.
+- Two of the sign-off's 30 mutants survive at both levels, and one branch is
+  unreached (verification manual, Mutants and coverage). The first survivor
+  holds the top bit of the edge lane's count at 0 as the condition of a row
+  register's start count (`hae_issue.sv`, `count_start`). It gives 257 where
+  the lane holds 256, and any count with its top bit set acts the same in
+  every release test, so no port shows it, and no test was added for it. The
+  second takes the register index of the release test of the header at the
+  head of the list buffer modulo 1 instead of 3. It delays the issue of such
+  a list by one cycle and changes no result, flag or figure of the bench, and
+  no rule of the interface specification bounds that cycle. The fault that its
+  description names, the degree compare alone on another register's count, is
+  caught by a case of `errors`. The unreached branch is the lane's count
+  holding at 256 (`hae_edge_lane.sv`, `count_value`), which needs a 257th
+  update of a row, and no tile gives one.
 - The lanes' power-up cases run only on the RTL in the project's simulator,
   from a start of zeros with one lane's registers set: they name registers
   inside the design, so they are not among the sign-off's twelve runs and do
@@ -172,12 +159,11 @@ Also open or weak:
 - The fault of the drain's zero-row mask is caught in the four-state
   simulator first by an unknown read of `rdata`, since a bank row never
   written reads X there; a two-state build catches it at the ports.
-- Starting utilization is 70.00%, not the 63% that the outline was sized for
-  and that release 1.3 aimed at (69.42% there, after three attempts,
-  [runs/14_area_and_power.rst](runs/14_area_and_power.rst)); what limits the
-  figure, by unit, is in the specification (Floorplan) and release 1.3's
-  record.
-- The grade's margins are thin in release 1.7: +23.4 ps of setup at SS at
+- Starting utilization is 70.61%, not the 63% that the outline was sized for.
+  Release 1.3 aimed at 63% in three attempts
+  ([runs/14_area_and_power.rst](runs/14_area_and_power.rst)); what limits the
+  figure, by unit, is in the specification (Floorplan).
+- The grade's margins are thin: +23.4 ps of setup at SS at
   833 ps, and +6.1 ps (func) and +1.8 ps (shift) of hold at FF at both
   levels. The routed repair stage acts only on a negative slack of the flow's
   own timing; it added no cell.
@@ -190,28 +176,22 @@ Also open or weak:
   throughput figures run at the 952 ps of `design.json` at both levels, which
   changes no per-cycle figure.
 - The power figures come from a run without cell delays (no glitch power) and
-  from the specification's 2.0 mW a macro; the split by unit of release 1.3
-  attributes logic to registers by its cones (`scripts/area_power_split.py`).
-- One mutant survives: the register index of the release test of the header
-  at the head of the list buffer taken modulo 1 instead of 3. It delays the
-  issue of such a list by one cycle and changes no result, flag or figure of
-  the bench; no rule of the interface specification bounds that cycle
-  (verification manual, Mutants and coverage). The fault that its
-  description names, the degree compare alone on another register's count,
-  is caught by a case of `errors`.
+  from the specification's 2.0 mW a macro; the split by unit
+  ([runs/27_degree_count.rst](runs/27_degree_count.rst)) attributes logic to
+  registers by its cones (`scripts/area_power_split.py`).
 - The case of refused reads catches its mutant on four sweep offsets of
   register 8 that a search found; a timing change of the RTL can move it out
-  of the swept window. On release 1.3's RTL, which release 1.4 keeps, it still
-  fails its fault, at the offset-6 tile (tile 205).
+  of the swept window. On release 1.7's RTL it fails its fault at the
+  offset-6 tile (tile 205, `scripts/test_bench_faults.sh` on `7e1af33`).
 - Stage 2 falls to about 0.54 on an evenly spread in-order trace whose lists
   hold one id for hyperedges of degree 4, offered 26 cycles or more behind
   the hyperedges' last updates, because the read lookahead counts a list by
   its degree. A hypergraph's list holds as many ids as its degree, so no
   consistent trace has this shape; the trace is not in the bench, and the
   verification manual (Figures) describes it.
-- Stage 1 on the overlapping trace of one id per vertex is 0.977 on two of
-  eight trace seeds, below the 0.984 of seed 1 (measured on release 1.1's
-  RTL; the spread over seeds was not measured again).
+- Stage 1 on the overlapping trace of one id per vertex is 0.977 on seeds 5
+  and 6 of eight trace seeds, below the 0.984 of seed 1 (`make
+  measure-spread` on `7e1af33`).
 - The bound checks run only in the project's simulation: the sign-off's
   design check refuses a bench that binds into the design.
 - The `STATUS` check allows the interface's whole window of three cycles, so
