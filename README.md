@@ -142,9 +142,9 @@ Also open or weak:
   not run on the netlists. The sign-off's gate-level runs start from three
   random states and from all ones, which rarely leave a lane's gate off with
   non-zero registers.
-- The register port now reads `s_axil_awvalid`, `s_axil_wvalid` and
+- The register port reads `s_axil_awvalid`, `s_axil_wvalid` and
   `s_axil_arvalid` directly at the handshake edge; the address, data and
-  strobe of a write still come from the port registers of the edge before,
+  strobe of a write come from the port registers of the edge before,
   which AXI4-Lite's rule that a master holds them with its valid makes equal.
   A master that changes them under its valid is not checked.
 - The layout holds no spare cells for metal-only changes; release 1.5's 24
